@@ -1,0 +1,200 @@
+=============================================
+Timing capture front-end: integration notes
+=============================================
+
+The front-end is a hard block of about 6,210 by 1,035 um (first estimate) that sits
+between the deserializers to the south and the memory controller to the north. It takes
+64 channels of 8-bit sample words at 120 MHz and delivers one time-ordered stream of
+events, configured through AXI4-Lite. Channels 32 to 63 are on their own supply, VDD_UP,
+which the board may switch off. The ports and registers are specified in "Timing capture
+front-end: interface".
+
+Pins and budgets
+================
+
+The budgets are the external delays that the block's constraints assume, with inputs
+driven by sg13g2_buf_4 and outputs loaded with 20 fF. The chip must meet them on its
+side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 28
+
+   * - group
+     - ports
+     - side
+     - budget
+   * - samples
+     - smpP_data[127:0], smpP_valid, P = 0 to 3
+     - south, under partition P
+     - input 3.3 ns, core_clk
+   * - events
+     - evt_valid, evt_data[39:0], evt_ready
+     - north, middle
+     - 4.2 ns each way, core_clk
+   * - configuration
+     - s_axi_aw*, s_axi_w*, s_axi_b*, s_axi_ar*, s_axi_r*
+     - north, west end
+     - 7.5 ns each way, cfg_clk
+   * - configuration phase
+     - cfg_phase
+     - north, west end
+     - output 4.2 ns, core_clk
+   * - clock and resets
+     - clk, rst_n, cfg_rst_n
+     - north, middle, next to the event pins
+     - asynchronous resets
+   * - power status
+     - rail_good
+     - north, east half
+     - asynchronous
+   * - test
+     - scan_en, test_mode, scan_in[19:0], scan_out[19:0]
+     - south, both ends
+     - 10 ns each way, scan_clk
+   * - supplies
+     - VDD, VSS, VDD_UP
+     - north edge, TopMetal2
+     - five taps per rail
+
+The sample pins of partition P lie in the gap between its two south banks. Each
+deserializer feeds the block directly below the partition that serves it. Sample bit
+smpP_data[8c+i] is sample i of channel 16P + c, and sample 0 is the earliest. VDD and VSS
+taps are spread over the whole north edge, and the five VDD_UP taps over its east half.
+
+Clock and cfg_phase
+===================
+
+clk is the 120 MHz core clock. The block divides it by two for its AXI slave, and the AXI
+ports are timed against that divided clock (16.667 ns). The AXI master runs on the same
+clk and uses cfg_phase as a clock enable. cfg_phase is high in the core cycle before each
+edge of the divided clock. The master changes its AXI outputs and samples the slave's
+outputs only at core edges that follow a cycle with cfg_phase high, and holds them across
+both core cycles in between. A master on a separate gated copy of clk, enabled by
+cfg_phase, works the same way.
+
+cfg_phase keeps toggling through a lone core or configuration reset. It stays low while
+both resets are low and resumes a few cycles after the first of them is released.
+
+Reset sequence
+==============
+
+At power-on both rst_n and cfg_rst_n are held low while the supplies and clk come up. With
+both low, the block is cleared asynchronously and clk need not run. The two resets are
+then released while clk runs, in either order. Each is synchronized inside the block, and
+the core logic runs from the third edge at which rst_n is sampled high. The AXI slave
+accepts its first access once both its own reset and the core reset are released, and
+until then it holds its ready outputs low.
+
+Each reset may also be asserted alone in operation. It takes effect at the second edge of
+its own clock at which it is sampled low. It must stay low for at least two core cycles
+(rst_n) or two cycles of the divided clock (cfg_rst_n). A shorter pulse may be missed.
+
+* rst_n alone clears capture, queues, the event output, the overflow flags and all
+  registers, and turns the upper bank off. The AXI slave keeps running. An access that is
+  performed while the core logic is in reset gets SLVERR.
+* cfg_rst_n alone clears only the AXI slave. Capture, the event stream and the register
+  contents continue. A transaction in progress is dropped without a response, and the
+  master must not wait for it across the reset.
+
+After a core reset, software writes WINDOW, the SKEW registers and the ENABLE registers,
+in that order, and then requests the upper bank if it is wanted. WINDOW must be at least
+the magnitude of the most negative enabled skew (a skew of -40 samples needs a window of
+40 or more), because the time order holds only for such channels.
+
+Power sequencing
+================
+
+rail_good tells the block that VDD_UP is within its range. It must follow these rules:
+
+* It is driven from the VDD side and is free of glitches. It may change at any time with
+  respect to clk.
+* It rises only after VDD_UP is within its range.
+* It falls at least four core cycles (33.3 ns) before VDD_UP falls below 1.08 V. The block
+  isolates the upper bank within three core cycles of the fall (two-stage synchronizer and
+  the sequencer's register), and the fourth cycle is margin.
+
+To power the upper bank up, the board switches VDD_UP on, rail_good rises, and software
+sets CTRL.bank_en (the two may come in either order). The bank clock starts with the bank
+held in reset, and 16 cycles later the bank leaves reset. STATUS reads 2 (ON) from then
+on. Channels 32 to 63 then deliver events from their second valid word onward, with the
+skews and enables held in the registers.
+
+For a planned power-down, software clears CTRL.bank_en and waits for STATUS to read 0
+(OFF) before the board drops VDD_UP. An unplanned drop is covered by the rail_good rule.
+Either way the bank's queued events are discarded, and the overflow flags keep their
+values.
+
+The power intent is in upf/tcf_top.upf. It declares the supply ports VDD, VDD_UP and VSS,
+the two domains, the power states (all on, and upper bank off), and the isolation of the
+bank's inputs and outputs, clamped to 0 by gates on VDD.
+
+Scan
+====
+
+Scan shift runs at 25 MHz on clk with all rails on, scan_en and test_mode high, and rst_n
+and cfg_rst_n held high. test_mode bypasses the reset synchronizers, opens the clock gates
+during shift, releases the isolation and runs the bank clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - scan_in, scan_out bits
+     - chains
+     - pins
+   * - 3:0
+     - partition 0
+     - south, west end
+   * - 7:4
+     - partition 1
+     - south, west end
+   * - 11:8
+     - partition 2
+     - south, east end
+   * - 15:12
+     - partition 3
+     - south, east end
+   * - 17:16
+     - top
+     - south, west end
+   * - 19:18
+     - top
+     - south, east end
+
+scan_en and test_mode are placed at the west end. In functional use both are tied low.
+Chain lengths are recorded with the first synthesis (measured: to be recorded from the
+first synthesis).
+
+Hand-off views
+==============
+
+The views are built by make from a clean checkout into build/, and none of them is kept in
+the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - contents
+   * - GDS
+     - tcf_part, and tcf_top merged with the partitions and the SRAM macros
+   * - LEF
+     - abstracts of tcf_part and tcf_top
+   * - Liberty
+     - timing views of tcf_part and tcf_top at the slow and fast corners
+   * - netlist
+     - routed Verilog netlists of both levels
+   * - SPEF
+     - extracted parasitics of both levels
+   * - SDC
+     - constraints of both levels in each mode (func, bank_off, scan_shift)
+   * - UPF
+     - power intent of tcf_top
+   * - pin orders
+     - pin order of both levels
+   * - databases
+     - routed databases of both levels
+   * - results
+     - IR drop and isolation results of sign-off

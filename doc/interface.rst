@@ -1,0 +1,610 @@
+======================================
+Timing capture front-end: interface
+======================================
+
+This document gives what is seen at the ports and registers of tcf_top and tcf_part,
+cycle by cycle where a testbench needs it. The channel, watermark and merge rules
+themselves are stated once in "Timing capture front-end: specification", sections
+Capture, Head stage and watermark, and Merge and ordering.
+
+Edges are named as in the specification. E0 is the first rising clk edge at which rst_n is
+sampled high after a core reset, and the word captured at edge E(2+k) has capture time k.
+A cfg_clk edge is a core edge that follows a core cycle with cfg_phase high.
+
+Top-level ports
+===============
+
+Budgets are the external delays that the constraints apply, with inputs driven by
+sg13g2_buf_4 and outputs loaded with 20 fF. Reset values hold while the named reset
+is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 22 26
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget
+     - reset value
+   * - clk
+     - 1
+     - in
+     - core_clk, scan_clk
+     -
+     -
+   * - rst_n
+     - 1
+     - in
+     - asynchronous
+     -
+     -
+   * - cfg_rst_n
+     - 1
+     - in
+     - asynchronous
+     -
+     -
+   * - smpP_data, P = 0 to 3
+     - 128
+     - in
+     - core_clk
+     - input 3.3 ns
+     -
+   * - smpP_valid
+     - 1
+     - in
+     - core_clk
+     - input 3.3 ns
+     -
+   * - evt_valid
+     - 1
+     - out
+     - core_clk
+     - output 4.2 ns
+     - 0 (core)
+   * - evt_data
+     - 40
+     - out
+     - core_clk
+     - output 4.2 ns
+     - 0 (core)
+   * - evt_ready
+     - 1
+     - in
+     - core_clk
+     - input 4.2 ns
+     -
+   * - s_axi_awvalid
+     - 1
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_awready
+     - 1
+     - out
+     - cfg_clk
+     - output 7.5 ns
+     - 0 (configuration)
+   * - s_axi_awaddr
+     - 12
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_wvalid
+     - 1
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_wready
+     - 1
+     - out
+     - cfg_clk
+     - output 7.5 ns
+     - 0 (configuration)
+   * - s_axi_wdata
+     - 32
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_wstrb
+     - 4
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_bvalid
+     - 1
+     - out
+     - cfg_clk
+     - output 7.5 ns
+     - 0 (configuration)
+   * - s_axi_bready
+     - 1
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_bresp
+     - 2
+     - out
+     - cfg_clk
+     - output 7.5 ns
+     - 0 (configuration)
+   * - s_axi_arvalid
+     - 1
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_arready
+     - 1
+     - out
+     - cfg_clk
+     - output 7.5 ns
+     - 0 (configuration)
+   * - s_axi_araddr
+     - 12
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_rvalid
+     - 1
+     - out
+     - cfg_clk
+     - output 7.5 ns
+     - 0 (configuration)
+   * - s_axi_rready
+     - 1
+     - in
+     - cfg_clk
+     - input 7.5 ns
+     -
+   * - s_axi_rdata
+     - 32
+     - out
+     - cfg_clk
+     - output 7.5 ns
+     - 0 (configuration)
+   * - s_axi_rresp
+     - 2
+     - out
+     - cfg_clk
+     - output 7.5 ns
+     - 0 (configuration)
+   * - cfg_phase
+     - 1
+     - out
+     - core_clk
+     - output 4.2 ns
+     - 0 (both resets)
+   * - rail_good
+     - 1
+     - in
+     - asynchronous
+     -
+     -
+   * - scan_en
+     - 1
+     - in
+     - constant in each mode
+     -
+     -
+   * - test_mode
+     - 1
+     - in
+     - constant in each mode
+     -
+     -
+   * - scan_in
+     - 20
+     - in
+     - scan_clk
+     - input 10 ns
+     -
+   * - scan_out
+     - 20
+     - out
+     - scan_clk
+     - output 10 ns
+     - 0 (core)
+
+There are no AXI protection signals. cfg_phase keeps toggling under a lone core or
+configuration reset. scan_en and test_mode are low in func and bank_off and high in
+scan_shift. In func mode scan_out shows the last flop of each chain.
+
+Partition ports
+===============
+
+All inputs except clk, rst_n, scan_en, scan_in and hd_pop are registered at the
+partition's port. hd_pop enters the head stage's loop directly. Every output comes
+straight from a register whose reset value is 0. The budget column gives the time left
+inside the partition and, in parentheses, the external delay that the partition's
+constraints apply (core period 8.333 ns less 0.25 ns uncertainty, scan period 40 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 12 36 20
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget inside (external delay)
+     - reset value
+   * - clk
+     - 1
+     - in
+     - core_clk, scan_clk
+     -
+     -
+   * - rst_n
+     - 1
+     - in
+     - core_clk
+     - 4.0 ns reset tree to recovery (input 4.08 ns)
+     -
+   * - smp_data
+     - 128
+     - in
+     - core_clk
+     - 2.5 ns to the port register (input 5.58 ns)
+     -
+   * - smp_valid
+     - 1
+     - in
+     - core_clk
+     - 2.5 ns (input 5.58 ns)
+     -
+   * - cfg_skew
+     - 128
+     - in
+     - core_clk
+     - 2.0 ns (input 6.08 ns)
+     -
+   * - cfg_enable
+     - 16
+     - in
+     - core_clk
+     - 2.0 ns (input 6.08 ns)
+     -
+   * - cfg_window
+     - 8
+     - in
+     - core_clk
+     - 2.0 ns (input 6.08 ns)
+     -
+   * - cap_time
+     - 21
+     - in
+     - core_clk
+     - 2.0 ns (input 6.08 ns)
+     -
+   * - hd_pop
+     - 1
+     - in
+     - core_clk
+     - 1.5 ns to the head registers (input 6.58 ns)
+     -
+   * - hd_valid
+     - 1
+     - out
+     - core_clk
+     - 1.0 ns from the clock (output 7.08 ns)
+     - 0
+   * - hd_data
+     - 38
+     - out
+     - core_clk
+     - 1.0 ns (output 7.08 ns)
+     - 0
+   * - hd_wm
+     - 24
+     - out
+     - core_clk
+     - 1.0 ns (output 7.08 ns)
+     - 0
+   * - hd_active
+     - 1
+     - out
+     - core_clk
+     - 1.0 ns (output 7.08 ns)
+     - 0
+   * - ovf_pulse
+     - 16
+     - out
+     - core_clk
+     - 1.0 ns (output 7.08 ns)
+     - 0
+   * - scan_en
+     - 1
+     - in
+     - constant in each mode
+     -
+     -
+   * - scan_in
+     - 4
+     - in
+     - scan_clk
+     - input 20 ns
+     -
+   * - scan_out
+     - 4
+     - out
+     - scan_clk
+     - output 20 ns
+     - 0
+
+The budgets of hd_* and hd_pop leave the top 8.083 - 1.0 - 1.5 = 5.58 ns for the merge
+loop between the partition's pins. The sample budget leaves the top 4.78 - 2.5 = 2.28 ns
+from its sample pin to the partition's pin.
+
+hd_wm is meaningful while hd_active is high. hd_pop is raised by the top only in a cycle
+in which hd_valid is high, and a pop in a cycle with hd_valid low has no effect.
+ovf_pulse[c] is high in each cycle in which at least one event of local channel c is
+dropped.
+
+Sample and event words
+======================
+
+Sample bit smpP_data[8c+i] is sample i of channel 16P + c, and sample 0 is the earliest.
+smpP_valid covers the 16 channels of partition P.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - evt_data
+     - hd_data
+     - field
+   * - 23:0
+     - 23:0
+     - timestamp in samples, modulo 2^24
+   * - 31:24
+     - 31:24
+     - transition mask, bit 24 + i set when sample i differs from the sample before it
+   * - 37:32
+     - 35:32
+     - channel (16 * partition + local channel), or the local channel in hd_data
+   * - 38
+     - 36
+     - level before the first transition
+   * - 39
+     - 37
+     - lost, set when events of this channel were dropped since its previous delivered
+       event
+
+An event is transferred at a rising core edge where evt_valid and evt_ready are both high.
+Once evt_valid is high, it stays high and evt_data stays unchanged until the transfer.
+evt_ready may change in any cycle and may be high without evt_valid. While evt_ready stays
+high the port delivers one event per cycle as long as events are ready. evt_ready has no
+effect while the core domain is in reset.
+
+Register map
+============
+
+The byte address is 12 bits and word aligned. awaddr[1:0] and araddr[1:0] are ignored.
+Reserved bits read 0 and ignore writes. All registers are cleared by the core reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 10 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0
+     - [0] bank_en, the power request of the upper bank. [31:1] reserved.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x0
+     - [1:0] bank state: 0 OFF, 1 WAKE, 2 ON. [2] rail_good after its synchronizer.
+       [31:3] reserved.
+   * - 0x008
+     - WINDOW
+     - RW
+     - 0x0
+     - [7:0] cfg_window, unsigned, in samples. [31:8] reserved.
+   * - 0x00C
+     - TIME
+     - RO
+     - 0x0
+     - [20:0] capture time. [31:21] reserved.
+   * - 0x010
+     - ENABLE_LO
+     - RW
+     - 0x0
+     - [n] enable of channel n, n = 0 to 31.
+   * - 0x014
+     - ENABLE_HI
+     - RW
+     - 0x0
+     - [n] enable of channel 32 + n.
+   * - 0x020
+     - OVF_LO
+     - R/W1C
+     - 0x0
+     - [n] sticky overflow flag of channel n.
+   * - 0x024
+     - OVF_HI
+     - R/W1C
+     - 0x0
+     - [n] sticky overflow flag of channel 32 + n.
+   * - 0x100 + 4k, k = 0 to 15
+     - SKEWk
+     - RW
+     - 0x0
+     - byte j ([8j+7:8j]) is the signed skew of channel 4k + j, in samples.
+
+All other addresses are unmapped. Writes to it are ignored and reads return 0, both with
+OKAY. A write to STATUS or TIME is ignored with OKAY.
+
+Ordering holds for an enabled channel only while its skew is not below -WINDOW. Software
+therefore raises WINDOW before it enables a channel with a more negative skew, and lowers
+WINDOW only after such channels are disabled.
+
+TIME returns k when its read data are taken at edge E(2+k) (the edge C2 below), that is,
+the capture time of a word captured at the same edge.
+
+STATUS[2] follows rail_good two to three core cycles later.
+
+AXI behaviour
+=============
+
+The slave is AXI4-Lite on cfg_clk with 32-bit data. It holds at most one write and one
+read at a time.
+
+Ready rules:
+
+* awready and wready are registers and rise together, for one cfg_clk cycle, at a cfg_clk
+  edge at which awvalid and wvalid are both high, no write response remains owed after that
+  edge, and both the slave and the core domain are out of reset.
+* arready is a register and rises for one cfg_clk cycle at a cfg_clk edge at which arvalid
+  is high, no read response remains owed after that edge, and both the slave and the core
+  domain are out of reset.
+* A master that presents the address without the data (or the reverse) waits until it
+  presents both.
+
+Responses are OKAY (0) or SLVERR (2). bvalid with bresp, and rvalid with rdata and rresp,
+stay unchanged until bready or rready is high at a cfg_clk edge. SLVERR is returned, with
+rdata 0, when the core domain is in reset during the access (below). No other error is
+returned.
+
+Byte strobes are honoured per byte. In an RW register only the bytes with wstrb[j] high
+are written. In OVF_LO and OVF_HI a flag is cleared only when its byte strobe and its data
+bit are both high. A write with wstrb 0 changes nothing and gets OKAY.
+
+Timing of a configuration access
+================================
+
+A cfg_clk cycle holds two core cycles, and cfg_phase is high in the second. The edges of
+an access are named C0, C1 and C2 (cfg_clk edges) and A (the core edge between C1 and C2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - write and read
+   * - C0
+     - The slave sees the valid signals and raises awready and wready, or arready.
+   * - C1
+     - Handshake. The slave takes address, data and strobes, and lowers ready. The access
+       pulse is high for the single core cycle from C1 to A.
+   * - A
+     - Access edge. The written bytes take effect, and flags with a write of one clear.
+   * - C2
+     - bvalid rises with bresp. rvalid rises with rdata, which are the register contents
+       in the core cycle from A to C2.
+
+If the core domain is in reset in either core cycle between C1 and C2, the response is
+SLVERR with rdata 0, and a write has no lasting effect because the reset clears the
+register. With bready and rready held high, the slave completes one write and one read
+every two cfg_clk cycles.
+
+Enables and skews
+=================
+
+The rules of the effective enable are stated in the specification. At the ports they give
+these cycles, with A the access edge of the ENABLE or SKEW write:
+
+* cfg_enable and cfg_skew change at A and are taken into the partition's port registers
+  at A + 1.
+* When an enable is cleared, words captured at edge A + 2 and later make no event.
+* When an enable is set and the channel holds no event, the effective enable rises at
+  A + 2, the skew register loads at A + 2, and words captured at A + 3 and later can make
+  events.
+* A channel holds an event from the edge that captures the word forming it until the edge
+  at which that event leaves through hd_pop, or is dropped. While it holds one, the
+  effective enable stays low and rises at the first edge after a cycle in which the
+  channel held none.
+* The skew applied after an enable is the SKEW value written before the ENABLE write that
+  enabled the channel.
+
+The first valid word after a core reset, and for the upper bank after its power-up, only
+loads the last sample.
+
+Power sequencing at the registers
+=================================
+
+A state change of tcf_power happens at the first core edge after a cycle in which its
+condition holds. With W the edge that enters WAKE, the bank reset is released at W + 16
+(ON), the bank's partitions run from W + 17, their first captured word is the one at
+W + 17, and hd_active of the bank rises at W + 17. When rail_good falls, the synchronizer
+sees it at the first core edge R0 after the fall, STATUS[2] falls at R1 and the state
+enters OFF at R2, with iso_en high from R2.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - Write and read of one SRAM entry in one cycle
+     - Never happens. An entry becomes readable in the cycle after its write, so port B
+       never reads the entry that port A writes in that cycle. An assertion on each
+       tcf_sram checks it.
+   * - AXI write and read of one register accepted at one cfg_clk edge
+     - The write is performed first and the read returns the new value.
+   * - AXI write and read of different registers at one edge
+     - Both are performed, each as if alone.
+   * - Overflow set and write-one-to-clear in one core cycle
+     - The flag stays set. A set in the core cycle before the access cycle is cleared, and
+       a set in the core cycle after it (A to C2) leaves the flag set.
+   * - Drops at the staging FIFO and at the queue of one channel in one cycle
+     - One pulse of ovf_pulse, and the lost flag is carried as for a single drop at each
+       point.
+   * - Pop in the cycle that isolation asserts
+     - An event popped from the upper bank at the edge where iso_en rises is taken into
+       the output stage and delivered once. From that edge on, the bank shows no head, its
+       hd_pop is held low and nothing more is popped from it. Its queued events are
+       discarded with no lost flag.
+   * - Equal timestamps
+     - Between channels, in the same or different partitions, the order is free. Within
+       a channel the order is kept, and two events of one channel never share a
+       timestamp.
+   * - SKEW written while the channel is enabled
+     - No effect on events until the channel is disabled and enabled again.
+   * - AXI access while the core domain is in reset
+     - Ready stays low and the access waits. An access whose handshake happened before
+       the reset and which is performed in reset gets SLVERR with rdata 0.
+   * - Configuration reset during a transaction
+     - A transaction whose handshake falls on the edge at which the configuration reset
+       asserts (the second cfg_clk edge at which cfg_rst_n is sampled low) is not
+       performed. An earlier one has been performed, and its response is dropped.
+
+Access in the first cycle after a reset
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - outcome of an access presented in the first cfg_clk cycle after the reset ends
+   * - core alone
+     - Ready rises at the first cfg_clk edge at or after E2, the handshake follows one
+       cfg_clk cycle later and the access completes with OKAY. Reads return reset values
+       (TIME returns the current capture time).
+   * - configuration alone
+     - With F0 the first cfg_clk edge at which cfg_rst_n is sampled high, the slave leaves
+       reset at F1, ready rises at the next cfg_clk edge, and the access completes with
+       OKAY. Register contents are those written before the reset.
+   * - both
+     - Ready rises at the first cfg_clk edge at which both the slave and the core domain
+       are out of reset, and the access completes with OKAY. Reads return reset values.

@@ -1,0 +1,833 @@
+=========================================
+Timing capture front-end: specification
+=========================================
+
+The design
+==========
+
+The front-end sits between the deserializers of a 64-channel logic analyzer and its
+deep memory controller. Every core cycle each channel delivers a word of 8 samples
+(960 MS/s at the 120 MHz core clock). The front-end finds the transitions in each word,
+stamps them with a 24-bit time in samples, queues them in SRAM and hands them to the
+memory controller as one stream of events in time order, at up to one event per cycle.
+
+It is built as four identical capture partitions (tcf_part, 16 channels each) and a top
+level (tcf_top) that merges their four streams, holds the register file and controls the
+upper bank. Partitions 2 and 3 form the upper bank on the supply VDD_UP, which the board
+switches off in the 32-channel model. The process is IHP SG13G2, and all clocks are timed
+at the slow corner (1.08 V, 125 C) with 5% OCV, hold also at the fast corner.
+
+In normal operation an event travels as follows. The channel registers its sample word at
+the partition's port, compares it with the last sample of the previous word and forms an
+event when the word holds a transition. The event waits in a short staging FIFO, is
+written into its channel's queue in SRAM, is read back into a small head buffer, and is
+released by the partition's head stage once no earlier event can still appear in that
+partition. The top picks the earliest head among the four partitions and sends it out.
+
+As an example, take a channel whose last sample was 0 and a word whose samples 0 to 7 are
+0, 0, 1, 1, 0, 0, 0, 0 (byte value 0x0C). The transitions lie before samples 2 and 4, so
+the mask is 0x14, the first edge is at f = 2 and the level before it is 0. With a capture
+time of 1000 cycles and a skew of -3 samples the timestamp is 8 * 1000 + 2 - 3 = 7999.
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - level
+     - instances
+     - estimate
+     - supply
+   * - tcf_part
+     - u_part0 to u_part3
+     - 17,000 cells and four SRAMs each (estimate)
+     - VDD (0, 1), VDD_UP (2, 3)
+   * - tcf_top
+     - one
+     - 13,000 cells of its own (estimate)
+     - VDD
+
+Both cell counts are estimates of the plan (measured: to be recorded from the first
+synthesis). The staging FIFO depth STAGE_DEPTH (2 to 6, planned 4) is the sizing
+parameter. It is set once in the RTL of tcf_part, never overridden at instantiation, and
+chosen after the first synthesis to bring the partition nearest 17,000 cells.
+
+Units of a partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - count
+     - job
+   * - tcf_channel
+     - 16
+     - Sample and valid registers, transition mask, first edge and level, timestamp, last
+       sample and its valid flag, effective enable and skew register.
+   * - tcf_bank
+     - 4
+     - The staging FIFOs of its four channels, the port A write arbiter, the four circular
+       queues, the port B read priority, the head buffers, the backlog flags and the
+       drop points that drive ovf_pulse.
+   * - tcf_sram
+     - 4
+     - Wrapper of the two-port macro RM_IHPSG13_2P_512x32_c2_bm_bist, with A_DLY and B_DLY
+       tied high and the BIST inputs tied off.
+   * - tcf_head
+     - 1
+     - Rebuilds ts[2:0], computes the watermark and the pending state, releases events in
+       time order and drives the hd_* port registers.
+
+Units of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - count
+     - job
+   * - tcf_merge
+     - 1
+     - Picks among the four heads, drives hd_pop and the two-entry output skid register.
+   * - tcf_axi_lite
+     - 1
+     - AXI4-Lite slave on cfg_clk, address decode, CTRL and WINDOW registers, the register
+       bus to the slices and the single core-cycle access pulse.
+   * - tcf_regslice
+     - 4
+     - One partition's skews, enables and sticky overflow flags, placed above that
+       partition's pin cluster.
+   * - tcf_timebase
+     - 1
+     - The 21-bit capture cycle counter, sent to every partition as cap_time.
+   * - tcf_clocks
+     - 1
+     - Divider, cfg_phase, configuration clock gate and the reset synchronizers.
+   * - tcf_power
+     - 1
+     - rail_good synchronizer, bank sequencer, bank clock gate, iso_en and bank reset.
+   * - tcf_iso_bank
+     - 2
+     - Isolation gates at every pin of u_part2 and u_part3.
+
+Clock gates, synchronizers and isolation gates stand behind cell wrappers to keep the
+cell choice in one place. tcf_clock_gate holds sg13g2_slgcp_1 (GCLK, GATE, CLK,
+SCE). tcf_sync holds two flops with an asynchronous reset. tcf_iso_low holds one
+sg13g2_and2_1 whose output is data AND NOT iso_en, kept through synthesis, and
+tcf_iso_low_bus repeats it over a bus.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 18 18
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - modes
+   * - core_clk
+     - port clk
+     - 8.333 ns
+     - 250 / 50 ps
+     - func, bank_off
+   * - cfg_clk
+     - clock gate in tcf_clocks, open every other core cycle
+     - 16.667 ns
+     - 500 / 50 ps
+     - func, bank_off
+   * - scan_clk
+     - port clk
+     - 40 ns
+     - 250 / 50 ps
+     - scan_shift
+
+cfg_clk is core_clk gated by tcf_clock_gate. Both share the root, and all paths between
+them are timed. A path from a cfg_clk register to a core_clk register, or back, is timed
+at one core period, and no timing exception is needed between them. A divider register on
+core_clk toggles every cycle and opens the gate every other cycle. cfg_phase is a core_clk
+register, brought out to a port, that is high in the core cycle before each cfg_clk rising
+edge. A core edge that follows a cycle with cfg_phase high is therefore a cfg_clk edge.
+
+The divider, cfg_phase and the gate enable are cleared only while both rst_n and cfg_rst_n
+are low, and the gate is closed in that state. Neither reset alone stops or shifts
+cfg_clk.
+
+The bank clock of u_part2 and u_part3 is core_clk through the bank clock gate of
+tcf_power. It is a gated copy of core_clk, not a clock of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - mode
+     - levels
+     - conditions
+   * - func
+     - both
+     - All rails on, scan_en and test_mode low.
+   * - bank_off
+     - top
+     - VDD_UP off, iso_en high, the bank clock stopped and the bank's outputs clamped.
+   * - scan_shift
+     - both
+     - All rails on, scan_en and test_mode high, clk at 40 ns.
+
+Resets
+======
+
+There are three resets. Each is asserted in the logic through a register. A domain's
+registers therefore never clear in the middle of a transfer with the other domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - reset
+     - port
+     - clock
+     - clears
+   * - core
+     - rst_n
+     - core_clk
+     - Partitions, queues, merge and output, time base, overflow flags, all register
+       contents (CTRL, WINDOW, ENABLE, SKEW) and the bank sequencer.
+   * - configuration
+     - cfg_rst_n
+     - cfg_clk
+     - The AXI slave and its transaction state, nothing else.
+   * - bank
+     - none (tcf_power)
+     - core_clk
+     - u_part2 and u_part3.
+
+Core reset alone
+----------------
+
+rst_n passes a two-stage synchronizer on core_clk. Its flops are cleared asynchronously
+only while both resets are low. When rst_n falls alone and is first sampled low at core
+edge G0, the synchronizer output falls at G1. The core registers take their last normal
+values at G1 and are cleared right after it through their asynchronous reset. A
+configuration access in progress therefore never sees a register clear between two core
+edges.
+
+The core reset clears everything in the core domain, including tcf_power, which returns
+to OFF with the upper bank isolated. cfg_clk, cfg_phase and the AXI slave keep running.
+The slave holds its ready outputs low while the core domain is in reset and still delivers
+the responses it owes. An access performed while the core domain is in reset gets SLVERR
+("Timing capture front-end: interface", section AXI behaviour).
+
+Release is synchronous too. Let E0 be the first rising clk edge at which rst_n is sampled
+high (rst_n rises away from a clock edge). The synchronizer output rises at E1, and the
+core registers run from E2. The sample ports capture from E2 on, and the word captured at
+E2 is the first word after reset. The event port shows evt_valid low until the first
+event. The AXI slave can raise its ready outputs at the first cfg_clk edge at or after E2.
+
+Configuration reset alone
+-------------------------
+
+cfg_rst_n passes a two-stage synchronizer clocked by cfg_clk, whose flops are also cleared
+asynchronously only while both resets are low. When cfg_rst_n is first sampled low at
+cfg_clk edge F0, the reset asserts at F1 and clears the AXI slave right after it. A
+transaction whose handshake falls on F1 is not performed. A transaction whose handshake
+came earlier has been performed, and its response is dropped.
+
+Capture, queues, merge, the time base and the registers keep running, because the window
+and the enables govern events that are already in flight. When cfg_rst_n is first sampled
+high at cfg_clk edge F0, the slave leaves reset at F1 and can raise its ready outputs at
+the next cfg_clk edge.
+
+Both resets
+-----------
+
+While both resets are low, the registers of both domains, the synchronizers, the divider
+and cfg_phase are cleared asynchronously and the configuration clock gate is closed. The
+release of this joint clear passes a two-stage synchronizer on core_clk, after which the
+divider runs and each domain leaves reset through its own synchronizer as above. The two
+resets can be released in either order, while clk runs.
+
+Bank reset
+----------
+
+tcf_power asserts the bank reset in the OFF and WAKE states and releases it at the edge
+that enters ON (see Power and isolation). The bank's partitions run from the edge after
+that. In test_mode the bank reset follows the core reset.
+
+Test mode
+---------
+
+With test_mode high the internal resets follow rst_n and cfg_rst_n directly, bypassing the
+synchronizers, and the clock gates take scan_en on their SCE input.
+
+Capture
+=======
+
+Sample format and events
+------------------------
+
+Sample bit smp_data[8c+i] is sample i of local channel c, and sample 0 is the earliest.
+smp_valid covers all 16 channels of a partition. An invalid word changes nothing.
+
+Each channel keeps the last sample of its last valid word and a flag that says such a
+sample exists. The core reset, and for u_part2 and u_part3 the bank reset, clears the
+flag. Each valid word updates the last sample, whether the channel is enabled or not.
+
+For a valid word with samples s[0] to s[7] and stored last sample p:
+
+* mask[i] = s[i] XOR s[i-1], with s[-1] = p,
+* f is the index of the lowest set bit of the mask (the first edge),
+* level is the value before the first edge, that is NOT s[f].
+
+A word makes an event only if it is valid, its mask is not zero, the last-sample flag was
+set and the channel's effective enable is high. The first valid word after a reset only
+loads the last sample and makes no event. A channel that idles high therefore reports no
+false edge after a reset or a bank power-up.
+
+Effective enable and skew
+-------------------------
+
+Each channel has a signed 8-bit skew (plus or minus 128 samples, 133 ns) and an enable
+from the register file. A skew must not meet events formed with another skew, and the
+channel therefore works with an effective enable and its own skew register:
+
+* When the enable falls, the effective enable falls at once.
+* The skew register loads cfg_skew only while the effective enable is low and the channel
+  holds no event anywhere in the partition (pipeline, staging FIFO, queue, head buffer or
+  head stage).
+* The effective enable rises only when the enable is high and the channel holds no event.
+  The skew register loads in that same cycle.
+
+A disable followed by an enable therefore always applies the current skew to the first
+event after the enable. A skew written while the channel is enabled takes effect at the
+next disable and enable. Words that arrive while the effective enable is low make no event
+but update the last sample. The exact cycles are given in "Timing capture front-end:
+interface", section Enables and skews.
+
+Capture time and timestamps
+---------------------------
+
+tcf_timebase counts core cycles in 21 bits, wraps, and is cleared by the core reset. Its
+value reaches all partitions as cap_time, and a word is stamped with the time of the edge
+that captures it, whatever its partition's history. With E0 as defined under Resets, the
+word presented at smpP_data and captured at rising edge E(2+k), k >= 0, has capture time k
+mod 2^21. The words at E0 and E1 are ignored, because the port is still in reset.
+
+The timestamp is
+
+   ts = 8 * cap_time + f + sign_extend(skew), modulo 2^24.
+
+Because 8 * 2^21 = 2^24, the timestamp wraps together with the time base, every
+2^21 cycles (17.5 ms).
+
+Staging, queues and banks
+=========================
+
+Each event enters its channel's staging FIFO of STAGE_DEPTH entries. Bank b serves local
+channels 4b to 4b+3 with one tcf_sram. Port A writes one event per cycle, chosen
+round-robin among the bank's four staging FIFOs, into that channel's circular queue of 128
+entries at address {channel[1:0], index[6:0]}. No event waits in staging more than 4 *
+STAGE_DEPTH cycles.
+
+The 32-bit queue word is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 20:0
+     - ts[23:3]
+   * - 28:21
+     - mask[7:0]
+   * - 29
+     - level
+   * - 30
+     - lost
+   * - 31
+     - unused, written 0
+
+The low three timestamp bits are not stored. The head stage rebuilds them as
+ts[2:0] = (f + skew[2:0]) mod 8, with f taken from the mask. This is exact because the
+skew register cannot change while the channel holds events.
+
+Port B reads one event per cycle into a channel's head buffer of at least three entries,
+reads in flight counted. Channels whose head buffer is empty (reads in flight counted) go
+first, then round-robin among channels with a free slot and unread events. An entry is
+never read in the cycle it is written, because the macro resolves no conflict between its
+ports. The read data is registered at the macro's pins with no logic in between.
+
+Head stage and watermark
+========================
+
+The head stage releases a partition's events in time order, and only when no earlier
+event can still appear in that partition. The bound it uses is the watermark.
+
+L is the partition's latency bound in cycles from the sample register to the event
+standing in its channel's head buffer. It includes the channel pipeline, the staging wait
+(at most 4 * STAGE_DEPTH), the queue write, and the read into the head buffer with the
+priority above, which is bounded while the buffer has room. The RTL computes L from
+STAGE_DEPTH in one place. At STAGE_DEPTH = 4 it comes to about 30 cycles (estimate, the
+RTL states the exact value).
+
+The live watermark is
+
+   wm_live = 8 * cap_time - 8 * L - window_eff, modulo 2^24,
+
+where window_eff follows cfg_window at once when it rises, and only L cycles after it
+falls. A counter restarted by each decrease is enough, because a later change is always
+safe. With all enabled skews no lower than -cfg_window, no event that the partition shows
+later is earlier than wm_live.
+
+An event whose queue was written while its head buffer had a free slot reaches the buffer
+within L and needs no further care. The others are tracked by a backlog flag per channel,
+set when an unread event exists while the buffer has no free slot and cleared when no
+unread event is left. A channel is pending when its head buffer is empty (reads in flight
+counted as not shown) and its backlog flag is set. A pending channel may hold an event
+that is earlier than wm_live, so:
+
+* While any channel is pending, nothing is released.
+* Released events are offered in time order, and an event is released only when it is not
+  later than wm_live.
+* The hold register takes the timestamp of each released event. It follows wm_live in
+  every cycle in which no channel is pending and no released event waits in the head
+  stage.
+* hd_wm is the hold register while any channel is pending, and wm_live otherwise.
+
+Because the hold register follows wm_live whenever the partition is idle, hd_wm never
+falls 2^23 samples behind the live time during a long quiet period.
+
+hd_valid and hd_data show the earliest released event. hd_pop, which the top raises in the
+same cycle as its pick, loads the next one at the next edge. One event per cycle can thus
+leave a partition. The head stage keeps the successor ready in the cycle it is needed, for
+example as four bank groups that each keep a precomputed successor. hd_active rises one
+cycle after the partition's reset ends. Every output of tcf_part comes straight from a
+register with an asynchronous active-low reset whose reset value is 0.
+
+Merge and ordering
+==================
+
+Timestamps compare modulo 2^24. a is later than b when (a - b) mod 2^24 lies in 1 to
+2^23 - 1, and earlier when b is later than a. Two timestamps that are neither count as
+equal.
+
+Among the active partitions (hd_active high) with a valid head, the merge takes the
+earliest, ties going to the lower partition. It emits that event when every other active
+partition either offers a head or shows an hd_wm not earlier than it. By the pick, a head
+offered elsewhere is never earlier, and an equal one comes from a higher partition. The
+pick and hd_pop close in one cycle, from the partitions' head port registers to their head
+registers. The output stage is a two-entry skid register. evt_ready drives its load and
+skid select directly, and only its registered has-room flag enters the pick. The block
+delivers one event per cycle while evt_ready stays high.
+
+Events with equal timestamps from different channels leave in any order. Within a channel
+the order is kept, and two events of one channel never have equal timestamps.
+
+Long evt_ready stall
+--------------------
+
+While evt_ready is low, capture goes on. The queues fill, then drop events, which sets the
+overflow flags and marks the next accepted event of each channel as lost. The order holds
+while every live timestamp lies within 2^23 samples of the watermarks. After a stall
+longer than 2^20 core cycles (8.7 ms) the order of the events queued during it is not
+defined until the queues have drained once. Each event is still delivered at most once and
+with correct fields.
+
+Overflow and lost events
+========================
+
+Events are dropped at two points: at the staging FIFO when it is full, and at port A when
+the channel's queue is full. Each drop pulses ovf_pulse[c] for one cycle (one pulse per
+cycle, even if both points drop in the same cycle). The top sets the channel's sticky flag
+in OVF_LO or OVF_HI. The next event of that channel that is accepted at the point of the
+drop carries lost = 1. An event therefore carries lost = 1 exactly when events of its
+channel were dropped after the channel's previous delivered event and before it.
+
+A write of ones clears flags with a single core-cycle pulse. A set and a clear in the same
+core cycle leave the flag set.
+
+When the upper bank turns off, its queued events are discarded with no lost flag, the
+overflow flags in the top keep their values, and the bank's channels start afresh at
+power-up.
+
+Register file
+=============
+
+The register file is reached through AXI4-Lite on cfg_clk. All registers live in the
+core domain and is written by a single core-cycle pulse. All contents are cleared by the
+core reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 12 52
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - CTRL
+     - RW
+     - bank_en, the upper bank's power request
+   * - 0x004
+     - STATUS
+     - RO
+     - bank state and synchronized rail_good
+   * - 0x008
+     - WINDOW
+     - RW
+     - cfg_window in samples
+   * - 0x00C
+     - TIME
+     - RO
+     - cap_time
+   * - 0x010, 0x014
+     - ENABLE_LO, ENABLE_HI
+     - RW
+     - channel enables
+   * - 0x020, 0x024
+     - OVF_LO, OVF_HI
+     - R/W1C
+     - sticky overflow flags
+   * - 0x100 to 0x13C
+     - SKEW0 to SKEW15
+     - RW
+     - signed 8-bit skews, four channels a word
+
+Fields, reset values and the AXI behaviour are given in "Timing capture front-end:
+interface". CTRL and WINDOW
+are held in tcf_axi_lite. Each tcf_regslice holds its partition's 16 skews, 16 enables and
+16 overflow flags, and feeds cfg_skew[127:0] and cfg_enable[15:0] to the partition.
+cfg_window and cap_time go to all partitions. The slave reaches the slices through a
+register bus that carries the word address, write data, byte strobes, the write pulse and
+the read data.
+
+Power and isolation
+===================
+
+u_part2 and u_part3 form the power domain of the upper bank on VDD_UP. Everything else,
+the top's cells in the east half included, is on VDD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 14 48
+
+   * - state
+     - iso_en
+     - bank clock
+     - bank reset
+     - left when
+   * - OFF
+     - 1
+     - stopped
+     - asserted
+     - bank_en and the synchronized rail_good are high (to WAKE)
+   * - WAKE
+     - 0
+     - running
+     - asserted
+     - 16 cycles have passed (to ON), or bank_en is cleared or rail_good is low (to OFF)
+   * - ON
+     - 0
+     - running
+     - released
+     - bank_en is cleared or rail_good is low (to OFF)
+
+OFF is the state after the core reset. rail_good passes a two-stage synchronizer, and the
+state, iso_en, the clock gate enable and the bank reset come from registers. Isolation
+therefore follows a fall of rail_good within three core cycles. This is why "Timing
+capture front-end: integration notes", section Power sequencing, requires rail_good to
+fall at least four core cycles before VDD_UP leaves its range (1.08 V). test_mode forces
+iso_en low, the bank clock on and the bank reset to the core reset.
+
+tcf_iso_bank gates each pin of an upper partition. Each output (hd_*, ovf_pulse, scan_out)
+passes an AND with NOT iso_en and clamps to 0, which is the reset value of the register
+behind it. The merge then sees the bank as absent (hd_active and hd_valid low). Each input
+(smp_data, smp_valid, cfg_*, cap_time, hd_pop, scan_en, scan_in and rst_n) is held low,
+and the clock is stopped by its gate. The gates are instantiated in the top's RTL through
+the wrappers, placed at the bank's pins and powered from VDD.
+
+The UPF states the two domains, the supply ports and nets (VDD, VDD_UP, VSS), the power
+states (all on, and upper bank off) and two isolation strategies, one for the bank's
+outputs and one for its inputs, both with clamp value 0, location parent, VDD and VSS as
+isolation supplies and iso_en as the isolation signal with high sense. It names the
+instantiated gates. The terms follow "Low Power Verification of Data Manipulation IP using
+UPF Methodology", section 2.4 (Isolation Strategies), and "PA-APIs: Looking beyond power
+intent specification formats", section IX (Examples). The rule that each clamp equals the
+reset value behind it is the check listed in section III of the latter.
+
+Scan
+====
+
+All flops are scan flops, and all clock gates take scan_en on SCE. A partition has four
+chains (scan_in[3:0], scan_out[3:0]), declared in its RTL with scan_out tied low and
+stitched in layout by location. The top has twenty chains. Bits 4P+3 to 4P go to and come
+from u_partP, through the isolation of the upper bank, and bits 19 to 16 are the top's own
+chains, also tied low in RTL and stitched in layout. Each chain must end at a flop whose
+reset value is 0, because the clamp of scan_out must equal its reset value. The stitching
+balances the chains of a level to within one flop. Chain lengths follow from the flop
+counts (measured: to be recorded from the first synthesis).
+
+Shift runs at 25 MHz with all rails on, scan_en and test_mode high and both resets held
+high.
+
+Floorplan
+=========
+
+The die is a 6:1 rectangle, front-end to the south and memory controller to the north. The
+four partitions stand in a row, u_part0 at the west end, with plain 20 um channels between
+them. The top's logic lies in a north strip and a south strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - item
+     - first estimate
+     - set by
+   * - die
+     - 6,210 by 1,035 um
+     - 6:1, row width and strip heights
+   * - partition
+     - about 1,540 by 930 um
+     - four SRAMs and 52% utilization
+   * - channels between partitions
+     - 20 um
+     - within 20 um
+   * - north strip
+     - 60 um
+     - top's logic at 56% and the worst cut (see below)
+   * - south strip
+     - 15 um
+     - sample buffers and input isolation
+
+The die, the partition's aspect and the strip heights are derived together from the first
+synthesis (measured: to be recorded from the first synthesis), because with the 6:1 shape
+and the partitions in a row the partition's width sets the height left for the strips.
+Note that the first estimates do not yet close: four partitions of 1,540 um and three
+channels make 6,220 um. Either the partition narrows to about 1,530 um or the die widens
+to about 6,240 um. Utilization is standard-cell area over core area less macro footprints.
+For the top it is counted over the north strip, where its logic is placed.
+
+Partition
+---------
+
+Two banks lie along the partition's south edge, placed MX with their pins facing north,
+with a gap of about 150 um between them for the 129 sample pins. Two banks lie along its
+north edge, placed R0 with their pins facing south, abutted and pushed west to leave the
+north pin cluster in the remaining 169 um at the east end. The cluster holds 265 pins
+(head 65, configuration 173, status 16, clock, reset and test 11), one every 0.64 um,
+which the vertical layers Metal2 and Metal4 (0.42 um tracks) hold with room. Logic fills
+the band of about 490 um between the pairs (930 - 2 * 219.77 um). Each channel is placed
+near its bank's pins and the head stage at the pin cluster.
+
+u_part0 and u_part1 are placed R0, and u_part2 and u_part3 MY. The pin clusters then face
+the merge at the middle and the farthest head travels about 1.7 mm instead of about
+2.5 mm.
+
+Top strips
+----------
+
+The north strip holds the merge at the middle together with the time base, tcf_clocks and
+the event, clock and reset pins. The AXI slave sits at the west end next to the AXI pins,
+each register slice above its partition's pin cluster, and the sequencer and the output
+isolation of the upper bank over the east half, next to the rail_good pin. The south strip
+holds the sample buffers under each partition's sample gap and the upper bank's input
+isolation. The 129 isolation gates of one upper partition (sg13g2_and2_1, 9.1 um² each)
+take about 1,170 um², about half of the 150 by 15 um area under its sample gap.
+
+Layers and power grid
+---------------------
+
+Partitions route Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1, with VDD
+and VSS pins on TopMetal1. The Metal5 straps cross the SRAMs' Metal4 supply pins. The top
+routes up to TopMetal1 and runs TopMetal2 straps across the die, fed at five taps per rail
+on the north edge. VDD and VSS taps are spread over the whole width, and VDD_UP taps over
+the east half only. VDD_UP straps cover the east half, interleaved there with VDD and VSS,
+and VDD reaches the top's cells in the east half through the north strip and the channels.
+
+Sizes and margins
+=================
+
+SRAM read
+---------
+
+The read data is registered at the macro's pins, and the whole core period is available
+from B_CLK to the DOUT register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - ns
+   * - core period
+     - 8.333
+   * - setup uncertainty
+     - -0.25
+   * - clock to B_DOUT, slow corner, clock slew up to 0.11 ns and load up to 10 fF
+       (Liberty)
+     - -6.62
+   * - OCV, 5% of the access
+     - -0.33
+   * - setup of the scan flop at DOUT, slow corner (Liberty, about)
+     - -0.30
+   * - left for wire and clock skew between B_CLK and the register
+     - 0.83
+
+The access grows to 6.86 ns at a 0.6 ns clock slew and 64 fF load, which would leave only
+0.58 ns. The layout must therefore keep the macro's clock slew and the DOUT load within
+the limits in the table. This path is the partition's tightest (slack measured: to be
+recorded from the first partition placement).
+
+Merge loop
+----------
+
+The loop runs from a partition's head port register, about 1.7 mm to the merge on Metal3
+and Metal5 with repeaters, through the four-way modulo compare and the pick, and back as
+hd_pop to the head registers. It is estimated at about 5.9 ns. The core period less the
+uncertainty leaves 8.333 - 0.25 = 8.08 ns, and 5% OCV on the path takes about 0.30 ns, so
+the margin is about 1.9 ns (estimate, measured: to be recorded from the first top
+placement).
+
+Port budgets
+------------
+
+Each budget is the period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - path
+     - external
+     - clock
+     - left inside the block
+   * - samples to the partition's port register
+     - 3.3 ns
+     - core_clk
+     - 8.333 - 3.3 - 0.25 = 4.78 ns
+   * - event output register to pin
+     - 4.2 ns
+     - core_clk
+     - 8.333 - 4.2 - 0.25 = 3.88 ns
+   * - evt_ready to the skid's load and select
+     - 4.2 ns
+     - core_clk
+     - 3.88 ns
+   * - cfg_phase register to pin
+     - 4.2 ns
+     - core_clk
+     - 3.88 ns
+   * - AXI pins to and from their registers
+     - 7.5 ns
+     - cfg_clk
+     - 16.667 - 7.5 - 0.5 = 8.67 ns
+   * - scan_in and scan_out
+     - 10 ns
+     - scan_clk
+     - 40 - 10 - 0.25 = 29.75 ns
+
+The budgets at tcf_part's ports are given in "Timing capture front-end: interface",
+section Partition ports.
+
+IR drop
+-------
+
+The limit is 2% of each rail (VDD, VDD_UP and VSS) at 1.25 times the peak workload. Static
+drop is linear in current, and this is 2% / 1.25 = 1.6% at peak. The drops of the two
+levels add, and the share is 0.6% for the partition and 1.0% for the top (0.6% + 1.0% =
+1.6%). Peak is the workload with every channel toggling each sample while the queues fill
+and evt_ready stays high.
+
+Queue fill time
+---------------
+
+In the peak workload each partition is offered 16 events per cycle, writes 4 (one per
+bank) and delivers 0.25 on average, since one event per cycle leaves the block. A bank's
+512 entries thus fill at 1 - 0.25 / 4 = 0.94 entries per cycle, which takes about 550
+cycles (4.6 us). The power window is that fill, from the first queue write to the first
+drop at a full queue. The workload run prints its bounds as FIGUREs for the power
+settings, so that the peak is not averaged over a long run in which little is written.
+
+Head buffer depth
+-----------------
+
+A head buffer slot turns over in three cycles: a freed slot is addressed in cycle k, the
+macro samples the address at the edge ending k, and its output is registered at the edge
+ending k + 1. The buffer loads at the edge ending k + 2 and the slot holds an event again
+in cycle k + 3. For one channel to deliver one event per cycle, three slots must be in
+circulation, and each head buffer has at least three entries, reads in flight counted.
+With two entries a lone saturated channel would deliver two events in three cycles and
+then drop a third of its events.
+
+North strip at the worst cut
+----------------------------
+
+The east-west wires of the top run on Metal3 and Metal5 in the north strip. The worst cut
+is at the west edge of u_part1's pin cluster, and the mirror cut at the east edge of
+u_part2's cluster carries about the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - wires crossing
+     - count
+     - note
+   * - head bus of u_part0
+     - 65
+     - hd_valid, hd_data 38, hd_wm 24, hd_active, hd_pop
+   * - register bus
+     - 79
+     - word address 10, write data 32, byte strobes 4, write pulse 1, read data 32
+       (estimate until the RTL)
+   * - cap_time
+     - 21
+     - from the time base at the middle
+   * - cfg_window
+     - 8
+     - from the AXI slave to partitions 1 to 3
+   * - bank control and status
+     - 4
+     - bank_en, bank state, rail_good
+   * - clock, resets and scan
+     - 10
+     - estimate
+   * - through wires
+     - 187
+     -
+   * - slice 1's configuration bus placed west of the cluster
+     - about 80
+     - of cfg_skew 128 and cfg_enable 16 (estimate)
+   * - total
+     - about 270
+     -
+
+The slice holds 160 scan flops (about 10,200 um²) and its decode. At 56% in a 60 um strip
+it spans about 400 um against the cluster's 169 um, and about 80 of its 144 configuration
+wires reach the cluster from the west (estimate). The router's horizontal tracks on Metal3
+and Metal5 have a 0.48 um pitch. A strip of height h offers 2 * h / 0.48 tracks, which
+is 250 at 60 um. At 70% track use the count of about 270 needs about 90 um.
+
+The first estimate of the north strip is therefore short for the wires. A 90 um strip fits
+the first die height with no edge margin (930 + 90 + 15 = 1,035 um) but would put the
+top's logic near 37% over the whole strip. The first synthesis decides between counting
+the top's utilization over the regions where its logic is placed, with routing-only
+stretches between them, and cutting wires at the cut. The floorplan record gives the
+worst-cut count, and the global route of the first top placement gives the overflow
+(measured: to be recorded from the first synthesis).
+
+Partition area
+--------------
+
+The four macros take 4 * 685.49 * 219.77 = 602,600 um², 42% of a 1,540 by 930 um partition.
+At 52% over the remaining 829,600 um² the partition holds about 431,000 um² of cells, about
+25 um² a cell for 17,000 cells, which suits a design that is about one third scan flops
+(estimate).
