@@ -455,7 +455,7 @@ Ordering holds for an enabled channel only while its skew is not below -WINDOW. 
 therefore raises WINDOW before it enables a channel with a more negative skew, and lowers
 WINDOW only after such channels are disabled.
 
-TIME returns k when its read data are taken at edge E(2+k) (the edge C2 below), that is,
+TIME returns k when its read data are taken at edge E(2+k) (the edge A2 below), that is,
 the capture time of a word captured at the same edge.
 
 STATUS[2] follows rail_good two to three core cycles later.
@@ -489,8 +489,9 @@ bit are both high. A write with wstrb 0 changes nothing and gets OKAY.
 Timing of a configuration access
 ================================
 
-A cfg_clk cycle holds two core cycles, and cfg_phase is high in the second. The edges of
-an access are named C0, C1 and C2 (cfg_clk edges) and A (the core edge between C1 and C2).
+A cfg_clk cycle holds two core cycles, and cfg_phase is high in the second. The cfg_clk
+edges of an access are named C0 to C3, and A1 and A2 are the core edges that fall midway
+between C1 and C2 and between C2 and C3.
 
 .. list-table::
    :header-rows: 1
@@ -501,24 +502,28 @@ an access are named C0, C1 and C2 (cfg_clk edges) and A (the core edge between C
    * - C0
      - The slave sees the valid signals and raises awready and wready, or arready.
    * - C1
-     - Handshake. The slave takes address, data and strobes, and lowers ready. The access
-       pulse is high for the single core cycle from C1 to A.
-   * - A
-     - Access edge. The written bytes take effect, and flags with a write of one clear.
+     - Handshake. The slave takes address, data and strobes, and lowers ready.
+   * - A1
+     - The write pulse starts. It is high for the single core cycle from A1 to C2.
    * - C2
-     - bvalid rises with bresp. rvalid rises with rdata, which are the register contents
-       in the core cycle from A to C2.
+     - The written bytes take effect, and flags with a write of one clear. bvalid rises
+       with bresp. The read pulse starts and is high for the core cycle from C2 to A2.
+   * - A2
+     - The read data are taken: the register contents in the core cycle from C2 to A2.
+   * - C3
+     - rvalid rises with rdata and rresp.
 
-If the core domain is in reset in either core cycle between C1 and C2, the response is
-SLVERR with rdata 0, and a write has no lasting effect because the reset clears the
-register. With bready and rready held high, the slave completes one write and one read
-every two cfg_clk cycles.
+A write gets SLVERR when the core domain is in reset in the core cycle from A1 to C2, and
+a read gets SLVERR, with rdata 0, when it is in reset in the core cycle from C2 to A2. A
+write and a read accepted at the same edge C1 therefore see the write first. With bready
+and rready held high, a new write is accepted every four cfg_clk cycles and a new read
+every five.
 
 Enables and skews
 =================
 
 The rules of the effective enable are stated in the specification. At the ports they give
-these cycles, with A the access edge of the ENABLE or SKEW write:
+these cycles, with A the edge C2 at which the ENABLE or SKEW write takes effect:
 
 * cfg_enable and cfg_skew change at A and are taken into the partition's port registers
   at A + 1.
@@ -564,8 +569,9 @@ Where requests meet
    * - AXI write and read of different registers at one edge
      - Both are performed, each as if alone.
    * - Overflow set and write-one-to-clear in one core cycle
-     - The flag stays set. A set in the core cycle before the access cycle is cleared, and
-       a set in the core cycle after it (A to C2) leaves the flag set.
+     - The flag stays set. The clear acts in the core cycle of the write pulse (A1 to C2):
+       a set in an earlier core cycle is cleared, and a set in that cycle or later leaves
+       the flag set.
    * - Drops at the staging FIFO and at the queue of one channel in one cycle
      - One pulse of ovf_pulse, and the lost flag is carried as for a single drop at each
        point.

@@ -1,0 +1,83 @@
+// Configuration clock divider and gate, reset synchronizers
+//
+// The divider and cfg_phase run on the core clock and are cleared only while both
+// resets are low, so that neither reset alone stops or shifts cfg_clk. Each reset on
+// its own is asserted and released synchronously, the core reset two core edges
+// after rst_n changes and the configuration reset two cfg_clk edges after cfg_rst_n.
+module tcf_clocks (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic cfg_rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  output logic cfg_clk,
+  output logic cfg_phase,
+  output logic phase,
+  output logic core_rst_n,
+  output logic cfg_domain_rst_n
+);
+
+  logic joint_clear_n;
+  logic joint_sync_n;
+  logic joint_rst_n;
+  logic core_sync_n;
+  logic cfg_sync_n;
+  logic divider;
+  logic gate_test;
+
+  // joint clear of both resets
+  assign joint_clear_n = rst_n | cfg_rst_n;
+
+  tcf_sync u_joint_sync (
+    .clk(clk),
+    .clear_n(joint_clear_n),
+    .d(1'b1),
+    .q(joint_sync_n)
+  );
+
+  assign joint_rst_n = test_mode ? joint_clear_n : joint_sync_n;
+
+  // divider and phase
+  always_ff @(posedge clk or negedge joint_rst_n) begin
+    if (!joint_rst_n) begin
+      divider <= 1'b0;
+      cfg_phase <= 1'b0;
+    end else begin
+      divider <= ~divider;
+      cfg_phase <= ~divider;
+    end
+  end
+
+  assign phase = divider;
+
+  // configuration clock gate
+  assign gate_test = test_mode & scan_en;
+
+  tcf_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(divider),
+    .test_enable(gate_test),
+    .gated_clk(cfg_clk)
+  );
+
+  // core reset
+  tcf_sync u_core_sync (
+    .clk(clk),
+    .clear_n(joint_clear_n),
+    .d(rst_n),
+    .q(core_sync_n)
+  );
+
+  assign core_rst_n = test_mode ? rst_n : core_sync_n;
+
+  // configuration reset
+  tcf_sync u_cfg_sync (
+    .clk(cfg_clk),
+    .clear_n(joint_clear_n),
+    .d(cfg_rst_n),
+    .q(cfg_sync_n)
+  );
+
+  assign cfg_domain_rst_n = test_mode ? cfg_rst_n : cfg_sync_n;
+
+endmodule

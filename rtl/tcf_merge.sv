@@ -1,0 +1,143 @@
+// Time-ordered merge of the four partition heads
+//
+// All six pairwise timestamp compares and the twelve head-against-watermark compares
+// run in parallel on the partitions' head port registers. A two-round pick over the
+// pairwise results (0 against 1, 2 against 3, then the two winners) always names one
+// valid head, ties to the lower partition, and the head is popped in the same cycle
+// when every other active partition either offers a head or shows a watermark that
+// is not earlier. The event then enters a two-entry output stage whose registered
+// has-room flag is the only part of it that the pick sees.
+module tcf_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       hd_valid,
+  input  logic [3:0][37:0] hd_data,
+  input  logic [3:0][23:0] hd_wm,
+  input  logic [3:0]       hd_active,
+  output logic [3:0]       hd_pop,
+  output logic             evt_valid,
+  output logic [39:0]      evt_data,
+  input  logic             evt_ready
+);
+
+  // a is later than b when (a - b) mod 2^24 lies in 1 .. 2^23 - 1
+  function automatic logic later(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] difference;
+    difference = a - b;
+    return !difference[23] && (a != b);
+  endfunction
+
+  logic [3:0]        offer;
+  logic [3:0][23:0]  stamp;
+  logic              later_01;
+  logic              later_02;
+  logic              later_03;
+  logic              later_12;
+  logic              later_13;
+  logic              later_23;
+  logic [3:0][3:0]   wm_clear;
+  logic [3:0]        others_clear;
+  logic              low_valid;
+  logic              high_valid;
+  logic              low_takes_one;
+  logic              high_takes_three;
+  logic              low_later;
+  logic              take_high;
+  logic [3:0]        win;
+  logic              has_room;
+  logic [39:0]       incoming_data;
+  logic              incoming_valid;
+  logic              load_out;
+  logic              skid_valid;
+  logic [39:0]       skid_data;
+
+  // heads
+  assign offer = hd_valid & hd_active;
+
+  for (genvar p = 0; p < 4; p++) begin : g_stamp
+    assign stamp[p] = hd_data[p][23:0];
+  end
+
+  // pairwise compares
+  assign later_01 = later(stamp[0], stamp[1]);
+  assign later_02 = later(stamp[0], stamp[2]);
+  assign later_03 = later(stamp[0], stamp[3]);
+  assign later_12 = later(stamp[1], stamp[2]);
+  assign later_13 = later(stamp[1], stamp[3]);
+  assign later_23 = later(stamp[2], stamp[3]);
+
+  // watermark compares: q does not hold back p's head
+  for (genvar p = 0; p < 4; p++) begin : g_head
+    for (genvar q = 0; q < 4; q++) begin : g_other
+      if (p == q) begin : g_self
+        assign wm_clear[p][q] = 1'b1;
+      end else begin : g_cross
+        assign wm_clear[p][q] = offer[q] | ~hd_active[q] | ~later(stamp[p], hd_wm[q]);
+      end
+    end
+    assign others_clear[p] = &wm_clear[p];
+  end
+
+  // two-round pick
+  assign low_valid = offer[0] | offer[1];
+  assign high_valid = offer[2] | offer[3];
+  assign low_takes_one = offer[1] & (~offer[0] | later_01);
+  assign high_takes_three = offer[3] & (~offer[2] | later_23);
+
+  always_comb begin
+    case ({low_takes_one, high_takes_three})
+      2'b00: low_later = later_02;
+      2'b01: low_later = later_03;
+      2'b10: low_later = later_12;
+      default: low_later = later_13;
+    endcase
+  end
+
+  assign take_high = high_valid & (~low_valid | low_later);
+  assign win[0] = ~take_high & low_valid & ~low_takes_one;
+  assign win[1] = ~take_high & low_takes_one;
+  assign win[2] = take_high & ~high_takes_three;
+  assign win[3] = take_high & high_takes_three;
+
+  assign hd_pop = win & others_clear & {4{has_room}};
+
+  // picked event with the partition number in the channel field
+  always_comb begin
+    incoming_data = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (win[p]) begin
+        incoming_data = incoming_data | {hd_data[p][37:36], p[1:0], hd_data[p][35:0]};
+      end
+    end
+  end
+
+  assign incoming_valid = |hd_pop;
+
+  // output stage
+  assign has_room = ~skid_valid;
+  assign load_out = ~evt_valid | evt_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_valid <= 1'b0;
+      evt_data <= '0;
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+    end else begin
+      if (load_out) begin
+        evt_valid <= skid_valid | incoming_valid;
+        evt_data <= skid_valid ? skid_data : incoming_data;
+      end
+      skid_valid <= ~load_out & (skid_valid | incoming_valid);
+      if (!skid_valid) begin
+        skid_data <= incoming_data;
+      end
+    end
+  end
+
+  // checks
+  pop_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(hd_pop));
+  pop_offered: assert property (@(posedge clk) disable iff (!rst_n) (hd_pop & ~offer) == 4'd0);
+  pop_with_room: assert property (@(posedge clk) disable iff (!rst_n) !(incoming_valid && skid_valid));
+
+endmodule
