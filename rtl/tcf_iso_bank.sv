@@ -1,6 +1,10 @@
 // Isolation gates at the pins of one upper bank partition, every clamp 0
+//
+// The sample inputs take their enable from the south copy of the isolation register
+// and every other pin from the north copy, so that neither enable crosses the partition.
 module tcf_iso_bank (
-  input  logic          iso_en,
+  input  logic          iso_north_n,
+  input  logic          iso_south_n,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic [3:0]    scan_in,
@@ -38,14 +42,14 @@ module tcf_iso_bank (
   // reset
   tcf_iso_low u_bank_rst_n (
     .data(rst_n),
-    .iso_en(iso_en),
+    .iso_n(iso_north_n),
     .out(bank_rst_n)
   );
 
   // scan enable
   tcf_iso_low u_bank_scan_en (
     .data(scan_en),
-    .iso_en(iso_en),
+    .iso_n(iso_north_n),
     .out(bank_scan_en)
   );
 
@@ -53,7 +57,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 4; i++) begin : g_bank_scan_in
     tcf_iso_low u_gate (
       .data(scan_in[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(bank_scan_in[i])
     );
   end
@@ -62,7 +66,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 128; i++) begin : g_bank_smp_data
     tcf_iso_low u_gate (
       .data(smp_data[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_south_n),
       .out(bank_smp_data[i])
     );
   end
@@ -70,7 +74,7 @@ module tcf_iso_bank (
   // sample valid
   tcf_iso_low u_bank_smp_valid (
     .data(smp_valid),
-    .iso_en(iso_en),
+    .iso_n(iso_south_n),
     .out(bank_smp_valid)
   );
 
@@ -78,7 +82,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 128; i++) begin : g_bank_cfg_skew
     tcf_iso_low u_gate (
       .data(cfg_skew[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(bank_cfg_skew[i])
     );
   end
@@ -87,7 +91,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 16; i++) begin : g_bank_cfg_enable
     tcf_iso_low u_gate (
       .data(cfg_enable[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(bank_cfg_enable[i])
     );
   end
@@ -96,7 +100,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 8; i++) begin : g_bank_cfg_window
     tcf_iso_low u_gate (
       .data(cfg_window[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(bank_cfg_window[i])
     );
   end
@@ -105,7 +109,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 21; i++) begin : g_bank_cap_time
     tcf_iso_low u_gate (
       .data(cap_time[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(bank_cap_time[i])
     );
   end
@@ -113,14 +117,14 @@ module tcf_iso_bank (
   // head pop
   tcf_iso_low u_bank_hd_pop (
     .data(hd_pop),
-    .iso_en(iso_en),
+    .iso_n(iso_north_n),
     .out(bank_hd_pop)
   );
 
   // head valid
   tcf_iso_low u_hd_valid (
     .data(bank_hd_valid),
-    .iso_en(iso_en),
+    .iso_n(iso_north_n),
     .out(hd_valid)
   );
 
@@ -128,7 +132,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 38; i++) begin : g_hd_data
     tcf_iso_low u_gate (
       .data(bank_hd_data[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(hd_data[i])
     );
   end
@@ -137,7 +141,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 24; i++) begin : g_hd_wm
     tcf_iso_low u_gate (
       .data(bank_hd_wm[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(hd_wm[i])
     );
   end
@@ -145,7 +149,7 @@ module tcf_iso_bank (
   // active flag
   tcf_iso_low u_hd_active (
     .data(bank_hd_active),
-    .iso_en(iso_en),
+    .iso_n(iso_north_n),
     .out(hd_active)
   );
 
@@ -153,7 +157,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 16; i++) begin : g_ovf_pulse
     tcf_iso_low u_gate (
       .data(bank_ovf_pulse[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(ovf_pulse[i])
     );
   end
@@ -162,7 +166,7 @@ module tcf_iso_bank (
   for (genvar i = 0; i < 4; i++) begin : g_scan_out
     tcf_iso_low u_gate (
       .data(bank_scan_out[i]),
-      .iso_en(iso_en),
+      .iso_n(iso_north_n),
       .out(scan_out[i])
     );
   end

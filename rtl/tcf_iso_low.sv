@@ -1,17 +1,13 @@
-// Isolation gate clamping to 0 while iso_en is high
+// Isolation gate clamping to 0 while iso_n is low
 module tcf_iso_low (
   input  logic data,
-  input  logic iso_en,
+  input  logic iso_n,
   output logic out
 );
 
-  logic pass;
-
-  assign pass = ~iso_en;
-
   sg13g2_and2_1 u_cell (
     .A(data),
-    .B(pass),
+    .B(iso_n),
     .X(out)
   );
 

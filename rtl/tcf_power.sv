@@ -3,7 +3,9 @@
 // The bank leaves OFF when its enable is set and the rail is good, runs its clock with
 // the reset held for 16 cycles (WAKE), then releases the reset (ON). A cleared enable
 // or a low rail returns it to OFF at once. Isolation, clock enable and reset each come
-// from their own register so that none of them glitches on a state change.
+// from their own register so that none of them glitches on a state change. The
+// isolation enable is kept as four equal registers, one for each group of clamps (north
+// and south pins of each upper partition), to keep its fan-out local.
 module tcf_power (
   input  logic       clk,
   input  logic       rst_n,
@@ -12,13 +14,14 @@ module tcf_power (
   input  logic       rail_good,
   output logic       rail_good_sync,
   output logic [1:0] bank_state,
-  output logic       iso_en,
+  output logic [3:0] iso_n,
   output logic       bank_clk,
   output logic       bank_rst_n
 );
 
   logic       stay_up;
   logic       live;
+  logic [3:0] live_copy;
   logic       on;
   logic [3:0] wake_count;
   logic       wake_done;
@@ -38,10 +41,12 @@ module tcf_power (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live <= 1'b0;
+      live_copy <= '0;
       on <= 1'b0;
       wake_count <= '0;
     end else begin
       live <= stay_up;
+      live_copy <= {4{stay_up}};
       on <= stay_up & (on | wake_done);
       if (stay_up && live && !on) begin
         wake_count <= wake_count + 4'd1;
@@ -54,7 +59,7 @@ module tcf_power (
   assign bank_state = {on, live & ~on};
 
   // isolation, clock and reset of the bank
-  assign iso_en = ~(live | test_mode);
+  assign iso_n = live_copy | {4{test_mode}};
 
   tcf_clock_gate u_bank_gate (
     .clk(clk),
@@ -66,6 +71,6 @@ module tcf_power (
   assign bank_rst_n = test_mode ? rst_n : on;
 
   // checks
-  reset_while_isolated: assert property (@(posedge clk) disable iff (!rst_n) !(iso_en && bank_rst_n));
+  reset_while_isolated: assert property (@(posedge clk) disable iff (!rst_n) !(iso_n != 4'hf && bank_rst_n));
 
 endmodule

@@ -59,7 +59,7 @@ module tcf_top (
   logic [7:0]        cfg_window;
   logic              rail_good_sync;
   logic [1:0]        bank_state;
-  logic              iso_en;
+  logic [3:0]        iso_n;
   logic              bank_clk;
   logic              bank_rst_n;
   logic [3:0][127:0] smp_data;
@@ -224,7 +224,7 @@ module tcf_top (
     .rail_good(rail_good),
     .rail_good_sync(rail_good_sync),
     .bank_state(bank_state),
-    .iso_en(iso_en),
+    .iso_n(iso_n),
     .bank_clk(bank_clk),
     .bank_rst_n(bank_rst_n)
   );
@@ -266,7 +266,8 @@ module tcf_top (
     assign part_clk[p] = bank_clk;
 
     tcf_iso_bank u_iso (
-      .iso_en(iso_en),
+      .iso_north_n(iso_n[2*(p-2)]),
+      .iso_south_n(iso_n[2*(p-2)+1]),
       .rst_n(bank_rst_n),
       .scan_en(scan_en),
       .scan_in(scan_in[4*p +: 4]),
