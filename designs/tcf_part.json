@@ -4,6 +4,8 @@
     "rtl/tcf_clock_gate.sv",
     "rtl/tcf_sram.sv",
     "rtl/tcf_channel.sv",
+    "rtl/tcf_head_buffer.sv",
+    "rtl/tcf_group.sv",
     "rtl/tcf_bank.sv",
     "rtl/tcf_head.sv",
     "rtl/tcf_part.sv"
