@@ -1,0 +1,9 @@
+# Setup repair after detailed placement
+# Hold is left to the clock tree stage, since ideal clocks give no hold figure
+# that the tree keeps.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+utl::info FLW 35 "Placement violations after repair [check_placement -verbose]."
+global_connect
+estimate_parasitics -placement

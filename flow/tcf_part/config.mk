@@ -1,0 +1,61 @@
+# Capture partition
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/tcf_part
+
+export DESIGN_NAME = tcf_part
+export PLATFORM    = ihp-sg13g2
+
+# Sources and constraints
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+RTL_UNITS = tcf_clock_gate tcf_sram tcf_channel tcf_head_buffer tcf_bank tcf_group tcf_head tcf_part
+export VERILOG_FILES = $(abspath $(wildcard $(foreach unit,$(RTL_UNITS),$(RTL_DIR)/$(unit).sv)))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/tcf_part.sdc
+SIGNOFF_MODES        = func scan_shift
+
+# Libraries: the kit's cells and the two-port SRAM of the banks
+export PDK_ROOT ?= /opt/pdk
+KIT_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB   = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
+SRAM_NAME  = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR   = $(KIT_DIR)/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(CELL_LIB)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(CELL_LIB)_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(CELL_LIB)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export LOAD_ADDITIONAL_FILES = 0
+export TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
+export SC_LEF   = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
+
+# Synthesis
+export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
+
+# Floorplan
+# The core is as wide as two banks and the sample gap between them. Its height
+# follows from synthesis at the specification's utilization (see die_size.tcl).
+# Placement's repair buffers added 7.8% to the synthesized cells in the first run.
+export CORE_WIDTH       = 1521.12
+export CELL_UTILIZATION = 52
+export REPAIR_ALLOWANCE = 8
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export MACRO_PLACE_HALO    = 10 10
+
+# Routing layers
+# Signals route on Metal2 to Metal5; Metal1 holds the cells' pins and rails.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
