@@ -17,3 +17,30 @@ sdc = ["constraints/tcf_part.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/tcf_part.sdc"]
+
+# Port budgets of the partition, derived in its SDC from the top's budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 2.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# samples: the top's 3.3 ns, its buffer, clamp and the south strip
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.1, 3.8]
+
+# the head loop through the top's merge: 3.5 ns of it pin to pin at the top
+[[timing.port]]
+name = "hd_pop"
+input_ns = [0.1, 5.5]
+
+[[timing.port]]
+name = "hd_*"
+output_ns = [0.0, 6.333]
+
+# the time base's buffered run to the farthest pin cluster
+[[timing.port]]
+name = "cap_time*"
+input_ns = [0.1, 3.0]
