@@ -526,10 +526,10 @@ The rules of the effective enable are stated in the specification. At the ports 
 these cycles, with A the edge C2 at which the ENABLE or SKEW write takes effect:
 
 * cfg_enable and cfg_skew change at A and are taken into the partition's port registers
-  at A + 1.
-* When an enable is cleared, words captured at edge A + 2 and later make no event.
+  at A + 1, together with the sample word captured at that edge.
+* When an enable is cleared, words captured at edge A + 1 and later make no event.
 * When an enable is set and the channel holds no event, the effective enable rises at
-  A + 2, the skew register loads at A + 2, and words captured at A + 3 and later can make
+  A + 2, the skew register loads at A + 2, and words captured at A + 2 and later can make
   events.
 * A channel holds an event from the edge that captures the word forming it until the edge
   at which that event leaves through hd_pop, or is dropped. While it holds one, the

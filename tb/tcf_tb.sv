@@ -1,0 +1,1974 @@
+// Top-level testbench of the timing capture front-end
+
+`timescale 1ns / 1ps
+
+module tcf_tb;
+  import tcf_model_pkg::*;
+
+  // Stimulus modes of a channel
+  localparam int MODE_HOLD = 0;
+  localparam int MODE_TOGGLE = 1;
+  localparam int MODE_EDGE = 2;
+  localparam int MODE_PERIODIC = 3;
+  localparam int MODE_SEVEN = 4;
+  localparam int MODE_RANDOM = 5;
+
+  // evt_ready modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int ENABLE_SETTLE = 24;
+
+  // Plusargs
+  real period_ns;
+  string test_name;
+  int seed;
+  longint watchdog_cycles;
+
+  // Clock
+  logic clk;
+  real clock_high_ns;
+  real clock_low_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+    clock_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clock_low_ns = period_ns - clock_high_ns;
+    clk = 0;
+    forever begin
+      #(clock_low_ns) clk = 1;
+      #(clock_high_ns) clk = 0;
+    end
+  end
+
+  // DUT ports
+  logic rst_n;
+  logic cfg_rst_n;
+  logic [127:0] smp_data[4];
+  logic smp_valid[4];
+  logic evt_valid;
+  logic [39:0] evt_data;
+  logic evt_ready;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic cfg_phase;
+  logic rail_good;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  tcf_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .smp0_data(smp_data[0]),
+    .smp0_valid(smp_valid[0]),
+    .smp1_data(smp_data[1]),
+    .smp1_valid(smp_valid[1]),
+    .smp2_data(smp_data[2]),
+    .smp2_valid(smp_valid[2]),
+    .smp3_data(smp_data[3]),
+    .smp3_valid(smp_valid[3]),
+    .evt_valid(evt_valid),
+    .evt_data(evt_data),
+    .evt_ready(evt_ready),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .cfg_phase(cfg_phase),
+    .rail_good(rail_good),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tcf_model model;
+
+  // Random numbers (own generator, so that both simulators repeat a seed)
+  logic [63:0] random_state;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // Chance out of 256
+  function automatic bit chance(int density);
+    return random_below(256) < density;
+  endfunction
+
+  // Bench state
+  event stepped;
+  longint cycle;
+  int high_edges;
+  int this_edge_index;
+  int cfg_high_edges;
+  int first_ready_edge;
+  int rst_low_edges;
+  int cfg_low_edges;
+  longint last_rst_fall_cycle;
+  bit checks_armed;
+  bit capture_armed;
+  logic [127:0] driven_data[4];
+  logic driven_valid[4];
+  longint current_time;
+
+  // Channel stimulus
+  int channel_mode[64];
+  int channel_period[64];
+  int channel_phase[64];
+  int channel_position[64];
+  int channel_density[64];
+  bit channel_rotate[64];
+  logic channel_level[64];
+  int channel_edges[64];
+  int valid_density[4];
+  longint word_count;
+
+  // Event port
+  int ready_mode;
+  int ready_density;
+  bit evt_seen_valid;
+  bit evt_seen_ready;
+  logic [39:0] evt_seen_data;
+  longint transfers;
+  longint measure_start_cycle;
+  longint measure_start_transfers;
+  int events_wrapped;
+
+  // cfg_phase and the configuration clock
+  bit phase_running;
+  logic phase_seen;
+  int phase_wait;
+
+  // AXI master
+  typedef struct {
+    bit do_write;
+    bit do_read;
+    logic [11:0] write_address;
+    logic [31:0] write_data;
+    logic [3:0] write_strobe;
+    logic [11:0] read_address;
+    int w_delay;
+  } axi_request_t;
+
+  typedef struct {
+    bit done;
+    bit aborted;
+    bit aw_accepted;
+    bit w_accepted;
+    bit ar_accepted;
+    bit b_received;
+    bit r_received;
+    longint aw_cycle;
+    longint w_cycle;
+    longint ar_cycle;
+    longint ar_time;
+    longint aw_time;
+    int aw_edge;
+    int ar_edge;
+    int aw_cfg_edge;
+    int ar_cfg_edge;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    read_class_t read_class;
+    logic [31:0] read_expected;
+    bit read_known;
+  } axi_result_t;
+
+  axi_request_t axi_requests[int];
+  axi_result_t axi_results[int];
+  int axi_queue[$];
+  int write_outstanding[$];
+  int read_outstanding[$];
+  int axi_next_id;
+  int axi_presenting;
+  int w_countdown;
+  bit axi_pipelined;
+  bit bready_hold_low;
+  bit rready_hold_low;
+  bit phase_edge_pending;
+  bit check_response_timing;
+
+  typedef struct {
+    logic awvalid;
+    logic awready;
+    logic wvalid;
+    logic wready;
+    logic bvalid;
+    logic bready;
+    logic [1:0] bresp;
+    logic arvalid;
+    logic arready;
+    logic rvalid;
+    logic rready;
+    logic [31:0] rdata;
+    logic [1:0] rresp;
+  } axi_snapshot_t;
+
+  axi_snapshot_t axi_seen;
+
+  // Figures and results
+  bit run_finished;
+  longint figure_rate;
+
+  function automatic void bench_fail(string text);
+    model.fail($sformatf("cycle %0d: %s", cycle, text));
+  endfunction
+
+  // Sample words
+
+  function automatic logic [7:0] step_word(int c);
+    logic [7:0] word;
+    bit make_edge;
+    int position;
+    make_edge = 0;
+    word = {8{channel_level[c]}};
+    case (channel_mode[c])
+      MODE_TOGGLE: begin
+        word = channel_level[c] ? 8'hAA : 8'h55;
+        channel_edges[c]++;
+        return word;
+      end
+      MODE_EDGE:
+        make_edge = 1;
+      MODE_PERIODIC:
+        make_edge = ((word_count + channel_phase[c]) % channel_period[c]) == 0;
+      MODE_SEVEN:
+        make_edge = ((word_count + channel_phase[c]) % 8) != 7;
+      MODE_RANDOM:
+        if (chance(channel_density[c])) begin
+          word = random32();
+          channel_level[c] = word[7];
+          channel_edges[c]++;
+          return word;
+        end
+      default:
+        make_edge = 0;
+    endcase
+    if (make_edge) begin
+      position = channel_rotate[c] ? (channel_position[c] + channel_edges[c] * 3) % 8 : channel_position[c];
+      for (int i = 0; i < 8; i++)
+        word[i] = i < position ? channel_level[c] : ~channel_level[c];
+      channel_level[c] = ~channel_level[c];
+      channel_edges[c]++;
+    end
+    return word;
+  endfunction
+
+  function automatic void drive_samples();
+    for (int p = 0; p < 4; p++) begin
+      if (valid_density[p] >= 256 || chance(valid_density[p])) begin
+        smp_valid[p] = 1;
+        for (int c = 0; c < 16; c++)
+          smp_data[p][8 * c +: 8] = step_word(16 * p + c);
+      end else begin
+        smp_valid[p] = 0;
+        smp_data[p] = {random32(), random32(), random32(), random32()};
+      end
+    end
+    word_count++;
+  endfunction
+
+  // AXI master
+
+  function automatic void axi_present(int id);
+    axi_request_t request;
+    request = axi_requests[id];
+    axi_presenting = id;
+    if (request.do_write) begin
+      s_axi_awvalid = 1;
+      s_axi_awaddr = request.write_address;
+      s_axi_wdata = request.write_data;
+      s_axi_wstrb = request.write_strobe;
+      w_countdown = request.w_delay;
+      s_axi_wvalid = request.w_delay == 0;
+    end
+    if (request.do_read) begin
+      s_axi_arvalid = 1;
+      s_axi_araddr = request.read_address;
+    end
+  endfunction
+
+  function automatic void axi_abort_all();
+    if (axi_presenting >= 0) begin
+      axi_results[axi_presenting].done = 1;
+      axi_results[axi_presenting].aborted = 1;
+    end
+    foreach (axi_queue[i]) begin
+      axi_results[axi_queue[i]].done = 1;
+      axi_results[axi_queue[i]].aborted = 1;
+    end
+    axi_queue.delete();
+    axi_presenting = -1;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+  endfunction
+
+  function automatic void axi_abort_outstanding();
+    foreach (write_outstanding[i]) begin
+      axi_results[write_outstanding[i]].done = 1;
+      axi_results[write_outstanding[i]].aborted = 1;
+    end
+    foreach (read_outstanding[i]) begin
+      axi_results[read_outstanding[i]].done = 1;
+      axi_results[read_outstanding[i]].aborted = 1;
+    end
+    write_outstanding.delete();
+    read_outstanding.delete();
+  endfunction
+
+  function automatic void axi_finish_check(int id);
+    axi_request_t request;
+    request = axi_requests[id];
+    if ((!request.do_write || axi_results[id].b_received) && (!request.do_read || axi_results[id].r_received))
+      axi_results[id].done = 1;
+  endfunction
+
+  // A core reset may explain SLVERR only close to a fall of rst_n
+  function automatic bit core_reset_near(longint accept_cycle);
+    return rst_low_edges > 0 || (last_rst_fall_cycle >= 0 && accept_cycle - last_rst_fall_cycle <= 8);
+  endfunction
+
+  // A write response rises at C2, the configuration clock edge after the handshake,
+  // and a read response at C3, the one after that
+  function automatic void response_timing(axi_snapshot_t now);
+    if (cfg_low_edges != 0 || rst_low_edges != 0)
+      return;
+    if (!axi_seen.bvalid && now.bvalid === 1'b1 && write_outstanding.size() > 0 &&
+        axi_results[write_outstanding[0]].aw_edge >= 0 && axi_results[write_outstanding[0]].aw_edge != this_edge_index - 2)
+      bench_fail($sformatf("bvalid rose at E%0d for a write accepted at E%0d, expected at E%0d", this_edge_index,
+                           axi_results[write_outstanding[0]].aw_edge, axi_results[write_outstanding[0]].aw_edge + 2));
+    if (!axi_seen.rvalid && now.rvalid === 1'b1 && read_outstanding.size() > 0 &&
+        axi_results[read_outstanding[0]].ar_edge >= 0 && axi_results[read_outstanding[0]].ar_edge != this_edge_index - 4)
+      bench_fail($sformatf("rvalid rose at E%0d for a read accepted at E%0d, expected at E%0d", this_edge_index,
+                           axi_results[read_outstanding[0]].ar_edge, axi_results[read_outstanding[0]].ar_edge + 4));
+  endfunction
+
+  // One configuration clock edge, judged from the values seen before it
+  function automatic void axi_edge();
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    bit b_fire;
+    bit r_fire;
+    aw_fire = axi_seen.awvalid && axi_seen.awready;
+    w_fire = axi_seen.wvalid && axi_seen.wready;
+    ar_fire = axi_seen.arvalid && axi_seen.arready;
+    b_fire = axi_seen.bvalid && axi_seen.bready;
+    r_fire = axi_seen.rvalid && axi_seen.rready;
+
+    if (axi_seen.awready !== axi_seen.wready)
+      bench_fail("awready and wready differ");
+    if ((aw_fire || ar_fire) && rst_low_edges >= 4)
+      bench_fail("AXI address accepted during a core reset");
+    if ((aw_fire || ar_fire) && cfg_low_edges >= 3)
+      bench_fail("AXI address accepted during a configuration reset");
+    if (aw_fire && axi_seen.bvalid && !axi_seen.bready)
+      bench_fail("write accepted while a write response waits");
+    if (ar_fire && axi_seen.rvalid && !axi_seen.rready)
+      bench_fail("read accepted while a read response waits");
+
+    // Write response
+    if (b_fire) begin
+      if (write_outstanding.size() == 0) begin
+        bench_fail("write response with no write outstanding");
+      end else begin
+        int id;
+        id = write_outstanding.pop_front();
+        axi_results[id].b_received = 1;
+        axi_results[id].bresp = axi_seen.bresp;
+        if (axi_seen.bresp == RESP_SLVERR && !core_reset_near(axi_results[id].aw_cycle))
+          bench_fail($sformatf("SLVERR for a write to %03h outside a core reset",
+                               axi_requests[id].write_address));
+        else if (axi_seen.bresp != RESP_OKAY && axi_seen.bresp != RESP_SLVERR)
+          bench_fail($sformatf("write response %0d", axi_seen.bresp));
+        axi_finish_check(id);
+      end
+    end
+
+    // Read response
+    if (r_fire) begin
+      if (read_outstanding.size() == 0) begin
+        bench_fail("read response with no read outstanding");
+      end else begin
+        int id;
+        id = read_outstanding.pop_front();
+        axi_results[id].r_received = 1;
+        axi_results[id].rresp = axi_seen.rresp;
+        axi_results[id].rdata = axi_seen.rdata;
+        if (axi_seen.rresp == RESP_SLVERR) begin
+          if (!core_reset_near(axi_results[id].ar_cycle))
+            bench_fail($sformatf("SLVERR for a read of %03h outside a core reset", axi_requests[id].read_address));
+          if (axi_seen.rdata != 0)
+            bench_fail($sformatf("SLVERR read of %03h returned %08h", axi_requests[id].read_address,
+                                 axi_seen.rdata));
+        end else if (axi_seen.rresp != RESP_OKAY) begin
+          bench_fail($sformatf("read response %0d", axi_seen.rresp));
+        end else if (axi_results[id].read_known) begin
+          case (axi_results[id].read_class)
+            READ_EXACT:
+              if (axi_seen.rdata !== axi_results[id].read_expected)
+                bench_fail($sformatf("read of %03h returned %08h, expected %08h", axi_requests[id].read_address,
+                                     axi_seen.rdata, axi_results[id].read_expected));
+            READ_TIME:
+              model.check_time(axi_seen.rdata, axi_results[id].ar_time + 3, 0);
+            default: ;
+          endcase
+        end
+        axi_finish_check(id);
+      end
+    end
+
+    // Address and data phases of the request on the bus
+    if (axi_presenting >= 0) begin
+      int id;
+      axi_request_t request;
+      id = axi_presenting;
+      request = axi_requests[id];
+      if (aw_fire) begin
+        axi_results[id].aw_accepted = 1;
+        axi_results[id].aw_cycle = cycle;
+        s_axi_awvalid = 0;
+      end
+      if (w_fire) begin
+        axi_results[id].w_accepted = 1;
+        axi_results[id].w_cycle = cycle;
+        s_axi_wvalid = 0;
+      end
+      if (request.do_write && !axi_results[id].w_accepted && !s_axi_wvalid) begin
+        if (w_countdown > 0)
+          w_countdown--;
+        if (w_countdown == 0)
+          s_axi_wvalid = 1;
+      end
+      if ((aw_fire || w_fire) && axi_results[id].aw_accepted && axi_results[id].w_accepted) begin
+        if (axi_results[id].aw_cycle != axi_results[id].w_cycle)
+          bench_fail("address and data of a write accepted at different edges");
+        write_outstanding.push_back(id);
+        if (model.registers_known && rst_low_edges == 0)
+          model.register_write(request.write_address, request.write_data, request.write_strobe, current_time);
+        axi_results[id].aw_time = current_time;
+        axi_results[id].aw_edge = this_edge_index;
+        axi_results[id].aw_cfg_edge = cfg_high_edges;
+      end
+      if (ar_fire) begin
+        logic [31:0] value;
+        axi_results[id].ar_accepted = 1;
+        axi_results[id].ar_cycle = cycle;
+        axi_results[id].ar_time = current_time;
+        axi_results[id].ar_edge = this_edge_index;
+        axi_results[id].ar_cfg_edge = cfg_high_edges;
+        axi_results[id].read_class = model.register_read(request.read_address, value);
+        axi_results[id].read_expected = value;
+        axi_results[id].read_known = model.registers_known && rst_low_edges == 0 && high_edges >= 3;
+        s_axi_arvalid = 0;
+        read_outstanding.push_back(id);
+      end
+      if ((!request.do_write || (axi_results[id].aw_accepted && axi_results[id].w_accepted)) &&
+          (!request.do_read || axi_results[id].ar_accepted))
+        axi_presenting = -1;
+    end
+  endfunction
+
+  function automatic void axi_drive();
+    if (axi_presenting < 0 && axi_queue.size() > 0 &&
+        (axi_pipelined || (write_outstanding.size() == 0 && read_outstanding.size() == 0)))
+      axi_present(axi_queue.pop_front());
+    s_axi_bready = !bready_hold_low;
+    s_axi_rready = !rready_hold_low;
+  endfunction
+
+  // One step per falling clock edge: account for the rising edge just
+  // passed, check the outputs, then drive the inputs for the next edge
+  function automatic void step();
+    bit edge_high;
+    bit cfg_edge;
+    int this_edge;
+    axi_snapshot_t now;
+
+    cycle++;
+    edge_high = rst_n;
+    cfg_edge = phase_edge_pending;
+    this_edge = -1;
+    if (cfg_edge)
+      cfg_high_edges = cfg_rst_n ? cfg_high_edges + 1 : 0;
+    if (edge_high) begin
+      this_edge = high_edges;
+      high_edges++;
+      rst_low_edges = 0;
+    end else begin
+      high_edges = 0;
+      rst_low_edges++;
+    end
+    if (cfg_edge)
+      cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
+    current_time = this_edge - 2;
+    this_edge_index = this_edge;
+    if (this_edge < 0)
+      first_ready_edge = -1;
+    else if (cfg_edge && this_edge >= 2 && first_ready_edge < 0)
+      first_ready_edge = this_edge;
+
+    // Words captured at the edge
+    if (capture_armed && this_edge >= 2)
+      for (int p = 0; p < 4; p++)
+        model.capture(p, this_edge - 2, driven_valid[p], driven_data[p]);
+
+    // Event taken at the edge
+    if (checks_armed && evt_seen_valid && evt_seen_ready) begin
+      transfers++;
+      if (evt_seen_data[23])
+        events_wrapped++;
+      model.deliver(evt_seen_data, cycle);
+    end
+    if (checks_armed && rst_low_edges == 0 && evt_seen_valid && !evt_seen_ready &&
+        (evt_valid !== 1'b1 || evt_data !== evt_seen_data))
+      bench_fail("evt_valid or evt_data changed while evt_ready was low");
+    if (checks_armed && rst_low_edges >= 2 && evt_valid !== 1'b0)
+      bench_fail("evt_valid high during a core reset");
+
+    // AXI outputs move only at configuration clock edges
+    now.awready = s_axi_awready;
+    now.wready = s_axi_wready;
+    now.bvalid = s_axi_bvalid;
+    now.bresp = s_axi_bresp;
+    now.arready = s_axi_arready;
+    now.rvalid = s_axi_rvalid;
+    now.rdata = s_axi_rdata;
+    now.rresp = s_axi_rresp;
+    if (checks_armed && !cfg_edge && (rst_n || cfg_rst_n) &&
+        (now.awready !== axi_seen.awready || now.wready !== axi_seen.wready || now.bvalid !== axi_seen.bvalid ||
+         now.arready !== axi_seen.arready || now.rvalid !== axi_seen.rvalid))
+      bench_fail("AXI handshake output changed away from a configuration clock edge");
+    if (checks_armed && cfg_edge && cfg_low_edges == 0 && rst_n &&
+        ((axi_seen.bvalid && !axi_seen.bready && (now.bvalid !== 1'b1 || now.bresp !== axi_seen.bresp)) ||
+         (axi_seen.rvalid && !axi_seen.rready &&
+          (now.rvalid !== 1'b1 || now.rdata !== axi_seen.rdata || now.rresp !== axi_seen.rresp))))
+      bench_fail("AXI response changed before it was taken");
+    if (checks_armed && cfg_edge && check_response_timing)
+      response_timing(now);
+    if (checks_armed && cfg_edge)
+      axi_edge();
+    if (checks_armed && cfg_low_edges >= 2 &&
+        (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      bench_fail("AXI outputs active during a configuration reset");
+
+    // cfg_phase alternates while either reset is released
+    if (checks_armed) begin
+      if (!rst_n && !cfg_rst_n) begin
+        if (cfg_phase !== 1'b0)
+          bench_fail("cfg_phase not low while both resets are asserted");
+        phase_running = 0;
+        phase_wait = 0;
+      end else if (!phase_running) begin
+        phase_wait++;
+        if (cfg_phase === 1'b1) begin
+          phase_running = 1;
+          phase_seen = 1;
+        end else if (phase_wait > 8) begin
+          bench_fail("cfg_phase does not start after a reset release");
+          phase_running = 1;
+          phase_seen = cfg_phase;
+        end
+      end else begin
+        if (cfg_phase !== ~phase_seen)
+          bench_fail("cfg_phase does not alternate");
+        phase_seen = cfg_phase;
+      end
+    end
+    phase_edge_pending = cfg_phase === 1'b1;
+
+    // Next values
+    drive_samples();
+    for (int p = 0; p < 4; p++) begin
+      driven_data[p] = smp_data[p];
+      driven_valid[p] = smp_valid[p];
+    end
+    case (ready_mode)
+      READY_HIGH: evt_ready = 1;
+      READY_LOW: evt_ready = 0;
+      default: evt_ready = chance(ready_density);
+    endcase
+    evt_seen_valid = evt_valid === 1'b1;
+    evt_seen_ready = evt_ready;
+    evt_seen_data = evt_data;
+    if (checks_armed)
+      axi_drive();
+
+    now.awvalid = s_axi_awvalid;
+    now.wvalid = s_axi_wvalid;
+    now.arvalid = s_axi_arvalid;
+    now.bready = s_axi_bready;
+    now.rready = s_axi_rready;
+    axi_seen = now;
+
+    if (cycle > watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
+      report_and_finish();
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    step();
+    ->stepped;
+  end
+
+  // Test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  function automatic axi_result_t empty_result();
+    axi_result_t result;
+    result.done = 0;
+    result.aborted = 0;
+    result.aw_accepted = 0;
+    result.w_accepted = 0;
+    result.ar_accepted = 0;
+    result.b_received = 0;
+    result.r_received = 0;
+    result.aw_cycle = 0;
+    result.w_cycle = 0;
+    result.ar_cycle = 0;
+    result.ar_time = 0;
+    result.aw_time = 0;
+    result.aw_edge = -1;
+    result.ar_edge = -1;
+    result.aw_cfg_edge = -1;
+    result.ar_cfg_edge = -1;
+    result.bresp = '0;
+    result.rresp = '0;
+    result.rdata = '0;
+    result.read_class = READ_EXACT;
+    result.read_expected = '0;
+    result.read_known = 0;
+    return result;
+  endfunction
+
+  task automatic axi_submit(axi_request_t request, output int id);
+    id = axi_next_id++;
+    axi_requests[id] = request;
+    axi_results[id] = empty_result();
+    axi_queue.push_back(id);
+  endtask
+
+  task automatic axi_wait(int id);
+    longint start;
+    start = cycle;
+    while (!axi_results[id].done) begin
+      @(stepped);
+      if (cycle - start > 2000) begin
+        bench_fail($sformatf("AXI access %0d never completed", id));
+        report_and_finish();
+      end
+    end
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    axi_request_t request;
+    int id;
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = address;
+    request.write_data = data;
+    request.write_strobe = strobe;
+    axi_submit(request, id);
+    axi_wait(id);
+    if (!axi_results[id].aborted && axi_results[id].bresp != RESP_OKAY)
+      bench_fail($sformatf("write to %03h answered %0d", address, axi_results[id].bresp));
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    axi_request_t request;
+    int id;
+    request = '{default: '0};
+    request.do_read = 1;
+    request.read_address = address;
+    axi_submit(request, id);
+    axi_wait(id);
+    data = axi_results[id].rdata;
+    if (!axi_results[id].aborted && axi_results[id].rresp != RESP_OKAY)
+      bench_fail($sformatf("read of %03h answered %0d", address, axi_results[id].rresp));
+  endtask
+
+  task automatic read_status(output logic [1:0] bank_state, output logic rail);
+    logic [31:0] value;
+    axi_read(ADDR_STATUS, value);
+    bank_state = value[1:0];
+    rail = value[2];
+    if (value[31:3] != 0 || value[1:0] == 2'd3)
+      bench_fail($sformatf("STATUS read %08h", value));
+  endtask
+
+  task automatic expect_status(logic [1:0] bank_state, logic rail);
+    logic [1:0] state_seen;
+    logic rail_seen;
+    read_status(state_seen, rail_seen);
+    if (state_seen != bank_state || rail_seen != rail)
+      bench_fail($sformatf("STATUS bank state %0d rail %0d, expected %0d and %0d", state_seen, rail_seen,
+                           bank_state, rail));
+  endtask
+
+  task automatic wait_bank_state(logic [1:0] bank_state, int limit);
+    logic [1:0] state_seen;
+    logic rail_seen;
+    longint start;
+    start = cycle;
+    do begin
+      read_status(state_seen, rail_seen);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("bank state %0d not reached within %0d cycles (at %0d)", bank_state, limit,
+                             state_seen));
+        return;
+      end
+    end while (state_seen != bank_state);
+  endtask
+
+  task automatic read_overflow(output logic [63:0] flags);
+    logic [31:0] low;
+    logic [31:0] high;
+    axi_read(ADDR_OVF_LO, low);
+    axi_read(ADDR_OVF_HI, high);
+    flags = {high, low};
+  endtask
+
+  // Both resets asserted, then released one after the other
+  task automatic power_on(bit core_first, int gap);
+    axi_abort_all();
+    axi_abort_outstanding();
+    model.core_reset_begin();
+    rst_n = 0;
+    cfg_rst_n = 0;
+    last_rst_fall_cycle = cycle;
+    wait_cycles(6);
+    checks_armed = 1;
+    capture_armed = 1;
+    if (core_first) begin
+      rst_n = 1;
+      model.core_reset_end();
+      wait_cycles(gap);
+      cfg_rst_n = 1;
+      axi_abort_outstanding();
+    end else begin
+      cfg_rst_n = 1;
+      axi_abort_outstanding();
+      wait_cycles(gap);
+      rst_n = 1;
+      model.core_reset_end();
+    end
+  endtask
+
+  task automatic core_reset(int length);
+    model.core_reset_begin();
+    rst_n = 0;
+    last_rst_fall_cycle = cycle;
+    wait_cycles(length);
+    rst_n = 1;
+    model.core_reset_end();
+  endtask
+
+  task automatic configuration_reset(int length);
+    axi_abort_all();
+    cfg_rst_n = 0;
+    wait_cycles(length);
+    cfg_rst_n = 1;
+    axi_abort_outstanding();
+  endtask
+
+  // Enable writes, then wait until the new enables are surely in effect
+  task automatic write_enables(logic [63:0] enables);
+    logic [63:0] old_enables;
+    old_enables = {model.enable_hi, model.enable_lo};
+    if (enables[31:0] != old_enables[31:0])
+      axi_write(ADDR_ENABLE_LO, enables[31:0]);
+    if (enables[63:32] != old_enables[63:32])
+      axi_write(ADDR_ENABLE_HI, enables[63:32]);
+    for (int c = 0; c < 64; c++)
+      if (!model.settled(c))
+        settle_after_drain(c);
+  endtask
+
+  // A channel enabled while it still held events rises once it has drained
+  task automatic settle_after_drain(int c);
+    longint start;
+    start = cycle;
+    while (model.owed(c) > 0 && cycle - start < 5000)
+      wait_cycles(1);
+    wait_cycles(ENABLE_SETTLE);
+    model.settle_channel(c);
+  endtask
+
+  task automatic write_skew(int c, int skew);
+    logic [31:0] value;
+    logic [7:0] byte_value;
+    byte_value = skew[7:0];
+    value = model.skew_register[c / 4];
+    value[8 * (c % 4) +: 8] = byte_value;
+    axi_write(ADDR_SKEW + 12'(4 * (c / 4)), value);
+  endtask
+
+  task automatic write_all_skews(int skews[64]);
+    for (int r = 0; r < 16; r++) begin
+      logic [31:0] value;
+      for (int j = 0; j < 4; j++)
+        value[8 * j +: 8] = skews[4 * r + j][7:0];
+      if (value != model.skew_register[r])
+        axi_write(ADDR_SKEW + 12'(4 * r), value);
+    end
+  endtask
+
+  // The power request enters WAKE one edge after the access edge, and the
+  // bank's first word is captured 17 edges after WAKE
+  task automatic bank_up();
+    int id;
+    axi_request_t request;
+    if (!rail_good) begin
+      rail_good = 1;
+      wait_cycles(4);
+    end
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = ADDR_CTRL;
+    request.write_data = 32'h1;
+    request.write_strobe = 4'hF;
+    axi_submit(request, id);
+    axi_wait(id);
+    model.bank_power_up_at(axi_results[id].aw_time + 20);
+    wait_bank_state(BANK_ON, 200);
+  endtask
+
+  // rail_good rising with the power request set: the synchronizer sees it
+  // at the next edge R0, WAKE follows at R0 + 2
+  task automatic bank_up_by_rail();
+    model.bank_power_up_at(high_edges + 17);
+    rail_good = 1;
+  endtask
+
+  task automatic bank_down_by_control();
+    model.bank_power_down();
+    axi_write(ADDR_CTRL, 32'h0);
+    wait_bank_state(BANK_OFF, 100);
+  endtask
+
+  task automatic bank_down_by_rail();
+    model.bank_power_down();
+    rail_good = 0;
+    wait_bank_state(BANK_OFF, 100);
+  endtask
+
+  function automatic void set_mode(logic [63:0] channels, int mode);
+    for (int c = 0; c < 64; c++)
+      if (channels[c])
+        channel_mode[c] = mode;
+  endfunction
+
+  function automatic void set_periodic(int c, int period, int phase, bit rotate);
+    channel_mode[c] = MODE_PERIODIC;
+    channel_period[c] = period;
+    channel_phase[c] = phase;
+    channel_rotate[c] = rotate;
+  endfunction
+
+  function automatic void hold_all();
+    for (int c = 0; c < 64; c++)
+      channel_mode[c] = MODE_HOLD;
+  endfunction
+
+  // Wait until every owed event is out and the port stays quiet
+  task automatic wait_drain(int limit);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    ready_mode = READY_HIGH;
+    while (cycle - start < limit) begin
+      @(stepped);
+      quiet = evt_valid === 1'b1 ? 0 : quiet + 1;
+      if (quiet >= 200 && model.owed_total() == 0)
+        break;
+      if (quiet >= 600)
+        break;
+    end
+  endtask
+
+  function automatic void measure_begin();
+    measure_start_cycle = cycle;
+    measure_start_transfers = transfers;
+  endfunction
+
+  function automatic void measure_end();
+    longint length;
+    length = cycle - measure_start_cycle;
+    figure_rate = length > 0 ? (transfers - measure_start_transfers) * 1000 / length : 0;
+    $display("FIGURE out_events_per_kcycle %0d", figure_rate);
+  endfunction
+
+  // End of a run: drain, read the overflow flags, judge
+  task automatic finish_run(int drain_limit = 20000);
+    logic [63:0] flags;
+    hold_all();
+    wait_drain(drain_limit);
+    read_overflow(flags);
+    model.final_check(flags);
+    report_and_finish();
+  endtask
+
+  function automatic void report_and_finish();
+    if (run_finished)
+      return;
+    run_finished = 1;
+    $display("summary: test %s, %0d cycles, %0d events made, %0d delivered, %0d lost", test_name, cycle,
+             model.made_count, model.delivered_total, model.lost_total());
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, first: %s", model.errors, model.first_error);
+    $finish;
+  endfunction
+
+  // Runs
+
+  // Common setup: resets, register contents, bank power
+  task automatic start_up(bit bank_on, logic [63:0] enables, int window, int skews[64]);
+    rail_good = bank_on;
+    power_on(1, 3);
+    if (window != 0)
+      axi_write(ADDR_WINDOW, 32'(window));
+    write_all_skews(skews);
+    write_enables(enables);
+    if (bank_on)
+      bank_up();
+  endtask
+
+  function automatic void zero_skews(output int skews[64]);
+    for (int c = 0; c < 64; c++)
+      skews[c] = 0;
+  endfunction
+
+  // Every channel toggling each sample while the queues fill, then the
+  // output saturated
+  task automatic run_workload();
+    int skews[64];
+    real capture_ns;
+    watchdog_cycles = 16000;
+    zero_skews(skews);
+    start_up(1, '1, 0, skews);
+    ready_mode = READY_HIGH;
+    wait_cycles(10);
+
+    // Fill window: the first queue write follows the first toggling word
+    // by a few cycles, and a queue can't be full before 128 writes at one
+    // write every four cycles
+    set_mode('1, MODE_TOGGLE);
+    capture_ns = $realtime + period_ns + clock_low_ns;
+    $display("FIGURE fill_start_ns %0d", longint'(capture_ns + 8.0 * period_ns));
+    $display("FIGURE fill_end_ns %0d", longint'(capture_ns + 512.0 * period_ns));
+    wait_cycles(600);
+
+    measure_begin();
+    wait_cycles(2000);
+    measure_end();
+    finish_run(12000);
+  endtask
+
+  // One channel with an edge in every word
+  task automatic run_single();
+    int skews[64];
+    longint start;
+    watchdog_cycles = 8000;
+    zero_skews(skews);
+    skews[37] = -3;
+    start_up(1, '1, 8, skews);
+    ready_mode = READY_HIGH;
+    wait_cycles(10);
+
+    channel_mode[37] = MODE_EDGE;
+    channel_rotate[37] = 1;
+    start = transfers;
+    while (transfers == start)
+      wait_cycles(1);
+    wait_cycles(100);
+    measure_begin();
+    wait_cycles(2000);
+    measure_end();
+    finish_run();
+  endtask
+
+  // 32-channel model: the bank is never powered, its sample buses toggle
+  task automatic run_bank_off();
+    int skews[64];
+    watchdog_cycles = 8000;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(85) - 24;
+    start_up(0, '1, 24, skews);
+    expect_status(BANK_OFF, 0);
+
+    for (int c = 0; c < 32; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 5;
+    end
+    set_periodic(3, 7, 0, 1);
+    set_periodic(20, 5, 2, 1);
+    for (int c = 32; c < 64; c++)
+      channel_mode[c] = MODE_TOGGLE;
+    valid_density[0] = 230;
+    valid_density[1] = 240;
+    ready_mode = READY_RANDOM;
+    ready_density = 200;
+    wait_cycles(1000);
+
+    // A power request without rail_good leaves the bank off
+    axi_write(ADDR_CTRL, 32'h1);
+    wait_cycles(100);
+    expect_status(BANK_OFF, 0);
+    wait_cycles(700);
+    expect_status(BANK_OFF, 0);
+    finish_run();
+  endtask
+
+  function automatic void light_traffic(int density);
+    for (int c = 0; c < 64; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = density;
+    end
+    set_periodic(2, 9, 0, 1);
+    set_periodic(21, 11, 3, 1);
+    set_periodic(38, 7, 1, 1);
+    set_periodic(55, 13, 5, 1);
+  endfunction
+
+  // Upper bank power cycles in mid-traffic
+  task automatic run_bank_cycle();
+    int skews[64];
+    logic [1:0] state_seen;
+    logic rail_seen;
+    bit wake_seen;
+    longint start;
+    watchdog_cycles = 12000;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(65) - 32;
+    start_up(1, '1, 32, skews);
+    light_traffic(2);
+    ready_mode = READY_RANDOM;
+    ready_density = 230;
+    wait_cycles(400);
+
+    // rail_good falls in ON
+    bank_down_by_rail();
+    expect_status(BANK_OFF, 0);
+    wait_cycles(300);
+
+    // rail_good rises with the power request still set, and falls in WAKE
+    bank_up_by_rail();
+    wake_seen = 0;
+    start = cycle;
+    do begin
+      read_status(state_seen, rail_seen);
+      if (state_seen == BANK_ON)
+        bench_fail("bank reached ON although rail_good was to fall in WAKE");
+    end while (state_seen != BANK_WAKE && cycle - start < 60);
+    if (state_seen == BANK_WAKE)
+      wake_seen = 1;
+    model.bank_power_down();
+    rail_good = 0;
+    if (!wake_seen)
+      bench_fail("bank state WAKE never seen after rail_good rose");
+    start = cycle;
+    do begin
+      read_status(state_seen, rail_seen);
+      if (state_seen == BANK_ON)
+        bench_fail("bank reached ON after rail_good fell in WAKE");
+    end while (state_seen != BANK_OFF && cycle - start < 100);
+    wait_cycles(60);
+    expect_status(BANK_OFF, 0);
+    wait_cycles(200);
+
+    // Power-up through rail_good, the power request still set; channel 49
+    // has an edge in every word, so the first word captured is checked
+    channel_mode[49] = MODE_EDGE;
+    bank_up_by_rail();
+    wait_bank_state(BANK_ON, 200);
+    wait_cycles(20);
+    channel_mode[49] = MODE_RANDOM;
+    wait_cycles(500);
+
+    // Power request cleared in ON
+    bank_down_by_control();
+    wait_cycles(300);
+
+    // Power request set again: 64-channel capture restored
+    channel_mode[33] = MODE_EDGE;
+    bank_up();
+    wait_cycles(20);
+    channel_mode[33] = MODE_RANDOM;
+    expect_status(BANK_ON, 1);
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  // Each reset alone in mid-traffic, and both power-on orders
+  task automatic run_resets();
+    int skews[64];
+    int id;
+    axi_request_t request;
+    logic [31:0] value;
+    watchdog_cycles = 14000;
+    check_response_timing = 1;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(81) - 40;
+
+    // Power-on, core reset released first
+    rail_good = 1;
+    power_on(1, 7);
+    request = '{default: '0};
+    request.do_read = 1;
+    request.read_address = ADDR_TIME;
+    axi_submit(request, id);
+    axi_wait(id);
+    if (axi_results[id].ar_cfg_edge != 4)
+      bench_fail($sformatf("read after the power-on accepted at F%0d, expected F3", axi_results[id].ar_cfg_edge - 1));
+    axi_write(ADDR_WINDOW, 32'd40);
+    write_all_skews(skews);
+    write_enables('1);
+    bank_up();
+    light_traffic(2);
+    ready_mode = READY_RANDOM;
+    ready_density = 180;
+    wait_cycles(400);
+
+    // Core reset alone, a write waiting on the bus through it
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = ADDR_WINDOW;
+    request.write_data = 32'h0000_0055;
+    request.write_strobe = 4'hF;
+    model.core_reset_begin();
+    rst_n = 0;
+    last_rst_fall_cycle = cycle;
+    wait_cycles(3);
+    axi_submit(request, id);
+    wait_cycles(5);
+    rst_n = 1;
+    model.core_reset_end();
+    axi_wait(id);
+    if (axi_results[id].bresp != RESP_OKAY)
+      bench_fail("write in the first cycle after a core reset not answered OKAY");
+    if (axi_results[id].aw_edge != first_ready_edge + 2)
+      bench_fail($sformatf("write after a core reset accepted at E%0d, expected E%0d", axi_results[id].aw_edge,
+                           first_ready_edge + 2));
+    axi_read(ADDR_WINDOW, value);
+    axi_read(ADDR_ENABLE_LO, value);
+    axi_read(ADDR_SKEW + 12'h004, value);
+    axi_read(ADDR_CTRL, value);
+    axi_read(ADDR_TIME, value);
+    expect_status(BANK_OFF, 1);
+
+    // Traffic again after the core reset
+    write_all_skews(skews);
+    axi_write(ADDR_WINDOW, 32'd40);
+    write_enables('1);
+    bank_up();
+    wait_cycles(400);
+
+    // Configuration reset alone, a read in flight
+    request = '{default: '0};
+    request.do_read = 1;
+    request.read_address = ADDR_ENABLE_HI;
+    axi_submit(request, id);
+    wait_cycles(1);
+    cfg_rst_n = 0;
+    axi_abort_all();
+    wait_cycles(4);
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = ADDR_SKEW;
+    request.write_data = model.skew_register[0];
+    request.write_strobe = 4'hF;
+    axi_submit(request, id);
+    wait_cycles(5);
+    cfg_rst_n = 1;
+    axi_abort_outstanding();
+    axi_wait(id);
+    if (axi_results[id].aborted || axi_results[id].bresp != RESP_OKAY)
+      bench_fail("write in the first cycle after a configuration reset not answered OKAY");
+    if (axi_results[id].aw_cfg_edge != 4)
+      bench_fail($sformatf("write after a configuration reset accepted at F%0d, expected F3",
+                           axi_results[id].aw_cfg_edge - 1));
+    axi_read(ADDR_WINDOW, value);
+    axi_read(ADDR_ENABLE_HI, value);
+    axi_read(ADDR_CTRL, value);
+    expect_status(BANK_ON, 1);
+    wait_cycles(400);
+
+    // Power-on again, configuration reset released first
+    hold_all();
+    wait_drain(3000);
+    begin
+      logic [63:0] flags;
+      read_overflow(flags);
+      model.final_check(flags);
+    end
+    model.core_reset_begin();
+    axi_abort_all();
+    rst_n = 0;
+    cfg_rst_n = 0;
+    last_rst_fall_cycle = cycle;
+    wait_cycles(6);
+    cfg_rst_n = 1;
+    axi_abort_outstanding();
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = ADDR_WINDOW;
+    request.write_data = 32'h0000_0030;
+    request.write_strobe = 4'hF;
+    axi_submit(request, id);
+    wait_cycles(9);
+    rst_n = 1;
+    model.core_reset_end();
+    axi_wait(id);
+    if (axi_results[id].bresp != RESP_OKAY)
+      bench_fail("write waiting through the core reset not answered OKAY");
+    if (axi_results[id].aw_edge != first_ready_edge + 2)
+      bench_fail($sformatf("write after the power-on accepted at E%0d, expected E%0d", axi_results[id].aw_edge,
+                           first_ready_edge + 2));
+    axi_read(ADDR_TIME, value);
+    axi_read(ADDR_WINDOW, value);
+    write_all_skews(skews);
+    write_enables('1);
+    bank_up();
+    light_traffic(2);
+    wait_cycles(400);
+    finish_run();
+  endtask
+
+  // Register file access, collisions, strobes, overflow clear
+  task automatic run_axi();
+    int skews[64];
+    int id;
+    int results[16];
+    int distance[16];
+    longint drop_cycle[16];
+    axi_request_t request;
+    logic [31:0] value;
+    logic [63:0] flags;
+    logic [11:0] unmapped[10];
+    bit seen_zero;
+    bit seen_one;
+    watchdog_cycles = 14000;
+    check_response_timing = 1;
+    zero_skews(skews);
+    start_up(0, 64'h0000_0000_0000_0203, 0, skews);
+
+    // Every register written and read back
+    axi_write(ADDR_WINDOW, 32'hFFFF_FF5A);
+    axi_write(ADDR_ENABLE_HI, 32'hA5A5_5A5A);
+    for (int r = 0; r < 16; r++)
+      axi_write(ADDR_SKEW + 12'(4 * r), random32());
+    axi_read(ADDR_CTRL, value);
+    axi_read(ADDR_WINDOW, value);
+    axi_read(ADDR_ENABLE_LO, value);
+    axi_read(ADDR_ENABLE_HI, value);
+    for (int r = 0; r < 16; r++)
+      axi_read(ADDR_SKEW + 12'(4 * r), value);
+    axi_read(ADDR_TIME, value);
+    expect_status(BANK_OFF, 0);
+
+    // Byte strobes
+    axi_write(ADDR_SKEW + 12'h00C, 32'h1122_3344);
+    axi_write(ADDR_SKEW + 12'h00C, 32'hAABB_CCDD, 4'b0101);
+    axi_read(ADDR_SKEW + 12'h00C, value);
+    axi_write(ADDR_ENABLE_HI, 32'hFFFF_FFFF, 4'b1000);
+    axi_write(ADDR_ENABLE_HI, 32'h0000_0000, 4'b0010);
+    axi_read(ADDR_ENABLE_HI, value);
+    axi_write(ADDR_WINDOW, 32'h0000_0011, 4'b1110);
+    axi_read(ADDR_WINDOW, value);
+    axi_write(ADDR_WINDOW, 32'h0000_0022, 4'b0001);
+    axi_read(ADDR_WINDOW, value);
+    axi_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    axi_read(ADDR_CTRL, value);
+    axi_write(ADDR_ENABLE_HI, 32'h0);
+
+    // Unmapped addresses and read-only registers
+    unmapped = '{12'h018, 12'h01C, 12'h028, 12'h02C, 12'h030, 12'h0FC, 12'h140, 12'h200, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i])
+      axi_write(unmapped[i], 32'hFFFF_FFFF);
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDR_TIME, 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      axi_read(unmapped[i], value);
+    axi_read(ADDR_CTRL, value);
+    axi_read(ADDR_WINDOW, value);
+    axi_read(ADDR_ENABLE_LO, value);
+    axi_read(ADDR_ENABLE_HI, value);
+    for (int r = 0; r < 16; r++)
+      axi_read(ADDR_SKEW + 12'(4 * r), value);
+    axi_read(ADDR_TIME, value);
+    expect_status(BANK_OFF, 0);
+
+    // Write and read of one register at the same edge
+    request = '{default: '0};
+    request.do_write = 1;
+    request.do_read = 1;
+    request.write_address = ADDR_WINDOW;
+    request.read_address = ADDR_WINDOW;
+    request.write_data = 32'h0000_0077;
+    request.write_strobe = 4'hF;
+    axi_submit(request, id);
+    axi_wait(id);
+    if (axi_results[id].aw_cycle != axi_results[id].ar_cycle)
+      bench_fail("write and read presented together were not accepted at the same edge");
+    request.write_address = ADDR_SKEW + 12'h014;
+    request.read_address = ADDR_SKEW + 12'h014;
+    request.write_data = 32'h8081_7F01;
+    request.write_strobe = 4'b0110;
+    axi_submit(request, id);
+    axi_wait(id);
+    if (axi_results[id].aw_cycle != axi_results[id].ar_cycle)
+      bench_fail("write and read presented together were not accepted at the same edge");
+
+    // Address ahead of data
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = ADDR_SKEW + 12'h018;
+    request.write_data = 32'h0102_0304;
+    request.write_strobe = 4'hF;
+    request.w_delay = 3;
+    axi_submit(request, id);
+    axi_wait(id);
+    axi_read(ADDR_SKEW + 12'h018, value);
+
+    // Responses held back: no second write or read while one waits
+    axi_pipelined = 1;
+    bready_hold_low = 1;
+    rready_hold_low = 1;
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = ADDR_SKEW + 12'h01C;
+    request.write_data = 32'h1111_1111;
+    request.write_strobe = 4'hF;
+    axi_submit(request, id);
+    request.write_data = 32'h2222_2222;
+    axi_submit(request, id);
+    request = '{default: '0};
+    request.do_read = 1;
+    request.read_address = ADDR_SKEW + 12'h01C;
+    axi_submit(request, id);
+    axi_submit(request, id);
+    wait_cycles(40);
+    bready_hold_low = 0;
+    wait_cycles(20);
+    rready_hold_low = 0;
+    axi_wait(id);
+    axi_pipelined = 0;
+    axi_read(ADDR_SKEW + 12'h01C, value);
+
+    // Enable cleared and set under a channel with an edge in every word: the
+    // first and last events fix the cycle at which the enable acts
+    channel_mode[3] = MODE_EDGE;
+    channel_rotate[3] = 1;
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(20 + round);
+      axi_write(ADDR_ENABLE_LO, 32'h0000_0203);
+      while (model.undelivered(3) > 0)
+        wait_cycles(1);
+      wait_cycles(10 + round);
+      axi_write(ADDR_ENABLE_LO, 32'h0000_020B);
+    end
+    wait_cycles(20);
+    channel_mode[3] = MODE_HOLD;
+
+    // Overflow: channel 0 fills its queue with the output stalled
+    write_enables(64'h0000_0000_0000_0203);
+    ready_mode = READY_LOW;
+    channel_mode[0] = MODE_EDGE;
+    channel_mode[9] = MODE_EDGE;
+    wait_cycles(200);
+    hold_all();
+    wait_cycles(10);
+    read_overflow(flags);
+    if (flags != 64'h0000_0000_0000_0201)
+      bench_fail($sformatf("overflow flags %016h after filling channels 0 and 9", flags));
+
+    // Strobed clear: byte 0 only
+    axi_write(ADDR_OVF_LO, 32'hFFFF_FFFF, 4'b0001);
+    read_overflow(flags);
+    if (flags != 64'h0000_0000_0000_0200)
+      bench_fail($sformatf("overflow flags %016h after clearing byte 0", flags));
+    axi_write(ADDR_OVF_LO, 32'h0000_0200);
+    read_overflow(flags);
+    if (flags != 0)
+      bench_fail($sformatf("overflow flags %016h after clearing all", flags));
+
+    // One drop placed on each core cycle around the clear: ordered by the
+    // drop's distance from the accepting edge, the flags read after it go
+    // from clear to set exactly once
+    for (int trial = 0; trial < 16; trial++) begin
+      request = '{default: '0};
+      request.do_write = 1;
+      request.write_address = ADDR_OVF_LO;
+      request.write_data = 32'h0000_0001;
+      request.write_strobe = 4'hF;
+      channel_mode[0] = MODE_HOLD;
+      wait_cycles(trial % 2 == 0 ? 6 : 7);
+      fork
+        begin
+          axi_submit(request, id);
+          axi_wait(id);
+        end
+        begin
+          wait_cycles(trial / 2 + 1);
+          channel_mode[0] = MODE_EDGE;
+          drop_cycle[trial] = cycle + 1;
+          wait_cycles(1);
+          channel_mode[0] = MODE_HOLD;
+        end
+      join
+      distance[trial] = int'(drop_cycle[trial] - axi_results[id].aw_cycle);
+      wait_cycles(12);
+      read_overflow(flags);
+      results[trial] = flags[0];
+    end
+    seen_zero = 0;
+    seen_one = 0;
+    for (int a = 0; a < 16; a++) begin
+      $display("overflow clear: drop %0d cycles from the accepting edge, flag %0d", distance[a], results[a]);
+      seen_zero |= results[a] == 0;
+      seen_one |= results[a] == 1;
+      for (int b = 0; b < 16; b++)
+        if (distance[a] < distance[b] && results[a] == 1 && results[b] == 0)
+          bench_fail($sformatf("overflow flag lost for a drop %0d cycles from the clear", distance[b]));
+    end
+    if (!seen_zero || !seen_one)
+      bench_fail("overflow clear sweep did not straddle the clear");
+
+    // Clear during drops in every cycle: the flag stays set
+    channel_mode[0] = MODE_EDGE;
+    wait_cycles(4);
+    axi_write(ADDR_OVF_LO, 32'h0000_0001);
+    wait_cycles(4);
+    channel_mode[0] = MODE_HOLD;
+    read_overflow(flags);
+    if (!flags[0])
+      bench_fail("overflow flag cleared although drops continued");
+
+    ready_mode = READY_HIGH;
+    finish_run();
+  endtask
+
+  // Long evt_ready stall: one queue full, sparse events elsewhere
+  task automatic run_stall();
+    int skews[64];
+    logic [63:0] flags;
+    watchdog_cycles = 10000;
+    zero_skews(skews);
+    start_up(1, '1, 0, skews);
+    ready_mode = READY_HIGH;
+    wait_cycles(50);
+
+    ready_mode = READY_LOW;
+    channel_mode[0] = MODE_EDGE;
+    wait_cycles(60);
+    channel_mode[19] = MODE_EDGE;
+    wait_cycles(1);
+    channel_mode[19] = MODE_HOLD;
+    wait_cycles(90);
+    channel_mode[45] = MODE_EDGE;
+    wait_cycles(1);
+    channel_mode[45] = MODE_HOLD;
+    wait_cycles(150);
+    channel_mode[0] = MODE_HOLD;
+    wait_cycles(50);
+    channel_mode[30] = MODE_EDGE;
+    wait_cycles(1);
+    channel_mode[30] = MODE_HOLD;
+    wait_cycles(1650);
+
+    ready_mode = READY_HIGH;
+    wait_cycles(200);
+    set_periodic(0, 20, 0, 1);
+    wait_cycles(200);
+    hold_all();
+    wait_drain(3000);
+    read_overflow(flags);
+    if (flags != 64'h1)
+      bench_fail($sformatf("overflow flags %016h after the stall, expected channel 0 alone", flags));
+    if (model.lost_seen[0] == 0)
+      bench_fail("no lost flag on channel 0 after its queue overflowed");
+    finish_run();
+  endtask
+
+  // Skews of every residue, lost and level, ties, wrap near time 0, and a
+  // skew rewritten around a disable and enable with events queued
+  task automatic run_skew();
+    int skews[64];
+    int residue_skews[16];
+    logic [63:0] enables;
+    int id;
+    axi_request_t request;
+    watchdog_cycles = 16000;
+
+    // Wrap through a negative skew right after the core reset. The
+    // configuration reset is released first and the two writes go back to
+    // back, so the channel makes events before capture time 16.
+    rail_good = 0;
+    channel_mode[0] = MODE_EDGE;
+    channel_rotate[0] = 1;
+    power_on(0, 6);
+    axi_pipelined = 1;
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = ADDR_SKEW;
+    request.write_data = 32'h0000_0080;
+    request.write_strobe = 4'hF;
+    axi_submit(request, id);
+    request.write_address = ADDR_ENABLE_LO;
+    request.write_data = 32'h0000_0001;
+    axi_submit(request, id);
+    axi_wait(id);
+    axi_pipelined = 0;
+    wait_cycles(100);
+    channel_mode[0] = MODE_HOLD;
+    wait_drain(1000);
+    if (events_wrapped == 0)
+      bench_fail("no event with a timestamp wrapped below time 0 was delivered");
+    $display("events with wrapped timestamps: %0d", events_wrapped);
+
+    // Residues: positive and negative skews of every value mod 8
+    write_enables(64'h0);
+    wait_drain(1000);
+    axi_write(ADDR_WINDOW, 32'd128);
+    residue_skews = '{-128, -127, -126, -125, -124, -123, -122, -121, 127, 1, 2, 3, 4, 5, 6, 0};
+    for (int c = 0; c < 64; c++)
+      skews[c] = residue_skews[c % 16] + (c >= 16 && c < 32 ? 0 : (c % 16 < 8 ? 8 * (c / 16) : -8 * (c / 16)));
+    skews[24] = skews[8];
+    skews[40] = skews[8];
+    write_all_skews(skews);
+    rail_good = 1;
+    write_enables('1);
+    bank_up();
+    for (int c = 0; c < 64; c++) begin
+      set_periodic(c, 16 + (c % 16), c, 1);
+      channel_position[c] = c % 8;
+    end
+
+    // Ties: channels 8, 24 and 40 share skew and pattern
+    channel_period[24] = channel_period[8];
+    channel_phase[24] = channel_phase[8];
+    channel_period[40] = channel_period[8];
+    channel_phase[40] = channel_phase[8];
+    channel_edges[24] = channel_edges[8];
+    channel_edges[40] = channel_edges[8];
+    channel_level[24] = channel_level[8];
+    channel_level[40] = channel_level[8];
+    ready_mode = READY_HIGH;
+    wait_cycles(600);
+
+    // Lost events with every residue: eight channels overflow
+    ready_mode = READY_LOW;
+    for (int c = 0; c < 8; c++) begin
+      channel_mode[c] = MODE_EDGE;
+      channel_rotate[c] = 1;
+    end
+    for (int c = 8; c < 64; c++)
+      channel_mode[c] = MODE_HOLD;
+    wait_cycles(400);
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < 8; c++)
+      set_periodic(c, 40, 5 * c, 1);
+    wait_cycles(300);
+    hold_all();
+    wait_drain(4000);
+    for (int c = 0; c < 8; c++)
+      if (model.lost_seen[c] == 0)
+        bench_fail($sformatf("channel %0d overflowed but showed no lost flag", c));
+
+    // Skew rewritten around a disable and enable while events are queued
+    ready_mode = READY_LOW;
+    channel_mode[5] = MODE_EDGE;
+    wait_cycles(20);
+    channel_mode[5] = MODE_HOLD;
+    enables = '1;
+    enables[5] = 0;
+    write_enables(enables);
+    write_skew(5, 5);
+    axi_write(ADDR_ENABLE_LO, 32'hFFFF_FFFF);
+    model.hold_off(5);
+    channel_mode[5] = MODE_EDGE;
+    wait_cycles(10);
+    channel_mode[5] = MODE_HOLD;
+    wait_cycles(5);
+    model.open_rising(5);
+    ready_mode = READY_HIGH;
+    while (model.undelivered(5) > 0)
+      wait_cycles(1);
+    wait_cycles(ENABLE_SETTLE);
+    model.settle_channel(5);
+    channel_mode[5] = MODE_EDGE;
+    wait_cycles(30);
+
+    // A skew written while the channel is enabled waits for the next
+    // disable and enable
+    write_skew(5, -7);
+    wait_cycles(30);
+    channel_mode[5] = MODE_HOLD;
+    wait_drain(1000);
+    enables[5] = 0;
+    write_enables(enables);
+    enables[5] = 1;
+    write_enables(enables);
+    channel_mode[5] = MODE_EDGE;
+    wait_cycles(30);
+    finish_run();
+  endtask
+
+  // Window decreases and a configuration reset with negative skews
+  task automatic run_window();
+    int skews[64];
+    logic [63:0] enables;
+    logic [31:0] value;
+    watchdog_cycles = 10000;
+    zero_skews(skews);
+    skews[5] = -128;
+    skews[6] = -100;
+    skews[33] = -128;
+    skews[50] = -64;
+    enables = 64'h000F_000F_FFFF_0060;
+    start_up(1, enables, 128, skews);
+
+    channel_mode[5] = MODE_EDGE;
+    channel_mode[6] = MODE_EDGE;
+    channel_rotate[6] = 1;
+    channel_mode[33] = MODE_EDGE;
+    for (int c = 16; c < 32; c++)
+      set_periodic(c, 20, c, 1);
+    set_periodic(32, 6, 0, 1);
+    set_periodic(50, 5, 1, 1);
+    set_periodic(51, 9, 2, 1);
+    ready_mode = READY_RANDOM;
+    ready_density = 250;
+    wait_cycles(300);
+
+    // Decrease to 0 just after the last words with negative skews
+    channel_mode[5] = MODE_HOLD;
+    channel_mode[6] = MODE_HOLD;
+    channel_mode[33] = MODE_HOLD;
+    channel_mode[50] = MODE_HOLD;
+    axi_write(ADDR_WINDOW, 32'd0);
+    wait_cycles(300);
+
+    // Increase at once, negative skews resume
+    axi_write(ADDR_WINDOW, 32'd128);
+    wait_cycles(8);
+    channel_mode[5] = MODE_EDGE;
+    channel_mode[6] = MODE_EDGE;
+    channel_mode[33] = MODE_EDGE;
+    set_periodic(50, 5, 1, 1);
+    wait_cycles(300);
+
+    // Decrease to 100 while a channel with skew -100 keeps going
+    channel_mode[5] = MODE_HOLD;
+    channel_mode[33] = MODE_HOLD;
+    axi_write(ADDR_WINDOW, 32'd100);
+    wait_cycles(300);
+
+    // Configuration reset in mid-traffic with negative skews
+    axi_write(ADDR_WINDOW, 32'd128);
+    wait_cycles(8);
+    channel_mode[5] = MODE_EDGE;
+    channel_mode[33] = MODE_EDGE;
+    wait_cycles(100);
+    configuration_reset(8);
+    axi_read(ADDR_WINDOW, value);
+    axi_read(ADDR_ENABLE_LO, value);
+    axi_read(ADDR_SKEW + 12'h004, value);
+    wait_cycles(300);
+    finish_run();
+  endtask
+
+  // A busy channel beside fifteen quiet ones in one partition
+  task automatic run_quiet();
+    int skews[64];
+    logic [63:0] flags;
+    watchdog_cycles = 8000;
+    zero_skews(skews);
+    start_up(0, 64'h0000_0000_0000_FFFF, 0, skews);
+    ready_mode = READY_HIGH;
+    channel_mode[0] = MODE_SEVEN;
+    channel_rotate[0] = 1;
+    for (int c = 1; c < 16; c++) begin
+      set_periodic(c, 240, 16 * c, 0);
+      channel_position[c] = c % 8;
+    end
+    wait_cycles(3600);
+    hold_all();
+    wait_drain(2000);
+    read_overflow(flags);
+    if (flags != 0 || model.lost_total() != 0)
+      bench_fail($sformatf("events lost beside quiet channels: flags %016h, %0d lost", flags, model.lost_total()));
+    finish_run();
+  endtask
+
+  // Enabled channels idling high across bank power cycles
+  task automatic run_idle_high();
+    int skews[64];
+    watchdog_cycles = 8000;
+    zero_skews(skews);
+    for (int c = 0; c < 64; c++)
+      channel_level[c] = 1;
+    start_up(1, '1, 0, skews);
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < 16; c++)
+      set_periodic(c, 12, c, 1);
+    wait_cycles(200);
+
+    // Power cycle through rail_good
+    bank_down_by_rail();
+    wait_cycles(100);
+    bank_up_by_rail();
+    wait_bank_state(BANK_ON, 200);
+    wait_cycles(200);
+
+    // Power cycle through the request, words invalid across the power-up
+    bank_down_by_control();
+    wait_cycles(50);
+    valid_density[2] = 0;
+    valid_density[3] = 0;
+    bank_up();
+    wait_cycles(40);
+    valid_density[2] = 256;
+    valid_density[3] = 256;
+    wait_cycles(200);
+
+    // Capture restored on the upper bank
+    for (int c = 32; c < 64; c++)
+      set_periodic(c, 16, c, 1);
+    wait_cycles(300);
+    finish_run();
+  endtask
+
+  // Random traffic and evt_ready
+  task automatic run_random();
+    int skews[64];
+    int window;
+    logic [63:0] enables;
+    logic [31:0] value;
+    watchdog_cycles = 14000;
+    window = random_below(256);
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(128 + (window > 128 ? 128 : window)) - (window > 128 ? 128 : window);
+    enables = {random32(), random32()} | {random32(), random32()};
+    start_up(1, enables, window, skews);
+
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int c = 0; c < 64; c++) begin
+        case (random_below(4))
+          0: channel_mode[c] = MODE_HOLD;
+          1: set_periodic(c, 4 + random_below(60), random_below(64), 1);
+          default: begin
+            channel_mode[c] = MODE_RANDOM;
+            channel_density[c] = random_below(5);
+          end
+        endcase
+        channel_position[c] = random_below(8);
+      end
+      for (int p = 0; p < 4; p++)
+        valid_density[p] = 192 + random_below(80);
+      ready_mode = READY_RANDOM;
+      ready_density = 40 + random_below(240);
+      for (int i = 0; i < 8; i++) begin
+        wait_cycles(40 + random_below(40));
+        axi_read(ADDR_TIME, value);
+        axi_read(ADDR_ENABLE_LO + 12'(4 * random_below(2)), value);
+      end
+
+      // New enables in mid-traffic
+      if (phase % 2 == 1)
+        write_enables({random32(), random32()} | {random32(), random32()});
+    end
+    finish_run();
+  endtask
+
+  // Beyond the signoff runs: an idle gap longer than 2^20 cycles, then the
+  // time base wrapping at 2^21
+  task automatic run_long_idle();
+    int skews[64];
+    watchdog_cycles = 2300000;
+    zero_skews(skews);
+    skews[1] = -8;
+    skews[17] = 8;
+    start_up(0, 64'h0000_0000_0003_000F, 8, skews);
+
+    // Backlog on channel 0 before the idle gap
+    ready_mode = READY_LOW;
+    channel_mode[0] = MODE_EDGE;
+    set_periodic(17, 3, 0, 1);
+    wait_cycles(40);
+    hold_all();
+    ready_mode = READY_HIGH;
+    wait_drain(2000);
+
+    wait_cycles(1050000);
+    channel_mode[0] = MODE_EDGE;
+    set_periodic(1, 5, 0, 1);
+    set_periodic(16, 7, 0, 1);
+    wait_cycles(200);
+    hold_all();
+    wait_drain(2000);
+    if (model.owed_total() != 0)
+      bench_fail("events held after the long idle gap");
+
+    // Across the wrap of the time base
+    while (current_time < 2097152 - 300)
+      wait_cycles(1);
+    channel_mode[0] = MODE_EDGE;
+    channel_rotate[0] = 1;
+    set_periodic(1, 5, 0, 1);
+    set_periodic(16, 7, 0, 1);
+    set_periodic(17, 3, 0, 1);
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    watchdog_cycles = 60000;
+
+    cycle = 0;
+    run_finished = 0;
+    high_edges = 0;
+    this_edge_index = -1;
+    cfg_high_edges = 0;
+    first_ready_edge = -1;
+    rst_low_edges = 0;
+    cfg_low_edges = 0;
+    last_rst_fall_cycle = -1;
+    checks_armed = 0;
+    capture_armed = 0;
+    word_count = 0;
+    transfers = 0;
+    events_wrapped = 0;
+    measure_start_cycle = 0;
+    measure_start_transfers = 0;
+    figure_rate = 0;
+    phase_running = 0;
+    phase_seen = 0;
+    phase_wait = 0;
+    phase_edge_pending = 0;
+    axi_next_id = 0;
+    axi_presenting = -1;
+    w_countdown = 0;
+    axi_pipelined = 0;
+    check_response_timing = 0;
+    bready_hold_low = 0;
+    rready_hold_low = 0;
+    evt_seen_valid = 0;
+    evt_seen_ready = 0;
+    evt_seen_data = '0;
+    axi_seen = '{default: '0};
+    ready_mode = READY_HIGH;
+    ready_density = 256;
+    for (int c = 0; c < 64; c++) begin
+      channel_mode[c] = MODE_HOLD;
+      channel_period[c] = 1;
+      channel_phase[c] = 0;
+      channel_position[c] = 0;
+      channel_density[c] = 0;
+      channel_rotate[c] = 0;
+      channel_level[c] = 0;
+      channel_edges[c] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      valid_density[p] = 256;
+      smp_data[p] = '0;
+      smp_valid[p] = 0;
+      driven_data[p] = '0;
+      driven_valid[p] = 0;
+    end
+
+    rst_n = 0;
+    cfg_rst_n = 0;
+    evt_ready = 0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1;
+    s_axi_arvalid = 0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1;
+    rail_good = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+
+    wait_cycles(2);
+    case (test_name)
+      "workload": run_workload();
+      "single": run_single();
+      "bank_off": run_bank_off();
+      "bank_cycle": run_bank_cycle();
+      "resets": run_resets();
+      "axi": run_axi();
+      "stall": run_stall();
+      "skew": run_skew();
+      "window": run_window();
+      "quiet": run_quiet();
+      "idle_high": run_idle_high();
+      "random": run_random();
+      "long_idle": run_long_idle();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    report_and_finish();
+  end
+
+endmodule
