@@ -34,7 +34,14 @@ set_clock_gating -off
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -stages $out_dir/stages
+# Options of the level, from tools/LEVEL_synth.tcl where it exists
+set synthesize_options {}
+set level_options [file join [file dirname [info script]] ${top}_synth.tcl]
+if {[file exists $level_options]} {
+  source $level_options
+}
+
+synthesize {*}$synthesize_options -stages $out_dir/stages
 
 # Results
 report_results > $out_dir/results.rpt
