@@ -63,10 +63,12 @@ switch $mode {
 # Upper bank off
 
 if {$mode eq "bank_off"} {
-  # The bank is off: iso_en is high, so the enable side of every clamp at the
-  # upper bank's pins is low and each clamp holds its output at 0. The bank's
-  # clock stays defined, so that its pins are clocked though no path reaches
-  # them.
+  # The bank is off: the sequencer's four isolation registers (iso_n, active
+  # low) are clear, so the enable pin of every clamp at the upper bank's pins is
+  # low and each clamp holds its output at 0. The case is set on the clamps'
+  # enable pins themselves, behind the buffer trees of the four copies. The
+  # bank's clock stays defined, so that its pins are clocked though no path
+  # reaches them.
   set_case_analysis 0 [get_pins -hierarchical *u_iso*u_cell/B]
 }
 
@@ -108,7 +110,10 @@ set_input_delay {*}$data_edge -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$data_edge -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$data_edge -min 0.0 [get_ports {scan_out[*]}]
 if {$mode eq "flow"} {
-  set_input_delay {*}$data_edge -max $scan_budget [get_ports scan_en]
+  # scan_en is timed in the flow only for its buffer tree and hold repair. It
+  # switches only in scan_shift, where its budget is the shift clock's, so here
+  # it gets no input delay against the core clock.
+  set_input_delay {*}$data_edge -max 0.0 [get_ports scan_en]
   set_input_delay {*}$data_edge -min 0.0 [get_ports scan_en]
   set_input_delay {*}$data_edge 0.0 [get_ports test_mode]
   # test_mode is static in every mode, and each sign-off mode holds it by case

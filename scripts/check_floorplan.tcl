@@ -95,6 +95,10 @@ switch $level {
     set utilization [expr {100.0 * $area / $free}]
   }
   tcf_top {
+    # The top's logic stands in fences sized for the target, with routing-only
+    # stretches of the north strip between them, so the target holds over the
+    # fences. The whole strip's figure follows from its height, which the
+    # worst cut sets, and is given for information.
     set target 56.0
     set strip_bottom 0
     foreach inst $macros {
@@ -107,14 +111,40 @@ switch $level {
         set area [expr {$area + [cell_area $inst]}]
       }
     }
-    set utilization [expr {100.0 * $area / $strip_area}]
+    set fence_cells 0.0
+    set fence_area 0.0
+    foreach region [$block getRegions] {
+      set region_area 0.0
+      foreach box [$region getBoundaries] {
+        set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
+      }
+      set members 0.0
+      foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+          set members [expr {$members + [cell_area $inst]}]
+        }
+      }
+      set fence_cells [expr {$fence_cells + $members}]
+      set fence_area [expr {$fence_area + $region_area}]
+      puts [format "INFO  fence %-16s %6.1f%% of %.0f um2" [$region getName] \
+              [expr {$region_area > 0 ? 100.0 * $members / $region_area : 0}] $region_area]
+    }
+    if {$fence_area == 0} {
+      verdict 0 utilization "no fences"
+      set utilization 0.0
+    } else {
+      set utilization [expr {100.0 * $fence_cells / $fence_area}]
+    }
+    puts [format "INFO  north strip            %.1f%% (%.0f um2 of cells in %.0f um2)" \
+            [expr {100.0 * $area / $strip_area}] $area $strip_area]
   }
   default {
     error "check_floorplan: no rules for level $level"
   }
 }
 verdict [expr {abs($utilization - $target) <= 4.0}] utilization \
-  [format "%.1f%% against %.0f%% (within 4 points)" $utilization $target]
+  [format "%.1f%% against %.0f%% (within 4 points)%s" $utilization $target \
+     [expr {$level eq "tcf_top" ? " over the fences" : ""}]]
 
 # Worst east-west cut of the north strip
 # Signal nets with no pin below the partitions' tops cross every vertical cut
@@ -161,10 +191,13 @@ if {$level eq "tcf_top"} {
       set worst_x $cut
     }
   }
+  # Metal3 and Metal5 run east-west on a 0.48 um pitch. The cut may take 70%
+  # of their tracks, which leaves room for the router's detours.
   set strip_height [um [expr {[$core yMax] - $strip_bottom}]]
-  set tracks [expr {2 * int($strip_height / 0.42)}]
-  puts [format "INFO  north strip cut        %d nets at x = %.0f um, %d Metal3 and Metal5 tracks in %.1f um" \
-          $worst [um $worst_x] $tracks $strip_height]
+  set tracks [expr {2 * int($strip_height / 0.48)}]
+  verdict [expr {$worst <= 0.7 * $tracks}] north_cut \
+    [format "%d nets at x = %.0f um against %d Metal3 and Metal5 tracks in %.1f um (70%%: %d)" \
+       $worst [um $worst_x] $tracks $strip_height [expr {int(0.7 * $tracks)}]]
 }
 
 # Macro orientation
@@ -303,6 +336,23 @@ verdict [expr {$high == 0}] layers "$high signal pins above $want_layer"
 # Scan chains
 # Counted from each scan_in port along the scan flops' SI pins to a scan_out
 # port. Before stitching there are no scan flops and nothing is judged.
+# Buffers and inverters on the way (port buffers and repair's) are passed through.
+proc buffered_nets {net} {
+  set reached [list $net]
+  for {set index 0} {$index < [llength $reached] && $index < 64} {incr index} {
+    foreach iterm [[lindex $reached $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend reached [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $reached
+}
 set scan_flops 0
 foreach inst $cells {
   if {[[$inst getMaster] findMTerm SCE] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
@@ -322,7 +372,7 @@ if {$scan_flops == 0} {
     set reached ""
     while {$net ne "NULL" && $length < 100000} {
       set next "NULL"
-      foreach iterm [$net getITerms] {
+      foreach iterm [concat {*}[lmap reach [buffered_nets $net] {$reach getITerms}]] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           set q [[$iterm getInst] findITerm Q]
           set next [$q getNet]
@@ -331,7 +381,7 @@ if {$scan_flops == 0} {
         }
       }
       if {$next eq "NULL"} {
-        foreach out [$net getBTerms] {
+        foreach out [concat {*}[lmap reach [buffered_nets $net] {$reach getBTerms}]] {
           if {[string match "scan_out*" [$out getName]]} {
             set reached [$out getName]
           }

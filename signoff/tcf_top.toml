@@ -2,13 +2,23 @@
 include = "signoff/tcf_top.limits.toml"
 design = "designs/tcf_top.json"
 
+# The partition's views; -D part_views=FOLDER points at another set
+[vars]
+part_views = "build/tcf_part/views"
+
 [files]
 synth = "build/tcf_top/synth/tcf_top.v"
-odb = "build/tcf_top/final/tcf_top.odb"
+def = "build/tcf_top/reports/3_place.def"
 gds = "build/tcf_top/final/tcf_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Each capture partition enters as its abstract and timing views
+[[macro]]
+name = "tcf_part"
+lef = "$part_views/tcf_part.lef"
+lib = { slow = "$part_views/tcf_part_slow.lib", typical = "$part_views/tcf_part_typ.lib", fast = "$part_views/tcf_part_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -21,3 +31,47 @@ sdc = ["constraints/tcf_top.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/tcf_top.sdc"]
+
+# Port budgets beside the specification's: test ports, cfg_phase, and the
+# functional ports in scan_shift, where the SDC keeps their budgets in ns
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 40.0]
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_phase"
+output_ns = [0.0, 4.2]
+load_ff = 20
+
+[[timing.port]]
+name = "smp*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "evt_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# clock, resets, rail_good and the test controls
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"

@@ -46,31 +46,64 @@ add_pst_state bank_off -pst tcf_pst -state {ON OFF GND}
 # Isolation (Low Power Verification ..., 2.4 Isolation Strategies)
 # The gates stand in the RTL: tcf_iso_bank instances g_upper[2].u_iso and
 # g_upper[3].u_iso, one sg13g2_and2_1 behind tcf_iso_low for each pin, placed in
-# the parent on VDD and enabled by the sequencer's iso_en. The clock of each
-# upper partition is held low by the sequencer's own clock gate,
-# u_power.u_bank_gate, which is closed whenever iso_en is high.
+# the parent on VDD. Each upper partition's clamps take an active-low enable
+# from two of the sequencer's four isolation registers: iso_n[0] and iso_n[2]
+# for the north pins of u_part2 and u_part3, iso_n[1] and iso_n[3] for their
+# sample pins in the south strip. Every output clamps to 0, the reset value of
+# every partition output register, so the merge sees the bank as absent
+# (PA-APIs ..., III: a clamp value equals the reset value). Every input is held
+# low, sample buses, reset and scan included, so that no driver on VDD feeds an
+# unpowered gate. The clock of each upper partition is held low by the
+# sequencer's own clock gate, u_power.u_bank_gate, which is closed whenever the
+# isolation registers are low.
 
-# Outputs of the upper bank clamp to 0, the reset value of every partition
-# output register, so the merge sees the bank as absent (PA-APIs ..., III:
-# a clamp value equals the reset value).
-set_isolation iso_up_outputs -domain PD_UP \
-  -applies_to outputs \
+# u_part2: north pin cluster, then the sample pins
+set_isolation iso_part2 -domain PD_UP \
+  -elements {u_part2} \
+  -applies_to both \
   -clamp_value 0 \
   -location parent \
   -isolation_power_net VDD \
   -isolation_ground_net VSS
-set_isolation_control iso_up_outputs -domain PD_UP \
-  -isolation_signal iso_en \
-  -isolation_sense high
+set_isolation_control iso_part2 -domain PD_UP \
+  -isolation_signal iso_n[0] \
+  -isolation_sense low
 
-# Inputs of the upper bank are held low, sample buses, reset and scan included,
-# so that no driver on VDD feeds an unpowered gate.
-set_isolation iso_up_inputs -domain PD_UP \
+set_isolation iso_part2_samples -domain PD_UP \
+  -elements {u_part2/smp_data u_part2/smp_valid} \
   -applies_to inputs \
   -clamp_value 0 \
   -location parent \
   -isolation_power_net VDD \
   -isolation_ground_net VSS
-set_isolation_control iso_up_inputs -domain PD_UP \
-  -isolation_signal iso_en \
-  -isolation_sense high
+set_isolation_control iso_part2_samples -domain PD_UP \
+  -isolation_signal iso_n[1] \
+  -isolation_sense low
+
+# u_part3: north pin cluster, then the sample pins
+set_isolation iso_part3 -domain PD_UP \
+  -elements {u_part3} \
+  -applies_to both \
+  -clamp_value 0 \
+  -location parent \
+  -isolation_power_net VDD \
+  -isolation_ground_net VSS
+set_isolation_control iso_part3 -domain PD_UP \
+  -isolation_signal iso_n[2] \
+  -isolation_sense low
+
+set_isolation iso_part3_samples -domain PD_UP \
+  -elements {u_part3/smp_data u_part3/smp_valid} \
+  -applies_to inputs \
+  -clamp_value 0 \
+  -location parent \
+  -isolation_power_net VDD \
+  -isolation_ground_net VSS
+set_isolation_control iso_part3_samples -domain PD_UP \
+  -isolation_signal iso_n[3] \
+  -isolation_sense low
+
+# The clock pins pass no clamp: the sequencer's clock gate holds them low.
+set_isolation iso_up_clocks -domain PD_UP \
+  -elements {u_part2/clk u_part3/clk} \
+  -no_isolation

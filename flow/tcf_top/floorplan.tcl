@@ -144,9 +144,9 @@ foreach left [lrange $partitions 0 2] right [lrange $partitions 1 3] {
   block_area [um [[$left getBBox] xMax]] $part_lly [um [[$right getBBox] xMin]] $part_ury
 }
 
-# south windows; 90 um either side of the sample pins gives the buffers and
-# clamps of one partition about 60% of the window
-set window_margin 90
+# south windows; 120 um either side of the sample pins leaves room beside the
+# clamps' fence for the sample buffers
+set window_margin 120
 set scan_window 60
 set windows [list [list $core_llx [expr {$core_llx + $scan_window}]]]
 foreach inst $partitions {
@@ -168,3 +168,6 @@ foreach window $windows {
   set x [lindex $window 1]
 }
 block_area $x $core_lly $core_urx $part_lly
+
+# Fences of the top's units
+source [file join [file dirname [info script]] fences.tcl]

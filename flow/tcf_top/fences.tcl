@@ -1,0 +1,286 @@
+# Fences of the top's units
+#
+# Each unit gets an exclusive region, sized so that its cells fill
+# TOP_FENCE_UTILIZATION percent of it. A unit's cells are found by name: its
+# registers and the cells that the RTL instantiates keep the unit's instance
+# path. Synthesis flattens the rest, so a gate joins a unit when registers of
+# that unit alone read it, directly or through other such gates.
+
+global fence_units fence_members fence_boxes
+
+# Units by instance name
+# The four isolation registers of the sequencer go with the clamps that they
+# enable: bits 0 and 2 the north pins of u_part2 and u_part3, bits 1 and 3
+# their sample pins.
+proc fence_unit_of {name} {
+  set name [string map {\\ ""} $name]
+  if {[regexp {^u_power\.live_copy\[([0-3])\]} $name -> bit]} {
+    return [lindex {north2 south2 north3 south3} $bit]
+  }
+  if {[regexp {^g_upper\[([23])\]\.u_iso\.(g_bank_smp_data|u_bank_smp_valid)} $name -> p]} {
+    return south$p
+  }
+  if {[regexp {^g_upper\[([23])\]\.u_iso\.} $name -> p]} {
+    return north$p
+  }
+  if {[regexp {^u_slice([0-3])\.} $name -> p]} {
+    return slice$p
+  }
+  foreach {prefix unit} {u_merge. merge u_timebase. merge u_clocks. merge u_axi. axi u_power. power} {
+    if {[string first $prefix $name] == 0} {
+      return $unit
+    }
+  }
+  return ""
+}
+
+set fence_units {axi slice0 slice1 merge north2 slice2 north3 slice3 power south2 south3}
+set fence_members [dict create]
+foreach unit $fence_units {
+  dict set fence_members $unit {}
+}
+
+set seeds [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set unit [fence_unit_of [$inst getName]]
+  if {$unit ne ""} {
+    dict set seeds $inst $unit
+    dict lappend fence_members $unit $inst
+  }
+}
+
+# Gates behind the registers
+# Walk back from every register's inputs through unnamed gates. A gate reached
+# from one unit only is a candidate; candidates whose outputs reach anything but
+# their unit's cells are then dropped until none is left.
+proc fence_is_register {inst} {
+  return [[$inst getMaster] isSequential]
+}
+
+set reached [dict create]
+dict for {inst unit} $seeds {
+  if {![fence_is_register $inst]} {
+    continue
+  }
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set gate [$driver getInst]
+        if {[dict exists $seeds $gate] || [[$gate getMaster] isBlock] || [fence_is_register $gate]} {
+          continue
+        }
+        if {[dict exists $reached $gate]} {
+          set units [dict get $reached $gate]
+          if {$unit ni $units} {
+            dict set reached $gate [concat $units $unit]
+          }
+          continue
+        }
+        dict set reached $gate [list $unit]
+        lappend queue $gate
+      }
+    }
+  }
+}
+
+set candidates [dict create]
+dict for {gate units} $reached {
+  if {[llength $units] == 1} {
+    dict set candidates $gate [lindex $units 0]
+  }
+}
+
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {gate unit} $candidates {
+    set keep 1
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        set keep 0
+      }
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set reader [$sink getInst]
+        if {[dict exists $seeds $reader]} {
+          set keep [expr {$keep && [dict get $seeds $reader] eq $unit}]
+        } elseif {[dict exists $candidates $reader]} {
+          set keep [expr {$keep && [dict get $candidates $reader] eq $unit}]
+        } else {
+          set keep 0
+        }
+      }
+    }
+    if {!$keep} {
+      dict unset candidates $gate
+      set changed 1
+    }
+  }
+}
+dict for {gate unit} $candidates {
+  dict lappend fence_members $unit $gate
+}
+
+# Unit areas
+proc fence_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Geometry
+# The north strip runs from the partitions' keep-out to the core's top; the
+# south strip from the core's bottom to the partitions' keep-out. Each pin
+# cluster is the span of a partition's pins other than the samples.
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+proc snap_x {x} {
+  return [expr {round(($x - $::fence_core_llx) / $::fence_site) * $::fence_site + $::fence_core_llx}]
+}
+set ::fence_core_llx $core_llx
+set ::fence_site $site_width
+
+set north_lo [expr {$core_lly + ceil(($part_ury + $keepout - $core_lly) / $row_height) * $row_height}]
+set north_hi $core_ury
+set north_h [expr {$north_hi - $north_lo}]
+set south_lo $core_lly
+set south_hi [expr {$core_lly + floor(($part_lly - $keepout - $core_lly) / $row_height) * $row_height}]
+set south_h [expr {$south_hi - $south_lo}]
+
+set clusters [dict create]
+set sample_spans [dict create]
+foreach inst $partitions {
+  set p [string index [$inst getName] end]
+  set north_xs {}
+  set south_xs {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[string match "smp_*" [$mterm getName]]} {
+      lappend south_xs [um [$box xMin]] [um [$box xMax]]
+    } else {
+      lappend north_xs [um [$box xMin]] [um [$box xMax]]
+    }
+  }
+  set north_xs [lsort -real $north_xs]
+  set south_xs [lsort -real $south_xs]
+  dict set clusters $p [list [lindex $north_xs 0] [lindex $north_xs end]]
+  dict set sample_spans $p [list [lindex $south_xs 0] [lindex $south_xs end]]
+}
+
+set target [expr {$::env(TOP_FENCE_UTILIZATION) / 100.0}]
+proc fence_width {unit height} {
+  set area [fence_area [dict get $::fence_members $unit]]
+  return [expr {ceil($area / $::fence_target / $height / $::fence_site) * $::fence_site}]
+}
+set ::fence_target $target
+foreach unit $fence_units {
+  if {[llength [dict get $fence_members $unit]] == 0} {
+    error "fences: no cell belongs to $unit"
+  }
+}
+
+# Boxes, west to east along the north strip
+# The AXI slave holds the west end. Slice 0 stands over its cluster. The merge,
+# with the time base and the clocks, is centred between the clusters of u_part1
+# and u_part2, slice 1 west of it over u_part1's cluster and the north clamps of
+# u_part2 east of it; slice 2 and the clamps and slice of u_part3 follow. The
+# sequencer goes east of slice 3, towards the rail_good pin.
+set fence_boxes [dict create]
+proc put_box {unit x1 y1 y2} {
+  set x1 [snap_x $x1]
+  set x2 [expr {$x1 + [fence_width $unit [expr {$y2 - $y1}]]}]
+  dict set ::fence_boxes $unit [list $x1 $y1 $x2 $y2]
+  return $x2
+}
+proc box_edge {unit side} {
+  lassign [dict get $::fence_boxes $unit] x1 y1 x2 y2
+  return [expr {$side eq "west" ? $x1 : $x2}]
+}
+proc cluster_centre {p} {
+  lassign [dict get $::fence_clusters $p] x1 x2
+  return [expr {($x1 + $x2) / 2.0}]
+}
+set ::fence_clusters $clusters
+
+put_box axi $core_llx $north_lo $north_hi
+set x [expr {[cluster_centre 0] - [fence_width slice0 $north_h] / 2.0}]
+put_box slice0 [expr {max($x, [box_edge axi east])}] $north_lo $north_hi
+
+set middle [expr {([lindex [dict get $clusters 1] 1] + [lindex [dict get $clusters 2] 0]) / 2.0}]
+put_box merge [expr {$middle - [fence_width merge $north_h] / 2.0}] $north_lo $north_hi
+put_box slice1 [expr {[box_edge merge west] - [fence_width slice1 $north_h]}] $north_lo $north_hi
+put_box north2 [box_edge merge east] $north_lo $north_hi
+put_box slice2 [box_edge north2 east] $north_lo $north_hi
+
+set x [expr {[cluster_centre 3] - [fence_width north3 $north_h] / 2.0}]
+put_box north3 [expr {max($x, [box_edge slice2 east])}] $north_lo $north_hi
+put_box slice3 [box_edge north3 east] $north_lo $north_hi
+put_box power [box_edge slice3 east] $north_lo $north_hi
+
+# South strip: the input clamps of each upper partition under its sample pins
+foreach p {2 3} {
+  lassign [dict get $sample_spans $p] x1 x2
+  put_box south$p [expr {($x1 + $x2) / 2.0 - [fence_width south$p $south_h] / 2.0}] $south_lo $south_hi
+}
+
+# Regions and groups
+set north_area 0.0
+set fenced_cells 0.0
+set fenced_area 0.0
+foreach unit $fence_units {
+  lassign [dict get $fence_boxes $unit] x1 y1 x2 y2
+  if {$x1 < $core_llx || $x2 > $core_urx} {
+    error "fences: $unit ([format %.1f-%.1f $x1 $x2] um) leaves the core"
+  }
+  foreach other $fence_units {
+    lassign [dict get $fence_boxes $other] ox1 oy1 ox2 oy2
+    if {[lsearch $fence_units $other] < [lsearch $fence_units $unit]
+        && $x1 < $ox2 - 0.001 && $ox1 < $x2 - 0.001 && $y1 < $oy2 - 0.001 && $oy1 < $y2 - 0.001} {
+      error "fences: $unit overlaps $other"
+    }
+  }
+  set region [odb::dbRegion_create $block fence_$unit]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region fence_$unit]
+  foreach inst [dict get $fence_members $unit] {
+    $group addInst $inst
+  }
+  set area [fence_area [dict get $fence_members $unit]]
+  set box_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+  set fenced_cells [expr {$fenced_cells + $area}]
+  set fenced_area [expr {$fenced_area + $box_area}]
+  puts [format "fences: %-7s %5d cells %8.0f um2 in %7.1f-%7.1f by %6.1f-%6.1f um, %.1f%%" \
+    $unit [llength [dict get $fence_members $unit]] $area $x1 $x2 $y1 $y2 [expr {100.0 * $area / $box_area}]]
+}
+puts [format "fences: %.0f um2 of cells in %.0f um2 of fences, %.1f%%; north strip %.1f um high" \
+  $fenced_cells $fenced_area [expr {100.0 * $fenced_cells / $fenced_area}] $north_h]
