@@ -7,6 +7,12 @@
 // when every other active partition either offers a head or shows a watermark that
 // is not earlier. The event then enters a two-entry output stage whose registered
 // has-room flag is the only part of it that the pick sees.
+//
+// The watermarks and active flags are registered here, next to the compares, so that
+// only the heads cross the strip inside the loop. A watermark one cycle old is still
+// a bound on every later offer of its partition, so the pick stays exact. In the
+// cycle a partition turns active its registered watermark is not yet its own, so it
+// holds back the others unless it offers a head.
 module tcf_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -35,6 +41,8 @@ module tcf_merge (
   logic              later_12;
   logic              later_13;
   logic              later_23;
+  logic [3:0][23:0]  wm_seen;
+  logic [3:0]        active_seen;
   logic [3:0][3:0]   wm_clear;
   logic [3:0]        others_clear;
   logic              low_valid;
@@ -66,13 +74,24 @@ module tcf_merge (
   assign later_13 = later(stamp[1], stamp[3]);
   assign later_23 = later(stamp[2], stamp[3]);
 
+  // watermarks near the compares
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wm_seen <= '0;
+      active_seen <= '0;
+    end else begin
+      wm_seen <= hd_wm;
+      active_seen <= hd_active;
+    end
+  end
+
   // watermark compares: q does not hold back p's head
   for (genvar p = 0; p < 4; p++) begin : g_head
     for (genvar q = 0; q < 4; q++) begin : g_other
       if (p == q) begin : g_self
         assign wm_clear[p][q] = 1'b1;
       end else begin : g_cross
-        assign wm_clear[p][q] = offer[q] | ~hd_active[q] | ~later(stamp[p], hd_wm[q]);
+        assign wm_clear[p][q] = offer[q] | ~hd_active[q] | active_seen[q] & ~later(stamp[p], wm_seen[q]);
       end
     end
     assign others_clear[p] = &wm_clear[p];
