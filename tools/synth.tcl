@@ -30,16 +30,17 @@ set_design_rules -same_polarity
 # because an inferred gate would have no test enable.
 set_clock_gating -off
 
-# Constraints
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-
-# Options of the level, from tools/LEVEL_synth.tcl where it exists
+# Options of the level, from tools/LEVEL_synth.tcl where it exists. They are read
+# before the constraints link the design, so that they may keep modules.
 set synthesize_options {}
 set level_options [file join [file dirname [info script]] ${top}_synth.tcl]
 if {[file exists $level_options]} {
   source $level_options
 }
+
+# Constraints
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 synthesize {*}$synthesize_options -stages $out_dir/stages
 
@@ -48,4 +49,4 @@ report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 10 > $out_dir/timing.rpt
 write_register_record -flat $out_dir/registers.tsv
-write_netlist -flat $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
