@@ -127,11 +127,14 @@ if {$mode eq "flow"} {
 # rst_n and cfg_rst_n reach the reset synchronizers (data and joint clear) and,
 # in test mode, every register's reset. rail_good reaches the sequencer's
 # synchronizer. The board drives them with no relation to clk, so each is given
-# a zero delay at the pin and a bound of one core period instead of a clocked
-# check.
+# a zero delay at the pin and a bound of one period of the mode's clock instead
+# of a clocked check. In scan_shift test_mode passes rst_n straight to the
+# resets of registers that only the shift clock runs, so the bound there is
+# the shift period.
 set async_inputs [get_ports {rst_n cfg_rst_n rail_good}]
+set async_bound [expr {$mode eq "scan_shift" ? $scan_period : $core_period}]
 set_input_delay 0.0 -clock $data_clock $async_inputs
 # Bound from the pin, since the edge may come at any point of the clock period
-set_max_delay $core_period -ignore_clock_latency -from $async_inputs
+set_max_delay $async_bound -ignore_clock_latency -from $async_inputs
 # No hold check, since the synchronizers take an edge at any time
 set_false_path -hold -from $async_inputs

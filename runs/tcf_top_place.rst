@@ -1,125 +1,284 @@
 Placement of the top on its floorplan
 =====================================
 
-The top now runs on the root flow, ``make LEVEL=tcf_top synth floorplan place
-check picture``, with the partition's own views (build/tcf_part/views, written
-from the partition's placed database). Synthesis reads the partitions as black
-boxes from their Liberty and builds for speed, so that the merge's modulo
-compares are not left as ripple chains. The floorplan puts the partitions in a
+The top runs on the root flow, ``make LEVEL=tcf_top synth floorplan place check
+picture``, with the partition's own views (build/tcf_part/views, written from the
+partition's routed database). Synthesis reads the partitions as black boxes from
+their Liberty, builds for speed and keeps the merge (tcf_merge) and the clock
+and reset unit (tcf_clocks) as modules built in place, so that every one of
+their cells carries its instance path. The floorplan puts the partitions in a
 row with 20 um channels, u_part0 and u_part1 R0 and u_part2 and u_part3 MY, a
-north strip of 18 rows and a south strip of 4 rows. The die keeps its 6:1 aspect.
+north strip of 28 rows and a south strip of 4 rows. The die keeps its 6:1
+aspect.
 
-Each of the top's units stands in an exclusive fence sized for 56% of its
-cells: the AXI slave at the west end, the register slices next to their pin
-clusters, the merge with the time base and clocks between the clusters of
-u_part1 and u_part2, the north clamps of each upper partition and its
-isolation register beside its cluster, the sequencer east of slice 3, and the
-sample clamps with their isolation register in the south strip under each
-upper partition's sample pins. Cells are assigned by instance name, and a gate
-joins a unit when only that unit's registers read it. Placement is timing
-driven, buffering is planned anew for every net before legalization, setup is
-repaired after detailed placement, and every added cell joins the fence it
-stands in.
+The north strip holds the units in fences sized for 54% of their cells, with
+the top 4 rows and every fifth row of each fence left free for repeaters. The
+merge, with the time base and the clocks, stands over the pin clusters of
+u_part1 and u_part2 at the middle of the die. The north clamps of u_part2 take
+the bottom 12 rows right over that partition's cluster, a notch in the east end
+of the merge's fence, and slice 2 follows east of them. Slice 1 stands west of
+the merge, and the clamps, slice and sequencer of u_part3 follow at its
+cluster. The timestamps, valid and active flags of the heads and the pops are
+kept on Metal4 and Metal5.
 
 Results
 -------
 
-Figures from the placed database (``make LEVEL=tcf_top place check``), the
-timing script in each sign-off mode on the partition's slow Liberty view, and
-the same script flat on both levels' placed netlists with estimated parasitics.
+"Before" is the committed run (commit c759ae8). "Watermarks only" is the same
+flow and floorplan with the merge's registered watermarks (commit 0e566ba) on
+the partition's previous views. "This run" is the flow above with the partition's
+views from its routed database (build/tcf_part/views) and the
+timing script, scripts/merge_loop.tcl, in each sign-off mode on the partition's
+slow Liberty view and flat on both levels' placed netlists with estimated
+parasitics (scripts/placed_parasitics.tcl on the partition's placed database).
 Clocks are ideal, at the slow corner with 5% derates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - first run (stand-in views)
+     - before
+     - watermarks only
      - this run
    * - die
-     - 6232.32 by 1038.72 um
-     - 6684.48 by 1114.08 um (core 6221.28 by 1103.76 um)
+     - 6684.48 by 1114.08 um
+     - 6684.48 by 1114.08 um
+     - 6912.00 by 1152.00 um (core 6221.28 by 1141.56 um)
    * - top's cells after synthesis
-     - 7,061
      - 7,563 (1,034 registers)
-   * - placed instances
-     - 8,853
-     - 10,937
+     - 7,657 (1,134 registers)
+     - 7,673 (1,134 registers), 2,812 of them in u_merge
    * - north strip
-     - 16 rows, 63.8 um
-     - 18 rows, 64.3 um of rows above the keep-out
-   * - utilization over the fences (target 56%)
-     - no fences
-     - 55.9% at the floorplan, 60.0% after repair (56.2 to 67.5% by fence)
-   * - utilization over the north strip
-     - 28.5%
-     - 31.9%
-   * - worst east-west cut of the north strip
-     - 561 nets at x = 3250 um, 304 tracks
-     - 774 nets at x = 3560 um, 282 tracks (197 at 70%)
+     - 18 rows, 64.3 um
+     - 18 rows
+     - 28 rows, 105.8 um above the partitions
+   * - utilization over the fences (check, 56% within 4 points)
+     - 60.0%
+     - 61.0% (fails)
+     - 53.6% at the floorplan, 58.1% after repair
+   * - worst cut of the north strip, long wires only
+     - not counted (774 nets of all kinds)
+     - 673 at x = 4010 um (fails, 197 allowed)
+     - 300 at x = 3170 um (308 allowed)
    * - setup WNS / TNS, func
-     - -6.47 / -619.8 ns
      - -2.976 / -107.9 ns
-   * - setup WNS / TNS, bank_off
-     - -4.68 ns
-     - -2.079 / -36.4 ns
-   * - setup WNS / TNS, scan_shift
-     - 0.00 ns
-     - -0.997 / -11.8 ns (reset recovery)
+     - -0.930 / -21.1 ns
+     - +0.317 / 0 ns
+   * - setup WNS, bank_off
+     - -2.079 ns
+     - -0.530 ns
+     - +0.454 ns
+   * - setup WNS, scan_shift
+     - -0.997 ns (reset recovery)
+     - +1.440 ns
+     - +19.454 ns
+   * - reset recovery, func
+     - -0.667 ns
+     - +2.023 ns
+     - +1.289 ns
    * - merge loop, worst (views)
-     - -4.72 ns
-     - -2.976 ns, u_part1 hd_wm[6] to u_part3 hd_pop
+     - -2.976 ns
+     - -0.930 ns
+     - +0.317 ns, into u_part3
    * - merge loop, worst (flat)
-     - not run
-     - -2.969 ns, u_part1 head register to u_part3 head register
+     - -2.969 ns
+     - -1.379 ns
+     - +0.009 ns, into u_part3
+   * - isolation clamps in the placed netlist
+     - not checked
+     - 771 of 786
+     - 786 of 786
 
-Merge loop by partition, func::
+The flat run's WNS is that of the loop; 4,150 nets of the two netlists have no
+parasitics there, as before.
 
-    views  u_part0 -2.080  u_part1 -1.774  u_part2 -1.859  u_part3 -2.976 ns
-    flat   u_part0 -2.079  u_part1 -1.773  u_part2 -1.854  u_part3 -2.969 ns
+Merge loop
+----------
 
-The flat run and the views agree within 7 ps on the loop. The flat run's TNS
-(-480.8 ns) also counts the partitions' inner paths under the top's constraints.
+Each worst path from a partition's head pins is cut into the partition's output
+(clock to its pin), the wire to the merge (repeaters and clamps), the compares
+(merge cells whose timestamps come from at most two partitions), the pick, the
+wire back to hd_pop, and the partition's input (hd_pop to its head register with
+setup and the 0.25 ns uncertainty). Figures in ns, func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - into
+     - from
+     - part. out
+     - wire
+     - compare
+     - pick
+     - wire
+     - part. in
+     - slack
+   * - u_part0 (views)
+     - u_part3
+     - 0.814
+     - 2.981
+     - 0.732
+     - 1.129
+     - 0.467
+     - 1.749
+     - 0.461
+   * - u_part1 (views)
+     - u_part1
+     - 0.843
+     - 1.407
+     - 3.235
+     - 0.129
+     - 0.265
+     - 1.677
+     - 0.776
+   * - u_part2 (views)
+     - u_part2
+     - 0.784
+     - 1.711
+     - 2.504
+     - 0.371
+     - 0.399
+     - 1.692
+     - 0.872
+   * - u_part3 (views)
+     - u_part3
+     - 0.822
+     - 2.501
+     - 1.374
+     - 0.550
+     - 1.157
+     - 1.612
+     - 0.317
+   * - u_part0 (flat)
+     - u_part0
+     - 1.719
+     - 1.091
+     - 2.848
+     - 0.164
+     - 0.490
+     - 1.874
+     - 0.149
+   * - u_part3 (flat)
+     - u_part3
+     - 0.868
+     - 2.560
+     - 1.412
+     - 0.550
+     - 1.172
+     - 1.762
+     - 0.009
+
+The top takes 4.6 to 5.6 ns from pin to pin, against the 3.5 ns that the
+partition's constraints leave it (hd_pop due 5.5 ns after the edge). The loop
+closes because the partition's side takes about 0.8 ns out and 1.4 to 1.5 ns in
+(with setup, without the uncertainty), well inside its 2.0 and 2.58 ns. The two levels' budgets
+should be set again from these figures, for example 1.0 ns for the partition's
+head outputs and hd_pop due 6.5 ns after the edge. The split between compare
+and pick is by the cells' fan-in and includes the wire inside the merge's fence
+(963 um wide).
+
+Worst path of this run, views, func (report of scripts/merge_loop.tcl)::
+
+    arrival  pin                                          x (um)
+      0.822  u_part3/hd_data[9]                           5026 (origin)
+      1.056  g_upper[3].u_iso.g_hd_data[9].u_gate.u_cell  5068
+      3.318  rebuffer2614 (tenth repeater, inv_1 to buf_1) 2953
+      3.562  u_merge._4052_ (xnor2, first compare)        2899
+      5.247  remap4700 (end of the pick)                  2993
+      6.065  g_upper[3].u_iso.u_bank_hd_pop.u_cell        5068
+      6.404  u_part3/hd_pop, required 6.721               slack 0.317
 
 Cause and fix
 -------------
 
-The first run had no fences, so the slices' buses and the isolation enable
-crossed the middle of the strip. The isolation enable now comes from four
-registers, each placed with its clamps. Without fences' sizing the strip's
-utilization could not be judged; with them the 56% target is held over the
-fences, and the strip between them is left to the wires.
+The merge's compares and pick were unnamed gates after synthesis, so only the
+merge's registers were fenced and the logic spread over 2 mm of the strip (run
+"watermarks only": a u_part2 timestamp ran 1.4 mm west, then 1.8 mm east and
+back through the compares). Synthesis now keeps tcf_merge as a module and the
+netlist carries its path on every cell, so the whole merge is fenced by name.
+The first try of that made the loop worse (-4.27 ns), as it did at the previous
+attempt: the layout tool places every new buffer outside all fences, so the
+buffers of the merge's own nets landed 400 to 1,300 um away, east of slice 2 and
+in the south strip. The fences now leave every fifth row and the top 4 rows of
+the strip free, and the buffers stand within a few microns of their nets. The
+fences are sized for 54%, since repair's buffers and sizing add about 4 points.
+Their regions are inclusive, which gave the same placement as exclusive ones.
 
-Repair of single limits left the reset and the long strip wires as chains of
-small buffers (70 stages and 9 ns on the core reset). Planning the buffering of
-every net anew, before legalization, gives trees; the reset recovery paths
-then miss by 0.67 ns at most. The merge's compares were ripple chains at the
-first synthesis (6.7 ns of logic), and are now built for speed.
+The north clamps of u_part2 stood east of the merge, so its heads crossed the
+strip twice. They now sit right over the partition's cluster, and the clamps of
+u_part3 were already there. Setup repair had rebuilt 15 of the 786 clamps into
+the logic beside them; the power intent names each clamp, so they are held during
+setup repair. The loop's nets (161 after the clamps) are kept on Metal4 and
+Metal5, which the estimates price at a third (Metal4) to a sixth (Metal5) of the
+default wire's RC product.
 
-The loop still misses by up to 3 ns. On the worst path about 4.9 ns is spent
-between u_part1's hd_wm pin and the compares: the watermark compares read only
-the pop outputs, not a register, so they join no fence and spread along the
-strip, and each watermark bit fans out to three partitions' compares. An
-attempt to fence the whole pop cone with the merge put 2,700 cells (30,000 um2)
-in the merge's fence and made the loop worse (-10.6 ns), so it was taken out.
+The merge's registered active flags let a partition that had just turned active
+count as inactive for one cycle, while its registered watermark was still the
+isolated bank's zero, so the others could pop an event that it later undercut.
+A directed case showed the pop. In the cycle a partition turns active it now
+holds the others back unless it offers a head; this is part of commit 0e566ba.
 
-The worst cut counts every net with pins on both sides, local nets inside the
-fences included. At 70% of the Metal3 and Metal5 tracks it would need a strip
-of about 265 um, against 64 um now; the strip height has not been changed,
-because that count needs a cut by long wires only before it can size the
-strip.
+Reset recovery had two causes. In scan_shift the bound on paths from rst_n was
+the core period, while test_mode passes rst_n to registers that only the shift
+clock runs; the bound now follows the mode's clock (constraints/tcf_top.sdc). In
+func the core reset's test-mode select of tcf_clocks was an unnamed gate that
+drives every unit, so it joined no fence and drifted towards the test_mode port
+at the west end: in the first fenced run it stood 1.5 mm west of its
+synchronizer, and the reset went there and back across the strip (-3.4 ns).
+tcf_clocks is now kept as a module, so the select stays in the merge's fence
+beside its synchronizers.
+
+Worst cut
+---------
+
+The north_cut rule of scripts/check_floorplan.tcl now counts long east-west
+wires only. A net crosses a vertical cut when it has pins on both sides, and is
+not counted there when the pins on one side all lie in one fence (or one
+partition's north pin span) that reaches over the cut. Repeaters outside the
+fences belong to no fence, so a buffered wire counts on each of its pieces. The
+rule fails on the committed floorplan (673 long wires against 197) and passes
+here::
+
+    INFO  north cut              143 driven by fence_slice1
+    INFO  north cut              116 driven by repeater or unfenced gate
+    INFO  north cut               14 driven by fence_slice2
+    INFO  north cut             1646 long nets; the worst cut needs 103.2 um of strip (28 rows)
+    PASS  north_cut              300 long wires at x = 3170 um against 440 Metal3 and Metal5 tracks in 105.8 um (70%: 308)
+
+At 70% of the Metal3 and Metal5 tracks (0.48 um pitch) 300 wires need 215
+tracks of each layer, 103.2 um, so the strip has 28 rows (105.8 um above the
+partitions). The worst cut lies under the west half of the merge, where slice
+1's configuration bus runs to u_part1's pins. The test ports are now judged at
+the ends of the core rather than of the die, which has grown.
+
+Die and partition width
+-----------------------
+
+With the partition at 1540.32 by 1020.60 um the core is 6221.28 um wide and the
+6:1 die, set by the core's height, leaves 345 um unused at each end. Keeping the
+partition's area (1,572,051 um2) and the strips (4 and 28 rows), a partition of
+1630.56 by 967.68 um (256 rows) fills the die: the core becomes 6582.24 by
+1088.64 um and the die 6592.32 by 1098.72 um, 5 um beyond the core at each end.
+The head pins of u_part0 and u_part3 then lie about 90 um further from the
+middle.
 
 Not run or not checked
 ----------------------
 
-- The placement target is not met: func WNS is -2.976 ns against -0.42 ns (5%
-  of the period), and the merge loop misses.
-- The north_cut rule of the floorplan check fails (774 against 197).
-- The die is 6:1, so the core (the row of partitions) leaves about 230 um
-  unused at each end.
-- Clock tree, hold, global route and its overflow, scan stitching at the top.
-- The partition's views come from its placed database of an earlier run; the
-  flat run used its later placed database. 4,157 nets had no parasitics in the
-  flat run.
-- ``signoff run signoff/tcf_top.toml --early build/tcf_top/synth/tcf_top.v``
-  gives SIGNOFF PARTIAL (lock, sdc, constrained and exceptions pass); slack,
-  placement and the rest are not judged there.
+- The flat loop meets the goal by 9 ps only; the partition's placed netlist
+  gives 0.87 to 1.72 ns at its head outputs, where its routed views give 0.8 ns.
+  A setup margin of 0.3 ns in the top's repair gave +0.507 ns by the views but
+  -0.037 ns flat and 310 wires at the worst cut, so it was not kept.
+- The cut has 8 wires in hand at 28 rows; between runs of other floorplans it
+  moved by up to 40.
+- The fence of u_part3's clamps is at 61% and that of the sequencer at 28% (two
+  cells wide).
+- Repair renames the cells that it rebuilds (remap*), so not every cell of the
+  merge keeps its u_merge path; they keep their fence. The synthesis netlist now
+  names registers of tcf_clocks' reset domain with other type suffixes; the RTL
+  check of sign-off has not been run on it.
+- Clock tree, hold, global route and its overflow, the layer rule of the loop
+  nets in the router, scan stitching at the top, equivalence of the placed top.
+- ``signoff run signoff/tcf_top.toml --early build/tcf_top/synth/tcf_top.v --out
+  build/signoff_top_early`` gives SIGNOFF PARTIAL (lock, exceptions, constrained
+  and sdc pass); slack, placement and the rest are not judged there.

@@ -147,24 +147,90 @@ verdict [expr {abs($utilization - $target) <= 4.0}] utilization \
      [expr {$level eq "tcf_top" ? " over the fences" : ""}]]
 
 # Worst east-west cut of the north strip
-# Signal nets with no pin below the partitions' tops cross every vertical cut
-# between their westmost and eastmost pins. The count at the worst cut is set
-# against the horizontal Metal3 and Metal5 tracks of the strip.
+# Only long east-west wires are counted: a net crosses a vertical cut when it
+# has pins on both sides of it, and counts there unless the pins on one side
+# all lie in one place that spans the cut, so that the wire is still inside the
+# fence it leaves. A place is a fence, or the span of a partition's north pins.
+# Repeaters and other cells outside the fences are no place, so a buffered long
+# wire counts on every one of its pieces. Nets with a pin below the strip (the
+# samples and the south clamps) are left out. The count at the worst cut is set
+# against the east-west Metal3 and Metal5 tracks of the strip.
 if {$level eq "tcf_top"} {
   set step [expr {round(10 * $dbu)}]
+
+  # places: fences by their x span, partitions by the span of their north pins
+  set place_span [dict create]
+  foreach region [$block getRegions] {
+    set xs {}
+    foreach box [$region getBoundaries] {
+      lappend xs [$box xMin] [$box xMax]
+    }
+    set xs [lsort -integer $xs]
+    dict set place_span [$region getName] [list [lindex $xs 0] [lindex $xs end]]
+  }
+  foreach inst $macros {
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$box yMin] >= $strip_bottom - round(5 * $dbu)} {
+        lappend xs [$box xMin] [$box xMax]
+      }
+    }
+    if {[llength $xs] == 0} {
+      verdict 0 north_cut "[$inst getName] has no pins on its north edge"
+      continue
+    }
+    set xs [lsort -integer $xs]
+    dict set place_span [$inst getName] [list [lindex $xs 0] [lindex $xs end]]
+  }
+  proc place_of {inst} {
+    if {[[$inst getMaster] isBlock]} {
+      return [$inst getName]
+    }
+    set region [$inst getRegion]
+    if {$region eq "NULL" && [$inst getGroup] ne "NULL"} {
+      set region [[$inst getGroup] getRegion]
+    }
+    return [expr {$region eq "NULL" ? "" : [$region getName]}]
+  }
+  # The place that all pins from the first to each one share, or none
+  proc common_places {places} {
+    set common {}
+    set shared [lindex $places 0]
+    foreach place $places {
+      if {$place ne $shared} {
+        set shared ""
+      }
+      lappend common $shared
+    }
+    return $common
+  }
+  proc spans {place cut} {
+    if {$place eq ""} {
+      return 0
+    }
+    lassign [dict get $::place_span $place] x1 x2
+    return [expr {$cut >= $x1 && $cut <= $x2}]
+  }
+
   set crossings [dict create]
+  set sources [dict create]
+  set long_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set xs {}
+    set pins {}
     set north 1
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
       if {[$box yMax] <= $strip_bottom - round(5 * $dbu)} {
         set north 0
       }
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [place_of [$iterm getInst]]]
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
@@ -172,16 +238,31 @@ if {$level eq "tcf_top"} {
         if {[$box yMax] <= $strip_bottom} {
           set north 0
         }
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] ""]
       }
     }
-    if {!$north || [llength $xs] < 2} {
+    if {!$north || [llength $pins] < 2} {
       continue
     }
-    set xs [lsort -integer $xs]
+    set pins [lsort -integer -index 0 $pins]
+    set xs [lmap pin $pins {lindex $pin 0}]
+    set places [lmap pin $pins {lindex $pin 1}]
+    set from_west [common_places $places]
+    set from_east [lreverse [common_places [lreverse $places]]]
+    set counted 0
+    set west 0
     for {set cut [expr {([lindex $xs 0] / $step + 1) * $step}]} {$cut < [lindex $xs end]} {incr cut $step} {
+      while {[lindex $xs $west+1] < $cut} {
+        incr west
+      }
+      if {[spans [lindex $from_west $west] $cut] || [spans [lindex $from_east $west+1] $cut]} {
+        continue
+      }
       dict incr crossings $cut
+      dict lappend sources $cut [$net getName]
+      set counted 1
     }
+    incr long_nets $counted
   }
   set worst 0
   set worst_x 0
@@ -191,12 +272,47 @@ if {$level eq "tcf_top"} {
       set worst_x $cut
     }
   }
+
+  # what crosses the worst cut, by the unit or pin group that drives it
+  if {$worst > 0} {
+    set kinds [dict create]
+    foreach name [dict get $sources $worst_x] {
+      set net [$block findNet $name]
+      set kind "port"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            regsub {\[.*} [[$iterm getMTerm] getName] {} pin
+            set kind "[$inst getName]/$pin"
+          } else {
+            set kind [place_of $inst]
+            if {$kind eq ""} {
+              set kind "repeater or unfenced gate"
+            }
+          }
+        }
+      }
+      dict incr kinds $kind
+    }
+    set listing {}
+    dict for {kind count} $kinds {
+      lappend listing [list $kind $count]
+    }
+    foreach item [lsort -integer -decreasing -index 1 $listing] {
+      puts [format "INFO  north cut             %4d driven by %s" [lindex $item 1] [lindex $item 0]]
+    }
+  }
+
   # Metal3 and Metal5 run east-west on a 0.48 um pitch. The cut may take 70%
   # of their tracks, which leaves room for the router's detours.
   set strip_height [um [expr {[$core yMax] - $strip_bottom}]]
   set tracks [expr {2 * int($strip_height / 0.48)}]
+  set need [expr {ceil($worst / 0.7 / 2) * 0.48}]
+  puts [format "INFO  north cut             %d long nets; the worst cut needs %.1f um of strip (%d rows)" \
+          $long_nets $need [expr {int(ceil($need / 3.78))}]]
   verdict [expr {$worst <= 0.7 * $tracks}] north_cut \
-    [format "%d nets at x = %.0f um against %d Metal3 and Metal5 tracks in %.1f um (70%%: %d)" \
+    [format "%d long wires at x = %.0f um against %d Metal3 and Metal5 tracks in %.1f um (70%%: %d)" \
        $worst [um $worst_x] $tracks $strip_height [expr {int(0.7 * $tracks)}]]
 }
 
@@ -300,11 +416,12 @@ if {$level eq "tcf_part"} {
   }
   pin_rule rail_good north 0.50 1.00
   pin_rule scan_* south 0.00 1.00
+  # the test ports lie within 5% of the core's width from one of its ends
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[string match scan_* $name] || $name eq "test_mode"} {
       set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
-      set fraction [expr {[centre_x $box] / [um [$die xMax]]}]
+      set fraction [expr {([centre_x $box] - [um [$core xMin]]) / [um [$core getDX]]}]
       if {$fraction > 0.05 && $fraction < 0.95} {
         verdict 0 pins "$name is not at a south end ([format %.2f $fraction])"
       }

@@ -41,9 +41,82 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_pa
 }
 
 # Merge loop, into each partition's hd_pop
+# Each worst path is cut into the partition's output (clock to its pin), the
+# wire to the merge, the compares, the pick, the wire back to hd_pop and the
+# partition's input (hd_pop to its head register, with setup and uncertainty).
+# A merge cell belongs to the compares while the timestamps in its fan-in come
+# from two partitions at most, and the pick begins where three or four meet.
+proc stamp_sources {pin} {
+  set sources {}
+  foreach source [get_fanin -to $pin -flat] {
+    if {[regexp {^u_part([0-3])/.*hd_data\[([0-9]+)\]} [get_full_name $source] -> p bit] && $bit < 24} {
+      lappend sources $p
+    }
+  }
+  return [llength [lsort -unique $sources]]
+}
+proc loop_parts {path} {
+  set names {}
+  set arrivals {}
+  foreach point [get_property $path points] {
+    lappend names [get_full_name [get_property $point pin]]
+    lappend arrivals [get_property $point arrival]
+  }
+  set last [expr {[llength $names] - 1}]
+  if {![regexp {^u_part([0-3])/} [lindex $names 0] -> from]} {
+    return "starts at a register of the top"
+  }
+  regexp {^u_part([0-3])/} [lindex $names end] -> to
+  set out 0
+  while {$out < $last && [string match "u_part$from/*" [lindex $names $out+1]]} {
+    incr out
+  }
+  set pop $last
+  while {$pop > $out && [string match "u_part$to/*" [lindex $names $pop-1]]} {
+    incr pop -1
+  }
+  # Between the partitions the path holds the merge's logic, repeaters and the
+  # clamps of an upper partition. Repair renames the cells that it rebuilds, so
+  # the logic is told by kind, not by name: the repeaters and clamps at either
+  # end of it count as wire.
+  set merge_in -1
+  set merge_out -1
+  for {set i $out} {$i <= $pop} {incr i} {
+    set name [lindex $names $i]
+    set cell [get_cells -quiet -of_objects [get_pins -quiet $name]]
+    if {$cell ne "" && ![string match "u_part*" $name] && ![string match "g_upper*" $name]
+        && ![regexp {_(buf|inv)_[0-9]+$} [get_property $cell ref_name]]} {
+      if {$merge_in < 0} {
+        set merge_in $i
+      }
+      set merge_out $i
+    }
+  }
+  if {$merge_in < 0} {
+    return "no merge cell on the path"
+  }
+  set compare_end $merge_in
+  for {set i $merge_in} {$i <= $merge_out} {incr i} {
+    set pin [get_pins [lindex $names $i]]
+    if {[get_property $pin direction] eq "output" && [stamp_sources $pin] <= 2} {
+      set compare_end $i
+    }
+  }
+  set required [expr {[lindex $arrivals end] + [get_property $path slack]}]
+  set period [get_property [get_property $path endpoint_clock] period]
+  set at [lmap index [list $out $merge_in $compare_end $merge_out $pop $last] {lindex $arrivals $index}]
+  lassign $at t_out t_in t_compare t_pick t_pop t_end
+  return [format "partition out %.3f, wire %.3f, compare %.3f, pick %.3f, wire %.3f, partition in %.3f ns (with setup and uncertainty)" \
+    $t_out [expr {$t_in - $t_out}] [expr {$t_compare - $t_in}] [expr {$t_pick - $t_compare}] \
+    [expr {$t_pop - $t_pick}] [expr {$t_end - $t_pop + $period - $required}]]
+}
+
+# The loop proper leaves a partition's head pins. Other paths into hd_pop (from
+# the isolation registers through the clamps) are listed when they are worse.
+set heads [get_pins {u_part*/hd_valid u_part*/hd_active u_part*/hd_data[*]}]
 foreach p {0 1 2 3} {
   set pin [get_pins u_part$p/hd_pop]
-  set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+  set paths [find_timing_paths -path_delay max -through $heads -through $pin -group_path_count 1]
   if {[llength $paths] == 0} {
     puts $channel "  merge loop into u_part$p: no path"
     continue
@@ -52,6 +125,12 @@ foreach p {0 1 2 3} {
   puts $channel [format "  merge loop into u_part%d: slack %7.3f ns, from %s to %s" $p \
     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
+  puts $channel "    [loop_parts $path]"
+  set other [lindex [find_timing_paths -path_delay max -through $pin -group_path_count 1] 0]
+  if {[get_property $other slack] < [get_property $path slack]} {
+    puts $channel [format "    worse into hd_pop: slack %7.3f ns, from %s" \
+      [get_property $other slack] [get_full_name [get_property $other startpoint]]]
+  }
 }
 close $channel
 

@@ -42,16 +42,22 @@ export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgc
 # Floorplan
 # Four partitions in a row with channels between them, a north strip for the
 # top's logic and a south strip for the sample buffers and input clamps. Strip
-# heights are in cell rows (3.78 um). The north strip is as tall as the
+# heights are in cell rows (3.78 um). The north strip is as tall as the long
 # east-west wires at its worst cut need on Metal3 and Metal5 at 70% of their
-# tracks; its units sit in fences sized for 56%.
+# tracks: 299 wires need 214 tracks of each layer (102.7 um), and 28 rows give
+# 105.8 um above the partitions. Its units sit in fences sized for 54%, which
+# repair's buffers and sizing raise to about 58%, below a band of rows left to
+# repeaters, and every fifth row of a fence is left free for the buffers of the
+# unit's own nets.
 DIE_SIZE_TCL = $(LEVEL_DIR)/die_size.tcl
 export TOP_CHANNEL      = 20
 export TOP_SOUTH_ROWS   = 4
-export TOP_NORTH_ROWS   = 18
+export TOP_NORTH_ROWS   = 28
 export TOP_EDGE_MARGIN  = 5
 export TOP_KEEPOUT      = 2
-export TOP_FENCE_UTILIZATION = 56
+export TOP_FENCE_UTILIZATION = 54
+export TOP_REPEATER_ROWS = 4
+export TOP_FENCE_FREE_ROW = 5
 
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL       = $(LEVEL_DIR)/pdn.tcl

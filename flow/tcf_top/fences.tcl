@@ -1,10 +1,15 @@
 # Fences of the top's units
 #
-# Each unit gets an exclusive region, sized so that its cells fill
+# Each unit gets a region that holds all its cells, sized so that they fill
 # TOP_FENCE_UTILIZATION percent of it. A unit's cells are found by name: its
 # registers and the cells that the RTL instantiates keep the unit's instance
-# path. Synthesis flattens the rest, so a gate joins a unit when registers of
-# that unit alone read it, directly or through other such gates.
+# path, and so does every cell of the merge and of the clock and reset unit,
+# which synthesis keeps as modules. Synthesis flattens the rest, so a gate joins
+# a unit when registers of that unit alone read it, directly or through other
+# such gates.
+#
+# The regions are inclusive. The layout tool still places every new buffer
+# outside all fences, so the fences leave rows free for them (below).
 
 global fence_units fence_members fence_boxes
 
@@ -164,8 +169,11 @@ proc snap_x {x} {
 set ::fence_core_llx $core_llx
 set ::fence_site $site_width
 
+# The top TOP_REPEATER_ROWS rows of the north strip stay out of every fence:
+# repair places its buffers outside the fences, the buffers of the units' own
+# nets included, and this band keeps them close to the units they serve.
 set north_lo [expr {$core_lly + ceil(($part_ury + $keepout - $core_lly) / $row_height) * $row_height}]
-set north_hi $core_ury
+set north_hi [expr {$core_ury - $::env(TOP_REPEATER_ROWS) * $row_height}]
 set north_h [expr {$north_hi - $north_lo}]
 set south_lo $core_lly
 set south_hi [expr {$core_lly + floor(($part_lly - $keepout - $core_lly) / $row_height) * $row_height}]
@@ -196,9 +204,43 @@ foreach inst $partitions {
 }
 
 set target [expr {$::env(TOP_FENCE_UTILIZATION) / 100.0}]
+# Every TOP_FENCE_FREE_ROW-th row of a fence, counted from the bottom of its
+# strip, is left out of it. Repair places new buffers outside every fence, and
+# these rows give the buffers of a unit's own nets room within a few microns of
+# where they are needed. Widths are sized on the rows that remain.
+proc fence_rows {height} {
+  set rows [expr {int(round($height / $::fence_row))}]
+  return [expr {$rows - $rows / $::env(TOP_FENCE_FREE_ROW)}]
+}
+proc stripes {x1 y1 x2 y2 base} {
+  set boxes {}
+  set from $y1
+  for {set y $y1} {$y < $y2 - 0.001} {set y [expr {$y + $::fence_row}]} {
+    set row [expr {int(round(($y - $base) / $::fence_row))}]
+    if {($row + 1) % $::env(TOP_FENCE_FREE_ROW) == 0} {
+      if {$y > $from + 0.001} {
+        lappend boxes [list $x1 $from $x2 $y]
+      }
+      set from [expr {$y + $::fence_row}]
+    }
+  }
+  if {$y2 > $from + 0.001} {
+    lappend boxes [list $x1 $from $x2 $y2]
+  }
+  return $boxes
+}
+set ::fence_row $row_height
+
+# at least two of the unit's widest cells side by side
 proc fence_width {unit height} {
+  set height [expr {[fence_rows $height] * $::fence_row}]
   set area [fence_area [dict get $::fence_members $unit]]
-  return [expr {ceil($area / $::fence_target / $height / $::fence_site) * $::fence_site}]
+  set widest 0.0
+  foreach inst [dict get $::fence_members $unit] {
+    set widest [expr {max($widest, [um [[$inst getMaster] getWidth]])}]
+  }
+  set width [expr {max($area / $::fence_target / $height, 2 * $widest)}]
+  return [expr {ceil($width / $::fence_site) * $::fence_site}]
 }
 set ::fence_target $target
 foreach unit $fence_units {
@@ -209,11 +251,16 @@ foreach unit $fence_units {
 
 # Boxes, west to east along the north strip
 # The AXI slave holds the west end. Slice 0 stands over its cluster. The merge,
-# with the time base and the clocks, is centred between the clusters of u_part1
-# and u_part2, slice 1 west of it over u_part1's cluster and the north clamps of
-# u_part2 east of it; slice 2 and the clamps and slice of u_part3 follow. The
+# with the time base and the clocks, stands over the clusters of u_part1 and
+# u_part2, which meet at the middle of the die. The north clamps of u_part2
+# take the bottom rows of the strip right over that partition's cluster, a
+# notch in the east end of the merge's fence, so that the heads pass their
+# clamps on the way up. Slice 2 follows east of the clamps, so that its
+# configuration bus does not run under the merge, and slice 1 stands west of
+# the merge. The clamps and slice of u_part3 follow at its cluster, and the
 # sequencer goes east of slice 3, towards the rail_good pin.
 set fence_boxes [dict create]
+set fence_notches [dict create]
 proc put_box {unit x1 y1 y2} {
   set x1 [snap_x $x1]
   set x2 [expr {$x1 + [fence_width $unit [expr {$y2 - $y1}]]}]
@@ -234,11 +281,30 @@ put_box axi $core_llx $north_lo $north_hi
 set x [expr {[cluster_centre 0] - [fence_width slice0 $north_h] / 2.0}]
 put_box slice0 [expr {max($x, [box_edge axi east])}] $north_lo $north_hi
 
-set middle [expr {([lindex [dict get $clusters 1] 1] + [lindex [dict get $clusters 2] 0]) / 2.0}]
-put_box merge [expr {$middle - [fence_width merge $north_h] / 2.0}] $north_lo $north_hi
+# clamps of u_part2: the cluster's width, as many rows as they need
+lassign [dict get $clusters 2] x1 x2
+set x1 [snap_x $x1]
+set x2 [expr {[snap_x $x2] + $site_width}]
+set need [expr {int(ceil([fence_area [dict get $fence_members north2]] / $target / ($x2 - $x1) / $row_height))}]
+set rows $need
+while {[fence_rows [expr {$rows * $row_height}]] < $need} {
+  incr rows
+}
+set notch [list $x1 $north_lo $x2 [expr {$north_lo + $rows * $row_height}]]
+dict set fence_boxes north2 $notch
+
+# merge, ending with the clamps and widened by the notch it leaves to them
+set notch_area [expr {($x2 - $x1) * [fence_rows [expr {$rows * $row_height}]]}]
+set merge_w [expr {[fence_width merge $north_h] + ceil($notch_area / [fence_rows $north_h] / $site_width) * $site_width}]
+set merge_x1 [expr {$x2 - $merge_w}]
+dict set fence_boxes merge [list $merge_x1 $north_lo $x2 $north_hi]
+dict set fence_notches merge $notch
+if {$x1 < $merge_x1} {
+  error "fences: the clamps of u_part2 are wider than the merge's fence"
+}
+
 put_box slice1 [expr {[box_edge merge west] - [fence_width slice1 $north_h]}] $north_lo $north_hi
-put_box north2 [box_edge merge east] $north_lo $north_hi
-put_box slice2 [box_edge north2 east] $north_lo $north_hi
+put_box slice2 [box_edge merge east] $north_lo $north_hi
 
 set x [expr {[cluster_centre 3] - [fence_width north3 $north_h] / 2.0}]
 put_box north3 [expr {max($x, [box_edge slice2 east])}] $north_lo $north_hi
@@ -262,25 +328,43 @@ foreach unit $fence_units {
   }
   foreach other $fence_units {
     lassign [dict get $fence_boxes $other] ox1 oy1 ox2 oy2
+    if {([dict exists $fence_notches $unit] && [dict get $fence_notches $unit] eq [list $ox1 $oy1 $ox2 $oy2])
+        || ([dict exists $fence_notches $other] && [dict get $fence_notches $other] eq [list $x1 $y1 $x2 $y2])} {
+      continue
+    }
     if {[lsearch $fence_units $other] < [lsearch $fence_units $unit]
         && $x1 < $ox2 - 0.001 && $ox1 < $x2 - 0.001 && $y1 < $oy2 - 0.001 && $oy1 < $y2 - 0.001} {
       error "fences: $unit overlaps $other"
     }
   }
   set region [odb::dbRegion_create $block fence_$unit]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  # a notch at the bottom leaves boxes west of it, over it and east of it
+  set boxes [list [list $x1 $y1 $x2 $y2]]
+  if {[dict exists $fence_notches $unit]} {
+    lassign [dict get $fence_notches $unit] nx1 ny1 nx2 ny2
+    set boxes [list [list $x1 $y1 $nx1 $y2] [list $nx1 $ny2 $nx2 $y2] [list $nx2 $y1 $x2 $y2]]
+  }
+  set base [expr {$y1 >= $north_lo - 0.001 ? $north_lo : $south_lo}]
+  set box_area 0.0
+  foreach box [concat {*}[lmap box $boxes {stripes {*}$box $base}]] {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx2 - $bx1 < 0.001} {
+      continue
+    }
+    set box_area [expr {$box_area + ($bx2 - $bx1) * ($by2 - $by1)}]
+    odb::dbBox_create $region [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}] \
+      [expr {round($bx2 * $dbu)}] [expr {round($by2 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region fence_$unit]
   foreach inst [dict get $fence_members $unit] {
     $group addInst $inst
   }
   set area [fence_area [dict get $fence_members $unit]]
-  set box_area [expr {($x2 - $x1) * ($y2 - $y1)}]
   set fenced_cells [expr {$fenced_cells + $area}]
   set fenced_area [expr {$fenced_area + $box_area}]
   puts [format "fences: %-7s %5d cells %8.0f um2 in %7.1f-%7.1f by %6.1f-%6.1f um, %.1f%%" \
     $unit [llength [dict get $fence_members $unit]] $area $x1 $x2 $y1 $y2 [expr {100.0 * $area / $box_area}]]
 }
-puts [format "fences: %.0f um2 of cells in %.0f um2 of fences, %.1f%%; north strip %.1f um high" \
+puts [format "fences: %.0f um2 of cells in %.0f um2 of fences, %.1f%%; fences %.1f um high in the north strip" \
   $fenced_cells $fenced_area [expr {100.0 * $fenced_cells / $fenced_area}] $north_h]

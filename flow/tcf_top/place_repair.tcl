@@ -6,8 +6,15 @@ if {[info exists ::env(LAYOUT_OPTIONS_TCL)] && $::env(LAYOUT_OPTIONS_TCL) ne ""}
   source $::env(LAYOUT_OPTIONS_TCL)
 }
 
+# The power intent names every clamp of the upper bank, and setup repair would
+# rebuild some of them into the logic beside them. They are held for this step
+# only, since a held cell's nets get no buffers.
+set clamps [get_cells -quiet {g_upper*.u_iso.*u_cell}]
+set_dont_touch $clamps
+
 estimate_parasitics -placement
 repair_timing_helper -setup
+unset_dont_touch $clamps
 source [file join [file dirname $::env(POST_DETAIL_PLACE_TCL)] fence_members.tcl]
 detailed_placement
 utl::info FLW 35 "Placement violations after repair [check_placement -verbose]."
