@@ -429,8 +429,11 @@ delivers one event per cycle while evt_ready stays high.
 The merge compares the heads with copies of hd_wm and hd_active that it registers beside
 its compares, so that only hd_valid and hd_data cross the north strip inside the loop. A
 partition's hd_wm bounds every event that the partition offers after it, so a value one
-cycle old is still a bound and the pick stays exact. It costs one cycle of latency on an
-event that waits for another partition's watermark, and nothing in throughput.
+cycle old is still a bound and the pick stays exact. In the one cycle in which a
+partition has turned active but its registered watermark is not yet its own, it holds
+back the other partitions unless it offers a head. The registers cost one cycle of
+latency on an event that waits for another partition's watermark, and nothing in
+throughput.
 
 Events with equal timestamps from different channels leave in any order. Within a channel
 the order is kept, and two events of one channel never have equal timestamps.
