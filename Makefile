@@ -16,6 +16,9 @@ export LEVEL BUILD_DIR
 # Design, sources, constraints and layout settings of the level
 include $(FLOW_DIR)/config.mk
 
+# Die and core of the level, written to die.sh before the floorplan
+DIE_SIZE_TCL ?= $(PROJECT_ROOT)/flow/scripts/die_size.tcl
+
 ORFS_VARS := DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 RESULTS   := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
@@ -26,7 +29,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 REPORT_DIR    := $(BUILD_DIR)/reports
 
 .PHONY: all synth floorplan gplace place picture check ci-flow ci-checks ci-floorplan ci-layout \
-        equivalence clean FORCE
+        equivalence views cts grt route final clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -36,15 +39,17 @@ all: place
 # Each stamp holds the sums of a stage's inputs and settings. It is rewritten only
 # when these change, so a stage follows content, never file dates.
 SETTINGS_synth     = $(TOOL_VERSIONS) $(DESIGN_NAME) $(SYNTH_DONT_USE)
-INPUTS_synth       = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_LIB_FILES) $(TECH_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+INPUTS_synth       = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_LIB_FILES) $(TECH_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
+                     $(wildcard $(TOOLS_DIR)/$(DESIGN_NAME)_synth.tcl)
 SETTINGS_floorplan = $(TOOL_VERSIONS) $(CORE_WIDTH) $(CELL_UTILIZATION) $(REPAIR_ALLOWANCE)
 INPUTS_floorplan   = $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_DIR)/config.mk $(TOOLS_DIR)/tools.mk $(ADDITIONAL_LEFS) \
-                     $(FOOTPRINT_TCL) $(MACRO_PLACEMENT_TCL) $(POST_FLOORPLAN_TCL) $(PDN_TCL) \
-                     $(PROJECT_ROOT)/flow/scripts/die_size.tcl $(PROJECT_ROOT)/flow/scripts/scan_twins.tcl
+                     $(FOOTPRINT_TCL) $(MACRO_PLACEMENT_TCL) $(POST_FLOORPLAN_TCL) $(PDN_TCL) $(MAKE_TRACKS) \
+                     $(DIE_SIZE_TCL) $(PROJECT_ROOT)/flow/scripts/scan_twins.tcl $(wildcard $(FLOW_DIR)/*.tcl)
 SETTINGS_gplace    = $(TOOL_VERSIONS)
 INPUTS_gplace      = $(STAMPS)/floorplan.sha $(POST_GLOBAL_PLACE_TCL)
 SETTINGS_place     = $(TOOL_VERSIONS)
-INPUTS_place       = $(STAMPS)/gplace.sha $(POST_DETAIL_PLACE_TCL) $(PROJECT_ROOT)/flow/scripts/report_stage.tcl
+INPUTS_place       = $(STAMPS)/gplace.sha $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(LAYOUT_OPTIONS_TCL) \
+                     $(PROJECT_ROOT)/flow/scripts/report_stage.tcl
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -70,7 +75,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 	rm -rf $(BUILD_DIR)/orfs
 	mkdir -p $(RESULTS)
 	STAGE_NETLIST=$(SYNTH_NETLIST) DIE_FILE=$(BUILD_DIR)/die.sh \
-	  $(call layout_run,$(PROJECT_ROOT)/flow/scripts/die_size.tcl,$(BUILD_DIR)/die_size.log)
+	  $(call layout_run,$(DIE_SIZE_TCL),$(BUILD_DIR)/die_size.log)
 	@cat $(BUILD_DIR)/die.sh
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
@@ -98,6 +103,102 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 picture: $(STAMPS)/place.done
 	STAGE_DEF=$(REPORT_DIR)/3_place.def PICTURE=$(PROJECT_ROOT)/runs/$(LEVEL)_place.png \
 	  $(call picture_run,$(PROJECT_ROOT)/flow/scripts/picture.tcl)
+
+# Timing of a stage at one corner, in a session of its own: $(1) stage, $(2) database,
+# $(3) parasitics (placement, global_routing or a SPEF file), $(4) corner, $(5) its Liberty files
+timing_run = STAGE=$(1) STAGE_DB=$(2) STAGE_PARASITICS=$(3) STAGE_CORNER=$(4) STAGE_LIB_FILES="$(5)" \
+	STAGE_SDC=$(SDC_FILE) REPORT_DIR=$(REPORT_DIR) \
+	$(call layout_run,$(PROJECT_ROOT)/flow/scripts/stage_timing.tcl,$(REPORT_DIR)/$(1)_$(4).log)
+stage_timing = mkdir -p $(REPORT_DIR) && \
+	$(call timing_run,$(1),$(2),$(3),slow,$(SLOW_LIB_FILES)) && \
+	$(call timing_run,$(1),$(2),$(3),fast,$(FAST_LIB_FILES)) && \
+	cat $(REPORT_DIR)/$(1)_slow_summary.rpt $(REPORT_DIR)/$(1)_fast_summary.rpt
+
+SETTINGS_cts   = $(TOOL_VERSIONS) $(CTS_ARGS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
+INPUTS_cts     = $(STAMPS)/place.sha $(POST_CTS_TCL)
+SETTINGS_grt   = $(TOOL_VERSIONS)
+INPUTS_grt     = $(STAMPS)/cts.sha $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
+SETTINGS_route = $(TOOL_VERSIONS)
+INPUTS_route   = $(STAMPS)/grt.sha
+SETTINGS_final = $(TOOL_VERSIONS)
+INPUTS_final   = $(STAMPS)/route.sha
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.done
+$(STAMPS)/grt.sha: $(STAMPS)/cts.done
+$(STAMPS)/route.sha: $(STAMPS)/grt.done
+$(STAMPS)/final.sha: $(STAMPS)/route.done
+
+# Clock tree, then timing repair at both corners against the tree's latencies
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(ORFS) $(ORFS_VARS) do-4_1_cts do-4_cts
+	$(call stage_timing,cts,$(RESULTS)/4_cts.odb,placement)
+	touch $@
+
+# Global routing with antenna diodes at the inputs, repair on its parasitics
+grt: $(STAMPS)/grt.done
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sha
+	$(ORFS) $(ORFS_VARS) do-5_1_grt
+	$(call stage_timing,grt,$(RESULTS)/5_1_grt.odb,global_routing)
+	@grep -h "overflow\|Total wirelength" $(BUILD_DIR)/orfs/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_1_grt.log | tail -4
+	touch $@
+
+# Detailed routing, antenna repair and fill cells
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(ORFS) $(ORFS_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -h "Number of violations\|antenna violations" $(BUILD_DIR)/orfs/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_2_route.log | tail -2
+	touch $@
+
+# Extraction and final reports, GDS, and the routed results for sign-off
+FINAL_DIR := $(BUILD_DIR)/final
+
+final: $(STAMPS)/final.done
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha
+	$(ORFS) $(ORFS_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FINAL_DIR)
+	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(FINAL_DIR)/$(DESIGN_NAME).$$type; done
+	$(call stage_timing,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+	STAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE=$(PROJECT_ROOT)/runs/$(LEVEL)_final.png PICTURE_WIRES=1 PICTURE_RESOLUTION=2.8 \
+	  $(call picture_run,$(PROJECT_ROOT)/flow/scripts/picture.tcl)
+	touch $@
+
+# Views of the level for the one above: abstract LEF and a Liberty model for each
+# corner, from the routed database once it exists, else from the placed one.
+# Each corner is written in a session of its own, from the constraints without
+# the inputs' driving cells.
+VIEW_DIR   := $(BUILD_DIR)/views
+VIEW_STAGE  = $(if $(wildcard $(STAMPS)/final.done),final,place)
+VIEW_DB     = $(RESULTS)/$(if $(filter final,$(VIEW_STAGE)),6_final,3_place).odb
+VIEW_SPEF   = $(if $(filter final,$(VIEW_STAGE)),$(RESULTS)/6_final.spef)
+SETTINGS_views = $(TOOL_VERSIONS) $(VIEW_STAGE)
+INPUTS_views   = $(VIEW_DB) $(VIEW_SPEF) $(SDC_FILE) $(PROJECT_ROOT)/flow/scripts/write_views.tcl
+
+$(STAMPS)/views.sha: $(STAMPS)/$(VIEW_STAGE).done
+
+# $(1) corner, $(2) its Liberty files, $(3) LEF to write or empty
+view_run = STAGE_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_DIR).new/$(DESIGN_NAME)_views.sdc \
+	VIEW_CLOCK_TREE_BUILT=$(if $(filter final,$(VIEW_STAGE)),1,0) VIEW_DIR=$(VIEW_DIR).new \
+	VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" VIEW_LEF=$(3) \
+	$(call layout_run,$(PROJECT_ROOT)/flow/scripts/write_views.tcl,$(VIEW_DIR).new/views_$(1).log)
+
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.done: $(STAMPS)/views.sha
+	rm -rf $(VIEW_DIR).new
+	mkdir -p $(VIEW_DIR).new $(VIEW_DIR)
+	grep -v "^ *set_driving_cell" $(SDC_FILE) > $(VIEW_DIR).new/$(DESIGN_NAME)_views.sdc
+	$(call view_run,fast,$(FAST_LIB_FILES),)
+	$(call view_run,typ,$(TYP_LIB_FILES),)
+	$(call view_run,slow,$(SLOW_LIB_FILES),$(VIEW_DIR).new/$(DESIGN_NAME).lef)
+	echo "views from $(VIEW_DB)" > $(VIEW_DIR).new/source.txt
+	mv -f $(VIEW_DIR).new/* $(VIEW_DIR)/
+	rmdir $(VIEW_DIR).new
+	touch $@
 
 # Continuous integration: synthesis and the flow through global placement of the
 # partition, its checks, and equivalence of the placed netlist with the RTL
@@ -129,7 +230,7 @@ equivalence: $(REPORT_DIR)/3_3_place_gp.v
 check: $(STAMPS)/place.done
 	CHECK_DB=$(RESULTS)/3_place.odb \
 	  $(call layout_run,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan.log)
-	@grep -E "^(PASS|FAIL)" $(REPORT_DIR)/check_floorplan.log
+	@grep -E "^(PASS|FAIL|INFO)" $(REPORT_DIR)/check_floorplan.log
 
 ci-floorplan:
 	$(MAKE) --no-print-directory LEVEL=$(CI_LEVEL) check

@@ -4,7 +4,7 @@ design = "designs/tcf_part.json"
 
 [files]
 synth = "build/tcf_part/synth/tcf_part.v"
-odb = "build/tcf_part/final/tcf_part.odb"
+def = "build/tcf_part/final/tcf_part.def"
 gds = "build/tcf_part/final/tcf_part.gds"
 
 [[macro]]
@@ -44,3 +44,18 @@ output_ns = [0.0, 6.333]
 [[timing.port]]
 name = "cap_time*"
 input_ns = [0.1, 3.0]
+
+# Peak activity: the workload while the queues fill, from the first write to the
+# first drop at a full queue, as the bench prints its bounds (design review R10)
+[power]
+workload = "test=workload"
+from_ns = "fill_start_ns"
+to_ns = "fill_end_ns"
+
+# Scan chains are stitched in layout after global placement; the RTL declares the
+# scan ports and ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

@@ -47,6 +47,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export MACRO_PLACE_HALO    = 10 10
+export MAKE_TRACKS         = $(LEVEL_DIR)/tracks.tcl
 
 # Routing layers
 # Signals route on Metal2 to Metal5; Metal1 holds the cells' pins and rails.
@@ -57,5 +58,32 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8
+# sinks. The skew bound keeps the registers at the ports near the mean arrival
+# that their budgets count from; unbounded, the tree spent 485 ps of skew on
+# timing. A distance between buffers of 160 um made the tree 24 levels deep
+# with 2.3 ns of latency. The timing repair runs after the tree, once the
+# constraints are read again (see cts_repair.tcl).
+export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+
+# Timing repair at both corners
+# The SRAMs' write pins need 0.1 ns of hold margin to hold at sign-off.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.1
+
+# Global routing
+export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/input_antennas.tcl
+
+# Fill
+# Decap cells break the kit's Metal1 rules, so only fill cells are placed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -8,7 +8,7 @@ set die_left  [ord::dbu_to_microns [$die xMin]]
 set die_right [ord::dbu_to_microns [$die xMax]]
 set die_top   [ord::dbu_to_microns [$die yMax]]
 
-# Pins alternate between Metal2 and Metal4 on a 0.42 um step, ordered by bit
+# Pins alternate between Metal2 and Metal4 on a 0.48 um step, ordered by bit
 # from west to east, each on its own layer's tracks two steps apart.
 proc place_pin_row {names x_start y step} {
   set x $x_start
@@ -30,7 +30,7 @@ proc bus {name width} {
   return $names
 }
 
-set step 0.42
+set step 0.48
 
 # Samples, centred on the die where the south banks leave their gap
 set samples [concat [bus smp_data 64] smp_valid [lrange [bus smp_data 128] 64 end]]

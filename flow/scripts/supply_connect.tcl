@@ -1,2 +1,0 @@
-# Supply pins of the cells that placement and repair have added
-global_connect
