@@ -235,6 +235,13 @@ check: $(STAMPS)/place.done
 ci-floorplan:
 	$(MAKE) --no-print-directory LEVEL=$(CI_LEVEL) check
 
+# The project's test command: sign-off of sources, bench, coverage and mutants at
+# both levels, the partition's flow with its checks, the early sign-off of both
+# levels and the own checks, with a closing count of steps passed and failed
+.PHONY: ci
+ci:
+	bash $(PROJECT_ROOT)/scripts/ci.sh
+
 clean:
 	rm -rf $(BUILD_DIR)
 

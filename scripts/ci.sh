@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Steps of make ci; each prints its verdict, and the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1
+  local status=$2
+  local seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "--- $name: passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAILED in $seconds s"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  "$@"
+  record "$name" $? $((SECONDS - start))
+}
+
+# A sign-off run passes when its last line says PASS, OPEN or PARTIAL
+signoff_run() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  grep -v "^        note: survivor" "$log" | tail -25
+  [ $status -eq 0 ] && tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Sources, bench, coverage and mutants of both levels, beside the flow
+function_run() {
+  local level=$1
+  local cores=$2
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+    --out "build/ci/${level}_function" -j "$cores" > "build/ci/${level}_function.log" 2>&1
+  echo $? > "build/ci/${level}_function.status"
+}
+
+step "tools" make --no-print-directory tools-check
+
+start=$SECONDS
+function_run tcf_part 4 &
+part_job=$!
+function_run tcf_top 6 &
+top_job=$!
+
+step "partition flow through global placement, checks and equivalence" make --no-print-directory ci-flow
+step "floorplan and scan rules of the placed partition" make --no-print-directory ci-floorplan
+step "partition views for the top" make --no-print-directory views LEVEL=tcf_part
+step "synthesis of the top" make --no-print-directory synth LEVEL=tcf_top
+step "early sign-off of tcf_part" signoff_run build/ci/part_early.log signoff/tcf_part.toml \
+  --early build/tcf_part/reports/3_3_place_gp.def --out build/ci/part_early
+step "early sign-off of tcf_top" signoff_run build/ci/top_early.log signoff/tcf_top.toml \
+  --early build/tcf_top/synth/tcf_top.v --out build/ci/top_early
+step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
+step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
+
+wait $part_job $top_job
+for level in tcf_part tcf_top; do
+  echo "=== sign-off of $level: lock, design, bench, coverage, mutants"
+  grep -v "^        note: survivor" "build/ci/${level}_function.log" | tail -25
+  status=$(cat "build/ci/${level}_function.status" 2>/dev/null || echo 1)
+  [ "$status" -eq 0 ] && tail -1 "build/ci/${level}_function.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+  record "sign-off of $level (lock, design, bench, coverage, mutants)" $? $((SECONDS - start))
+done
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
