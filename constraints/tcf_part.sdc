@@ -56,14 +56,15 @@ set_input_delay {*}$outside -min 0.1 [get_ports {smp_data[*] smp_valid}]
 # Head
 # hd_pop closes a loop through the top's merge within one cycle: the head port
 # registers, 1.7 mm to the merge, the pick, 1.7 mm back and the head stage.
-# Of the 8.083 ns left after uncertainty the top takes 3.5 ns from pin to pin
-# (two repeated 1.7 mm wires and the four-way compare), the partition 2.0 ns from
-# its head registers to the pins and 2.58 ns from hd_pop to its head registers.
-# So hd_pop arrives at 2.0 + 3.5 = 5.5 ns, and the head outputs are due
-# 8.333 - 2.0 = 6.333 ns before the next edge.
-set_output_delay {*}$outside -max 6.333 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
+# Of the 8.083 ns left after uncertainty the partition takes 1.0 ns from its head
+# registers to the pins and 1.58 ns from hd_pop to its head registers, and the top
+# 5.5 ns from pin to pin (two repeated 1.7 mm wires, the four-way compare and the
+# pick, measured at 4.6 to 5.6 ns in the first closed top placement). So hd_pop
+# arrives at 1.0 + 5.5 = 6.5 ns, and the head outputs are due 8.333 - 1.0 =
+# 7.333 ns before the next edge.
+set_output_delay {*}$outside -max 7.333 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
 set_output_delay {*}$outside -min 0.0 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
-set_input_delay {*}$outside -max 5.5 [get_ports hd_pop]
+set_input_delay {*}$outside -max 6.5 [get_ports hd_pop]
 set_input_delay {*}$outside -min 0.1 [get_ports hd_pop]
 
 # Configuration

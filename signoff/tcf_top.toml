@@ -75,3 +75,18 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
+
+# Peak activity: the workload while the queues fill, from the first write to the
+# first drop at a full queue, as the bench prints its bounds (design review R10)
+[power]
+workload = "test=workload"
+from_ns = "fill_start_ns"
+to_ns = "fill_end_ns"
+
+# Scan chains are stitched in layout after global placement; the RTL declares the
+# scan ports and ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
