@@ -91,6 +91,10 @@ package tcf_model_pkg;
     expected_t expected[CHANNELS][$];
     bit window_started[int];
 
+    // A channel that still holds events in the partition makes none: words
+    // captured before this time must not form events of its rising window
+    longint rise_not_before[CHANNELS];
+
     // Delivery statistics since the last core reset
     int delivered[CHANNELS];
     int skipped[CHANNELS];
@@ -163,6 +167,7 @@ package tcf_model_pkg;
         lost_seen[c] = 0;
         overflow_cleared[c] = 0;
         discarded_since_clear[c] = 0;
+        rise_not_before[c] = 0;
       end
       window_started.delete();
       partition_alive[0] = 1;
@@ -499,6 +504,9 @@ package tcf_model_pkg;
       if (word[39] && found == 0)
         fail($sformatf("cycle %0d: %s has a lost flag but no event was skipped", cycle, event_text(word)));
 
+      if (item.kind == RISING && item.capture < rise_not_before[c])
+        fail($sformatf("cycle %0d: %s made from the word at capture time %0d while the channel still held events",
+                       cycle, event_text(word), item.capture));
       if (item.kind == RISING)
         window_started[item.window] = 1;
       skipped[c] += real_skips;

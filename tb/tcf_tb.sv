@@ -146,6 +146,7 @@ module tcf_tb;
   int rst_low_edges;
   int cfg_low_edges;
   longint last_rst_fall_cycle;
+  int capture_offset;
   bit checks_armed;
   bit capture_armed;
   logic [127:0] driven_data[4];
@@ -544,7 +545,7 @@ module tcf_tb;
     end
     if (cfg_edge)
       cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
-    current_time = this_edge - 2;
+    current_time = this_edge - capture_offset;
     this_edge_index = this_edge;
     if (this_edge < 0)
       first_ready_edge = -1;
@@ -552,9 +553,9 @@ module tcf_tb;
       first_ready_edge = this_edge;
 
     // Words captured at the edge
-    if (capture_armed && this_edge >= 2)
+    if (capture_armed && this_edge >= capture_offset)
       for (int p = 0; p < 4; p++)
-        model.capture(p, this_edge - 2, driven_valid[p], driven_data[p]);
+        model.capture(p, this_edge - capture_offset, driven_valid[p], driven_data[p]);
 
     // Event taken at the edge
     if (checks_armed && evt_seen_valid && evt_seen_ready) begin
@@ -783,6 +784,8 @@ module tcf_tb;
     rst_n = 0;
     cfg_rst_n = 0;
     last_rst_fall_cycle = cycle;
+    phase_running = 0;
+    phase_wait = 0;
     wait_cycles(6);
     checks_armed = 1;
     capture_armed = 1;
@@ -917,6 +920,34 @@ module tcf_tb;
       channel_mode[c] = MODE_HOLD;
   endfunction
 
+  // One edge on each chosen channel, in words one after the other, then
+  // each channel back to its own mode
+  task automatic fire(logic [63:0] channels, int words = 1);
+    int modes[64];
+    bit rotates[64];
+    modes = channel_mode;
+    rotates = channel_rotate;
+    for (int c = 0; c < 64; c++)
+      if (channels[c])
+        channel_rotate[c] = 0;
+    set_mode(channels, MODE_EDGE);
+    wait_cycles(words);
+    for (int c = 0; c < 64; c++)
+      if (channels[c]) begin
+        channel_mode[c] = modes[c];
+        channel_rotate[c] = rotates[c];
+      end
+  endtask
+
+  // Local channel c of every bank in every partition
+  function automatic logic [63:0] every_bank(int c);
+    logic [63:0] channels;
+    channels = '0;
+    for (int b = 0; b < 16; b++)
+      channels[4 * b + c] = 1;
+    return channels;
+  endfunction
+
   // Wait until every owed event is out and the port stays quiet
   task automatic wait_drain(int limit);
     int quiet;
@@ -1018,8 +1049,9 @@ module tcf_tb;
   // One channel with an edge in every word
   task automatic run_single();
     int skews[64];
+    logic [63:0] flags;
     longint start;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 20000;
     zero_skews(skews);
     skews[37] = -3;
     start_up(1, '1, 8, skews);
@@ -1035,6 +1067,41 @@ module tcf_tb;
     measure_begin();
     wait_cycles(2000);
     measure_end();
+    hold_all();
+    wait_drain(2000);
+    read_overflow(flags);
+    if (flags != 0 || model.lost_total() != 0)
+      bench_fail($sformatf("a lone channel with an edge in every word lost events: flags %016h", flags));
+
+    // Read port of every bank: a burst on channel a leaves the read turn just
+    // after a, then a lone event on channel x finds its head buffer empty, at
+    // each distance from the turn
+    for (int a = 0; a < 4; a++)
+      for (int x = 0; x < 4; x++) begin
+        fire(every_bank(a), 3);
+        wait_cycles(30);
+        fire(every_bank(x));
+        wait_cycles(30);
+      end
+
+    // Two channels of one bank sharing its read port, an edge every second
+    // and every third word, well within the port's rate: channel 4b and each
+    // of the others in turn, and channel 4b alone. A request that the
+    // arbiter passes over would starve the busier channel until its queue
+    // overflows.
+    for (int b = 0; b < 4; b++)
+      for (int y = 0; y < 4; y++) begin
+        set_periodic(4 * b, y == 0 ? 2 : 3, 0, 1);
+        if (y != 0)
+          set_periodic(4 * b + y, 2, 1, 1);
+        wait_cycles(600);
+        hold_all();
+      end
+    wait_drain(2000);
+    read_overflow(flags);
+    if (flags != 0 || model.lost_total() != 0)
+      bench_fail($sformatf("events lost with two channels of one bank within the read port's rate: flags %016h",
+                           flags));
     finish_run();
   endtask
 
@@ -1086,11 +1153,70 @@ module tcf_tb;
     int skews[64];
     logic [1:0] state_seen;
     logic rail_seen;
+    logic [31:0] value;
+    logic [63:0] flags;
+    int upper_events;
+    int accepted;
+    bit ready_seen;
     bit wake_seen;
     longint start;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 14000;
     for (int c = 0; c < 64; c++)
       skews[c] = random_below(65) - 32;
+
+    // Test mode with scan_en low: isolation off, the bank clock on and the
+    // bank reset following the core reset, so the upper bank captures with
+    // CTRL clear. The resets bypass their synchronizers, so the word captured
+    // at E0 has capture time 0.
+    test_mode = 1;
+    capture_offset = 0;
+    rail_good = 0;
+    power_on(1, 3);
+    model.bank_power_up_at(0);
+    axi_write(ADDR_WINDOW, 32'd32);
+    write_all_skews(skews);
+    write_enables('1);
+    light_traffic(2);
+    ready_mode = READY_RANDOM;
+    ready_density = 230;
+    wait_cycles(300);
+    axi_read(ADDR_CTRL, value);
+    axi_read(ADDR_TIME, value);
+    hold_all();
+    wait_drain(2000);
+    read_overflow(flags);
+    model.final_check(flags);
+    upper_events = 0;
+    for (int c = 32; c < 64; c++)
+      upper_events += model.delivered[c];
+    if (upper_events == 0)
+      bench_fail("no event of the upper bank in test mode with CTRL clear");
+
+    // Shift mode: scan_en opens the configuration clock gate, so the slave
+    // runs on every core edge and a read held on the bus is accepted every
+    // five core cycles rather than every five configuration cycles
+    checks_armed = 0;
+    capture_armed = 0;
+    scan_en = 1;
+    s_axi_araddr = ADDR_CTRL;
+    s_axi_rready = 1;
+    s_axi_arvalid = 1;
+    accepted = 0;
+    ready_seen = 0;
+    repeat (40) begin
+      wait_cycles(1);
+      if (s_axi_arready === 1'b1 && !ready_seen)
+        accepted++;
+      ready_seen = s_axi_arready === 1'b1;
+    end
+    s_axi_arvalid = 0;
+    wait_cycles(10);
+    if (accepted < 7)
+      bench_fail($sformatf("%0d reads accepted in 40 core cycles of shift mode, expected 8", accepted));
+    scan_en = 0;
+    test_mode = 0;
+    capture_offset = 2;
+
     start_up(1, '1, 32, skews);
     light_traffic(2);
     ready_mode = READY_RANDOM;
@@ -1295,6 +1421,7 @@ module tcf_tb;
     axi_request_t request;
     logic [31:0] value;
     logic [63:0] flags;
+    logic [63:0] expected_flags;
     logic [11:0] unmapped[10];
     bit seen_zero;
     bit seen_one;
@@ -1495,6 +1622,45 @@ module tcf_tb;
     if (!flags[0])
       bench_fail("overflow flag cleared although drops continued");
 
+    // One overflowing channel in every byte of OVF_LO and OVF_HI, then each
+    // byte cleared alone by its strobe
+    ready_mode = READY_HIGH;
+    wait_drain(3000);
+    axi_write(ADDR_OVF_LO, 32'hFFFF_FFFF);
+    axi_write(ADDR_OVF_HI, 32'hFFFF_FFFF);
+    rail_good = 1;
+    bank_up();
+    expected_flags = '0;
+    for (int j = 0; j < 8; j++)
+      expected_flags[9 * j] = 1;
+    write_enables(expected_flags);
+    ready_mode = READY_LOW;
+    set_mode(expected_flags, MODE_EDGE);
+    wait_cycles(200);
+    hold_all();
+    wait_cycles(10);
+    read_overflow(flags);
+    if (flags != expected_flags)
+      bench_fail($sformatf("overflow flags %016h, expected %016h", flags, expected_flags));
+
+    // Strobes without data and data without strobes clear nothing
+    axi_write(ADDR_OVF_LO, 32'h0000_0000);
+    axi_write(ADDR_OVF_HI, 32'hFFFF_FFFF, 4'b0000);
+    axi_write(ADDR_OVF_HI, ~expected_flags[63:32]);
+    read_overflow(flags);
+    if (flags != expected_flags)
+      bench_fail($sformatf("overflow flags %016h after writes that clear nothing, expected %016h", flags,
+                           expected_flags));
+    for (int w = 0; w < 2; w++)
+      for (int j = 0; j < 4; j++) begin
+        axi_write(w == 0 ? ADDR_OVF_LO : ADDR_OVF_HI, 32'hFFFF_FFFF, 4'(1 << j));
+        expected_flags[32 * w + 8 * j +: 8] = '0;
+        read_overflow(flags);
+        if (flags != expected_flags)
+          bench_fail($sformatf("overflow flags %016h after clearing byte %0d of word %0d, expected %016h", flags,
+                               j, w, expected_flags));
+      end
+
     ready_mode = READY_HIGH;
     finish_run();
   endtask
@@ -1538,6 +1704,60 @@ module tcf_tb;
       bench_fail($sformatf("overflow flags %016h after the stall, expected channel 0 alone", flags));
     if (model.lost_seen[0] == 0)
       bench_fail("no lost flag on channel 0 after its queue overflowed");
+
+    // Enables toggled in a stall while the channel's last events wait in its
+    // group stage. Two early events of partition 0 fill the output stage and
+    // two more in each partition stand in its head registers, so nothing is
+    // popped until evt_ready returns and the channels must make no events
+    // before then. Channel x of each bank leads its group queue and channel
+    // x + 1 follows it.
+    for (int r = 0; r < 4; r++) begin
+      logic [63:0] chosen;
+      logic [63:0] filler;
+      logic [63:0] enables;
+      longint start;
+      bit owing;
+      chosen = every_bank(r) | every_bank((r + 1) % 4);
+      filler = '0;
+      for (int p = 0; p < 4; p++)
+        filler[16 * p + (r + 2) % 4] = 1;
+      for (int c = 0; c < 64; c++) begin
+        channel_position[c] = c % 4 == r ? 1 : 5;
+        channel_position[c] = filler[c] ? 3 : channel_position[c];
+      end
+      ready_mode = READY_LOW;
+      fire(filler & 64'hFFFF, 2);
+      wait_cycles(2);
+      fire(filler, 2);
+      wait_cycles(2);
+      fire(chosen);
+      wait_cycles(60);
+      enables = ~chosen;
+      write_enables(enables);
+      axi_write(ADDR_ENABLE_LO, 32'hFFFF_FFFF);
+      axi_write(ADDR_ENABLE_HI, 32'hFFFF_FFFF);
+      set_mode(chosen, MODE_EDGE);
+      wait_cycles(20);
+      hold_all();
+      for (int c = 0; c < 64; c++)
+        if (chosen[c])
+          model.rise_not_before[c] = current_time;
+      ready_mode = READY_HIGH;
+      start = cycle;
+      do begin
+        wait_cycles(1);
+        owing = 0;
+        for (int c = 0; c < 64; c++)
+          if (chosen[c] && model.owed(c) > 0)
+            owing = 1;
+      end while (owing && cycle - start < 3000);
+      wait_cycles(ENABLE_SETTLE);
+      for (int c = 0; c < 64; c++)
+        if (chosen[c])
+          model.settle_channel(c);
+      fire(chosen, 2);
+      wait_drain(2000);
+    end
     finish_run();
   endtask
 
@@ -1626,27 +1846,59 @@ module tcf_tb;
       if (model.lost_seen[c] == 0)
         bench_fail($sformatf("channel %0d overflowed but showed no lost flag", c));
 
-    // Skew rewritten around a disable and enable while events are queued
-    ready_mode = READY_LOW;
-    channel_mode[5] = MODE_EDGE;
-    wait_cycles(20);
-    channel_mode[5] = MODE_HOLD;
+    // Skews rewritten around a disable and enable while events are queued,
+    // one channel of every bank at a time. A neighbour's earlier events fill
+    // the group stage first, so the channel's own events wait in its queue
+    // and head buffer. They keep the old skew, words captured before they are
+    // out make no event, and after the drain each channel comes back
+    // although it was the last one through its group stage.
+    for (int r = 0; r < 4; r++) begin
+      logic [63:0] chosen;
+      longint start;
+      bit queued;
+      chosen = every_bank(r);
+      ready_mode = READY_LOW;
+      fire(every_bank((r + 1) % 4), 6);
+      wait_cycles(40);
+      set_mode(chosen, MODE_EDGE);
+      wait_cycles(20);
+      hold_all();
+      write_enables(~chosen);
+      for (int c = 0; c < 64; c++)
+        if (chosen[c])
+          skews[c] = ((skews[c] + 128 + 3 + 2 * r) % 256) - 128;
+      write_all_skews(skews);
+      axi_write(ADDR_ENABLE_LO, 32'hFFFF_FFFF);
+      axi_write(ADDR_ENABLE_HI, 32'hFFFF_FFFF);
+      for (int c = 0; c < 64; c++)
+        if (chosen[c])
+          model.hold_off(c);
+      set_mode(chosen, MODE_EDGE);
+      wait_cycles(10);
+      hold_all();
+      wait_cycles(5);
+      for (int c = 0; c < 64; c++)
+        if (chosen[c])
+          model.open_rising(c);
+      ready_mode = READY_HIGH;
+      start = cycle;
+      do begin
+        wait_cycles(1);
+        queued = 0;
+        for (int c = 0; c < 64; c++)
+          if (chosen[c] && model.undelivered(c) > 0)
+            queued = 1;
+      end while (queued && cycle - start < 3000);
+      wait_cycles(ENABLE_SETTLE);
+      for (int c = 0; c < 64; c++)
+        if (chosen[c])
+          model.settle_channel(c);
+      set_mode(chosen, MODE_EDGE);
+      wait_cycles(30);
+      hold_all();
+      wait_drain(2000);
+    end
     enables = '1;
-    enables[5] = 0;
-    write_enables(enables);
-    write_skew(5, 5);
-    axi_write(ADDR_ENABLE_LO, 32'hFFFF_FFFF);
-    model.hold_off(5);
-    channel_mode[5] = MODE_EDGE;
-    wait_cycles(10);
-    channel_mode[5] = MODE_HOLD;
-    wait_cycles(5);
-    model.open_rising(5);
-    ready_mode = READY_HIGH;
-    while (model.undelivered(5) > 0)
-      wait_cycles(1);
-    wait_cycles(ENABLE_SETTLE);
-    model.settle_channel(5);
     channel_mode[5] = MODE_EDGE;
     wait_cycles(30);
 
@@ -1676,13 +1928,22 @@ module tcf_tb;
     skews[6] = -100;
     skews[33] = -128;
     skews[50] = -64;
-    enables = 64'h000F_000F_FFFF_0060;
+
+    // Large positive skews wait longest for the watermark, while the
+    // negative ones keep making earlier events behind them
+    skews[8] = 127;
+    skews[9] = 120;
+    skews[10] = 93;
+    skews[11] = 64;
+    enables = 64'h000F_000F_FFFF_0F60;
     start_up(1, enables, 128, skews);
 
     channel_mode[5] = MODE_EDGE;
     channel_mode[6] = MODE_EDGE;
     channel_rotate[6] = 1;
     channel_mode[33] = MODE_EDGE;
+    for (int c = 8; c < 12; c++)
+      set_periodic(c, 3 + c % 4, c, 1);
     for (int c = 16; c < 32; c++)
       set_periodic(c, 20, c, 1);
     set_periodic(32, 6, 0, 1);
@@ -1733,9 +1994,11 @@ module tcf_tb;
   task automatic run_quiet();
     int skews[64];
     logic [63:0] flags;
-    watchdog_cycles = 8000;
+    logic [31:0] value;
+    int busy[6];
+    watchdog_cycles = 75000;
     zero_skews(skews);
-    start_up(0, 64'h0000_0000_0000_FFFF, 0, skews);
+    start_up(0, 64'h0000_0000_FFFF_FFFF, 0, skews);
     ready_mode = READY_HIGH;
     channel_mode[0] = MODE_SEVEN;
     channel_rotate[0] = 1;
@@ -1743,12 +2006,78 @@ module tcf_tb;
       set_periodic(c, 240, 16 * c, 0);
       channel_position[c] = c % 8;
     end
-    wait_cycles(3600);
+    wait_cycles(2400);
     hold_all();
     wait_drain(2000);
     read_overflow(flags);
     if (flags != 0 || model.lost_total() != 0)
       bench_fail($sformatf("events lost beside quiet channels: flags %016h, %0d lost", flags, model.lost_total()));
+
+    // The busy channel has its edge at sample 0 in seven words of eight, so it
+    // pops about once a cycle and each read that its bank gives a quiet
+    // neighbour leaves its head buffer empty for a moment. Quiet channels in
+    // another bank and in the other partition have later edges in the word and
+    // must never pass the busy channel's next event, also while a short stall
+    // drains. A neighbour's write can also fill the busy channel's staging
+    // FIFO, so drops are allowed here.
+    busy = '{9, 25, 18, 3, 14, 31};
+    foreach (busy[i]) begin
+      int x;
+      int base;
+      x = busy[i];
+      base = x - x % 4;
+      hold_all();
+      channel_mode[x] = MODE_SEVEN;
+      channel_rotate[x] = 0;
+      channel_position[x] = 0;
+      set_periodic(base + (x + 1) % 4, 31, 3, 0);
+      channel_position[base + (x + 1) % 4] = 3;
+      set_periodic(base + (x + 2) % 4, 37, 11, 0);
+      channel_position[base + (x + 2) % 4] = 5;
+      set_periodic((x + 4) % 16 + x - x % 16, 41, 7, 0);
+      channel_position[(x + 4) % 16 + x - x % 16] = 6;
+      set_periodic((x + 23) % 32, 43, 13, 0);
+      channel_position[(x + 23) % 32] = 1;
+      ready_mode = READY_LOW;
+      wait_cycles(100);
+      ready_mode = READY_HIGH;
+      wait_cycles(400);
+    end
+    hold_all();
+    wait_drain(2000);
+
+    // Light traffic across capture times 2^15 and 2^16, where bits 15 and 16
+    // of the time base first rise: TIME reads and timestamps carry them
+    set_periodic(3, 97, 0, 1);
+    set_periodic(9, 131, 5, 1);
+    set_periodic(14, 61, 2, 1);
+
+    // Near ties in one word on every channel of banks 1 and 3, at capture
+    // times whose bits vary over the whole run
+    for (int c = 4; c < 16; c++)
+      if (c / 4 != 2) begin
+        set_periodic(c, c < 8 ? 173 : 211, 7, 1);
+        channel_position[c] = c < 8 ? c % 4 : (c % 4) + 2 * ((c % 4) / 2) + 2;
+      end
+
+    // Around each multiple of 2^13 cycles the output stalls while fresh
+    // events wait, six on each of sixteen channels, so the watermark passes
+    // a multiple of 2^16 samples with some of them still at their head
+    // buffer fronts behind full group stages
+    for (longint boundary = 16384; boundary <= 65536; boundary += 8192) begin
+      while (current_time < boundary - 1500)
+        wait_cycles(1);
+      axi_read(ADDR_TIME, value);
+      while (current_time < boundary - 40)
+        wait_cycles(1);
+      ready_mode = READY_LOW;
+      fire(every_bank(boundary / 8192 % 4) & 64'hFFFF_FFFF, 6);
+      while (current_time < boundary + 80)
+        wait_cycles(1);
+      ready_mode = READY_HIGH;
+    end
+    wait_cycles(500);
+    axi_read(ADDR_TIME, value);
     finish_run();
   endtask
 
@@ -1829,6 +2158,45 @@ module tcf_tb;
       if (phase % 2 == 1)
         write_enables({random32(), random32()} | {random32(), random32()});
     end
+
+    // Near ties inside each bank: a random subset of its channels fires in
+    // one word at random positions, beside channels whose last events left
+    // long ago. Small skews keep the timestamps of one word close.
+    hold_all();
+    write_enables('0);
+    wait_drain(3000);
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(7);
+    write_all_skews(skews);
+    write_enables('1);
+    ready_mode = READY_HIGH;
+
+    // In each bank, channel j fired long ago and its stale front is early,
+    // then channels k < i < j fire in one word with i earlier than k
+    for (int j = 2; j < 4; j++)
+      for (int i = 1; i < j; i++)
+        for (int k = 0; k < i; k++) begin
+          fire(every_bank(j));
+          wait_cycles(30);
+          for (int c = 0; c < 64; c++)
+            channel_position[c] = c % 4 == i ? 0 : 7;
+          fire(every_bank(i) | every_bank(k));
+          wait_cycles(30);
+        end
+
+    for (int burst = 0; burst < 60; burst++) begin
+      logic [63:0] chosen;
+      chosen = '0;
+      for (int b = 0; b < 16; b++) begin
+        logic [3:0] subset;
+        subset = 4'(random_below(16));
+        chosen[4 * b +: 4] = subset;
+      end
+      for (int c = 0; c < 64; c++)
+        channel_position[c] = random_below(8);
+      fire(chosen);
+      wait_cycles(8 + random_below(24));
+    end
     finish_run();
   endtask
 
@@ -1891,6 +2259,7 @@ module tcf_tb;
     rst_low_edges = 0;
     cfg_low_edges = 0;
     last_rst_fall_cycle = -1;
+    capture_offset = 2;
     checks_armed = 0;
     capture_armed = 0;
     word_count = 0;
