@@ -63,6 +63,8 @@ module tcf_head #(
   logic [3:0]       group_valid;
   logic [3:0][35:0] group_event;
   logic [3:0]       eligible_front;
+  logic [15:0]      group_holds;
+  logic [15:0]      register_holds;
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     tcf_group u_group (
@@ -77,9 +79,22 @@ module tcf_head #(
       .take           (take[g]),
       .head_valid     (group_valid[g]),
       .head_event     (group_event[g]),
-      .queue_holds    (head_holds[4*g +: 4])
+      .queue_holds    (group_holds[4*g +: 4])
     );
   end
+
+  // Channels with an event in the group queues or the two head registers
+  always_comb begin
+    register_holds = '0;
+    if (hd_valid) begin
+      register_holds[hd_data[35:32]] = 1'b1;
+    end
+    if (next_valid) begin
+      register_holds[next_data[35:32]] = 1'b1;
+    end
+  end
+
+  assign head_holds = group_holds | register_holds;
 
   // Earliest queue head, lower group on ties, the lowest valid group when the relation has no winner
   logic [3:0][3:0] low_is_later;
