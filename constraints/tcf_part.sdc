@@ -56,15 +56,15 @@ set_input_delay {*}$outside -min 0.1 [get_ports {smp_data[*] smp_valid}]
 # Head
 # hd_pop closes a loop through the top's merge within one cycle: the head port
 # registers, 1.7 mm to the merge, the pick, 1.7 mm back and the head stage.
-# Of the 8.083 ns left after uncertainty the partition takes 1.0 ns from its head
-# registers to the pins and 1.58 ns from hd_pop to its head registers, and the top
-# 5.5 ns from pin to pin (two repeated 1.7 mm wires, the four-way compare and the
-# pick, measured at 4.6 to 5.6 ns in the first closed top placement). So hd_pop
-# arrives at 1.0 + 5.5 = 6.5 ns, and the head outputs are due 8.333 - 1.0 =
-# 7.333 ns before the next edge.
-set_output_delay {*}$outside -max 7.333 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
+# Of the 8.333 ns period the partition takes 1.3 ns from the mean clock arrival
+# to its head pins and 1.633 ns from hd_pop to its head registers, each with the
+# 0.25 ns uncertainty inside, and the top 5.4 ns from pin to pin (two repeated
+# 1.7 mm wires, the four-way compare and the pick, measured at 4.6 to 5.6 ns in
+# the first closed top placement). So hd_pop arrives at 1.3 + 5.4 = 6.7 ns, and
+# the head outputs are due 8.333 - 1.3 = 7.033 ns before the next edge.
+set_output_delay {*}$outside -max 7.033 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
 set_output_delay {*}$outside -min 0.0 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
-set_input_delay {*}$outside -max 6.5 [get_ports hd_pop]
+set_input_delay {*}$outside -max 6.7 [get_ports hd_pop]
 set_input_delay {*}$outside -min 0.1 [get_ports hd_pop]
 
 # Configuration

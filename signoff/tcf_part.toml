@@ -31,14 +31,14 @@ load_ff = 20
 name = "smp_*"
 input_ns = [0.1, 3.8]
 
-# the head loop through the top's merge: 5.5 ns of it pin to pin at the top
+# the head loop through the top's merge: 5.4 ns of it pin to pin at the top
 [[timing.port]]
 name = "hd_pop"
-input_ns = [0.1, 6.5]
+input_ns = [0.1, 6.7]
 
 [[timing.port]]
 name = "hd_*"
-output_ns = [0.0, 7.333]
+output_ns = [0.0, 7.033]
 
 # the time base's buffered run to the farthest pin cluster
 [[timing.port]]
