@@ -3,6 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# make ci exports the level of its own call; each step below names its level
+unset LEVEL BUILD_DIR
+
 mkdir -p build/ci
 passed=0
 failed=0
