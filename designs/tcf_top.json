@@ -67,7 +67,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/tcf_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "tcf_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

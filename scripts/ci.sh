@@ -56,14 +56,16 @@ function_run() {
 step "tools" make --no-print-directory tools-check
 
 start=$SECONDS
-function_run tcf_part 4 &
+function_run tcf_part 6 &
 part_job=$!
-function_run tcf_top 6 &
-top_job=$!
 
 step "partition flow through global placement, checks and equivalence" make --no-print-directory ci-flow
 step "floorplan and scan rules of the placed partition" make --no-print-directory ci-floorplan
 step "partition views for the top" make --no-print-directory views LEVEL=tcf_part
+
+# The top's configuration names the partition's views, so its run starts here
+function_run tcf_top 6 &
+top_job=$!
 step "synthesis of the top" make --no-print-directory synth LEVEL=tcf_top
 step "early sign-off of tcf_part" signoff_run build/ci/part_early.log signoff/tcf_part.toml \
   --early build/tcf_part/reports/3_3_place_gp.def --out build/ci/part_early
