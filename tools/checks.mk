@@ -28,3 +28,8 @@ check_synth = timeout $(CHECK_TIMEOUT) $(GATESYN) -e \
 	"set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]" \
 	"synthesize" \
 	"write_netlist -flat $(7)" > $(8) 2>&1
+
+# Gate-level run of a final netlist with the kit's cell models, from an unknown start:
+# $(1) sources, $(2) top, $(3) defines, $(4) file of plusargs or empty, $(5) log, $(6) time limit in seconds
+netlist_sim = timeout $(6) $(POPPY) sim -nospecify --threads 1 --build-threads $(CHECK_THREADS) --seed 1 \
+	$(addprefix -D ,$(3)) $(1) --top $(2) $(if $(4),-f $(4)) > $(5) 2>&1
