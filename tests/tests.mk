@@ -1,4 +1,5 @@
-# Project checks: four-state reset run and isolation structure (make -f tests/tests.mk TARGET)
+# Project checks: four-state reset run, isolation structure, scan flush and the
+# four-state netlist run of the upper bank (make -f tests/tests.mk TARGET)
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(CHECKS_ROOT)/tools/checks.mk
@@ -125,3 +126,128 @@ iso-check-planted: iso-check
 .PHONY: iso-run-removed
 iso-run-removed:
 	$(call iso_run,$(ISO_PLANTED)/removed/rtl,$(ISO_PLANTED)/removed/work)
+
+# Scan flush of a level's final netlist (LEVEL=tcf_part or tcf_top). The chains are
+# traced from the netlist, and the top's pass through the partition's netlist.
+LEVEL        ?= tcf_part
+PART_FINAL   := $(CHECKS_ROOT)/build/tcf_part/final/tcf_part.v
+SCAN_BENCH   := $(CHECKS_ROOT)/tests/scan/tcf_scan_tb.sv
+SCAN_TRACE   := $(CHECKS_ROOT)/scripts/trace_scan.py
+SCAN_BUILD   := $(CHECKS_BUILD)/scan
+SCAN_PLANTED := $(SCAN_BUILD)/planted
+CELL_MODELS   = $(filter %/sg13g2_stdcell.v,$(CHECK_MODELS)) $(filter %/RM_IHPSG13_2P_512x32_c2_bm_bist.v,$(CHECK_MODELS))
+
+scan_level_tcf_part = --top tcf_part
+scan_level_tcf_top  = --top tcf_top --part $(PART_FINAL)
+scan_sources_tcf_part = $(CHECK_MODELS) $(1)
+scan_sources_tcf_top  = $(CHECK_MODELS) $(PART_FINAL) $(1)
+scan_define_tcf_top   = SCAN_TOP
+
+# $(1) level, $(2) netlist, $(3) work folder
+define scan_flush
+	@rm -rf $(3) && mkdir -p $(3)
+	@test -n "$(scan_level_$(1))" || { echo "FAIL scan-flush: no level $(1)"; exit 1; }
+	@for netlist in $(2) $(if $(filter tcf_top,$(1)),$(PART_FINAL)); do \
+	  test -s $$netlist || { echo "FAIL scan-flush $(1): no netlist $$netlist"; exit 1; }; done
+	@timeout 120 python3 $(SCAN_TRACE) --netlist $(2) $(scan_level_$(1)) --models $(CELL_MODELS) \
+	  --plusargs $(3)/chains.f > $(3)/trace.log 2>&1; \
+	  status=$$?; cat $(3)/trace.log; \
+	  [ $$status -eq 0 ] || { echo "FAIL scan-flush $(1): chain trace (exit $$status)"; exit 1; }
+	@start=$$(date +%s); \
+	  $(call netlist_sim,$(call scan_sources_$(1),$(2)) $(SCAN_BENCH),tcf_scan_tb,$(scan_define_$(1)),$(3)/chains.f,$(3)/sim.log,600); \
+	  status=$$?; \
+	  grep -E "^(chain|ERROR)" $(3)/sim.log | head -30; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -c "^SCAN PASS" $(3)/sim.log)" = 1 ]; then \
+	    echo "PASS scan-flush $(1): $$(grep "^SCAN PASS" $(3)/sim.log | cut -d' ' -f3-) ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    grep "^SCAN FAIL" $(3)/sim.log; \
+	    echo "FAIL scan-flush $(1): shift simulation (exit $$status, log $(3)/sim.log)"; exit 1; \
+	  fi
+endef
+
+.PHONY: scan-flush scan-flush-planted scan-run-planted
+SCAN_NETLIST ?= $(CHECKS_ROOT)/build/$(LEVEL)/final/$(LEVEL).v
+
+scan-flush:
+	$(call scan_flush,$(LEVEL),$(SCAN_NETLIST),$(SCAN_BUILD)/$(LEVEL))
+
+# Three partition netlists that must fail: one flop's scan input tied low (chain cut),
+# its scan and data inputs swapped, and its scan enable held low
+SCAN_VICTIM := g_bank[0].u_bank.access_channel[1]
+
+scan-flush-planted:
+	@rm -rf $(SCAN_PLANTED) && mkdir -p $(SCAN_PLANTED)
+	@test -s $(PART_FINAL) || { echo "FAIL scan-flush-planted: no netlist $(PART_FINAL)"; exit 1; }
+	@for fault in cut swap enable; do \
+	  python3 $(CHECKS_ROOT)/tests/scan/plant_scan_fault.py $(PART_FINAL) '$(SCAN_VICTIM)' $$fault \
+	    $(SCAN_PLANTED)/$$fault.v || { echo "FAIL scan-flush-planted: fault $$fault not planted"; exit 1; }; \
+	  ! cmp -s $(PART_FINAL) $(SCAN_PLANTED)/$$fault.v \
+	    || { echo "FAIL scan-flush-planted: fault $$fault not planted"; exit 1; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-run-planted FAULT=$$fault \
+	    > $(SCAN_PLANTED)/$$fault.log 2>&1; then \
+	    cat $(SCAN_PLANTED)/$$fault.log; echo "FAIL scan-flush-planted: fault $$fault passed"; exit 1; fi; \
+	  grep -E "^FAIL|^SCAN FAIL" $(SCAN_PLANTED)/$$fault.log; \
+	  echo "PASS scan-flush-planted: the flush failed on fault $$fault"; \
+	done
+
+scan-run-planted:
+	$(call scan_flush,tcf_part,$(SCAN_PLANTED)/$(FAULT).v,$(SCAN_PLANTED)/$(FAULT))
+
+# Four-state run of the upper bank's power-down: the top's RTL with the partition's
+# final netlist in all four instances, and the upper two forced unknown while isolated
+ISONET_BUILD := $(CHECKS_BUILD)/isonet
+ISONET_BENCH := $(CHECKS_ROOT)/tests/isonet/tcf_isonet_tb.sv
+ISONET_FORCE := $(CHECKS_ROOT)/tests/isonet/bank_force.py
+ISONET_RTL    = $(filter-out %/tcf_part.sv,$(CHECKS_RTL))
+
+# $(1) the top's RTL files or netlist, $(2) work folder, $(3) defines
+define isonet_run
+	@rm -rf $(2) && mkdir -p $(2)
+	@test -s $(PART_FINAL) || { echo "FAIL iso-netlist: no netlist $(PART_FINAL)"; exit 1; }
+	@python3 $(ISONET_FORCE) --netlist $(PART_FINAL) --scope tcf_isonet_tb.dut.u_part2 \
+	  --scope tcf_isonet_tb.dut.u_part3 --output $(2)/tcf_bank_force.sv \
+	  || { echo "FAIL iso-netlist: force list"; exit 1; }
+	@start=$$(date +%s); \
+	  $(call netlist_sim,$(CHECK_MODELS) $(1) $(PART_FINAL) $(2)/tcf_bank_force.sv $(ISONET_BENCH),tcf_isonet_tb,$(3),,$(2)/sim.log,600); \
+	  status=$$?; \
+	  grep -E "^(channel|ERROR)" $(2)/sim.log | head -30; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -c "^ISONET PASS" $(2)/sim.log)" = 1 ]; then \
+	    echo "PASS iso-netlist ($(notdir $(2))): $$(grep "^ISONET PASS" $(2)/sim.log | cut -d' ' -f3-) ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    grep "^ISONET FAIL" $(2)/sim.log; \
+	    echo "FAIL iso-netlist ($(notdir $(2))) (exit $$status, log $(2)/sim.log)"; exit 1; \
+	  fi
+endef
+
+.PHONY: iso-netlist iso-netlist-top iso-netlist-planted iso-netlist-run-planted
+iso-netlist:
+	$(call isonet_run,$(ISONET_RTL),$(ISONET_BUILD)/rtl)
+
+# The same run on the top's final netlist
+TOP_FINAL ?= $(CHECKS_ROOT)/build/tcf_top/final/tcf_top.v
+
+iso-netlist-top:
+	@test -s $(TOP_FINAL) || { echo "FAIL iso-netlist-top: no netlist $(TOP_FINAL)"; exit 1; }
+	$(call isonet_run,$(TOP_FINAL),$(ISONET_BUILD)/top,TOP_NETLIST)
+
+# The clamp of hd_active removed from the isolation wrapper of both upper partitions:
+# the unknown flag must reach the merge and the event port
+ISONET_PLANTED := $(ISONET_BUILD)/planted
+
+iso-netlist-planted:
+	@rm -rf $(ISONET_PLANTED) && mkdir -p $(ISONET_PLANTED)/rtl
+	@cp $(ISONET_RTL) $(ISONET_PLANTED)/rtl/
+	@perl -0pi -e 's/  tcf_iso_low u_hd_active \(\n    \.data\(bank_hd_active\),\n    \.iso_n\(iso_north_n\),\n    \.out\(hd_active\)\n  \);/  assign hd_active = bank_hd_active;/' \
+	  $(ISONET_PLANTED)/rtl/tcf_iso_bank.sv
+	@! cmp -s $(CHECKS_ROOT)/rtl/tcf_iso_bank.sv $(ISONET_PLANTED)/rtl/tcf_iso_bank.sv \
+	  || { echo "FAIL iso-netlist-planted: clamp not removed"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) iso-netlist-run-planted \
+	  > $(ISONET_PLANTED)/run.log 2>&1; then \
+	  cat $(ISONET_PLANTED)/run.log; echo "FAIL iso-netlist-planted: a removed clamp passed"; exit 1; fi
+	@grep -E "^(ERROR|ISONET FAIL)" $(ISONET_PLANTED)/work/sim.log | head -5
+	@grep -q "^ISONET FAIL" $(ISONET_PLANTED)/work/sim.log \
+	  || { echo "FAIL iso-netlist-planted: the run ended without its verdict"; exit 1; }
+	@echo "PASS iso-netlist-planted: the run failed with the clamp of hd_active removed"
+
+iso-netlist-run-planted:
+	$(call isonet_run,$(sort $(wildcard $(ISONET_PLANTED)/rtl/*.sv)),$(ISONET_PLANTED)/work)
