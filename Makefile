@@ -37,14 +37,16 @@ all: place
 
 # Content stamps
 # Each stamp holds the sums of a stage's inputs and settings. It is rewritten only
-# when these change, so a stage follows content, never file dates.
+# when these change, so a stage follows content, never file dates. A level adds
+# inputs of its own to a stage as LEVEL_INPUTS_stage in its config.mk.
 SETTINGS_synth     = $(TOOL_VERSIONS) $(DESIGN_NAME) $(SYNTH_DONT_USE)
 INPUTS_synth       = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_LIB_FILES) $(TECH_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
                      $(wildcard $(TOOLS_DIR)/$(DESIGN_NAME)_synth.tcl)
 SETTINGS_floorplan = $(TOOL_VERSIONS) $(CORE_WIDTH) $(CELL_UTILIZATION) $(REPAIR_ALLOWANCE)
 INPUTS_floorplan   = $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_DIR)/config.mk $(TOOLS_DIR)/tools.mk $(ADDITIONAL_LEFS) \
                      $(FOOTPRINT_TCL) $(MACRO_PLACEMENT_TCL) $(POST_FLOORPLAN_TCL) $(PDN_TCL) $(MAKE_TRACKS) \
-                     $(DIE_SIZE_TCL) $(PROJECT_ROOT)/flow/scripts/scan_twins.tcl $(wildcard $(FLOW_DIR)/*.tcl)
+                     $(DIE_SIZE_TCL) $(PROJECT_ROOT)/flow/scripts/scan_twins.tcl $(wildcard $(FLOW_DIR)/*.tcl) \
+                     $(LEVEL_INPUTS_floorplan)
 SETTINGS_gplace    = $(TOOL_VERSIONS)
 INPUTS_gplace      = $(STAMPS)/floorplan.sha $(POST_GLOBAL_PLACE_TCL)
 SETTINGS_place     = $(TOOL_VERSIONS)
@@ -115,13 +117,13 @@ stage_timing = mkdir -p $(REPORT_DIR) && \
 	cat $(REPORT_DIR)/$(1)_slow_summary.rpt $(REPORT_DIR)/$(1)_fast_summary.rpt
 
 SETTINGS_cts   = $(TOOL_VERSIONS) $(CTS_ARGS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
-INPUTS_cts     = $(STAMPS)/place.sha $(POST_CTS_TCL)
+INPUTS_cts     = $(STAMPS)/place.sha $(POST_CTS_TCL) $(LEVEL_INPUTS_cts)
 SETTINGS_grt   = $(TOOL_VERSIONS)
-INPUTS_grt     = $(STAMPS)/cts.sha $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
+INPUTS_grt     = $(STAMPS)/cts.sha $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_INPUTS_grt)
 SETTINGS_route = $(TOOL_VERSIONS)
 INPUTS_route   = $(STAMPS)/grt.sha
 SETTINGS_final = $(TOOL_VERSIONS)
-INPUTS_final   = $(STAMPS)/route.sha
+INPUTS_final   = $(STAMPS)/route.sha $(LEVEL_INPUTS_final)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done
 $(STAMPS)/grt.sha: $(STAMPS)/cts.done
@@ -155,6 +157,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 
 # Extraction and final reports, GDS, and the routed results for sign-off
 FINAL_DIR := $(BUILD_DIR)/final
+# microns a pixel of the routed picture; the top's die is four times as wide
+FINAL_PICTURE_RESOLUTION ?= $(if $(filter tcf_top,$(LEVEL)),6.0,2.8)
 
 final: $(STAMPS)/final.done
 
@@ -163,7 +167,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	mkdir -p $(FINAL_DIR)
 	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(FINAL_DIR)/$(DESIGN_NAME).$$type; done
 	$(call stage_timing,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
-	STAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE=$(PROJECT_ROOT)/runs/$(LEVEL)_final.png PICTURE_WIRES=1 PICTURE_RESOLUTION=2.8 \
+	STAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE=$(PROJECT_ROOT)/runs/$(LEVEL)_final.png PICTURE_WIRES=1 PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) \
 	  $(call picture_run,$(PROJECT_ROOT)/flow/scripts/picture.tcl)
 	touch $@
 
@@ -226,6 +230,43 @@ $(REPORT_DIR)/3_3_place_gp.v $(REPORT_DIR)/3_3_place_gp.def &: $(STAMPS)/gplace.
 equivalence: $(REPORT_DIR)/3_3_place_gp.v
 	$(call equiv_run,$(BUILD_DIR)/equivalence,$<,$(SYNTH_DIR)/stages)
 
+# Merge loop of the top in each sign-off mode by the partitions' views, and flat
+# in func at both corners with the partition's routed netlist and parasitics.
+# LOOP_STAGE is place, cts, grt or final; clocks are propagated after place.
+LOOP_STAGE ?= place
+LOOP_DIR   := $(BUILD_DIR)/timing/$(LOOP_STAGE)
+LOOP_DB     = $(RESULTS)/$(LOOP_DB_$(LOOP_STAGE)).odb
+LOOP_DB_place = 3_place
+LOOP_DB_cts   = 4_cts
+LOOP_DB_grt   = 5_1_grt
+LOOP_DB_final = 6_final
+LOOP_PARASITICS_place = placement
+LOOP_PARASITICS_cts   = placement
+LOOP_PARASITICS_grt   = global_routing
+LOOP_PARASITICS_final = $(RESULTS)/6_final.spef
+loop_env = SIGNOFF_MODE=$(1) TOP_SDC=$(SDC_FILE) CLOCK_TREE_BUILT=$(if $(filter place,$(LOOP_STAGE)),0,1)
+
+.PHONY: loop
+loop: $(STAMPS)/$(LOOP_STAGE).done
+	mkdir -p $(LOOP_DIR)
+	for mode in $(SIGNOFF_MODES); do \
+	  $(call loop_env,$$mode) TOP_DB=$(LOOP_DB) TOP_PARASITICS=$(LOOP_PARASITICS_$(LOOP_STAGE)) \
+	    LIB_FILES="$(SLOW_LIB_FILES)" REPORT=$(LOOP_DIR)/views_$$mode.rpt \
+	    $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/views_$$mode.log) || exit 1; \
+	done
+	$(if $(filter final,$(LOOP_STAGE)),cp $(RESULTS)/6_final.v $(LOOP_DIR)/top.v && cp $(RESULTS)/6_final.spef $(LOOP_DIR)/top.spef, \
+	  STAGE_DB=$(LOOP_DB) LIB_FILES="$(FLAT_SLOW_LIB_FILES)" OUT_NETLIST=$(LOOP_DIR)/top.v OUT_SPEF=$(LOOP_DIR)/top.spef \
+	    PARASITICS=$(LOOP_PARASITICS_$(LOOP_STAGE)) \
+	    $(call layout_run,$(PROJECT_ROOT)/scripts/placed_parasitics.tcl,$(LOOP_DIR)/top_export.log))
+	for corner in slow fast; do \
+	  $(call loop_env,func) TOP_NETLIST=$(LOOP_DIR)/top.v TOP_SPEF=$(LOOP_DIR)/top.spef \
+	    PART_NETLIST=$(PART_FINAL)/tcf_part.v PART_SPEF=$(PART_FINAL)/tcf_part.spef \
+	    LIB_FILES="$$([ $$corner = slow ] && echo '$(FLAT_SLOW_LIB_FILES)' || echo '$(FLAT_FAST_LIB_FILES)')" \
+	    REPORT=$(LOOP_DIR)/flat_func_$$corner.rpt \
+	    $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/flat_func_$$corner.log) || exit 1; \
+	done
+	@head -2 $(LOOP_DIR)/*.rpt | grep -v "^$$"
+
 # Floorplan and scan rules of a placed level
 check: $(STAMPS)/place.done
 	CHECK_DB=$(RESULTS)/3_place.odb \
@@ -241,6 +282,11 @@ ci-floorplan:
 .PHONY: ci
 ci:
 	bash $(PROJECT_ROOT)/scripts/ci.sh
+
+# Both levels from their sources to GDS, sign-off of each and the own checks
+.PHONY: signoff
+signoff:
+	bash $(PROJECT_ROOT)/scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -7,7 +7,8 @@
 # The loop runs from a partition's head registers through the merge to the
 # hd_pop pin of a partition and on to its head registers. Flat, the whole loop
 # is timed; by the views, the partition's ends come from its Liberty arcs.
-# Clocks are ideal, as at placement.
+# Clocks are ideal, as at placement, unless CLOCK_TREE_BUILT is 1. By the views,
+# TOP_PARASITICS names the estimate (placement or global_routing) or a SPEF.
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -21,20 +22,25 @@ if {$flat} {
   read_db $::env(TOP_DB)
 }
 set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(TOP_SDC)
+set parasitics [expr {[info exists ::env(TOP_PARASITICS)] ? $::env(TOP_PARASITICS) : "placement"}]
 if {$flat} {
   read_spef $::env(TOP_SPEF)
   foreach p {0 1 2 3} {
     read_spef -path u_part$p $::env(PART_SPEF)
   }
-} else {
+} elseif {$parasitics in {placement global_routing}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
+} else {
+  read_spef $parasitics
 }
 
 set channel [open $::env(REPORT) w]
-puts $channel [format "mode %s, %s: setup wns %.3f ns, tns %.3f ns" $::SIGNOFF_MODE \
-  [expr {$flat ? "flat" : "partition views"}] [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $channel [format "mode %s, %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $::SIGNOFF_MODE \
+  [expr {$flat ? "flat" : "partition views"}] [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min]]
 foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
   puts $channel [format "  group %-13s worst %7.3f ns at %s" [$path path_group_name] \
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]

@@ -2,22 +2,25 @@
 include = "signoff/tcf_top.limits.toml"
 design = "designs/tcf_top.json"
 
-# The partition's views; -D part_views=FOLDER points at another set
+# The partition's views and routed layout; -D part_views=FOLDER and
+# -D part_final=FOLDER point at other sets
 [vars]
 part_views = "build/tcf_part/views"
+part_final = "build/tcf_part/final"
 
 [files]
 synth = "build/tcf_top/synth/tcf_top.v"
-def = "build/tcf_top/reports/3_place.def"
+def = "build/tcf_top/final/tcf_top.def"
 gds = "build/tcf_top/final/tcf_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Each capture partition enters as its abstract and timing views
+# Each capture partition enters as its abstract and timing views and its GDS
 [[macro]]
 name = "tcf_part"
 lef = "$part_views/tcf_part.lef"
+gds = "$part_final/tcf_part.gds"
 lib = { slow = "$part_views/tcf_part_slow.lib", typical = "$part_views/tcf_part_typ.lib", fast = "$part_views/tcf_part_fast.lib" }
 
 [[mode]]
@@ -82,6 +85,11 @@ driver = "sg13g2_buf_4"
 workload = "test=workload"
 from_ns = "fill_start_ns"
 to_ns = "fill_end_ns"
+# Five taps a rail on its northmost TopMetal2 strap, as the floorplan places them
+# (the VDD_UP straps lie over the upper bank only)
+sources.VDD = [["TopMetal2", 737.28, 1050.10], ["TopMetal2", 2038.04, 1050.10], ["TopMetal2", 3338.80, 1050.10], ["TopMetal2", 4639.56, 1050.10], ["TopMetal2", 5940.32, 1050.10]]
+sources.VSS = [["TopMetal2", 762.48, 1059.10], ["TopMetal2", 2063.24, 1059.10], ["TopMetal2", 3364.00, 1059.10], ["TopMetal2", 4664.76, 1059.10], ["TopMetal2", 5965.52, 1059.10]]
+sources.VDD_UP = [["TopMetal2", 3728.86, 934.66], ["TopMetal2", 4369.91, 934.66], ["TopMetal2", 5010.96, 934.66], ["TopMetal2", 5652.01, 934.66], ["TopMetal2", 6293.06, 934.66]]
 
 # Scan chains are stitched in layout after global placement; the RTL declares the
 # scan ports and ties scan_out low

@@ -17,9 +17,11 @@ SIGNOFF_MODES        = func bank_off scan_shift
 
 # Partition views
 PART_VIEWS ?= $(PROJECT_ROOT)/build/tcf_part/views
+PART_FINAL ?= $(PROJECT_ROOT)/build/tcf_part/final
 export PART_LEF      = $(PART_VIEWS)/tcf_part.lef
 export PART_LIB_SLOW = $(PART_VIEWS)/tcf_part_slow.lib
 export PART_LIB_FAST = $(PART_VIEWS)/tcf_part_fast.lib
+export PART_LIB_TYP  = $(PART_VIEWS)/tcf_part_typ.lib
 
 # Libraries
 export PDK_ROOT ?= /opt/pdk
@@ -27,10 +29,16 @@ KIT_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
 
 export ADDITIONAL_LEFS = $(PART_LEF)
+export ADDITIONAL_GDS  = $(PART_FINAL)/tcf_part.gds
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(CELL_LIB)_slow_1p08V_125C.lib $(PART_LIB_SLOW)
 export FAST_LIB_FILES  = $(CELL_LIB)_fast_1p32V_m40C.lib $(PART_LIB_FAST)
+export TYP_LIB_FILES   = $(CELL_LIB)_typ_1p20V_25C.lib $(PART_LIB_TYP)
 export LIB_FILES       = $(SLOW_LIB_FILES)
+# flat timing with the partition's routed netlist in place of its views
+SRAM_LIB = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+FLAT_SLOW_LIB_FILES = $(CELL_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+FLAT_FAST_LIB_FILES = $(CELL_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 export LOAD_ADDITIONAL_FILES = 0
 export TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
 export SC_LEF   = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
@@ -42,24 +50,33 @@ export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgc
 # Floorplan
 # Four partitions in a row with channels between them, a north strip for the
 # top's logic and a south strip for the sample buffers and input clamps. Strip
-# heights are in cell rows (3.78 um). The north strip is as tall as the long
-# east-west wires at its worst cut need on Metal3 and Metal5 at 70% of their
-# tracks: 299 wires need 214 tracks of each layer (102.7 um), and 28 rows give
-# 105.8 um above the partitions. Its units sit in fences sized for 54%, which
-# repair's buffers and sizing raise to about 58%, below a band of rows left to
-# repeaters, and every fifth row of a fence is left free for the buffers of the
-# unit's own nets.
+# heights are in cell rows (3.78 um). The long east-west wires at the north
+# strip's worst cut need 28 rows on Metal3 and Metal5 at 70% of their tracks;
+# with 28 rows global routing still overflowed over the merge, so the strip has
+# 32, of which the lowest TOP_PIN_ROWS stay free over the partitions' pins. Its
+# units sit in fences sized for 54% with the scan flops, which the scan
+# enable's tree, repair's buffers and sizing raise to about 60%, below a band
+# of rows left to repeaters, and every fifth row of a fence is left free for
+# the buffers of the unit's own nets.
+# The channel is a whole number of 0.48 um sites, so that every partition
+# stands on the signal tracks and its pins meet the top's wires on track.
 DIE_SIZE_TCL = $(LEVEL_DIR)/die_size.tcl
-export TOP_CHANNEL      = 20
-export TOP_SOUTH_ROWS   = 4
-export TOP_NORTH_ROWS   = 28
+export TOP_CHANNEL      = 19.68
+# The south strip holds, under each partition's sample pins, the sample buffers,
+# the input clamps of the upper bank and an antenna diode at each sample pin of
+# a partition. With 4 rows (3 below the keep-out) the buffers spilled into the
+# north strip, so it has 6.
+export TOP_SOUTH_ROWS   = 6
+export TOP_NORTH_ROWS   = 32
 export TOP_EDGE_MARGIN  = 5
 export TOP_KEEPOUT      = 2
 export TOP_FENCE_UTILIZATION = 54
 export TOP_REPEATER_ROWS = 4
+export TOP_PIN_ROWS      = 4
 export TOP_FENCE_FREE_ROW = 5
 
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MAKE_TRACKS   = $(PROJECT_ROOT)/flow/tcf_part/tracks.tcl
 export PDN_TCL       = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL  = $(LEVEL_DIR)/supply_pins.tcl
 
@@ -81,3 +98,45 @@ export PRE_DETAIL_PLACE_TCL   = $(LEVEL_DIR)/fence_members.tcl
 export POST_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl
 # Repair settings that belong to the layout tool
 export LAYOUT_OPTIONS_TCL     = $(PROJECT_ROOT)/tools/tcf_top_layout.tcl
+
+# Scan
+# The top's flops become scan flops in the floorplan, before the fences are
+# drawn, so that the fences are sized for them and keep them. Its own four
+# chains are stitched after global placement, two from each end of the south
+# edge, in bands along the north strip. The partitions' chains pass through
+# the top's ports in the RTL.
+LEVEL_INPUTS_floorplan         = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS             = 16 17 18 19
+export SCAN_ORDER              = strip
+export SCAN_NO_END             = *_sync.first*
+
+# Clock tree
+# One tree from clk reaches the partitions' clock pins (those of the upper
+# bank behind the bank's gate), the top's registers and the configuration
+# gate. The partitions' views carry their own insertion delay of about 1.5 ns,
+# which the tree builder balances against the top's registers.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts_repair.tcl
+export KEEP_LOGIC_TCL         = $(PROJECT_ROOT)/tools/tcf_top_keep_clamps.tcl
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+LEVEL_INPUTS_cts              = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LAYOUT_OPTIONS_TCL) $(KEEP_LOGIC_TCL) \
+                                $(LEVEL_DIR)/fence_members.tcl
+
+# Timing repair at both corners
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.1
+
+# Global routing
+export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl
+LEVEL_INPUTS_grt            = $(LEVEL_DIR)/fence_members.tcl
+
+# Fill and GDS
+# Decap cells break the kit's Metal1 rules, so only fill cells are placed. The
+# partitions' cells come from the partition's own GDS.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+LEVEL_INPUTS_final = $(ADDITIONAL_GDS)

@@ -31,6 +31,9 @@ proc fence_unit_of {name} {
   if {[regexp {^u_slice([0-3])\.} $name -> p]} {
     return slice$p
   }
+  if {[regexp {^u_clocks\.(u_cfg_gate|u_cfg_sync|divider|cfg_phase)} $name]} {
+    return axi
+  }
   foreach {prefix unit} {u_merge. merge u_timebase. merge u_clocks. merge u_axi. axi u_power. power} {
     if {[string first $prefix $name] == 0} {
       return $unit
@@ -53,8 +56,48 @@ foreach inst [$block getInsts] {
   set unit [fence_unit_of [$inst getName]]
   if {$unit ne ""} {
     dict set seeds $inst $unit
-    dict lappend fence_members $unit $inst
   }
+}
+
+# The configuration clock gate and divider, the configuration reset's
+# synchronizer and cfg_phase stand with the AXI slave at the west end, the only
+# unit that the gated clock reaches. The gated tree then stays short, and its
+# registers are clocked with the rest rather than 1.5 ns later behind a 2.5 mm
+# tree from the middle of the die. The gates of the clock unit that feed only
+# these (the divider's inverter, the gate's test enable and the reset selects
+# behind them) go with them.
+set moved 1
+while {$moved} {
+  set moved 0
+  dict for {inst unit} $seeds {
+    if {$unit ne "merge" || ![string match "u_clocks._*" [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    set sinks 0
+    set axi_only 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        incr sinks
+        set reader [$sink getInst]
+        if {![dict exists $seeds $reader] || [dict get $seeds $reader] ne "axi"} {
+          set axi_only 0
+        }
+      }
+    }
+    if {$sinks > 0 && $axi_only} {
+      dict set seeds $inst axi
+      set moved 1
+    }
+  }
+}
+dict for {inst unit} $seeds {
+  dict lappend fence_members $unit $inst
 }
 
 # Gates behind the registers
@@ -172,7 +215,16 @@ set ::fence_site $site_width
 # The top TOP_REPEATER_ROWS rows of the north strip stay out of every fence:
 # repair places its buffers outside the fences, the buffers of the units' own
 # nets included, and this band keeps them close to the units they serve.
-set north_lo [expr {$core_lly + ceil(($part_ury + $keepout - $core_lly) / $row_height) * $row_height}]
+# The bottom TOP_PIN_ROWS rows of the strip are kept clear of global placement,
+# so that the wires from the partitions' pin clusters can leave them: global
+# routing overflowed above the clusters of u_part1 and u_part2, which stand side
+# by side. The blockage is soft, so the antenna diodes at the pins and a few
+# repair buffers may still be legalized into it.
+set pin_band_lo [expr {$core_lly + ceil(($part_ury + $keepout - $core_lly) / $row_height) * $row_height}]
+set north_lo [expr {$pin_band_lo + $::env(TOP_PIN_ROWS) * $row_height}]
+set band [odb::dbBlockage_create $block [expr {round($core_llx * $dbu)}] [expr {round($pin_band_lo * $dbu)}] \
+  [expr {round($core_urx * $dbu)}] [expr {round($north_lo * $dbu)}]]
+$band setSoft
 set north_hi [expr {$core_ury - $::env(TOP_REPEATER_ROWS) * $row_height}]
 set north_h [expr {$north_hi - $north_lo}]
 set south_lo $core_lly
@@ -254,10 +306,8 @@ foreach unit $fence_units {
 # with the time base and the clocks, stands over the clusters of u_part1 and
 # u_part2, which meet at the middle of the die. The north clamps of u_part2
 # take the bottom rows of the strip right over that partition's cluster, a
-# notch in the east end of the merge's fence, so that the heads pass their
-# clamps on the way up. Slice 2 follows east of the clamps, so that its
-# configuration bus does not run under the merge, and slice 1 stands west of
-# the merge. The clamps and slice of u_part3 follow at its cluster, and the
+# notch in the merge's fence, so that the heads pass their clamps on the way
+# up. Slice 2 follows east of the merge and slice 1 stands west of it. The clamps and slice of u_part3 follow at its cluster, and the
 # sequencer goes east of slice 3, towards the rail_good pin.
 set fence_boxes [dict create]
 set fence_notches [dict create]
@@ -293,13 +343,20 @@ while {[fence_rows [expr {$rows * $row_height}]] < $need} {
 set notch [list $x1 $north_lo $x2 [expr {$north_lo + $rows * $row_height}]]
 dict set fence_boxes north2 $notch
 
-# merge, ending with the clamps and widened by the notch it leaves to them
+# merge, widened by the notch it leaves to the clamps, and centred between the
+# clusters of u_part0 and u_part3, so that the heads and pops of the two outer
+# partitions, the longest wires of the loop, run equally far. Slice 2's
+# configuration bus then runs under the merge's east part (about 400 long
+# wires at the worst cut); ending the merge at the notch instead kept the cut
+# at 308 but left the loop 1.0 ns short at placement.
 set notch_area [expr {($x2 - $x1) * [fence_rows [expr {$rows * $row_height}]]}]
 set merge_w [expr {[fence_width merge $north_h] + ceil($notch_area / [fence_rows $north_h] / $site_width) * $site_width}]
-set merge_x1 [expr {$x2 - $merge_w}]
-dict set fence_boxes merge [list $merge_x1 $north_lo $x2 $north_hi]
+set merge_x1 [snap_x [expr {([cluster_centre 0] + [cluster_centre 3]) / 2.0 - $merge_w / 2.0}]]
+set merge_x1 [expr {min(max($merge_x1, $x2 - $merge_w), $x1)}]
+set merge_x2 [expr {$merge_x1 + $merge_w}]
+dict set fence_boxes merge [list $merge_x1 $north_lo $merge_x2 $north_hi]
 dict set fence_notches merge $notch
-if {$x1 < $merge_x1} {
+if {$x1 < $merge_x1 || $x2 > $merge_x2} {
   error "fences: the clamps of u_part2 are wider than the merge's fence"
 }
 

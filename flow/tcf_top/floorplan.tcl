@@ -77,7 +77,8 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-# samples, each bit straight under the partition pin it feeds
+# samples, each bit straight under the partition pin it feeds (the layer
+# follows the partition's pin before global routing, see antennas.tcl)
 foreach inst $partitions {
   set p [string index [$inst getName] end]
   foreach name [concat [ports "smp${p}_data*"] [ports "smp${p}_valid"]] {
@@ -145,7 +146,7 @@ foreach left [lrange $partitions 0 2] right [lrange $partitions 1 3] {
 }
 
 # south windows; 120 um either side of the sample pins leaves room beside the
-# clamps' fence for the sample buffers
+# clamps' fence for the sample buffers and their antenna diodes
 set window_margin 120
 set scan_window 60
 set windows [list [list $core_llx [expr {$core_llx + $scan_window}]]]
@@ -168,6 +169,11 @@ foreach window $windows {
   set x [lindex $window 1]
 }
 block_area $x $core_lly $core_urx $part_lly
+
+# Scan flops
+# Swapped before the fences are drawn, since a swapped flop is a new instance
+# and would belong to no fence.
+source [file join $::env(PROJECT_ROOT) flow scripts scan_swap.tcl]
 
 # Fences of the top's units
 source [file join [file dirname [info script]] fences.tcl]

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Steps of make signoff: both levels from their sources to GDS, the sign-off
+# command on each (the partition first) and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+unset LEVEL BUILD_DIR
+mkdir -p build/signoff_logs
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# A whole sign-off run passes only with SIGNOFF PASS; OPEN lists what is pending
+signoff_whole() {
+  local level=$1
+  local log=build/signoff_logs/$level.log
+  signoff run "signoff/$level.toml" -j 8 > "$log" 2>&1
+  grep -v "^        note: survivor" "$log" | tail -40
+  tail -1 "$log" | grep -q '^SIGNOFF PASS'
+}
+
+step "partition to GDS and its views" make --no-print-directory final views LEVEL=tcf_part
+step "top to GDS" make --no-print-directory final LEVEL=tcf_top
+step "sign-off of tcf_part" signoff_whole tcf_part
+step "sign-off of tcf_top" signoff_whole tcf_top
+step "floorplan and scan rules of tcf_part" make --no-print-directory check LEVEL=tcf_part
+step "floorplan and scan rules of tcf_top" make --no-print-directory check LEVEL=tcf_top
+step "merge loop timed flat" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final
+step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
+step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
+step "scan shift through the partition's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_part
+step "scan shift through the top's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top
+step "four-state run with the upper bank unknown" make --no-print-directory -f tests/tests.mk iso-netlist-top
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
