@@ -282,3 +282,33 @@ Not run or not checked
 - ``signoff run signoff/tcf_top.toml --early build/tcf_top/synth/tcf_top.v --out
   build/signoff_top_early`` gives SIGNOFF PARTIAL (lock, exceptions, constrained
   and sdc pass); slack, placement and the rest are not judged there.
+
+Placement on the rebuilt partition
+----------------------------------
+
+After the partition was widened to 1630.56 by 967.68 um and its head budgets set
+to 1.3 ns out and hd_pop at 6.7 ns (commit 03e1377), the top was placed again
+with ``make place check loop LEVEL=tcf_top LOOP_STAGE=place`` at commit 190177e.
+The die is 6730.56 by 1121.76 um with a 32-row north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, by the partition's views (slow)
+     - +0.338 ns, TNS 0
+   * - setup WNS, bank_off / scan_shift
+     - +0.631 ns / +19.826 ns
+   * - flat, both levels' netlists, func slow setup / hold
+     - +0.325 ns / +0.167 ns
+   * - flat, func fast setup / hold
+     - +2.394 ns / +0.058 ns
+   * - merge loop, worst (into u_part3), flat
+     - +0.325 ns: partition out 0.649, wire 1.175, compare 3.733, pick 0.211, wire 0.803, partition in 1.438 ns
+   * - utilization over the fences
+     - 59.8% (56% within 4 points: pass); the whole north strip 19.0%
+   * - worst north cut
+     - 297 long wires at x = 3520 um against 352 tracks at 70% (pass)
+   * - scan
+     - 4 chains through the top's 1,134 scan flops

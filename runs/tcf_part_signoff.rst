@@ -1,0 +1,56 @@
+Sign-off of the partition
+=========================
+
+The routed partition of commit 03e1377 (head registers counted as held,
+head outputs 1.3 ns and hd_pop 6.7 ns) was built with ``make final views
+LEVEL=tcf_part`` into a build folder of its own, and the sign-off command ran
+on it with ``--only logic,timing,layout,lvs``, through a copy of
+signoff/tcf_part.toml whose ``[files]`` named that folder. The function group
+(design, bench, coverage, mutants) ran in CI's steps on the same commit's
+sources; gate simulation, DRC and the record ran separately, as below.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, structure, crossings, equiv, rtl
+     - pass (18,913 cells synthesized; equivalence and RTL match with scan_en at 0)
+   * - placement, macros, grid, routing, antenna, lvs
+     - pass (wire 1.60 m, no router violation)
+   * - slack, all modes and corners
+     - pass: setup +0.115 ns (hd_pop to hd_data, slow), hold +0.042 ns
+   * - clocks
+     - pass: latency 1.42 ns, skew 145 ps, port skew 76 ps, slew 57 ps
+   * - electrical, sdc, constrained, exceptions, corners, parasitics
+     - pass
+   * - power
+     - 35.7 mW over the queue-fill window (646 to 4,846 ns of the workload), 20.5 mW of it in the SRAMs
+   * - ir
+     - pass: VDD 0.030%, VSS 0.016% against the partition's 0.6%, fed over its TopMetal1 pins
+   * - bench, coverage, mutants
+     - pass (CI steps): mutants 27 of 30 and 18 of 20, coverage 100% of lines and branches
+   * - gatesim
+     - fails: every run but bank_cycle stops at cycle 12 with a read response that the bench did not ask for (below)
+   * - drc
+     - see the closing note of the run in runs/README.rst
+   * - record
+     - runs/signoff.csv is written by a whole run with ``--record``
+
+The IR figure feeds each rail over all its TopMetal1 pin shapes, as if they
+were ideal. The drop from the top's TopMetal2 taps down to those pins is the
+top's share and is judged at the top.
+
+Gate simulation
+---------------
+
+The bench drives its resets from variables that start unknown. Gate simulation
+starts them at random values, and where a reset starts low it never falls, so
+the asynchronous resets of the top's RTL flops (the top is RTL in the
+partition's gate runs) do not act until a clock edge, while the configuration
+clock is stopped with both resets low. The AXI slave then shows a random read
+response at cycle 12. The bench is being changed to start both resets high
+and drop them, and to judge the AXI outputs only after reset has acted.
