@@ -99,20 +99,21 @@ requirement was eased. Bench runs are named by the plusarg of the testbench tcf_
      - serious
      - Skews narrowed to signed 8 bits (plus or minus 128 samples) and the window to
        8 bits. Each register slice is placed above its partition's pin cluster, and the
-       strip height is derived from the wire count at the worst cut. The count in the
-       specification (section Sizes and margins) still exceeds a 60 um strip, and the
-       height stays open until the first synthesis.
-     - Floorplan record with the worst-cut wire count. Global-route overflow of the first
-       top placement.
+       strip height follows the count of long wires at the worst cut, at 70% of the Metal3
+       and Metal5 tracks: 32 rows (121 um) for 297 wires.
+     - The floorplan rule script counts the long wires at every cut of the placed top.
+       Global routing of the top still overflows over the merge, where slices 1 and 2
+       reach their clusters (open).
    * - R9
      - With a 70 um north and a 20 um south strip the top's logic would sit near 30%
        utilization instead of 56%. Under the 6:1 shape the partition's width fixes the
        height left for the strips.
      - serious
      - Die, partition aspect and strip heights are derived together from the first
-       synthesis. The top's utilization is counted over the north strip, where its logic
-       is placed, and the south strip holds only sample buffers and input isolation.
-     - Utilization script on the placed top and partitions, in CI.
+       synthesis. The top's logic stands in fenced regions in the north strip, and its
+       utilization is counted over them. The strip between the fences is left to the
+       wires. The south strip holds only sample buffers and input isolation.
+     - The floorplan rule script on the placed partition (in CI) and on the placed top.
    * - R10
      - Peak write activity lasts only while the queues fill (about 550 cycles, with 16
        events offered, 4 written and 0.25 delivered per partition each cycle). Averaged
@@ -136,8 +137,8 @@ requirement was eased. Bench runs are named by the plusarg of the testbench tcf_
      - The hold register follows the live watermark in every cycle in which no channel
        is pending and no released event waits. hd_wm shows the hold register only while
        a channel is pending.
-     - test=long_idle, outside sign-off's set. Assertion that hd_wm equals the live
-       watermark whenever no channel is pending and no released event waits.
+     - test=long_idle, outside sign-off's set (1.05 million idle cycles, then across the
+       2^21 wrap of the time base).
    * - S2
      - A channel that is disabled, given a new skew and enabled again before it drained
        never loads the new skew, because its skew register loaded only while disabled and
@@ -153,8 +154,7 @@ requirement was eased. Bench runs are named by the plusarg of the testbench tcf_
      - serious
      - L covers the read into the head buffer, empty buffers are read first, and a
        channel is pending only with backlog.
-     - test=quiet. Assertion that an event written to a channel with a free slot stands
-       in its head buffer within L cycles of its capture.
+     - test=quiet, in which no event may be lost.
    * - S4
      - A reset asserted asynchronously alone cleared its domain between two edges of the
        other. A core reset in the middle of a configuration access left a half-done
