@@ -163,8 +163,8 @@ during shift, releases the isolation and runs the bank clock.
      - south, east end
 
 scan_en and test_mode are placed at the west end. In functional use both are tied low.
-Chain lengths are recorded with the first synthesis (measured: to be recorded from the
-first synthesis).
+The partition's chains hold 1,205, 1,204, 1,204 and 1,204 flops (commit ab4b95e) and the
+top's own chains 284, 283, 283 and 284 (commit 190177e).
 
 Hand-off views
 ==============

@@ -49,8 +49,9 @@ Levels and units
      - 13,000 cells of its own (estimate)
      - VDD
 
-Both cell counts are estimates of the plan (measured: to be recorded from the first
-synthesis). The staging FIFO depth STAGE_DEPTH (2 to 6, planned 4) is the sizing
+Both cell counts are estimates of the plan. The first synthesis (commit e9ad043) gave
+18,891 cells for the partition at STAGE_DEPTH 2, 21,174 at 4 and 23,159 at 6, and about
+7,600 for the top's own logic. The staging FIFO depth STAGE_DEPTH (2 to 6, planned 4) is the sizing
 parameter. It is set once in the RTL of tcf_part, never overridden at instantiation, and
 chosen after the first synthesis to bring the partition nearest 17,000 cells.
 
@@ -581,7 +582,8 @@ from u_partP, through the isolation of the upper bank, and bits 19 to 16 are the
 chains, also tied low in RTL and stitched in layout. Each chain must end at a flop whose
 reset value is 0, because the clamp of scan_out must equal its reset value. The stitching
 balances the chains of a level to within one flop. Chain lengths follow from the flop
-counts (measured: to be recorded from the first synthesis).
+counts: 1,205, 1,204, 1,204 and 1,204 flops in the partition (commit ab4b95e) and 284,
+283, 283 and 284 in the top's own chains (commit 190177e).
 
 Shift runs at 25 MHz with all rails on, scan_en and test_mode high and both resets held
 high.
@@ -617,12 +619,15 @@ them. The top's logic lies in a north strip and a south strip.
      - sample buffers and input isolation
 
 The die, the partition's aspect and the strip heights are derived together from the first
-synthesis (measured: to be recorded from the first synthesis), because with the 6:1 shape
-and the partitions in a row the partition's width sets the height left for the strips.
-Note that the first estimates do not yet close: four partitions of 1,540 um and three
-channels make 6,220 um. Either the partition narrows to about 1,530 um or the die widens
-to about 6,240 um. Utilization is standard-cell area over core area less macro footprints.
-For the top it is counted over the north strip, where its logic is placed.
+synthesis, because with the 6:1 shape and the partitions in a row the partition's width
+sets the height left for the strips. The first estimates did not close (four partitions of
+1,540 um and three channels make 6,220 um), and a partition 1,540 um wide left about
+230 um empty at each end of the 6:1 die. The partition is therefore 1,630.56 by 967.68 um
+at 52% (commit bb4d332), and the top's die 6,730.56 by 1,121.76 um with a 32-row north
+strip (commit 190177e). Utilization is standard-cell area over core area less macro
+footprints. For the top it is counted over the fenced regions of the north strip where
+its logic is placed (59.8% at commit 190177e), and the strip between them is left to the
+wires.
 
 Partition
 ---------
@@ -692,8 +697,8 @@ from B_CLK to the DOUT register.
 
 The access grows to 6.86 ns at a 0.6 ns clock slew and 64 fF load, which would leave only
 0.58 ns. The layout must therefore keep the macro's clock slew and the DOUT load within
-the limits in the table. This path is the partition's tightest (slack measured: to be
-recorded from the first partition placement).
+the limits in the table. In the routed partition of commit ab4b95e the SRAM read kept
+0.78 ns of slack.
 
 Merge loop
 ----------
@@ -702,8 +707,11 @@ The loop runs from a partition's head port register, about 1.7 mm to the merge o
 and Metal5 with repeaters, through the four-way modulo compare and the pick, and back as
 hd_pop to the head registers. It is estimated at about 5.9 ns. The core period less the
 uncertainty leaves 8.333 - 0.25 = 8.08 ns, and 5% OCV on the path takes about 0.30 ns, so
-the margin is about 1.9 ns (estimate, measured: to be recorded from the first top
-placement).
+the margin is about 1.9 ns (estimate). Timed flat across both levels, with the routed
+partition and the placed top of commit 190177e, the loop kept 0.325 ns: 0.65 ns from the
+partition's head register to its pin, 1.18 ns of wire, 3.73 ns of compare, 0.21 ns of
+pick, 0.80 ns of wire back and 1.44 ns into the head register with setup and
+uncertainty.
 
 Port budgets
 ------------
@@ -830,8 +838,10 @@ the first die height with no edge margin (930 + 90 + 15 = 1,035 um) but would pu
 top's logic near 37% over the whole strip. The first synthesis decides between counting
 the top's utilization over the regions where its logic is placed, with routing-only
 stretches between them, and cutting wires at the cut. The floorplan record gives the
-worst-cut count, and the global route of the first top placement gives the overflow
-(measured: to be recorded from the first synthesis).
+worst-cut count. The top counts its utilization over the fenced regions of its logic,
+and the north strip's height follows the long wires at the worst cut: 297 at commit
+190177e against 352 tracks at 70% in 32 rows. Global routing of the top still overflows
+over the merge, where slices 1 and 2 reach their clusters.
 
 Partition area
 --------------
