@@ -258,3 +258,142 @@ Not run or not checked
 - The utilization check fails (60.6% over the fences, 60% allowed), as it did
   with 54% fences before scan (60.4%); 52% and 53% fences left the loop 0.5 and
   0.7 ns short at placement.
+
+Global routing over the pin clusters
+------------------------------------
+
+We looked again at where global routing overflows on the committed flow
+(``make LEVEL=tcf_top cts grt``, 32 north rows). Its first route ends with
+1,673 tracks over on about 1,100 gcell edges, and the flow stops (GRT-0116).
+The congestion report splits this into three parts:
+
+- 955 tracks of horizontal overflow in the north strip between x = 2950 and
+  3700 um, in two lobes: x = 3000 to 3250 um (slice 1's configuration bus on
+  its way to u_part1's pins) and x = 3450 to 3650 um, the worst, just east of
+  u_part2's cluster. The gcells there are short across the whole height of the
+  strip (usage 37 to 39 against 29 tracks), and their nets are mostly
+  ``u_slice2.cfg_skew``, ``u_slice2.cfg_enable``, the merge's own nets and the
+  read words of slices 2 and 3. Slice 2's 152 configuration wires come west
+  from its fence (east of the merge) to u_part2's pins at the east end of the
+  cluster, so they all cross the merge's middle, where the merge's own wiring
+  is densest. It is a cut that is short of tracks, not a local hot spot, so
+  moving the fences within the strip does not cure it.
+- About 670 tracks of vertical overflow over the partitions, one track on
+  each of 134 gcells in five columns. Each column is a single net from the
+  north strip to the south strip (a clock branch to the clamps' registers under
+  u_part2, two repair buffers' nets to the clamps, scan_out[1] and scan_out[4]).
+  The partition's abstract blocks every layer up to TopMetal1, and the router
+  only finds the way through a channel when the channel lies within the box of
+  the two pins, so these nets went straight over the partition.
+- 26 tracks in the south strip beside the clamps of the upper bank.
+
+What changed
+~~~~~~~~~~~~
+
+- The north strip has 40 rows instead of 32 and the free band over the
+  partitions' pins (TOP_PIN_ROWS) 12 instead of 4, so the fences keep their
+  height and width and move up by 30 um. The worst cut has 630 Metal3 and
+  Metal5 tracks instead of about 500. The die grows to 6912.00 by 1152.00 um
+  (6:1); the partitions keep their order and spacing.
+- Before global routing, every net from one strip to the other whose far
+  loads cannot reach a channel within the box of driver and load gets a buffer
+  in the pin band over the nearest channel, which then drives those loads
+  (``antennas.tcl``). Six nets take one in this run, among them the clock
+  branch to u_part2's clamp register.
+- Global routing gets all of Metal3 (adjustment 0 instead of 0.05), set before
+  global routing only. Set in global_route.tcl the placer reads it too, and
+  placement came out at +0.113 ns instead of +0.354 ns.
+
+Results
+~~~~~~~
+
+"Before" is the committed flow, "rows" adds the 40-row strip alone and
+"this run" is the whole change. Global-route figures are for the first full
+route, before repair; timing is from the flow's own reports (placement by the
+partition's views and flat, ``make loop LEVEL=tcf_top LOOP_STAGE=place``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - rows
+     - this run
+   * - die
+     - 6730.56 by 1121.76 um
+     - 6912.00 by 1152.00 um
+     - 6912.00 by 1152.00 um
+   * - global route, tracks over (gcell edges)
+     - 1,673 (1,104), stops
+     - 315 (275), stops
+     - 10 (10)
+   * - of them north strip / over partitions / south strip
+     - 955 / 670 / 26
+     - 14 / 268 / 31
+     - 4 / 0 / 6
+   * - after repair at global route
+     - not reached
+     - not reached
+     - 30 gcell edges, about 31 tracks
+   * - placement, func by the views (slow)
+     - +0.338 ns
+     - +0.354 ns
+     - +0.354 ns
+   * - flat func, slow setup / hold
+     - +0.325 / +0.167 ns
+     - +0.327 / +0.167 ns
+     - +0.327 / +0.167 ns
+   * - merge loop, worst (flat, into u_part3)
+     - +0.325 ns
+     - +0.327 ns
+     - +0.327 ns
+   * - utilization over the fences / worst north cut
+     - 59.8% / 297 of 352
+     - 59.6% / 310 of 441
+     - 59.6% / 310 of 441
+   * - clock tree, slow setup / hold
+     - not run
+     - not run
+     - +0.081 / +0.007 ns
+   * - global route, slow setup / hold (TNS)
+     - not reached
+     - not reached
+     - -0.834 / +0.281 ns (-17.440 / 0)
+   * - global route, fast setup / hold
+     - not reached
+     - not reached
+     - +2.310 / +0.105 ns
+
+bank_off and scan_shift keep +0.575 and +19.967 ns at placement. The worst
+path at global route is the configuration write from the AXI slave to slice 2
+(``u_axi.write_strobe[3]`` to ``u_slice2.cfg_skew[62]``), 5 mm long, as in the
+trial sign-off above; the merge loop is not among the failing paths.
+
+What is left
+~~~~~~~~~~~~
+
+The first route ends 10 tracks over, and repair at global routing leaves about
+31 over on 30 gcell edges, so detailed routing was not started. The overflow
+lies in three places:
+
+- The cut just east of u_part2's cluster (x = 3600 um), one or two tracks on
+  a few gcells of the strip's height. It is the same cut as before; one more
+  row would cover it, but 41 and 42 rows moved the placement so that the
+  fences' utilization check failed (60.1%).
+- The south strip at both ends of the clamps' fences of the upper bank
+  (x = 4205 to 4334 um and 5954 to 5997 um), one to three tracks a gcell. The
+  129 sample wires of each upper partition run from their ports to the clamps
+  and back to pins 61 um wide, and the clamp register's clock tree (about 14
+  buffers in a chain) stands in the same spot. A seventh south row was tried:
+  detailed placement before global routing then failed (DPL-0036), because
+  the diodes at the sample pins and the repair buffers that stand inside the
+  clamps' fences join them, which fills them to 109% and 101%.
+- A better cure for both is the brief's structural one: slices 1 and 2 over
+  their own clusters' configuration pins and the merge above or between them,
+  so the buses come down without crossing the merge. That was not tried.
+
+Placement timing moves by up to 0.35 ns with small changes to the die (+0.011
+to +0.354 ns over the six floorplans tried), so any further change needs the
+loop checked again. With this overflow the router warns (GRT-9016) instead of
+stopping, so ``make grt`` now finishes and marks the stage done; the overflow
+has to be read from its log.

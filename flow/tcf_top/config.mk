@@ -51,13 +51,16 @@ export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgc
 # Four partitions in a row with channels between them, a north strip for the
 # top's logic and a south strip for the sample buffers and input clamps. Strip
 # heights are in cell rows (3.78 um). The long east-west wires at the north
-# strip's worst cut need 28 rows on Metal3 and Metal5 at 70% of their tracks;
-# with 28 rows global routing still overflowed over the merge, so the strip has
-# 32, of which the lowest TOP_PIN_ROWS stay free over the partitions' pins. Its
-# units sit in fences sized for 54% with the scan flops, which the scan
-# enable's tree, repair's buffers and sizing raise to about 60%, below a band
-# of rows left to repeaters, and every fifth row of a fence is left free for
-# the buffers of the unit's own nets.
+# strip's worst cut need 28 rows on Metal3 and Metal5 at 70% of their tracks.
+# Global routing needs more: just east of the pin clusters of u_part1 and
+# u_part2 the cut carries slice 2's configuration bus on its way down to
+# u_part2's pins as well as the merge's own wires, and with 32 rows it
+# overflowed there by a third of its tracks. The strip has 40 rows, of which
+# the lowest TOP_PIN_ROWS stay free over the partitions' pins, so the fences
+# keep the height that they had with 32. Its units sit in fences sized for 54%
+# with the scan flops, which the scan enable's tree, repair's buffers and
+# sizing raise to about 60%, below a band of rows left to repeaters, and every
+# fifth row of a fence is left free for the buffers of the unit's own nets.
 # The channel is a whole number of 0.48 um sites, so that every partition
 # stands on the signal tracks and its pins meet the top's wires on track.
 DIE_SIZE_TCL = $(LEVEL_DIR)/die_size.tcl
@@ -67,12 +70,12 @@ export TOP_CHANNEL      = 19.68
 # a partition. With 4 rows (3 below the keep-out) the buffers spilled into the
 # north strip, so it has 6.
 export TOP_SOUTH_ROWS   = 6
-export TOP_NORTH_ROWS   = 32
+export TOP_NORTH_ROWS   = 40
 export TOP_EDGE_MARGIN  = 5
 export TOP_KEEPOUT      = 2
 export TOP_FENCE_UTILIZATION = 54
 export TOP_REPEATER_ROWS = 4
-export TOP_PIN_ROWS      = 4
+export TOP_PIN_ROWS      = 12
 export TOP_FENCE_FREE_ROW = 5
 
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
