@@ -623,8 +623,9 @@ synthesis, because with the 6:1 shape and the partitions in a row the partition'
 sets the height left for the strips. The first estimates did not close (four partitions of
 1,540 um and three channels make 6,220 um), and a partition 1,540 um wide left about
 230 um empty at each end of the 6:1 die. The partition is therefore 1,630.56 by 967.68 um
-at 52% (commit bb4d332), and the top's die 6,730.56 by 1,121.76 um with a 32-row north
-strip (commit 190177e). Utilization is standard-cell area over core area less macro
+at 52% (commit bb4d332), and the top's die 6,912 by 1,152 um with a 40-row north strip
+(commit ab38566). The strip grew for the routing over the merge, so the die is again about
+165 um wider at each end than the row of partitions. Utilization is standard-cell area over core area less macro
 footprints. For the top it is counted over the fenced regions of the north strip where
 its logic is placed (59.8% at commit 190177e), and the strip between them is left to the
 wires.

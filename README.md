@@ -19,8 +19,8 @@ the runs and their records are in `runs/`.
 command's logic, timing, layout and LVS checks, but its gate simulation and its
 record are open and its DRC run was not finished in the last pass. The top is
 placed and closes its timing and merge loop at placement, but its routing has not
-closed (global routing overflows over the merge, runs/tcf_top_route.rst), so it
-has no GDS and no whole sign-off run. `signoff/pending` lists every open item.
+closed (global routing still overflows by about 31 tracks, runs/tcf_top_route.rst),
+so it has no GDS and no whole sign-off run. `signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -28,12 +28,12 @@ has no GDS and no whole sign-off run. `signoff/pending` lists every open item.
 |---|---|---|---|
 | core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition routed: setup +0.115 ns, hold +0.042 ns (sign-off, all modes and corners) | runs/tcf_part_signoff.rst, 03e1377 |
 | configuration clock | 16.667 ns, setup uncertainty 500 ps | top placed: cfg_clk +1.043 ns (flat, slow) | runs/tcf_top_place.rst, 190177e |
-| top at placement | WNS within 5% of the period | func +0.338 ns, bank_off +0.631 ns, scan_shift +19.8 ns | runs/tcf_top_place.rst, 190177e |
-| merge loop in one cycle | closes | +0.325 ns timed flat across both levels (placed top, routed partition) | runs/tcf_top_place.rst, 190177e |
-| top routed | sign-off in all three modes | not reached: 5,392 router violations | runs/tcf_top_route.rst, 190177e |
+| top at placement | WNS within 5% of the period | func +0.354 ns, bank_off +0.575 ns, scan_shift +19.97 ns | runs/tcf_top_route.rst, ab38566 |
+| merge loop in one cycle | closes | +0.327 ns timed flat across both levels (placed top, routed partition) | runs/tcf_top_route.rst, ab38566 |
+| top routed | sign-off in all three modes | not reached: global routing 31 tracks over on 30 gcell edges, detailed routing not started | runs/tcf_top_route.rst, ab38566 |
 | output rate | 1000 events per 1000 cycles, least over the throughput runs | 1000 in the workload and the single-channel run | bench, 163b3b5 |
 | partition utilization | 52% | 51.4% placed, 53.7% routed | runs/tcf_part_signoff.rst |
-| top utilization | 56% of its logic | 59.8% over the fenced regions of its logic | runs/tcf_top_place.rst |
+| top utilization | 56% of its logic | 59.6% over the fenced regions of its logic | runs/tcf_top_route.rst, ab38566 |
 | partition size | 17,000 cells (estimate) | 18,913 synthesized at STAGE_DEPTH 2 | runs/sizing.rst |
 | top size | 13,000 cells of its own (estimate) | about 7,600 synthesized | runs/sizing.rst |
 | static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | partition 0.030% VDD, 0.016% VSS over its pins; top not measured (no routed top) | runs/tcf_part_signoff.rst |
@@ -67,9 +67,11 @@ may be a link to a cache folder; nothing built is committed.
 ## Open items
 
 - The top's routing: the configuration buses of slices 1 and 2 come down to the
-  pin clusters of u_part1 and u_part2 across the merge's fence, and global routing
-  overflows there. The floorplan needs the slices over their own clusters or the
-  merge kept off them.
+  pin clusters of u_part1 and u_part2 across the merge's fence. A 40-row north strip
+  with a free band over the pins brought the overflow from 1,673 tracks to about 31,
+  but not to zero. The structural cure is to put the slices over their own clusters'
+  configuration pins with the merge above or between them. With the taller strip the
+  6:1 die is again wider than the row of partitions (about 165 um at each end).
 - The top's IR drop: the sign-off analysis draws each partition's current at one
   node on its TopMetal1 pins, so the drop inside a partition below its pins is
   judged only at the partition's own level.
