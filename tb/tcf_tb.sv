@@ -149,6 +149,7 @@ module tcf_tb;
   int capture_offset;
   bit checks_armed;
   bit capture_armed;
+  bit axi_outputs_known;
   logic [127:0] driven_data[4];
   logic driven_valid[4];
   longint current_time;
@@ -583,15 +584,21 @@ module tcf_tb;
         (now.awready !== axi_seen.awready || now.wready !== axi_seen.wready || now.bvalid !== axi_seen.bvalid ||
          now.arready !== axi_seen.arready || now.rvalid !== axi_seen.rvalid))
       bench_fail("AXI handshake output changed away from a configuration clock edge");
-    if (checks_armed && cfg_edge && cfg_low_edges == 0 && rst_n &&
+    if (checks_armed && cfg_edge && axi_outputs_known && cfg_low_edges == 0 && rst_n &&
         ((axi_seen.bvalid && !axi_seen.bready && (now.bvalid !== 1'b1 || now.bresp !== axi_seen.bresp)) ||
          (axi_seen.rvalid && !axi_seen.rready &&
           (now.rvalid !== 1'b1 || now.rdata !== axi_seen.rdata || now.rresp !== axi_seen.rresp))))
       bench_fail("AXI response changed before it was taken");
-    if (checks_armed && cfg_edge && check_response_timing)
+    if (checks_armed && cfg_edge && axi_outputs_known && check_response_timing)
       response_timing(now);
-    if (checks_armed && cfg_edge)
+    if (checks_armed && cfg_edge && axi_outputs_known)
       axi_edge();
+
+    // The slave starts from the simulator's start state, and its clock stops
+    // while both resets are low, so the first configuration clock edge is the
+    // one that clears it. Its outputs are judged from the next edge on.
+    if (cfg_edge)
+      axi_outputs_known = 1;
     if (checks_armed && cfg_low_edges >= 2 &&
         (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
       bench_fail("AXI outputs active during a configuration reset");
@@ -651,9 +658,12 @@ module tcf_tb;
     end
   endfunction
 
+  // A clock that starts high falls at time 0, and that edge is no cycle
   always @(negedge clk) begin
-    step();
-    ->stepped;
+    if ($realtime > 0) begin
+      step();
+      ->stepped;
+    end
   end
 
   // Test helpers
@@ -1669,7 +1679,7 @@ module tcf_tb;
   task automatic run_stall();
     int skews[64];
     logic [63:0] flags;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 12000;
     zero_skews(skews);
     start_up(1, '1, 0, skews);
     ready_mode = READY_HIGH;
@@ -1757,6 +1767,54 @@ module tcf_tb;
           model.settle_channel(c);
       fire(chosen, 2);
       wait_drain(2000);
+    end
+
+    // Enables toggled in a stall while a channel's last events stand in its
+    // partition's two head registers. The channel is the only busy one: its
+    // first two events fill the output stage, the next two wait in hd_data and
+    // the register behind it, and none is left in the group queues. The channel
+    // is disabled, its words toggle, and it is enabled again, so words captured
+    // before those two events leave must make no event.
+    begin
+      int lone[4];
+      lone = '{6, 23, 41, 60};
+      foreach (lone[i]) begin
+        logic [63:0] enables;
+        longint start;
+        int held;
+        int x;
+        x = lone[i];
+        ready_mode = READY_LOW;
+        fire(64'd1 << x, 4);
+        wait_cycles(80);
+        enables = '1;
+        enables[x] = 0;
+        write_enables(enables);
+        channel_mode[x] = MODE_EDGE;
+        wait_cycles(10);
+        axi_write(x < 32 ? ADDR_ENABLE_LO : ADDR_ENABLE_HI, 32'hFFFF_FFFF);
+        wait_cycles(20);
+        model.rise_not_before[x] = current_time;
+        held = model.delivered[x] + model.owed(x);
+        ready_mode = READY_HIGH;
+        start = cycle;
+        while (model.delivered[x] < held && cycle - start < 3000)
+          wait_cycles(1);
+
+        // The last held event left through hd_pop at least one edge before
+        // the port took it, so no word captured before this edge makes an
+        // event. The words keep toggling to show where the channel resumes.
+        model.rise_not_before[x] = current_time;
+        wait_cycles(60);
+        hold_all();
+        start = cycle;
+        while (model.owed(x) > 0 && cycle - start < 3000)
+          wait_cycles(1);
+        wait_cycles(ENABLE_SETTLE);
+        model.settle_channel(x);
+        fire(64'd1 << x, 2);
+        wait_drain(2000);
+      end
     end
     finish_run();
   endtask
@@ -2262,6 +2320,7 @@ module tcf_tb;
     capture_offset = 2;
     checks_armed = 0;
     capture_armed = 0;
+    axi_outputs_known = 0;
     word_count = 0;
     transfers = 0;
     events_wrapped = 0;
@@ -2303,8 +2362,8 @@ module tcf_tb;
       driven_valid[p] = 0;
     end
 
-    rst_n = 0;
-    cfg_rst_n = 0;
+    rst_n = 1;
+    cfg_rst_n = 1;
     evt_ready = 0;
     s_axi_awvalid = 0;
     s_axi_awaddr = '0;
@@ -2319,6 +2378,12 @@ module tcf_tb;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
+
+    // Both resets fall after a short delay, so that every asynchronous clear
+    // sees a falling edge whatever value the simulator started them from
+    #1;
+    rst_n = 0;
+    cfg_rst_n = 0;
 
     wait_cycles(2);
     case (test_name)
