@@ -112,3 +112,13 @@ give the paths, causes and fixes.
      - 5,392 router violations
      - 14,281 after global route
      - tcf_top_route
+   * - tcf_top
+     - ab38566
+     - global route, 40-row north strip
+     - -0.834 ns at global route
+     - not recorded
+     - +0.281 ns slow at global route
+     - about 31 tracks on 30 gcell edges
+     - not run
+     - not counted
+     - tcf_top_route

@@ -34,7 +34,7 @@ Results
    * - bench, coverage, mutants
      - pass (CI steps): mutants 27 of 30 and 18 of 20, coverage 100% of lines and branches
    * - gatesim
-     - fails: every run but bank_cycle stops at cycle 12 with a read response that the bench did not ask for (below)
+     - failed at first: every run but bank_cycle stopped at cycle 12 with a read response that the bench did not ask for (below); with the bench of commit ee92820 all 24 runs pass on the synthesized and final netlists (``--only gatesim``)
    * - drc
      - see the closing note of the run in runs/README.rst
    * - record
@@ -51,6 +51,7 @@ The bench drives its resets from variables that start unknown. Gate simulation
 starts them at random values, and where a reset starts low it never falls, so
 the asynchronous resets of the top's RTL flops (the top is RTL in the
 partition's gate runs) do not act until a clock edge, while the configuration
-clock is stopped with both resets low. The AXI slave then shows a random read
-response at cycle 12. The bench is being changed to start both resets high
-and drop them, and to judge the AXI outputs only after reset has acted.
+clock is stopped with both resets low. The AXI slave then showed a random read
+response at cycle 12. The bench now starts both resets high and drops them at
+1 ns, and does not judge the first configuration clock edge of a run, which is
+the one that clears the slave.
