@@ -36,7 +36,7 @@ Results
    * - gatesim
      - failed at first: every run but bank_cycle stopped at cycle 12 with a read response that the bench did not ask for (below); with the bench of commit ee92820 all 24 runs pass on the synthesized and final netlists (``--only gatesim``)
    * - drc
-     - see the closing note of the run in runs/README.rst
+     - pass, the kit's deck with its extra rules, in 54 minutes (``--only drc``); the SRAMs are black boxes to it and metal density was not checked
    * - record
      - runs/signoff.csv is written by a whole run with ``--record``
 

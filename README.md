@@ -15,9 +15,10 @@ on the switchable supply VDD_UP).
 The specification, interface, design review and integration notes are in `doc/`;
 the runs and their records are in `runs/`.
 
-**The design is not signed off.** The partition is routed and passes the sign-off
-command's function, logic, timing, layout and LVS checks, each run by groups; its
-record of figures is open and its DRC run was not finished in the last pass. The top is
+**The design is not signed off.** The partition is routed and passes every check
+of the sign-off command, run by groups on the same layout (function, gate
+simulation, logic, timing, layout, LVS and DRC), but it has not had the single
+whole run that signs it off. The top is
 placed and closes its timing and merge loop at placement, but its routing has not
 closed (global routing still overflows by about 31 tracks, runs/tcf_top_route.rst),
 so it has no GDS and no whole sign-off run. `signoff/pending` lists every open item.
