@@ -6,7 +6,9 @@ the slow corner (hold at the fast corner once clocks are built), unless the row
 says sign-off. Placement rows use ideal clocks. Cells count the placed or routed
 instances without fill; utilization is standard-cell area over the core less the
 banks (partition) or over the fenced regions (top). The records beside this file
-give the paths, causes and fixes.
+give the paths, causes and fixes. signoff.csv holds the sign-off figures of the
+partition as the sign-off command wrote them with ``--record`` (logic, timing,
+layout and LVS groups on the layout of commit 03e1377); the top has no row yet.
 
 .. list-table::
    :header-rows: 1

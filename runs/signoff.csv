@@ -1,0 +1,13 @@
+name,figure,value
+tcf_part,cell_area_um2,494404
+tcf_part,core_area_um2,1.52274e+06
+tcf_part,die_area_um2,1.57786e+06
+tcf_part,excepted_endpoints,0
+tcf_part,exceptions,1
+tcf_part,hold_slack_ns,0.041813
+tcf_part,period_ns,8.333
+tcf_part,power_mw,35.7241
+tcf_part,setup_slack_ns,0.115141
+tcf_part,synth_cells,18913
+tcf_part,timed_endpoints,29690
+tcf_part,wire_length_um,1.59568e+06
