@@ -539,7 +539,7 @@ the top's cells in the east half included, is on VDD.
      - asserted
      - bank_en and the synchronized rail_good are high (to WAKE)
    * - WAKE
-     - 0
+     - 1 in its first cycle, then 0
      - running
      - asserted
      - 16 cycles have passed (to ON), or bank_en is cleared or rail_good is low (to OFF)
@@ -555,6 +555,14 @@ therefore follows a fall of rail_good within three core cycles. This is why "Tim
 capture front-end: integration notes", section Power sequencing, requires rail_good to
 fall at least four core cycles before VDD_UP leaves its range (1.08 V). test_mode forces
 iso_en low, the bank clock on and the bank reset to the core reset.
+
+Isolation releases one cycle after WAKE is entered, not with it. The bank clock's first
+edge comes one cycle after its gate opens, and it is this edge that clears the bank's
+registers under the asserted reset in any simulation that starts them unknown (the reset
+is low from the start, so it has no falling edge). Releasing the clamps with WAKE would
+show the merge the registers' power-up state for that one cycle; released one cycle
+later, the merge sees only reset values. The bank stays in reset until isolation
+releases, and 15 cycles longer.
 
 tcf_iso_bank gates each pin of an upper partition. Each output (hd_*, ovf_pulse, scan_out)
 passes an AND with NOT iso_en and clamps to 0, which is the reset value of the register

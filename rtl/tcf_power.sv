@@ -5,7 +5,10 @@
 // or a low rail returns it to OFF at once. Isolation, clock enable and reset each come
 // from their own register so that none of them glitches on a state change. The
 // isolation enable is kept as four equal registers, one for each group of clamps (north
-// and south pins of each upper partition), to keep its fan-out local.
+// and south pins of each upper partition), to keep its fan-out local. Isolation releases
+// one cycle after WAKE is entered: the bank's clock has then given its partitions one
+// edge under the asserted reset, so their outputs hold their reset values before the
+// clamps open, whatever state the registers powered up in.
 module tcf_power (
   input  logic       clk,
   input  logic       rst_n,
@@ -46,7 +49,7 @@ module tcf_power (
       wake_count <= '0;
     end else begin
       live <= stay_up;
-      live_copy <= {4{stay_up}};
+      live_copy <= {4{stay_up & live}};
       on <= stay_up & (on | wake_done);
       if (stay_up && live && !on) begin
         wake_count <= wake_count + 4'd1;
