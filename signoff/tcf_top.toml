@@ -87,9 +87,9 @@ from_ns = "fill_start_ns"
 to_ns = "fill_end_ns"
 # Five taps a rail on its northmost TopMetal2 strap, as the floorplan places them
 # (the VDD_UP straps lie over the upper bank only)
-sources.VDD = [["TopMetal2", 737.28, 1050.10], ["TopMetal2", 2038.04, 1050.10], ["TopMetal2", 3338.80, 1050.10], ["TopMetal2", 4639.56, 1050.10], ["TopMetal2", 5940.32, 1050.10]]
-sources.VSS = [["TopMetal2", 762.48, 1059.10], ["TopMetal2", 2063.24, 1059.10], ["TopMetal2", 3364.00, 1059.10], ["TopMetal2", 4664.76, 1059.10], ["TopMetal2", 5965.52, 1059.10]]
-sources.VDD_UP = [["TopMetal2", 3728.86, 934.66], ["TopMetal2", 4369.91, 934.66], ["TopMetal2", 5010.96, 934.66], ["TopMetal2", 5652.01, 934.66], ["TopMetal2", 6293.06, 934.66]]
+sources.VDD = [["TopMetal2", 895.68, 1162.40], ["TopMetal2", 2196.44, 1162.40], ["TopMetal2", 3497.20, 1162.40], ["TopMetal2", 4797.96, 1162.40], ["TopMetal2", 6098.72, 1162.40]]
+sources.VSS = [["TopMetal2", 920.88, 1089.40], ["TopMetal2", 2221.64, 1089.40], ["TopMetal2", 3522.40, 1089.40], ["TopMetal2", 4823.16, 1089.40], ["TopMetal2", 6123.92, 1089.40]]
+sources.VDD_UP = [["TopMetal2", 3887.26, 961.90], ["TopMetal2", 4528.31, 961.90], ["TopMetal2", 5169.36, 961.90], ["TopMetal2", 5810.41, 961.90], ["TopMetal2", 6451.46, 961.90]]
 
 # Scan chains are stitched in layout after global placement; the RTL declares the
 # scan ports and ties scan_out low

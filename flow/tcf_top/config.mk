@@ -55,9 +55,12 @@ export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgc
 # Global routing needs more: just east of the pin clusters of u_part1 and
 # u_part2 the cut carries slice 2's configuration bus on its way down to
 # u_part2's pins as well as the merge's own wires, and with 32 rows it
-# overflowed there by a third of its tracks. The strip has 40 rows, of which
-# the lowest TOP_PIN_ROWS stay free over the partitions' pins, so the fences
-# keep the height that they had with 32. Its units sit in fences sized for 54%
+# overflowed there by a third of its tracks. With 40 rows, 12 of them free
+# over the pins, it was still one track short on 17 gcell edges, at the two
+# cuts that bound the pin clusters of u_part1 and u_part2 (x = 3326 and
+# 3629 um), over the strip's whole height. The strip has 44 rows, of which the
+# lowest TOP_PIN_ROWS stay free over the partitions' pins, so the fences keep
+# the height that they had with 32. Its units sit in fences sized for 54%
 # with the scan flops, which the scan enable's tree, repair's buffers and
 # sizing raise to about 60%, below a band of rows left to repeaters, and every
 # fifth row of a fence is left free for the buffers of the unit's own nets.
@@ -68,14 +71,19 @@ export TOP_CHANNEL      = 19.68
 # The south strip holds, under each partition's sample pins, the sample buffers,
 # the input clamps of the upper bank and an antenna diode at each sample pin of
 # a partition. With 4 rows (3 below the keep-out) the buffers spilled into the
-# north strip, so it has 6.
-export TOP_SOUTH_ROWS   = 6
-export TOP_NORTH_ROWS   = 40
+# north strip. With 6, global routing was short of Metal3 and Metal5 tracks by
+# one to three on the gcell edges at both ends of each clamp fence (x = 4212,
+# 4334 and 5998 um, under the sample pins of u_part2 and u_part3), where the
+# wires from the ports and the sample buffers beside the fence cross into it,
+# so it has 8.
+export TOP_SOUTH_ROWS   = 8
+export TOP_NORTH_ROWS   = 44
 export TOP_EDGE_MARGIN  = 5
 export TOP_KEEPOUT      = 2
 export TOP_FENCE_UTILIZATION = 54
+export TOP_CLAMP_FENCE_UTILIZATION = 35
 export TOP_REPEATER_ROWS = 4
-export TOP_PIN_ROWS      = 12
+export TOP_PIN_ROWS      = 16
 export TOP_FENCE_FREE_ROW = 5
 
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -115,19 +123,36 @@ export SCAN_ORDER              = strip
 export SCAN_NO_END             = *_sync.first*
 
 # Clock tree
-# One tree from clk reaches the partitions' clock pins (those of the upper
-# bank behind the bank's gate), the top's registers and the configuration
-# gate. The partitions' views carry their own insertion delay of about 1.5 ns,
-# which the tree builder balances against the top's registers.
+# The top draws its own trunk before the tree (clock_trunk.tcl): a root under
+# the clk port, a three-level tree of repeater chains along the band of rows
+# at the top of the north strip with seven taps in use, and branches of their
+# own from the root to the partitions' clock pins, the bank's gate (moved
+# beside the root) and the configuration gate. The tree builder then builds
+# local trees on the taps and behind the configuration gate only. After the
+# tree, cts_repair.tcl delays the earlier taps to the latest, and the gates'
+# and partitions' branches to their targets: a partition's pin is due the
+# view's insertion delay (about 1.35 ns) before the top's registers.
 export CTS_CLUSTER_SIZE       = 8
+# Tree cells stand at most CTS_BUF_DISTANCE apart: without it one net of the
+# tree ran about 3 mm unbuffered towards the west end and took 1.2 ns at the
+# fast corner (2 ns at the slow one), so that the registers there were clocked
+# 1.5 ns after the rest.
+CTS_BUF_DISTANCE              = 200
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.2
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.2 \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts_repair.tcl
+# The trunk's repeaters stand at most TOP_TRUNK_STEP um apart, and the
+# register trunk starts TOP_TRUNK_DELAY buffers after the root, so that the
+# partitions' and the gates' branches arrive ahead of their targets.
+export TOP_TRUNK_STEP         = 350
+export TOP_TRUNK_DELAY        = 5
 export KEEP_LOGIC_TCL         = $(PROJECT_ROOT)/tools/tcf_top_keep_clamps.tcl
 export LEVEL_SDC_FILE         = $(SDC_FILE)
 LEVEL_INPUTS_cts              = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LAYOUT_OPTIONS_TCL) $(KEEP_LOGIC_TCL) \
-                                $(LEVEL_DIR)/fence_members.tcl
+                                $(LEVEL_DIR)/fence_members.tcl $(PRE_CTS_TCL)
 
 # Timing repair at both corners
 export SETUP_SLACK_MARGIN = 0.05

@@ -14,13 +14,17 @@
 global fence_units fence_members fence_boxes
 
 # Units by instance name
-# The four isolation registers of the sequencer go with the clamps that they
-# enable: bits 0 and 2 the north pins of u_part2 and u_part3, bits 1 and 3
-# their sample pins.
+# The four isolation registers of the sequencer go with the clamps of their
+# partition's north pins: bits 0 and 1 with u_part2's, bits 2 and 3 with
+# u_part3's. Bits 1 and 3 enable the clamps of the sample pins in the south
+# strip, but a register there needs its clock across the row of partitions: in
+# the south strip, the clock tree's branch to it ran 1,100 um through a channel
+# and clocked 83 registers of its tap 0.8 ns late with it. Their enable nets
+# take the channel instead (antennas.tcl).
 proc fence_unit_of {name} {
   set name [string map {\\ ""} $name]
   if {[regexp {^u_power\.live_copy\[([0-3])\]} $name -> bit]} {
-    return [lindex {north2 south2 north3 south3} $bit]
+    return [lindex {north2 north2 north3 north3} $bit]
   }
   if {[regexp {^g_upper\[([23])\]\.u_iso\.(g_bank_smp_data|u_bank_smp_valid)} $name -> p]} {
     return south$p
@@ -256,6 +260,12 @@ foreach inst $partitions {
 }
 
 set target [expr {$::env(TOP_FENCE_UTILIZATION) / 100.0}]
+# The clamps' fences are sized for TOP_CLAMP_FENCE_UTILIZATION instead. Cells
+# added later join the fence they stand in: the antenna diode beside each
+# clamp that a partition drives, and the buffers that repair puts on the sample
+# and head nets among the clamps. At 54% these filled the fences to 98 to 109%,
+# which legalization could not place.
+set clamp_target [expr {$::env(TOP_CLAMP_FENCE_UTILIZATION) / 100.0}]
 # Every TOP_FENCE_FREE_ROW-th row of a fence, counted from the bottom of its
 # strip, is left out of it. Repair places new buffers outside every fence, and
 # these rows give the buffers of a unit's own nets room within a few microns of
@@ -335,7 +345,7 @@ put_box slice0 [expr {max($x, [box_edge axi east])}] $north_lo $north_hi
 lassign [dict get $clusters 2] x1 x2
 set x1 [snap_x $x1]
 set x2 [expr {[snap_x $x2] + $site_width}]
-set need [expr {int(ceil([fence_area [dict get $fence_members north2]] / $target / ($x2 - $x1) / $row_height))}]
+set need [expr {int(ceil([fence_area [dict get $fence_members north2]] / $clamp_target / ($x2 - $x1) / $row_height))}]
 set rows $need
 while {[fence_rows [expr {$rows * $row_height}]] < $need} {
   incr rows
@@ -363,16 +373,20 @@ if {$x1 < $merge_x1 || $x2 > $merge_x2} {
 put_box slice1 [expr {[box_edge merge west] - [fence_width slice1 $north_h]}] $north_lo $north_hi
 put_box slice2 [box_edge merge east] $north_lo $north_hi
 
+set ::fence_target $clamp_target
 set x [expr {[cluster_centre 3] - [fence_width north3 $north_h] / 2.0}]
 put_box north3 [expr {max($x, [box_edge slice2 east])}] $north_lo $north_hi
+set ::fence_target $target
 put_box slice3 [box_edge north3 east] $north_lo $north_hi
 put_box power [box_edge slice3 east] $north_lo $north_hi
 
 # South strip: the input clamps of each upper partition under its sample pins
+set ::fence_target $clamp_target
 foreach p {2 3} {
   lassign [dict get $sample_spans $p] x1 x2
   put_box south$p [expr {($x1 + $x2) / 2.0 - [fence_width south$p $south_h] / 2.0}] $south_lo $south_hi
 }
+set ::fence_target $target
 
 # Regions and groups
 set north_area 0.0
