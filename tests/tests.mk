@@ -251,3 +251,6 @@ iso-netlist-planted:
 
 iso-netlist-run-planted:
 	$(call isonet_run,$(sort $(wildcard $(ISONET_PLANTED)/rtl/*.sv)),$(ISONET_PLANTED)/work)
+
+# Supply drop along the partitions' TopMetal1 pins (partition-ir, partition-ir-planted)
+include $(CHECKS_ROOT)/tests/ir.mk
