@@ -163,7 +163,7 @@ foreach crossing $crossings {
   set name "channel_pass_$crossing_count"
   insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [ord::dbu_to_microns $channel_x] [ord::dbu_to_microns $band_y]] \
-    -buffer_name $name -net_name $name
+    -buffer_name $name -net_name ${name}_net
   utl::info FLW 54 [format "%s: %d far loads through the channel at x = %.1f um (%s)" \
     [$net getName] [llength $far] [ord::dbu_to_microns $channel_x] $cell]
   incr crossing_count

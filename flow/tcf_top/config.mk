@@ -155,8 +155,13 @@ LEVEL_INPUTS_cts              = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LAYOUT_OPT
                                 $(LEVEL_DIR)/fence_members.tcl $(PRE_CTS_TCL)
 
 # Timing repair at both corners
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN  = 0.1
+# Sign-off times the slow corner with the extraction's capacitance times 1.12
+# and the fast one times 0.88, the flow at the nominal. The merge loop, with
+# about 3.4 mm of wire, read 0.35 ns worse at sign-off than in the flow's final
+# timing (-0.786 against about -0.44 ns), and the sample inputs' hold 0.05 ns
+# worse, so repair keeps these margins.
+export SETUP_SLACK_MARGIN = 0.4
+export HOLD_SLACK_MARGIN  = 0.15
 
 # Global routing
 export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl

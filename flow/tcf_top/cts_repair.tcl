@@ -74,22 +74,21 @@ proc tree_registers {net} {
 set block [ord::get_db_block]
 set tap_heads [dict create]
 set tap_pins [dict create]
-foreach net [get_nets clk_trunk_*] {
-  set name [get_full_name $net]
-  set driver [$block findInst $name]
-  if {$driver eq "NULL"} {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "clk_trunk_*" $name]} {
     continue
   }
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set out [[$inst findITerm X] getNet]
   set trunk_loads 0
-  foreach pin $loads {
-    if {[string match "clk_trunk_*" [get_full_name [get_cells -of_objects $pin]]]} {
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal] && [string match "clk_trunk_*" [[$iterm getInst] getName]]} {
       incr trunk_loads
     }
   }
   if {$trunk_loads == 0} {
-    dict set tap_heads $name $name
-    dict set tap_pins $name [tree_registers $net]
+    dict set tap_heads $name [$out getName]
+    dict set tap_pins $name [tree_registers [get_nets [$out getName]]]
   }
 }
 if {[dict size $tap_heads] == 0} {
@@ -97,7 +96,7 @@ if {[dict size $tap_heads] == 0} {
 }
 dict for {tap pins} $tap_pins {
   if {[llength $pins] == 0} {
-    set cells [lmap pin [get_pins -quiet -of_objects [get_nets $tap] -filter "direction == input"] \
+    set cells [lmap pin [get_pins -quiet -of_objects [get_nets [dict get $tap_heads $tap]] -filter "direction == input"] \
       {get_property [get_cells -of_objects $pin] ref_name}]
     error "cts_repair: no register behind the tap $tap (its loads: $cells)"
   }
@@ -115,7 +114,7 @@ for {set round 0} {$round < 12} {incr round} {
       set box [[$block findInst $tap] getBBox]
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins -of_objects $head -filter "direction == input"] \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name ${tap}_delay -net_name ${tap}_delay
+        -buffer_name ${tap}_delay -net_name ${tap}_delay_net
       set new_head [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects \
         [lindex [get_pins -of_objects $head -filter "direction == input"] 0]] -filter "direction == output"]]]
       dict set tap_heads $tap $new_head
@@ -143,7 +142,7 @@ set gate_location [list [ord::dbu_to_microns [$gate_box xMin]] [ord::dbu_to_micr
 set added 0
 while {$added < 16 && $core_mean - [mean_arrival $cfg_pins] > 0.08} {
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $gate_pin] -location $gate_location \
-    -buffer_name cfg_gate_clock_delay -net_name cfg_gate_clock_delay
+    -buffer_name cfg_gate_clock_delay -net_name cfg_gate_clock_delay_net
   estimate_parasitics -placement
   incr added
 }
@@ -172,7 +171,7 @@ foreach part [lsort [get_cells -quiet u_part*]] {
   set added 0
   while {$added < 24 && $target - [get_property $pin arrival_max_rise] > 0.08} {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location $location \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay_net
     estimate_parasitics -placement
     incr added
   }

@@ -4,5 +4,6 @@
 if {[info exists ::env(LAYOUT_OPTIONS_TCL)] && $::env(LAYOUT_OPTIONS_TCL) ne ""} {
   source $::env(LAYOUT_OPTIONS_TCL)
 }
+source [file join [file dirname $::env(PRE_RESIZE_TCL)] reset_trunk.tcl]
 estimate_parasitics -placement
 repair_design -pre_placement
