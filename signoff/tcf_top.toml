@@ -98,3 +98,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# The AXI4-Lite byte address is word aligned ("Timing capture front-end:
+# interface", section Register map)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register file takes word-aligned accesses, so the byte address's two low bits are ignored"
+
+# Asynchronous inputs ("Timing capture front-end: specification", sections
+# Resets and Power and isolation). scan_shift only shifts and is not searched.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rail_good"]
+to = ["u_power.u_rail_sync.first"]
+modes = ["func", "bank_off"]
+reason = "the board's rail-good, asynchronous, into the sequencer's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocks.u_core_sync.first"]
+modes = ["func", "bank_off"]
+reason = "the core reset asserts through its own two-stage synchronizer when it falls alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clocks.u_cfg_sync.first"]
+modes = ["func", "bank_off"]
+reason = "the configuration reset asserts through its own two-stage synchronizer when it falls alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n", "rst_n"]
+to = ["u_clocks.u_cfg_sync.first", "u_clocks.u_cfg_sync.second", "u_clocks.u_core_sync.first", "u_clocks.u_core_sync.second", "u_clocks.u_joint_sync.first", "u_clocks.u_joint_sync.second"]
+modes = ["func", "bank_off"]
+reason = "both resets low clear the three synchronizers at once; the joint clear is released through the joint synchronizer on core_clk"
