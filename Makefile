@@ -231,8 +231,11 @@ equivalence: $(REPORT_DIR)/3_3_place_gp.v
 	$(call equiv_run,$(BUILD_DIR)/equivalence,$<,$(SYNTH_DIR)/stages)
 
 # Merge loop of the top in each sign-off mode by the partitions' views, and flat
-# in func at both corners with the partition's routed netlist and parasitics.
+# timing of both levels in every sign-off mode at every corner, with the
+# partition's routed netlist and parasitics, judged by flat_verdict.py.
 # LOOP_STAGE is place, cts, grt or final; clocks are propagated after place.
+FLAT_CORNERS       ?= slow typ fast
+FLAT_TYP_LIB_FILES ?= $(CELL_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 LOOP_STAGE ?= place
 LOOP_DIR   := $(BUILD_DIR)/timing/$(LOOP_STAGE)
 LOOP_DB     = $(RESULTS)/$(LOOP_DB_$(LOOP_STAGE)).odb
@@ -258,14 +261,32 @@ loop: $(STAMPS)/$(LOOP_STAGE).done
 	  STAGE_DB=$(LOOP_DB) LIB_FILES="$(FLAT_SLOW_LIB_FILES)" OUT_NETLIST=$(LOOP_DIR)/top.v OUT_SPEF=$(LOOP_DIR)/top.spef \
 	    PARASITICS=$(LOOP_PARASITICS_$(LOOP_STAGE)) \
 	    $(call layout_run,$(PROJECT_ROOT)/scripts/placed_parasitics.tcl,$(LOOP_DIR)/top_export.log))
-	for corner in slow fast; do \
-	  $(call loop_env,func) TOP_NETLIST=$(LOOP_DIR)/top.v TOP_SPEF=$(LOOP_DIR)/top.spef \
+	for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call loop_env,$$mode) TOP_NETLIST=$(LOOP_DIR)/top.v TOP_SPEF=$(LOOP_DIR)/top.spef \
 	    PART_NETLIST=$(PART_FINAL)/tcf_part.v PART_SPEF=$(PART_FINAL)/tcf_part.spef \
-	    LIB_FILES="$$([ $$corner = slow ] && echo '$(FLAT_SLOW_LIB_FILES)' || echo '$(FLAT_FAST_LIB_FILES)')" \
-	    REPORT=$(LOOP_DIR)/flat_func_$$corner.rpt \
-	    $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/flat_func_$$corner.log) || exit 1; \
-	done
+	    LIB_FILES="$$(case $$corner in slow) echo '$(FLAT_SLOW_LIB_FILES)';; typ) echo '$(FLAT_TYP_LIB_FILES)';; *) echo '$(FLAT_FAST_LIB_FILES)';; esac)" \
+	    REPORT=$(LOOP_DIR)/flat_$${mode}_$$corner.rpt \
+	    $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/flat_$${mode}_$$corner.log) || exit 1; \
+	done; done
 	@head -2 $(LOOP_DIR)/*.rpt | grep -v "^$$"
+	python3 $(PROJECT_ROOT)/scripts/flat_verdict.py --modes "$(SIGNOFF_MODES)" --corners "$(FLAT_CORNERS)" $(LOOP_DIR)
+
+# The flat verdict seen to fail: the same flat run in func at the slow corner
+# with the core clock's period cut to 4 ns must fail it
+.PHONY: loop-planted
+loop-planted: $(STAMPS)/$(LOOP_STAGE).done
+	rm -rf $(LOOP_DIR)/planted && mkdir -p $(LOOP_DIR)/planted
+	test -f $(LOOP_DIR)/top.v && test -f $(LOOP_DIR)/top.spef
+	sed 's/^set core_period 8.333$$/set core_period 4.0/' $(SDC_FILE) > $(LOOP_DIR)/planted/cut_period.sdc
+	! cmp -s $(SDC_FILE) $(LOOP_DIR)/planted/cut_period.sdc
+	SIGNOFF_MODE=func TOP_SDC=$(LOOP_DIR)/planted/cut_period.sdc CLOCK_TREE_BUILT=1 \
+	  TOP_NETLIST=$(LOOP_DIR)/top.v TOP_SPEF=$(LOOP_DIR)/top.spef \
+	  PART_NETLIST=$(PART_FINAL)/tcf_part.v PART_SPEF=$(PART_FINAL)/tcf_part.spef \
+	  LIB_FILES="$(FLAT_SLOW_LIB_FILES)" REPORT=$(LOOP_DIR)/planted/flat_func_slow.rpt \
+	  $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/planted/flat_func_slow.log)
+	if python3 $(PROJECT_ROOT)/scripts/flat_verdict.py --modes func --corners slow $(LOOP_DIR)/planted; \
+	then echo "FAIL loop-planted: the cut period passed"; exit 1; \
+	else echo "PASS loop-planted: the cut period failed the flat verdict"; fi
 
 # Floorplan and scan rules of a placed level
 check: $(STAMPS)/place.done

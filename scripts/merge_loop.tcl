@@ -38,9 +38,32 @@ if {$flat} {
 }
 
 set channel [open $::env(REPORT) w]
+# In bank_off the upper bank has no supply, so the paths that end inside
+# u_part2 and u_part3 are not judged flat: their inputs sit at the clamps'
+# constants, which select faster arcs than any live path has. Their count is
+# printed. By the views the partitions' insides are not timed in any mode.
+# Paths with over 1 ns of hold slack are not searched (the figure is then
+# 1e30, a pass).
+set hold_wns [sta::worst_slack -min]
+set left_out 0
+if {$flat && $::SIGNOFF_MODE eq "bank_off"} {
+  set hold_wns 1e30
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.0] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[regexp {^u_part[23]/} $endpoint]} {
+      incr left_out
+      continue
+    }
+    set hold_wns [expr {min($hold_wns, [get_property $path slack])}]
+  }
+}
 puts $channel [format "mode %s, %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $::SIGNOFF_MODE \
   [expr {$flat ? "flat" : "partition views"}] [sta::worst_slack -max] [sta::total_negative_slack -max] \
-  [sta::worst_slack -min]]
+  $hold_wns]
+if {$left_out > 0} {
+  puts $channel [format "  hold of %d endpoints inside the upper bank not judged (no supply in bank_off); worst of all %.3f ns" \
+    $left_out [sta::worst_slack -min]]
+}
 foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
   puts $channel [format "  group %-13s worst %7.3f ns at %s" [$path path_group_name] \
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]
@@ -145,3 +168,5 @@ foreach p {0 1 2 3} {
     >> $::env(REPORT).paths
 }
 report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $::env(REPORT).paths
+report_checks -path_delay min -group_path_count 3 -format end -digits 3 >> $::env(REPORT).paths
+report_checks -path_delay min -fields {fanout cap slew} -digits 3 >> $::env(REPORT).paths
