@@ -1169,6 +1169,9 @@ module tcf_tb;
     int accepted;
     bit ready_seen;
     bit wake_seen;
+    bit chains_seen;
+    int alternations;
+    logic [3:0] previous_out;
     longint start;
     watchdog_cycles = 14000;
     for (int c = 0; c < 64; c++)
@@ -1202,27 +1205,55 @@ module tcf_tb;
     if (upper_events == 0)
       bench_fail("no event of the upper bank in test mode with CTRL clear");
 
-    // Shift mode: scan_en opens the configuration clock gate, so the slave
-    // runs on every core edge and a read held on the bus is accepted every
-    // five core cycles rather than every five configuration cycles
+    // Shift mode: scan_en opens the configuration clock gate, so the
+    // configuration registers move on every core edge, as every other
+    // register does. A netlist with its scan chains stitched shifts them: a
+    // 1010... pattern fed into each of the top's chains (16 to 19, which hold
+    // the AXI slave's registers on the configuration clock) must then leave
+    // it alternating on every edge, which it does only if every register of
+    // the chain moves on every core edge. The RTL ties scan_out low, since
+    // its chains are stitched in layout; there the slave runs on every core
+    // edge instead, and a read held on the bus is accepted every five core
+    // cycles rather than every five configuration cycles.
     checks_armed = 0;
     capture_armed = 0;
     scan_en = 1;
-    s_axi_araddr = ADDR_CTRL;
-    s_axi_rready = 1;
-    s_axi_arvalid = 1;
-    accepted = 0;
-    ready_seen = 0;
-    repeat (40) begin
+    chains_seen = 0;
+    alternations = 0;
+    previous_out = scan_out[19:16];
+    for (int k = 0; k < 700; k++) begin
+      scan_in[19:16] = {4{k[0]}};
       wait_cycles(1);
-      if (s_axi_arready === 1'b1 && !ready_seen)
-        accepted++;
-      ready_seen = s_axi_arready === 1'b1;
+      if (scan_out[19:16] !== 4'b0000)
+        chains_seen = 1;
+      if (k >= 636)
+        for (int c = 0; c < 4; c++)
+          if (scan_out[16 + c] !== 1'bx && scan_out[16 + c] !== previous_out[c])
+            alternations++;
+      previous_out = scan_out[19:16];
     end
-    s_axi_arvalid = 0;
-    wait_cycles(10);
-    if (accepted < 7)
-      bench_fail($sformatf("%0d reads accepted in 40 core cycles of shift mode, expected 8", accepted));
+    scan_in = '0;
+    if (chains_seen) begin
+      if (alternations != 4 * 64)
+        bench_fail($sformatf("%0d of 256 shift edges moved the pattern at the top's scan outputs, expected all",
+                             alternations));
+    end else begin
+      s_axi_araddr = ADDR_CTRL;
+      s_axi_rready = 1;
+      s_axi_arvalid = 1;
+      accepted = 0;
+      ready_seen = 0;
+      repeat (40) begin
+        wait_cycles(1);
+        if (s_axi_arready === 1'b1 && !ready_seen)
+          accepted++;
+        ready_seen = s_axi_arready === 1'b1;
+      end
+      s_axi_arvalid = 0;
+      wait_cycles(10);
+      if (accepted < 7)
+        bench_fail($sformatf("%0d reads accepted in 40 core cycles of shift mode, expected 8", accepted));
+    end
     scan_en = 0;
     test_mode = 0;
     capture_offset = 2;
