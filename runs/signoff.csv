@@ -1,4 +1,8 @@
 name,figure,value
+tcf_part,bench_cycles,11786
+tcf_part,bench_fill_end_ns,4846
+tcf_part,bench_fill_start_ns,646
+tcf_part,bench_out_events_per_kcycle,1000
 tcf_part,cell_area_um2,494404
 tcf_part,core_area_um2,1.52274e+06
 tcf_part,die_area_um2,1.57786e+06
