@@ -100,6 +100,13 @@ set_input_delay {*}$axi_edge -max 7.5 $axi_inputs
 set_input_delay {*}$axi_edge -min 0.0 $axi_inputs
 set_output_delay {*}$axi_edge -max 7.5 $axi_outputs
 set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
+if {$mode eq "flow"} {
+  # The flow keeps 0.1 ns of hold margin at the AXI outputs. Flat timing of
+  # both levels, whose mean arrival counts every register of the partitions
+  # too, read their hold in scan_shift up to 0.061 ns short at the fast corner,
+  # where the timing by the partitions' views passed.
+  set_output_delay {*}$axi_edge -min -0.1 $axi_outputs
+}
 set_output_delay {*}$data_edge -max 4.2 [get_ports cfg_phase]
 set_output_delay {*}$data_edge -min 0.0 [get_ports cfg_phase]
 

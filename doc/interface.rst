@@ -545,7 +545,8 @@ Power sequencing at the registers
 =================================
 
 A state change of tcf_power happens at the first core edge after a cycle in which its
-condition holds. With W the edge that enters WAKE, the bank reset is released at W + 16
+condition holds. With W the edge that enters WAKE, the bank's clock gives its first edge
+at W + 1 and iso_en falls at W + 1, the bank reset is released at W + 16
 (ON), the bank's partitions run from W + 17, their first captured word is the one at
 W + 17, and hd_active of the bank rises at W + 17. When rail_good falls, the synchronizer
 sees it at the first core edge R0 after the fall, STATUS[2] falls at R1 and the state
