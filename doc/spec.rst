@@ -29,6 +29,15 @@ As an example, take a channel whose last sample was 0 and a word whose samples 0
 the mask is 0x14, the first edge is at f = 2 and the level before it is 0. With a capture
 time of 1000 cycles and a skew of -3 samples the timestamp is 8 * 1000 + 2 - 3 = 7999.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c4cb52: the files in rtl/ as that commit holds them are the
+design that both levels are built from. The last change before the freeze releases the
+upper bank's isolation one cycle after WAKE is entered (see Power and isolation). After
+the freeze an RTL change needs a reason from a report, a review or a failing test, and
+its commit message names that reason.
+
 Levels and units
 ================
 
@@ -631,9 +640,15 @@ synthesis, because with the 6:1 shape and the partitions in a row the partition'
 sets the height left for the strips. The first estimates did not close (four partitions of
 1,540 um and three channels make 6,220 um), and a partition 1,540 um wide left about
 230 um empty at each end of the 6:1 die. The partition is therefore 1,630.56 by 967.68 um
-at 52% (commit bb4d332), and the top's die 6,912 by 1,152 um with a 40-row north strip
-(commit ab38566). The strip grew for the routing over the merge, so the die is again about
-165 um wider at each end than the row of partitions. Utilization is standard-cell area over core area less macro
+at 52% (commit bb4d332).
+
+Die outline, as measured: 7,047.36 by 1,174.56 um (8.278 mm2), core 6,581.28 by
+1,164.24 um, with a 44-row north strip (16 rows of it free over the partitions' pins) and an
+8-row south strip (commit 51df736). This is the outline that the utilization targets give
+once the top is routed: the partition at 52%, and the top's logic at 57.3% over its fences
+(the floorplan check allows 56% within 4 points). The strips grew from 32 and 6 rows for
+global routing over the merge and beside the clamps, so with the 6:1 shape the die is
+about 233 um wider at each end than the row of partitions. Utilization is standard-cell area over core area less macro
 footprints. For the top it is counted over the fenced regions of the north strip where
 its logic is placed (59.8% at commit 190177e), and the strip between them is left to the
 wires.

@@ -40,7 +40,10 @@ step "sign-off of tcf_part" signoff_whole tcf_part
 step "sign-off of tcf_top" signoff_whole tcf_top
 step "floorplan and scan rules of tcf_part" make --no-print-directory check LEVEL=tcf_part
 step "floorplan and scan rules of tcf_top" make --no-print-directory check LEVEL=tcf_top
-step "merge loop timed flat" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final
+step "both levels timed flat in every mode and corner" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final
+step "flat timing verdict seen to fail on a cut period" make --no-print-directory loop-planted LEVEL=tcf_top LOOP_STAGE=final
+step "supply drop along the partitions' pins" make --no-print-directory -f tests/tests.mk partition-ir
+step "supply drop check seen to fail" make --no-print-directory -f tests/tests.mk partition-ir-planted
 step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
 step "scan shift through the partition's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_part
