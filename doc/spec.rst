@@ -690,6 +690,15 @@ on the north edge. VDD and VSS taps are spread over the whole width, and VDD_UP 
 the east half only. VDD_UP straps cover the east half, interleaved there with VDD and VSS,
 and VDD reaches the top's cells in the east half through the north strip and the channels.
 
+The partition's abstract blocks every layer up to TopMetal1 over its whole area, and its
+pins end 11.1 um inside its north edge, so the top's straps over a partition reach the
+north strip's grid only at the channels. Each VDD and VSS pin of a partition therefore gets
+a bridge of its own (flow/tcf_top/supply_bridges.tcl): a TopMetal2 piece over the pin's
+end that crosses the partition's edge, and a TopMetal1 feeder from it up through the north
+strip to the net's northmost strap, which carries its taps. Without them the top's static
+drop at the lower partitions was 51% of VDD and 8.5% of VSS. The upper bank's VDD pins are
+on VDD_UP, whose straps cross the partitions and carry its taps.
+
 Sizes and margins
 =================
 

@@ -162,6 +162,11 @@ LEVEL_INPUTS_cts              = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LAYOUT_OPT
 # worse, so repair keeps these margins.
 export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN  = 0.15
+# For the same reason repair keeps 20% below the slew and capacitance limits:
+# at a margin of 0, sign-off found one pin 2 ps over its slew limit and two
+# register outputs of the slices at 302 and 365 fF against 300 fF.
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 # Global routing
 export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl

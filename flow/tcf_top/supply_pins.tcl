@@ -44,6 +44,9 @@ foreach box [straps $up_net] {
   odb::dbSBox_destroy $box
 }
 
+# Bridges from the north strip's grid to the partitions' pins
+source [file join [file dirname [info script]] supply_bridges.tcl]
+
 # Taps
 # Five feed points on each rail's northmost strap, at equal shares of its
 # length, each a block pin for the drop analysis.
@@ -84,6 +87,8 @@ proc add_taps {net_name} {
       if {$along <= $length} {
         set x [expr {[$box xMin] + $along}]
         set x [expr {min(max($x, [$box xMin] + $half), [$box xMax] - $half)}]
+        # on the manufacturing grid (0.005 um): DRC flagged the pins off it
+        set x [expr {round($x / 10.0) * 10}]
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $::top_layer [expr {$x - $half}] [$box yMin] \
           [expr {$x + $half}] [$box yMax]
