@@ -643,15 +643,15 @@ sets the height left for the strips. The first estimates did not close (four par
 at 52% (commit bb4d332).
 
 Die outline, as measured: 7,047.36 by 1,174.56 um (8.278 mm2), core 6,581.28 by
-1,164.24 um, with a 44-row north strip (16 rows of it free over the partitions' pins) and an
-8-row south strip (commit 51df736). This is the outline that the utilization targets give
-once the top is routed: the partition at 52%, and the top's logic at 57.3% over its fences
-(the floorplan check allows 56% within 4 points). The strips grew from 32 and 6 rows for
-global routing over the merge and beside the clamps, so with the 6:1 shape the die is
-about 233 um wider at each end than the row of partitions. Utilization is standard-cell area over core area less macro
-footprints. For the top it is counted over the fenced regions of the north strip where
-its logic is placed (59.8% at commit 190177e), and the strip between them is left to the
-wires.
+1,164.24 um, with a 44-row north strip (16 rows of it free over the partitions' pins) and
+an 8-row south strip (commit 51df736, unchanged since). This is the outline that the
+utilization targets give once the top is routed: the partition at 52%, and the top's
+logic at 57.5% over its fences at commit e8cfd14 (the floorplan check allows 56% within
+4 points). The strips grew from 32 and 6 rows for global routing over the merge and beside
+the clamps, so with the 6:1 shape the die is about 233 um wider at each end than the row
+of partitions. Utilization is standard-cell area over core area less macro footprints.
+For the top it is counted over the fenced regions of the north strip where its logic is
+placed, and the strip between them is left to the wires.
 
 Partition
 ---------
@@ -698,6 +698,19 @@ end that crosses the partition's edge, and a TopMetal1 feeder from it up through
 strip to the net's northmost strap, which carries its taps. Without them the top's static
 drop at the lower partitions was 51% of VDD and 8.5% of VSS. The upper bank's VDD pins are
 on VDD_UP, whose straps cross the partitions and carry its taps.
+
+Clock and reset distribution of the top
+---------------------------------------
+
+The top draws its own clock trunk before the tree is built: a root under the clk port, a
+three-level tree of repeater chains along the band of rows at the top of the north strip
+to seven taps in use at the centres of eight equal spans of the strip, and branches of
+their own from the root to the partitions' clock pins, the bank's clock gate (beside the
+root) and the configuration clock gate. Local trees are built on the taps only. After the
+tree, delay buffers bring the early taps to the latest and each branch to its target: a
+partition's clock pin is due the insertion delay of the partition's timing view (1.346 ns
+at the slow corner) ahead of the top's registers, so that both levels' registers are
+clocked together. The core reset gets a trunk of the same shape from its synchronizer.
 
 Sizes and margins
 =================
