@@ -102,8 +102,9 @@ requirement was eased. Bench runs are named by the plusarg of the testbench tcf_
        strip height follows the count of long wires at the worst cut, at 70% of the Metal3
        and Metal5 tracks: 32 rows (121 um) for 297 wires.
      - The floorplan rule script counts the long wires at every cut of the placed top.
-       Global routing of the top still overflows over the merge, where slices 1 and 2
-       reach their clusters (open).
+       Global routing over the merge needed more: with a 44-row strip, 16 rows of it
+       free over the pin clusters, no gcell edge is short of tracks and detailed
+       routing ends with no violation (commit e8cfd14).
    * - R9
      - With a 70 um north and a 20 um south strip the top's logic would sit near 30%
        utilization instead of 56%. Under the 6:1 shape the partition's width fixes the
