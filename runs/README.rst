@@ -8,7 +8,9 @@ instances without fill; utilization is standard-cell area over the core less the
 banks (partition) or over the fenced regions (top). The records beside this file
 give the paths, causes and fixes. signoff.csv holds the sign-off figures of the
 partition as the sign-off command wrote them with ``--record`` (logic, timing,
-layout and LVS groups on the layout of commit 03e1377); the top has no row yet.
+layout and LVS groups on the layout of commit 03e1377), since rewritten by
+the partition's whole run (SIGNOFF PASS) and the top's whole run with
+``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +126,33 @@ layout and LVS groups on the layout of commit 03e1377); the top has no row yet.
      - not run
      - not counted
      - tcf_top_route
+   * - tcf_part
+     - 0e99a6f
+     - whole sign-off run, SIGNOFF PASS (layout of 03e1377)
+     - sign-off +0.115 ns
+     - 0
+     - sign-off +0.042 ns
+     - 0
+     - 0 router, 0 deck (extra rules)
+     - 25,120, 53.7%
+     - tcf_part_signoff
+   * - tcf_top
+     - 51df736
+     - global route with the clock trunk, 44-row strip
+     - +0.071 ns at global route
+     - 0
+     - +0.093 ns fast at global route
+     - none short (1 edge over its adjusted capacity)
+     - 0 router
+     - 57.4% of the fences
+     - tcf_top_final
+   * - tcf_top
+     - e8cfd14
+     - GDS, reset trunk, supply bridges; whole sign-off run, SIGNOFF PASS
+     - sign-off +0.143 ns (flow +0.603, flat +0.548)
+     - 0
+     - sign-off +0.162 ns (flow +0.137 fast, flat +0.036)
+     - none short
+     - 0 router
+     - 57.5% of the fences
+     - tcf_top_final

@@ -15,3 +15,20 @@ tcf_part,setup_slack_ns,0.115141
 tcf_part,synth_cells,18913
 tcf_part,timed_endpoints,29690
 tcf_part,wire_length_um,1.59568e+06
+tcf_top,bench_cycles,11786
+tcf_top,bench_fill_end_ns,4846
+tcf_top,bench_fill_start_ns,646
+tcf_top,bench_out_events_per_kcycle,1000
+tcf_top,cell_area_um2,186391
+tcf_top,core_area_um2,7.66219e+06
+tcf_top,die_area_um2,8.27755e+06
+tcf_top,excepted_endpoints,2048
+tcf_top,exceptions,7
+tcf_top,hold_slack_ns,0.161864
+tcf_top,max_delays_ns,48.333
+tcf_top,period_ns,8.333
+tcf_top,power_mw,154.125
+tcf_top,setup_slack_ns,0.143451
+tcf_top,synth_cells,7751
+tcf_top,timed_endpoints,13100
+tcf_top,wire_length_um,2.17504e+06

@@ -9,6 +9,24 @@ signoff/tcf_part.toml whose ``[files]`` named that folder. The function group
 (design, bench, coverage, mutants) ran in CI's steps on the same commit's
 sources; gate simulation, DRC and the record ran separately, as below.
 
+Whole run
+---------
+
+``signoff run signoff/tcf_part.toml --record -j 6`` then ran every check at once
+on the same layout (the RTL of commit 0c4cb52, whose only change since 03e1377
+is in the top's sequencer), in 58 minutes, and wrote runs/signoff.csv. Its
+verdict, as printed::
+
+    PASS lock, design, size, structure, placement, crossings, antenna, grid,
+         equiv, parasitics, electrical, slack, corners, macros, exceptions,
+         constrained, clocks, sdc, bench, routing, rtl, coverage, lvs, power,
+         ir, gatesim, mutants, drc
+    N/A  frozen, rebuilt, levels, goals, faults, record (16 figures written)
+    SIGNOFF PASS tcf_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    figures: synth_cells=18913 power_mw=35.724 setup_slack_ns=0.11514 hold_slack_ns=0.041813
+
+The runs by groups that led to it follow.
+
 Results
 -------
 
@@ -38,7 +56,7 @@ Results
    * - drc
      - pass, the kit's deck with its extra rules, in 54 minutes (``--only drc``); the SRAMs are black boxes to it and metal density was not checked
    * - record
-     - runs/signoff.csv is written by a whole run with ``--record``
+     - runs/signoff.csv, written by the whole run above
 
 The IR figure feeds each rail over all its TopMetal1 pin shapes, as if they
 were ideal. The drop from the top's TopMetal2 taps down to those pins is the

@@ -1,6 +1,11 @@
 Top from the new partition views towards routing
 =================================================
 
+This record ends at global routing (commit ab38566). The top was then routed
+to GDS and signed off as runs/tcf_top_final.rst records; the open items below
+are those of that time.
+
+
 The top was placed again on the partition's rebuilt views (1630.56 by 967.68 um,
 head outputs due 1.0 ns after the edge and hd_pop 6.5 ns, views of 18:32 from
 the routed partition), then taken through scan stitching, the clock tree and
