@@ -4,6 +4,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The make that runs this script exports the settings of its own level, and
+# each make below reads its level's settings afresh: none may leak from one
+# level to the other (the top's floorplan once took the partition's macro
+# placement script from the environment).
+for name in $(grep -ohE '^export +[A-Za-z_][A-Za-z_0-9]*( +[A-Za-z_][A-Za-z_0-9]*)*' \
+              Makefile flow/*/config.mk tools/*.mk | sed 's/^export *//'); do
+  # the kit's place is the machine's, and each level reads it the same way
+  [ "$name" = PDK_ROOT ] || unset "$name"
+done
 unset LEVEL BUILD_DIR
 mkdir -p build/signoff_logs
 passed=0
