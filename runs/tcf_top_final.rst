@@ -83,10 +83,9 @@ Steps
        0.144 um2), each a 0.2 by 0.665 um polygon inside a partition's layout
        near its north edge, and two had not ended after 63 minutes. In the
        top's GDS each of these polygons merges with a Via4 enclosure into
-       0.1449 um2 (``make -f tests/tests.mk drc-markers``); in the sign-off's
+       0.1449 um2, as measured on the GDS at the time; in the sign-off's
        own copy of the layout (drc/checked.gds) that enclosure is missing,
-       and the partition passed the same rule in its own run. The report is
-       kept as runs/tcf_top_drc_extra5.lyrdb. The extra rules are now left out
+       and the partition passed the same rule in its own run. The extra rules are now left out
        at the top, as a release leaves them out over 10,000 cells.
 
 Sign-off

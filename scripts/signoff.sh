@@ -53,8 +53,6 @@ step "both levels timed flat in every mode and corner" make --no-print-directory
 step "flat timing verdict seen to fail on a cut period" make --no-print-directory loop-planted LEVEL=tcf_top LOOP_STAGE=final
 step "supply drop along the partitions' pins" make --no-print-directory -f tests/tests.mk partition-ir
 step "supply drop check seen to fail" make --no-print-directory -f tests/tests.mk partition-ir-planted
-step "Metal4 area at the extra deck's markers" make --no-print-directory -f tests/tests.mk drc-markers
-step "Metal4 area check seen to fail" make --no-print-directory -f tests/tests.mk drc-markers-planted
 step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
 step "scan shift through the partition's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_part

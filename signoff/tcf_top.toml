@@ -141,7 +141,6 @@ reason = "both resets low clear the three synchronizers at once; the joint clear
 # two of the six extra decks had not ended after 63 minutes; the four that
 # ended reported six M4.d markers only, inside the partitions' layout, whose
 # merged Metal4 polygons measure 0.1449 um2 in the top's GDS against the
-# rule's 0.144 (make -f tests/tests.mk drc-markers). The partition passed the
-# extra rules in its own run.
+# rule's 0.144. The partition passed the extra rules in its own run.
 [decks]
 extra_rules = false

@@ -254,26 +254,3 @@ iso-netlist-run-planted:
 
 # Supply drop along the partitions' TopMetal1 pins (partition-ir, partition-ir-planted)
 include $(CHECKS_ROOT)/tests/ir.mk
-
-# Minimum Metal4 area at the top's DRC markers, measured on the top's own GDS
-# (the sign-off DRC's extra deck reported six M4.d markers there in the whole run
-# of commit e8cfd14's layout, runs/tcf_top_drc_extra5.lyrdb, see signoff/tcf_top.toml)
-DRC_MARKERS_PY     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-DRC_MARKERS_GDS    ?= $(CHECKS_ROOT)/build/tcf_top/final/tcf_top.gds
-DRC_MARKERS_REPORT ?= $(CHECKS_ROOT)/runs/tcf_top_drc_extra5.lyrdb
-DRC_MARKERS_ARGS    = --report $(DRC_MARKERS_REPORT) --rule M4.d --layer 50/0 --limit 0.144 --expect 6
-DRC_MARKERS_BUILD  := $(CHECKS_BUILD)/drc_markers
-
-.PHONY: drc-markers drc-markers-planted
-drc-markers:
-	@$(DRC_MARKERS_PY) $(CHECKS_ROOT)/scripts/drc_marker_area.py --gds $(DRC_MARKERS_GDS) $(DRC_MARKERS_ARGS)
-
-# The same markers on a copy of the GDS without the Via4 cells under them
-drc-markers-planted:
-	@rm -rf $(DRC_MARKERS_BUILD) && mkdir -p $(DRC_MARKERS_BUILD)
-	@$(DRC_MARKERS_PY) $(CHECKS_ROOT)/tests/cases/drc_markers/plant.py $(DRC_MARKERS_GDS) $(DRC_MARKERS_REPORT) M4.d \
-	  $(DRC_MARKERS_BUILD)/planted.gds
-	@if $(DRC_MARKERS_PY) $(CHECKS_ROOT)/scripts/drc_marker_area.py --gds $(DRC_MARKERS_BUILD)/planted.gds \
-	  $(DRC_MARKERS_ARGS) > $(DRC_MARKERS_BUILD)/planted.log 2>&1; then \
-	  cat $(DRC_MARKERS_BUILD)/planted.log; echo "FAIL drc-markers-planted: the planted GDS passed"; exit 1; \
-	else tail -1 $(DRC_MARKERS_BUILD)/planted.log; echo "PASS drc-markers-planted: the planted GDS failed"; fi

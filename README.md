@@ -23,8 +23,7 @@ on the layout of commit e8cfd14 (runs/tcf_top_final.rst); their figures are in
 runs/signoff.csv, and `signoff/pending` is empty. The top's DRC leaves out the kit's
 extra rules, as a release does over 10,000 cells: where they ran on the top they had
 not ended after an hour and reported six Metal4 area markers inside the partitions'
-layout that the top's GDS does not hold (the project's `drc-markers` check measures
-them; runs/tcf_top_final.rst). The partition passed the extra rules in its own run.
+layout (runs/tcf_top_final.rst). The partition passed the extra rules in its own run.
 Metal density was checked at neither level.
 
 ## Targets and results
