@@ -42,8 +42,8 @@ all: place
 SETTINGS_synth     = $(TOOL_VERSIONS) $(DESIGN_NAME) $(SYNTH_DONT_USE)
 INPUTS_synth       = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_LIB_FILES) $(TECH_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
                      $(wildcard $(TOOLS_DIR)/$(DESIGN_NAME)_synth.tcl)
-SETTINGS_floorplan = $(TOOL_VERSIONS) $(CORE_WIDTH) $(CELL_UTILIZATION) $(REPAIR_ALLOWANCE)
-INPUTS_floorplan   = $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_DIR)/config.mk $(TOOLS_DIR)/tools.mk $(ADDITIONAL_LEFS) \
+SETTINGS_floorplan = $(TOOL_VERSIONS) $(CELL_UTILIZATION) $(REPAIR_ALLOWANCE)
+INPUTS_floorplan   = $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_DIR)/config.mk $(PROJECT_ROOT)/flow/outline.mk $(TOOLS_DIR)/tools.mk $(ADDITIONAL_LEFS) \
                      $(FOOTPRINT_TCL) $(MACRO_PLACEMENT_TCL) $(POST_FLOORPLAN_TCL) $(PDN_TCL) $(MAKE_TRACKS) \
                      $(DIE_SIZE_TCL) $(PROJECT_ROOT)/flow/scripts/scan_twins.tcl $(wildcard $(FLOW_DIR)/*.tcl) \
                      $(LEVEL_INPUTS_floorplan)

@@ -49,8 +49,9 @@ set outside [at_mean_arrival $clock]
 
 # Samples
 # The top's port budget of 3.3 ns, plus its sample buffer, the upper bank's input
-# clamp and about 20 um of wire across the south strip (0.5 ns at the slow corner).
-set_input_delay {*}$outside -max 3.8 [get_ports {smp_data[*] smp_valid}]
+# clamp and the wire across the south strip: up to 35 um straight up and 180 um
+# along the strip from the buffers beside the clamps (0.7 ns at the slow corner).
+set_input_delay {*}$outside -max 4.0 [get_ports {smp_data[*] smp_valid}]
 set_input_delay {*}$outside -min 0.1 [get_ports {smp_data[*] smp_valid}]
 
 # Head

@@ -142,8 +142,8 @@ switch $level {
     error "check_floorplan: no rules for level $level"
   }
 }
-verdict [expr {abs($utilization - $target) <= 4.0}] utilization \
-  [format "%.1f%% against %.0f%% (within 4 points)%s" $utilization $target \
+verdict [expr {abs($utilization - $target) <= 2.0}] utilization \
+  [format "%.1f%% against %.0f%% (within 2 points)%s" $utilization $target \
      [expr {$level eq "tcf_top" ? " over the fences" : ""}]]
 
 # Worst east-west cut of the north strip

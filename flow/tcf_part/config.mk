@@ -36,13 +36,12 @@ export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
 
 # Floorplan
-# The core's width is chosen so that four partitions in a row, with the top's
-# strips, fill the 6:1 die: 1,611.36 um gives a partition of about 1,631 by 968 um
-# at the present cell area. Two banks and the sample gap need at least 1,521 um.
-# Its height follows from synthesis at the specification's utilization (see
-# die_size.tcl). Placement's repair buffers added 7.8% to the synthesized cells in
-# the first run.
-export CORE_WIDTH       = 1611.36
+# The partition's aspect is derived with the top's strips and channels so that
+# four partitions in a row fill the 6:1 die (flow/outline.mk, die_size.tcl).
+# Its area follows from synthesis at the specification's utilization, with
+# REPAIR_ALLOWANCE percent more for the buffers that placement added to the
+# synthesized cells in the first run (7.8%).
+include $(PROJECT_ROOT)/flow/outline.mk
 export CELL_UTILIZATION = 52
 export REPAIR_ALLOWANCE = 8
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl

@@ -8,8 +8,10 @@ set die_left  [ord::dbu_to_microns [$die xMin]]
 set die_right [ord::dbu_to_microns [$die xMax]]
 set die_top   [ord::dbu_to_microns [$die yMax]]
 
-# Pins alternate between Metal2 and Metal4 on a 0.48 um step, ordered by bit
-# from west to east, each on its own layer's tracks two steps apart.
+# Pins alternate between Metal2 and Metal4, ordered by bit from west to east.
+# The outline leaves the sample gap and the cluster about 290 um wide, so the
+# pins stand two tracks apart (0.96 um), each layer's four tracks apart, which
+# spreads the wires that leave them on both levels.
 proc place_pin_row {names x_start y step} {
   set x $x_start
   set index 0
@@ -30,7 +32,7 @@ proc bus {name width} {
   return $names
 }
 
-set step 0.48
+set step 0.96
 
 # Samples, centred on the die where the south banks leave their gap
 set samples [concat [bus smp_data 64] smp_valid [lrange [bus smp_data 128] 64 end]]

@@ -23,6 +23,8 @@ export PART_LIB_SLOW = $(PART_VIEWS)/tcf_part_slow.lib
 export PART_LIB_FAST = $(PART_VIEWS)/tcf_part_fast.lib
 export PART_LIB_TYP  = $(PART_VIEWS)/tcf_part_typ.lib
 
+include $(PROJECT_ROOT)/flow/outline.mk
+
 # Libraries
 export PDK_ROOT ?= /opt/pdk
 KIT_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -48,39 +50,18 @@ export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
 
 # Floorplan
-# Four partitions in a row with channels between them, a north strip for the
-# top's logic and a south strip for the sample buffers and input clamps. Strip
-# heights are in cell rows (3.78 um). The long east-west wires at the north
-# strip's worst cut need 28 rows on Metal3 and Metal5 at 70% of their tracks.
-# Global routing needs more: just east of the pin clusters of u_part1 and
-# u_part2 the cut carries slice 2's configuration bus on its way down to
-# u_part2's pins as well as the merge's own wires, and with 32 rows it
-# overflowed there by a third of its tracks. With 40 rows, 12 of them free
-# over the pins, it was still one track short on 17 gcell edges, at the two
-# cuts that bound the pin clusters of u_part1 and u_part2 (x = 3326 and
-# 3629 um), over the strip's whole height. The strip has 44 rows, of which the
-# lowest TOP_PIN_ROWS stay free over the partitions' pins, so the fences keep
-# the height that they had with 32. Its units sit in fences sized for 54%
-# with the scan flops, which the scan enable's tree, repair's buffers and
-# sizing raise to about 60%, below a band of rows left to repeaters, and every
-# fifth row of a fence is left free for the buffers of the unit's own nets.
-# The channel is a whole number of 0.48 um sites, so that every partition
-# stands on the signal tracks and its pins meet the top's wires on track.
+# The die, the strips and the channels are shared with the partition, whose
+# outline they decide (flow/outline.mk). The north strip's units sit in fences
+# sized so that the cells that placement leaves there fill TOP_FENCE_UTILIZATION
+# percent of them: the scan enable's tree, repair's buffers and sizing added
+# TOP_REPAIR_ALLOWANCE percent to the fenced cells between the floorplan and
+# placement at commit e8cfd14 (52.1% sized, 57.5% placed). A band of rows at
+# the top of the strip is left to repeaters, and every fifth row of a fence is
+# left free for the buffers of the unit's own nets.
 DIE_SIZE_TCL = $(LEVEL_DIR)/die_size.tcl
-export TOP_CHANNEL      = 19.68
-# The south strip holds, under each partition's sample pins, the sample buffers,
-# the input clamps of the upper bank and an antenna diode at each sample pin of
-# a partition. With 4 rows (3 below the keep-out) the buffers spilled into the
-# north strip. With 6, global routing was short of Metal3 and Metal5 tracks by
-# one to three on the gcell edges at both ends of each clamp fence (x = 4212,
-# 4334 and 5998 um, under the sample pins of u_part2 and u_part3), where the
-# wires from the ports and the sample buffers beside the fence cross into it,
-# so it has 8.
-export TOP_SOUTH_ROWS   = 8
-export TOP_NORTH_ROWS   = 44
-export TOP_EDGE_MARGIN  = 5
 export TOP_KEEPOUT      = 2
-export TOP_FENCE_UTILIZATION = 54
+export TOP_FENCE_UTILIZATION = 56
+export TOP_REPAIR_ALLOWANCE = 10
 export TOP_CLAMP_FENCE_UTILIZATION = 35
 export TOP_REPEATER_ROWS = 4
 export TOP_PIN_ROWS      = 16
@@ -90,6 +71,7 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MAKE_TRACKS   = $(PROJECT_ROOT)/flow/tcf_part/tracks.tcl
 export PDN_TCL       = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL  = $(LEVEL_DIR)/supply_pins.tcl
+export TOP_POWER_SOURCES = $(BUILD_DIR)/power_sources.toml
 
 # The keep-out round the partitions is drawn by floorplan.tcl; the macro
 # placer's halo would cover the north strip.

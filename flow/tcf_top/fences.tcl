@@ -1,7 +1,8 @@
 # Fences of the top's units
 #
 # Each unit gets a region that holds all its cells, sized so that they fill
-# TOP_FENCE_UTILIZATION percent of it. A unit's cells are found by name: its
+# TOP_FENCE_UTILIZATION percent of it once placement has added
+# TOP_REPAIR_ALLOWANCE percent to them. A unit's cells are found by name: its
 # registers and the cells that the RTL instantiates keep the unit's instance
 # path, and so does every cell of the merge and of the clock and reset unit,
 # which synthesis keeps as modules. Synthesis flattens the rest, so a gate joins
@@ -259,7 +260,7 @@ foreach inst $partitions {
   dict set sample_spans $p [list [lindex $south_xs 0] [lindex $south_xs end]]
 }
 
-set target [expr {$::env(TOP_FENCE_UTILIZATION) / 100.0}]
+set target [expr {$::env(TOP_FENCE_UTILIZATION) / (100.0 + $::env(TOP_REPAIR_ALLOWANCE))}]
 # The clamps' fences are sized for TOP_CLAMP_FENCE_UTILIZATION instead. Cells
 # added later join the fence they stand in: the antenna diode beside each
 # clamp that a partition drives, and the buffers that repair puts on the sample
