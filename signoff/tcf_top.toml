@@ -1,17 +1,21 @@
 # Front-end top level: implementation settings beside the specification's limits
-include = "signoff/tcf_top.limits.toml"
+# The supply taps as the floorplan places them, written by the flow and
+# committed ([[rebuilt]] below)
+include = ["signoff/tcf_top.limits.toml", "signoff/tcf_top.sources.toml"]
 design = "designs/tcf_top.json"
 
-# The partition's views and routed layout; -D part_views=FOLDER and
-# -D part_final=FOLDER point at other sets
+# The partition's views and routed layout, and the top's routed layout;
+# -D part_views=FOLDER, -D part_final=FOLDER and -D top_final=FOLDER point at
+# other sets
 [vars]
 part_views = "build/tcf_part/views"
 part_final = "build/tcf_part/final"
+top_final = "build/tcf_top/final"
 
 [files]
 synth = "build/tcf_top/synth/tcf_top.v"
-def = "build/tcf_top/final/tcf_top.def"
-gds = "build/tcf_top/final/tcf_top.gds"
+def = "$top_final/tcf_top.def"
+gds = "$top_final/tcf_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -85,11 +89,6 @@ driver = "sg13g2_buf_4"
 workload = "test=workload"
 from_ns = "fill_start_ns"
 to_ns = "fill_end_ns"
-# Five taps a rail on its northmost TopMetal2 strap, as the floorplan places them
-# (the VDD_UP straps lie over the upper bank only)
-sources.VDD = [["TopMetal2", 895.68, 1162.40], ["TopMetal2", 2196.44, 1162.40], ["TopMetal2", 3497.20, 1162.40], ["TopMetal2", 4797.96, 1162.40], ["TopMetal2", 6098.72, 1162.40]]
-sources.VSS = [["TopMetal2", 920.88, 1089.40], ["TopMetal2", 2221.64, 1089.40], ["TopMetal2", 3522.40, 1089.40], ["TopMetal2", 4823.16, 1089.40], ["TopMetal2", 6123.92, 1089.40]]
-sources.VDD_UP = [["TopMetal2", 3887.26, 961.90], ["TopMetal2", 4528.31, 961.90], ["TopMetal2", 5169.36, 961.90], ["TopMetal2", 5810.41, 961.90], ["TopMetal2", 6451.46, 961.90]]
 
 # Scan chains are stitched in layout after global placement; the RTL declares the
 # scan ports and ties scan_out low
@@ -144,3 +143,9 @@ reason = "both resets low clear the three synchronizers at once; the joint clear
 # rule's 0.144. The partition passed the extra rules in its own run.
 [decks]
 extra_rules = false
+
+# The supply taps of the committed sources equal the ones that the floorplan
+# of this build placed
+[[rebuilt]]
+committed = "signoff/tcf_top.sources.toml"
+built = "build/tcf_top/power_sources.toml"

@@ -20,8 +20,9 @@
 # analysis of the floorplan, with the four partitions at 35.7 mW each and the
 # top's cells left out, read a worst drop of 54.3% on VDD and 8.8% on VSS
 # before and 0.64% and 0.67% with the bridges.
-# The upper bank's VDD pins are on VDD_UP, whose straps cross the partitions
-# and carry its taps, so they get none.
+# The upper bank's VDD pins are on VDD_UP, and their bridges and feeders join
+# VDD_UP's north edge strap, which carries its taps, to the partitions' pins and
+# through them to the VDD_UP straps over the upper bank.
 #
 # The flow sources this file inside a procedure: shared names are global.
 
@@ -89,17 +90,18 @@ foreach net_name {VDD VSS VDD_UP} {
   }
 }
 
-# The TopMetal2 straps of a net above the band, as {low high} in y
+# The TopMetal2 straps of a net above the band, as {low high west east} in
+# y and x; a strap with gaps for the taps is several pieces
 proc north_straps {net} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $::tm2 && [$box yMin] >= $::band_hi} {
-        lappend straps [list [$box yMin] [$box yMax]]
+        lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
       }
     }
   }
-  set straps [lsort -unique -integer -index 0 $straps]
+  set straps [lsort -integer -index 0 $straps]
   if {[llength $straps] == 0} {
     error "supply_bridges: no TopMetal2 strap of [$net getName] above the band"
   }
@@ -121,8 +123,8 @@ foreach net_name {VDD VSS VDD_UP} {
 }
 set clearance [bridge_um 2.0]
 
-set made [dict create VDD 0 VSS 0]
-set skipped [dict create VDD 0 VSS 0]
+set made [dict create VDD 0 VSS 0 VDD_UP 0]
+set skipped [dict create VDD 0 VSS 0 VDD_UP 0]
 foreach inst $partitions {
   set box [$inst getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
@@ -133,7 +135,7 @@ foreach inst $partitions {
       continue
     }
     set net_name [$net getName]
-    if {$net_name ni {VDD VSS}} {
+    if {$net_name ni {VDD VSS VDD_UP}} {
       continue
     }
     set straps [north_straps $net]
@@ -188,7 +190,10 @@ foreach inst $partitions {
         odb::dbSBox_create $swire $via $xc [expr {$feeder_lo + [bridge_um 3.5]}] STRIPE
         if {!$shared} {
           foreach strap $straps {
-            odb::dbSBox_create $swire $via $xc [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}] STRIPE
+            lassign $strap low high west east
+            if {$xc - $feeder_half >= $west && $xc + $feeder_half <= $east} {
+              odb::dbSBox_create $swire $via $xc [expr {($low + $high) / 2}] STRIPE
+            }
           }
         }
         dict incr made $net_name
@@ -196,5 +201,6 @@ foreach inst $partitions {
     }
   }
 }
-utl::info FLW 65 [format "supply bridges: %d strap shapes and vias taken out of the band; VDD %d bridges (%d pins skipped), VSS %d (%d skipped)" \
-  $removed [dict get $made VDD] [dict get $skipped VDD] [dict get $made VSS] [dict get $skipped VSS]]
+utl::info FLW 65 [format "supply bridges: %d strap shapes and vias taken out of the band; VDD %d bridges (%d pins skipped), VSS %d (%d skipped), VDD_UP %d (%d skipped)" \
+  $removed [dict get $made VDD] [dict get $skipped VDD] [dict get $made VSS] [dict get $skipped VSS] \
+  [dict get $made VDD_UP] [dict get $skipped VDD_UP]]
