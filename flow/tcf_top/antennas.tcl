@@ -213,6 +213,7 @@ if {[info exists ::env(LAYOUT_OPTIONS_TCL)] && $::env(LAYOUT_OPTIONS_TCL) ne ""}
   source $::env(LAYOUT_OPTIONS_TCL)
 }
 source $::env(KEEP_LOGIC_TCL)
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] bank_outputs.tcl]
 
 global_connect
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] fence_members.tcl]

@@ -196,8 +196,10 @@ foreach pin [get_pins -quiet {u_part*/smp_data[*] u_part*/smp_valid}] {
   }
 }
 set_dont_touch $sample_nets
+source [file join [file dirname $::env(POST_CTS_TCL)] bank_outputs.tcl]
 repair_timing_helper
 unset_dont_touch $sample_nets
+unset_dont_touch $bank_outputs
 
 source [file join [file dirname $::env(POST_CTS_TCL)] fence_members.tcl]
 detailed_placement
