@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Isolation structure of the upper bank in a synthesized top netlist."""
+"""Isolation structure of the upper bank in a synthesized or final top netlist."""
 
 import argparse
 import itertools
@@ -8,9 +8,10 @@ import sys
 
 UPPER = {"u_part2": 2, "u_part3": 3}
 SAMPLE_PINS = {"smp_data", "smp_valid"}
-CLAMP_CELL = "sg13g2_and2_1"
 POWER_PREFIX = "u_power."
+TEST_MODE = "test_mode"
 CONE_LIMIT = 40
+REPEATER_LIMIT = 400
 
 
 class CheckError(Exception):
@@ -27,6 +28,14 @@ class Cell:
         self.ff = None
         self.clock_gate = False
         self.sequential = False
+        self.supply_pins = set()
+
+    def pins(self, direction):
+        return [pin for pin, value in self.direction.items() if value == direction and not pin.startswith("__bus__")]
+
+    def physical_only(self):
+        """Fill, decap and antenna cells: no output and nothing stored."""
+        return not self.sequential and not self.pins("output") and not self.pins("inout")
 
 
 def read_liberty(path, cells):
@@ -46,6 +55,8 @@ def read_liberty(path, cells):
                 cell.sequential = True
             elif kind in ("latch", "statetable") and cell:
                 cell.sequential = True
+            elif kind == "pg_pin" and cell:
+                cell.supply_pins.add(name)
         elif match.group(3):
             if not stack:
                 raise CheckError(f"{path}: unbalanced braces")
@@ -217,8 +228,9 @@ def read_netlist(path):
             raise CheckError(f"{path}: expected {value!r}, found {tokens[position]!r}")
         position += 1
 
+    # Some writers escape the brackets and dots of a flattened name as well
     def name(token):
-        return token[1:] if token.startswith("\\") else token
+        return re.sub(r"\\(.)", r"\1", token[1:]) if token.startswith("\\") else token
 
     def read_range():
         nonlocal position
@@ -326,10 +338,21 @@ def read_netlist(path):
 
 # Connectivity
 
+def block_cell(netlist):
+    """A hardened block seen from its parent: pin directions only."""
+    cell = Cell(netlist.module)
+    for port, (direction, width) in netlist.ports.items():
+        cell.direction[port] = direction
+        if width:
+            cell.direction["__bus__" + port] = direction
+    return cell
+
+
 class Graph:
-    def __init__(self, netlist, cells):
+    def __init__(self, netlist, cells, blocks=None):
         self.netlist = netlist
-        self.cells = cells
+        self.cells = dict(cells)
+        self.cells.update(blocks or {})
         self.drivers = {}
         self.loads = {}
         for port, (direction, width) in netlist.ports.items():
@@ -341,14 +364,24 @@ class Graph:
                 else:
                     self.loads.setdefault(net, []).append(("port", bit, None))
         for instance in netlist.instances.values():
-            cell = cells.get(instance.cell)
-            for pin, bits in instance.pins.items():
+            cell = self.cells.get(instance.cell)
+            connected = [pin for pin, bits in instance.pins.items() if bits]
+            if cell is None:
+                if connected:
+                    raise CheckError(f"no Liberty cell for {instance.cell} ({instance.name})")
+                continue
+            for pin in connected:
+                direction = pin_direction(cell, pin)
+                if direction is None:
+                    if pin in cell.supply_pins:
+                        continue
+                    raise CheckError(f"{instance.name}: {instance.cell} has no pin {pin}")
+                if direction not in ("input", "output"):
+                    raise CheckError(f"{instance.name}: {direction} pin {pin} of {instance.cell}")
+                bits = instance.pins[pin]
                 for index, bit in enumerate(reversed(bits)):
                     net = netlist.find(bit)
                     pin_bit = pin if len(bits) == 1 and not is_bus(cell, pin) else f"{pin}[{index}]"
-                    direction = pin_direction(cell, pin)
-                    if direction is None:
-                        continue
                     if direction == "output":
                         self.add_driver(net, ("cell", instance.name, pin_bit))
                     else:
@@ -373,56 +406,87 @@ class Graph:
             raise CheckError(f"{instance.name}: pin {pin} not connected to one net")
         return bits[0]
 
-    def buffer_input(self, instance):
-        """The input pin of a cell that only repeats it, else None."""
+    def repeater(self, instance):
+        """(input, output, inverted) of a buffer or inverter, else None."""
         cell = self.cells.get(instance.cell)
-        if cell is None or cell.sequential:
+        if cell is None or cell.sequential or cell.clock_gate:
             return None
-        outputs = [pin for pin, direction in cell.direction.items() if direction == "output"]
-        if len(outputs) != 1 or outputs[0] not in cell.function:
+        inputs, outputs = cell.pins("input"), cell.pins("output")
+        if len(inputs) != 1 or len(outputs) != 1 or outputs[0] not in cell.function:
             return None
         tree = parse_function(cell.function[outputs[0]])
-        return tree[1] if tree[0] == "var" else None
+        values = [evaluate(tree, {inputs[0]: value}) for value in (0, 1)]
+        if values == [0, 1]:
+            return inputs[0], outputs[0], 0
+        if values == [1, 0]:
+            return inputs[0], outputs[0], 1
+        return None
+
+    def physical_only(self, instance):
+        cell = self.cells.get(instance.cell)
+        return cell is not None and cell.physical_only()
 
     def source(self, net):
-        """The driver of a net behind any buffers, with the buffers passed."""
+        """The driver of a net behind any buffers and inverters, the repeaters passed and their inversion."""
         passed = []
+        inverted = 0
         while True:
             driver = self.driver(net)
             if driver is None or driver[0] != "cell":
-                return driver, passed
+                return driver, passed, inverted
             instance = self.netlist.instances[driver[1]]
-            pin = self.buffer_input(instance)
-            if pin is None:
-                return driver, passed
+            repeater = self.repeater(instance)
+            if repeater is None:
+                return driver, passed, inverted
+            if len(passed) > REPEATER_LIMIT:
+                raise CheckError(f"more than {REPEATER_LIMIT} buffers in a row at {net}")
             passed.append(instance.name)
-            net = self.instance_net(instance, pin)
+            inverted ^= repeater[2]
+            net = self.instance_net(instance, repeater[0])
 
-    def sinks(self, net, passed=None):
-        """The loads of a net beyond any buffers."""
-        found = []
-        for load in self.loads.get(self.netlist.find(net), []):
-            if load[0] == "cell":
-                instance = self.netlist.instances[load[1]]
-                if self.buffer_input(instance) == load[2]:
-                    out = [p for p, d in self.cells[instance.cell].direction.items() if d == "output"][0]
-                    found += self.sinks(self.instance_net(instance, out), passed)
-                    continue
-            found.append(load)
-        return found
+    def sinks(self, net):
+        """The loads of a net beyond any buffers and inverters, each with its inversion,
+        and the repeaters and physical-only cells passed."""
+        found, passed, physical = [], [], []
+        pending = [(self.netlist.find(net), 0)]
+        seen = set()
+        while pending:
+            net, inverted = pending.pop()
+            if net in seen:
+                raise CheckError(f"buffer loop at {net}")
+            seen.add(net)
+            for load in self.loads.get(net, []):
+                if load[0] == "cell":
+                    instance = self.netlist.instances[load[1]]
+                    repeater = self.repeater(instance)
+                    if repeater and repeater[0] == load[2]:
+                        passed.append(instance.name)
+                        pending.append((self.netlist.find(self.instance_net(instance, repeater[1])), inverted ^ repeater[2]))
+                        continue
+                    if self.physical_only(instance):
+                        physical.append(instance.name)
+                        continue
+                found.append((load, inverted))
+        return found, passed, physical
 
-    def cone(self, net, leaves, depth=0):
-        """The function of a net over registers, ports and constants."""
+    def cone(self, net, leaves, depth=0, path=None):
+        """The function of a net over registers, ports and constants. Buffers and
+        inverters count as no level, so repair chains of any length pass."""
+        path = set() if path is None else path
+        net = self.netlist.find(net)
         if depth > CONE_LIMIT:
             raise CheckError(f"logic cone deeper than {CONE_LIMIT} at {net}")
-        driver = self.driver(net)
+        if net in path:
+            raise CheckError(f"combinational loop at {net}")
+        driver, passed, inverted = self.source(net)
         if driver is None:
             raise CheckError(f"net {net} has no driver")
         if driver[0] == "const":
-            return ("const", driver[1])
+            return ("const", driver[1] ^ inverted)
         if driver[0] == "port":
             leaves.add(driver[1])
-            return ("var", driver[1])
+            node = ("var", driver[1])
+            return ("not", node) if inverted else node
         instance = self.netlist.instances[driver[1]]
         cell = self.cells.get(instance.cell)
         if cell is None:
@@ -432,11 +496,14 @@ class Graph:
             register = re.sub(r"\$.*$", "", instance.name)
             leaves.add(register)
             node = ("var", register)
-            return node if function == "IQ" else ("not", node)
+            node = node if function == "IQ" else ("not", node)
+            return ("not", node) if inverted else node
         if cell.sequential or function is None:
             raise CheckError(f"{instance.name} ({instance.cell}) in a logic cone")
         tree = parse_function(function)
-        return substitute(tree, lambda pin: self.cone(self.instance_net(instance, pin), leaves, depth + 1))
+        inner = path | {net}
+        tree = substitute(tree, lambda pin: self.cone(self.instance_net(instance, pin), leaves, depth + 1, inner))
+        return ("not", tree) if inverted else tree
 
 
 def substitute(tree, replace):
@@ -485,12 +552,12 @@ def partition_outputs(part, cells, report):
             continue
         bits = [f"{port}[{b}]" for b in bit_range(width)] if width else [port]
         for bit in bits:
-            driver, _ = graph.source(bit)
+            driver, _, inverted = graph.source(bit)
             if driver is None:
                 report.fault(f"tcf_part output {bit} has no driver")
                 continue
             if driver[0] == "const":
-                values[bit] = (driver[1], "constant")
+                values[bit] = (driver[1] ^ inverted, "constant")
                 continue
             if driver[0] == "port":
                 report.fault(f"tcf_part output {bit} comes straight from input {driver[1]}")
@@ -499,7 +566,7 @@ def partition_outputs(part, cells, report):
             cell = cells[instance.cell]
             function = cell.function.get(driver[2])
             if function == "0" or function == "1":
-                values[bit] = (int(function), "constant")
+                values[bit] = (int(function) ^ inverted, "constant")
                 continue
             if not cell.ff or function not in ("IQ", "IQN"):
                 report.fault(f"tcf_part output {bit} driven by {instance.cell} {instance.name}, not a register")
@@ -515,19 +582,39 @@ def partition_outputs(part, cells, report):
                 report.fault(f"tcf_part output {bit}: register {instance.name} is not reset asynchronously by {reset_port}")
                 continue
             state = 0 if clear else 1
-            values[bit] = (state if function == "IQ" else 1 - state, re.sub(r"\$.*$", "", instance.name))
+            value = state if function == "IQ" else 1 - state
+            values[bit] = (value ^ inverted, re.sub(r"\$.*$", "", instance.name))
     return values
 
 
-def check_enable(graph, clamp, data_pin, copy, report, where):
-    """Clamp cell of a partition pin: value 0 while its live copy is low, data while high."""
-    cell = graph.cells[clamp.cell]
-    outputs = [pin for pin, direction in cell.direction.items() if direction == "output"]
-    inputs = [pin for pin, direction in cell.direction.items() if direction == "input"]
-    if clamp.cell != CLAMP_CELL or len(outputs) != 1 or data_pin not in inputs or len(inputs) != 2:
-        report.fault(f"{where}: clamp {clamp.name} is {clamp.cell}, not {CLAMP_CELL} at pin A")
+def clamp_pins(graph, clamp):
+    """The two inputs of a clamp cell whose output is their AND, else None."""
+    cell = graph.cells.get(clamp.cell)
+    if cell is None or cell.sequential:
+        return None
+    inputs, outputs = cell.pins("input"), cell.pins("output")
+    if len(inputs) != 2 or len(outputs) != 1 or outputs[0] not in cell.function:
+        return None
+    function = parse_function(cell.function[outputs[0]])
+    for first, second in itertools.product((0, 1), (0, 1)):
+        if evaluate(function, {inputs[0]: first, inputs[1]: second}) != first & second:
+            return None
+    return inputs
+
+
+def from_sequencer(graph, clamp, pin):
+    """Whether a clamp input is a function of the sequencer's registers and test_mode alone."""
+    leaves = set()
+    try:
+        graph.cone(graph.instance_net(clamp, pin), leaves)
+    except CheckError:
         return False
-    enable_pin = [pin for pin in inputs if pin != data_pin][0]
+    registers = leaves - {TEST_MODE}
+    return bool(registers) and all(leaf.startswith(POWER_PREFIX) for leaf in registers)
+
+
+def check_enable(graph, clamp, enable_pin, copy, report, where):
+    """Enable of a clamp: the isolation register of its group, or test_mode."""
     expected = f"{POWER_PREFIX}live_copy[{copy}]"
     leaves = set()
     try:
@@ -535,35 +622,29 @@ def check_enable(graph, clamp, data_pin, copy, report, where):
     except CheckError as error:
         report.fault(f"{where}: enable of {clamp.name}: {error}")
         return False
-    registers = leaves - {"test_mode"}
+    registers = leaves - {TEST_MODE}
     if registers != {expected}:
         report.fault(f"{where}: enable of {clamp.name} comes from {sorted(leaves)}, not {expected}")
         return False
-    function = parse_function(cell.function[outputs[0]])
-    for copy_value, test_mode, data in itertools.product((0, 1), (0, 1), (0, 1)):
-        values = {expected: copy_value, "test_mode": test_mode}
-        enable_value = evaluate(enable, values)
+    for copy_value, test_mode in itertools.product((0, 1), (0, 1)):
+        enable_value = evaluate(enable, {expected: copy_value, TEST_MODE: test_mode})
         if test_mode == 0 and enable_value != copy_value:
             report.fault(f"{where}: enable of {clamp.name} is not {expected} with test_mode low")
-            return False
-        out = evaluate(function, {data_pin: data, enable_pin: enable_value})
-        if enable_value == 0 and out != 0:
-            report.fault(f"{where}: {clamp.name} gives {out}, not 0, while isolated")
-            return False
-        if enable_value == 1 and out != data:
-            report.fault(f"{where}: {clamp.name} does not pass its data when not isolated")
             return False
     return True
 
 
 def check_clock(graph, net, report, where):
-    driver, _ = graph.source(net)
+    driver, _, inverted = graph.source(net)
     if driver is None or driver[0] != "cell":
         report.fault(f"{where}: clock not driven by a clock gate ({driver})")
         return
     gate = graph.netlist.instances[driver[1]]
     if not graph.cells[gate.cell].clock_gate:
         report.fault(f"{where}: clock driven by {gate.cell} {gate.name}, not a clock gate")
+        return
+    if inverted:
+        report.fault(f"{where}: clock from {gate.name} arrives inverted")
         return
     leaves = set()
     enable = graph.cone(graph.instance_net(gate, "GATE"), leaves)
@@ -577,10 +658,97 @@ def check_clock(graph, net, report, where):
     print(f"INFO {where}: clock from {gate.name}, enabled by {register}")
 
 
+class Tally:
+    def __init__(self):
+        self.inputs = 0
+        self.outputs = 0
+        self.clamp_cells = {}
+        self.repeaters = {"input": set(), "output": set()}
+        self.physical = set()
+        self.swapped = 0
+        self.clamps = 0
+
+    def clamp(self, clamp, data_pin, side, passed):
+        self.clamp_cells[clamp.cell] = self.clamp_cells.get(clamp.cell, 0) + 1
+        self.repeaters[side].update(passed)
+        self.swapped += data_pin != "A"
+
+
+def check_input(graph, index, net, copy, used, tally, report, where):
+    """An input pin of the bank: a clamp drives it, through buffers and inverters."""
+    driver, passed, inverted = graph.source(net)
+    if driver is None or driver[0] != "cell":
+        report.fault(f"{where}: driven by {driver}, not a clamp")
+        return
+    clamp = graph.netlist.instances[driver[1]]
+    pins = clamp_pins(graph, clamp)
+    if not re.fullmatch(rf"g_upper\[{index}\]\.u_iso\..*u_cell", clamp.name) or pins is None:
+        report.fault(f"{where}: driven by {clamp.cell} {clamp.name}, not a clamp of tcf_iso_low")
+        return
+    if clamp.name in used:
+        report.fault(f"{where}: clamp {clamp.name} also drives {used[clamp.name]}")
+    used[clamp.name] = where
+    enables = [pin for pin in pins if from_sequencer(graph, clamp, pin)]
+    if len(enables) != 1:
+        report.fault(f"{where}: {len(enables)} inputs of clamp {clamp.name} come from the sequencer, not exactly one")
+        return
+    data_pin = [pin for pin in pins if pin != enables[0]][0]
+    if inverted:
+        report.fault(f"{where}: held high while isolated, clamp {clamp.name} reaches it through an odd number of inverters")
+        return
+    if check_enable(graph, clamp, enables[0], copy, report, where):
+        tally.inputs += 1
+        tally.clamp(clamp, data_pin, "input", passed)
+
+
+def check_output(graph, index, net, copy, reset, used, tally, report, where):
+    """An output pin of the bank: every load beyond buffers and inverters is a clamp."""
+    sinks, passed, physical = graph.sinks(net)
+    tally.physical.update(physical)
+    # a cell there runs on VDD with its input floating while the bank is off
+    if passed:
+        cells = ", ".join(f"{name} ({graph.netlist.instances[name].cell})" for name in passed)
+        report.fault(f"{where}: {cells} between the pin and its clamp")
+    if not sinks:
+        report.fault(f"{where}: output reaches no clamp")
+        return
+    ok = True
+    for (kind, name, pin), inverted in sinks:
+        if kind != "cell":
+            report.fault(f"{where}: reaches top port {name} with no clamp")
+            ok = False
+            continue
+        clamp = graph.netlist.instances[name]
+        pins = clamp_pins(graph, clamp)
+        if not re.fullmatch(rf"g_upper\[{index}\]\.u_iso\..*u_cell", clamp.name) or pins is None or pin not in pins:
+            report.fault(f"{where}: reaches {clamp.cell} {clamp.name}.{pin} with no clamp")
+            ok = False
+            continue
+        if clamp.name in used:
+            report.fault(f"{where}: clamp {clamp.name} also serves {used[clamp.name]}")
+        used[clamp.name] = where
+        enable_pin = [other for other in pins if other != pin][0]
+        if not check_enable(graph, clamp, enable_pin, copy, report, where):
+            ok = False
+            continue
+        # the clamp holds its output at 0, which the pin gives through this many inverters
+        clamp_value = inverted
+        if reset is None:
+            report.fault(f"{where}: no reset value known for the partition's {where.split('.', 1)[1]}")
+            ok = False
+        elif reset[0] != clamp_value:
+            report.fault(f"{where}: clamp value {clamp_value} differs from reset value {reset[0]} of {reset[1]}")
+            ok = False
+        else:
+            tally.clamp(clamp, pin, "output", passed)
+    if ok:
+        tally.outputs += 1
+
+
 def check_top(top, part, cells, reset_values, report):
-    graph = Graph(top, cells)
+    graph = Graph(top, cells, {part.module: block_cell(part)})
     used = {}
-    counts = {"inputs": 0, "outputs": 0}
+    tally = Tally()
     for instance_name, index in UPPER.items():
         instance = top.instances.get(instance_name)
         if instance is None:
@@ -601,57 +769,26 @@ def check_top(top, part, cells, reset_values, report):
                 copy = south if port in SAMPLE_PINS else north
                 if direction == "input" and port == "clk":
                     check_clock(graph, net, report, where)
-                    continue
-                if direction == "input":
-                    driver, _ = graph.source(net)
-                    if driver is None or driver[0] != "cell":
-                        report.fault(f"{where}: driven by {driver}, not a clamp")
-                        continue
-                    clamp = top.instances[driver[1]]
-                    if not re.fullmatch(rf"g_upper\[{index}\]\.u_iso\..*u_cell", clamp.name):
-                        report.fault(f"{where}: driven by {clamp.cell} {clamp.name}, not a clamp of tcf_iso_low")
-                        continue
-                    if clamp.name in used:
-                        report.fault(f"{where}: clamp {clamp.name} also drives {used[clamp.name]}")
-                    used[clamp.name] = where
-                    if check_enable(graph, clamp, "A", copy, report, where):
-                        counts["inputs"] += 1
-                    continue
-                sinks = graph.sinks(net)
-                if not sinks:
-                    report.fault(f"{where}: output reaches no clamp")
-                    continue
-                ok = True
-                for sink in sinks:
-                    if sink[0] != "cell":
-                        report.fault(f"{where}: reaches top port {sink[1]} with no clamp")
-                        ok = False
-                        continue
-                    clamp = top.instances[sink[1]]
-                    if not re.fullmatch(rf"g_upper\[{index}\]\.u_iso\..*u_cell", clamp.name) or sink[2] != "A":
-                        report.fault(f"{where}: reaches {clamp.cell} {clamp.name}.{sink[2]} with no clamp")
-                        ok = False
-                        continue
-                    if clamp.name in used:
-                        report.fault(f"{where}: clamp {clamp.name} also serves {used[clamp.name]}")
-                    used[clamp.name] = where
-                    ok = check_enable(graph, clamp, "A", copy, report, where) and ok
-                reset = reset_values.get(pin)
-                if reset is None:
-                    report.fault(f"{where}: no reset value known for the partition's {pin}")
-                    ok = False
-                elif reset[0] != 0:
-                    report.fault(f"{where}: clamp value 0 differs from reset value {reset[0]} of {reset[1]}")
-                    ok = False
-                if ok:
-                    counts["outputs"] += 1
-    return counts
+                elif direction == "input":
+                    check_input(graph, index, net, copy, used, tally, report, where)
+                elif direction == "output":
+                    check_output(graph, index, net, copy, reset_values.get(pin), used, tally, report, where)
+                else:
+                    report.fault(f"{where}: {direction} pin, neither clamped nor held")
+
+    # every clamp of the bank's wrappers serves one pin
+    clamps = sorted(name for name in top.instances if re.fullmatch(r"g_upper\[\d\]\.u_iso\..*u_cell", name))
+    for name in clamps:
+        if name not in used:
+            report.fault(f"clamp {name} serves no pin of the bank")
+    tally.clamps = len(clamps)
+    return tally
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True, help="synthesized top netlist, the partitions as black boxes")
-    parser.add_argument("--part", required=True, help="synthesized partition netlist")
+    parser.add_argument("--top", required=True, help="top netlist, the partitions as instances of --part")
+    parser.add_argument("--part", required=True, help="partition netlist")
     parser.add_argument("--liberty", action="append", required=True)
     arguments = parser.parse_args()
 
@@ -668,12 +805,18 @@ def main():
         print(f"INFO tcf_part outputs tied to a constant: {', '.join(constants)}")
     print(f"INFO tcf_part: {len(reset_values)} output bits with a known reset value")
 
-    counts = check_top(top, part, cells, reset_values, report)
-    summary = f"{counts['inputs']} input and {counts['outputs']} output bits of u_part2 and u_part3 clamped"
+    tally = check_top(top, part, cells, reset_values, report)
+    cell_counts = ", ".join(f"{count} {cell}" for cell, count in sorted(tally.clamp_cells.items()))
+    print(f"INFO clamps: {tally.clamps} in the wrappers, {cell_counts}, {tally.swapped} with data on a pin other than A")
+    for side in ("input", "output"):
+        print(f"INFO {side} pins: {len(tally.repeaters[side])} buffers and inverters between pin and clamp")
+    print(f"INFO {len(tally.physical)} physical-only cells on the bank's output nets")
+
+    summary = f"{tally.inputs} input and {tally.outputs} output bits of u_part2 and u_part3 clamped"
     if report.faults:
         print(f"FAIL isolation: {len(report.faults)} faults, {summary}")
         return 1
-    if counts["inputs"] == 0 or counts["outputs"] == 0:
+    if tally.inputs == 0 or tally.outputs == 0:
         print(f"FAIL isolation: nothing checked, {summary}")
         return 1
     print(f"PASS isolation: {summary}")
@@ -683,6 +826,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (CheckError, OSError, IndexError, KeyError, ValueError) as error:
+    except (CheckError, OSError, IndexError, KeyError, ValueError, RecursionError) as error:
         print(f"FAIL isolation: the check could not run: {error!r}")
         sys.exit(2)

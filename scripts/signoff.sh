@@ -45,6 +45,8 @@ signoff_whole() {
 
 step "partition to GDS and its views" make --no-print-directory final views LEVEL=tcf_part
 step "top to GDS" make --no-print-directory final LEVEL=tcf_top
+step "isolation structure of the final netlists" make --no-print-directory -f tests/tests.mk iso-final
+step "isolation check seen to fail on a planted final netlist" make --no-print-directory -f tests/tests.mk iso-final-planted
 step "sign-off of tcf_part" signoff_whole tcf_part
 step "sign-off of tcf_top" signoff_whole tcf_top
 step "floorplan and scan rules of tcf_part" make --no-print-directory check LEVEL=tcf_part

@@ -127,6 +127,48 @@ iso-check-planted: iso-check
 iso-run-removed:
 	$(call iso_run,$(ISO_PLANTED)/removed/rtl,$(ISO_PLANTED)/removed/work)
 
+# Isolation structure of the final netlists, as routed and repaired
+ISO_FINAL       := $(ISO_BUILD)/final
+ISO_FINAL_PLANT := $(CHECKS_ROOT)/tests/cases/iso_final/plant.py
+ISO_LIBERTY      = --liberty $(CHECK_CELL_LIB) --liberty $(CHECK_SRAM_LIB)
+
+.PHONY: iso-final iso-final-planted
+
+iso-final:
+	@rm -rf $(ISO_FINAL) && mkdir -p $(ISO_FINAL)
+	@for netlist in $(TOP_FINAL) $(PART_FINAL); do \
+	  test -s $$netlist || { echo "FAIL iso-final: no netlist $$netlist"; exit 1; }; done
+	@timeout 120 python3 $(ISO_SCRIPT) --top $(TOP_FINAL) --part $(PART_FINAL) $(ISO_LIBERTY) \
+	  > $(ISO_FINAL)/check.log 2>&1; \
+	  status=$$?; cat $(ISO_FINAL)/check.log; exit $$status
+
+# One fault planted in a copy of the top's final netlist: $(1) case, $(2) clamp,
+# $(3) fault, $(4) register or empty, $(5) report line that must name the pin
+define iso_final_fault
+	@mkdir -p $(ISO_FINAL)/planted/$(1)
+	@python3 $(ISO_FINAL_PLANT) $(TOP_FINAL) '$(2)' $(3) $(ISO_FINAL)/planted/$(1)/tcf_top.v $(if $(4),'$(4)') \
+	  || { echo "FAIL iso-final-planted: $(1) not planted"; exit 1; }
+	@! cmp -s $(TOP_FINAL) $(ISO_FINAL)/planted/$(1)/tcf_top.v \
+	  || { echo "FAIL iso-final-planted: $(1) left the netlist as it was"; exit 1; }
+	@if timeout 120 python3 $(ISO_SCRIPT) --top $(ISO_FINAL)/planted/$(1)/tcf_top.v --part $(PART_FINAL) \
+	  $(ISO_LIBERTY) > $(ISO_FINAL)/planted/$(1)/check.log 2>&1; then \
+	  echo "FAIL iso-final-planted: $(1) passed"; exit 1; fi
+	@grep "$(5)" $(ISO_FINAL)/planted/$(1)/check.log \
+	  || { cat $(ISO_FINAL)/planted/$(1)/check.log; echo "FAIL iso-final-planted: $(1) not named"; exit 1; }
+	@echo "PASS iso-final-planted: $(1) found"
+endef
+
+# Five copies of the top's final netlist that must fail: an output and an input clamp
+# bypassed, a sample clamp enabled by the north copy of the isolation register instead
+# of the south one, an inverter ahead of the clamp of hd_valid (clamp value 1, reset
+# value 0), and a buffer between a bank output and its clamp.
+iso-final-planted: iso-final
+	$(call iso_final_fault,bypass_output,g_upper[3].u_iso.g_hd_wm[0].u_gate.u_cell,bypass,,^FAIL u_part3.hd_wm\[0\]: reaches .* with no clamp)
+	$(call iso_final_fault,bypass_input,g_upper[2].u_iso.g_bank_smp_data[91].u_gate.u_cell,bypass,,^FAIL u_part2.smp_data\[91\]: driven by .* not a clamp)
+	$(call iso_final_fault,enable,g_upper[3].u_iso.g_bank_smp_data[77].u_gate.u_cell,enable,u_power.live_copy[2],^FAIL u_part3.smp_data\[77\]: enable of .* comes from .*u_power\.live_copy\[2\].* not u_power\.live_copy\[3\])
+	$(call iso_final_fault,inverted,g_upper[2].u_iso.u_hd_valid.u_cell,invert,,^FAIL u_part2.hd_valid: clamp value 1 differs from reset value 0)
+	$(call iso_final_fault,buffered,g_upper[2].u_iso.g_hd_wm[19].u_gate.u_cell,buffer,,^FAIL u_part2.hd_wm\[19\]: planted_clamp_buffer (sg13g2_buf_1) between the pin and its clamp)
+
 # Scan flush of a level's final netlist (LEVEL=tcf_part or tcf_top). The chains are
 # traced from the netlist, and the top's pass through the partition's netlist.
 LEVEL        ?= tcf_part
