@@ -304,11 +304,23 @@ if {$level eq "tcf_top"} {
     }
   }
 
-  # Metal3 and Metal5 run east-west on a 0.48 um pitch. The cut may take 70%
-  # of their tracks, which leaves room for the router's detours.
+  # Metal3 and Metal5 run east-west on the tracks that the floorplan made. The
+  # cut may take 70% of them, which leaves room for the router's detours.
   set strip_height [um [expr {[$core yMax] - $strip_bottom}]]
-  set tracks [expr {2 * int($strip_height / 0.48)}]
-  set need [expr {ceil($worst / 0.7 / 2) * 0.48}]
+  set tracks 0
+  set pitches {}
+  foreach layer_name {Metal3 Metal5} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsY] == 0} {
+      verdict 0 north_cut "no east-west tracks on $layer_name"
+      continue
+    }
+    set pitch [um [lindex [$grid getGridPatternY 0] 2]]
+    lappend pitches $pitch
+    incr tracks [expr {int($strip_height / $pitch)}]
+  }
+  set pitch [tcl::mathfunc::max {*}$pitches]
+  set need [expr {ceil($worst / 0.7 / 2) * $pitch}]
   puts [format "INFO  north cut             %d long nets; the worst cut needs %.1f um of strip (%d rows)" \
           $long_nets $need [expr {int(ceil($need / 3.78))}]]
   verdict [expr {$worst <= 0.7 * $tracks}] north_cut \
