@@ -248,79 +248,79 @@ constraints apply (core period 8.333 ns less 0.25 ns uncertainty, scan period 40
      - 1
      - in
      - core_clk
-     - 4.0 ns reset tree to recovery (input 4.08 ns)
+     - 5.08 ns reset tree to recovery (input 3.0 ns)
      -
    * - smp_data
      - 128
      - in
      - core_clk
-     - 2.5 ns to the port register (input 5.58 ns)
+     - 4.08 ns to the port register (input 4.0 ns)
      -
    * - smp_valid
      - 1
      - in
      - core_clk
-     - 2.5 ns (input 5.58 ns)
+     - 4.08 ns (input 4.0 ns)
      -
    * - cfg_skew
      - 128
      - in
      - core_clk
-     - 2.0 ns (input 6.08 ns)
+     - 6.08 ns (input 2.0 ns)
      -
    * - cfg_enable
      - 16
      - in
      - core_clk
-     - 2.0 ns (input 6.08 ns)
+     - 6.08 ns (input 2.0 ns)
      -
    * - cfg_window
      - 8
      - in
      - core_clk
-     - 2.0 ns (input 6.08 ns)
+     - 6.08 ns (input 2.0 ns)
      -
    * - cap_time
      - 21
      - in
      - core_clk
-     - 2.0 ns (input 6.08 ns)
+     - 5.08 ns (input 3.0 ns)
      -
    * - hd_pop
      - 1
      - in
      - core_clk
-     - 1.5 ns to the head registers (input 6.58 ns)
+     - 1.383 ns to the head registers (input 6.7 ns)
      -
    * - hd_valid
      - 1
      - out
      - core_clk
-     - 1.0 ns from the clock (output 7.08 ns)
+     - 1.05 ns from the clock (output 7.033 ns)
      - 0
    * - hd_data
      - 38
      - out
      - core_clk
-     - 1.0 ns (output 7.08 ns)
+     - 1.05 ns (output 7.033 ns)
      - 0
    * - hd_wm
      - 24
      - out
      - core_clk
-     - 1.0 ns (output 7.08 ns)
+     - 1.05 ns (output 7.033 ns)
      - 0
    * - hd_active
      - 1
      - out
      - core_clk
-     - 1.0 ns (output 7.08 ns)
+     - 1.05 ns (output 7.033 ns)
      - 0
    * - ovf_pulse
      - 16
      - out
      - core_clk
-     - 1.0 ns (output 7.08 ns)
+     - 5.08 ns (output 3.0 ns)
      - 0
    * - scan_en
      - 1
@@ -332,18 +332,19 @@ constraints apply (core period 8.333 ns less 0.25 ns uncertainty, scan period 40
      - 4
      - in
      - scan_clk
-     - input 20 ns
+     - 29.75 ns in scan_shift (input 10 ns)
      -
    * - scan_out
      - 4
      - out
      - scan_clk
-     - output 20 ns
+     - 29.75 ns in scan_shift (output 10 ns)
      - 0
 
-The budgets of hd_* and hd_pop leave the top 8.083 - 1.0 - 1.5 = 5.58 ns for the merge
-loop between the partition's pins. The sample budget leaves the top 4.78 - 2.5 = 2.28 ns
-from its sample pin to the partition's pin.
+The budgets of hd_* and hd_pop leave the top 8.083 - 1.05 - 1.383 = 5.65 ns for the
+merge loop between the partition's pins. The sample budget leaves the top 4.0 - 3.3 =
+0.7 ns from its sample pin to the partition's pin, for the sample buffer, the upper bank's
+clamp and the wire across the south strip.
 
 hd_wm is meaningful while hd_active is high. hd_pop is raised by the top only in a cycle
 in which hd_valid is high, and a pop in a cycle with hd_valid low has no effect.
