@@ -4,8 +4,9 @@ Timing capture front-end: design review
 
 The plan was reviewed before design work for faults that a concrete case can show, in
 ordinary operation, at limits, errors and mode changes, and in its budgets. Findings R1 to
-R11 come from the first review. S1 to S6 come from a second review of the fixed plan. No
-requirement was eased. Bench runs are named by the plusarg of the testbench tcf_tb.
+R11 come from the first review. S1 to S6 come from a second review of the fixed plan. F1 to
+F7 come from a review of the floorplan as derived again at RTL freeze (specification,
+section Floorplan), worked against the requirements alone. No requirement was eased. Bench runs are named by the plusarg of the testbench tcf_tb.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,70 @@ requirement was eased. Bench runs are named by the plusarg of the testbench tcf_
      - Ready stays low while the core domain is in reset, and an access performed in
        reset gets SLVERR.
      - test=axi. test=resets.
+   * - F1
+     - The three north edge straps lie side by side on TopMetal2, the kit's top layer,
+       with VDD outermost. A chip strap that reaches a VSS tap (23.5 um inside the edge)
+       or a VDD_UP tap (40.5 um inside) must cross the VDD strap on the same layer, so
+       only VDD's taps are reachable, and those stop 6.48 um short of the edge.
+     - serious
+     - Each tap is a 10 um stub from its strap to the die's edge, and the straps north of
+       it leave a gap of 3 um at each side. The pieces of a strap stay joined through the
+       grid's TopMetal1 stripes under them. The drop analysis feeds each rail at its
+       stubs, 3 um inside the edge.
+     - The top's whole sign-off run on the layout of commit 98d76a7 (grid, lvs, drc, ir),
+       runs/tcf_top_outline.rst.
+   * - F2
+     - The top's share of the drop (1.0%) is not shown for the new straps: a 12 um
+       TopMetal2 strap fed at five taps drops about 0.44% along its end share on VDD and
+       VSS alone (12.9 mA over 0.82 ohm, halved).
+     - moderate
+     - The drop is measured by sign-off on the routed top with the partitions' own power,
+       fed at the stubs, and by the partition-ir check along the partitions' pins.
+     - The top's whole sign-off run (ir), make -f tests/tests.mk partition-ir,
+       runs/tcf_top_outline.rst.
+   * - F3
+     - The worst cut of the north strip was derived for the first plan (a 169 um cluster,
+       a 60 um strip, slices over their clusters, 0.48 um tracks). The merge now spans the
+       clusters of u_part1 and u_part2 with slices 1 and 2 beside it, the east-west
+       tracks are 0.42 um apart, and the strip's 44 rows follow global routing, which the
+       specification did not say.
+     - moderate
+     - The specification gives the strip's history and the measured cut. The floorplan
+       check takes the track pitch from the floorplan's track grid.
+     - make check LEVEL=tcf_top: 308 long wires at x = 2,310 um against 554 tracks at
+       70%. Global routing with no gcell edge short of tracks (runs/tcf_top_outline.rst).
+   * - F4
+     - The merge loop's budget contradicted itself. The specification estimated 5.9 ns
+       and a 1.9 ns margin while its own breakdown summed to 8.01 ns, the constraints split
+       the loop 1.3, 5.4 and 1.633 ns with the uncertainty counted twice, and the
+       interface gave 1.0, 5.58 and 1.5 ns. A partition at its budget and a top at 6.0 ns
+       would miss the loop by 0.6 ns.
+     - moderate
+     - One split in the constraints, the interface and the specification: 1.05 ns from
+       the clock to the head pins, 5.65 ns for the top and 1.383 ns from hd_pop to the head
+       registers, with the uncertainty once. The loop as a whole is timed flat across
+       both levels.
+     - make loop LEVEL=tcf_top LOOP_STAGE=final: +0.650 ns, the top's share 5.55 ns
+       (layout of commit 98d76a7).
+   * - F5
+     - The partition's sample budget assumed about 20 um of wire and 0.5 ns from the top's
+       port budget to its pin. The south strip's wires run up to 35 um up and 180 um
+       along it from the buffers beside the clamps, about 0.6 ns at the slow corner.
+     - minor
+     - The partition's sample input delay is 4.0 ns, and the specification describes the
+       south strip's window and clamp fence as built.
+     - The partition's and the top's whole sign-off runs (slack), runs/tcf_top_outline.rst.
+   * - F6
+     - The SRAM read table took the scan flop's setup as 0.30 ns (0.33 ns in the Liberty
+       at the clock slews in question) and quoted a slack from the first outline.
+     - minor
+     - The table gives 0.33 ns and 0.80 ns left, and the slack of the routed partition.
+     - The partition's whole sign-off run (slack); the flow's final timing, 0.49 ns.
+   * - F7
+     - Figures of the outline did not add up: the core is 1,669.92 um wide, not 1,670.4;
+       the clusters are 1.5 times wider, not twice; the partition area section still used
+       1,540 by 930 um; the core stands 13.44 and 13.92 um from the die's ends.
+     - minor
+     - Restated in the specification.
+     - build/tcf_part/die.sh and build/tcf_top/die.sh, written by the floorplan.
+

@@ -614,56 +614,82 @@ them. The top's logic lies in a north strip and a south strip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 40
+   :widths: 26 22 26 26
 
    * - item
      - first estimate
+     - as built
      - set by
    * - die
      - 6,210 by 1,035 um
+     - 6,842.88 by 1,140.48 um
      - 6:1, row width and strip heights
    * - partition
      - about 1,540 by 930 um
-     - four SRAMs and 52% utilization
+     - 1,689.12 by 933.66 um
+     - four SRAMs, 52% utilization and the die's aspect
    * - channels between partitions
      - 20 um
-     - within 20 um
+     - 19.68 um
+     - within 20 um, a whole number of sites
    * - north strip
      - 60 um
-     - top's logic at 56% and the worst cut (see below)
+     - 44 rows, 166.32 um
+     - the wires at its worst cut and from the pin clusters (see below)
    * - south strip
      - 15 um
+     - 8 rows, 30.24 um
      - sample buffers and input isolation
 
-The die, the partition's aspect and the strip heights are derived together from the first
-synthesis, because with the 6:1 shape and the partitions in a row the partition's width
-sets the height left for the strips. The first estimates did not close (four partitions of
-1,540 um and three channels make 6,220 um), and a partition 1,540 um wide left about
-230 um empty at each end of the 6:1 die. The partition is therefore 1,630.56 by 967.68 um
-at 52% (commit bb4d332).
+The die, the partition's aspect and the strips are derived together, because with the 6:1
+shape and the partitions in a row the partition's width sets the height left for the
+strips. The partition's core is w by h, with a margin of 9.6 um at each side and three rows
+(11.34 um) at top and bottom. Four partitions, three 19.68 um channels and a 5 um margin
+at each end make the die's width, and one partition, the strips (52 rows, 196.56 um) and
+the two margins its height:
 
-Die outline, as measured: 7,047.36 by 1,174.56 um (8.278 mm2), core 6,581.28 by
-1,164.24 um, with a 44-row north strip (16 rows of it free over the partitions' pins) and
-an 8-row south strip (commit 51df736, unchanged since). This is the outline that the
-utilization targets give once the top is routed: the partition at 52%, and the top's
-logic at 57.5% over its fences at commit e8cfd14 (the floorplan check allows 56% within
-4 points). The strips grew from 32 and 6 rows for global routing over the merge and beside
-the clamps, so with the 6:1 shape the die is about 233 um wider at each end than the row
-of partitions. Utilization is standard-cell area over core area less macro footprints.
-For the top it is counted over the fenced regions of the north strip where its logic is
-placed, and the strip between them is left to the wires.
+   4 (w + 19.2) + 3 * 19.68 + 10 = 6 (h + 22.68 + 196.56 + 10), so h = 2/3 w - 204.93 um.
+
+The core's area w h is what the synthesized cells need at 52%, with 8% for the buffers
+that placement adds, plus the four macros: 1,517,203 um2 at the frozen RTL. This gives
+w = 1,669.92 um (3,479 sites) and h = 241 rows (910.98 um), a partition of 1,689.12
+by 933.66 um (1,577,034 um2), and a die of 6,842.88 by 1,140.48 um (7.804 mm2) whose core
+stands 13.44 um from the die at the west end and 13.92 um at the east end. flow/scripts/die_size.tcl solves the equation
+from the settings in flow/outline.mk, and the top takes its die from the partition's
+outline.
+
+The strips are as routed. They grew from 32 and 6 rows for global routing over the merge
+and beside the clamps, after the partition's aspect had been set for the smaller strips.
+The first routed die (commit e8cfd14) kept that aspect at 1,630.56 by 967.68 um, which
+gave a die of 7,047.36 by 1,174.56 um with about 233 um empty at each end.
+
+Utilization is standard-cell area over core area less macro footprints. For the top it is
+counted over the fenced regions of the north strip where its logic is placed, and the
+strip between them is left to the wires. The fences are sized so that the cells of a unit
+fill 56% of them at placement, after the 10% that the scan enable's tree, repair and
+sizing add between the floorplan and placement (52.1% sized and 57.5% placed at commit
+e8cfd14).
 
 Partition
 ---------
 
 Two banks lie along the partition's south edge, placed MX with their pins facing north,
-with a gap of about 150 um between them for the 129 sample pins. Two banks lie along its
-north edge, placed R0 with their pins facing south, abutted and pushed west to leave the
-north pin cluster in the remaining 169 um at the east end. The cluster holds 265 pins
-(head 65, configuration 173, status 16, clock, reset and test 11), one every 0.64 um,
-which the vertical layers Metal2 and Metal4 (0.42 um tracks) hold with room. Logic fills
-the band of about 490 um between the pairs (930 - 2 * 219.77 um). Each channel is placed
-near its bank's pins and the head stage at the pin cluster.
+at the west and east ends of the core. The sample gap between them is 295 um wide (275 um
+between their halos). Two banks lie along its north edge, placed R0 with their pins facing
+south, abutted and pushed west, which leaves 295 um at the east end for the pin cluster.
+Logic fills the band of about 467 um between the pairs (910.98 - 2 * 219.77 um, less the
+banks' spacing). Each channel is placed near its bank's pins and the head stage at the
+pin cluster.
+
+The 129 sample pins stand 0.96 um apart (124 um) at the middle of the gap, and the
+cluster's 265 pins (head 65, configuration 173, status 16, clock, reset and test 11)
+0.96 um apart (254 um), ending 10 um from the east edge and 30 um east of the north
+banks' halo. Both rows alternate Metal2 and Metal4, so each layer has a pin on every fourth
+track. The wider outline is used to spread the wires that leave the pins. Inside the
+partition they fan out over more of the logic band. In the top, the wires from the clusters
+of u_part1 and u_part2, which limited global routing of the north strip, leave over one and
+a half times the width, and the upper bank's input clamps and the sample buffers under the sample pins
+get a longer stretch of the south strip.
 
 u_part0 and u_part1 are placed R0, and u_part2 and u_part3 MY. The pin clusters then face
 the merge at the middle and the farthest head travels about 1.7 mm instead of about
@@ -672,32 +698,45 @@ the merge at the middle and the farthest head travels about 1.7 mm instead of ab
 Top strips
 ----------
 
-The north strip holds the merge at the middle together with the time base, tcf_clocks and
-the event, clock and reset pins. The AXI slave sits at the west end next to the AXI pins,
-each register slice above its partition's pin cluster, and the sequencer and the output
-isolation of the upper bank over the east half, next to the rail_good pin. The south strip
-holds the sample buffers under each partition's sample gap and the upper bank's input
-isolation. The 129 isolation gates of one upper partition (sg13g2_and2_1, 9.1 um² each)
-take about 1,170 um², about half of the 150 by 15 um area under its sample gap.
+The north strip holds the merge at the middle together with the time base and tcf_clocks,
+under the event, clock and reset pins. The AXI slave sits at the west end next to the AXI
+pins. Slice 0 stands over its partition's pin cluster, slices 1 and 2 west and east of the
+merge, which spans the clusters of u_part1 and u_part2, and slice 3 over u_part3's
+cluster. The sequencer and the output isolation of the upper bank lie over the east half,
+next to the rail_good pin. The south strip holds the sample buffers under each partition's
+sample gap and the upper bank's input isolation. Its placement window under a partition
+reaches 120 um beyond the sample pins at each side (364 um) and has 7 rows below the
+keep-out. The 129 isolation gates of one upper partition (sg13g2_and2_1, 9.1 um2 each) take
+about 1,170 um2, placed in a fence of 147 by 22.68 um sized for 35% so that the antenna
+diodes and hold buffers added later fit beside them.
 
 Layers and power grid
 ---------------------
 
 Partitions route Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1, with VDD
 and VSS pins on TopMetal1. The Metal5 straps cross the SRAMs' Metal4 supply pins. The top
-routes up to TopMetal1 and runs TopMetal2 straps across the die, fed at five taps per rail
-on the north edge. VDD and VSS taps are spread over the whole width, and VDD_UP taps over
-the east half only. VDD_UP straps cover the east half, interleaved there with VDD and VSS,
-and VDD reaches the top's cells in the east half through the north strip and the channels.
+routes up to TopMetal1. Its grid has TopMetal1 stripes over the strips and channels and
+TopMetal2 straps across the die: a VDD and VSS pair over each strip and evenly spaced
+pairs over the partitions, with a VDD_UP strap halfway between two pairs over the upper
+bank. VDD reaches the top's cells in the east half through the north strip and the
+channels.
+
+The chip's grid meets the block at its north edge. There each rail has a 12 um TopMetal2
+strap that carries its five taps: VDD at the core's north edge along its whole width,
+then VSS, then VDD_UP over the east half only, 5 um apart. The taps are block pins at the
+middles of five equal shares of each strap, and the sign-off configuration takes its feed
+points from them. The VDD and VSS straps join the grid's TopMetal1 stripes in the north
+strip.
 
 The partition's abstract blocks every layer up to TopMetal1 over its whole area, and its
 pins end 11.1 um inside its north edge, so the top's straps over a partition reach the
-north strip's grid only at the channels. Each VDD and VSS pin of a partition therefore gets
-a bridge of its own (flow/tcf_top/supply_bridges.tcl): a TopMetal2 piece over the pin's
-end that crosses the partition's edge, and a TopMetal1 feeder from it up through the north
-strip to the net's northmost strap, which carries its taps. Without them the top's static
-drop at the lower partitions was 51% of VDD and 8.5% of VSS. The upper bank's VDD pins are
-on VDD_UP, whose straps cross the partitions and carry its taps.
+north strip's grid only at the channels. Each supply pin of a partition therefore gets a
+bridge of its own (flow/tcf_top/supply_bridges.tcl): a TopMetal2 piece over the pin's end
+that crosses the partition's edge, and a TopMetal1 feeder from it up through the north
+strip to the net's north edge strap. Without them the top's static drop at the lower
+partitions was 51% of VDD and 8.5% of VSS. VDD_UP has no other way from its taps to the
+upper bank: its feeders join the north edge strap to the VDD pins of u_part2 and u_part3,
+which join the VDD_UP straps over the bank.
 
 Clock and reset distribution of the top
 ---------------------------------------
@@ -736,28 +775,34 @@ from B_CLK to the DOUT register.
      - -6.62
    * - OCV, 5% of the access
      - -0.33
-   * - setup of the scan flop at DOUT, slow corner (Liberty, about)
-     - -0.30
+   * - setup of the scan flop at DOUT, slow corner, clock slew 0.11 to 0.2 ns (Liberty)
+     - -0.33
    * - left for wire and clock skew between B_CLK and the register
-     - 0.83
+     - 0.80
 
-The access grows to 6.86 ns at a 0.6 ns clock slew and 64 fF load, which would leave only
-0.58 ns. The layout must therefore keep the macro's clock slew and the DOUT load within
-the limits in the table. In the routed partition of commit ab4b95e the SRAM read kept
-0.78 ns of slack.
+The access grows to 6.86 ns at a 0.6 ns clock slew and 64 fF load, the Liberty's largest,
+which still leaves about 0.55 ns. Each DOUT register stands about 12 um from its pin, past
+the 10 um halo. In the routed partition of commit 98d76a7 the SRAM read keeps 0.49 ns of
+slack in the flow's final timing at the slow corner, with clock slews of 0.05 to 0.09 ns
+at B_CLK.
 
 Merge loop
 ----------
 
-The loop runs from a partition's head port register, about 1.7 mm to the merge on Metal3
+The loop runs from a partition's head port register, about 1.8 mm to the merge on Metal4
 and Metal5 with repeaters, through the four-way modulo compare and the pick, and back as
-hd_pop to the head registers. It is estimated at about 5.9 ns. The core period less the
-uncertainty leaves 8.333 - 0.25 = 8.08 ns, and 5% OCV on the path takes about 0.30 ns, so
-the margin is about 1.9 ns (estimate). Timed flat across both levels, with the routed
-partition and the placed top of commit 190177e, the loop kept 0.325 ns: 0.65 ns from the
-partition's head register to its pin, 1.18 ns of wire, 3.73 ns of compare, 0.21 ns of
-pick, 0.80 ns of wire back and 1.44 ns into the head register with setup and
-uncertainty.
+hd_pop to the head registers. The core period less the uncertainty leaves
+8.333 - 0.25 = 8.083 ns. The partition's constraints give it 1.05 ns from the mean clock
+arrival to its head pins and 1.383 ns from hd_pop to its head registers, setup included,
+which leaves the top 5.65 ns from pin to pin. Each of the partition's two checks applies
+the uncertainty, so its SDC puts the head outputs' external delay at
+8.333 - 1.05 - 0.25 = 7.033 ns and hd_pop's arrival at 1.05 + 5.65 = 6.7 ns.
+
+Timed flat across both levels' final netlists and parasitics (make loop, layout of commit
+98d76a7), the loop keeps 0.650 ns at the slow corner, into u_part2. The top's share from
+pin to pin on that path is 5.55 ns: 0.49 ns of wire out, 4.50 ns of compare, 0.29 ns of
+pick and 0.27 ns of wire back. From u_part0, the farthest partition, it is 5.17 ns with
+1.37 ns of wire out and 0.41 ns back.
 
 Port budgets
 ------------
@@ -873,26 +918,29 @@ u_part2's cluster carries about the same.
      - about 270
      -
 
-The slice holds 160 scan flops (about 10,200 um²) and its decode. At 56% in a 60 um strip
-it spans about 400 um against the cluster's 169 um, and about 80 of its 144 configuration
-wires reach the cluster from the west (estimate). The router's horizontal tracks on Metal3
-and Metal5 have a 0.48 um pitch. A strip of height h offers 2 * h / 0.48 tracks, which
-is 250 at 60 um. At 70% track use the count of about 270 needs about 90 um.
+The table is the estimate made before the RTL. The router's east-west tracks on Metal3 and
+Metal5 are 0.42 um apart, so a strip of height h offers 2 * h / 0.42 of them, and the
+floorplan check holds the long wires at the worst cut of the placed top to 70% of these.
+The first estimate of the strip, 60 um, was short for the wires.
 
-The first estimate of the north strip is therefore short for the wires. A 90 um strip fits
-the first die height with no edge margin (930 + 90 + 15 = 1,035 um) but would put the
-top's logic near 37% over the whole strip. The first synthesis decides between counting
-the top's utilization over the regions where its logic is placed, with routing-only
-stretches between them, and cutting wires at the cut. The floorplan record gives the
-worst-cut count. The top counts its utilization over the fenced regions of its logic,
-and the north strip's height follows the long wires at the worst cut: 297 at commit
-190177e against 352 tracks at 70% in 32 rows. Global routing of the top still overflows
-over the merge, where slices 1 and 2 reach their clusters.
+The top counts its utilization over the fenced regions of its logic, with routing-only
+stretches between them, so the strip's height follows its wires. It followed first the
+long wires at the worst cut (297 at commit 190177e, 32 rows) and then global routing. With
+32 rows global routing overflowed by a third of its tracks just east of the clusters of
+u_part1 and u_part2, where slice 2's configuration bus runs down to u_part2's pins beside
+the merge's own wires. With 40 rows, 12 of them free over the pins, it was still one track
+short on 17 gcell edges at the two cuts that bound those clusters. The strip therefore
+has 44 rows (166.32 um), of which the lowest 16 stay free over the partitions' pins.
+
+On the routed top of commit 98d76a7 the worst cut lies at x = 2,310 um, west of the merge,
+and carries 308 long wires against 554 tracks at 70% (792 in all). Global routing ends
+with no gcell edge short of tracks, and detailed routing with no violation.
 
 Partition area
 --------------
 
-The four macros take 4 * 685.49 * 219.77 = 602,600 um², 42% of a 1,540 by 930 um partition.
-At 52% over the remaining 829,600 um² the partition holds about 431,000 um² of cells, about
-25 um² a cell for 17,000 cells, which suits a design that is about one third scan flops
-(estimate).
+The four macros take 4 * 685.49 * 219.77 = 602,600 um2. The synthesized cells, with each
+flop counted as its scan twin, take 440,364 um2, and 475,593 um2 with the 8% that placement
+adds. At 52% over the core less the macros this asks for a core of 1,517,203 um2, which
+the outline gives as 1,669.92 by 910.98 um (1,521,264 um2). The placed partition of commit
+98d76a7 is at 51.5%.
