@@ -2,8 +2,7 @@
 Timing capture front-end: integration notes
 =============================================
 
-The front-end is a hard block of about 6,210 by 1,035 um (first estimate) that sits
-between the deserializers to the south and the memory controller to the north. It takes
+The front-end is a hard block of 6,842.88 by 1,140.48 um that sits between the deserializers to the south and the memory controller to the north. It takes
 64 channels of 8-bit sample words at 120 MHz and delivers one time-ordered stream of
 events, configured through AXI4-Lite. Channels 32 to 63 are on their own supply, VDD_UP,
 which the board may switch off. The ports and registers are specified in "Timing capture
@@ -55,12 +54,37 @@ side.
    * - supplies
      - VDD, VSS, VDD_UP
      - north edge, TopMetal2
-     - five taps per rail
+     - five taps per rail, 10 um wide
 
 The sample pins of partition P lie in the gap between its two south banks. Each
 deserializer feeds the block directly below the partition that serves it. Sample bit
-smpP_data[8c+i] is sample i of channel 16P + c, and sample 0 is the earliest. VDD and VSS
-taps are spread over the whole north edge, and the five VDD_UP taps over its east half.
+smpP_data[8c+i] is sample i of channel 16P + c, and sample 0 is the earliest.
+
+Supply taps
+===========
+
+Each tap is a TopMetal2 pin 10 um wide that reaches the die's north edge (y = 1,140.48 um),
+where the chip's TopMetal2 straps meet it. Behind the taps each rail has a 12 um TopMetal2
+strap along the north edge: VDD from y = 1,122.0 to 1,134.0 um, VSS from 1,105.0 to
+1,117.0 um, and VDD_UP from 1,088.0 to 1,100.0 um over the east half (x from 3,421.44 um).
+A tap's stub passes through gaps in the straps north of its own. The tap centres are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - rail
+     - x of the tap centres (um)
+   * - VDD
+     - 694.99, 2,058.10, 3,421.20, 4,784.30, 6,147.41
+   * - VSS
+     - 734.99, 2,098.10, 3,461.20, 4,824.30, 6,187.41
+   * - VDD_UP
+     - 3,762.19, 4,443.70, 5,125.20, 5,806.70, 6,488.21
+
+These are the positions of the layout of commit 98d76a7. flow/tcf_top/supply_pins.tcl
+places them, at the middles of five equal shares of each strap, and writes them to
+signoff/tcf_top.sources.toml, which the sign-off's drop analysis takes as its feed points.
 
 Clock and cfg_phase
 ===================
