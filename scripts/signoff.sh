@@ -60,6 +60,7 @@ step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
 step "scan shift through the partition's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_part
 step "scan shift through the top's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top
 step "four-state run with the upper bank unknown" make --no-print-directory -f tests/tests.mk iso-netlist-top
+step "four-state run seen to fail with a clamp enable tied off" make --no-print-directory -f tests/tests.mk iso-netlist-planted
 
 echo
 for name in "${failures[@]}"; do

@@ -235,24 +235,27 @@ scan-flush-planted:
 scan-run-planted:
 	$(call scan_flush,tcf_part,$(SCAN_PLANTED)/$(FAULT).v,$(SCAN_PLANTED)/$(FAULT))
 
-# Four-state run of the upper bank's power-down: the top's RTL with the partition's
-# final netlist in all four instances, and the upper two forced unknown while isolated
+# Four-state run of the upper bank's power-down: the partition's final netlist in all four
+# instances under the top's RTL or final netlist, the lower bank's stream checked against
+# the reference model while the upper two are forced unknown, then both powered up again
 ISONET_BUILD := $(CHECKS_BUILD)/isonet
 ISONET_BENCH := $(CHECKS_ROOT)/tests/isonet/tcf_isonet_tb.sv
 ISONET_FORCE := $(CHECKS_ROOT)/tests/isonet/bank_force.py
+ISONET_MODEL := $(CHECKS_ROOT)/tb/tcf_model.sv
 ISONET_RTL    = $(filter-out %/tcf_part.sv,$(CHECKS_RTL))
 
-# $(1) the top's RTL files or netlist, $(2) work folder, $(3) defines
+# $(1) the top's RTL files or netlist, $(2) work folder, $(3) the top's netlist, or empty for its RTL
 define isonet_run
 	@rm -rf $(2) && mkdir -p $(2)
 	@test -s $(PART_FINAL) || { echo "FAIL iso-netlist: no netlist $(PART_FINAL)"; exit 1; }
 	@python3 $(ISONET_FORCE) --netlist $(PART_FINAL) --scope tcf_isonet_tb.dut.u_part2 \
-	  --scope tcf_isonet_tb.dut.u_part3 --output $(2)/tcf_bank_force.sv \
+	  --scope tcf_isonet_tb.dut.u_part3 --top tcf_isonet_tb.dut $(if $(3),--top-netlist $(3)) \
+	  --output $(2)/tcf_bank_force.sv \
 	  || { echo "FAIL iso-netlist: force list"; exit 1; }
 	@start=$$(date +%s); \
-	  $(call netlist_sim,$(CHECK_MODELS) $(1) $(PART_FINAL) $(2)/tcf_bank_force.sv $(ISONET_BENCH),tcf_isonet_tb,$(3),,$(2)/sim.log,600); \
+	  $(call netlist_sim,$(CHECK_MODELS) $(1) $(PART_FINAL) $(ISONET_MODEL) $(2)/tcf_bank_force.sv $(ISONET_BENCH),tcf_isonet_tb,,,$(2)/sim.log,600); \
 	  status=$$?; \
-	  grep -E "^(channel|ERROR)" $(2)/sim.log | head -30; \
+	  grep -E "^(channels|off by|channel [0-9]+: backlog|upper bank|evt_ready|ERROR)" $(2)/sim.log | head -40; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -c "^ISONET PASS" $(2)/sim.log)" = 1 ]; then \
 	    echo "PASS iso-netlist ($(notdir $(2))): $$(grep "^ISONET PASS" $(2)/sim.log | cut -d' ' -f3-) ($$(( $$(date +%s) - start )) s)"; \
 	  else \
@@ -270,29 +273,39 @@ TOP_FINAL ?= $(CHECKS_ROOT)/build/tcf_top/final/tcf_top.v
 
 iso-netlist-top:
 	@test -s $(TOP_FINAL) || { echo "FAIL iso-netlist-top: no netlist $(TOP_FINAL)"; exit 1; }
-	$(call isonet_run,$(TOP_FINAL),$(ISONET_BUILD)/top,TOP_NETLIST)
+	$(call isonet_run,$(TOP_FINAL),$(ISONET_BUILD)/top,$(TOP_FINAL))
 
-# The clamp of hd_active removed from the isolation wrapper of both upper partitions:
-# the unknown flag must reach the merge and the event port
+# One output clamp's enable tied high in a copy of the top's final netlist: $(1) case,
+# $(2) clamp, $(3) report line that must name it
 ISONET_PLANTED := $(ISONET_BUILD)/planted
 
+define isonet_fault
+	@mkdir -p $(ISONET_PLANTED)/$(1)
+	@python3 $(ISO_FINAL_PLANT) $(TOP_FINAL) '$(2)' tie $(ISONET_PLANTED)/$(1)/tcf_top.v \
+	  || { echo "FAIL iso-netlist-planted: $(1) not planted"; exit 1; }
+	@! cmp -s $(TOP_FINAL) $(ISONET_PLANTED)/$(1)/tcf_top.v \
+	  || { echo "FAIL iso-netlist-planted: $(1) left the netlist as it was"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) iso-netlist-run-planted CASE=$(1) \
+	  > $(ISONET_PLANTED)/$(1)/run.log 2>&1; then \
+	  cat $(ISONET_PLANTED)/$(1)/run.log; echo "FAIL iso-netlist-planted: $(1) passed"; exit 1; fi
+	@grep -q "^ISONET FAIL" $(ISONET_PLANTED)/$(1)/work/sim.log \
+	  || { tail -20 $(ISONET_PLANTED)/$(1)/run.log; echo "FAIL iso-netlist-planted: $(1) ended without its verdict"; exit 1; }
+	@grep -E "^ERROR" $(ISONET_PLANTED)/$(1)/work/sim.log | head -4
+	@grep -q "$(3)" $(ISONET_PLANTED)/$(1)/work/sim.log \
+	  || { echo "FAIL iso-netlist-planted: $(1) not named"; exit 1; }
+	@echo "PASS iso-netlist-planted: $(1) found"
+endef
+
+# Two enables tied high: hd_active of u_part3, whose unknown reaches the merge, and hd_wm[23]
+# of u_part2, which only the clamp checks see
 iso-netlist-planted:
-	@rm -rf $(ISONET_PLANTED) && mkdir -p $(ISONET_PLANTED)/rtl
-	@cp $(ISONET_RTL) $(ISONET_PLANTED)/rtl/
-	@perl -0pi -e 's/  tcf_iso_low u_hd_active \(\n    \.data\(bank_hd_active\),\n    \.iso_n\(iso_north_n\),\n    \.out\(hd_active\)\n  \);/  assign hd_active = bank_hd_active;/' \
-	  $(ISONET_PLANTED)/rtl/tcf_iso_bank.sv
-	@! cmp -s $(CHECKS_ROOT)/rtl/tcf_iso_bank.sv $(ISONET_PLANTED)/rtl/tcf_iso_bank.sv \
-	  || { echo "FAIL iso-netlist-planted: clamp not removed"; exit 1; }
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) iso-netlist-run-planted \
-	  > $(ISONET_PLANTED)/run.log 2>&1; then \
-	  cat $(ISONET_PLANTED)/run.log; echo "FAIL iso-netlist-planted: a removed clamp passed"; exit 1; fi
-	@grep -E "^(ERROR|ISONET FAIL)" $(ISONET_PLANTED)/work/sim.log | head -5
-	@grep -q "^ISONET FAIL" $(ISONET_PLANTED)/work/sim.log \
-	  || { echo "FAIL iso-netlist-planted: the run ended without its verdict"; exit 1; }
-	@echo "PASS iso-netlist-planted: the run failed with the clamp of hd_active removed"
+	@test -s $(TOP_FINAL) || { echo "FAIL iso-netlist-planted: no netlist $(TOP_FINAL)"; exit 1; }
+	@rm -rf $(ISONET_PLANTED) && mkdir -p $(ISONET_PLANTED)
+	$(call isonet_fault,active,g_upper[3].u_iso.u_hd_active.u_cell,output clamp g_upper\[3\]\.u_iso\.u_hd_active\.u_cell: output x with input x)
+	$(call isonet_fault,watermark,g_upper[2].u_iso.g_hd_wm[23].u_gate.u_cell,output clamp g_upper\[2\]\.u_iso\.g_hd_wm\[23\]\.u_gate\.u_cell: output x with input x)
 
 iso-netlist-run-planted:
-	$(call isonet_run,$(sort $(wildcard $(ISONET_PLANTED)/rtl/*.sv)),$(ISONET_PLANTED)/work)
+	$(call isonet_run,$(ISONET_PLANTED)/$(CASE)/tcf_top.v,$(ISONET_PLANTED)/$(CASE)/work,$(ISONET_PLANTED)/$(CASE)/tcf_top.v)
 
 # Supply drop along the partitions' TopMetal1 pins (partition-ir, partition-ir-planted)
 include $(CHECKS_ROOT)/tests/ir.mk

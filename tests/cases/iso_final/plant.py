@@ -4,7 +4,7 @@
 import re
 import sys
 
-FAULTS = ("bypass", "enable", "invert", "buffer")
+FAULTS = ("bypass", "enable", "invert", "buffer", "tie")
 
 
 def find_instance(text, name):
@@ -61,6 +61,11 @@ def main():
         replacement = (f"{indent}{cell} {name} (.A({pins['A']}),\n    .B({source}),\n"
                        f"{indent}    .X({pins['X']}));")
         change = f"B now {source}, was {pins['B']}"
+
+    # tie: the enable tied high, so the clamp passes its data while isolated
+    elif fault == "tie":
+        replacement = f"{indent}{cell} {name} (.A({pins['A']}),\n    .B(1'b1),\n{indent}    .X({pins['X']}));"
+        change = f"B now 1'b1, was {pins['B']}"
 
     # invert or buffer: the data reaches the clamp through an added inverter or buffer
     else:
