@@ -408,7 +408,8 @@ that is earlier than wm_live, so:
 * The hold register takes the timestamp of each released event. It follows wm_live in
   every cycle in which no channel is pending and no released event waits in the head
   stage.
-* hd_wm is the hold register while any channel is pending, and wm_live otherwise.
+* hd_wm is the hold register while any channel is pending or a released event waits in
+  the head stage, and wm_live otherwise.
 
 Because the hold register follows wm_live whenever the partition is idle, hd_wm never
 falls 2^23 samples behind the live time during a long quiet period.
@@ -447,6 +448,29 @@ throughput.
 
 Events with equal timestamps from different channels leave in any order. Within a channel
 the order is kept, and two events of one channel never have equal timestamps.
+
+Release latency
+---------------
+
+An event leaves a fixed number of edges after the watermark passes it. Let n be the first
+capture time for which wm_live, formed from cap_time = n, is not earlier than the event's
+timestamp. The active partitions all form the same wm_live. A partition takes cap_time
+into its port register at E(2+n) and forms wm_live from it at E(n+3). The event stands in
+its head buffer by then, which L ensures while no enabled skew is below -cfg_window. The
+head stage takes it from there at E(n+4) and shows it at hd_valid from E(n+5). In the
+other partitions the same watermark reaches hd_wm at E(n+4) and the merge's registered
+copy at E(n+5), so the merge pops the event in the cycle after E(n+5). The output register
+shows it from E(n+6), and it is transferred at E(n+7) if evt_ready is high there.
+
+This holds while no channel is pending, the output stage is empty and no earlier event is
+waiting. Events that become due together leave in time order, one per cycle. A partition
+that has just released an event also shows its hold register at hd_wm until its head stage
+is empty again, and this can hold another partition's event back by up to two more cycles.
+
+At STAGE_DEPTH 2 the RTL sets L to 20 cycles. For example, with cfg_window = 9 and a skew of
+0, a word captured at capture time 1000 with its first edge at sample 7 has ts = 8007.
+wm_live = 8n - 169 reaches 8007 at n = 1022, so evt_valid shows the event from E(1028) and
+it is transferred at E(1029), 27 edges after the edge that captured its word.
 
 Long evt_ready stall
 --------------------

@@ -7,6 +7,13 @@ package tcf_model_pkg;
   localparam int TS_MODULUS = 1 << 24;
   localparam longint TIME_MODULUS = 64'd1 << 21;
 
+  // Latency bound L of the partition in cycles, as the RTL sets it at STAGE_DEPTH 2
+  localparam int LATENCY_BOUND = 20;
+
+  // Edges from the capture time at which every watermark passes an event to the
+  // edge that transfers it, with the output stage empty
+  localparam int RELEASE_EDGES = 5;
+
   // Register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -44,6 +51,7 @@ package tcf_model_pkg;
     longint capture;
     event_kind_t kind;
     int window;
+    bit solo;
   } expected_t;
 
   // Modulo-2^24 order: a is later than b
@@ -94,6 +102,10 @@ package tcf_model_pkg;
     // A channel that still holds events in the partition makes none: words
     // captured before this time must not form events of its rising window
     longint rise_not_before[CHANNELS];
+
+    // A channel that has held two events at once may have a backlog, and so
+    // become pending, until it has delivered all of them
+    bit crowded[CHANNELS];
 
     // Delivery statistics since the last core reset
     int delivered[CHANNELS];
@@ -168,6 +180,7 @@ package tcf_model_pkg;
         overflow_cleared[c] = 0;
         discarded_since_clear[c] = 0;
         rise_not_before[c] = 0;
+        crowded[c] = 0;
       end
       window_started.delete();
       partition_alive[0] = 1;
@@ -186,6 +199,7 @@ package tcf_model_pkg;
     function void bank_power_up_at(longint first_time);
       for (int c = 32; c < CHANNELS; c++) begin
         last_valid[c] = 0;
+        crowded[c] = 0;
         expected[c].delete();
         scheduled[c].delete();
         state[c] = channel_enabled(c) ? CH_ON : CH_OFF;
@@ -205,6 +219,7 @@ package tcf_model_pkg;
             expected[c][i].kind = DISCARDED;
             discarded_since_clear[c] = 1;
           end
+        crowded[c] = 0;
       end
       partition_alive[2] = 0;
       partition_alive[3] = 0;
@@ -427,6 +442,9 @@ package tcf_model_pkg;
       item.level = ~word[first];
       item.capture = k;
       item.window = window_of[c];
+      item.solo = live(c) == 0;
+      if (!item.solo)
+        crowded[c] = 1;
       case (state[c])
         CH_RISING: item.kind = RISING;
         CH_FALLING: item.kind = FALLING;
@@ -516,6 +534,64 @@ package tcf_model_pkg;
       delivered[c]++;
       for (int i = 0; i <= found; i++)
         void'(expected[c].pop_front());
+      if (live(c) == 0)
+        crowded[c] = 0;
+    endfunction
+
+    // Release latency
+
+    // Events of the channel that may still be in the design
+    function int live(int c);
+      int count;
+      count = 0;
+      foreach (expected[c][i])
+        if (expected[c][i].kind != DISCARDED)
+          count++;
+      return count;
+    endfunction
+
+    function bit any_crowded();
+      foreach (crowded[c])
+        if (crowded[c])
+          return 1;
+      return 0;
+    endfunction
+
+    // wm_live of a partition for capture time k, unwrapped
+    function longint watermark(longint k, int window);
+      return 8 * k - 8 * LATENCY_BOUND - window;
+    endfunction
+
+    // After a long quiet output, events older than the limit were dropped or
+    // never made, so their channels can hold no backlog
+    function void forget_stale(longint limit);
+      for (int c = 0; c < CHANNELS; c++) begin
+        bit stale;
+        stale = 1;
+        foreach (expected[c][i])
+          if (expected[c][i].kind != DISCARDED && expected[c][i].capture >= limit)
+            stale = 0;
+        if (stale && crowded[c]) begin
+          crowded[c] = 0;
+          foreach (expected[c][i])
+            expected[c][i].solo = 0;
+        end
+      end
+    endfunction
+
+    // The oldest event of a channel that surely exists and can't have been
+    // dropped, if there is one
+    function bit latency_candidate(int c, output expected_t item);
+      if (expected[c].size() == 0)
+        return 0;
+      item = expected[c][0];
+      if (!item.solo)
+        return 0;
+      return item.kind == REQUIRED || (item.kind == RISING && window_started.exists(item.window));
+    endfunction
+
+    function void latency_reported(int c);
+      expected[c][0].solo = 0;
     endfunction
 
     // Events still owed: required ones, and rising-window ones once their

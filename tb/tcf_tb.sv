@@ -177,6 +177,15 @@ module tcf_tb;
   longint measure_start_transfers;
   int events_wrapped;
 
+  // Release latency
+  int window_seen[64];
+  int window_applied[64];
+  int window_timer;
+  longint last_crowded_time;
+  longint last_transfer[4];
+  longint latency_hold_until;
+  int idle_slots;
+
   // cfg_phase and the configuration clock
   bit phase_running;
   logic phase_seen;
@@ -522,6 +531,91 @@ module tcf_tb;
     s_axi_rready = !rready_hold_low;
   endfunction
 
+  // Release latency
+
+  function automatic void latency_reset();
+    foreach (window_seen[i]) begin
+      window_seen[i] = 0;
+      window_applied[i] = 0;
+    end
+    window_timer = 0;
+    last_crowded_time = -1000000;
+    foreach (last_transfer[p])
+      last_transfer[p] = -1000000;
+    idle_slots = 0;
+  endfunction
+
+  // The window as the head stage applies it: the partition's port register
+  // takes WINDOW three edges after the accepting edge, a rise acts at once and
+  // a fall only once the value has stood for L cycles
+  function automatic void window_track(longint k);
+    int port;
+    int previous;
+    int applied;
+    window_seen[k % 64] = int'(model.window_register[7:0]);
+    port = window_seen[(k + 61) % 64];
+    previous = window_seen[(k + 60) % 64];
+    applied = window_applied[(k + 63) % 64];
+    if (port >= applied) begin
+      applied = port;
+      window_timer = 0;
+    end else if (port != previous) begin
+      window_timer = 0;
+    end else if (window_timer >= LATENCY_BOUND) begin
+      applied = port;
+    end else begin
+      window_timer++;
+    end
+    window_applied[k % 64] = applied;
+  endfunction
+
+  // The widest window that the head stage may apply around capture time k, so
+  // that a few cycles of misalignment never make the watermark look later
+  function automatic int window_bound(longint k);
+    int widest;
+    widest = 0;
+    for (longint j = k - 4; j <= k + 4 && j <= current_time; j++)
+      if (j >= 0 && window_applied[j % 64] > widest)
+        widest = window_applied[j % 64];
+    return widest;
+  endfunction
+
+  // An idle output with evt_ready high means that nothing could be popped two
+  // cycles earlier. An event that every watermark had passed by then must
+  // have been popped, unless a channel may have been pending, a partition had
+  // just turned active, or another partition's event had just left (its head
+  // stage shows the hold register for a few cycles after a release).
+  function automatic void latency_check();
+    longint due;
+    longint passed;
+    due = current_time - RELEASE_EDGES;
+    if (due < LATENCY_BOUND || cycle < latency_hold_until)
+      return;
+    for (int p = 0; p < 4; p++)
+      if (model.partition_alive[p] && model.alive_from[p] > due - 12)
+        return;
+    passed = model.watermark(due, window_bound(due));
+    for (int c = 0; c < 64; c++) begin
+      expected_t item;
+      bit recent;
+      int p;
+      p = c / 16;
+      if (!model.partition_alive[p] || !model.latency_candidate(c, item))
+        continue;
+      if (item.capture <= last_crowded_time + 8 || due < item.capture + LATENCY_BOUND || passed < item.full_ts)
+        continue;
+      recent = 0;
+      for (int q = 0; q < 4; q++)
+        if (q != p && cycle - last_transfer[q] <= 4)
+          recent = 1;
+      if (recent)
+        continue;
+      bench_fail($sformatf("ch %0d ts %0d (capture %0d) not out at E%0d, although every watermark passed it at capture time %0d",
+                           c, item.ts, item.capture, this_edge_index, due));
+      model.latency_reported(c);
+    end
+  endfunction
+
   // One step per falling clock edge: account for the rising edge just
   // passed, check the outputs, then drive the inputs for the next edge
   function automatic void step();
@@ -564,6 +658,23 @@ module tcf_tb;
       if (evt_seen_data[23])
         events_wrapped++;
       model.deliver(evt_seen_data, cycle);
+      last_transfer[evt_seen_data[37:36]] = cycle;
+      idle_slots = 0;
+    end
+
+    // Release latency
+    if (this_edge < 0) begin
+      latency_reset();
+    end else if (capture_armed && this_edge >= capture_offset) begin
+      window_track(current_time);
+      if (model.any_crowded())
+        last_crowded_time = current_time;
+      if (checks_armed && evt_seen_ready && !evt_seen_valid) begin
+        latency_check();
+        idle_slots++;
+        if (idle_slots == 300)
+          model.forget_stale(current_time - 300);
+      end
     end
     if (checks_armed && rst_low_edges == 0 && evt_seen_valid && !evt_seen_ready &&
         (evt_valid !== 1'b1 || evt_data !== evt_seen_data))
@@ -900,14 +1011,20 @@ module tcf_tb;
     rail_good = 1;
   endtask
 
-  task automatic bank_down_by_control();
+  // The bank's partitions stay active until the sequencer reaches OFF
+  function automatic void bank_going_down();
     model.bank_power_down();
+    latency_hold_until = cycle + 200;
+  endfunction
+
+  task automatic bank_down_by_control();
+    bank_going_down();
     axi_write(ADDR_CTRL, 32'h0);
     wait_bank_state(BANK_OFF, 100);
   endtask
 
   task automatic bank_down_by_rail();
-    model.bank_power_down();
+    bank_going_down();
     rail_good = 0;
     wait_bank_state(BANK_OFF, 100);
   endtask
@@ -957,6 +1074,32 @@ module tcf_tb;
       channels[4 * b + c] = 1;
     return channels;
   endfunction
+
+  // A lone edge whose timestamp lies exactly on the watermark of the given
+  // window, so that it leaves at the first edge the release latency allows
+  task automatic latency_probe(int c, int window);
+    int offset;
+    offset = window + int'(model.applied_skew[c]);
+    channel_position[c] = ((-offset) % 8 + 8) % 8;
+    fire(64'd1 << c);
+  endtask
+
+  // A core reset between two clock edges. In test mode rst_n clears the
+  // registers directly, so the pulse needs no edge, and the next edge is E0.
+  task automatic core_reset_pulse();
+    @(stepped);
+    #(clock_low_ns / 4.0);
+    model.core_reset_begin();
+    rst_n = 0;
+    last_rst_fall_cycle = cycle;
+    #(clock_low_ns / 4.0);
+    rst_n = 1;
+    high_edges = 0;
+    first_ready_edge = -1;
+    evt_seen_valid = 0;
+    model.core_reset_end();
+    latency_reset();
+  endtask
 
   // Wait until every owed event is out and the port stays quiet
   task automatic wait_drain(int limit);
@@ -1112,6 +1255,28 @@ module tcf_tb;
     if (flags != 0 || model.lost_total() != 0)
       bench_fail($sformatf("events lost with two channels of one bank within the read port's rate: flags %016h",
                            flags));
+
+    // Release latency: lone events on the watermark of an odd window, whose
+    // low three bits are all set, in every bank of every partition
+    axi_write(ADDR_WINDOW, 32'd9);
+    wait_cycles(60);
+    for (int i = 0; i < 16; i++) begin
+      latency_probe(16 * (i % 4) + 4 * (i / 4) + i % 4, 9);
+      wait_cycles(40);
+    end
+
+    // The same while a fall of the window waits L cycles before it acts
+    fork
+      begin
+        wait_cycles(18);
+        axi_write(ADDR_WINDOW, 32'd1);
+      end
+      for (int i = 0; i < 8; i++) begin
+        latency_probe(16 * (i % 4) + 3 * i % 16, 9);
+        wait_cycles(6);
+      end
+    join
+    wait_cycles(100);
     finish_run();
   endtask
 
@@ -1171,6 +1336,7 @@ module tcf_tb;
     bit wake_seen;
     bit chains_seen;
     int alternations;
+    longint pulse_time;
     logic [3:0] previous_out;
     longint start;
     watchdog_cycles = 14000;
@@ -1186,6 +1352,21 @@ module tcf_tb;
     rail_good = 0;
     power_on(1, 3);
     model.bank_power_up_at(0);
+
+    // A core reset pulse while bank 3 of partition 0 reads its queues in
+    // every cycle: no read in flight may outlive it. A stale event would leave
+    // once the watermark passes its old timestamp. The skews are written only
+    // after the pulse, because it clears them between two edges, and the
+    // channels' assertion that a held channel keeps its skew would see that.
+    write_enables('1);
+    set_mode(64'h0000_0000_0000_F000, MODE_EDGE);
+    wait_cycles(40);
+    pulse_time = current_time;
+    core_reset_pulse();
+    model.bank_power_up_at(0);
+    hold_all();
+    while (current_time < pulse_time + 80)
+      wait_cycles(1);
     axi_write(ADDR_WINDOW, 32'd32);
     write_all_skews(skews);
     write_enables('1);
@@ -1280,7 +1461,7 @@ module tcf_tb;
     end while (state_seen != BANK_WAKE && cycle - start < 60);
     if (state_seen == BANK_WAKE)
       wake_seen = 1;
-    model.bank_power_down();
+    bank_going_down();
     rail_good = 0;
     if (!wake_seen)
       bench_fail("bank state WAKE never seen after rail_good rose");
@@ -1847,6 +2028,36 @@ module tcf_tb;
         wait_drain(2000);
       end
     end
+
+    // A backlog drains while the other channels of its bank take read turns,
+    // so that its head buffer runs dry and the channel is pending for a few
+    // cycles with its next event in the group stage. Fresh events of the next
+    // partition, later than that event but already under the watermark, must
+    // still wait for it.
+    for (int p = 0; p < 4; p++) begin
+      int x;
+      int y;
+      x = 16 * p + 12;
+      y = 16 * ((p + 1) % 4) + 5;
+      ready_mode = READY_LOW;
+      channel_mode[x] = MODE_EDGE;
+      channel_position[x] = 0;
+      channel_rotate[x] = 0;
+      wait_cycles(80);
+      channel_mode[x] = MODE_HOLD;
+      wait_cycles(30);
+      ready_mode = READY_HIGH;
+      set_periodic(y, 3, 0, 0);
+      channel_position[y] = 7;
+      wait_cycles(30);
+      for (int c = x + 1; c < x + 4; c++) begin
+        set_periodic(c, 3, c, 0);
+        channel_position[c] = 4;
+      end
+      wait_cycles(60);
+      hold_all();
+      wait_drain(2000);
+    end
     finish_run();
   endtask
 
@@ -2355,6 +2566,8 @@ module tcf_tb;
     word_count = 0;
     transfers = 0;
     events_wrapped = 0;
+    latency_hold_until = 0;
+    latency_reset();
     measure_start_cycle = 0;
     measure_start_transfers = 0;
     figure_rate = 0;
