@@ -246,8 +246,48 @@ LOOP_DB_final = 6_final
 LOOP_PARASITICS_place = placement
 LOOP_PARASITICS_cts   = placement
 LOOP_PARASITICS_grt   = global_routing
-LOOP_PARASITICS_final = $(RESULTS)/6_final.spef
+# The routed levels are timed with the netlists and parasitics that sign-off
+# extracted from them, one corner a run: the flow's own extraction keeps the
+# via resistance of its placement estimate, a tenth of the technology's, and
+# no corner factor on the capacitance, and read 0.34 ns more setup slack flat.
+LOOP_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff
+LOOP_RC_slow  = slow_1p08V_125C
+LOOP_RC_typ   = typ_1p20V_25C
+LOOP_RC_fast  = fast_1p32V_m40C
+LOOP_PARASITICS_final = $(LOOP_SIGNOFF)/tcf_top/parasitics/$(LOOP_RC_slow).spef
 loop_env = SIGNOFF_MODE=$(1) TOP_SDC=$(SDC_FILE) CLOCK_TREE_BUILT=$(if $(filter place,$(LOOP_STAGE)),0,1)
+# netlists and parasitics of both levels at corner $(1)
+loop_flat_final = TOP_NETLIST=$(LOOP_SIGNOFF)/tcf_top/layout/final.v \
+	TOP_SPEF=$(LOOP_SIGNOFF)/tcf_top/parasitics/$(1).spef \
+	PART_NETLIST=$(LOOP_SIGNOFF)/tcf_part/layout/final.v PART_SPEF=$(LOOP_SIGNOFF)/tcf_part/parasitics/$(1).spef
+loop_flat = $(if $(filter final,$(LOOP_STAGE)),$(call loop_flat_final,$(1)), \
+	TOP_NETLIST=$(LOOP_DIR)/top.v TOP_SPEF=$(LOOP_DIR)/top.spef \
+	PART_NETLIST=$(PART_FINAL)/tcf_part.v PART_SPEF=$(PART_FINAL)/tcf_part.spef)
+
+# One flat run: $(1) mode, $(2) corner, $(3) its parasitics' name, $(4) Liberty files.
+# The port budgets' reference register is found first, among the top's own.
+loop_flat_run = $(call loop_env,$(1)) $(call loop_flat,$(3)) LIB_FILES="$(4)" \
+	  PORT_REFERENCE=$(LOOP_DIR)/reference_$(1)_$(2).tcl \
+	  $(call layout_run,$(PROJECT_ROOT)/scripts/port_reference.tcl,$(LOOP_DIR)/reference_$(1)_$(2).log) && \
+	$(call loop_env,$(1)) $(call loop_flat,$(3)) LIB_FILES="$(4)" \
+	  PORT_REFERENCE=$(LOOP_DIR)/reference_$(1)_$(2).tcl REPORT=$(LOOP_DIR)/flat_$(1)_$(2).rpt \
+	  $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/flat_$(1)_$(2).log)
+
+# sign-off's netlists and parasitics of both levels are there, for the final stage
+define loop_signoff_inputs
+for level in tcf_top tcf_part; do \
+	  test -s $(LOOP_SIGNOFF)/$$level/layout/final.v || { echo "loop: no sign-off netlist of $$level"; exit 1; }; \
+	  for rc in $(LOOP_RC_slow) $(LOOP_RC_typ) $(LOOP_RC_fast); do \
+	    test -s $(LOOP_SIGNOFF)/$$level/parasitics/$$rc.spef || { echo "loop: no sign-off parasitics of $$level at $$rc"; exit 1; }; \
+	  done; \
+	done
+endef
+# the top's netlist and parasitics of an earlier stage
+define loop_export
+STAGE_DB=$(LOOP_DB) LIB_FILES="$(FLAT_SLOW_LIB_FILES)" OUT_NETLIST=$(LOOP_DIR)/top.v OUT_SPEF=$(LOOP_DIR)/top.spef \
+	  PARASITICS=$(LOOP_PARASITICS_$(LOOP_STAGE)) \
+	  $(call layout_run,$(PROJECT_ROOT)/scripts/placed_parasitics.tcl,$(LOOP_DIR)/top_export.log)
+endef
 
 .PHONY: loop
 loop: $(STAMPS)/$(LOOP_STAGE).done
@@ -257,17 +297,12 @@ loop: $(STAMPS)/$(LOOP_STAGE).done
 	    LIB_FILES="$(SLOW_LIB_FILES)" REPORT=$(LOOP_DIR)/views_$$mode.rpt \
 	    $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/views_$$mode.log) || exit 1; \
 	done
-	$(if $(filter final,$(LOOP_STAGE)),cp $(RESULTS)/6_final.v $(LOOP_DIR)/top.v && cp $(RESULTS)/6_final.spef $(LOOP_DIR)/top.spef, \
-	  STAGE_DB=$(LOOP_DB) LIB_FILES="$(FLAT_SLOW_LIB_FILES)" OUT_NETLIST=$(LOOP_DIR)/top.v OUT_SPEF=$(LOOP_DIR)/top.spef \
-	    PARASITICS=$(LOOP_PARASITICS_$(LOOP_STAGE)) \
-	    $(call layout_run,$(PROJECT_ROOT)/scripts/placed_parasitics.tcl,$(LOOP_DIR)/top_export.log))
-	for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
-	  $(call loop_env,$$mode) TOP_NETLIST=$(LOOP_DIR)/top.v TOP_SPEF=$(LOOP_DIR)/top.spef \
-	    PART_NETLIST=$(PART_FINAL)/tcf_part.v PART_SPEF=$(PART_FINAL)/tcf_part.spef \
-	    LIB_FILES="$$(case $$corner in slow) echo '$(FLAT_SLOW_LIB_FILES)';; typ) echo '$(FLAT_TYP_LIB_FILES)';; *) echo '$(FLAT_FAST_LIB_FILES)';; esac)" \
-	    REPORT=$(LOOP_DIR)/flat_$${mode}_$$corner.rpt \
-	    $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/flat_$${mode}_$$corner.log) || exit 1; \
-	done; done
+	$(if $(filter final,$(LOOP_STAGE)),$(loop_signoff_inputs),$(loop_export))
+	for mode in $(SIGNOFF_MODES); do \
+	  $(call loop_flat_run,$${mode},slow,$(LOOP_RC_slow),$(FLAT_SLOW_LIB_FILES)) || exit 1; \
+	  $(call loop_flat_run,$${mode},typ,$(LOOP_RC_typ),$(FLAT_TYP_LIB_FILES)) || exit 1; \
+	  $(call loop_flat_run,$${mode},fast,$(LOOP_RC_fast),$(FLAT_FAST_LIB_FILES)) || exit 1; \
+	done
 	@head -2 $(LOOP_DIR)/*.rpt | grep -v "^$$"
 	python3 $(PROJECT_ROOT)/scripts/flat_verdict.py --modes "$(SIGNOFF_MODES)" --corners "$(FLAT_CORNERS)" $(LOOP_DIR)
 
@@ -276,12 +311,12 @@ loop: $(STAMPS)/$(LOOP_STAGE).done
 .PHONY: loop-planted
 loop-planted: $(STAMPS)/$(LOOP_STAGE).done
 	rm -rf $(LOOP_DIR)/planted && mkdir -p $(LOOP_DIR)/planted
-	test -f $(LOOP_DIR)/top.v && test -f $(LOOP_DIR)/top.spef
+	$(if $(filter final,$(LOOP_STAGE)),,test -f $(LOOP_DIR)/top.v && test -f $(LOOP_DIR)/top.spef)
 	sed 's/^set core_period 8.333$$/set core_period 4.0/' $(SDC_FILE) > $(LOOP_DIR)/planted/cut_period.sdc
 	! cmp -s $(SDC_FILE) $(LOOP_DIR)/planted/cut_period.sdc
+	test -f $(LOOP_DIR)/reference_func_slow.tcl
 	SIGNOFF_MODE=func TOP_SDC=$(LOOP_DIR)/planted/cut_period.sdc CLOCK_TREE_BUILT=1 \
-	  TOP_NETLIST=$(LOOP_DIR)/top.v TOP_SPEF=$(LOOP_DIR)/top.spef \
-	  PART_NETLIST=$(PART_FINAL)/tcf_part.v PART_SPEF=$(PART_FINAL)/tcf_part.spef \
+	  $(call loop_flat,$(LOOP_RC_slow)) PORT_REFERENCE=$(LOOP_DIR)/reference_func_slow.tcl \
 	  LIB_FILES="$(FLAT_SLOW_LIB_FILES)" REPORT=$(LOOP_DIR)/planted/flat_func_slow.rpt \
 	  $(call layout_run,$(PROJECT_ROOT)/scripts/merge_loop.tcl,$(LOOP_DIR)/planted/flat_func_slow.log)
 	if python3 $(PROJECT_ROOT)/scripts/flat_verdict.py --modes func --corners slow $(LOOP_DIR)/planted; \

@@ -42,6 +42,10 @@ if {$mode eq "scan_shift"} {
   set axi_clock cfg_clk
 }
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # Test pins by mode
 
 switch $mode {
@@ -79,9 +83,18 @@ set_load 0.020 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The port budgets count from the clock's mean arrival at the top's own
+# registers, as sign-off measures it at this level. Flat timing of both levels
+# would take the partitions' registers into that mean, so it names the top's
+# register nearest the mean in port_reference (scripts/port_reference.tcl).
 source /opt/signoff/sdc.tcl
-set data_edge [at_mean_arrival $data_clock]
-set axi_edge [at_mean_arrival $axi_clock]
+if {[info exists ::port_reference]} {
+  set data_edge [list -clock $data_clock -reference_pin [get_pins $::port_reference($data_clock)]]
+  set axi_edge [list -clock $axi_clock -reference_pin [get_pins $::port_reference($axi_clock)]]
+} else {
+  set data_edge [at_mean_arrival $data_clock]
+  set axi_edge [at_mean_arrival $axi_clock]
+}
 
 # Samples, south edge
 set_input_delay {*}$data_edge -max 3.3 [get_ports {smp*_data[*] smp*_valid}]

@@ -2,7 +2,8 @@
 #
 #   SIGNOFF_MODE=func TOP_SDC=constraints/tcf_top.sdc LIB_FILES="..." REPORT=out.rpt and either
 #   TOP_DB=placed.odb (the partitions by their Liberty views) or
-#   TOP_NETLIST, TOP_SPEF, PART_NETLIST, PART_SPEF (flat, from placed_parasitics.tcl)
+#   TOP_NETLIST, TOP_SPEF, PART_NETLIST, PART_SPEF (flat), with PORT_REFERENCE from
+#   port_reference.tcl
 #
 # The loop runs from a partition's head registers through the merge to the
 # hd_pop pin of a partition and on to its head registers. Flat, the whole loop
@@ -23,7 +24,9 @@ if {$flat} {
 }
 set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
-read_sdc $::env(TOP_SDC)
+
+# Parasitics come before the constraints, whose port budgets count from the
+# clock's mean arrival at the registers as the parasitics make it
 set parasitics [expr {[info exists ::env(TOP_PARASITICS)] ? $::env(TOP_PARASITICS) : "placement"}]
 if {$flat} {
   read_spef $::env(TOP_SPEF)
@@ -32,9 +35,15 @@ if {$flat} {
   }
 } elseif {$parasitics in {placement global_routing}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -$parasitics
 } else {
   read_spef $parasitics
+}
+if {[info exists ::env(PORT_REFERENCE)]} {
+  source $::env(PORT_REFERENCE)
+}
+read_sdc $::env(TOP_SDC)
+if {!$flat && $parasitics in {placement global_routing}} {
+  estimate_parasitics -$parasitics
 }
 
 set channel [open $::env(REPORT) w]
