@@ -344,6 +344,168 @@ ci:
 signoff:
 	bash $(PROJECT_ROOT)/scripts/signoff.sh
 
+# Handoff
+# The signed-off results of each level in build/handoff/LEVEL: routed layout,
+# abstract and timing views, netlists, parasitics at each corner, constraints by
+# mode, power intent, pin order, the sign-off supply drop and the isolation
+# check, with a manifest of sums. Each level is brought to its final stage
+# first, so a layout is rebuilt only where its stamps ask for it, and the top's
+# views are written from its routed database as the partition's are. Trial runs
+# can go elsewhere with HANDOFF_ROOT, and build both levels in another tree with
+# HANDOFF_BUILD_ROOT.
+HANDOFF_ROOT       ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_BUILD_ROOT ?= $(PROJECT_ROOT)/build
+HANDOFF_DIR  := $(HANDOFF_ROOT)/$(LEVEL)
+HANDOFF_NEW  := $(HANDOFF_DIR).new
+HANDOFF_LOGS := $(HANDOFF_ROOT)/logs/$(LEVEL)
+
+# Every setting that a level exports is cleared for the next level's make, so
+# that none of the partition's settings reaches the top's flow (see signoff.sh).
+HANDOFF_EXPORTS := $(sort $(filter-out PDK_ROOT,$(shell grep -ohE '^export +[A-Za-z_][A-Za-z_0-9]*( +[A-Za-z_][A-Za-z_0-9]*)*' \
+	$(PROJECT_ROOT)/Makefile $(PROJECT_ROOT)/flow/*/config.mk $(TOOLS_DIR)/*.mk | sed 's/^export *//')))
+handoff_make = env $(addprefix -u ,$(HANDOFF_EXPORTS)) $(MAKE) --no-print-directory LEVEL=$(1) \
+	BUILD_DIR=$(HANDOFF_BUILD_ROOT)/$(1) PART_VIEWS=$(HANDOFF_BUILD_ROOT)/tcf_part/views \
+	PART_FINAL=$(HANDOFF_BUILD_ROOT)/tcf_part/final HANDOFF_ROOT=$(HANDOFF_ROOT)
+
+.PHONY: handoff handoff-level handoff-planted pins
+handoff:
+	@for level in tcf_part tcf_top; do \
+	  echo "=== $$level: final stage, then its handoff"; \
+	  $(call handoff_make,$$level) final && $(call handoff_make,$$level) handoff-level || exit 1; \
+	done
+
+# Pin order of the routed level, committed under doc/pins and compared there by
+# sign-off
+PINS_FILE := $(BUILD_DIR)/pins/$(DESIGN_NAME).pins
+pins: $(PINS_FILE)
+
+$(PINS_FILE): $(STAMPS)/final.done $(PROJECT_ROOT)/flow/scripts/handoff_pins.tcl
+	mkdir -p $(@D)
+	HANDOFF_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb HANDOFF_PINS=$@.new \
+	  $(call layout_run,$(PROJECT_ROOT)/flow/scripts/handoff_pins.tcl,$(@D)/pins.log)
+	mv -f $@.new $@
+
+# Sign-off's capacitance at each corner as a factor on the nominal extraction,
+# which it writes into the SPEF header's unit
+HANDOFF_RC_SCALES := slow:1.12 typ:1 fast:0.88
+HANDOFF_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Sign-off reports of the level, and the inputs of its run that must be the
+# ones handed off. The isolation check is the top's alone.
+HANDOFF_SIGNOFF   ?= $(PROJECT_ROOT)/build/signoff/$(LEVEL)
+HANDOFF_SUPPLIES_tcf_part := VDD VSS
+HANDOFF_SUPPLIES_tcf_top  := VDD VDD_UP VSS
+HANDOFF_SIGNED_tcf_top     = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_TYP) $(PART_LIB_FAST) $(ADDITIONAL_GDS)
+HANDOFF_UPF_tcf_top       := $(PROJECT_ROOT)/upf/tcf_top.upf
+HANDOFF_ISOLATION         ?= $(PROJECT_ROOT)/build/checks/iso/final/check.log
+HANDOFF_ISOLATION_tcf_top  = $(HANDOFF_ISOLATION)
+# A reason here hands off sign-off reports of another layout, marked as such
+# in the manifest; trial runs only.
+HANDOFF_ACCEPT_STALE ?=
+
+# Inputs that drive nothing and so stay unconstrained endpoints: the register
+# file takes word-aligned accesses and ignores the byte address's two low bits
+HANDOFF_UNREAD_PORTS_tcf_top := s_axi_awaddr[0] s_axi_awaddr[1] s_axi_araddr[0] s_axi_araddr[1]
+# Warnings that may come while the constraints are read, as message numbers
+# joined by |. STA-3793: the top's case analysis on scan_en reaches the
+# partitions' scan_en pins, and their timing models, written with scan_en
+# free, keep the arcs of both values.
+HANDOFF_KNOWN_WARNINGS := STA-3793
+
+# Constraints of one mode read on the final netlist at every corner, with any
+# other warning failing the read: $(1) SDC, $(2) its name in the report,
+# $(3) report, $(4) SDC to write or empty, $(5) log, $(6) handoff folder
+handoff_sdc_run = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIB_FILES_slow="$(SLOW_LIB_FILES)" \
+	HANDOFF_LIB_FILES_typ="$(TYP_LIB_FILES)" HANDOFF_LIB_FILES_fast="$(FAST_LIB_FILES)" \
+	HANDOFF_NETLIST=$(6)/netlist/$(DESIGN_NAME)_physical.v HANDOFF_NETLIST_NAME=netlist/$(DESIGN_NAME)_physical.v \
+	$(foreach corner,slow typ fast,HANDOFF_SPEF_$(corner)=$(6)/parasitics/$(DESIGN_NAME)_$(corner).spef) \
+	HANDOFF_SDC=$(1) HANDOFF_SDC_NAME="$(2)" HANDOFF_REPORT=$(3) HANDOFF_WRITE_SDC=$(4) \
+	HANDOFF_UNREAD_PORTS="$(HANDOFF_UNREAD_PORTS_$(LEVEL))" HANDOFF_KNOWN_WARNINGS="$(HANDOFF_KNOWN_WARNINGS)" \
+	$(call layout_run,$(PROJECT_ROOT)/flow/scripts/handoff_sdc.tcl,$(5)) && \
+	grep -q "^handoff: constraints end" $(5) && \
+	! sed -n '/^handoff: constraints begin/,/^handoff: constraints end/p' $(5) \
+	  | grep -E '^\[(WARNING|ERROR)|^(Warning|Error)' | grep -vE '^\[WARNING ($(HANDOFF_KNOWN_WARNINGS))\]'
+
+handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE)
+	grep -q "6_final.odb" $(VIEW_DIR)/source.txt \
+	  || { echo "handoff: the views of $(DESIGN_NAME) are not from its routed database"; exit 1; }
+	rm -rf $(HANDOFF_NEW) $(HANDOFF_LOGS)
+	mkdir -p $(addprefix $(HANDOFF_NEW)/,layout views netlist parasitics constraints pins reports/ir reports/constraints) \
+	  $(HANDOFF_LOGS)
+
+# routed layout, views and pin order
+	cp $(addprefix $(FINAL_DIR)/$(DESIGN_NAME).,odb def gds) $(HANDOFF_NEW)/layout/
+	cp $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME)_slow.lib $(VIEW_DIR)/$(DESIGN_NAME)_typ.lib \
+	  $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(HANDOFF_NEW)/views/
+	cp $(PINS_FILE) $(HANDOFF_NEW)/pins/
+
+# netlists
+	HANDOFF_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb HANDOFF_NETLIST=$(HANDOFF_NEW)/netlist/$(DESIGN_NAME).v \
+	  HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_NEW)/netlist/$(DESIGN_NAME)_physical.v \
+	  $(call layout_run,$(PROJECT_ROOT)/flow/scripts/handoff_netlist.tcl,$(HANDOFF_LOGS)/netlist.log)
+	grep "^physical-only" $(HANDOFF_LOGS)/netlist.log
+
+# parasitics at each corner
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
+	  HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$(HANDOFF_LOGS)/nominal.spef \
+	  $(call layout_run,$(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl,$(HANDOFF_LOGS)/spef.log)
+	test "$$(grep -cx '\*C_UNIT 1 PF' $(HANDOFF_LOGS)/nominal.spef)" = 1
+	for pair in $(HANDOFF_RC_SCALES); do \
+	  corner=$${pair%%:*}; scale=$${pair##*:}; spef=$(HANDOFF_NEW)/parasitics/$(DESIGN_NAME)_$$corner.spef; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(HANDOFF_LOGS)/nominal.spef > $$spef || exit 1; \
+	  test "$$(grep -cx "\*C_UNIT $$scale PF" $$spef)" = 1 || { echo "handoff: $$spef not scaled"; exit 1; }; \
+	done
+
+# constraints by mode, each read on the final netlist, written out as read and read again
+	for mode in $(SIGNOFF_MODES); do \
+	  read=$(HANDOFF_NEW)/reports/constraints/$${mode}_read.rpt; again=$(HANDOFF_NEW)/reports/constraints/$${mode}_written.rpt; \
+	  sdc=$(HANDOFF_NEW)/constraints/$(DESIGN_NAME)_$$mode.sdc; \
+	  SIGNOFF_MODE=$$mode $(call handoff_sdc_run,$(SDC_FILE),constraints/$(DESIGN_NAME).sdc (SIGNOFF_MODE=$$mode),$$read,$$sdc,$(HANDOFF_LOGS)/sdc_$$mode.log,$(HANDOFF_NEW)) \
+	    || { echo "handoff: constraints of $$mode not read clean, see $(HANDOFF_LOGS)/sdc_$$mode.log"; exit 1; }; \
+	  $(call handoff_sdc_run,$$sdc,constraints/$(DESIGN_NAME)_$$mode.sdc,$$again,,$(HANDOFF_LOGS)/sdc_$${mode}_written.log,$(HANDOFF_NEW)) \
+	    || { echo "handoff: written constraints of $$mode not read clean, see $(HANDOFF_LOGS)/sdc_$${mode}_written.log"; exit 1; }; \
+	  grep "^worst slack" $$read > $(HANDOFF_LOGS)/slack_$$mode.read; grep "^worst slack" $$again > $(HANDOFF_LOGS)/slack_$$mode.written; \
+	  cmp -s $(HANDOFF_LOGS)/slack_$$mode.read $(HANDOFF_LOGS)/slack_$$mode.written \
+	    || { echo "handoff: the written constraints of $$mode time differently"; exit 1; }; \
+	  cat $$read; \
+	done
+	$(if $(HANDOFF_UPF_$(LEVEL)),cp $(HANDOFF_UPF_$(LEVEL)) $(HANDOFF_NEW)/constraints/)
+
+# sign-off supply drop and isolation reports
+	for net in $(HANDOFF_SUPPLIES_$(LEVEL)); do \
+	  cp $(HANDOFF_SIGNOFF)/ir/$$net.log $(HANDOFF_SIGNOFF)/ir/$$net.voltage.csv $(HANDOFF_SIGNOFF)/ir/$$net.current.csv \
+	    $(HANDOFF_NEW)/reports/ir/ || exit 1; \
+	  grep -q "^Worstcase IR drop" $(HANDOFF_NEW)/reports/ir/$$net.log || { echo "handoff: no drop in $$net.log"; exit 1; }; \
+	done
+	$(if $(HANDOFF_ISOLATION_$(LEVEL)),cp $(HANDOFF_ISOLATION_$(LEVEL)) $(HANDOFF_NEW)/reports/isolation.log)
+	$(if $(HANDOFF_ISOLATION_$(LEVEL)),grep "^PASS isolation" $(HANDOFF_NEW)/reports/isolation.log)
+
+# manifest
+	python3 $(PROJECT_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_NEW) --level $(DESIGN_NAME) --root $(PROJECT_ROOT) \
+	  --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	  $(addprefix --signed ,$(HANDOFF_NEW)/layout/$(DESIGN_NAME).def $(HANDOFF_NEW)/layout/$(DESIGN_NAME).gds $(HANDOFF_SIGNED_$(LEVEL))) \
+	  $(if $(HANDOFF_ISOLATION_$(LEVEL)),--newer $(HANDOFF_ISOLATION_$(LEVEL)) $(FINAL_DIR)/$(DESIGN_NAME).v \
+	    --newer $(HANDOFF_ISOLATION_$(LEVEL)) $(PART_FINAL)/tcf_part.v) \
+	  --accept-stale "$(HANDOFF_ACCEPT_STALE)"
+	rm -rf $(HANDOFF_DIR)
+	mv $(HANDOFF_NEW) $(HANDOFF_DIR)
+	@echo "handoff of $(DESIGN_NAME) in $(HANDOFF_DIR)"
+
+# The constraints check seen to fail: the partition's written func constraints
+# with a port renamed and one output's delays left out
+HANDOFF_PLANTED := $(HANDOFF_ROOT)/planted
+handoff-planted:
+	test -f $(HANDOFF_ROOT)/tcf_part/constraints/tcf_part_func.sdc
+	rm -rf $(HANDOFF_PLANTED) && mkdir -p $(HANDOFF_PLANTED)
+	sed -e '/^set_input_delay /s/\[get_ports {hd_pop}\]/[get_ports {hd_popped}]/' -e '/^set_output_delay .*\[get_ports {ovf_pulse\[0\]}\]$$/d' \
+	  $(HANDOFF_ROOT)/tcf_part/constraints/tcf_part_func.sdc > $(HANDOFF_PLANTED)/tcf_part_func.sdc
+	test "$$(diff $(HANDOFF_ROOT)/tcf_part/constraints/tcf_part_func.sdc $(HANDOFF_PLANTED)/tcf_part_func.sdc | grep -c '^<')" = 4
+	if ( $(call handoff_sdc_run,$(HANDOFF_PLANTED)/tcf_part_func.sdc,planted,$(HANDOFF_PLANTED)/read.rpt,,$(HANDOFF_PLANTED)/read.log,$(HANDOFF_ROOT)/tcf_part) ); \
+	then echo "FAIL handoff-planted: the planted constraints were read clean"; exit 1; fi
+	grep -q "^FAIL matches nothing: get_ports hd_popped" $(HANDOFF_PLANTED)/read.rpt
+	grep -qF "FAIL check_setup: unconstrained endpoint ovf_pulse[0]" $(HANDOFF_PLANTED)/read.rpt
+	@echo "PASS handoff-planted: the renamed port and the unconstrained output failed the read"
+
 clean:
 	rm -rf $(BUILD_DIR)
 

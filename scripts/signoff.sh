@@ -43,8 +43,8 @@ signoff_whole() {
   tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
-step "partition to GDS and its views" make --no-print-directory final views LEVEL=tcf_part
-step "top to GDS" make --no-print-directory final LEVEL=tcf_top
+step "partition to GDS, its views and pin order" make --no-print-directory final views pins LEVEL=tcf_part
+step "top to GDS and its pin order" make --no-print-directory final pins LEVEL=tcf_top
 step "isolation structure of the final netlists" make --no-print-directory -f tests/tests.mk iso-final
 step "isolation check seen to fail on a planted final netlist" make --no-print-directory -f tests/tests.mk iso-final-planted
 step "sign-off of tcf_part" signoff_whole tcf_part

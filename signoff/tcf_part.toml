@@ -59,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# The pin order of the routed partition, written by make pins and committed
+[[rebuilt]]
+committed = "doc/pins/tcf_part.pins"
+built = "build/tcf_part/pins/tcf_part.pins"

@@ -149,3 +149,8 @@ extra_rules = false
 [[rebuilt]]
 committed = "signoff/tcf_top.sources.toml"
 built = "build/tcf_top/power_sources.toml"
+
+# The pin order of the routed top, written by make pins and committed
+[[rebuilt]]
+committed = "doc/pins/tcf_top.pins"
+built = "build/tcf_top/pins/tcf_top.pins"
