@@ -224,8 +224,8 @@ section Floorplan), worked against the requirements alone. No requirement was ea
        the clock to the head pins, 5.65 ns for the top and 1.383 ns from hd_pop to the head
        registers, with the uncertainty once. The loop as a whole is timed flat across
        both levels.
-     - make loop LEVEL=tcf_top LOOP_STAGE=final: +0.650 ns, the top's share 5.55 ns
-       (layout of commit 98d76a7).
+     - make loop LEVEL=tcf_top LOOP_STAGE=final with sign-off's parasitics: +0.409 ns,
+       the top's share at most 5.64 ns (layout of commit 98d76a7).
    * - F5
      - The partition's sample budget assumed about 20 um of wire and 0.5 ns from the top's
        port budget to its pin. The south strip's wires run up to 35 um up and 180 um

@@ -822,11 +822,12 @@ which leaves the top 5.65 ns from pin to pin. Each of the partition's two checks
 the uncertainty, so its SDC puts the head outputs' external delay at
 8.333 - 1.05 - 0.25 = 7.033 ns and hd_pop's arrival at 1.05 + 5.65 = 6.7 ns.
 
-Timed flat across both levels' final netlists and parasitics (make loop, layout of commit
-98d76a7), the loop keeps 0.650 ns at the slow corner, into u_part2. The top's share from
-pin to pin on that path is 5.55 ns: 0.49 ns of wire out, 4.50 ns of compare, 0.29 ns of
-pick and 0.27 ns of wire back. From u_part0, the farthest partition, it is 5.17 ns with
-1.37 ns of wire out and 0.41 ns back.
+Timed flat across both levels' final netlists with sign-off's parasitics (make loop,
+layout of commit 98d76a7), the loop keeps 0.409 ns at the slow corner, from u_part0's
+head into u_part3. The top's share from pin to pin is largest into u_part2, 5.64 ns
+(0.54 ns of wire out, 4.52 ns of compare, 0.30 ns of pick and 0.28 ns of wire back),
+within its 5.65 ns, and 5.32 ns on the worst path (1.83 ns of wire out, 1.61 ns of
+compare, 1.21 ns of pick and 0.67 ns back).
 
 Port budgets
 ------------

@@ -7,10 +7,8 @@ says sign-off. Placement rows use ideal clocks. Cells count the placed or routed
 instances without fill; utilization is standard-cell area over the core less the
 banks (partition) or over the fenced regions (top). The records beside this file
 give the paths, causes and fixes. signoff.csv holds the sign-off figures of the
-partition as the sign-off command wrote them with ``--record`` (logic, timing,
-layout and LVS groups on the layout of commit 03e1377), since rewritten by
-the partition's whole run (SIGNOFF PASS) and the top's whole run with
-``--record``.
+partition and the top as the sign-off command wrote them with ``--record``, last in
+the whole runs (SIGNOFF PASS) of both levels on the layout of commit 98d76a7.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +154,63 @@ the partition's whole run (SIGNOFF PASS) and the top's whole run with
      - 0 router
      - 57.5% of the fences
      - tcf_top_final
+   * - tcf_part
+     - dd1b950
+     - GDS on the derived outline, 1,689.12 by 933.66 um
+     - +0.089 ns
+     - 0
+     - +0.072 ns
+     - none short
+     - 0 router
+     - 51.5% placed
+     - tcf_top_outline
+   * - tcf_top
+     - dd1b950
+     - GDS on the derived outline, 6,842.88 by 1,140.48 um
+     - -0.014 ns (register write bus)
+     - -0.014 ns
+     - +0.125 ns
+     - none short
+     - 0 router
+     - 54.5% of the fences
+     - tcf_top_outline
+   * - tcf_top
+     - (trial)
+     - GDS, Metal5 capacitance of 0.172 fF/um in repair
+     - flow +0.494 ns, sign-off -0.629 ns
+     - sign-off 25 ends
+     - +0.077 ns
+     - none short
+     - 0 router
+     - 55.0% of the fences
+     - tcf_top_outline
+   * - tcf_part
+     - 98d76a7
+     - whole sign-off run, SIGNOFF PASS (derived outline)
+     - sign-off +0.107 ns (flow +0.036)
+     - 0
+     - sign-off +0.045 ns
+     - none short
+     - 0 router, 0 deck (extra rules)
+     - 18,913 synthesized, 51.5% placed
+     - tcf_top_outline
+   * - tcf_top
+     - 98d76a7
+     - whole sign-off run, SIGNOFF PASS (derived outline, north edge taps)
+     - sign-off +0.489 ns (flow +0.571, flat +0.205)
+     - 0
+     - sign-off +0.143 ns (flow +0.101, flat +0.017)
+     - none short
+     - 0 router, 0 deck
+     - 7,703 synthesized, 54.9% of the fences
+     - tcf_top_outline
+   * - tcf_top
+     - (trials)
+     - GDS with 0.2 ns of hold margin at the AXI outputs, capacitance margin 25% / 30%
+     - sign-off -0.921 ns / +0.207 ns (flat -0.110 ns)
+     - sign-off 4 ends / 0
+     - sign-off +0.140 ns (30%)
+     - none short
+     - 0 router
+     - not counted
+     - tcf_top_outline

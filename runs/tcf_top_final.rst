@@ -4,7 +4,8 @@ Top to GDS and its sign-off
 The top was taken from its sources to GDS with ``make final LEVEL=tcf_top`` on
 the partition's views and GDS of commit 03e1377, in steps that each answered
 what the run before had shown. This record replaces the routing attempts of
-runs/tcf_top_route.rst, which ended at global routing.
+runs/tcf_top_route.rst, which ended at global routing. Its outline was later derived
+again, with the taps of all three rails at the north edge (runs/tcf_top_outline.rst).
 
 Steps
 -----
