@@ -10,6 +10,12 @@ and signed off. The layouts are those of commit 98d76a7; the later commits up to
 f8ca7fe change checks, constraints' comments and documents, and rebuild the same DEF
 files.
 
+The routed partition and top of commit 98d76a7, as make final draws them:
+
+.. image:: tcf_part_final.png
+
+.. image:: tcf_top_final.png
+
 Before and after
 ----------------
 
