@@ -147,6 +147,66 @@ The drop analysis fed each rail at its five stubs, 3 um inside the north edge
 built copy). Both runs were made with the bench before the release latency check; its
 mutation figures are those of make signoff.
 
+Supply drop
+-----------
+
+Static drop at the peak workload over the queue-fill window (sign-off's power
+analysis, 35.8 mW a partition and 154.1 mW in all), and at 1.25 times it, which is
+linear in the current. The limit is 2% of each rail at 1.25 times the peak, shared as
+0.6% for the partition and 1.0% for the top at the peak (specification, section IR
+drop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - level, rail
+     - at peak
+     - at 1.25 times
+     - share at peak
+     - worst place
+   * - tcf_part VDD
+     - 0.019%
+     - 0.023%
+     - 0.6%
+     - clkbuf_leaf_64_clk (684, 658 um)
+   * - tcf_part VSS
+     - 0.021%
+     - 0.026%
+     - 0.6%
+     - clkbuf_leaf_67_clk (631, 283 um)
+   * - tcf_top VDD
+     - 0.730%
+     - 0.912%
+     - 1.0%
+     - u_part0's node (858, 501 um)
+   * - tcf_top VSS
+     - 0.609%
+     - 0.761%
+     - 1.0%
+     - u_part0's node (858, 501 um)
+   * - tcf_top VDD_UP
+     - 0.406%
+     - 0.507%
+     - 1.0%
+     - u_part2's node (4,276, 501 um)
+   * - partitions' pins (partition-ir)
+     - 0.0038%
+     - 0.0048%
+     -
+     - u_part0 VDD
+
+In all, VDD drops 0.753% at the peak (0.94% at 1.25 times) against the 2%. The maps
+below are drawn by scripts/drop_map.py (make -f tests/tests.mk drop-map) from sign-off's
+voltage reports of this run, each cell and each partition's node at its own place, blue
+at no drop and red at the worst (8.76 mV on VDD, 7.31 mV on VSS): the partitions appear
+as single points, and the south strip, fed from the north edge through the channels,
+lies nearest the worst.
+
+.. image:: tcf_top_drop_VDD.png
+
+.. image:: tcf_top_drop_VSS.png
+
 Antennas across the partitions' edges
 -------------------------------------
 

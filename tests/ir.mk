@@ -76,3 +76,13 @@ partition-ir-planted: $(IR_TOP_DEF)
 	  then echo "PASS planted nostripes: the check refused to run"; \
 	  else echo "FAIL partition-ir-planted: nostripes ended with exit $$status"; exit 1; fi
 	@echo "PASS partition-ir-planted"
+
+# Maps of the top's static drop on VDD and VSS from its sign-off run (runs/)
+DROP_MAP_SIGNOFF ?= $(IR_ROOT)/build/signoff/tcf_top
+DROP_MAP_DEF     ?= $(IR_ROOT)/build/tcf_top/final/tcf_top.def
+.PHONY: drop-map
+drop-map:
+	@python3 $(IR_ROOT)/scripts/drop_map.py --voltages $(DROP_MAP_SIGNOFF)/ir/VDD.voltage.csv --rail 1.2 \
+	  --def $(DROP_MAP_DEF) --pixel 6 --output $(IR_ROOT)/runs/tcf_top_drop_VDD.png
+	@python3 $(IR_ROOT)/scripts/drop_map.py --voltages $(DROP_MAP_SIGNOFF)/ir/VSS.voltage.csv --rail 0 \
+	  --def $(DROP_MAP_DEF) --pixel 6 --output $(IR_ROOT)/runs/tcf_top_drop_VSS.png
