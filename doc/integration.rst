@@ -56,6 +56,11 @@ side.
      - north edge, TopMetal2
      - five taps per rail, 10 um wide
 
+The pin order of each level, every pin with its side, layer, position and width in
+order along each edge, is in doc/pins/tcf_top.pins and doc/pins/tcf_part.pins (generated
+from the routed layouts by make pins, and held to them by sign-off). Signal pins of the
+top are on Metal4, 0.26 um wide, on the north and south edges only.
+
 The sample pins of partition P lie in the gap between its two south banks. Each
 deserializer feeds the block directly below the partition that serves it. Sample bit
 smpP_data[8c+i] is sample i of channel 16P + c, and sample 0 is the earliest.
@@ -96,6 +101,12 @@ edge of the divided clock. The master changes its AXI outputs and samples the sl
 outputs only at core edges that follow a cycle with cfg_phase high, and holds them across
 both core cycles in between. A master on a separate gated copy of clk, enabled by
 cfg_phase, works the same way.
+
+The block's clock insertion delay, from the clk pin to the mean arrival at the top's own
+registers, is 3.07 ns at the slow corner, 1.95 ns at the typical and 1.35 ns at the fast
+(sign-off of the layout of commit 98d76a7). The partitions' registers are clocked with
+them: each partition's clock pin is driven its view's insertion delay ahead. The port
+budgets above count from that mean arrival.
 
 cfg_phase keeps toggling through a lone core or configuration reset. It stays low while
 both resets are low and resumes a few cycles after the first of them is released.
@@ -151,7 +162,16 @@ values.
 
 The power intent is in upf/tcf_top.upf. It declares the supply ports VDD, VDD_UP and VSS,
 the two domains, the power states (all on, and upper bank off), and the isolation of the
-bank's inputs and outputs, clamped to 0 by gates on VDD.
+bank's inputs and outputs, clamped to 0 by gates on VDD. The clamps stand at the bank's
+pins with no cell between a bank output and its clamp (make -f tests/tests.mk iso-final,
+on the final netlists), and a four-state run of the final netlists with the bank forced
+unknown from the isolation edge keeps the 32-channel stream matching the reference model
+through both kinds of power-down, then restores 64-channel capture (iso-netlist-top).
+
+The static drop at the peak workload is 0.73% on VDD, 0.61% on VSS and 0.41% on VDD_UP at
+the top, with 0.02% inside each partition, fed at the five taps of each rail (0.91%,
+0.76% and 0.51% at 1.25 times the peak; runs/tcf_top_outline.rst). The chip's grid adds
+its own drop up to the taps, within the 2% less these.
 
 Scan
 ====
@@ -189,6 +209,32 @@ during shift, releases the isolation and runs the bank clock.
 scan_en and test_mode are placed at the west end. In functional use both are tied low.
 The partition's chains hold 1,205, 1,204, 1,204 and 1,204 flops (commit ab4b95e) and the
 top's own chains 284, 283, 283 and 284 (commit 190177e).
+
+What the chip must add
+======================
+
+* Metal fill on every layer, and the kit's density rules, which neither level's DRC
+  checked. Neither level holds fill shapes beyond its standard-cell fill.
+* The antenna check at the chip's level. Within the block the kit's antenna rules pass,
+  and a stricter copy of its deck, which counts no diode that only a higher metal joins,
+  found no net above the ratio of 200 on the top's GDS (worst 199.94). A chip wire that
+  joins one of the block's pins adds its own area to that pin's ratio.
+* The kit's extra DRC rules over the top: the partition passed them, the top's run left
+  them out, as a release does over 10,000 cells.
+* The supply grid up to the taps, and a glitch-free rail_good that falls at least four
+  core cycles before VDD_UP leaves its range.
+
+Not checked
+===========
+
+* Metal density, at both levels (above).
+* Leakage and behaviour of the upper bank's cells with VDD_UP off: the four-state run
+  models the bank as unknown, and the checks take every supply as on.
+* Timing of the partitions inside the top's sign-off is by their views, written from the
+  flow's extraction; flat timing of both levels with sign-off's parasitics is the
+  project's own check (make loop).
+* Dynamic drop and electromigration: the drop analysis is static, and current density is
+  reported by sign-off but not judged.
 
 Hand-off views
 ==============
