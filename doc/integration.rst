@@ -239,8 +239,9 @@ Not checked
 Hand-off views
 ==============
 
-The views are built by make from a clean checkout into build/, and none of them is kept in
-the repository.
+make handoff builds the views from the signed-off layouts into build/handoff/tcf_part
+and build/handoff/tcf_top, and none of them is kept in the repository except the pin
+orders.
 
 .. list-table::
    :header-rows: 1
@@ -248,23 +249,29 @@ the repository.
 
    * - view
      - contents
-   * - GDS
-     - tcf_part, and tcf_top merged with the partitions and the SRAM macros
+   * - layout
+     - routed database (ODB) and DEF of each level; GDS of tcf_part, and of tcf_top merged
+       with the partitions and the SRAM macros
    * - LEF
      - abstracts of tcf_part and tcf_top
    * - Liberty
-     - timing views of tcf_part and tcf_top at the slow and fast corners
+     - timing views of tcf_part and of the whole tcf_top at the slow, typical and fast
+       corners, each written in a session of its own
    * - netlist
-     - routed Verilog netlists of both levels
+     - routed Verilog netlists of both levels, with and without physical-only cells
    * - SPEF
-     - extracted parasitics of both levels
+     - parasitics of both levels at each timing corner, from one extraction with the
+       technology's via resistance and the corners' capacitance factors (1.12, 1, 0.88)
    * - SDC
-     - constraints of both levels in each mode (func, bank_off, scan_shift)
+     - constraints of each level in each mode (func, bank_off and scan_shift at the top;
+       func and scan_shift in the partition), each read on the final netlist with no
+       unmatched object and no unconstrained endpoint, and written out as read
    * - UPF
      - power intent of tcf_top
    * - pin orders
-     - pin order of both levels
-   * - databases
-     - routed databases of both levels
+     - pin order of both levels (also doc/pins)
    * - results
-     - IR drop and isolation results of sign-off
+     - sign-off's static drop reports of each rail, and the isolation check of the final
+       netlists
+   * - manifest
+     - the SHA-256 of every file and the commit that built it
