@@ -56,13 +56,13 @@ set_input_delay {*}$outside -min 0.1 [get_ports {smp_data[*] smp_valid}]
 
 # Head
 # hd_pop closes a loop through the top's merge within one cycle: the head port
-# registers, 1.7 mm to the merge, the pick, 1.7 mm back and the head stage.
+# registers, 1.8 mm to the merge, the pick, 1.8 mm back and the head stage.
 # Of the 8.333 ns period less the 0.25 ns uncertainty the partition takes 1.05 ns
 # from the mean clock arrival to its head pins and 1.383 ns from hd_pop to its
-# head registers, and the top 5.65 ns from pin to pin (two repeated 1.8 mm
-# wires, the four-way compare and the pick, 5.55 ns on the routed top). Each of
-# the two checks here applies the uncertainty, so the head outputs are due
-# 8.333 - 1.05 - 0.25 = 7.033 ns before the next edge, and hd_pop arrives at
+# head registers, and the top 5.65 ns from pin to pin (two repeated wires, the
+# four-way compare and the pick, at most 5.64 ns on the routed top timed flat).
+# Each of the two checks here applies the uncertainty, so the head outputs are
+# due 8.333 - 1.05 - 0.25 = 7.033 ns before the next edge, and hd_pop arrives at
 # 1.05 + 5.65 = 6.7 ns.
 set_output_delay {*}$outside -max 7.033 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
 set_output_delay {*}$outside -min 0.0 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
