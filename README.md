@@ -39,7 +39,7 @@ partition passed them in its own run. Metal density was checked at neither level
 | partition outline | goal 1,600,000 um2 | 1,689.12 by 933.66 um, 1,577,064 um2 | sign-off goals, 98d76a7 |
 | partition size | 17,000 cells (estimate) | 18,913 synthesized at STAGE_DEPTH 2 | runs/sizing.rst |
 | top size | 13,000 cells of its own (estimate) | 7,703 synthesized; 79,963 cells over both levels | sign-off size check, 98d76a7 |
-| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | partition 0.019% VDD, 0.021% VSS below its pins; top 0.73% VDD, 0.61% VSS, 0.41% VDD_UP fed at its north edge taps (sign-off, partitions at 35.8 mW each, 154 mW in all); along the partitions' pins 0.0038% (own check) | runs/tcf_top_outline.rst, 98d76a7 |
+| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.019% VDD, 0.021% VSS below its pins; top 0.73% VDD, 0.61% VSS, 0.41% VDD_UP fed at its north edge taps (sign-off, partitions at 35.8 mW each, 154 mW in all); along the partitions' pins 0.0038% (own check); VDD 0.75% in all, 0.94% at 1.25 times the peak | runs/tcf_top_outline.rst, 98d76a7 |
 | supply taps | five a rail on TopMetal2 along the north edge, VDD_UP over the east half | five 10 um stubs a rail reaching the north edge, on 12 um straps; VDD_UP's from x = 3,762 um east | doc/integration.rst, 98d76a7 |
 | bank off, no unknown past the clamps | none | isolation structure of the final netlists passes (786 clamps, no cell between a bank output and its clamp); the four-state run of both levels' final netlists with the upper bank forced unknown passes (2,426 lower-bank events checked while off, 3,649 in all, then power-up to 64 channels) | tests/isonet, iso-final, 98d76a7 |
 | mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | bench of commit 86046b5 |
