@@ -207,8 +207,9 @@ during shift, releases the isolation and runs the bank clock.
      - south, east end
 
 scan_en and test_mode are placed at the west end. In functional use both are tied low.
-The partition's chains hold 1,205, 1,204, 1,204 and 1,204 flops (commit ab4b95e) and the
-top's own chains 284, 283, 283 and 284 (commit 190177e).
+The partition's chains hold 1,205, 1,204, 1,204 and 1,204 flops and the top's own chains
+284, 283, 283 and 284 (final netlists of commit 98d76a7, shifted through by make signoff
+at f6d48c2).
 
 What the chip must add
 ======================
@@ -261,7 +262,10 @@ orders.
      - routed Verilog netlists of both levels, with and without physical-only cells
    * - SPEF
      - parasitics of both levels at each timing corner, from one extraction with the
-       technology's via resistance and the corners' capacitance factors (1.12, 1, 0.88)
+       technology's via resistance and the corners' capacitance factors (1.12, 1, 0.88).
+       They read less slack than sign-off's own extraction: in the partition, +0.009 ns
+       of setup at the slow corner against +0.107, and +0.019 ns of hold at the fast
+       corner against +0.045 (runs/release.rst); both stay met
    * - SDC
      - constraints of each level in each mode (func, bank_off and scan_shift at the top;
        func and scan_shift in the partition), each read on the final netlist with no

@@ -623,8 +623,8 @@ from u_partP, through the isolation of the upper bank, and bits 19 to 16 are the
 chains, also tied low in RTL and stitched in layout. Each chain must end at a flop whose
 reset value is 0, because the clamp of scan_out must equal its reset value. The stitching
 balances the chains of a level to within one flop. Chain lengths follow from the flop
-counts: 1,205, 1,204, 1,204 and 1,204 flops in the partition (commit ab4b95e) and 284,
-283, 283 and 284 in the top's own chains (commit 190177e).
+counts: 1,205, 1,204, 1,204 and 1,204 flops in the partition and 284, 283, 283 and 284
+in the top's own chains (final netlists of commit 98d76a7, as make signoff shifts them).
 
 Shift runs at 25 MHz with all rails on, scan_en and test_mode high and both resets held
 high.

@@ -12,6 +12,21 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
+**Release 1.0** is commit f6d48c2. On a clean checkout of it, with an empty build
+folder, `make signoff` rebuilt both levels from their sources and passed all 18 of its
+steps in 59 minutes; `signoff run signoff/tcf_part.toml --release` and
+`signoff run signoff/tcf_top.toml --release` both ended SIGNOFF PASS on what it built;
+and `make handoff` wrote every hand-off view (runs/release.rst). Its layouts are those
+of commit 98d76a7, which the later commits rebuild unchanged, and the table below gives
+their figures, which these runs gave again. The commits after f6d48c2 add only these
+records to the README, doc/ and runs/.
+
+Nothing of the requirements is open: `signoff/pending` is empty. What the checks leave
+out and the weaknesses found are listed under "Open items and known weaknesses" below.
+The hand-off views are built by `make handoff` into build/handoff (see the integration
+notes, section Hand-off views); the tools that the flow runs, their versions and which
+step each runs are in `tools/README.rst`.
+
 The specification, interface, design review and integration notes are in `doc/`;
 the runs and their records are in `runs/`. The RTL is frozen at commit 0c4cb52
 (specification, section RTL freeze).
@@ -19,10 +34,11 @@ the runs and their records are in `runs/`. The RTL is frozen at commit 0c4cb52
 **Sign-off.** Both levels are signed off on the derived outline by the sign-off
 command's whole runs, each of which says SIGNOFF PASS: the partition and the top,
 with the partition's GDS in its four places, on the layout of commit 98d76a7
-(runs/tcf_top_outline.rst). Their figures are in runs/signoff.csv, both dies are
-within the specification's outline goals, and `signoff/pending` is empty. The top's
-DRC leaves out the kit's extra rules, as a release does over 10,000 cells; the
-partition passed them in its own run. Metal density was checked at neither level.
+(runs/tcf_top_outline.rst), recorded in runs/signoff.csv, and again at f6d48c2 in
+make signoff and in the release runs (runs/release.rst). Both dies are within the
+specification's outline goals. The top's DRC leaves out the kit's extra rules, as a
+release does over 10,000 cells; the partition passed them in its own run. Metal density
+was checked at neither level.
 
 ## Targets and results
 
