@@ -399,6 +399,9 @@ HANDOFF_SIGNED_tcf_top     = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_TYP) $(PART
 HANDOFF_UPF_tcf_top       := $(PROJECT_ROOT)/upf/tcf_top.upf
 HANDOFF_ISOLATION         ?= $(PROJECT_ROOT)/build/checks/iso/final/check.log
 HANDOFF_ISOLATION_tcf_top  = $(HANDOFF_ISOLATION)
+# and the four-state run of the final netlists with the upper bank forced unknown
+HANDOFF_BANK_OFF          ?= $(PROJECT_ROOT)/build/checks/isonet/top/sim.log
+HANDOFF_BANK_OFF_tcf_top   = $(HANDOFF_BANK_OFF)
 # A reason here hands off sign-off reports of another layout, marked as such
 # in the manifest; trial runs only.
 HANDOFF_ACCEPT_STALE ?=
@@ -479,6 +482,8 @@ handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE)
 	done
 	$(if $(HANDOFF_ISOLATION_$(LEVEL)),cp $(HANDOFF_ISOLATION_$(LEVEL)) $(HANDOFF_NEW)/reports/isolation.log)
 	$(if $(HANDOFF_ISOLATION_$(LEVEL)),grep "^PASS isolation" $(HANDOFF_NEW)/reports/isolation.log)
+	$(if $(HANDOFF_BANK_OFF_$(LEVEL)),cp $(HANDOFF_BANK_OFF_$(LEVEL)) $(HANDOFF_NEW)/reports/bank_off_simulation.log)
+	$(if $(HANDOFF_BANK_OFF_$(LEVEL)),grep "^ISONET PASS" $(HANDOFF_NEW)/reports/bank_off_simulation.log)
 
 # manifest
 	python3 $(PROJECT_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_NEW) --level $(DESIGN_NAME) --root $(PROJECT_ROOT) \
@@ -486,6 +491,8 @@ handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE)
 	  $(addprefix --signed ,$(HANDOFF_NEW)/layout/$(DESIGN_NAME).def $(HANDOFF_NEW)/layout/$(DESIGN_NAME).gds $(HANDOFF_SIGNED_$(LEVEL))) \
 	  $(if $(HANDOFF_ISOLATION_$(LEVEL)),--newer $(HANDOFF_ISOLATION_$(LEVEL)) $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    --newer $(HANDOFF_ISOLATION_$(LEVEL)) $(PART_FINAL)/tcf_part.v) \
+	  $(if $(HANDOFF_BANK_OFF_$(LEVEL)),--newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(FINAL_DIR)/$(DESIGN_NAME).v \
+	    --newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(PART_FINAL)/tcf_part.v) \
 	  --accept-stale "$(HANDOFF_ACCEPT_STALE)"
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)

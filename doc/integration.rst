@@ -275,7 +275,8 @@ orders.
    * - pin orders
      - pin order of both levels (also doc/pins)
    * - results
-     - sign-off's static drop reports of each rail, and the isolation check of the final
-       netlists
+     - sign-off's static drop reports of each rail, the isolation check of the final
+       netlists, and the log of the four-state run of the final netlists with the upper
+       bank forced unknown
    * - manifest
      - the SHA-256 of every file and the commit that built it

@@ -76,7 +76,7 @@ and failed.
 | `make final check LEVEL=tcf_top` | the routed top (build/tcf_top/final) on the partition's views and GDS, and its floorplan rules |
 | `make loop LEVEL=tcf_top LOOP_STAGE=final` | both levels timed flat with sign-off's netlists and parasitics in every mode at every corner, with the verdict |
 | `make signoff` | both levels from their sources to GDS, the sign-off command on each and all own checks |
-| `make handoff` | the hand-off views of both levels in build/handoff (layouts, GDS, LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders, drop and isolation reports, manifest) |
+| `make handoff` | the hand-off views of both levels in build/handoff (layouts, GDS, LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders, drop and isolation reports, the bank-off netlist run's log, manifest) |
 | `make -f tests/tests.mk xprop iso-check iso-final` | four-state reset runs and the isolation structure of the RTL's and of the final netlists |
 | `make -f tests/tests.mk scan-flush LEVEL=tcf_top` | scan shift through every chain of both levels' final netlists |
 | `make -f tests/tests.mk iso-netlist-top partition-ir` | the four-state run of the final netlists with the upper bank forced unknown, and the supply drop along the partitions' pins |
