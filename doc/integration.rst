@@ -209,7 +209,7 @@ during shift, releases the isolation and runs the bank clock.
 scan_en and test_mode are placed at the west end. In functional use both are tied low.
 The partition's chains hold 1,205, 1,204, 1,204 and 1,204 flops and the top's own chains
 284, 283, 283 and 284 (final netlists of commit 98d76a7, shifted through by make signoff
-at f6d48c2).
+at 066271e).
 
 What the chip must add
 ======================

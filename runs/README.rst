@@ -215,8 +215,9 @@ the whole runs (SIGNOFF PASS) of both levels on the layout of commit 98d76a7.
      - not counted
      - tcf_top_outline
    * - both
-     - f6d48c2
-     - make signoff from a clean checkout, then --release at both levels (release 1.0)
+     - f6d48c2, 066271e
+     - make signoff from a clean checkout, then --release at both levels (release 1.0 at
+       066271e)
      - sign-off +0.107 ns (partition), +0.489 ns (top), flat +0.205
      - 0
      - sign-off +0.045 ns (partition), +0.143 ns (top), flat +0.017

@@ -12,14 +12,14 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
-**Release 1.0** is commit f6d48c2. On a clean checkout of it, with an empty build
+**Release 1.0** is commit 066271e. On a clean checkout of it, with an empty build
 folder, `make signoff` rebuilt both levels from their sources and passed all 18 of its
-steps in 59 minutes; `signoff run signoff/tcf_part.toml --release` and
+steps in 57 minutes; `signoff run signoff/tcf_part.toml --release` and
 `signoff run signoff/tcf_top.toml --release` both ended SIGNOFF PASS on what it built;
 and `make handoff` wrote every hand-off view (runs/release.rst). Its layouts are those
-of commit 98d76a7, which the later commits rebuild unchanged, and the table below gives
-their figures, which these runs gave again. The commits after f6d48c2 add only these
-records to the README, doc/ and runs/.
+of commit 98d76a7, which the later commits rebuild to the same DEF files, and the table
+below gives their figures, which these runs gave again. The commits after 066271e add
+only these records to the README, doc/ and runs/.
 
 Nothing of the requirements is open: `signoff/pending` is empty. What the checks leave
 out and the weaknesses found are listed under "Open items and known weaknesses" below.
@@ -34,7 +34,7 @@ the runs and their records are in `runs/`. The RTL is frozen at commit 0c4cb52
 **Sign-off.** Both levels are signed off on the derived outline by the sign-off
 command's whole runs, each of which says SIGNOFF PASS: the partition and the top,
 with the partition's GDS in its four places, on the layout of commit 98d76a7
-(runs/tcf_top_outline.rst), recorded in runs/signoff.csv, and again at f6d48c2 in
+(runs/tcf_top_outline.rst), recorded in runs/signoff.csv, and again at 066271e in
 make signoff and in the release runs (runs/release.rst). Both dies are within the
 specification's outline goals. The top's DRC leaves out the kit's extra rules, as a
 release does over 10,000 cells; the partition passed them in its own run. Metal density
@@ -109,6 +109,10 @@ sign-off holds to the ones just built.
 - The top's sign-off times the partitions by their views, which are written from the
   flow's extraction with a tenth of the technology's via resistance; flat timing uses
   sign-off's parasitics and is the check of the paths between the levels.
+- The handed-off SPEF comes from the flow's extraction with the technology's via
+  resistance and each corner's capacitance factor, and reads less slack than sign-off's
+  own extraction (partition setup +0.009 ns against +0.107 at the slow corner, hold
+  +0.019 ns against +0.045 at the fast one; runs/release.rst); both stay met.
 - The top's sign-off drop analysis draws each partition's current at one node; the
   drop along the partitions' own TopMetal1 pins is the project's `partition-ir` check.
 - The release latency check applies in sparse traffic only, where the bench can tell
