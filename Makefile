@@ -43,7 +43,7 @@ SETTINGS_synth     = $(TOOL_VERSIONS) $(DESIGN_NAME) $(SYNTH_DONT_USE)
 INPUTS_synth       = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_LIB_FILES) $(TECH_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
                      $(wildcard $(TOOLS_DIR)/$(DESIGN_NAME)_synth.tcl)
 SETTINGS_floorplan = $(TOOL_VERSIONS) $(CELL_UTILIZATION) $(REPAIR_ALLOWANCE)
-INPUTS_floorplan   = $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_DIR)/config.mk $(PROJECT_ROOT)/flow/outline.mk $(TOOLS_DIR)/tools.mk $(ADDITIONAL_LEFS) \
+INPUTS_floorplan   = $(SYNTH_NETLIST) $(SDC_FILE) $(LAYER_PARASITICS_FILE) $(FLOW_DIR)/config.mk $(PROJECT_ROOT)/flow/outline.mk $(TOOLS_DIR)/tools.mk $(ADDITIONAL_LEFS) \
                      $(FOOTPRINT_TCL) $(MACRO_PLACEMENT_TCL) $(POST_FLOORPLAN_TCL) $(PDN_TCL) $(MAKE_TRACKS) \
                      $(DIE_SIZE_TCL) $(PROJECT_ROOT)/flow/scripts/scan_twins.tcl $(wildcard $(FLOW_DIR)/*.tcl) \
                      $(LEVEL_INPUTS_floorplan)
@@ -108,9 +108,9 @@ picture: $(STAMPS)/place.done
 
 # Timing of a stage at one corner, in a session of its own: $(1) stage, $(2) database,
 # $(3) parasitics (placement, global_routing or a SPEF file), $(4) corner, $(5) its Liberty files
-timing_run = STAGE=$(1) STAGE_DB=$(2) STAGE_PARASITICS=$(3) STAGE_CORNER=$(4) STAGE_LIB_FILES="$(5)" \
+timing_run = $(if $(6),SIGNOFF_MODE=$(6)) STAGE=$(1) STAGE_DB=$(2) STAGE_PARASITICS=$(3) STAGE_CORNER=$(4) STAGE_LIB_FILES="$(5)" \
 	STAGE_SDC=$(SDC_FILE) REPORT_DIR=$(REPORT_DIR) \
-	$(call layout_run,$(PROJECT_ROOT)/flow/scripts/stage_timing.tcl,$(REPORT_DIR)/$(1)_$(4).log)
+	$(call layout_run,$(PROJECT_ROOT)/flow/scripts/stage_timing.tcl,$(REPORT_DIR)/$(1)_$(if $(6),$(6)_)$(4).log)
 stage_timing = mkdir -p $(REPORT_DIR) && \
 	$(call timing_run,$(1),$(2),$(3),slow,$(SLOW_LIB_FILES)) && \
 	$(call timing_run,$(1),$(2),$(3),fast,$(FAST_LIB_FILES)) && \
@@ -156,7 +156,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 	touch $@
 
 # Extraction and final reports, GDS, and the routed results for sign-off
+# The flow's extraction takes the technology's via resistance (set_rc.tcl) and
+# the kit's nominal rules, as sign-off's does. Each corner's SPEF scales its
+# capacitance by sign-off's factor in the header's unit. The final stage is
+# timed with them in the flow's constraints and in each sign-off mode.
 FINAL_DIR := $(BUILD_DIR)/final
+RC_FACTORS := slow:1.12 typ:1 fast:0.88
 # microns a pixel of the routed picture; the top's die is four times as wide
 FINAL_PICTURE_RESOLUTION ?= $(if $(filter tcf_top,$(LEVEL)),6.0,2.8)
 
@@ -166,7 +171,22 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(ORFS) $(ORFS_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(FINAL_DIR)
 	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(FINAL_DIR)/$(DESIGN_NAME).$$type; done
-	$(call stage_timing,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+	test "$$(grep -cx '\*C_UNIT 1 PF' $(FINAL_DIR)/$(DESIGN_NAME).spef)" = 1
+	for pair in $(RC_FACTORS); do \
+	  corner=$${pair%%:*}; factor=$${pair##*:}; spef=$(FINAL_DIR)/$(DESIGN_NAME)_$$corner.spef; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$factor PF/" $(FINAL_DIR)/$(DESIGN_NAME).spef > $$spef || exit 1; \
+	  test "$$(grep -cx "\*C_UNIT $$factor PF" $$spef)" = 1 || { echo "final: $$spef not scaled"; exit 1; }; \
+	done
+	mkdir -p $(REPORT_DIR)
+	$(call timing_run,final,$(RESULTS)/6_final.odb,$(FINAL_DIR)/$(DESIGN_NAME)_slow.spef,slow,$(SLOW_LIB_FILES))
+	$(call timing_run,final,$(RESULTS)/6_final.odb,$(FINAL_DIR)/$(DESIGN_NAME)_fast.spef,fast,$(FAST_LIB_FILES))
+	for mode in $(SIGNOFF_MODES); do \
+	  for corner in slow typ fast; do \
+	    libs="$(SLOW_LIB_FILES)"; test $$corner = typ && libs="$(TYP_LIB_FILES)"; test $$corner = fast && libs="$(FAST_LIB_FILES)"; \
+	    $(call timing_run,final,$(RESULTS)/6_final.odb,$(FINAL_DIR)/$(DESIGN_NAME)_$${corner}.spef,$${corner},$$libs,$${mode}) || exit 1; \
+	  done; \
+	done
+	cat $(REPORT_DIR)/final_*_summary.rpt
 	STAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE=$(PROJECT_ROOT)/runs/$(LEVEL)_final.png PICTURE_WIRES=1 PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) \
 	  $(call picture_run,$(PROJECT_ROOT)/flow/scripts/picture.tcl)
 	touch $@
@@ -178,14 +198,15 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 VIEW_DIR   := $(BUILD_DIR)/views
 VIEW_STAGE  = $(if $(wildcard $(STAMPS)/final.done),final,place)
 VIEW_DB     = $(RESULTS)/$(if $(filter final,$(VIEW_STAGE)),6_final,3_place).odb
-VIEW_SPEF   = $(if $(filter final,$(VIEW_STAGE)),$(RESULTS)/6_final.spef)
+VIEW_SPEF   = $(if $(filter final,$(VIEW_STAGE)),$(FINAL_DIR)/$(DESIGN_NAME)_$(1).spef)
 SETTINGS_views = $(TOOL_VERSIONS) $(VIEW_STAGE)
-INPUTS_views   = $(VIEW_DB) $(VIEW_SPEF) $(SDC_FILE) $(PROJECT_ROOT)/flow/scripts/write_views.tcl
+INPUTS_views   = $(VIEW_DB) $(foreach corner,slow typ fast,$(call VIEW_SPEF,$(corner))) $(SDC_FILE) $(LAYER_PARASITICS_FILE) \
+                 $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES) $(PROJECT_ROOT)/flow/scripts/write_views.tcl
 
 $(STAMPS)/views.sha: $(STAMPS)/$(VIEW_STAGE).done
 
 # $(1) corner, $(2) its Liberty files, $(3) LEF to write or empty
-view_run = STAGE_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_DIR).new/$(DESIGN_NAME)_views.sdc \
+view_run = STAGE_DB=$(VIEW_DB) VIEW_SPEF=$(call VIEW_SPEF,$(1)) VIEW_SDC=$(VIEW_DIR).new/$(DESIGN_NAME)_views.sdc \
 	VIEW_CLOCK_TREE_BUILT=$(if $(filter final,$(VIEW_STAGE)),1,0) VIEW_DIR=$(VIEW_DIR).new \
 	VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" VIEW_LEF=$(3) \
 	$(call layout_run,$(PROJECT_ROOT)/flow/scripts/write_views.tcl,$(VIEW_DIR).new/views_$(1).log)

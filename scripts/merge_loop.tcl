@@ -34,7 +34,8 @@ if {$flat} {
     read_spef -path u_part$p $::env(PART_SPEF)
   }
 } elseif {$parasitics in {placement global_routing}} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::env(RC_CORNER) slow
+  source $::env(LAYER_PARASITICS_FILE)
 } else {
   read_spef $parasitics
 }
@@ -45,6 +46,7 @@ read_sdc $::env(TOP_SDC)
 if {!$flat && $parasitics in {placement global_routing}} {
   estimate_parasitics -$parasitics
 }
+set_operating_conditions -analysis_type on_chip_variation
 
 set channel [open $::env(REPORT) w]
 # In bank_off the upper bank has no supply, so the paths that end inside

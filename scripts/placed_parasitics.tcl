@@ -8,6 +8,7 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set ::env(RC_CORNER) slow
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -[expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}] -spef_file $::env(OUT_SPEF)
 write_verilog $::env(OUT_NETLIST)

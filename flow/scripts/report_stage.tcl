@@ -5,7 +5,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set ::env(RC_CORNER) slow
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set report_dir $::env(REPORT_DIR)

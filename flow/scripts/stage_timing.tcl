@@ -6,16 +6,26 @@ foreach lib $::env(STAGE_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
+set ::env(RC_CORNER) $::env(STAGE_CORNER)
+source $::env(LAYER_PARASITICS_FILE)
+
+# Extracted parasitics come ahead of the constraints, whose port budgets count
+# from the clock's mean arrival as the parasitics make it, as at sign-off.
 set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-switch $::env(STAGE_PARASITICS) {
-  placement      { estimate_parasitics -placement }
-  global_routing { estimate_parasitics -global_routing }
-  default        { read_spef $::env(STAGE_PARASITICS) }
+set estimate [expr {$::env(STAGE_PARASITICS) in {placement global_routing}}]
+if {!$estimate} {
+  read_spef $::env(STAGE_PARASITICS)
 }
+read_sdc $::env(STAGE_SDC)
+if {$estimate} {
+  estimate_parasitics -$::env(STAGE_PARASITICS)
+}
+set_operating_conditions -analysis_type on_chip_variation
 
 set stage $::env(STAGE)_$::env(STAGE_CORNER)
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set stage $::env(STAGE)_$::env(SIGNOFF_MODE)_$::env(STAGE_CORNER)
+}
 set report_dir $::env(REPORT_DIR)
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_setup.rpt
@@ -35,8 +45,8 @@ proc failing_endpoints {kind} {
 }
 
 set channel [open $report_dir/${stage}_summary.rpt w]
-puts $channel [format "%-6s %-5s setup wns %7.3f ns  tns %9.3f ns  failing %5d | hold wns %7.3f ns  tns %8.3f ns  failing %5d" \
-  $::env(STAGE) $::env(STAGE_CORNER) \
+puts $channel [format "%-16s %-5s setup wns %7.3f ns  tns %9.3f ns  failing %5d | hold wns %7.3f ns  tns %8.3f ns  failing %5d" \
+  [string range $stage 0 end-[string length _$::env(STAGE_CORNER)]] $::env(STAGE_CORNER) \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [failing_endpoints max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [failing_endpoints min]]
 close $channel

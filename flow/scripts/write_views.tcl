@@ -7,17 +7,22 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
+set ::env(RC_CORNER) $::env(VIEW_CORNER)
+source $::env(LAYER_PARASITICS_FILE)
 
-# Constraints as the flow reads them, less the driving cells of the inputs,
-# which the model would otherwise count into every input arc.
+# The routed level's extraction at this corner, ahead of the constraints, as
+# sign-off reads them. The constraints are the flow's, less the driving cells
+# of the inputs, which the model would otherwise count into every input arc.
+set extracted [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+if {$extracted} {
+  read_spef $::env(VIEW_SPEF)
+}
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE_BUILT)
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
-} else {
+if {!$extracted} {
   estimate_parasitics -placement
 }
+set_operating_conditions -analysis_type on_chip_variation
 
 # The model carries the tree's insertion delay, not the source latency.
 set_clock_latency -source 0 [all_clocks]

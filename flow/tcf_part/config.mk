@@ -14,9 +14,15 @@ export SDC_FILE      = $(PROJECT_ROOT)/constraints/tcf_part.sdc
 SIGNOFF_MODES        = func scan_shift
 
 # Libraries: the kit's cells and the two-port SRAM of the banks
+# Layout and timing read the platform's copies of the cells' Liberty, which
+# sign-off times with. The kit's own files are a later revision with other pin
+# capacitances (80 ps less setup slack on the partition, runs/correlation.rst),
+# and synthesis keeps
+# them, so that the netlist and the outline derived from it stay as frozen.
 export PDK_ROOT ?= /opt/pdk
 KIT_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB   = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
+KIT_CELL_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
+CELL_LIB   = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell
 SRAM_NAME  = RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_DIR   = $(KIT_DIR)/sg13g2_sram
 
@@ -28,11 +34,12 @@ export FAST_LIB_FILES  = $(CELL_LIB)_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_
 export TYP_LIB_FILES   = $(CELL_LIB)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export LIB_FILES       = $(SLOW_LIB_FILES)
 export LOAD_ADDITIONAL_FILES = 0
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/set_rc.tcl
 export TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
 export SC_LEF   = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
 
 # Synthesis
-export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_LIB_FILES = $(KIT_CELL_LIB)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
 
 # Floorplan

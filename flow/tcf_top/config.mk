@@ -26,9 +26,12 @@ export PART_LIB_TYP  = $(PART_VIEWS)/tcf_part_typ.lib
 include $(PROJECT_ROOT)/flow/outline.mk
 
 # Libraries
+# Layout and timing read the platform's copies of the cells' Liberty, as at
+# the partition, and synthesis the kit's own.
 export PDK_ROOT ?= /opt/pdk
 KIT_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
+KIT_CELL_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
+CELL_LIB = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell
 
 export ADDITIONAL_LEFS = $(PART_LEF)
 export ADDITIONAL_GDS  = $(PART_FINAL)/tcf_part.gds
@@ -42,11 +45,12 @@ SRAM_LIB = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 FLAT_SLOW_LIB_FILES = $(CELL_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 FLAT_FAST_LIB_FILES = $(CELL_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 export LOAD_ADDITIONAL_FILES = 0
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/set_rc.tcl
 export TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
 export SC_LEF   = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
 
 # Synthesis
-export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_LIB_FILES = $(KIT_CELL_LIB)_slow_1p08V_125C.lib $(PART_LIB_SLOW)
 export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
 
 # Floorplan
@@ -137,18 +141,15 @@ LEVEL_INPUTS_cts              = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LAYOUT_OPT
                                 $(LEVEL_DIR)/fence_members.tcl $(PRE_CTS_TCL)
 
 # Timing repair at both corners
-# Sign-off times the slow corner with the extraction's capacitance times 1.12
-# and the fast one times 0.88, the flow at the nominal. The merge loop, with
-# about 3.4 mm of wire, read 0.35 ns worse at sign-off than in the flow's final
-# timing (-0.786 against about -0.44 ns), and the sample inputs' hold 0.05 ns
-# worse, so repair keeps these margins.
-export SETUP_SLACK_MARGIN = 0.4
+# The flow's parasitics foretell sign-off's (set_rc.tcl), so setup repair
+# needs only a small margin. Hold repair keeps 0.15 ns: at 0.05 ns the sample
+# inputs into the partitions were left with 0.03 ns at the fast corner, and at
+# 0.15 ns with 0.08 ns (runs/correlation.rst). Repair keeps 10% below the slew
+# and capacitance limits.
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN  = 0.15
-# For the same reason repair keeps 20% below the slew and capacitance limits:
-# at a margin of 0, sign-off found one pin 2 ps over its slew limit and two
-# register outputs of the slices at 302 and 365 fF against 300 fF.
-export SLEW_MARGIN        = 20
-export CAP_MARGIN         = 20
+export SLEW_MARGIN        = 10
+export CAP_MARGIN         = 10
 
 # Global routing
 export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl

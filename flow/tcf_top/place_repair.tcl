@@ -12,6 +12,8 @@ if {[info exists ::env(LAYOUT_OPTIONS_TCL)] && $::env(LAYOUT_OPTIONS_TCL) ne ""}
 set clamps [get_cells -quiet {g_upper*.u_iso.*u_cell}]
 set_dont_touch $clamps
 
+# The detailed placement step has loaded the platform's parasitics again.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing_helper -setup
 unset_dont_touch $clamps
