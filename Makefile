@@ -406,10 +406,10 @@ $(PINS_FILE): $(STAMPS)/final.done $(PROJECT_ROOT)/flow/scripts/handoff_pins.tcl
 	  $(call layout_run,$(PROJECT_ROOT)/flow/scripts/handoff_pins.tcl,$(@D)/pins.log)
 	mv -f $@.new $@
 
-# Sign-off's capacitance at each corner as a factor on the nominal extraction,
-# which it writes into the SPEF header's unit
-HANDOFF_RC_SCALES := slow:1.12 typ:1 fast:0.88
 HANDOFF_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+# The parasitics handed off are the ones sign-off extracted and timed, one file
+# a corner, named here by the handoff's corner names
+HANDOFF_RC_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 # Sign-off reports of the level, and the inputs of its run that must be the
 # ones handed off. The isolation check is the top's alone.
@@ -469,15 +469,11 @@ handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE)
 	  $(call layout_run,$(PROJECT_ROOT)/flow/scripts/handoff_netlist.tcl,$(HANDOFF_LOGS)/netlist.log)
 	grep "^physical-only" $(HANDOFF_LOGS)/netlist.log
 
-# parasitics at each corner
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
-	  HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$(HANDOFF_LOGS)/nominal.spef \
-	  $(call layout_run,$(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl,$(HANDOFF_LOGS)/spef.log)
-	test "$$(grep -cx '\*C_UNIT 1 PF' $(HANDOFF_LOGS)/nominal.spef)" = 1
-	for pair in $(HANDOFF_RC_SCALES); do \
-	  corner=$${pair%%:*}; scale=$${pair##*:}; spef=$(HANDOFF_NEW)/parasitics/$(DESIGN_NAME)_$$corner.spef; \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(HANDOFF_LOGS)/nominal.spef > $$spef || exit 1; \
-	  test "$$(grep -cx "\*C_UNIT $$scale PF" $$spef)" = 1 || { echo "handoff: $$spef not scaled"; exit 1; }; \
+# parasitics at each corner: sign-off's own extraction
+	for pair in $(HANDOFF_RC_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(HANDOFF_SIGNOFF)/parasitics/$${pair##*:}.spef; \
+	  grep -q "^\*D_NET" $$spef || { echo "handoff: no sign-off parasitics $$spef"; exit 1; }; \
+	  cp $$spef $(HANDOFF_NEW)/parasitics/$(DESIGN_NAME)_$$corner.spef || exit 1; \
 	done
 
 # constraints by mode, each read on the final netlist, written out as read and read again
@@ -514,6 +510,7 @@ handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE)
 	    --newer $(HANDOFF_ISOLATION_$(LEVEL)) $(PART_FINAL)/tcf_part.v) \
 	  $(if $(HANDOFF_BANK_OFF_$(LEVEL)),--newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    --newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(PART_FINAL)/tcf_part.v) \
+	  --note "parasitics: sign-off's own extraction at each corner, copied unchanged from $(HANDOFF_SIGNOFF)/parasitics" \
 	  --accept-stale "$(HANDOFF_ACCEPT_STALE)"
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)

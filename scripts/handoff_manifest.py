@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--signed", action="append", default=[], help="file that the sign-off run must have read")
     parser.add_argument("--newer", nargs=2, action="append", default=[], metavar=("REPORT", "SOURCE"),
                         help="a report that must be newer than the file it was made from")
+    parser.add_argument("--note", action="append", default=[], help="line on how a part of the handoff was made")
     parser.add_argument("--accept-stale", default="", help="reason to hand off the reports of another layout")
     args = parser.parse_args()
 
@@ -81,6 +82,8 @@ def main():
     if len(changed) > 40:
         header.append(f"#   and {len(changed) - 40} more")
     header.append(f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}")
+
+    header.extend(f"# {note}" for note in args.note)
 
     stale = []
     if args.signoff_report:

@@ -39,6 +39,7 @@ puts "handoff: constraints begin"
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 puts "handoff: constraints end"
+set_operating_conditions -analysis_type on_chip_variation
 
 foreach query $queries {
   rename $query {}
