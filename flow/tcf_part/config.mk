@@ -16,9 +16,9 @@ SIGNOFF_MODES        = func scan_shift
 # Libraries: the kit's cells and the two-port SRAM of the banks
 # Layout and timing read the platform's copies of the cells' Liberty, which
 # sign-off times with. The kit's own files are a later revision with other pin
-# capacitances (80 ps less setup slack on the partition, runs/correlation.rst),
-# and synthesis keeps
-# them, so that the netlist and the outline derived from it stay as frozen.
+# capacitances (80 ps less setup slack on the partition, runs/correlation.rst).
+# Synthesis keeps them, so that the netlist and the outline derived from it
+# stay as frozen.
 export PDK_ROOT ?= /opt/pdk
 KIT_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
@@ -92,6 +92,8 @@ export HOLD_SLACK_MARGIN  = 0.1
 # Global routing
 export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/input_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
+export ANTENNA_RATIO_MARGIN = 20
 
 # Fill
 # Decap cells break the kit's Metal1 rules, so only fill cells are placed.
