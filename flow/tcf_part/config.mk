@@ -93,6 +93,7 @@ export HOLD_SLACK_MARGIN  = 0.1
 export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/input_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
 export ANTENNA_RATIO_MARGIN = 20
 
 # Fill

@@ -155,6 +155,7 @@ export CAP_MARGIN         = 10
 export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
 export ANTENNA_RATIO_MARGIN = 20
 LEVEL_INPUTS_grt            = $(LEVEL_DIR)/fence_members.tcl
 
