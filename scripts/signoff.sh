@@ -45,6 +45,26 @@ signoff_whole() {
 
 step "partition to GDS, its views and pin order" make --no-print-directory final views pins LEVEL=tcf_part
 step "top to GDS and its pin order" make --no-print-directory final pins LEVEL=tcf_top
+# The strict antenna deck runs on one core beside the sign-off runs, on each
+# level's GDS; the top's holds the partitions
+antenna_run() {
+  local level=$1
+  make --no-print-directory -f tests/antenna.mk antenna-strict GDS="build/$level/final/$level.gds" TOPCELL="$level" \
+    OUT="build/checks/antenna/$level" ANTENNA_THREADS=1 > "build/signoff_logs/antenna_$level.log" 2>&1
+}
+antenna_result() {
+  local job=$1
+  local log=$2
+  wait "$job"
+  local status=$?
+  tail -25 "$log"
+  return $status
+}
+antenna_run tcf_part &
+part_antenna=$!
+antenna_run tcf_top &
+top_antenna=$!
+
 step "isolation structure of the final netlists" make --no-print-directory -f tests/tests.mk iso-final
 step "isolation check seen to fail on a planted final netlist" make --no-print-directory -f tests/tests.mk iso-final-planted
 step "sign-off of tcf_part" signoff_whole tcf_part
@@ -61,6 +81,10 @@ step "scan shift through the partition's chains" make --no-print-directory -f te
 step "scan shift through the top's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top
 step "four-state run with the upper bank unknown" make --no-print-directory -f tests/tests.mk iso-netlist-top
 step "four-state run seen to fail with a clamp enable tied off" make --no-print-directory -f tests/tests.mk iso-netlist-planted
+step "antenna ratios of tcf_part within 90% of the limit, strict deck" \
+  antenna_result $part_antenna build/signoff_logs/antenna_tcf_part.log
+step "antenna ratios of tcf_top within 90% of the limit, strict deck" \
+  antenna_result $top_antenna build/signoff_logs/antenna_tcf_top.log
 
 echo
 for name in "${failures[@]}"; do
