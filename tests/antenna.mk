@@ -21,15 +21,18 @@ ANTENNA_KLAYOUT ?= klayout
 PDK_ROOT ?= /opt/pdk
 ANTENNA_DECKS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_SCRIPT  := $(ANTENNA_ROOT)/scripts/antenna_ratios.py
-ANTENNA_DECK    := $(OUT)/antenna_strict.drc
-ANTENNA_REPORT  := $(OUT)/antenna.lyrdb
+# The deck opens its report beside the GDS unless the path is absolute
+ANTENNA_OUT     := $(abspath $(OUT))
+ANTENNA_GDS     := $(abspath $(GDS))
+ANTENNA_DECK    := $(ANTENNA_OUT)/antenna_strict.drc
+ANTENNA_REPORT  := $(ANTENNA_OUT)/antenna.lyrdb
 
 .PHONY: antenna-strict antenna-deck FORCE
 
 antenna-strict: $(ANTENNA_REPORT)
 	@timeout 600 python3 $(ANTENNA_SCRIPT) --report $< --metal-floor $(ANTENNA_METAL_FLOOR) \
 	  --via-floor $(ANTENNA_VIA_FLOOR) --high $(ANTENNA_HIGH) --max-share $(ANTENNA_MAX_SHARE) \
-	  > $(OUT)/ratios.log 2>&1; status=$$?; cat $(OUT)/ratios.log; exit $$status
+	  > $(ANTENNA_OUT)/ratios.log 2>&1; status=$$?; cat $(ANTENNA_OUT)/ratios.log; exit $$status
 
 # Strict copy of the kit's deck. A diode counts only from the layer that joins
 # it, so the per-layer ratios are zeroed from there on and the diode flag is
@@ -51,17 +54,17 @@ $(ANTENNA_DECK): FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # The report is written under another name and moved only when the run ends well
-$(ANTENNA_REPORT): $(GDS) $(ANTENNA_DECK)
-	@test -s $(GDS) || { echo "FAIL antenna-strict: no layout $(GDS)"; exit 1; }
+$(ANTENNA_REPORT): $(ANTENNA_GDS) $(ANTENNA_DECK)
+	@test -s $(ANTENNA_GDS) || { echo "FAIL antenna-strict: no layout $(ANTENNA_GDS)"; exit 1; }
 	@rm -f $@ $@.tmp
-	@echo "antenna-strict: $(TOPCELL) of $(GDS), $(ANTENNA_THREADS) threads, log $(OUT)/antenna.log"
+	@echo "antenna-strict: $(TOPCELL) of $(ANTENNA_GDS), $(ANTENNA_THREADS) threads, log $(ANTENNA_OUT)/antenna.log"
 	@start=$$(date +%s); \
-	  timeout $(ANTENNA_TIMEOUT) $(ANTENNA_KLAYOUT) -b -r $(ANTENNA_DECK) -rd input=$(GDS) -rd topcell=$(TOPCELL) \
-	    -rd report=$@.tmp -rd threads=$(ANTENNA_THREADS) > $(OUT)/antenna.log 2>&1; \
+	  timeout $(ANTENNA_TIMEOUT) $(ANTENNA_KLAYOUT) -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS) -rd topcell=$(TOPCELL) \
+	    -rd report=$@.tmp -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)/antenna.log 2>&1; \
 	  status=$$?; \
 	  echo "antenna-strict: deck ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
-	  if [ $$status -ne 0 ] || ! grep -q "Executing rule Ant.i" $(OUT)/antenna.log || [ ! -s $@.tmp ]; then \
-	    tail -5 $(OUT)/antenna.log; echo "FAIL antenna-strict: the deck did not run to its end"; exit 1; fi
+	  if [ $$status -ne 0 ] || ! grep -q "Executing rule Ant.i" $(ANTENNA_OUT)/antenna.log || [ ! -s $@.tmp ]; then \
+	    tail -5 $(ANTENNA_OUT)/antenna.log; echo "FAIL antenna-strict: the deck did not run to its end"; exit 1; fi
 	@mv $@.tmp $@
 
 FORCE:
