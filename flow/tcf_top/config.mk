@@ -144,7 +144,7 @@ LEVEL_INPUTS_cts              = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LAYOUT_OPT
 # The flow's parasitics foretell sign-off's (set_rc.tcl), so setup repair
 # needs only a small margin. Hold repair keeps 0.15 ns: at 0.05 ns the sample
 # inputs into the partitions were left with 0.03 ns at the fast corner, and at
-# 0.15 ns with 0.08 ns (runs/correlation.rst). Repair keeps 10% below the slew
+# 0.15 ns with 0.08 ns (runs/release_1_1.rst). Repair keeps 10% below the slew
 # and capacitance limits.
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN  = 0.15
