@@ -103,8 +103,8 @@ both core cycles in between. A master on a separate gated copy of clk, enabled b
 cfg_phase, works the same way.
 
 The block's clock insertion delay, from the clk pin to the mean arrival at the top's own
-registers, is 3.07 ns at the slow corner, 1.95 ns at the typical and 1.35 ns at the fast
-(sign-off of the layout of commit 98d76a7). The partitions' registers are clocked with
+registers, is 3.04 ns at the slow corner, 1.94 ns at the typical and 1.34 ns at the fast
+(sign-off's parasitics of the layout of release 1.1, commit a306093). The partitions' registers are clocked with
 them: each partition's clock pin is driven its view's insertion delay ahead. The port
 budgets above count from that mean arrival.
 
@@ -208,8 +208,7 @@ during shift, releases the isolation and runs the bank clock.
 
 scan_en and test_mode are placed at the west end. In functional use both are tied low.
 The partition's chains hold 1,205, 1,204, 1,204 and 1,204 flops and the top's own chains
-284, 283, 283 and 284 (final netlists of commit 98d76a7, shifted through by make signoff
-at 066271e).
+284, 283, 283 and 284 (final netlists of release 1.1, shifted through by make signoff).
 
 What the chip must add
 ======================
@@ -218,8 +217,9 @@ What the chip must add
   checked. Neither level holds fill shapes beyond its standard-cell fill.
 * The antenna check at the chip's level. Within the block the kit's antenna rules pass,
   and a stricter copy of its deck, which counts no diode that only a higher metal joins,
-  found no net above the ratio of 200 on the top's GDS (worst 199.94). A chip wire that
-  joins one of the block's pins adds its own area to that pin's ratio.
+  finds no gate above 80% of the limit on the top's GDS (worst ratio 159.96 of 200).
+  Both levels are repaired with a 20% margin, which a chip wire that joins one of the
+  block's pins can use.
 * The kit's extra DRC rules over the top: the partition passed them, the top's run left
   them out, as a release does over 10,000 cells.
 * The supply grid up to the taps, and a glitch-free rail_good that falls at least four
@@ -231,9 +231,10 @@ Not checked
 * Metal density, at both levels (above).
 * Leakage and behaviour of the upper bank's cells with VDD_UP off: the four-state run
   models the bank as unknown, and the checks take every supply as on.
-* Timing of the partitions inside the top's sign-off is by their views, written from the
-  flow's extraction; flat timing of both levels with sign-off's parasitics is the
-  project's own check (make loop).
+* Timing of the partitions inside the top's sign-off is by their views; flat timing of
+  both levels with sign-off's parasitics is the project's own check (make loop). The
+  views read the merge loops that leave and re-enter one partition 0.116 ns more
+  pessimistic than flat timing (below).
 * Dynamic drop and electromigration: the drop analysis is static, and current density is
   reported by sign-off but not judged.
 
@@ -257,15 +258,14 @@ orders.
      - abstracts of tcf_part and tcf_top
    * - Liberty
      - timing views of tcf_part and of the whole tcf_top at the slow, typical and fast
-       corners, each written in a session of its own
+       corners, each written in a session of its own from the routed level's extraction
+       at that corner (the kit's rules, the technology's via resistance, the corner's
+       capacitance factor) and the Liberty that sign-off reads
    * - netlist
      - routed Verilog netlists of both levels, with and without physical-only cells
    * - SPEF
-     - parasitics of both levels at each timing corner, from one extraction with the
-       technology's via resistance and the corners' capacitance factors (1.12, 1, 0.88).
-       They read less slack than sign-off's own extraction: in the partition, +0.009 ns
-       of setup at the slow corner against +0.107, and +0.019 ns of hold at the fast
-       corner against +0.045 (runs/release.rst); both stay met
+     - parasitics of both levels at each timing corner, the files that sign-off
+       extracted and timed, copied unchanged; the manifest says so
    * - SDC
      - constraints of each level in each mode (func, bank_off and scan_shift at the top;
        func and scan_shift in the partition), each read on the final netlist with no
@@ -280,3 +280,18 @@ orders.
        bank forced unknown
    * - manifest
      - the SHA-256 of every file and the commit that built it
+
+The top's sign-off by the partition's views reads hold within 9 ps of flat timing with
+sign-off's parasitics in every mode and corner, and setup of the paths between
+partitions within 16 ps. The merge loops that leave and re-enter one partition read
+116, 74 and 52 ps more pessimistic by the views at the slow, typical and fast corners:
+launch and capture share the partition's own clock tree, whose on-chip variation flat
+timing gives back and a Liberty model cannot (runs/correlation.rst). A chip that closes
+such a path on the views is on the safe side. The SPEF files are the ones that
+sign-off timed. Read with them on the handed-off netlist, the constraints of each mode
+time within 1 ps of sign-off wherever a register or an input decides the figure. Where
+an output with a budget from a reference register decides it (the partition's head
+outputs at the typical and fast corners, the top's scan and AXI read outputs in
+scan_shift), the router's timer that reads them takes the reference's arrival from the
+other side of the window than sign-off does, and reads 15 to 280 ps less slack
+(runs/release_1_1.rst).

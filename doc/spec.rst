@@ -829,6 +829,15 @@ head into u_part3. The top's share from pin to pin is largest into u_part2, 5.64
 within its 5.65 ns, and 5.32 ns on the worst path (1.83 ns of wire out, 1.61 ns of
 compare, 1.21 ns of pick and 0.67 ns back).
 
+In release 1.1 the loop keeps 0.265 ns flat at the slow corner, worst from u_part3's
+head back into u_part3 (make loop, commit a306093). The top's share from pin to pin is
+6.06 ns on that path (0.93 ns of wire out, 4.17 ns of compare, 0.15 ns of pick and
+0.82 ns back), 0.41 ns over the 5.65 ns that the partition's budgets leave it. The
+partition's sign-off leaves its head outputs 0.37 ns and hd_pop 0.15 ns inside their
+budgets, and flat timing credits the partition's clock tree that launch and capture
+share, so the loop still closes. By the partition's views, which carry no such credit,
+the top's sign-off reads it at +0.149 ns.
+
 Port budgets
 ------------
 

@@ -8,7 +8,9 @@ instances without fill; utilization is standard-cell area over the core less the
 banks (partition) or over the fenced regions (top). The records beside this file
 give the paths, causes and fixes. signoff.csv holds the sign-off figures of the
 partition and the top as the sign-off command wrote them with ``--record``, last in
-the whole runs (SIGNOFF PASS) of both levels on the layout of commit 98d76a7.
+the whole runs (SIGNOFF PASS) of both levels on the layouts of release 1.1
+(release_1_1.rst). correlation.rst compares the flow, the views and flat timing with
+sign-off for both releases.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +227,17 @@ the whole runs (SIGNOFF PASS) of both levels on the layout of commit 98d76a7.
      - 0 router, 0 deck
      - as at 98d76a7
      - release
+   * - both
+     - a306093
+     - GDS with parasitics fitted to sign-off's extraction, the antenna margin, the
+       top's margins at 0.1 ns and 10%; whole sign-off runs with ``--record``, SIGNOFF
+       PASS
+     - sign-off +0.151 ns (partition, flow +0.142), +0.149 ns (top, flow +0.074), flat
+       +0.265
+     - 0
+     - sign-off +0.072 ns (partition, flow +0.074), +0.094 ns (top, flow +0.098), flat
+       +0.072
+     - none short
+     - 0 router, 0 deck
+     - 25,524 and 13,614 placed; 51.4% and 55.0%
+     - release_1_1

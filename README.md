@@ -12,14 +12,18 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
-**Release 1.0** is commit 066271e. On a clean checkout of it, with an empty build
-folder, `make signoff` rebuilt both levels from their sources and passed all 18 of its
-steps in 57 minutes; `signoff run signoff/tcf_part.toml --release` and
-`signoff run signoff/tcf_top.toml --release` both ended SIGNOFF PASS on what it built;
-and `make handoff` wrote every hand-off view (runs/release.rst). Its layouts are those
-of commit 98d76a7, which the later commits rebuild to the same DEF files, and the table
-below gives their figures, which these runs gave again. The commits after 066271e add
-only these records to the README, doc/ and runs/.
+**Release 1.1** keeps release 1.0's RTL, outline, floorplan and constraints, and makes
+the flow's timing and the hand-off views agree with sign-off. The flow estimates and
+extracts with the technology's via resistance, layer values fitted to sign-off's
+extraction and each corner's capacitance factor (`flow/scripts/set_rc.tcl`), and times
+on the Liberty that sign-off reads. Each level's timing views are written from its
+routed extraction at each corner, the hand-off SPEF is sign-off's own, and antennas are
+repaired with a 20% margin at both levels. The correlation of the flow, the views and
+flat timing with sign-off, before and after, is in runs/correlation.rst; the release
+runs are in runs/release_1_1.rst.
+
+**Release 1.0** is commit 066271e, the earlier release. Its figures are in
+runs/release.rst and under "Release 1.0" below.
 
 Nothing of the requirements is open: `signoff/pending` is empty. What the checks leave
 out and the weaknesses found are listed under "Open items and known weaknesses" below.
@@ -31,35 +35,54 @@ The specification, interface, design review and integration notes are in `doc/`;
 the runs and their records are in `runs/`. The RTL is frozen at commit 0c4cb52
 (specification, section RTL freeze).
 
-**Sign-off.** Both levels are signed off on the derived outline by the sign-off
-command's whole runs, each of which says SIGNOFF PASS: the partition and the top,
-with the partition's GDS in its four places, on the layout of commit 98d76a7
-(runs/tcf_top_outline.rst), recorded in runs/signoff.csv, and again at 066271e in
-make signoff and in the release runs (runs/release.rst). Both dies are within the
-specification's outline goals. The top's DRC leaves out the kit's extra rules, as a
-release does over 10,000 cells; the partition passed them in its own run. Metal density
-was checked at neither level.
+**Sign-off.** Both levels are signed off by the sign-off command's whole runs, the
+partition and the top with the partition's GDS in its four places: runs with `--record`,
+whose figures are in runs/signoff.csv, and runs with `--release`, each SIGNOFF PASS
+(runs/release_1_1.rst).
+Both dies are within the specification's outline goals. The top's DRC leaves out the
+kit's extra rules, as a release does over 10,000 cells; the partition passed them in its
+own run. Metal density was checked at neither level.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition: setup +0.107 ns, hold +0.045 ns (sign-off); top: setup +0.489 ns, hold +0.143 ns (sign-off, by the partitions' views, every mode and corner); both levels flat with sign-off's parasitics: setup +0.205 ns, hold +0.017 ns worst over three modes and three corners | runs/tcf_top_outline.rst, 98d76a7 |
-| configuration clock | 16.667 ns, setup uncertainty 500 ps | cfg_clk +0.869 ns flat (func, slow), met at sign-off in every mode and corner | runs/tcf_top_outline.rst, 98d76a7 |
-| merge loop in one cycle | closes | +0.409 ns worst, timed flat across both levels' final netlists with sign-off's parasitics | runs/tcf_top_outline.rst, 98d76a7 |
-| top routed | sign-off in all three modes | routed with no router violation; SIGNOFF PASS in func, bank_off and scan_shift | runs/tcf_top_outline.rst, 98d76a7 |
-| output rate | 1000 events per 1000 cycles, least over the throughput runs | 1000 in the workload and the single-channel run | whole sign-off runs, 98d76a7 |
-| partition utilization | 52% | 51.5% placed | floorplan check, 98d76a7 |
-| top utilization | 56% of its logic | 54.9% over the fenced regions of its logic, placed | floorplan check, 98d76a7 |
-| die outline | 6:1, partitions in a row; goal 7,900,000 um2 | 6,842.88 by 1,140.48 um, 7,804,168 um2 | sign-off goals, 98d76a7 |
-| partition outline | goal 1,600,000 um2 | 1,689.12 by 933.66 um, 1,577,064 um2 | sign-off goals, 98d76a7 |
+| core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition: setup +0.151 ns, hold +0.072 ns (sign-off); top: setup +0.149 ns, hold +0.094 ns (sign-off, by the partitions' views, every mode and corner); both levels flat with sign-off's parasitics: setup +0.265 ns, hold +0.072 ns worst over three modes and three corners | runs/release_1_1.rst, release 1.1 |
+| configuration clock | 16.667 ns, setup uncertainty 500 ps | cfg_clk +1.451 ns flat (func, slow), met at sign-off in every mode and corner | make loop, release 1.1 |
+| merge loop in one cycle | closes | +0.265 ns worst, timed flat across both levels' final netlists with sign-off's parasitics (+0.149 ns by the partitions' views) | make loop, release 1.1 |
+| top routed | sign-off in all three modes | routed with no router violation; SIGNOFF PASS in func, bank_off and scan_shift | runs/release_1_1.rst, release 1.1 |
+| output rate | 1000 events per 1000 cycles, least over the throughput runs | 1000 in the workload and the single-channel run | whole sign-off runs, release 1.1 |
+| partition utilization | 52% | 51.4% placed | floorplan check, release 1.1 |
+| top utilization | 56% of its logic | 55.0% over the fenced regions of its logic, placed | floorplan check, release 1.1 |
+| die outline | 6:1, partitions in a row; goal 7,900,000 um2 | 6,842.88 by 1,140.48 um, 7,804,168 um2 | sign-off goals, release 1.1 |
+| partition outline | goal 1,600,000 um2 | 1,689.12 by 933.66 um, 1,577,064 um2 | sign-off goals, release 1.1 |
 | partition size | 17,000 cells (estimate) | 18,913 synthesized at STAGE_DEPTH 2 | runs/sizing.rst |
-| top size | 13,000 cells of its own (estimate) | 7,703 synthesized; 79,963 cells over both levels | sign-off size check, 98d76a7 |
-| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.019% VDD, 0.021% VSS below its pins; top 0.73% VDD, 0.61% VSS, 0.41% VDD_UP fed at its north edge taps (sign-off, partitions at 35.8 mW each, 154 mW in all); along the partitions' pins 0.0038% (own check); VDD 0.75% in all, 0.94% at 1.25 times the peak | runs/tcf_top_outline.rst, 98d76a7 |
-| supply taps | five a rail on TopMetal2 along the north edge, VDD_UP over the east half | five 10 um stubs a rail reaching the north edge, on 12 um straps; VDD_UP's from x = 3,762 um east | doc/integration.rst, 98d76a7 |
-| bank off, no unknown past the clamps | none | isolation structure of the final netlists passes (786 clamps, no cell between a bank output and its clamp); the four-state run of both levels' final netlists with the upper bank forced unknown passes (2,426 lower-bank events checked while off, 3,649 in all, then power-up to 64 channels) | tests/isonet, iso-final, 98d76a7 |
+| top size | 13,000 cells of its own (estimate) | 7,726 synthesized; 79,983 cells over both levels | sign-off size check, release 1.1 |
+| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.020% VDD, 0.019% VSS below its pins; top 0.74% VDD, 0.61% VSS, 0.41% VDD_UP fed at its north edge taps (sign-off, partitions at 36.1 mW each, 155.6 mW in all); along the partitions' pins 0.0038% (own check); VDD 0.76% in all, 0.94% at 1.25 times the peak | runs/release_1_1.rst, release 1.1 |
+| supply taps | five a rail on TopMetal2 along the north edge, VDD_UP over the east half | five 10 um stubs a rail reaching the north edge, on 12 um straps; VDD_UP's from x = 3,762 um east | doc/integration.rst, release 1.1 |
+| bank off, no unknown past the clamps | none | isolation structure of the final netlists passes (786 clamps, no cell between a bank output and its clamp); the four-state run of both levels' final netlists with the upper bank forced unknown passes (2,426 lower-bank events checked while off, 3,649 in all, then power-up to 64 channels) | tests/isonet, iso-final, release 1.1 |
+| antennas, kit's stricter deck | at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.96 of 200 (80.0%) on the top's GDS with the partitions, 158.85 in the partition; release 1.0 had 199.94 | tests/antenna.mk, release 1.1 |
+| flow against sign-off | flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | partition: setup +0.142 / +0.151 ns, hold +0.074 / +0.072 ns; top: setup +0.074 / +0.149 ns (75 ps pessimistic, the flow's extractor), hold +0.098 / +0.094 ns | runs/correlation.rst, release 1.1 |
+| views against flat | within 50 ps on worst setup and hold | see runs/correlation.rst: the merge loops that leave and re-enter one partition read 0.116 ns less slack by the views than flat | runs/correlation.rst, release 1.1 |
 | mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | bench of commit 86046b5 |
 | coverage | 90% of lines and branches | both levels pass; the top leaves 3 branches of the AXI slave unreached | whole sign-off runs, CI |
+
+## Release 1.0
+
+Release 1.0 (commit 066271e, layouts of commit 98d76a7) passed the same sign-off runs
+with these figures (runs/release.rst). Its flow, views and hand-off SPEF did not agree
+with sign-off, which release 1.1 mends (runs/correlation.rst).
+
+| figure | release 1.0 |
+|---|---|
+| partition, sign-off: setup / hold | +0.107 / +0.045 ns |
+| top, sign-off by the views: setup / hold | +0.489 / +0.143 ns |
+| both levels flat: setup / hold | +0.205 / +0.017 ns (kit's Liberty revision) |
+| merge loop, flat | +0.409 ns |
+| power at the workload: partition / top | 35.77 / 154.13 mW |
+| static drop, top's worst rail | 0.73% (VDD) |
+| cells over both levels | 79,963 |
+| antennas, kit's stricter deck | 199.94 of 200 on the top's GDS, 195.84 in the partition |
 
 ## Building and testing
 
@@ -80,6 +103,7 @@ and failed.
 | `make -f tests/tests.mk xprop iso-check iso-final` | four-state reset runs and the isolation structure of the RTL's and of the final netlists |
 | `make -f tests/tests.mk scan-flush LEVEL=tcf_top` | scan shift through every chain of both levels' final netlists |
 | `make -f tests/tests.mk iso-netlist-top partition-ir` | the four-state run of the final netlists with the upper bank forced unknown, and the supply drop along the partitions' pins |
+| `make -f tests/antenna.mk antenna-strict GDS=... TOPCELL=...` | the kit's antenna deck, made stricter, on a level's GDS, with the worst ratios against 90% of the limit |
 
 The machine needs the tools listed in `tools/README.rst`, the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
@@ -90,6 +114,11 @@ pin orders (`doc/pins`) and supply taps (`signoff/tcf_top.sources.toml`), which
 sign-off holds to the ones just built.
 
 ## Open items and known weaknesses
+
+Release 1.1 aimed at two figures that it does not reach everywhere, both on the safe
+side: the views against flat timing within 50 ps (missed on the merge loops that leave
+and re-enter one partition, by up to 116 ps), and the flow's final timing within 50 ps
+of sign-off's setup (missed at the top by 25 ps). Both are described below.
 
 - Metal density was not checked by either level's DRC run, and the top's DRC left out
   the kit's extra rules (above).
@@ -106,13 +135,21 @@ sign-off holds to the ones just built.
   of the banks' read-grant rotation, which a port could show but no test has reached
   (it needs two channels of one bank to become urgent in the same cycle at turn
   offsets 2 and 3).
-- The top's sign-off times the partitions by their views, which are written from the
-  flow's extraction with a tenth of the technology's via resistance; flat timing uses
-  sign-off's parasitics and is the check of the paths between the levels.
-- The handed-off SPEF comes from the flow's extraction with the technology's via
-  resistance and each corner's capacitance factor, and reads less slack than sign-off's
-  own extraction (partition setup +0.009 ns against +0.107 at the slow corner, hold
-  +0.019 ns against +0.045 at the fast one; runs/release.rst); both stay met.
+- The partition's views read the merge loops that leave and re-enter one partition
+  0.116 ns more pessimistic than flat timing (+0.149 against +0.265 ns at the slow
+  corner), beyond the 50 ps that release 1.1 aims at. A Liberty model cannot give back
+  the on-chip variation of the partition's own clock tree, which the launch and the
+  capture of such a loop share; flat timing does (runs/correlation.rst). The top's
+  sign-off by the views is the safe side, and flat timing with sign-off's parasitics
+  (`make loop`) is the check of the paths between the levels.
+- The flow's extractor reads about 2.6% more capacitance a net than sign-off's on the
+  same layout, so the flow's final timing of the top's merge loop, a chain of some 35
+  small nets, is 75 ps pessimistic against sign-off (+0.074 against +0.149 ns), beyond
+  the 50 ps aimed at; the partition's is within 9 ps of setup and 2 ps of hold
+  (runs/correlation.rst).
+- The top's synthesis reads the partition's slow view, so a new partition layout gives
+  a new top netlist; the top's setup slack at sign-off moved between +0.14 and +0.63 ns
+  across such rebuilds while this release was closed (runs/correlation.rst).
 - The top's sign-off drop analysis draws each partition's current at one node; the
   drop along the partitions' own TopMetal1 pins is the project's `partition-ir` check.
 - The release latency check applies in sparse traffic only, where the bench can tell
