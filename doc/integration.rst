@@ -288,10 +288,11 @@ partitions within 16 ps. The merge loops that leave and re-enter one partition r
 launch and capture share the partition's own clock tree, whose on-chip variation flat
 timing gives back and a Liberty model cannot (runs/correlation.rst). A chip that closes
 such a path on the views is on the safe side. The SPEF files are the ones that
-sign-off timed. Read with them on the handed-off netlist, the constraints of each mode
-time within 1 ps of sign-off wherever a register or an input decides the figure. Where
-an output with a budget from a reference register decides it (the partition's head
-outputs at the typical and fast corners, the top's scan and AXI read outputs in
-scan_shift), the router's timer that reads them takes the reference's arrival from the
-other side of the window than sign-off does, and reads 15 to 280 ps less slack
+sign-off timed. Read with them on the handed-off netlist in the router's timer, the
+constraints of each mode time within 1 ps of sign-off wherever a register or an input
+decides the figure, but for the top's bank_off setup at the slow corner, which reads
+8 ps more. Elsewhere it reads 15 to 280 ps less slack, mostly where an output with a
+budget from a reference register decides the figure (the partition's head and scan
+outputs, the top's scan and AXI read outputs in scan_shift): the router's timer takes
+the reference's arrival from the other side of its window than sign-off does
 (runs/release_1_1.rst).

@@ -266,7 +266,8 @@ level lies just under 160.
 Not run or not checked
 ----------------------
 
-- We ran no sign-off. Its reports were read and its timing run again.
+- The correlation script runs no sign-off check. It reads sign-off's runs and
+  times their netlists, parasitics and constraints again.
 - The steps of release 1.0, the runs on sign-off's SPEF, the path reports and
   the runs on the kit's Liberty are single sessions, not part of the script.
 - The excess capacitance per via was not traced into either extractor's rules.

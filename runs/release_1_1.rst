@@ -181,9 +181,9 @@ difference in ps):
      - +21.227 / +0.166 (-179 / -40)
      - +22.008 / +0.082 (-125 / -12)
 
-Where the differences are not zero, an output whose budget counts from a reference
-register decides the figure: the partition's hd_wm outputs, and the top's scan_out and
-s_axi_rdata in scan_shift. The router's timer takes the reference register's clock
+Where the differences are larger than 1 ps, an output whose budget counts from a
+reference register decides the figure in most: the partition's hd_wm and scan_out, and
+the top's scan_out and s_axi_rdata in scan_shift. The router's timer takes the reference register's clock
 arrival from the other side of its window than sign-off's timer, which is the more
 pessimistic reading (correlation.rst). The top's bank_off setup at the slow corner reads
 8 ps more than sign-off's, which we did not trace.

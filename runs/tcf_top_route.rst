@@ -393,7 +393,7 @@ lies in three places:
   detailed placement before global routing then failed (DPL-0036), because
   the diodes at the sample pins and the repair buffers that stand inside the
   clamps' fences join them, which fills them to 109% and 101%.
-- A better cure for both is the brief's structural one: slices 1 and 2 over
+- A better cure for both is a structural one: slices 1 and 2 over
   their own clusters' configuration pins and the merge above or between them,
   so the buses come down without crossing the merge. That was not tried.
 

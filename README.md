@@ -61,9 +61,9 @@ own run. Metal density was checked at neither level.
 | static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.020% VDD, 0.019% VSS below its pins; top 0.74% VDD, 0.61% VSS, 0.41% VDD_UP fed at its north edge taps (sign-off, partitions at 36.1 mW each, 155.6 mW in all); along the partitions' pins 0.0038% (own check); VDD 0.76% in all, 0.94% at 1.25 times the peak | runs/release_1_1.rst, release 1.1 |
 | supply taps | five a rail on TopMetal2 along the north edge, VDD_UP over the east half | five 10 um stubs a rail reaching the north edge, on 12 um straps; VDD_UP's from x = 3,762 um east | doc/integration.rst, release 1.1 |
 | bank off, no unknown past the clamps | none | isolation structure of the final netlists passes (786 clamps, no cell between a bank output and its clamp); the four-state run of both levels' final netlists with the upper bank forced unknown passes (2,426 lower-bank events checked while off, 3,649 in all, then power-up to 64 channels) | tests/isonet, iso-final, release 1.1 |
-| antennas, kit's stricter deck | at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.96 of 200 (80.0%) on the top's GDS with the partitions, 158.85 in the partition; release 1.0 had 199.94 | tests/antenna.mk, release 1.1 |
-| flow against sign-off | flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | partition: setup +0.142 / +0.151 ns, hold +0.074 / +0.072 ns; top: setup +0.074 / +0.149 ns (75 ps pessimistic, the flow's extractor), hold +0.098 / +0.094 ns | runs/correlation.rst, release 1.1 |
-| views against flat | within 50 ps on worst setup and hold | see runs/correlation.rst: the merge loops that leave and re-enter one partition read 0.116 ns less slack by the views than flat | runs/correlation.rst, release 1.1 |
+| antennas, kit's stricter deck | release aim: at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.96 of 200 (80.0%) on the top's GDS with the partitions, 158.85 in the partition; release 1.0 had 199.94 | tests/antenna.mk, release 1.1 |
+| flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.142 / +0.151 ns, hold +0.074 / +0.072 ns; top setup +0.074 / +0.149 ns (75 ps pessimistic, the flow's extractor), hold +0.098 / +0.098 ns | runs/correlation.rst, release 1.1 |
+| views against flat | release aim: within 50 ps on worst setup and hold | hold within 9 ps in every mode and corner; loops between partitions within 16 ps; loops that leave and re-enter one partition 116, 74 and 52 ps pessimistic at the slow, typical and fast corners | runs/correlation.rst, release 1.1 |
 | mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | bench of commit 86046b5 |
 | coverage | 90% of lines and branches | both levels pass; the top leaves 3 branches of the AXI slave unreached | whole sign-off runs, CI |
 
