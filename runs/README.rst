@@ -241,3 +241,14 @@ sign-off for both releases.
      - 0 router, 0 deck
      - 25,524 and 13,614 placed; 51.4% and 55.0%
      - release_1_1
+   * - both
+     - 84b63aa
+     - make signoff from a clean checkout, 20 steps passed, then --release at both
+       levels (release 1.1)
+     - as at a306093
+     - 0
+     - as at a306093
+     - none short
+     - 0 router, 0 deck
+     - as at a306093
+     - release_1_1

@@ -64,13 +64,84 @@ the release.
 The top's synthesis reads the partition's slow view, so every new partition layout gave
 a new top netlist, and with it a new top layout: between the last three rows the top's
 setup at sign-off moved from +0.633 to +0.149 and +0.137 ns with the partition's timing
-unchanged. The merge loop into u_part3, which leaves and re-enters that partition,
-decides it in each.
+unchanged. In the release the merge loop from u_part3's head back into u_part3 decides
+it.
 
-Whole sign-off runs
--------------------
+Release runs
+------------
 
-On a clean checkout of commit a306093, ``make signoff`` rebuilt both levels to the DEF
+The exit criteria were run on a clean checkout of commit 84b63aa, the release, with an
+empty build folder: ``make signoff``, then the sign-off command's ``--release`` runs of
+both levels and ``make handoff`` on its results. The commits after it add only these
+records and wording to the README, doc/ and runs/. make signoff rebuilt both levels to
+the DEF files of the working tree's build and of the earlier clean checkout of a306093
+(SHA-256 4c66928d...63257c7 for tcf_part and 5204d3cc...1d75f8fe for tcf_top), and every
+sign-off figure equals the one in signoff.csv.
+
+``make signoff`` passed all 20 of its steps in 58 minutes (3,504 s):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 12 26
+
+   * - step
+     - time
+     - result
+   * - partition to GDS, its views and pin order
+     - 84 s
+     - 18,913 cells synthesized; no router violation
+   * - top to GDS and its pin order
+     - 110 s
+     - 7,726 cells synthesized; no router violation
+   * - isolation structure of the final netlists, and its planted faults
+     - 3 s, 22 s
+     - passed; all five planted faults found
+   * - sign-off of tcf_part
+     - 2,079 s
+     - SIGNOFF PASS, 31 passed (not applicable: frozen, levels, faults)
+   * - sign-off of tcf_top
+     - 785 s
+     - SIGNOFF PASS, 32 passed (not applicable: frozen, faults)
+   * - floorplan and scan rules of tcf_part, of tcf_top
+     - 1 s, 0 s
+     - passed; 51.4% and 55.0% placed
+   * - both levels timed flat in every mode and corner, and the planted cut period
+     - 58 s, 4 s
+     - setup +0.265 ns, hold +0.072 ns worst; the cut period failed
+   * - supply drop along the partitions' pins, and its planted grids
+     - 9 s, 11 s
+     - 0.0038% on VDD at the peak with a uniform load; the planted grids failed
+   * - four-state reset runs, isolation structure from the RTL
+     - 3 s, 5 s
+     - passed
+   * - scan shift through the partition's chains, through the top's
+     - 1 s, 4 s
+     - chains of 1,205, 1,204, 1,204 and 1,204 flops in the partition and 284, 283,
+       283 and 284 of the top's own; 0 mismatches
+   * - four-state run with the upper bank unknown, and with a clamp enable tied off
+     - 123 s, 202 s
+     - 3,649 events checked, 2,426 of them while the bank was off; both planted
+       netlists failed
+   * - strict antenna deck on tcf_part, on tcf_top (beside the sign-off runs)
+     - 622 s, 1,352 s
+     - worst ratio 158.85 and 159.96 of 200 (79.4% and 80.0%), at most 90%
+
+``signoff run signoff/LEVEL.toml --release`` on the build of make signoff, each into a
+folder of its own, side by side at seven threads after make signoff had ended:
+
+- tcf_part: SIGNOFF PASS, 31 passed (not applicable: frozen, levels, faults), 12 minutes.
+- tcf_top: SIGNOFF PASS, 32 passed (not applicable: frozen, faults), 15 minutes.
+
+``make handoff`` on the same build then wrote 25 files for tcf_part and 34 for tcf_top,
+each listed with its SHA-256 under commit 84b63aa in its manifest (work tree clean),
+with sign-off's parasitics, and ``make handoff-planted`` failed the renamed port and the
+unconstrained output as planted. Its constraint reads equal those of the earlier clean
+checkout's hand-off below.
+
+The record
+----------
+
+Before the release, on a clean checkout of commit a306093, ``make signoff`` rebuilt both levels to the DEF
 files of the working tree's build (SHA-256 4c66928d... for tcf_part, 5204d3cc... for
 tcf_top) and passed 17 of its 20 steps in 57 minutes. The partition's whole run ended
 SIGNOFF PASS (31 passed; not applicable: frozen, levels, faults). The top's ended
@@ -146,8 +217,8 @@ hold the partition's SRAM write data (correlation.rst, section Worst flat hold).
 Hand-off
 --------
 
-``make handoff`` on the clean checkout's build wrote 25 files for tcf_part and 34 for
-tcf_top. The parasitics are sign-off's SPEF files, equal byte for byte, and the
+``make handoff`` on the clean checkout of a306093 wrote 25 files for tcf_part and 34
+for tcf_top. The parasitics are sign-off's SPEF files, equal byte for byte, and the
 manifest says so. The constraints of each mode, read on the handed-off netlist with
 them in the router's timer, time as follows against sign-off (worst slack, ns, and the
 difference in ps):

@@ -12,7 +12,14 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
-**Release 1.1** keeps release 1.0's RTL, outline, floorplan and constraints, and makes
+**Release 1.1** is commit 84b63aa. On a clean checkout of it, with an empty build
+folder, `make signoff` rebuilt both levels from their sources and passed all 20 of its
+steps in 58 minutes; `signoff run signoff/tcf_part.toml --release` and
+`signoff run signoff/tcf_top.toml --release` both ended SIGNOFF PASS on what it built;
+and `make handoff` wrote every hand-off view (runs/release_1_1.rst). The commits after
+84b63aa add only these records and wording to the README, doc/ and runs/.
+
+Release 1.1 keeps release 1.0's RTL, outline, floorplan and constraints, and makes
 the flow's timing and the hand-off views agree with sign-off. The flow estimates and
 extracts with the technology's via resistance, layer values fitted to sign-off's
 extraction and each corner's capacitance factor (`flow/scripts/set_rc.tcl`), and times
