@@ -45,8 +45,7 @@ the runs and their records are in `runs/`. The RTL is frozen at commit 0c4cb52
 **Sign-off.** Both levels are signed off by the sign-off command's whole runs, the
 partition and the top with the partition's GDS in its four places: runs with `--record`,
 whose figures are in runs/signoff.csv, and runs with `--release`, each SIGNOFF PASS
-(runs/release_1_1.rst).
-Both dies are within the specification's outline goals. The top's DRC leaves out the
+(runs/release_1_1.rst). Both dies are within the specification's outline goals. The top's DRC leaves out the
 kit's extra rules, as a release does over 10,000 cells; the partition passed them in its
 own run. Metal density was checked at neither level.
 
@@ -150,13 +149,13 @@ of sign-off's setup (missed at the top by 25 ps). Both are described below.
   sign-off by the views is the safe side, and flat timing with sign-off's parasitics
   (`make loop`) is the check of the paths between the levels.
 - The flow's extractor reads about 2.6% more capacitance a net than sign-off's on the
-  same layout, so the flow's final timing of the top's merge loop, a chain of some 35
-  small nets, is 75 ps pessimistic against sign-off (+0.074 against +0.149 ns), beyond
+  same layout, so the flow's final timing of the top's merge loop, whose compare and
+  pick pass 31 stages of small nets, is 75 ps pessimistic against sign-off (+0.074 against +0.149 ns), beyond
   the 50 ps aimed at; the partition's is within 9 ps of setup and 2 ps of hold
   (runs/correlation.rst).
 - The top's synthesis reads the partition's slow view, so a new partition layout gives
   a new top netlist; the top's setup slack at sign-off moved between +0.14 and +0.63 ns
-  across such rebuilds while this release was closed (runs/correlation.rst).
+  across such rebuilds while this release was closed (runs/release_1_1.rst).
 - The top's sign-off drop analysis draws each partition's current at one node; the
   drop along the partitions' own TopMetal1 pins is the project's `partition-ir` check.
 - The release latency check applies in sparse traffic only, where the bench can tell
