@@ -87,9 +87,10 @@ A tap's stub passes through gaps in the straps north of its own. The tap centres
    * - VDD_UP
      - 3,762.19, 4,443.70, 5,125.20, 5,806.70, 6,488.21
 
-These are the positions of the layout of commit 98d76a7. flow/tcf_top/supply_pins.tcl
-places them, at the middles of five equal shares of each strap, and writes them to
-signoff/tcf_top.sources.toml, which the sign-off's drop analysis takes as its feed points.
+These are the positions of the layouts of commit 98d76a7 and of release 1.1, which share
+the floorplan. flow/tcf_top/supply_pins.tcl places them, at the middles of five equal
+shares of each strap, and writes them to signoff/tcf_top.sources.toml, which the
+sign-off's drop analysis takes as its feed points.
 
 Clock and cfg_phase
 ===================
