@@ -48,7 +48,8 @@ INPUTS_floorplan   = $(SYNTH_NETLIST) $(SDC_FILE) $(LAYER_PARASITICS_FILE) $(FLO
                      $(DIE_SIZE_TCL) $(PROJECT_ROOT)/flow/scripts/scan_twins.tcl $(wildcard $(FLOW_DIR)/*.tcl) \
                      $(LEVEL_INPUTS_floorplan)
 SETTINGS_gplace    = $(TOOL_VERSIONS)
-INPUTS_gplace      = $(STAMPS)/floorplan.sha $(POST_GLOBAL_PLACE_TCL)
+INPUTS_gplace      = $(STAMPS)/floorplan.sha $(POST_GLOBAL_PLACE_TCL) $(SPARE_SITES) \
+                     $(PROJECT_ROOT)/flow/scripts/spares.tcl $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 SETTINGS_place     = $(TOOL_VERSIONS)
 INPUTS_place       = $(STAMPS)/gplace.sha $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(LAYOUT_OPTIONS_TCL) \
                      $(PROJECT_ROOT)/flow/scripts/report_stage.tcl
@@ -127,7 +128,6 @@ INPUTS_final   = $(STAMPS)/route.sha $(LEVEL_INPUTS_final)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done
 $(STAMPS)/grt.sha: $(STAMPS)/cts.done
-$(STAMPS)/route.sha: $(STAMPS)/grt.done
 $(STAMPS)/final.sha: $(STAMPS)/route.done
 
 # Clock tree, then timing repair at both corners against the tree's latencies
@@ -149,6 +149,8 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sha
 
 # Detailed routing, antenna repair and fill cells
 route: $(STAMPS)/route.done
+
+$(STAMPS)/route.sha: $(STAMPS)/grt.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.sha
 	$(ORFS) $(ORFS_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

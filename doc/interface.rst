@@ -409,10 +409,10 @@ Reserved bits read 0 and ignore writes. All registers are cleared by the core re
      - [0] bank_en, the power request of the upper bank. [31:1] reserved.
    * - 0x004
      - STATUS
-     - RO
+     - R/W1C
      - 0x0
-     - [1:0] bank state: 0 OFF, 1 WAKE, 2 ON. [2] rail_good after its synchronizer.
-       [31:3] reserved.
+     - [1:0] bank state, [2] synchronized rail_good and [3] rail_lost, as in the table
+       under STATUS below. [31:4] reserved.
    * - 0x008
      - WINDOW
      - RW
@@ -449,8 +449,9 @@ Reserved bits read 0 and ignore writes. All registers are cleared by the core re
      - 0x0
      - byte j ([8j+7:8j]) is the signed skew of channel 4k + j, in samples.
 
-All other addresses are unmapped. Writes to it are ignored and reads return 0, both with
-OKAY. A write to STATUS or TIME is ignored with OKAY.
+All other addresses are unmapped. Writes to them are ignored and reads return 0, both with
+OKAY. A write to TIME is ignored with OKAY. A write to STATUS can only clear rail_lost
+(see STATUS below).
 
 Ordering holds for an enabled channel only while its skew is not below -WINDOW. Software
 therefore raises WINDOW before it enables a channel with a more negative skew, and lowers
@@ -459,7 +460,97 @@ WINDOW only after such channels are disabled.
 TIME returns k when its read data are taken at edge E(2+k) (the edge A2 below), that is,
 the capture time of a word captured at the same edge.
 
-STATUS[2] follows rail_good two to three core cycles later.
+STATUS
+------
+
+STATUS shows the power state of the upper bank and keeps a record of a lost rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 8 56
+
+   * - bits
+     - name
+     - access
+     - reset
+     - meaning
+   * - 1:0
+     - bank state
+     - RO
+     - 0
+     - State of the bank sequencer: 0 OFF, 1 WAKE, 2 ON. The value 3 does not occur.
+   * - 2
+     - rail_good
+     - RO
+     - 0
+     - rail_good after its two-stage synchronizer.
+   * - 3
+     - rail_lost
+     - R/W1C
+     - 0
+     - Sticky record of a rail drop, described below.
+   * - 31:4
+     - reserved
+     - RO
+     - 0
+     - Read 0.
+
+STATUS[2] follows rail_good two to three core cycles later. The bank state goes to OFF in
+the same way whether the board drops VDD_UP (its load switch can do so on over-current,
+or when a USB host limits the power) or software clears CTRL.bank_en. rail_lost tells the
+two apart.
+
+rail_lost is set at a core edge that ends a cycle in which the bank state is WAKE or ON,
+bank_en is high and the synchronized rail_good is low. This is the edge at which the bank
+state enters OFF because of the rail (R2 in section Power sequencing at the registers), so
+the flag and STATUS[1:0] change together. The first read that shows OFF after such a drop
+therefore also shows rail_lost at 1. A read whose data come from the one core cycle
+between R1 and R2 shows STATUS[2] low while the state is still WAKE or ON and rail_lost is
+still 0. The flag is
+not set when the state leaves for OFF because bank_en was cleared, nor when rail_good falls
+while the state is already OFF.
+
+A write to STATUS with wstrb[0] and wdata[3] both high clears rail_lost. The clear acts in
+the core cycle of the write pulse, as for OVF_LO and OVF_HI, and a set in that cycle wins
+(see Where requests meet). Bits 2:0 and the reserved bits ignore writes. The write gets
+OKAY, or SLVERR when the core domain is in reset as given under AXI behaviour. Apart from
+the core reset, only such a write clears the flag.
+
+Note that the sequencer leaves OFF again by itself when rail_good returns while bank_en
+is still set. A read some time after a drop can thus show rail_lost at 1 with the bank in
+WAKE or ON, while the events that the bank had queued before the drop have been
+discarded.
+
+As an example, software that has set bank_en reads STATUS to learn what became of the
+bank, and decides by the value read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - STATUS
+     - meaning
+   * - 0x8
+     - OFF with the rail low, rail_lost set. The rail dropped while bank_en was set.
+   * - 0xC
+     - OFF with the rail good, rail_lost set. The rail dropped and has come back, and
+       bank_en has been cleared since.
+   * - 0xD, 0xE
+     - WAKE or ON with the rail good, rail_lost set. The rail dropped and came back while
+       bank_en stayed set, and the bank has powered up again.
+   * - 0x4
+     - OFF with the rail good, rail_lost clear. bank_en is clear, because software cleared
+       it or a core reset did.
+   * - 0x0
+     - OFF with the rail low, rail_lost clear. Either bank_en was cleared before the rail
+       dropped, as in a planned power-down, or the rail has not come up since bank_en was
+       set.
+
+After a drop, software writes 0x8 to STATUS with wstrb[0] high to clear the flag, and
+clears CTRL.bank_en if the bank is to stay off when the rail returns.
+
+STATUS[3] is new in release 1.3. Releases 1.0 to 1.2 read it as 0 and ignore writes to
+STATUS, and software on those releases cannot learn of a rail drop from STATUS.
 
 AXI behaviour
 =============
@@ -484,8 +575,8 @@ rdata 0, when the core domain is in reset during the access (below). No other er
 returned.
 
 Byte strobes are honoured per byte. In an RW register only the bytes with wstrb[j] high
-are written. In OVF_LO and OVF_HI a flag is cleared only when its byte strobe and its data
-bit are both high. A write with wstrb 0 changes nothing and gets OKAY.
+are written. In OVF_LO, OVF_HI and STATUS a flag is cleared only when its byte strobe and
+its data bit are both high. A write with wstrb 0 changes nothing and gets OKAY.
 
 Timing of a configuration access
 ================================
@@ -551,7 +642,10 @@ at W + 1 and iso_en falls at W + 1, the bank reset is released at W + 16
 (ON), the bank's partitions run from W + 17, their first captured word is the one at
 W + 17, and hd_active of the bank rises at W + 17. When rail_good falls, the synchronizer
 sees it at the first core edge R0 after the fall, STATUS[2] falls at R1 and the state
-enters OFF at R2, with iso_en high from R2.
+enters OFF at R2, with iso_en high from R2. If bank_en is still high in the cycle from R1
+to R2, rail_lost (STATUS[3]) rises at R2 too. A CTRL write that clears bank_en takes
+effect at its edge C2, and the state enters OFF at the next core edge with rail_lost
+unchanged.
 
 Where requests meet
 ===================
@@ -570,10 +664,16 @@ Where requests meet
      - The write is performed first and the read returns the new value.
    * - AXI write and read of different registers at one edge
      - Both are performed, each as if alone.
-   * - Overflow set and write-one-to-clear in one core cycle
+   * - Set of a sticky flag (overflow or rail_lost) and write-one-to-clear in one core
+       cycle
      - The flag stays set. The clear acts in the core cycle of the write pulse (A1 to C2):
        a set in an earlier core cycle is cleared, and a set in that cycle or later leaves
        the flag set.
+   * - CTRL write that clears bank_en near a fall of rail_good
+     - The earlier cause decides, with R1 the edge at which STATUS[2] falls. If the write
+       takes effect (its edge C2) at R1 or earlier, the bank leaves for OFF because of
+       bank_en and rail_lost stays 0. If it takes effect after R1, the state enters OFF at
+       R2 because of the rail and rail_lost is set.
    * - Drops at the staging FIFO and at the queue of one channel in one cycle
      - One pulse of ovf_pulse, and the lost flag is carried as for a single drop at each
        point.

@@ -33,10 +33,20 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 0c4cb52: the files in rtl/ as that commit holds them are the
-design that both levels are built from. The last change before the freeze releases the
-upper bank's isolation one cycle after WAKE is entered (see Power and isolation). After
-the freeze an RTL change needs a reason from a report, a review or a failing test, and
-its commit message names that reason.
+design that both levels are built from, and they stay the RTL of the base layers in every
+release. The last change before the freeze releases the upper bank's isolation one cycle
+after WAKE is entered (see Power and isolation). After the freeze an RTL change needs a
+reason from a report, a review, a failing test or a change request, and its commit
+message names that reason.
+
+There is one RTL change after the freeze. The board's load switch can drop VDD_UP on its
+own, and software could not tell such a drop from its own clearing of bank_en. A change
+request therefore adds the sticky flag rail_lost in STATUS (see Register file and Power
+and isolation). The files in rtl/ are not edited for it. The change is kept as a patch
+under eco/, which the build applies to a copy of rtl/, and that copy is the RTL of
+release 1.3. It reaches the layout only as a metal-only ECO on the spare cells of release
+1.2, so release 1.3 keeps the base layers of release 1.2. Releases 1.0 to 1.2 do not have
+the flag.
 
 Levels and units
 ================
@@ -105,8 +115,8 @@ Units of the top:
      - Picks among the four heads, drives hd_pop and the two-entry output skid register.
    * - tcf_axi_lite
      - 1
-     - AXI4-Lite slave on cfg_clk, address decode, CTRL and WINDOW registers, the register
-       bus to the slices and the single core-cycle access pulse.
+     - AXI4-Lite slave on cfg_clk, address decode, CTRL and WINDOW registers, the rail_lost
+       flag, the register bus to the slices and the single core-cycle access pulse.
    * - tcf_regslice
      - 4
      - One partition's skews, enables and sticky overflow flags, placed above that
@@ -206,8 +216,8 @@ registers therefore never clear in the middle of a transfer with the other domai
    * - core
      - rst_n
      - core_clk
-     - Partitions, queues, merge and output, time base, overflow flags, all register
-       contents (CTRL, WINDOW, ENABLE, SKEW) and the bank sequencer.
+     - Partitions, queues, merge and output, time base, overflow and rail_lost flags,
+       all register contents (CTRL, WINDOW, ENABLE, SKEW) and the bank sequencer.
    * - configuration
      - cfg_rst_n
      - cfg_clk
@@ -503,7 +513,7 @@ Register file
 =============
 
 The register file is reached through AXI4-Lite on cfg_clk. All registers live in the
-core domain and is written by a single core-cycle pulse. All contents are cleared by the
+core domain and are written by a single core-cycle pulse. All contents are cleared by the
 core reset only.
 
 .. list-table::
@@ -520,8 +530,8 @@ core reset only.
      - bank_en, the upper bank's power request
    * - 0x004
      - STATUS
-     - RO
-     - bank state and synchronized rail_good
+     - R/W1C
+     - bank state, synchronized rail_good and the sticky rail_lost flag
    * - 0x008
      - WINDOW
      - RW
@@ -544,12 +554,17 @@ core reset only.
      - signed 8-bit skews, four channels a word
 
 Fields, reset values and the AXI behaviour are given in "Timing capture front-end:
-interface". CTRL and WINDOW
-are held in tcf_axi_lite. Each tcf_regslice holds its partition's 16 skews, 16 enables and
-16 overflow flags, and feeds cfg_skew[127:0] and cfg_enable[15:0] to the partition.
-cfg_window and cap_time go to all partitions. The slave reaches the slices through a
-register bus that carries the word address, write data, byte strobes, the write pulse and
-the read data.
+interface". CTRL, WINDOW and the rail_lost flag are held in tcf_axi_lite, which takes the
+bank state and the synchronized rail_good for STATUS from tcf_power. Each tcf_regslice
+holds its partition's 16 skews, 16 enables and 16 overflow flags, and feeds
+cfg_skew[127:0] and cfg_enable[15:0] to the partition. cfg_window and cap_time go to all
+partitions. The slave reaches the slices through a register bus that carries the word
+address, write data, byte strobes, the write pulse and the read data.
+
+rail_lost (STATUS[3]) records that the upper bank lost its rail while software still
+requested it (see Power and isolation). It is cleared by a write of one in the same way
+as the overflow flags, and the other bits of STATUS ignore writes. The flag is new in
+release 1.3, and releases 1.0 to 1.2 read the bit as 0 (see RTL freeze).
 
 Power and isolation
 ===================
@@ -588,6 +603,18 @@ therefore follows a fall of rail_good within three core cycles. This is why "Tim
 capture front-end: integration notes", section Power sequencing, requires rail_good to
 fall at least four core cycles before VDD_UP leaves its range (1.08 V). test_mode forces
 iso_en low, the bank clock on and the bank reset to the core reset.
+
+The board's load switch can drop VDD_UP on its own, for example on over-current or when
+a USB host limits the power. The bank then goes to OFF just as when software clears
+bank_en, and the bank state alone does not tell the two apart. The register file
+therefore sets the sticky flag rail_lost (STATUS[3]) when the bank leaves WAKE or ON for
+OFF because the synchronized rail_good is low while bank_en is still set. The flag is
+formed from the same bank state, bank_en and synchronized rail_good that the sequencer
+uses, and it rises at the edge at which the state enters OFF. Leaving for OFF because
+bank_en was cleared does not set it, and a fall of rail_good while the bank is already
+OFF does not either. If rail_good returns while bank_en is still set, the bank powers up
+again as from any OFF state, and the flag stays set until software clears it. The cycles
+and the write rules are given in "Timing capture front-end: interface", section STATUS.
 
 Isolation releases one cycle after WAKE is entered, not with it. The bank clock's first
 edge comes one cycle after its gate opens, and it is this edge that clears the bank's
@@ -774,6 +801,73 @@ tree, delay buffers bring the early taps to the latest and each branch to its ta
 partition's clock pin is due the insertion delay of the partition's timing view (1.346 ns
 at the slow corner) ahead of the top's registers, so that both levels' registers are
 clocked together. The core reset gets a trunk of the same shape from its synchronizer.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, so that a functional
+change found later can be made in metal alone. The spares stand in clusters, and a full
+cluster holds the cells below. The flops are the design's own scan flop with its
+asynchronous reset, and the gates cover inversion, the basic two-input functions, a
+select and an AND-OR term, which is enough for a small state bit with its set, clear and
+read logic from two or three clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - cell
+     - count
+     - inputs tied to
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - D low, RESET_B high, SCE on scan_en, SCD in its scan chain
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - low
+   * - sg13g2_inv_2
+     - 2
+     - low
+   * - sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_buf_2
+     - 1 each
+     - low
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 3 and 1
+     - the ties of the cluster, eight loads each at most
+
+A cluster of gates alone leaves out the flops and the tie-high cell. Outputs stay open.
+The gates, the tie cells and their nets are dont_touch, so repair and buffer removal
+leave them. The flops are not, because the clock tree builder must connect them.
+
+The clusters lie on an even grid over each level's standard-cell area, so that no
+standard cell is more than about 200 um from one.
+
+* Partition: eight columns 210 um apart in two rows (y = 350 and 583 um) over the logic
+  band between the SRAM pairs, one cluster in the sample gap and one beside the pin
+  cluster, 18 full clusters in all. Its 288 cells are about 1.1% of the partition's
+  25,214 placed cells in release 1.1, and no cell of the band is more than 160 um from a
+  cluster.
+* Top: 19 full clusters along the north strip, 359 um apart at its middle row, and one
+  more each beside the register file (the AXI slave at the west end), the merge and the
+  sequencer, where functional changes are most likely. The south strip holds no flop and
+  no clock, so each of its four windows gets a cluster of gates alone. Spares at the top
+  are on VDD, as every cell of the top's own. The 22 full and 4 gate clusters come to
+  404 cells, about 3.4% of the top's 11,871 placed cells in release 1.1. The share is
+  higher than at the partition because the top's cells lie along a 6.8 mm strip, and 1%
+  would leave clusters about 850 um apart.
+
+The flow inserts the spares at the end of global placement (flow/scripts/spares.tcl,
+with the sites of each level in flow/LEVEL/spare_sites.tcl), before the scan chains are
+stitched and before the clock tree. Detailed placement then legalizes them with their
+neighbours.
+
+The spare flops hang on the level's clk net ahead of every clock gate. At the top they
+therefore sit on the register trunk's taps with the register file's own flops, so a flop
+taken into an ECO needs no clock change and keeps running while the bank is off. They are
+stitched into the scan chains. A flop taken into an ECO keeps its place in its chain, so
+it is scan-tested with no change to the chains, and the scan flush checks the spares'
+shift path today. No chain ends on a spare flop, because a chain must end on a flop whose
+reset value is 0.
 
 Sizes and margins
 =================

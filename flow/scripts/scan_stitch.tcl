@@ -169,13 +169,21 @@ if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "strip"} {
   }
 }
 
-# No chain ends on a flop that SCAN_NO_END names: the last other flop of the
-# chain moves to its end.
+# No chain ends on a flop that a pattern of SCAN_NO_END names: the last other
+# flop of the chain moves to its end.
+proc no_end {name} {
+  foreach pattern $::env(SCAN_NO_END) {
+    if {[string match $pattern [string map {\\ ""} $name]]} {
+      return 1
+    }
+  }
+  return 0
+}
 if {[info exists ::env(SCAN_NO_END)] && $::env(SCAN_NO_END) ne ""} {
   set index 0
   foreach order $chains {
     set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [string match $::env(SCAN_NO_END) [string map {\\ ""} [[lindex $order $last] getName]]]} {
+    while {$last >= 0 && [no_end [[lindex $order $last] getName]]} {
       incr last -1
     }
     if {$last < 0} {

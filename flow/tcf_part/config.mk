@@ -67,7 +67,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+# Spare cells join after global placement, ahead of the scan stitch
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export SPARE_SITES            = $(LEVEL_DIR)/spare_sites.tcl
+# A chain ends on a flop whose reset value is 0, which a spare flop lacks
+export SCAN_NO_END            = spare_*
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 
 # Clock tree

@@ -103,10 +103,11 @@ export LAYOUT_OPTIONS_TCL     = $(PROJECT_ROOT)/tools/tcf_top_layout.tcl
 # edge, in bands along the north strip. The partitions' chains pass through
 # the top's ports in the RTL.
 LEVEL_INPUTS_floorplan         = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export SPARE_SITES             = $(LEVEL_DIR)/spare_sites.tcl
 export SCAN_CHAINS             = 16 17 18 19
 export SCAN_ORDER              = strip
-export SCAN_NO_END             = *_sync.first*
+export SCAN_NO_END             = *_sync.first* spare_*
 
 # Clock tree
 # The top draws its own trunk before the tree (clock_trunk.tcl): a root under
@@ -164,3 +165,4 @@ LEVEL_INPUTS_grt            = $(LEVEL_DIR)/fence_members.tcl
 # partitions' cells come from the partition's own GDS.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 LEVEL_INPUTS_final = $(ADDITIONAL_GDS)
+
