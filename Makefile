@@ -150,12 +150,31 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sha
 # Detailed routing, antenna repair and fill cells
 route: $(STAMPS)/route.done
 
+ifeq ($(ECO_FROM),)
 $(STAMPS)/route.sha: $(STAMPS)/grt.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.sha
 	$(ORFS) $(ORFS_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -h "Number of violations\|antenna violations" $(BUILD_DIR)/orfs/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_2_route.log | tail -2
 	touch $@
+else
+# A metal-only ECO: the build at ECO_FROM, routed and filled, takes the level's
+# ECO_TCL in place of its routing, and the final stage follows as for any build.
+ECO_DIR := $(BUILD_DIR)/eco
+INPUTS_route = $(ECO_FROM)/stamps/final.sha $(ECO_TCL) $(ECO_ROUTE_TCL) $(FASTROUTE_TCL)
+SETTINGS_route = $(TOOL_VERSIONS) $(ECO_LAYERS)
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	test -f $(ECO_FROM)/stamps/final.done || { echo "eco: $(ECO_FROM) has no final stage"; exit 1; }
+	rm -rf $(BUILD_DIR)/orfs $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -a $(ECO_FROM)/orfs $(BUILD_DIR)/orfs
+	ECO_DB_IN=$(RESULTS)/5_route.odb ECO_DB_OUT=$(RESULTS)/5_route.odb \
+	  ECO_REPORT=$(ECO_DIR)/eco.rpt ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) ECO_LAYERS=$(ECO_LAYERS) \
+	  $(call layout_run,$(ECO_TCL),$(ECO_DIR)/eco.log)
+	grep -h "FLW-0094" $(ECO_DIR)/eco.log
+	touch $@
+endif
 
 # Extraction and final reports, GDS, and the routed results for sign-off
 # The flow's extraction takes the technology's via resistance (set_rc.tcl) and
@@ -165,6 +184,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 FINAL_DIR := $(BUILD_DIR)/final
 RC_FACTORS := slow:1.12 typ:1 fast:0.88
 # microns a pixel of the routed picture; the top's die is four times as wide
+FINAL_PICTURE ?= $(PROJECT_ROOT)/runs/$(LEVEL)$(if $(ECO_FROM),_eco)_final.png
 FINAL_PICTURE_RESOLUTION ?= $(if $(filter tcf_top,$(LEVEL)),6.0,2.8)
 
 final: $(STAMPS)/final.done
@@ -189,7 +209,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	  done; \
 	done
 	cat $(REPORT_DIR)/final_*_summary.rpt
-	STAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE=$(PROJECT_ROOT)/runs/$(LEVEL)_final.png PICTURE_WIRES=1 PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) \
+	STAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE=$(FINAL_PICTURE) PICTURE_WIRES=1 PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) \
 	  $(call picture_run,$(PROJECT_ROOT)/flow/scripts/picture.tcl)
 	touch $@
 
@@ -226,6 +246,33 @@ $(STAMPS)/views.done: $(STAMPS)/views.sha
 	mv -f $(VIEW_DIR).new/* $(VIEW_DIR)/
 	rmdir $(VIEW_DIR).new
 	touch $@
+
+# Sources of the ECO: rtl/, tb/ and the bank-off bench as they stand, with the patches of eco/
+# applied to a copy in build/eco/src; the copy is made again when the content
+# of any of them changes
+ECO_SRC     := $(PROJECT_ROOT)/build/eco/src
+ECO_PATCHES := $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
+ECO_ORIGINS := $(sort $(wildcard $(PROJECT_ROOT)/rtl/* $(PROJECT_ROOT)/tb/* $(PROJECT_ROOT)/tests/isonet/*))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC).sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_ORIGINS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "sources of the ECO changed"; fi
+
+$(ECO_SRC)/applied: $(ECO_SRC).sha
+	test -n "$(ECO_PATCHES)"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO_SRC)/
+	cp -r $(PROJECT_ROOT)/tests/isonet $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	cp $< $@
 
 # Continuous integration: synthesis and the flow through global placement of the
 # partition, its checks, and equivalence of the placed netlist with the RTL
@@ -277,11 +324,13 @@ LOOP_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff
 LOOP_RC_slow  = slow_1p08V_125C
 LOOP_RC_typ   = typ_1p20V_25C
 LOOP_RC_fast  = fast_1p32V_m40C
-LOOP_PARASITICS_final = $(LOOP_SIGNOFF)/tcf_top/parasitics/$(LOOP_RC_slow).spef
+# the top's sign-off run: tcf_top, or tcf_top_eco for the ECO's build
+LOOP_TOP_RUN ?= tcf_top
+LOOP_PARASITICS_final = $(LOOP_SIGNOFF)/$(LOOP_TOP_RUN)/parasitics/$(LOOP_RC_slow).spef
 loop_env = SIGNOFF_MODE=$(1) TOP_SDC=$(SDC_FILE) CLOCK_TREE_BUILT=$(if $(filter place,$(LOOP_STAGE)),0,1)
 # netlists and parasitics of both levels at corner $(1)
-loop_flat_final = TOP_NETLIST=$(LOOP_SIGNOFF)/tcf_top/layout/final.v \
-	TOP_SPEF=$(LOOP_SIGNOFF)/tcf_top/parasitics/$(1).spef \
+loop_flat_final = TOP_NETLIST=$(LOOP_SIGNOFF)/$(LOOP_TOP_RUN)/layout/final.v \
+	TOP_SPEF=$(LOOP_SIGNOFF)/$(LOOP_TOP_RUN)/parasitics/$(1).spef \
 	PART_NETLIST=$(LOOP_SIGNOFF)/tcf_part/layout/final.v PART_SPEF=$(LOOP_SIGNOFF)/tcf_part/parasitics/$(1).spef
 loop_flat = $(if $(filter final,$(LOOP_STAGE)),$(call loop_flat_final,$(1)), \
 	TOP_NETLIST=$(LOOP_DIR)/top.v TOP_SPEF=$(LOOP_DIR)/top.spef \
@@ -298,7 +347,7 @@ loop_flat_run = $(call loop_env,$(1)) $(call loop_flat,$(3)) LIB_FILES="$(4)" \
 
 # sign-off's netlists and parasitics of both levels are there, for the final stage
 define loop_signoff_inputs
-for level in tcf_top tcf_part; do \
+for level in $(LOOP_TOP_RUN) tcf_part; do \
 	  test -s $(LOOP_SIGNOFF)/$$level/layout/final.v || { echo "loop: no sign-off netlist of $$level"; exit 1; }; \
 	  for rc in $(LOOP_RC_slow) $(LOOP_RC_typ) $(LOOP_RC_fast); do \
 	    test -s $(LOOP_SIGNOFF)/$$level/parasitics/$$rc.spef || { echo "loop: no sign-off parasitics of $$level at $$rc"; exit 1; }; \

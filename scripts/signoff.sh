@@ -43,8 +43,25 @@ signoff_whole() {
   tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
+# Release 1.2's base layers at both levels, then release 1.3's metal-only ECO
+# of the top on them, from the ECO's sources (rtl/ and tb/ with eco/ applied)
+eco=(BUILD_DIR="$PWD/build/tcf_top_eco" ECO_FROM="$PWD/build/tcf_top")
+# The ECO's wiring against the base's: the layers that changed, and the nets
+eco_layers() {
+  python3 scripts/eco_layers.py --before build/tcf_top/final/tcf_top.def --after build/tcf_top_eco/final/tcf_top.def \
+    > build/signoff_logs/eco_layers.log
+  local status=$?
+  grep -v "^net " build/signoff_logs/eco_layers.log
+  return $status
+}
+
 step "partition to GDS, its views and pin order" make --no-print-directory final views pins LEVEL=tcf_part
 step "top to GDS and its pin order" make --no-print-directory final pins LEVEL=tcf_top
+step "ECO sources" make --no-print-directory eco-src
+step "synthesis of the ECO's RTL" make --no-print-directory synth LEVEL=tcf_top BUILD_DIR="$PWD/build/tcf_top_eco" \
+  RTL_DIR="$PWD/build/eco/src/rtl"
+step "metal-only ECO of the top to GDS and its pin order" make --no-print-directory final pins LEVEL=tcf_top "${eco[@]}"
+step "the ECO's wiring against the base's, by layer" eco_layers
 # The strict antenna deck runs on one core beside the sign-off runs, on each
 # level's GDS; the top's holds the partitions
 antenna_run() {
@@ -52,7 +69,7 @@ antenna_run() {
   make --no-print-directory -f tests/antenna.mk antenna-strict GDS="build/$level/final/$level.gds" TOPCELL="$level" \
     OUT="build/checks/antenna/$level" ANTENNA_THREADS=1 > "build/signoff_logs/antenna_$level.log" 2>&1
 }
-antenna_result() {
+job_result() {
   local job=$1
   local log=$2
   wait "$job"
@@ -64,27 +81,50 @@ antenna_run tcf_part &
 part_antenna=$!
 antenna_run tcf_top &
 top_antenna=$!
+make --no-print-directory -f tests/antenna.mk antenna-strict GDS=build/tcf_top_eco/final/tcf_top.gds TOPCELL=tcf_top \
+  OUT=build/checks/antenna/tcf_top_eco ANTENNA_THREADS=1 > build/signoff_logs/antenna_tcf_top_eco.log 2>&1 &
+eco_antenna=$!
 
 step "isolation structure of the final netlists" make --no-print-directory -f tests/tests.mk iso-final
 step "isolation check seen to fail on a planted final netlist" make --no-print-directory -f tests/tests.mk iso-final-planted
+step "isolation structure of the ECO's final netlist" make --no-print-directory -f tests/tests.mk iso-final \
+  TOP_FINAL="$PWD/build/tcf_top_eco/final/tcf_top.v" ISO_FINAL="$PWD/build/checks/iso/final_eco"
 step "sign-off of tcf_part" signoff_whole tcf_part
-step "sign-off of tcf_top" signoff_whole tcf_top
+# The top's two runs need the partition's; they go side by side
+signoff_whole tcf_top > build/signoff_logs/tcf_top.out 2>&1 &
+top_signoff=$!
+signoff_whole tcf_top_eco > build/signoff_logs/tcf_top_eco.out 2>&1 &
+eco_signoff=$!
+step "sign-off of tcf_top (release 1.2)" job_result $top_signoff build/signoff_logs/tcf_top.out
+step "sign-off of tcf_top_eco (release 1.3)" job_result $eco_signoff build/signoff_logs/tcf_top_eco.out
 step "floorplan and scan rules of tcf_part" make --no-print-directory check LEVEL=tcf_part
 step "floorplan and scan rules of tcf_top" make --no-print-directory check LEVEL=tcf_top
 step "both levels timed flat in every mode and corner" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final
 step "flat timing verdict seen to fail on a cut period" make --no-print-directory loop-planted LEVEL=tcf_top LOOP_STAGE=final
+step "both levels timed flat with the ECO's top" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final \
+  LOOP_TOP_RUN=tcf_top_eco "${eco[@]}"
 step "supply drop along the partitions' pins" make --no-print-directory -f tests/tests.mk partition-ir
 step "supply drop check seen to fail" make --no-print-directory -f tests/tests.mk partition-ir-planted
 step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
+step "four-state reset runs of the ECO's RTL" make --no-print-directory -f tests/tests.mk xprop \
+  CHECKS_RTL="$(ls "$PWD"/build/eco/src/rtl/tcf_*.sv | tr '\n' ' ')" XPROP_BUILD="$PWD/build/checks/xprop_eco"
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
 step "scan shift through the partition's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_part
 step "scan shift through the top's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top
+step "scan shift through the ECO's top" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top \
+  SCAN_NETLIST="$PWD/build/tcf_top_eco/final/tcf_top.v" SCAN_BUILD="$PWD/build/checks/scan_eco"
 step "four-state run with the upper bank unknown" make --no-print-directory -f tests/tests.mk iso-netlist-top
 step "four-state run seen to fail with a clamp enable tied off" make --no-print-directory -f tests/tests.mk iso-netlist-planted
+step "four-state run of the ECO's top, STATUS read after each power-down" \
+  make --no-print-directory -f tests/tests.mk iso-netlist-top TOP_FINAL="$PWD/build/tcf_top_eco/final/tcf_top.v" \
+  ISONET_BUILD="$PWD/build/checks/isonet_eco" ISONET_MODEL="$PWD/build/eco/src/tb/tcf_model.sv" \
+  ISONET_BENCH="$PWD/build/eco/src/tests/isonet/tcf_isonet_tb.sv"
 step "antenna ratios of tcf_part within 90% of the limit, strict deck" \
-  antenna_result $part_antenna build/signoff_logs/antenna_tcf_part.log
+  job_result $part_antenna build/signoff_logs/antenna_tcf_part.log
 step "antenna ratios of tcf_top within 90% of the limit, strict deck" \
-  antenna_result $top_antenna build/signoff_logs/antenna_tcf_top.log
+  job_result $top_antenna build/signoff_logs/antenna_tcf_top.log
+step "antenna ratios of the ECO's top within 90% of the limit, strict deck" \
+  job_result $eco_antenna build/signoff_logs/antenna_tcf_top_eco.log
 
 echo
 for name in "${failures[@]}"; do

@@ -1,7 +1,7 @@
 # Front-end top level: implementation settings beside the specification's limits
 # The supply taps as the floorplan places them, written by the flow and
 # committed ([[rebuilt]] below)
-include = ["signoff/tcf_top.limits.toml", "signoff/tcf_top.sources.toml"]
+include = ["signoff/tcf_top.limits.toml", "signoff/tcf_top.sources.toml", "signoff/tcf_top.common.toml"]
 design = "designs/tcf_top.json"
 
 # The partition's views and routed layout, and the top's routed layout;
@@ -16,133 +16,6 @@ top_final = "build/tcf_top/final"
 synth = "build/tcf_top/synth/tcf_top.v"
 def = "$top_final/tcf_top.def"
 gds = "$top_final/tcf_top.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# Each capture partition enters as its abstract and timing views and its GDS
-[[macro]]
-name = "tcf_part"
-lef = "$part_views/tcf_part.lef"
-gds = "$part_final/tcf_part.gds"
-lib = { slow = "$part_views/tcf_part_slow.lib", typical = "$part_views/tcf_part_typ.lib", fast = "$part_views/tcf_part_fast.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tcf_top.sdc"]
-
-[[mode]]
-name = "bank_off"
-sdc = ["constraints/tcf_top.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/tcf_top.sdc"]
-
-# Port budgets beside the specification's: test ports, cfg_phase, and the
-# functional ports in scan_shift, where the SDC keeps their budgets in ns
-[[timing.port]]
-name = "scan_in*"
-input_pct = [0.0, 40.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_out*"
-output_pct = [0.0, 40.0]
-load_ff = 20
-
-[[timing.port]]
-name = "cfg_phase"
-output_ns = [0.0, 4.2]
-load_ff = 20
-
-[[timing.port]]
-name = "smp*"
-modes = ["scan_shift"]
-input_ns = [0.0, 3.3]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "evt_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "s_axi_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 7.5]
-output_ns = [0.0, 7.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# clock, resets, rail_good and the test controls
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-
-# Peak activity: the workload while the queues fill, from the first write to the
-# first drop at a full queue, as the bench prints its bounds (design review R10)
-[power]
-workload = "test=workload"
-from_ns = "fill_start_ns"
-to_ns = "fill_end_ns"
-
-# Scan chains are stitched in layout after global placement; the RTL declares the
-# scan ports and ties scan_out low
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
-
-# The AXI4-Lite byte address is word aligned ("Timing capture front-end:
-# interface", section Register map)
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "the register file takes word-aligned accesses, so the byte address's two low bits are ignored"
-
-# Asynchronous inputs ("Timing capture front-end: specification", sections
-# Resets and Power and isolation). scan_shift only shifts and is not searched.
-[[crossing]]
-scheme = "synchroniser"
-from = ["rail_good"]
-to = ["u_power.u_rail_sync.first"]
-modes = ["func", "bank_off"]
-reason = "the board's rail-good, asynchronous, into the sequencer's two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_clocks.u_core_sync.first"]
-modes = ["func", "bank_off"]
-reason = "the core reset asserts through its own two-stage synchronizer when it falls alone"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_clocks.u_cfg_sync.first"]
-modes = ["func", "bank_off"]
-reason = "the configuration reset asserts through its own two-stage synchronizer when it falls alone"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n", "rst_n"]
-to = ["u_clocks.u_cfg_sync.first", "u_clocks.u_cfg_sync.second", "u_clocks.u_core_sync.first", "u_clocks.u_core_sync.second", "u_clocks.u_joint_sync.first", "u_clocks.u_joint_sync.second"]
-modes = ["func", "bank_off"]
-reason = "both resets low clear the three synchronizers at once; the joint clear is released through the joint synchronizer on core_clk"
-
-# The kit's extra rules are left out at this level, as a release leaves them
-# out over 10,000 cells. In a whole run of the routed top (commit e8cfd14)
-# two of the six extra decks had not ended after 63 minutes; the four that
-# ended reported six M4.d markers only, inside the partitions' layout, whose
-# merged Metal4 polygons measure 0.1449 um2 in the top's GDS against the
-# rule's 0.144. The partition passed the extra rules in its own run.
-[decks]
-extra_rules = false
 
 # The supply taps of the committed sources equal the ones that the floorplan
 # of this build placed

@@ -166,3 +166,11 @@ LEVEL_INPUTS_grt            = $(LEVEL_DIR)/fence_members.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 LEVEL_INPUTS_final = $(ADDITIONAL_GDS)
 
+# Metal-only ECO of release 1.3 (a build with ECO_FROM set to the base's)
+# The rail_lost flag of STATUS on the spares by the AXI slave, its set term on
+# those by the sequencer (flow/tcf_top/eco_rail_lost.tcl)
+ECO_TCL       = $(LEVEL_DIR)/eco_rail_lost.tcl
+ECO_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_route.tcl
+# The ECO's new nets keep below Metal4, so that Metal4 and above can stay as
+# release 1.2 drew them
+ECO_LAYERS    = Metal2-Metal3

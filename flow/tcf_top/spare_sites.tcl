@@ -2,7 +2,9 @@
 # Nineteen along the north strip, two more by the register file and one each
 # by the merge and the sequencer, all in the band of repeater rows above the
 # fences, and gates only in the south strip's windows, which hold no flop and
-# no clock (see the specification, Spare cells)
+# no clock: one by the sample buffers under each lower partition, one at each
+# side of an upper partition's clamp fence, and one in each scan port window
+# (see the specification, Spare cells)
 set spare_sites {
   north00 172.8 1122.7 full
   north01 531.5 1122.7 full
@@ -27,8 +29,12 @@ set spare_sites {
   axi1 100.0 1122.7 full
   merge 3240.0 1122.7 full
   power 5740.0 1122.7 full
-  south0 685.7 10.0 gates
-  south1 2394.5 10.0 gates
-  south2 4104.8 10.0 gates
-  south3 5813.6 10.0 gates
+  south0 842.0 10.0 gates
+  south1 2551.0 10.0 gates
+  south2w 4110.0 10.0 gates
+  south2e 4362.0 10.0 gates
+  south3w 5818.0 10.0 gates
+  south3e 6070.0 10.0 gates
+  scanw 20.0 10.0 gates
+  scane 6779.0 10.0 gates
 }
