@@ -66,6 +66,20 @@ $(STAMPS)/place.sha: $(STAMPS)/gplace.done
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
+# A level that holds partitions synthesizes against their budget models, made
+# from their views' pins and their sign-off budgets; written only when the
+# content changes
+ifneq ($(PART_BUDGET_LIB),)
+$(PART_BUDGET_LIB): FORCE
+	@mkdir -p $(@D)
+	@python3 $(PROJECT_ROOT)/scripts/budget_liberty.py --view $(PART_LIB_SLOW) \
+	  --config $(word 1,$(PART_BUDGET_INPUTS)) --limits $(word 2,$(PART_BUDGET_INPUTS)) \
+	  --untimed $(PART_BUDGET_UNTIMED) --out $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(STAMPS)/synth.sha: $(PART_BUDGET_LIB)
+endif
+
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	$(call synth_run,$(SYNTH_DIR))
@@ -274,6 +288,13 @@ $(ECO_SRC)/applied: $(ECO_SRC).sha
 	done
 	cp $< $@
 
+# Table of the level's spare cells from its routed DEF, committed under runs/
+.PHONY: spare-table
+spare-table: $(STAMPS)/final.done
+	python3 $(PROJECT_ROOT)/scripts/spare_table.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --level $(DESIGN_NAME) \
+	  --source "the routed DEF of $(DESIGN_NAME)$(if $(ECO_FROM), after the ECO)" \
+	  --out $(PROJECT_ROOT)/runs/spares_$(DESIGN_NAME)$(if $(ECO_FROM),_eco).rst
+
 # Continuous integration: synthesis and the flow through global placement of the
 # partition, its checks, and equivalence of the placed netlist with the RTL
 ci-flow:
@@ -439,12 +460,25 @@ handoff_make = env $(addprefix -u ,$(HANDOFF_EXPORTS)) $(MAKE) --no-print-direct
 	BUILD_DIR=$(HANDOFF_BUILD_ROOT)/$(1) PART_VIEWS=$(HANDOFF_BUILD_ROOT)/tcf_part/views \
 	PART_FINAL=$(HANDOFF_BUILD_ROOT)/tcf_part/final HANDOFF_ROOT=$(HANDOFF_ROOT)
 
+# The top of release 1.3 is the metal-only ECO of release 1.2's top, whose
+# build it starts from; HANDOFF_RELEASE=1.2 hands off that base instead.
+HANDOFF_RELEASE ?= 1.3
+handoff_top_1.2 :=
+handoff_top_1.3  = BUILD_DIR=$(HANDOFF_BUILD_ROOT)/tcf_top_eco ECO_FROM=$(HANDOFF_BUILD_ROOT)/tcf_top \
+	HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/tcf_top_eco \
+	HANDOFF_ISOLATION=$(PROJECT_ROOT)/build/checks/iso/final_eco/check.log \
+	HANDOFF_BANK_OFF=$(PROJECT_ROOT)/build/checks/isonet_eco/top/sim.log
+
 .PHONY: handoff handoff-level handoff-planted pins
 handoff:
-	@for level in tcf_part tcf_top; do \
-	  echo "=== $$level: final stage, then its handoff"; \
-	  $(call handoff_make,$$level) final && $(call handoff_make,$$level) handoff-level || exit 1; \
-	done
+	@test "$(HANDOFF_RELEASE)" = 1.2 -o "$(HANDOFF_RELEASE)" = 1.3 || { echo "handoff: no release $(HANDOFF_RELEASE)"; exit 1; }
+	@echo "=== tcf_part: final stage, then its handoff"
+	@$(call handoff_make,tcf_part) final && $(call handoff_make,tcf_part) handoff-level
+	@echo "=== tcf_top: release 1.2's final stage"
+	@$(call handoff_make,tcf_top) final
+	@echo "=== tcf_top: release $(HANDOFF_RELEASE)'s final stage, then its handoff"
+	@$(call handoff_make,tcf_top) $(handoff_top_$(HANDOFF_RELEASE)) final && \
+	  $(call handoff_make,tcf_top) $(handoff_top_$(HANDOFF_RELEASE)) handoff-level
 
 # Pin order of the routed level, committed under doc/pins and compared there by
 # sign-off
@@ -562,6 +596,7 @@ handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE)
 	  $(if $(HANDOFF_BANK_OFF_$(LEVEL)),--newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    --newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(PART_FINAL)/tcf_part.v) \
 	  --note "parasitics: sign-off's own extraction at each corner, copied unchanged from $(HANDOFF_SIGNOFF)/parasitics" \
+	  --note "release $(HANDOFF_RELEASE)$(if $(ECO_FROM), (the metal-only ECO of release 1.2's top))" \
 	  --accept-stale "$(HANDOFF_ACCEPT_STALE)"
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)

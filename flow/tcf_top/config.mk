@@ -50,7 +50,16 @@ export TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
 export SC_LEF   = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
 
 # Synthesis
-export SYNTH_LIB_FILES = $(KIT_CELL_LIB)_slow_1p08V_125C.lib $(PART_LIB_SLOW)
+# The partitions enter synthesis as a model of their port budgets, written by
+# scripts/budget_liberty.py, and not as their layout's slow view. With the view,
+# each new partition layout made a new netlist of the top, whose final setup
+# slack moved by up to 0.5 ns (runs/release_1_2.rst); the model changes only
+# with the budgets.
+PART_BUDGET_LIB = $(BUILD_DIR)/synth_model/tcf_part_budget.lib
+PART_BUDGET_INPUTS = $(PROJECT_ROOT)/signoff/tcf_part.toml $(PROJECT_ROOT)/signoff/tcf_part.limits.toml
+# scan ports are timed in shift at 40 ns only
+PART_BUDGET_UNTIMED = scan_*
+export SYNTH_LIB_FILES = $(KIT_CELL_LIB)_slow_1p08V_125C.lib $(PART_BUDGET_LIB)
 export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
 
 # Floorplan
