@@ -837,24 +837,33 @@ read logic from two or three clusters.
 
 A cluster of gates alone leaves out the flops and the tie-high cell. Outputs stay open.
 The gates, the tie cells and their nets are dont_touch, so repair and buffer removal
-leave them. The flops are not, because the clock tree builder must connect them.
+leave them. The flops are not, because the clock tree builder must connect them, and
+repair may size one up for the wire to the next flop of its chain (one at the top in
+release 1.2).
 
 The clusters lie on an even grid over each level's standard-cell area, so that no
-standard cell is more than about 200 um from one.
+standard cell is more than about 200 um from one (measured from a cluster's centre).
 
 * Partition: eight columns 210 um apart in two rows (y = 350 and 583 um) over the logic
   band between the SRAM pairs, one cluster in the sample gap and one beside the pin
-  cluster, 18 full clusters in all. Its 288 cells are about 1.1% of the partition's
-  25,214 placed cells in release 1.1, and no cell of the band is more than 160 um from a
-  cluster.
-* Top: 19 full clusters along the north strip, 359 um apart at its middle row, and one
-  more each beside the register file (the AXI slave at the west end), the merge and the
-  sequencer, where functional changes are most likely. The south strip holds no flop and
-  no clock, so each of its four windows gets a cluster of gates alone. Spares at the top
-  are on VDD, as every cell of the top's own. The 22 full and 4 gate clusters come to
-  404 cells, about 3.4% of the top's 11,871 placed cells in release 1.1. The share is
-  higher than at the partition because the top's cells lie along a 6.8 mm strip, and 1%
-  would leave clusters about 850 um apart.
+  cluster, 18 full clusters in all. Their 288 cells are about 1.1% of the partition's
+  25,214 placed cells in release 1.1.
+* Top: 19 full clusters along the north strip, 359 um apart, and two more beside the
+  register file (the AXI slave at the west end) and one each beside the merge and the
+  sequencer, where functional changes are most likely. They stand in the band of
+  repeater rows above the fences, so that the fences keep their share of the units'
+  cells. The south strip holds no flop and no clock, so its windows get clusters of
+  gates alone: one by the sample buffers under each lower partition, one at each side of
+  an upper partition's clamp fence and one in each scan port window. Spares at the top
+  are on VDD, as every cell of the top's own. The 23 full and 8 gate clusters come to
+  472 cells, about 4% of the top's 11,871 placed cells in release 1.1. The share is
+  higher than at the partition because the top's cells lie along a 6.8 mm strip and in
+  eight windows far apart, and 1% would leave clusters about 850 um apart.
+
+In release 1.2 the farthest standard cell from a cluster's centre is 176 um away at the
+partition and 232 um at the top, a repeater in the pin band below the north strip
+(runs/spares_tcf_part.rst and runs/spares_tcf_top.rst, generated from the routed DEF
+files by scripts/spare_table.py).
 
 The flow inserts the spares at the end of global placement (flow/scripts/spares.tcl,
 with the sites of each level in flow/LEVEL/spare_sites.tcl), before the scan chains are

@@ -97,6 +97,13 @@ def main():
     lines += [".. list-table:: Cells by kind", "   :header-rows: 1", "", "   * - cell", "     - count"]
     for cell in sorted(counts):
         lines += ["   * - %s" % cell, "     - %d" % counts[cell]]
+    lines += ["", ".. list-table:: Clusters", "   :header-rows: 1", "",
+              "   * - cluster", "     - centre x, y (um)", "     - cells", "     - flops"]
+    for cluster, points in clusters.items():
+        flops = sum(1 for name, (cell, x, y) in spares
+                    if SPARE.match(name).group(1) == cluster and SPARE.match(name).group(2) == "flop")
+        lines += ["   * - %s" % cluster, "     - %.0f, %.0f" % centres[cluster], "     - %d" % len(points),
+                  "     - %d" % flops]
     lines += ["", ".. list-table:: Spares", "   :header-rows: 1", "",
               "   * - instance", "     - cell", "     - cluster", "     - x, y (um)", "     - input nets"]
     for name, (cell, x, y) in spares:
