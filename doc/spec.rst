@@ -861,7 +861,8 @@ standard cell is more than about 200 um from one (measured from a cluster's cent
   eight windows far apart, and 1% would leave clusters about 850 um apart.
 
 In release 1.2 the farthest standard cell from a cluster's centre is 176 um away at the
-partition and 232 um at the top, a repeater in the pin band below the north strip
+partition and 230 um at the top, a repair buffer at the east end of the pin band below
+the north strip
 (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst, generated from the routed DEF
 files by scripts/spare_table.py).
 

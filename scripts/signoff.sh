@@ -119,6 +119,21 @@ step "four-state run of the ECO's top, STATUS read after each power-down" \
   make --no-print-directory -f tests/tests.mk iso-netlist-top TOP_FINAL="$PWD/build/tcf_top_eco/final/tcf_top.v" \
   ISONET_BUILD="$PWD/build/checks/isonet_eco" ISONET_MODEL="$PWD/build/eco/src/tb/tcf_model.sv" \
   ISONET_BENCH="$PWD/build/eco/src/tests/isonet/tcf_isonet_tb.sv"
+# The same run of the ECO's bench on release 1.2's top, which has no rail_lost,
+# must fail at the STATUS read after the rail drop
+eco_bench_on_base() {
+  local log=build/signoff_logs/isonet_eco_on_base.log
+  if make --no-print-directory -f tests/tests.mk iso-netlist-top TOP_FINAL="$PWD/build/tcf_top/final/tcf_top.v" \
+    ISONET_BUILD="$PWD/build/checks/isonet_eco_on_base" ISONET_MODEL="$PWD/build/eco/src/tb/tcf_model.sv" \
+    ISONET_BENCH="$PWD/build/eco/src/tests/isonet/tcf_isonet_tb.sv" > "$log" 2>&1; then
+    echo "FAIL: the ECO's bank-off bench passed on release 1.2's top"
+    return 1
+  fi
+  grep -m1 "STATUS 00000000 after the power-down by rail_good, expected 00000008" \
+    build/checks/isonet_eco_on_base/top/sim.log || { tail -20 "$log"; return 1; }
+  echo "PASS: the ECO's bank-off bench failed on release 1.2's top at the STATUS read after the rail drop"
+}
+step "the ECO's STATUS read seen to fail on release 1.2's top" eco_bench_on_base
 step "antenna ratios of tcf_part within 90% of the limit, strict deck" \
   job_result $part_antenna build/signoff_logs/antenna_tcf_part.log
 step "antenna ratios of tcf_top within 90% of the limit, strict deck" \
