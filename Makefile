@@ -136,7 +136,7 @@ INPUTS_cts     = $(STAMPS)/place.sha $(POST_CTS_TCL) $(LEVEL_INPUTS_cts)
 SETTINGS_grt   = $(TOOL_VERSIONS) $(ANTENNA_RATIO_MARGIN)
 INPUTS_grt     = $(STAMPS)/cts.sha $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(LEVEL_INPUTS_grt)
 SETTINGS_route = $(TOOL_VERSIONS) $(ANTENNA_RATIO_MARGIN)
-INPUTS_route   = $(STAMPS)/grt.sha $(POST_DETAIL_ROUTE_TCL)
+INPUTS_route   = $(STAMPS)/grt.sha $(POST_DETAIL_ROUTE_TCL) $(ROUTE_PATCH_TCL)
 SETTINGS_final = $(TOOL_VERSIONS)
 INPUTS_final   = $(STAMPS)/route.sha $(LEVEL_INPUTS_final)
 
@@ -170,6 +170,8 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.done
 $(STAMPS)/route.done: $(STAMPS)/route.sha
 	$(ORFS) $(ORFS_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -h "Number of violations\|antenna violations" $(BUILD_DIR)/orfs/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_2_route.log | tail -2
+	$(if $(ROUTE_PATCH_TCL),STAGE_DB=$(RESULTS)/5_route.odb \
+	  $(call layout_run,$(ROUTE_PATCH_TCL),$(BUILD_DIR)/orfs/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_4_route_patch.log))
 	touch $@
 else
 # A metal-only ECO: the build at ECO_FROM, routed and filled, takes the level's
@@ -294,6 +296,18 @@ spare-table: $(STAMPS)/final.done
 	python3 $(PROJECT_ROOT)/scripts/spare_table.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --level $(DESIGN_NAME) \
 	  --source "the routed DEF of $(DESIGN_NAME)$(if $(ECO_FROM), after the ECO)" \
 	  --out $(PROJECT_ROOT)/runs/spares_$(DESIGN_NAME)$(if $(ECO_FROM),_eco).rst
+
+# Record of the ECO, committed under runs/: spares used, nets, and the
+# layers whose wiring changed against the base (make eco-record LEVEL=tcf_top
+# with the ECO's BUILD_DIR and ECO_FROM)
+.PHONY: eco-record
+eco-record: $(STAMPS)/final.done
+	test -n "$(ECO_FROM)"
+	python3 $(PROJECT_ROOT)/scripts/eco_layers.py --before $(ECO_FROM)/final/$(DESIGN_NAME).def \
+	  --after $(FINAL_DIR)/$(DESIGN_NAME).def > $(ECO_DIR)/layers.log
+	python3 $(PROJECT_ROOT)/scripts/eco_record.py --report $(ECO_DIR)/eco.rpt --layers $(ECO_DIR)/layers.log \
+	  --source "the ECO stage's report and the routed DEF files of the base and the ECO" \
+	  --out $(PROJECT_ROOT)/runs/eco_$(DESIGN_NAME).rst
 
 # Continuous integration: synthesis and the flow through global placement of the
 # partition, its checks, and equivalence of the placed netlist with the RTL

@@ -156,10 +156,13 @@ held in reset, and 16 cycles later the bank leaves reset. STATUS reads 2 (ON) fr
 on. Channels 32 to 63 then deliver events from their second valid word onward, with the
 skews and enables held in the registers.
 
-For a planned power-down, software clears CTRL.bank_en and waits for STATUS to read 0
-(OFF) before the board drops VDD_UP. An unplanned drop is covered by the rail_good rule.
+For a planned power-down, software clears CTRL.bank_en and waits for STATUS[1:0] to read
+0 (OFF) before the board drops VDD_UP. An unplanned drop is covered by the rail_good rule.
 Either way the bank's queued events are discarded, and the overflow flags keep their
-values.
+values. From release 1.3, STATUS[3] (rail_lost) records a drop of the rail while bank_en
+was set, so software can tell it from its own power-down, and clears it by writing one
+to it ("Timing capture front-end: interface", section STATUS). Releases 1.0 to 1.2 read
+it as 0.
 
 The power intent is in upf/tcf_top.upf. It declares the supply ports VDD, VDD_UP and VSS,
 the two domains, the power states (all on, and upper bank off), and the isolation of the
@@ -208,8 +211,67 @@ during shift, releases the isolation and runs the bank clock.
      - south, east end
 
 scan_en and test_mode are placed at the west end. In functional use both are tied low.
-The partition's chains hold 1,205, 1,204, 1,204 and 1,204 flops and the top's own chains
-284, 283, 283 and 284 (final netlists of release 1.1, shifted through by make signoff).
+From release 1.2 the chains hold the spare flops too: the partition's chains hold 1,214,
+1,213, 1,213 and 1,213 flops and the top's own chains 295 each (final netlists of
+release 1.2, shifted through by make signoff; release 1.1 had 1,205, 1,204, 1,204 and
+1,204, and 284, 283, 283 and 284). Release 1.3 keeps the chains of release 1.2.
+
+Spare cells
+===========
+
+Both levels hold spare cells in their base layers from release 1.2, so that a functional
+change can be made in metal alone. The plan is in the specification (section Spare
+cells), and every spare with its cell, cluster, place and tie nets is listed in
+runs/spares_tcf_part.rst and runs/spares_tcf_top.rst.
+
+* A spare is named spare_CLUSTER_KINDN (spare_axi0_nand21, say). Its inputs sit on the
+  cluster's tie nets (spare_CLUSTER_tielowN_net, spare_CLUSTER_tiehigh0_net), its
+  outputs are open, and the gates, ties and tie nets are dont_touch: clear the flag on
+  what an ECO touches.
+* A spare flop is clocked from the level's clk net ahead of every clock gate, with the
+  register file's own flops at the top, and is stitched into a scan chain with its scan
+  enable on scan_en. An ECO that takes one joins its D and RESET_B and keeps its clock,
+  scan input and output, so the chains, the clock tree and the scan flush stay as they
+  are. Its reset should come from the reset trunk, not from the end of a chain of small
+  buffers (release 1.3 took it from rst_trunk_www_2).
+* The top's clusters along the north strip are 359 um apart. A signal that must cross
+  the strip can use the buffers of the clusters on its way as repeaters, as release 1.3
+  does for its set term.
+* Keep the ECO's new nets on Metal2 and Metal3 to leave Metal4 and above alone, route
+  again only the nets whose pins change, and cure antennas with metal bridges, since a
+  diode is a base layer. flow/tcf_top/eco_rail_lost.tcl is the worked example.
+* Sign off the change with a [frozen] table that keeps base_layers, as
+  signoff/tcf_top_eco.toml does: it fails on any cell added, removed, moved or resized.
+
+Release 1.3 against release 1.2
+===============================
+
+Release 1.3 is release 1.2 with STATUS[3] rail_lost added as a metal-only ECO on the
+top's spares. The partitions, their GDS and views, the top's base layers (every cell,
+tie and fill cell in its place), the pins, the outline, the clock tree, the scan
+chains, the supply taps and the power intent are release 1.2's. The ECO takes 39 spares
+of six kinds from the clusters axi0, axi1, north00 and power and from the buffers of
+north01 to north15, creates 38 nets and routes again the 87 nets whose pins changed.
+The record is runs/eco_tcf_top.rst, and the run records are runs/release_1_3.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layers
+     - against release 1.2
+   * - base layers and Metal1
+     - unchanged
+   * - Via1 to Metal5
+     - changed on the nets of the ECO and on the few that the router moved beside them
+       (runs/eco_tcf_top.rst counts them by layer)
+   * - TopVia1, TopMetal1 and above
+     - unchanged
+
+So the masks from Via1 to Metal5 are made again for release 1.3, and all others are
+release 1.2's.
+
+
 
 What the chip must add
 ======================

@@ -129,7 +129,7 @@ eco_bench_on_base() {
     echo "FAIL: the ECO's bank-off bench passed on release 1.2's top"
     return 1
   fi
-  grep -m1 "STATUS 00000000 after the power-down by rail_good, expected 00000008" \
+  grep -m1 "STATUS 00000000 after the power-down by rail_good, expected 8 " \
     build/checks/isonet_eco_on_base/top/sim.log || { tail -20 "$log"; return 1; }
   echo "PASS: the ECO's bank-off bench failed on release 1.2's top at the STATUS read after the rail drop"
 }

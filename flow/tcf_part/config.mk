@@ -98,6 +98,8 @@ export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/input_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
+# Patches of the notches that sign-off's checker reads after routing
+ROUTE_PATCH_TCL = $(LEVEL_DIR)/route_patch.tcl
 export ANTENNA_RATIO_MARGIN = 20
 
 # Fill

@@ -1,0 +1,54 @@
+Release 1.3: STATUS rail_lost as a metal-only ECO
+=================================================
+
+Release 1.3 adds the sticky flag STATUS[3] rail_lost ("Timing capture front-end:
+interface", section STATUS) to release 1.2's top as a metal-only change on its spare
+cells. The partitions are release 1.2's. rtl/ stays the frozen RTL of the base layers,
+and the change is eco/status_rail_lost.patch, which make eco-src applies to a copy of
+rtl/, tb/ and the bank-off bench in build/eco/src.
+
+The change
+----------
+
+The ECO stage (make final LEVEL=tcf_top BUILD_DIR=build/tcf_top_eco
+ECO_FROM=build/tcf_top) copies the base's routed build and runs
+flow/tcf_top/eco_rail_lost.tcl on its routed database:
+
+* The STATUS decode (bus_address equal to 1) from the address registers, the clear
+  (write pulse, wstrb[0], wdata[3]), the flag's next state and the read into
+  local_word[3] are built on the spares of axi0, axi1 and north00, which stand at the
+  AXI slave. The flag is spare_axi0_flop0, which keeps its clock tap and its place in
+  scan chain 16; its D and RESET_B are joined, the reset from the trunk's tap
+  rst_trunk_www_2.
+* The set term needs the sequencer's live and on and the synchronized rail_good, which
+  stand 5.6 mm east. The first try took the copies of bank_state and rail_good that run
+  west to the read mux and built the set term at the AXI slave. Those copies arrive late
+  through the strip's inverter chains, and the flag's D missed setup by 1.153 ns at the
+  slow corner (u_power.on to spare_axi0_flop0). The set term ((live or on) and not
+  rail_good) is now formed from the registers' own outputs on two NOR2 of cluster power
+  and sent west through the buffers of the north clusters, one every 359 um (16 buffers,
+  power and north15 to north01), where bank_en joins it. The first try also took the
+  flag's reset from bank_en's own reset net, the end of a chain of small buffers, which
+  slowed the recovery of every register behind it; the reset now comes from the
+  trunk's tap.
+* No cell is added, removed or moved. Only the nets whose pins change are routed again:
+  a net that loses a pin loses its wires, a net that only gains a pin keeps them and the
+  router adds the branch, and the new nets keep to Metal2 and Metal3. Antennas are cured
+  with metal bridges alone.
+
+The spares used, the nets created and the layers changed are in runs/eco_tcf_top.rst
+(written by make eco-record): 39 spares of six kinds, 38 new nets, 87 nets whose pins
+changed, and 88 nets whose wiring differs from release 1.2's. Metal1, TopVia1 and above
+are unchanged. The new nets keep to Metal2 and Metal3. Metal4 changes on 20 nets and
+Metal5 on 16, every one a design net that gained a pin (the ten address bits, bank_en,
+the write and read pulses, wstrb[0], wdata[3], live, on, the reset trunk's tap, the
+flag's own scan output and local_word[3]'s old D net). These nets keep their wires when
+the ECO joins a pin to them, but the router's incremental route, whose guides they get
+anew, still routed each of them again whole. A first ECO that also destroyed their wires
+changed Metal4 on 45 nets; keeping the wires and holding the new nets to Metal2 and
+Metal3 brought that to between 18 and 23 on the top builds of this release (20 on the
+released one). Holding
+those nets' old Metal4 and Metal5 wires fixed was not tried. One net that
+the ECO did not touch moved on Metal2: clk_trunk_delay_3_net, a net of the clock trunk
+beside the register file, which the router shifted to make way. The [frozen] check's
+clock_tree item compares the tree's cells, places and sinks, and passes.
