@@ -7,9 +7,10 @@ says sign-off. Placement rows use ideal clocks. Cells count the placed or routed
 instances without fill; utilization is standard-cell area over the core less the
 banks (partition) or over the fenced regions (top). The records beside this file
 give the paths, causes and fixes. signoff.csv holds the sign-off figures of the
-partition and the top as the sign-off command wrote them with ``--record``, last in
-the whole runs (SIGNOFF PASS) of both levels on the layouts of release 1.1
-(release_1_1.rst). correlation.rst compares the flow, the views and flat timing with
+partition, the top of release 1.2 (tcf_top) and the ECO'd top of release 1.3
+(tcf_top_eco) as the sign-off command wrote them with ``--record``, last in the whole
+runs (SIGNOFF PASS) on the layouts of releases 1.2 and 1.3 (release_1_2.rst,
+release_1_3.rst). correlation.rst compares the flow, the views and flat timing with
 sign-off for both releases.
 
 .. list-table::
@@ -252,3 +253,28 @@ sign-off for both releases.
      - 0 router, 0 deck
      - as at a306093
      - release_1_1
+   * - both
+     - 680fb43 and after
+     - spare cells at both levels, the top synthesized against the partitions' budgets,
+       the partition's route patch; whole sign-off runs with ``--record``, SIGNOFF PASS
+       (release 1.2)
+     - sign-off +0.156 ns (partition, flow +0.149), +0.578 ns (top, flow +0.525), flat
+       +0.589
+     - 0
+     - sign-off +0.039 ns (partition, flow +0.041), +0.041 ns (top, flow +0.049), flat
+       +0.039
+     - none short
+     - 0 router, 0 deck
+     - 25,471 and 14,055 placed; 51.9% and 54.8%
+     - release_1_2
+   * - tcf_top
+     - 680fb43 and after
+     - metal-only ECO on release 1.2's top, [frozen] kept; whole sign-off run with
+       ``--record``, SIGNOFF PASS (release 1.3)
+     - sign-off +0.580 ns (flow +0.529), flat +0.591
+     - 0
+     - sign-off +0.042 ns (flow +0.050), flat +0.039
+     - none short
+     - 0 router, 0 deck
+     - 14,055 placed, no cell added, removed or moved
+     - release_1_3, eco_tcf_top

@@ -89,3 +89,59 @@ partitions' rst_n as its worst endpoints (-0.64 ns, the reset's 685-load net tha
 layout's reset trunk drives), the sample inputs next (+0.09 ns), and no merge loop
 endpoint among its ten worst. The top built this way closes at +0.525 ns setup and
 +0.049 ns hold in the flow's final timing.
+
+The top's netlist changed with the model (7,603 synthesized cells against 7,779), so the
+top was laid out again. Sign-off's setup slack of the top rose from +0.149 ns (release
+1.1) to +0.578 ns, and the merge loop timed flat from +0.265 to +0.819 ns.
+
+A sign-off routing fault
+------------------------
+
+The first whole run of the partition failed one item:
+
+::
+
+   FAIL  routing      5 of 6 items passed, 367 s
+         fail rules/Metal_Spacing/Metal2: 1 in .../routing/violations.txt: _01041_ at 772.655 643.995 um
+
+It is a notch of 0.1 um inside net _01041_, between the Metal2 enclosure of the Via1 at
+a pin of _15069_ and the net's own wire beside it, which the router's checker passes.
+Routing the net again alone, and again with every net of its three cells, gave the same
+shape, since the pin's way in decides it. The partition's route stage now ends with
+flow/tcf_part/route_patch.tcl, which fills the notch with the net's own Metal2 (a
+rectangle of 0.1 by 0.515 um) and stops the build if the net or its wire is not where
+it was found; with the point moved by 10 um it stopped with FLW-0086. OpenROAD's checker,
+run as sign-off runs it on a 70 um box round the place, read one marker before the patch
+and none after, and the next whole run passed.
+
+Sign-off and checks
+-------------------
+
+Whole sign-off runs with ``--record`` on the layouts of this release, before the release
+commit's clean rebuild:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ns)
+     - power
+     - static drop at peak
+   * - tcf_part
+     - SIGNOFF PASS, 30 checks
+     - +0.156 / +0.039 (flow +0.149 / +0.041)
+     - 36.26 mW
+     - 0.017% VDD, 0.017% VSS
+   * - tcf_top
+     - SIGNOFF PASS, 31 checks
+     - +0.578 / +0.041 by the views (flow +0.525 / +0.049)
+     - 157.0 mW
+     - 0.74% VDD, 0.62% VSS, 0.41% VDD_UP
+
+Own checks on the same layouts: both levels timed flat in every mode and corner, setup
++0.589 ns and hold +0.039 ns; the drop along the partitions' pins 0.0073%; the four-state
+run with the upper bank unknown, 3,649 events checked; the scan flush of all 20 chains;
+the isolation structure of the final netlists; the strict antenna deck, worst 159.63 of
+200 (79.8%) in the partition and 158.29 in the top's own wiring. The floorplan check
+reads 51.9% at the partition and 54.8% over the top's fences.

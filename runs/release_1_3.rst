@@ -52,3 +52,60 @@ those nets' old Metal4 and Metal5 wires fixed was not tried. One net that
 the ECO did not touch moved on Metal2: clk_trunk_delay_3_net, a net of the clock trunk
 beside the register file, which the router shifted to make way. The [frozen] check's
 clock_tree item compares the tree's cells, places and sinks, and passes.
+
+Sign-off and checks
+-------------------
+
+Whole sign-off run of signoff/tcf_top_eco.toml with ``--record``: SIGNOFF PASS, 32 checks.
+
+::
+
+   PASS  frozen       6 of 6 items passed
+           pass base_layers: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+           pass ports: 0 changes
+           pass clock_tree: 0 changes
+   PASS  equiv        registers: 1136 of 1136 registers' next states proved equal to the synthesised netlist
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=88
+
+Timing by the views, setup at the slow corner and hold at the fast one, before and after
+the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - sign-off, worst over the modes
+     - +0.578 / +0.041 ns
+     - +0.580 / +0.042 ns
+   * - flow's final timing, func
+     - +0.525 / +0.049 ns
+     - +0.529 / +0.050 ns
+   * - both levels flat, worst over modes and corners
+     - +0.589 / +0.039 ns
+     - +0.591 / +0.039 ns
+   * - static drop, VDD / VSS / VDD_UP
+     - 0.742 / 0.619 / 0.412%
+     - 0.742 / 0.619 / 0.412%
+
+The flag's own paths are not among the worst. In the flow's final timing at the slow
+corner in func, the flag's D (set term across the strip through 16 spare buffers, and
+the clear) has +1.60 ns of setup and +0.94 ns of hold, and local_word[3]'s D +2.70 ns of
+setup. Own checks on the ECO's layout: flat timing met in every mode and
+corner; the scan flush of all 20 chains, with the flag's flop in chain 16; the isolation
+structure; the strict antenna deck, worst 159.63 of 200; the drop along the partitions'
+pins, whose grid the ECO does not touch; and the four-state run with the upper bank
+unknown, which now reads STATUS after each power-down against the model:
+
+::
+
+   STATUS 00000000 after the power-down by bank_en, rail_lost 0 as the model has it
+   STATUS 00000008 after the power-down by rail_good, rail_lost 1 as the model has it
+   PASS iso-netlist (top): 3641 events checked, 2447 of the lower bank while the upper bank was off and unknown
+
+The same run on release 1.2's top fails at the STATUS read after the rail drop
+(STATUS 00000000, expected 8), which make signoff checks.
