@@ -87,7 +87,7 @@ A tap's stub passes through gaps in the straps north of its own. The tap centres
    * - VDD_UP
      - 3,762.19, 4,443.70, 5,125.20, 5,806.70, 6,488.21
 
-These are the positions of the layouts of commit 98d76a7 and of release 1.1, which share
+These are the positions of the layouts of commit 98d76a7 and of releases 1.1 to 1.3, which share
 the floorplan. flow/tcf_top/supply_pins.tcl places them, at the middles of five equal
 shares of each strap, and writes them to signoff/tcf_top.sources.toml, which the
 sign-off's drop analysis takes as its feed points.
@@ -104,9 +104,11 @@ both core cycles in between. A master on a separate gated copy of clk, enabled b
 cfg_phase, works the same way.
 
 The block's clock insertion delay, from the clk pin to the mean arrival at the top's own
-registers, is 3.04 ns at the slow corner, 1.94 ns at the typical and 1.34 ns at the fast
-(sign-off's parasitics of the layout of release 1.1, commit a306093). The partitions' registers are clocked with
-them: each partition's clock pin is driven its view's insertion delay ahead. The port
+registers, is 3.18 ns at the slow corner, 2.02 ns at the typical and 1.40 ns at the fast
+(sign-off's parasitics of release 1.2's layout, the top's 1,180 registers with the spare
+flops; release 1.1 had 3.04, 1.94 and 1.34 ns). Release 1.3 keeps release 1.2's tree.
+The partitions' registers are clocked with them: each partition's clock pin is driven
+its view's insertion delay ahead. The port
 budgets above count from that mean arrival.
 
 cfg_phase keeps toggling through a lone core or configuration reset. It stays low while
@@ -280,7 +282,8 @@ What the chip must add
   checked. Neither level holds fill shapes beyond its standard-cell fill.
 * The antenna check at the chip's level. Within the block the kit's antenna rules pass,
   and a stricter copy of its deck, which counts no diode that only a higher metal joins,
-  finds no gate above 80% of the limit on the top's GDS (worst ratio 159.96 of 200).
+  finds no gate above 80% of the limit on the top's GDS (worst ratio 159.63 of 200 in releases
+  1.2 and 1.3, 159.96 in release 1.1).
   Both levels are repaired with a 20% margin, which a chip wire that joins one of the
   block's pins can use.
 * The kit's extra DRC rules over the top: the partition passed them, the top's run left
@@ -306,7 +309,10 @@ Hand-off views
 
 make handoff builds the views from the signed-off layouts into build/handoff/tcf_part
 and build/handoff/tcf_top, and none of them is kept in the repository except the pin
-orders.
+orders. It hands off release 1.3: the partition of release 1.2 and the ECO'd top, with
+the top's sign-off reports, isolation check and bank-off run from the ECO's runs
+(make handoff HANDOFF_RELEASE=1.2 hands off release 1.2's top instead). The manifest
+names the release.
 
 .. list-table::
    :header-rows: 1

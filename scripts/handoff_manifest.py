@@ -47,13 +47,15 @@ def signoff_record(report_path, signed, root):
     stale = []
     for path in signed:
         name = os.path.basename(path)
+        # an ECO's run reads its start layout too, under the same name
         recorded = [key for key in inputs if os.path.basename(key) == name]
-        if len(recorded) != 1:
-            stale.append(f"{name}: the sign-off run records {len(recorded)} inputs of this name")
-        elif inputs[recorded[0]] != sha256(path):
-            stale.append(f"{name}: differs from the {recorded[0]} that the sign-off run read")
+        matching = [key for key in recorded if inputs[key] == sha256(path)]
+        if not recorded:
+            stale.append(f"{name}: the sign-off run records no input of this name")
+        elif not matching:
+            stale.append(f"{name}: differs from the {', '.join(recorded)} that the sign-off run read")
         else:
-            lines.append(f"#   it read {recorded[0]} as handed off")
+            lines.append(f"#   it read {matching[0]} as handed off")
     return lines, stale
 
 
