@@ -33,3 +33,7 @@ check_synth = timeout $(CHECK_TIMEOUT) $(GATESYN) -e \
 # $(1) sources, $(2) top, $(3) defines, $(4) file of plusargs or empty, $(5) log, $(6) time limit in seconds
 netlist_sim = timeout $(6) $(POPPY) sim -nospecify --threads 1 --build-threads $(CHECK_THREADS) --seed 1 \
 	$(addprefix -D ,$(3)) $(1) --top $(2) $(if $(4),-f $(4)) > $(5) 2>&1
+
+# The top-level bench from its file list, in the folder that the list counts from:
+# $(1) folder, $(2) file list, $(3) plusargs, $(4) log, $(5) time limit in seconds
+bench_sim = cd $(1) && timeout $(5) $(POPPY) sim --threads 1 --build-threads 1 --seed 1 -f $(2) --top tcf_tb $(3) > $(4) 2>&1
