@@ -53,6 +53,29 @@ the ECO did not touch moved on Metal2: clk_trunk_delay_3_net, a net of the clock
 beside the register file, which the router shifted to make way. The [frozen] check's
 clock_tree item compares the tree's cells, places and sinks, and passes.
 
+Bench
+-----
+
+The patch extends the reference model with the flag, followed edge by edge with the
+synchronizer and write timing of the interface document, and judges every STATUS read
+against it. Directed cases sit in existing runs, since the bench has its twelve:
+bank_off (a rail pulse with bank_en clear, a power request without the rail), bank_cycle
+(a drop in ON and in WAKE, writes that keep the flag in OFF and in ON, write-one-to-clear
+with and without wstrb[0] and wdata[3], bank_en cleared, a drop while OFF, and sweeps of
+a STATUS clear and of a bank_en clear against the rail drop from -4 to +4 cycles, which
+must hit the same-cycle cases) and resets (core reset clears, configuration reset
+alone keeps, both clear). The random run drops the rail in ON and WAKE and writes
+STATUS with random data and strobes. bank_cycle grew from 4,716 to 6,338 cycles and
+resets from 3,000 to 3,166.
+
+Sign-off's mutant draw of the ECO's RTL (27 of 30 and 18 of 20 caught, as the base's)
+put no mutant into the new logic. ``make -f tests/tests.mk eco-mutants`` makes 49 by
+hand (each term of the set and the clear stuck or inverted, each address bit of the
+decode flipped, the flag's hold, set, reset and read) and runs bank_cycle and resets on
+each: all 49 are caught, and ``eco-mutants-planted`` sees 39 of them survive a run
+without a rail drop. The bench fails on the RTL without the flag (bank_cycle, resets
+and idle_high).
+
 Sign-off and checks
 -------------------
 

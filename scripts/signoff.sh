@@ -108,6 +108,8 @@ step "supply drop check seen to fail" make --no-print-directory -f tests/tests.m
 step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
 step "four-state reset runs of the ECO's RTL" make --no-print-directory -f tests/tests.mk xprop \
   CHECKS_RTL="$(ls "$PWD"/build/eco/src/rtl/tcf_*.sv | tr '\n' ' ')" XPROP_BUILD="$PWD/build/checks/xprop_eco"
+step "hand-made mutants of the ECO's rail_lost logic, every one caught" make --no-print-directory -f tests/tests.mk eco-mutants
+step "the same mutants seen to survive a run without a rail drop" make --no-print-directory -f tests/tests.mk eco-mutants-planted
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
 step "scan shift through the partition's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_part
 step "scan shift through the top's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top

@@ -77,7 +77,7 @@ checkout to the same DEF files (runs/release_1_2.rst, runs/release_1_3.rst).
 | metal-only ECO | release 1.3: spares only, base layers kept, Metal4 and above unchanged as an aim | [frozen] passes: base_layers, pins, pin order, outline, ports and clock tree unchanged, no cell added, removed, resized or moved; equivalent to the resynthesized RTL; Metal1 and TopVia1 up unchanged, Metal4 changed on 20 nets and Metal5 on 16 | sign-off of tcf_top_eco, runs/eco_tcf_top.rst |
 | antennas, kit's stricter deck | release aim: at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.63 of 200 (79.8%) in the partition, on every level's GDS; the top's own worst 158.29 | tests/antenna.mk |
 | flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.149 / +0.156 ns, hold +0.041 / +0.039 ns; top setup +0.525 / +0.578 ns (53 ps pessimistic, the flow's extractor), hold +0.049 / +0.046 ns | final stage, whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 at both releases; 49 hand-made mutants of the rail_lost logic all caught | whole sign-off runs, runs/release_1_3.rst |
+| mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 at both releases; 49 hand-made mutants of the rail_lost logic all caught by the ECO's bench | whole sign-off runs, eco-mutants |
 | coverage | 90% of lines and branches | both levels and the ECO's RTL pass; the top leaves 3 branches of the AXI slave unreached | whole sign-off runs, CI |
 
 ## Earlier releases
@@ -160,7 +160,8 @@ sign-off holds to the ones just built.
   of the banks' read-grant rotation, which a port could show but no test has reached
   (it needs two channels of one bank to become urgent in the same cycle at turn
   offsets 2 and 3). Sign-off's own draw put no mutant into the rail_lost logic; the 49
-  made by hand were all caught.
+  made by hand (`make -f tests/tests.mk eco-mutants`, a step of make signoff) are all
+  caught.
 - The bench's rail_lost model takes the synchronizer's depth as the interface document
   gives it, and sweeps the races of a STATUS clear and of a bank_en clear against a
   rail drop in WAKE only; drops in ON are single cases and random ones.
