@@ -650,8 +650,10 @@ from u_partP, through the isolation of the upper bank, and bits 19 to 16 are the
 chains, also tied low in RTL and stitched in layout. Each chain must end at a flop whose
 reset value is 0, because the clamp of scan_out must equal its reset value. The stitching
 balances the chains of a level to within one flop. Chain lengths follow from the flop
-counts: 1,205, 1,204, 1,204 and 1,204 flops in the partition and 284, 283, 283 and 284
-in the top's own chains (final netlists of commit 98d76a7, as make signoff shifts them).
+counts, spare flops included from release 1.2: 1,214, 1,213, 1,213 and 1,213 flops in
+the partition and 295 in each of the top's own chains (final netlists of release 1.2,
+as make signoff shifts them; 1,205, 1,204, 1,204 and 1,204, and 284, 283, 283 and 284
+before the spares).
 
 Shift runs at 25 MHz with all rails on, scan_en and test_mode high and both resets held
 high.

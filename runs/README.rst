@@ -278,3 +278,14 @@ sign-off for both releases.
      - 0 router, 0 deck
      - 14,055 placed, no cell added, removed or moved
      - release_1_3, eco_tcf_top
+   * - both
+     - 262579e
+     - make signoff from a clean checkout, 34 steps passed, then --release for tcf_part,
+       tcf_top and tcf_top_eco (releases 1.2 and 1.3)
+     - as at 680fb43
+     - 0
+     - as at 680fb43
+     - none short
+     - 0 router, 0 deck
+     - as at 680fb43
+     - release_1_3

@@ -132,3 +132,36 @@ unknown, which now reads STATUS after each power-down against the model:
 
 The same run on release 1.2's top fails at the STATUS read after the rail drop
 (STATUS 00000000, expected 8), which make signoff checks.
+
+Release runs
+------------
+
+Releases 1.2 and 1.3 are commit 262579e. On a clean checkout of it with an empty build
+folder (work tree clean):
+
+* ``make signoff`` rebuilt the partition, release 1.2's top and the ECO to the same DEF
+  files, byte for byte, as the layouts of the ``--record`` runs, and passed all 34 steps
+  in 2,623 s: the three whole sign-off runs (SIGNOFF PASS for tcf_part, tcf_top and
+  tcf_top_eco, with their figures within 2% of runs/signoff.csv), flat timing with
+  either top, the scan flush of every chain of both tops, the four-state runs of both
+  tops and the ECO's STATUS reads, the isolation structure of both final netlists, the
+  drop along the partitions' pins, the reset runs of both RTLs, the 49 hand-made
+  mutants, the strict antenna deck on all three GDS files, and each check's planted
+  failure.
+* ``signoff run --release`` ended SIGNOFF PASS for signoff/tcf_part.toml (30 checks),
+  signoff/tcf_top.toml (31) and signoff/tcf_top_eco.toml (32). The release bars leave
+  the kit's extra DRC rules out above 10,000 cells.
+* ``make handoff`` wrote release 1.3's views (the manifest reads "release 1.3 (the
+  metal-only ECO of release 1.2's top)"), ``make handoff HANDOFF_RELEASE=1.2`` release
+  1.2's, and ``make handoff-planted`` passed.
+
+::
+
+   34 passed, 0 failed
+   SIGNOFF PASS tcf_part: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS tcf_top: 31 passed; not applicable: lock, frozen, faults
+   SIGNOFF PASS tcf_top_eco: 32 passed; not applicable: lock, faults
+
+The clean checkout has no lock folder beside it, so its lock check is not applicable;
+in the working tree ``signoff lock`` passes.
+

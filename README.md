@@ -12,13 +12,17 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
-**Release 1.3** and **release 1.2** are built and signed off together from one commit.
+**Release 1.3** and **release 1.2** are commit 262579e, built and signed off together.
 Release 1.2 puts spare cells into the base layers of both levels and re-closes them
 (runs/release_1_2.rst). Release 1.3 adds the sticky flag STATUS[3] rail_lost to release
 1.2's top as a metal-only ECO on those spares, and keeps release 1.2's partitions
-(runs/release_1_3.rst). `make signoff` rebuilds both levels, the ECO on the top and
-every check, and `make handoff` writes release 1.3's hand-off views
-(`HANDOFF_RELEASE=1.2` for release 1.2's).
+(runs/release_1_3.rst). On a clean checkout of 262579e, with an empty build folder,
+`make signoff` rebuilt both levels and the ECO on the top to the same DEF files as the
+recorded runs and passed all 34 of its steps in 44 minutes; `signoff run --release`
+ended SIGNOFF PASS for signoff/tcf_part.toml, signoff/tcf_top.toml (release 1.2) and
+signoff/tcf_top_eco.toml (release 1.3); and `make handoff` wrote release 1.3's hand-off
+views (`HANDOFF_RELEASE=1.2` release 1.2's), with make handoff-planted passing. The
+commits after 262579e add only these records and wording.
 
 The frozen RTL (rtl/) stays the base layers' design. The change request's RTL and bench
 changes are eco/status_rail_lost.patch, which `make eco-src` applies to a copy in
