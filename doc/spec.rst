@@ -864,9 +864,8 @@ standard cell is more than about 200 um from one (measured from a cluster's cent
 
 In release 1.2 the farthest standard cell from a cluster's centre is 176 um away at the
 partition and 230 um at the top, a repair buffer at the east end of the pin band below
-the north strip
-(runs/spares_tcf_part.rst and runs/spares_tcf_top.rst, generated from the routed DEF
-files by scripts/spare_table.py).
+the north strip (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst, generated from
+the routed DEF files by scripts/spare_table.py).
 
 The flow inserts the spares at the end of global placement (flow/scripts/spares.tcl,
 with the sites of each level in flow/LEVEL/spare_sites.tcl), before the scan chains are
