@@ -283,7 +283,8 @@ Test mode
 ---------
 
 With test_mode high the internal resets follow rst_n and cfg_rst_n directly, bypassing the
-synchronizers, and the clock gates take scan_en on their SCE input.
+synchronizers. The clock gates take scan_en on their SCE input, except the bank clock gate,
+which takes test_mode and so stays open (section Scan).
 
 Capture
 =======
@@ -643,7 +644,9 @@ reset value behind it is the check listed in section III of the latter.
 Scan
 ====
 
-All flops are scan flops, and all clock gates take scan_en on SCE. A partition has four
+All flops are scan flops. The partition's clock gates take scan_en on SCE. At the top the
+configuration clock gate takes scan_en AND test_mode, and the bank clock gate takes
+test_mode, so the bank's clock runs throughout test mode. A partition has four
 chains (scan_in[3:0], scan_out[3:0]), declared in its RTL with scan_out tied low and
 stitched in layout by location. The top has twenty chains. Bits 4P+3 to 4P go to and come
 from u_partP, through the isolation of the upper bank, and bits 19 to 16 are the top's own
@@ -657,6 +660,151 @@ before the spares).
 
 Shift runs at 25 MHz with all rails on, scan_en and test_mode high and both resets held
 high.
+
+Test
+====
+
+Both levels are tested for stuck-at faults through their scan chains. A tester applies
+each pattern as a load, a capture and an unload. The load shifts a state into every flop,
+the capture lets the logic act on it for one pulse, and the unload shifts the result out
+while the next pattern's load shifts in. The capture is a single frame, so the patterns
+test the logic between flops, ports and clock-gate enables, not its speed.
+
+Conditions
+----------
+
+test_mode is high and all three rails are on throughout. The tester holds the pins as
+follows in each phase. A pin that the table leaves to the pattern takes the pattern's
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 44
+
+   * - phase
+     - scan_en
+     - rst_n, cfg_rst_n
+     - clk
+     - other inputs
+   * - shift
+     - 1
+     - 1
+     - pulses at 40 ns
+     - rail_good 1, the rest 0
+   * - capture
+     - 0
+     - 1
+     - one pulse at 40 ns
+     - the pattern's
+   * - reset capture
+     - 0
+     - a pulse low, then 1
+     - held low
+     - the pattern's
+   * - shift capture
+     - 1
+     - 1
+     - one pulse at 40 ns
+     - the pattern's
+
+The outputs are strobed after the pattern's inputs are applied and before the pulse. Each
+flop's state after the pulse is read in the unload. The shift-capture patterns are the
+chain test. They come first in the pattern set and check the chains, the scan enables
+and the clock and reset paths that the shift uses.
+
+In test mode the internal resets follow rst_n and cfg_rst_n directly (section Test mode),
+so a reset capture tests the reset pins of the registers. rst_n clears the core domain and
+both banks, cfg_rst_n the AXI slave, and both together also clear the divider, cfg_phase
+and the synchronizers. A pattern pulses either reset or both, with clk held low, and
+releases them at least one 40 ns cycle before the next clk edge, since the release is not
+timed against the clock.
+
+In a capture the clock gates act on their functional enables. The partition's gates and the
+configuration clock gate see scan_en low on SCE, so each opens only if its enable is high,
+and the registers behind a closed gate keep their state. The configuration gate thus opens
+only in a pattern whose loaded divider is high. The bank clock gate takes test_mode on SCE
+and is open. Isolation is released, since test_mode forces iso_en low.
+
+The SRAMs' read data is unknown to the tester, because no pattern writes the arrays in a
+known way. Their outputs are therefore X sources, and every strobe whose expected value
+depends on them is masked. Their inputs are no strobe. Every input of the level is driven by
+the tester, so no other X source exists. Every output is strobed, scan_out included, except
+where a mask applies.
+
+The partition is also tested alone, as a core with its ports as the tester's pins. It has
+no test_mode, and its rst_n and scan_en are pins. The flat top's figure is the release's.
+
+Timing of the capture
+---------------------
+
+No sign-off mode has test_mode high with scan_en low, so the capture is timed by parts.
+Between flops, ports and clock-gate enables the capture's paths are the functional paths.
+func times them at the 8.333 ns core period and 16.667 ns configuration period against
+the capture's 40 ns, with the same clock tree, and its hold checks hold in capture as
+well. In capture test_mode only fixes iso_en low, the bank clock gate open and the reset
+bypass, all static. scan_en's change between shift and capture is timed in scan_shift at
+40 ns.
+
+Two kinds of path exist only in test mode. rst_n and cfg_rst_n through the reset bypass to
+every register's reset pin are bounded by one 40 ns period from the pin in scan_shift.
+Their removal against clk is not timed, which the protocol's release one cycle ahead of
+the clock allows for. test_mode itself is static and untimed, held by case analysis in
+every sign-off mode.
+
+Faults and coverage
+-------------------
+
+The fault model is stuck-at-0 and stuck-at-1 on every input and output pin of every
+standard cell of the final netlists. The SRAMs' pins are no fault sites, and faults on the
+nets at them are counted at the standard cells that drive or load those nets.
+Physical-only cells (fill, tap, decap and antenna diodes) are left out and counted. Faults
+are collapsed by equivalence only. On a net with one load the driver's and the load's
+faults are equivalent, as are the faults across a buffer or an inverter and, at an AND,
+NAND, OR or NOR cell, an input's fault at the controlling value and the matching output
+fault. Faults on the clock path (clock buffers, the clock gates' CLK and GCLK and the
+flops' CLK) stop the clock edge of everything below them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - class
+     - name
+     - meaning
+   * - DT
+     - detected
+     - A pattern shows the fault at a strobe, the good and faulty values both 0 or 1.
+   * - PT
+     - possibly detected
+     - The faulty value at the strobe is X. Counted as not detected.
+   * - UU
+     - unused
+     - No path reaches any strobe, as at a spare gate's idle inputs.
+   * - TI
+     - tied
+     - The pin is held at the stuck value by a tie cell or by the test conditions.
+   * - BL
+     - blocked
+     - Every path to a strobe passes a gate whose output those constants fix.
+   * - RE
+     - redundant
+     - Proved untestable by a complete method, with the SRAMs' outputs free.
+   * - AU
+     - ATPG-untestable
+     - Testable only with a value that the tester cannot set, such as an SRAM's read
+       data or a pin held by the test conditions, or seen only through an SRAM.
+   * - ND
+     - not detected
+     - No pattern found and no proof, for example when a proof ran out of its budget.
+
+A proof that times out or is left undecided counts as not detected, never as redundant.
+Test coverage is DT / (all - UU - TI - BL - RE) and fault coverage is DT / all, on the
+collapsed faults. The aim of release 1.4 is at least 98% stuck-at test coverage at the
+flat top and at the partition alone. A shortfall is reported by cause with its fault
+counts and the base-layer change that would recover it.
+
+The patterns do not cover transition faults, because no mode captures at speed, nor the
+SRAMs' arrays, which have no memory BIST, nor IDDQ.
 
 Floorplan
 =========
