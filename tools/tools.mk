@@ -34,6 +34,9 @@ layout_run = $(LAYPNR) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(2)
 # A picture from a DEF: $(1) script
 picture_run = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -no_init -no_splash -exit $(1)
 
+# A picture with highlights, which only the viewer's graphical mode draws: $(1) script
+picture_gui_run = QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_VIEWER) -gui -threads 1 -no_init -no_splash -exit $(1)
+
 # Equivalence of a netlist with the RTL: $(1) work folder, $(2) netlist, $(3) synthesis stages
 equiv_run = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQUIV_THREADS=$(EQUIV_THREADS) \
 	$(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3)
