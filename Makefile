@@ -290,12 +290,61 @@ $(ECO_SRC)/applied: $(ECO_SRC).sha
 	done
 	cp $< $@
 
-# Table of the level's spare cells from its routed DEF, committed under runs/
+# Table of the level's spare cells from its routed DEF, committed under runs/.
+# An ECO's build (ECO_FROM set) writes the table of free spares before and
+# after the ECO instead.
 .PHONY: spare-table
+ifeq ($(ECO_FROM),)
 spare-table: $(STAMPS)/final.done
 	python3 $(PROJECT_ROOT)/scripts/spare_table.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --level $(DESIGN_NAME) \
-	  --source "the routed DEF of $(DESIGN_NAME)$(if $(ECO_FROM), after the ECO)" \
-	  --out $(PROJECT_ROOT)/runs/spares_$(DESIGN_NAME)$(if $(ECO_FROM),_eco).rst
+	  --source "the routed DEF of $(DESIGN_NAME)" --out $(PROJECT_ROOT)/runs/spares_$(DESIGN_NAME).rst
+else
+spare-table: $(STAMPS)/final.done
+	$(MAKE) --no-print-directory spare-table-eco SPARE_BASE_DEF=$(ECO_FROM)/final/$(DESIGN_NAME).def \
+	  SPARE_ECO_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def
+endif
+
+# Free spares of the top in release 1.2 and in release 1.3, from the routed DEF
+# files of both, committed under runs/
+SPARE_BASE_DEF  ?= $(PROJECT_ROOT)/build/tcf_top/final/tcf_top.def
+SPARE_ECO_DEF   ?= $(PROJECT_ROOT)/build/tcf_top_eco/final/tcf_top.def
+SPARE_ECO_DIR   := $(PROJECT_ROOT)/build/spares_eco
+SPARE_ECO_TABLE := $(PROJECT_ROOT)/runs/spares_tcf_top_eco.rst
+# $(1) DEF after the ECO, $(2) table, $(3) marks or empty
+spare_eco_table = python3 $(PROJECT_ROOT)/scripts/spare_eco_table.py --base $(SPARE_BASE_DEF) --eco $(1) \
+	--level tcf_top --base-release 1.2 --eco-release 1.3 --record $(PROJECT_ROOT)/runs/eco_tcf_top.rst \
+	--source "the routed DEF files of release 1.2's top and release 1.3's top" $(if $(3),--marks $(3)) --out $(2)
+
+.PHONY: spare-table-eco spare-table-eco-planted
+spare-table-eco:
+	test -s $(SPARE_BASE_DEF) && test -s $(SPARE_ECO_DEF)
+	mkdir -p $(SPARE_ECO_DIR)
+	$(call spare_eco_table,$(SPARE_ECO_DEF),$(SPARE_ECO_TABLE),$(SPARE_ECO_DIR)/marks.tcl)
+
+# The table seen to fail. Written again from the same DEF files, it must equal
+# the committed one. With one used spare's input put back on its tie net, it
+# must differ from it. With one spare renamed out of the known kinds, its
+# cluster's counts no longer add up and the script must stop.
+SPARE_PLANTED := $(SPARE_ECO_DIR)/planted
+spare-table-eco-planted:
+	test -s $(SPARE_BASE_DEF) && test -s $(SPARE_ECO_DEF) && test -s $(SPARE_ECO_TABLE)
+	rm -rf $(SPARE_PLANTED) && mkdir -p $(SPARE_PLANTED)
+	$(call spare_eco_table,$(SPARE_ECO_DEF),$(SPARE_PLANTED)/same.rst,)
+	cmp $(SPARE_PLANTED)/same.rst $(SPARE_ECO_TABLE) || { echo "FAIL spare-table-eco-planted: the committed table is stale"; exit 1; }
+	sed -e '/^ *- eco_rail_lost_dropped_north02 /s/ ( spare_north01_buf0 A )//' \
+	  -e 's/^\( *- spare_north01_tielow2_net \)/\1( spare_north01_buf0 A ) /' $(SPARE_ECO_DEF) > $(SPARE_PLANTED)/tied.def
+	test "$$(diff $(SPARE_ECO_DEF) $(SPARE_PLANTED)/tied.def | grep -c '^[<>]')" = 4
+	$(call spare_eco_table,$(SPARE_PLANTED)/tied.def,$(SPARE_PLANTED)/tied.rst,)
+	if cmp -s $(SPARE_PLANTED)/tied.rst $(SPARE_ECO_TABLE); \
+	then echo "FAIL spare-table-eco-planted: the input put back on its tie net left the table as it was"; exit 1; fi
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/^\( *- \)spare_north01_inv1 /\1spare_north01_inverter1 /' \
+	  $(SPARE_ECO_DEF) > $(SPARE_PLANTED)/renamed.def
+	test "$$(diff $(SPARE_ECO_DEF) $(SPARE_PLANTED)/renamed.def | grep -c '^[<>]')" = 2
+	if $(call spare_eco_table,$(SPARE_PLANTED)/renamed.def,$(SPARE_PLANTED)/renamed.rst,) 2> $(SPARE_PLANTED)/renamed.log; \
+	then echo "FAIL spare-table-eco-planted: the renamed spare passed"; exit 1; fi
+	grep -q "cluster north01 after the ECO: 11 spares counted by kind of 12" $(SPARE_PLANTED)/renamed.log \
+	  || { echo "FAIL spare-table-eco-planted: the renamed spare stopped the script for another reason"; exit 1; }
+	@echo "PASS spare-table-eco-planted: the table repeats, the tied input changed it, the renamed spare stopped it"
 
 # Record of the ECO, committed under runs/: spares used, nets, and the
 # layers whose wiring changed against the base (make eco-record LEVEL=tcf_top
