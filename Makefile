@@ -305,7 +305,7 @@ spare-table: $(STAMPS)/final.done
 endif
 
 # Free spares of the top in release 1.2 and in release 1.3, from the routed DEF
-# files of both, committed under runs/
+# files of both, committed under runs/ with the marks that the pictures read
 SPARE_BASE_DEF  ?= $(PROJECT_ROOT)/build/tcf_top/final/tcf_top.def
 SPARE_ECO_DEF   ?= $(PROJECT_ROOT)/build/tcf_top_eco/final/tcf_top.def
 SPARE_ECO_DIR   := $(PROJECT_ROOT)/build/spares_eco
@@ -315,7 +315,7 @@ spare_eco_table = python3 $(PROJECT_ROOT)/scripts/spare_eco_table.py --base $(SP
 	--level tcf_top --base-release 1.2 --eco-release 1.3 --record $(PROJECT_ROOT)/runs/eco_tcf_top.rst \
 	--source "the routed DEF files of release 1.2's top and release 1.3's top" $(if $(3),--marks $(3)) --out $(2)
 
-.PHONY: spare-table-eco spare-table-eco-planted
+.PHONY: spare-table-eco spare-table-eco-planted spare-pictures
 spare-table-eco:
 	test -s $(SPARE_BASE_DEF) && test -s $(SPARE_ECO_DEF)
 	mkdir -p $(SPARE_ECO_DIR)
@@ -345,6 +345,31 @@ spare-table-eco-planted:
 	grep -q "cluster north01 after the ECO: 11 spares counted by kind of 12" $(SPARE_PLANTED)/renamed.log \
 	  || { echo "FAIL spare-table-eco-planted: the renamed spare stopped the script for another reason"; exit 1; }
 	@echo "PASS spare-table-eco-planted: the table repeats, the tied input changed it, the renamed spare stopped it"
+
+# Pictures of release 1.3's routed top at the AXI slave, the power cluster and
+# cluster north01, and of the whole die, committed under runs/ (LEVEL=tcf_top)
+SPARE_PICTURES := axi power north01 die
+spare-pictures: spare-table-eco
+	test "$(LEVEL)" = tcf_top && test -s $(PART_LEF)
+	rm -f $(foreach view,$(SPARE_PICTURES),$(PROJECT_ROOT)/runs/tcf_top_eco_spares_$(view).png)
+	STAGE_DEF=$(SPARE_ECO_DEF) SPARE_MARKS=$(SPARE_ECO_DIR)/marks.tcl PICTURE_PREFIX=$(PROJECT_ROOT)/runs/tcf_top_eco_spares \
+	  $(call picture_gui_run,$(PROJECT_ROOT)/flow/scripts/spare_pictures.tcl) > $(SPARE_ECO_DIR)/pictures.log 2>&1 \
+	  || { tail -20 $(SPARE_ECO_DIR)/pictures.log; exit 1; }
+	for view in $(SPARE_PICTURES); do test -s $(PROJECT_ROOT)/runs/tcf_top_eco_spares_$$view.png || exit 1; done
+
+# The pictures seen to fail: marks that name a net missing from the DEF must
+# stop the script
+.PHONY: spare-pictures-planted
+spare-pictures-planted:
+	test "$(LEVEL)" = tcf_top && test -s $(PART_LEF) && test -s $(SPARE_ECO_DIR)/marks.tcl
+	rm -rf $(SPARE_PLANTED)/pictures && mkdir -p $(SPARE_PLANTED)/pictures
+	{ cat $(SPARE_ECO_DIR)/marks.tcl; echo "lappend eco_nets eco_no_such_net"; } > $(SPARE_PLANTED)/pictures/marks.tcl
+	if STAGE_DEF=$(SPARE_ECO_DEF) SPARE_MARKS=$(SPARE_PLANTED)/pictures/marks.tcl PICTURE_PREFIX=$(SPARE_PLANTED)/pictures/spares \
+	  $(call picture_gui_run,$(PROJECT_ROOT)/flow/scripts/spare_pictures.tcl) > $(SPARE_PLANTED)/pictures/pictures.log 2>&1; \
+	then echo "FAIL spare-pictures-planted: a missing net passed"; exit 1; fi
+	grep -q "FLW-0120.*eco_no_such_net" $(SPARE_PLANTED)/pictures/pictures.log \
+	  || { echo "FAIL spare-pictures-planted: the script stopped for another reason"; exit 1; }
+	@echo "PASS spare-pictures-planted: a net missing from the DEF stopped the pictures"
 
 # Record of the ECO, committed under runs/: spares used, nets, and the
 # layers whose wiring changed against the base (make eco-record LEVEL=tcf_top

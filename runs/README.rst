@@ -11,7 +11,9 @@ partition, the top of release 1.2 (tcf_top) and the ECO'd top of release 1.3
 (tcf_top_eco) as the sign-off command wrote them with ``--record``, last in the whole
 runs (SIGNOFF PASS) on the layouts of releases 1.2 and 1.3 (release_1_2.rst,
 release_1_3.rst). correlation.rst compares the flow, the views and flat timing with
-sign-off for both releases.
+sign-off for both releases. spares_tcf_top_eco.rst counts the top's spares that
+release 1.3 leaves free beside those of release 1.2, and tcf_top_eco_spares.rst
+describes the pictures of the spares and the ECO's nets on release 1.3's top.
 
 .. list-table::
    :header-rows: 1
