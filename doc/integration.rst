@@ -244,6 +244,12 @@ runs/spares_tcf_part.rst and runs/spares_tcf_top.rst.
   diode is a base layer. flow/tcf_top/eco_rail_lost.tcl is the worked example.
 * Sign off the change with a [frozen] table that keeps base_layers, as
   signoff/tcf_top_eco.toml does: it fails on any cell added, removed, moved or resized.
+* Plan the top's next ECO from runs/spares_tcf_top_eco.rst, which counts by cluster
+  and kind the spares that release 1.3 leaves free beside those of release 1.2 (``make
+  spare-table-eco``). Release 1.3 used up the buffers of north01 to north15 and power,
+  so a second signal across the strip must be repeated by the pair of inverters that
+  each of these clusters still holds. runs/tcf_top_eco_spares.rst describes the
+  pictures of the clusters and the ECO's nets in the layout.
 
 Release 1.3 against release 1.2
 ===============================
