@@ -1,0 +1,65 @@
+# Stuck-at test generation of the scan design (make -f atpg/atpg.mk TARGET)
+
+ATPG_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ATPG_SRC   := $(ATPG_ROOT)/atpg
+ATPG_BUILD := $(ATPG_ROOT)/build/atpg
+ATPG_VENV  := $(ATPG_BUILD)/venv
+ATPG_PY    := $(ATPG_VENV)/bin/python
+ATPG_SIM   := $(ATPG_BUILD)/bin/faultsim
+
+PYTHON3    ?= python3
+CXX        ?= g++
+PYSAT_PIN  := python-sat==1.9.dev24
+
+KIT_DIR    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ATPG_LIBS  := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+PART_NETLIST ?= $(ATPG_ROOT)/build/tcf_part/final/tcf_part.v
+TOP_NETLIST  ?= $(ATPG_ROOT)/build/tcf_top_eco/final/tcf_top.v
+PART_DEF     ?= $(ATPG_ROOT)/build/tcf_part/final/tcf_part.def
+TOP_DEF      ?= $(ATPG_ROOT)/build/tcf_top_eco/final/tcf_top.def
+ATPG_THREADS ?= 8
+ATPG_SEED    ?= 1
+ATPG_TIMEOUT ?= 3600
+
+LEVEL ?= tcf_part
+ATPG_NETLISTS_tcf_part := $(PART_NETLIST)
+ATPG_NETLISTS_tcf_top  := $(TOP_NETLIST) $(PART_NETLIST)
+ATPG_DEFS_tcf_part     := $(PART_DEF)
+ATPG_DEFS_tcf_top      := $(TOP_DEF) $(PART_DEF)
+
+ATPG_OUT := $(ATPG_BUILD)/$(LEVEL)
+
+.PHONY: atpg-tools atpg atpg-tests
+.DELETE_ON_ERROR:
+
+# Tools
+atpg-tools: $(ATPG_SIM) $(ATPG_VENV)/.installed
+
+$(ATPG_SIM): $(ATPG_SRC)/faultsim.cpp
+	@mkdir -p $(@D)
+	$(CXX) -O2 -std=c++17 -pthread -Wall -o $@ $<
+
+$(ATPG_VENV)/.installed:
+	@rm -rf $(ATPG_VENV)
+	$(PYTHON3) -m venv $(ATPG_VENV)
+	$(ATPG_VENV)/bin/pip install --no-cache-dir --quiet $(PYSAT_PIN)
+	@touch $@
+
+# One level
+atpg: atpg-tools
+	@test -f $(ATPG_SRC)/$(LEVEL).toml || { echo "FAIL atpg: no test setup for $(LEVEL)"; exit 1; }
+	@for f in $(ATPG_NETLISTS_$(LEVEL)) $(ATPG_DEFS_$(LEVEL)); do \
+	  test -f $$f || { echo "FAIL atpg: missing $$f"; exit 1; }; done
+	@mkdir -p $(ATPG_OUT)
+	timeout $(ATPG_TIMEOUT) $(ATPG_PY) $(ATPG_SRC)/tcf_atpg.py --level $(LEVEL) \
+	  --setup $(ATPG_SRC)/$(LEVEL).toml \
+	  $(addprefix --netlist ,$(ATPG_NETLISTS_$(LEVEL))) $(addprefix --def ,$(ATPG_DEFS_$(LEVEL))) \
+	  $(addprefix --liberty ,$(ATPG_LIBS)) --out $(ATPG_OUT) --simulator $(ATPG_SIM) \
+	  --threads $(ATPG_THREADS) --seed $(ATPG_SEED)
+
+# The program's own cases
+atpg-tests: atpg-tools
+	timeout 120 $(ATPG_PY) $(ATPG_SRC)/tests/run_tests.py --simulator $(ATPG_SIM) \
+	  $(addprefix --liberty ,$(ATPG_LIBS)) --out $(ATPG_BUILD)/tests

@@ -1,0 +1,12 @@
+// One scan flop with its clear tied off
+module reset (clk, rst_n, scan_en, scan_in, d, scan_out);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input scan_in;
+ input d;
+ output scan_out;
+ wire hi;
+ sg13g2_tiehi u_hi (.L_HI(hi));
+ sg13g2_sdfrbpq_1 \state$_DFF_PN0_  (.CLK(clk), .D(d), .RESET_B(hi), .SCD(scan_in), .SCE(scan_en), .Q(scan_out));
+endmodule
