@@ -561,7 +561,7 @@ def check_connectivity(netlist, libcells):
 
 def read_def_components(path):
     counts = {}
-    names = set()
+    names = {}
     inside = False
     with open(path) as handle:
         for line in handle:
@@ -574,7 +574,7 @@ def read_def_components(path):
                 fields = line.split()
                 if len(fields) >= 3 and fields[0] == '-':
                     counts[fields[2]] = counts.get(fields[2], 0) + 1
-                    names.add(fields[1].replace('\\', ''))
+                    names[fields[1].replace('\\', '')] = fields[2]
     if not inside:
         raise ModelError(f'{path}: no COMPONENTS section')
     return counts, names

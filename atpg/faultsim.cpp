@@ -393,8 +393,6 @@ int main(int argc, char **argv) {
       std::cout << std::flush;
     } else if (op == "run") {
       // Drop on detection; report each fault's first pattern in the block and possible detections
-      std::string mode;
-      cmd >> mode;
       run_block(kinds[current], patterns, result);
       std::ostringstream out;
       int detected = 0, possible = 0;
@@ -405,7 +403,7 @@ int main(int argc, char **argv) {
           out << "d " << f << " " << p << "\n";
           per_pattern[p]++;
           detected++;
-          if (mode == "drop") active[f] = 0;
+          active[f] = 0;
         } else if (result.possible[f]) {
           out << "p " << f << " " << __builtin_ctzll(result.possible[f]) << "\n";
           possible++;

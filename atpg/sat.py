@@ -216,6 +216,12 @@ class ConeSat:
                     clauses.append([-a, lit])
                 clauses.append([a] + [-lit for lit in lits])
                 terms.append(a)
+            if len(terms) == 1:
+                rails.append(terms[0])
+                continue
+            if not terms:
+                rails.append(-1)
+                continue
             r = new_var()
             clauses.append([-r] + terms)
             for term in terms:

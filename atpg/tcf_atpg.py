@@ -74,7 +74,7 @@ class Simulator:
         self.expect_ok()
 
     def run(self):
-        self.send('run drop\n')
+        self.send('run\n')
         header = self.process.stdout.readline().split()
         if not header or header[0] != 'result':
             raise ModelError('fault simulator gave no result')
@@ -252,7 +252,7 @@ def run(args, log):
     cell_counts = {}
     for cell in netlist.cells:
         cell_counts[cell.type] = cell_counts.get(cell.type, 0) + 1
-    physical = count_physical(args.defs, setup, netlist, modules, log)
+    physical = count_physical(args.defs, setup, modules)
 
     # Structural classes
     fault_class = {}
@@ -532,10 +532,10 @@ def reaches_macro(frames, f):
     return False
 
 
-def count_physical(defs, setup, netlist, modules, log):
+def count_physical(defs, setup, modules):
+    """Physical-only cells of the DEF files, each design's count times its instances."""
     patterns = [glob_regex(p) for p in setup['physical_only']]
     per_design = {}
-    instances = {}
     for path in defs:
         design = None
         with open(path) as handle:
@@ -543,8 +543,19 @@ def count_physical(defs, setup, netlist, modules, log):
                 if line.startswith('DESIGN '):
                     design = line.split()[1]
                     break
-        counts, _ = read_def_components(path)
+        counts, names = read_def_components(path)
         per_design[design] = counts
+        module = modules.get(design)
+        if module is None:
+            raise ModelError(f'{path}: design {design} is not in the netlist')
+        logical = set(name for name, cell in names.items() if not any(p.match(cell) for p in patterns))
+        instances = set(name for _, name, _ in module.instances)
+        missing = sorted(logical - instances)
+        if missing:
+            raise ModelError(f'{path}: {len(missing)} cells are not in the netlist, among them {missing[0]}')
+        extra = sorted(instances - logical)
+        if extra:
+            raise ModelError(f'{path}: {len(extra)} cells of the netlist are not placed, among them {extra[0]}')
     total = {}
 
     def add(design, factor):
@@ -656,6 +667,16 @@ def summary(log, args, frames, cell_counts, physical, collapsed, fault_class, pa
     log.line('')
     log.line('Summary')
     log.line(f'cells read: {sum(cell_counts.values())}')
+    roles = {}
+    for c, role in enumerate(frames.role):
+        if role == 'logic' and c in frames.clock_cell_set:
+            role = 'clock buffer'
+        roles[role] = roles.get(role, 0) + 1
+    names = {'flop': 'scan flops', 'clock_gate': 'clock gates', 'clock buffer': 'clock buffers and inverters',
+             'logic': 'logic and tie cells', 'macro': 'X-source macros', 'physical': 'physical-only, left out'}
+    for role in ('flop', 'clock_gate', 'clock buffer', 'logic', 'macro', 'physical'):
+        log.line(f'  {names[role]} {roles.get(role, 0)}')
+    log.line('cells read by type')
     for name in sorted(cell_counts):
         log.line(f'  {name} {cell_counts[name]}')
     log.line(f'physical-only cells counted from the DEF and left out: {sum(physical.values())}')
