@@ -348,6 +348,7 @@ int main(int argc, char **argv) {
       std::fill(active.begin(), active.end(), 1);
       std::cout << "ok\n" << std::flush;
     } else if (op == "random") {
+      // Sources listed after the block number are active-low pulses, at least one of them 0 in each pattern
       std::string name;
       u64 seed, block;
       cmd >> name >> seed >> block;
@@ -355,6 +356,14 @@ int main(int argc, char **argv) {
       Kind &k = kinds[current];
       patterns = 64;
       for (int s = 0; s < k.sources; s++) k.source_words[s] = splitmix(splitmix(seed ^ (block << 24)) + (u64)s);
+      std::vector<int> pulses;
+      int s;
+      while (cmd >> s) pulses.push_back(s);
+      if (!pulses.empty()) {
+        u64 none = ~0ULL;
+        for (int p : pulses) none &= k.source_words[p];
+        k.source_words[pulses[0]] &= ~none;
+      }
       std::cout << "ok\n" << std::flush;
     } else if (op == "patterns") {
       std::string name;

@@ -137,6 +137,15 @@ class ConeSat:
                 encode_good(x)
             encode_good(n)
 
+        # A reset capture pulses at least one reset
+        if kind.pulse_node:
+            for n in sorted(kind.pulse_node.values()):
+                if n not in good:
+                    v = new_var()
+                    good[n] = (v, -v)
+                    sources[n] = v
+            clauses.append([-sources[n] for n in sorted(kind.pulse_node.values())])
+
         forced_out = {}
         forced_in = {}
         for node, index, v in frames.injections[f][k]:

@@ -65,8 +65,8 @@ class Simulator:
         self.send(f'activate {len(faults)}\n' + ' '.join(map(str, faults)) + '\n')
         self.expect_ok()
 
-    def random(self, kind, seed, block):
-        self.send(f'random {kind} {seed} {block}\n')
+    def random(self, kind, seed, block, pulses=()):
+        self.send(f'random {kind} {seed} {block}' + ''.join(f' {p}' for p in pulses) + '\n')
         self.expect_ok()
 
     def patterns(self, kind, sources):
@@ -305,7 +305,7 @@ def run(args, log):
     for kind_name in ('capture', 'reset'):
         block = 0
         while block < limit:
-            simulator.random(kind_name, seed + KIND_NAMES.index(kind_name), block)
+            simulator.random(kind_name, seed + KIND_NAMES.index(kind_name), block, pulse_sources(frames, kind_name))
             hits, _ = simulator.run()
             block += 1
             if hits:
@@ -392,7 +392,8 @@ def run(args, log):
     simulator.activate(sim_index[f] for f in untestable)
     for kind_name in KIND_NAMES:
         for block in range(atpg.get('proof_blocks', 16)):
-            simulator.random(kind_name, seed + 1000 + KIND_NAMES.index(kind_name), block)
+            simulator.random(kind_name, seed + 1000 + KIND_NAMES.index(kind_name), block,
+                             pulse_sources(frames, kind_name))
             hits, _ = simulator.run()
             if hits:
                 site, stuck = fault_site(frames, collapsed[hits[0][0]])
@@ -454,6 +455,11 @@ def run(args, log):
 
 
 WORK = None
+
+
+def pulse_sources(frames, kind_name):
+    kind = frames.kinds[KIND_NAMES.index(kind_name)]
+    return sorted(kind.arg[node] for node in kind.pulse_node.values())
 
 
 def solve_fault(f):
