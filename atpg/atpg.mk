@@ -22,6 +22,7 @@ TOP_DEF      ?= $(ATPG_ROOT)/build/tcf_top_eco/final/tcf_top.def
 ATPG_THREADS ?= 8
 ATPG_SEED    ?= 1
 ATPG_TIMEOUT ?= 3600
+ATPG_REPLAY  ?= 50
 
 LEVEL ?= tcf_part
 ATPG_NETLISTS_tcf_part := $(PART_NETLIST)
@@ -31,7 +32,7 @@ ATPG_DEFS_tcf_top      := $(TOP_DEF) $(PART_DEF)
 
 ATPG_OUT := $(ATPG_BUILD)/$(LEVEL)
 
-.PHONY: atpg-tools atpg atpg-tests
+.PHONY: atpg-tools atpg atpg-tests atpg-replay
 .DELETE_ON_ERROR:
 
 # Tools
@@ -58,6 +59,13 @@ atpg: atpg-tools
 	  $(addprefix --netlist ,$(ATPG_NETLISTS_$(LEVEL))) $(addprefix --def ,$(ATPG_DEFS_$(LEVEL))) \
 	  $(addprefix --liberty ,$(ATPG_LIBS)) --out $(ATPG_OUT) --simulator $(ATPG_SIM) \
 	  --threads $(ATPG_THREADS) --seed $(ATPG_SEED)
+
+# The first patterns of each kind replayed on the netlist from the cells' functions alone
+atpg-replay: atpg-tools
+	@test -f $(ATPG_OUT)/$(LEVEL).patterns || { echo "FAIL atpg-replay: no patterns of $(LEVEL)"; exit 1; }
+	timeout $(ATPG_TIMEOUT) $(ATPG_PY) $(ATPG_SRC)/replay.py --setup $(ATPG_SRC)/$(LEVEL).toml \
+	  $(addprefix --netlist ,$(ATPG_NETLISTS_$(LEVEL))) $(addprefix --liberty ,$(ATPG_LIBS)) \
+	  --patterns $(ATPG_OUT)/$(LEVEL).patterns --count $(ATPG_REPLAY)
 
 # The program's own cases
 atpg-tests: atpg-tools

@@ -256,12 +256,15 @@ def run(args, log):
 
     # Structural classes
     fault_class = {}
+    au_cause = {}
     direct, through_macros = observability(frames)
     for f in collapsed:
         if tied(frames, values, f):
             fault_class[f] = 'TI'
         elif not site_observed(frames, direct, f):
             fault_class[f] = 'AU' if site_observed(frames, through_macros, f) else 'UU'
+            if fault_class[f] == 'AU':
+                au_cause[f] = 'sram_input'
     sim_index = {f: i for i, f in enumerate(collapsed)}
     log.phase('structure')
 
@@ -352,7 +355,9 @@ def run(args, log):
                     if status == 'BL':
                         fault_class[f] = 'BL'
                     else:
-                        proven[f] = status
+                        proven[f], _, cause = status.partition(':')
+                        if cause:
+                            au_cause[f] = cause
                     continue
                 pending.append(f)
                 for merged in cubes[k]:
@@ -451,7 +456,7 @@ def run(args, log):
 
     write_patterns(args, frames, chains, patterns, expected)
     write_faults(args, frames, collapsed, fault_class, first, units)
-    summary(log, args, frames, cell_counts, physical, collapsed, fault_class, patterns, units, seed)
+    summary(log, args, frames, cell_counts, physical, collapsed, fault_class, patterns, units, seed, au_cause)
 
 
 WORK = None
@@ -491,17 +496,17 @@ def solve_fault(f):
             if cleared is None:
                 return 'ND', None, None
             if not cleared:
-                return ('AU' if reaches_macro(frames, f) else 'RE'), None, None
+                return ('AU:sram_input' if reaches_macro(frames, f) else 'RE'), None, None
     if aborted:
         return 'ND', None, None
     for k in (0, 1):
         if frames.injections[f][k] and macros.get(k):
             status, _ = solver.solve(f, k, 'free_macros')
             if status == 'sat':
-                return 'AU', None, None
+                return 'AU:sram_output', None, None
             if status == 'abort':
                 return 'ND', None, None
-    return 'AU', None, None
+    return 'AU:held_input', None, None
 
 
 def free_all_testable(frames, solver, f):
@@ -669,7 +674,7 @@ def write_faults(args, frames, collapsed, fault_class, first, units):
         out.write('\n'.join(lines) + '\n')
 
 
-def summary(log, args, frames, cell_counts, physical, collapsed, fault_class, patterns, units, seed):
+def summary(log, args, frames, cell_counts, physical, collapsed, fault_class, patterns, units, seed, au_cause):
     log.line('')
     log.line('Summary')
     log.line(f'cells read: {sum(cell_counts.values())}')
@@ -703,6 +708,17 @@ def summary(log, args, frames, cell_counts, physical, collapsed, fault_class, pa
         testable = total - table['UU'] - table['TI'] - table['BL'] - table['RE']
         return 100.0 * table['DT'] / testable if testable else 0.0, 100.0 * table['DT'] / total if total else 0.0
 
+    causes = {'sram_input': 'seen only through an SRAM', 'sram_output': 'needs SRAM read data',
+              'held_input': 'needs an input the test conditions hold'}
+    for cause, text in causes.items():
+        log.line(f'  AU {text}: {sum(1 for f in collapsed if fault_class[f] == "AU" and au_cause.get(f) == cause)}')
+    log.line('collapsed faults by unit: ' + ' '.join(CLASSES))
+    by_unit = {}
+    for f in collapsed:
+        row = by_unit.setdefault(units[frames.fault_sites[f][0]], {c: 0 for c in CLASSES})
+        row[fault_class[f]] += 1
+    for unit in sorted(by_unit):
+        log.line(f'  {unit} ' + ' '.join(str(by_unit[unit][c]) for c in CLASSES))
     tc, fc = coverage(counts, len(collapsed))
     tcw, fcw = coverage(weights, total_weight)
     log.line(f'test coverage: {tc:.2f}% collapsed, {tcw:.2f}% uncollapsed')

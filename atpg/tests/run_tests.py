@@ -131,6 +131,36 @@ def check_reset(args, name, netlist):
     expect_classes(args, out, design, 'reset.expected')
 
 
+def replay(args, out, design, netlist, patterns=None):
+    command = [sys.executable, os.path.join(os.path.dirname(HERE), 'replay.py'), '--design', design,
+               '--setup', os.path.join(HERE, 'case.toml'), '--netlist', os.path.join(HERE, netlist),
+               '--patterns', patterns or os.path.join(out, f'{design}.patterns'), '--count', '1000']
+    for lib in args.liberty:
+        command += ['--liberty', lib]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    if result.returncode:
+        raise CaseFailure('replay: ' + (result.stdout.strip().splitlines() or ['no output'])[-1])
+
+
+def check_replay(planted):
+    def check(args, name, netlist):
+        status, out, design = run_program(args, name, netlist)
+        if status:
+            raise CaseFailure(f'exit {status}')
+        path = os.path.join(out, f'{design}.patterns')
+        if planted:
+            with open(path) as handle:
+                lines = handle.read().split('\n')
+            index = max(i for i, line in enumerate(lines) if line.startswith('unload '))
+            bit = lines[index][-1]
+            lines[index] = lines[index][:-1] + ('0' if bit == '1' else '1')
+            path = os.path.join(out, 'planted.patterns')
+            with open(path, 'w') as handle:
+                handle.write('\n'.join(lines))
+        replay(args, out, design, netlist, path)
+    return check
+
+
 def check_stop(cell):
     def check(args, name, netlist):
         status, out, design = run_program(args, name, netlist)
@@ -165,6 +195,10 @@ CASES = [
     ('xsource_planted', 'xport.v', check_xsource, True),
     ('reset', 'reset.v', check_reset, False),
     ('reset_planted', 'noreset.v', check_reset, True),
+    ('replay', 'gated.v', check_replay(False), False),
+    ('replay_planted', 'gated.v', check_replay(True), True),
+    ('replay_reset', 'reset.v', check_replay(False), False),
+    ('replay_xsource', 'xsource.v', check_replay(False), False),
     ('unknown', 'unknown.v', check_stop('u_foo'), False),
     ('unknown_planted', 'known.v', check_stop('u_foo'), True),
     ('loop', 'loop.v', check_stop('u_first'), False),
