@@ -542,7 +542,14 @@ def check_connectivity(netlist, libcells):
             if net is None:
                 continue
             if drivers[net] is not None:
-                raise ModelError(f'net {netlist.net_names[net]} has two drivers, one of them {cell.name}/{pin}')
+                first, where = drivers[net]
+                if first == 'port':
+                    other = f'input {netlist.inputs[where][0]}'
+                elif first == 'const':
+                    other = f'constant {where}'
+                else:
+                    other = f'{netlist.cells[first].name}/{where}'
+                raise ModelError(f'net {netlist.net_names[net]} has two drivers: {other} and {cell.name}/{pin}')
             drivers[net] = (c, pin)
     for net in range(count):
         if drivers[net] is None and loads[net]:

@@ -226,7 +226,6 @@ class Frames:
         others = frame.get('others')
         free_list = frame.get('free', [])
         consts = [kind.add(CONST, 0), kind.add(CONST, 1), kind.add(CONST, X)]
-        kind.consts = consts
         net_node = {}
         net_node[netlist.net_index["1'b0"]] = consts[0]
         net_node[netlist.net_index["1'b1"]] = consts[1]
@@ -427,7 +426,6 @@ class Frames:
                     producer[cell.pins[pin]] = c
         cone = set()
         stack = []
-        self.reset_pins = []
         for c in self.flops:
             cell = netlist.cells[c]
             for pin in expr_vars(lib[cell.type].clear):

@@ -259,12 +259,13 @@ def run(args, log):
     au_cause = {}
     direct, through_macros = observability(frames)
     for f in collapsed:
-        if tied(frames, values, f):
+        if not site_observed(frames, through_macros, f):
+            fault_class[f] = 'UU'
+        elif tied(frames, values, f):
             fault_class[f] = 'TI'
         elif not site_observed(frames, direct, f):
-            fault_class[f] = 'AU' if site_observed(frames, through_macros, f) else 'UU'
-            if fault_class[f] == 'AU':
-                au_cause[f] = 'sram_input'
+            fault_class[f] = 'AU'
+            au_cause[f] = 'sram_input'
     sim_index = {f: i for i, f in enumerate(collapsed)}
     log.phase('structure')
 
@@ -411,11 +412,11 @@ def run(args, log):
     # Compaction by reverse-order simulation
     simulator.activate(sim_index[f] for f in detected)
     keep = set(range(len(chain_sources)))
-    for run_ in blocks(patterns, list(reversed(range(len(patterns))))):
-        simulator.patterns(patterns[run_[0]][0], [patterns[p][1] for p in run_])
+    for group in blocks(patterns, list(reversed(range(len(patterns))))):
+        simulator.patterns(patterns[group[0]][0], [patterns[p][1] for p in group])
         hits, _ = simulator.run()
         for _, p in hits:
-            keep.add(run_[p])
+            keep.add(group[p])
     before = len(patterns)
     kept = sorted(keep)
     patterns = [patterns[p] for p in kept if patterns[p][0] == 'shift'] + \
@@ -428,12 +429,12 @@ def run(args, log):
     first = {}
     possible = set()
     expected = []
-    for run_ in blocks(patterns, range(len(patterns))):
-        simulator.patterns(patterns[run_[0]][0], [patterns[p][1] for p in run_])
-        expected.extend(simulator.lines('good', len(run_)))
+    for group in blocks(patterns, range(len(patterns))):
+        simulator.patterns(patterns[group[0]][0], [patterns[p][1] for p in group])
+        expected.extend(simulator.lines('good', len(group)))
         hits, maybe = simulator.run()
         for s, p in hits:
-            first[collapsed[s]] = run_[p]
+            first[collapsed[s]] = group[p]
         for s, p in maybe:
             possible.add(collapsed[s])
     simulator.close()

@@ -203,6 +203,12 @@ CASES = [
     ('unknown_planted', 'known.v', check_stop('u_foo'), True),
     ('loop', 'loop.v', check_stop('u_first'), False),
     ('loop_planted', 'noloop.v', check_stop('u_first'), True),
+    ('two_drivers', 'drivers.v', check_stop('u_one'), False),
+    ('two_drivers_planted', 'known.v', check_stop('u_one'), True),
+    ('undriven', 'undriven.v', check_stop('u_nand'), False),
+    ('undriven_planted', 'known.v', check_stop('u_nand'), True),
+    ('clock_logic', 'clocklogic.v', check_stop('u_clock_nand'), False),
+    ('clock_logic_planted', 'gated.v', check_stop('u_clock_nand'), True),
     ('repeat', 'consensus.v', check_repeat([1, 1]), False),
     ('repeat_planted', 'consensus.v', check_repeat([1, 2]), True),
 ]
