@@ -664,7 +664,8 @@ def fault_site(frames, f):
 
 def write_faults(args, frames, collapsed, fault_class, first, units):
     netlist = frames.netlist
-    lines = ['# tcf_atpg fault list of ' + netlist.name, 'format tcf-faults 1', f'design {netlist.name}',
+    lines = [f'# tcf_atpg fault list of {netlist.name}: {" ".join(args.netlist)} with {os.path.basename(args.setup)}, '
+             f'seed {args.seed}, {args.threads} threads', 'format tcf-faults 1', f'design {netlist.name}',
              f'faults {len(collapsed)}']
     for i, f in enumerate(collapsed):
         site, stuck = fault_site(frames, f)
