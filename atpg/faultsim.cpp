@@ -20,6 +20,7 @@ struct Literal {
 
 struct Function {
   int inputs = 0;
+  u64 table = 0;
   std::vector<std::vector<Literal>> on, off;
 };
 
@@ -81,7 +82,7 @@ static void load_model(const std::string &path) {
   functions.resize(count);
   for (auto &f : functions) {
     int on, off;
-    in >> f.inputs >> on >> off;
+    in >> f.inputs >> f.table >> on >> off;
     auto read_cubes = [&](std::vector<std::vector<Literal>> &cubes, int n) {
       cubes.resize(n);
       for (auto &cube : cubes) {
@@ -305,6 +306,115 @@ static void run_block(Kind &k, int patterns, Result &result) {
   for (auto &p : pool) p.join();
 }
 
+// Faults that can change a target strobe of a kind, given only its constants
+static int constant_value(const Function &f, const std::vector<int> &values) {
+  int seen = 0;
+  for (int m = 0; m < (1 << f.inputs); m++) {
+    bool fits = true;
+    for (int i = 0; i < f.inputs && fits; i++)
+      if (values[i] != 2 && ((m >> i) & 1) != values[i]) fits = false;
+    if (fits) seen |= 1 << ((f.table >> m) & 1);
+  }
+  return seen == 1 ? 0 : seen == 2 ? 1 : 2;
+}
+
+static bool depends(const Function &f, const std::vector<int> &values, unsigned changed) {
+  for (int base = 0; base < (1 << f.inputs); base++) {
+    if (base & changed) continue;
+    bool fits = true;
+    for (int i = 0; i < f.inputs && fits; i++)
+      if (!((changed >> i) & 1) && values[i] != 2 && ((base >> i) & 1) != values[i]) fits = false;
+    if (!fits) continue;
+    int seen = 0;
+    for (unsigned sub = changed;; sub = (sub - 1) & changed) {
+      seen |= 1 << ((f.table >> (base | sub)) & 1);
+      if (seen == 3) return true;
+      if (sub == 0) break;
+    }
+  }
+  return false;
+}
+
+static std::vector<int> isolate(Kind &k, const std::vector<char> &target) {
+  int nodes = (int)k.type.size();
+  std::vector<int> value(nodes, 2);
+  std::vector<int> ins;
+  for (int n = 0; n < nodes; n++) {
+    if (k.type[n] == 'c') value[n] = k.arg[n];
+    if (k.type[n] != 'g') continue;
+    ins.clear();
+    for (int i = k.fanin_start[n]; i < k.fanin_start[n + 1]; i++) ins.push_back(value[k.fanin[i]]);
+    value[n] = constant_value(functions[k.arg[n]], ins);
+  }
+  std::vector<int> work;
+  for (int f = 0; f < fault_count; f++)
+    if (!k.injections[f].empty()) work.push_back(f);
+  std::vector<char> hit(fault_count, 0);
+  std::vector<std::thread> pool;
+  for (int t = 0; t < threads; t++) {
+    pool.emplace_back([&, t]() {
+      std::vector<uint32_t> changed(nodes, 0), queued(nodes, 0);
+      std::vector<int> heap, values;
+      uint32_t epoch = 0;
+      for (size_t w = t; w < work.size(); w += threads) {
+        int f = work[w];
+        const auto &list = k.injections[f];
+        epoch++;
+        heap.clear();
+        for (const auto &j : list)
+          if (queued[j.node] != epoch) {
+            queued[j.node] = epoch;
+            heap.push_back(j.node);
+          }
+        std::make_heap(heap.begin(), heap.end(), std::greater<int>());
+        while (!heap.empty() && !hit[f]) {
+          std::pop_heap(heap.begin(), heap.end(), std::greater<int>());
+          int n = heap.back();
+          heap.pop_back();
+          bool moves = false;
+          bool forced = false;
+          for (const auto &j : list)
+            if (j.node == n && j.pin < 0) {
+              forced = true;
+              moves = value[n] != j.value;
+            }
+          if (!forced && k.type[n] == 'g') {
+            unsigned mask = 0;
+            values.clear();
+            int m = 0;
+            for (int i = k.fanin_start[n]; i < k.fanin_start[n + 1]; i++, m++) {
+              values.push_back(value[k.fanin[i]]);
+              if (changed[k.fanin[i]] == epoch) mask |= 1u << m;
+            }
+            for (const auto &j : list)
+              if (j.node == n && j.pin >= 0 && values[j.pin] != j.value) mask |= 1u << j.pin;
+            moves = mask && depends(functions[k.arg[n]], values, mask);
+          }
+          if (!moves) continue;
+          changed[n] = epoch;
+          if (target[n]) {
+            hit[f] = 1;
+            break;
+          }
+          for (int i = k.fanout_start[n]; i < k.fanout_start[n + 1]; i++) {
+            int x = k.fanout[i];
+            if (queued[x] != epoch) {
+              queued[x] = epoch;
+              heap.push_back(x);
+              std::push_heap(heap.begin(), heap.end(), std::greater<int>());
+            }
+          }
+        }
+      }
+    });
+  }
+  for (auto &p : pool) p.join();
+  std::vector<int> result;
+  for (int f = 0; f < fault_count; f++)
+    if (hit[f]) result.push_back(f);
+  return result;
+}
+
 static u64 splitmix(u64 x) {
   x += 0x9e3779b97f4a7c15ULL;
   x = (x ^ (x >> 30)) * 0xbf58476d1ce4e5b9ULL;
@@ -344,6 +454,27 @@ int main(int argc, char **argv) {
       }
       std::getline(std::cin, line);
       std::cout << "ok\n" << std::flush;
+    } else if (op == "isolate") {
+      // Faults that can change a target strobe of this kind keep their injections in this kind only
+      std::string name;
+      int n;
+      cmd >> name >> n;
+      int index = kind_index(name);
+      Kind &k = kinds[index];
+      std::vector<char> target(k.type.size(), 0);
+      for (int i = 0; i < n; i++) {
+        int node;
+        std::cin >> node;
+        target[node] = 1;
+      }
+      std::getline(std::cin, line);
+      std::vector<int> found = isolate(k, target);
+      for (int f : found)
+        for (size_t other = 0; other < kinds.size(); other++)
+          if ((int)other != index) kinds[other].injections[f].clear();
+      std::cout << "isolated " << found.size() << "\n";
+      for (int f : found) std::cout << f << "\n";
+      std::cout << std::flush;
     } else if (op == "activate-all") {
       std::fill(active.begin(), active.end(), 1);
       std::cout << "ok\n" << std::flush;

@@ -73,6 +73,14 @@ class Simulator:
         self.send(f'patterns {kind} {len(sources)}\n' + ''.join(s + '\n' for s in sources))
         self.expect_ok()
 
+    def isolate(self, kind, nodes):
+        nodes = list(nodes)
+        self.send(f'isolate {kind} {len(nodes)}\n' + ' '.join(map(str, nodes)) + '\n')
+        header = self.process.stdout.readline().split()
+        if not header or header[0] != 'isolated':
+            raise ModelError('fault simulator gave no isolation')
+        return [int(self.process.stdout.readline()) for _ in range(int(header[1]))]
+
     def run(self):
         self.send('run\n')
         header = self.process.stdout.readline().split()
@@ -276,6 +284,18 @@ def run(args, log):
     simulator.deactivate(sim_index[f] for f in fault_class)
     detected = {}
     patterns = []
+
+    # Faults that can change a flop's next state or a scan output in the shift frame
+    # corrupt the load and unload of every pattern, so only a shift pattern counts for them
+    shift = frames.kinds[2]
+    scan_outputs = [shift.net_node[net] for bit, net in netlist.outputs
+                    if bit.split('[')[0] == setup['scan']['outputs']]
+    shift_only = set(collapsed[s] for s in simulator.isolate('shift', shift.next_state + scan_outputs))
+    for f in shift_only:
+        SHIFT_ONLY[f] = (frames.injections[f][0], frames.injections[f][1])
+        frames.injections[f][0] = []
+        frames.injections[f][1] = []
+    log.line(f'faults that can change the shift: {len(shift_only)}, counted by shift patterns only')
     log.phase('model')
 
     def simulate(kind_name, sources):
@@ -289,7 +309,6 @@ def run(args, log):
         return hits
 
     # Chain test
-    shift = frames.kinds[2]
     n_free = shift.sources - len(frames.flops)
     chain_sources = []
     for motif in ('0011', '0110', '0000', '1111'):
@@ -300,7 +319,9 @@ def run(args, log):
         free = ''.join(motif[(i + 1) % 4] for i in range(n_free))
         chain_sources.append(free + ''.join(state))
     hits = simulate('shift', chain_sources)
-    log.line(f'chain test: {len(chain_sources)} shift patterns, {len(hits)} faults detected')
+    log.line(f'chain test: {len(chain_sources)} shift patterns, {len(hits)} faults detected, '
+             f'{sum(1 for f in shift_only if f not in detected and f not in fault_class)} of those that change '
+             'the shift left')
     log.phase('chain test')
 
     # Random patterns with fault dropping
@@ -461,6 +482,7 @@ def run(args, log):
 
 
 WORK = None
+SHIFT_ONLY = {}
 
 
 def pulse_sources(frames, kind_name):
@@ -481,6 +503,30 @@ def solve_fault(f):
     aborted = False
     macros = {}
     cleared = False
+    if not frames.injections[f][0] and not frames.injections[f][1]:
+        status, cube = solver.solve(f, 2, 'normal')
+        if status == 'sat':
+            return 'sat', 2, cube
+        for mode, cause in (('free_macros', 'AU:sram_output'), ('free_all', 'AU:held_input')):
+            if status == 'unsat':
+                status, _ = solver.solve(f, 2, mode)
+                if status == 'sat':
+                    return cause, None, None
+        if status != 'unsat':
+            return 'ND:shift', None, None
+
+        # No input at all changes the shift frame, so the capture and reset frames decide
+        frames.injections[f][0], frames.injections[f][1] = SHIFT_ONLY[f]
+        try:
+            testable = free_all_testable(frames, solver, f)
+        finally:
+            frames.injections[f][0] = []
+            frames.injections[f][1] = []
+        if testable is None:
+            return 'ND', None, None
+        if testable:
+            return 'ND:shift', None, None
+        return ('AU:sram_input' if reaches_macro(frames, f) else 'RE'), None, None
     for k in live:
         status, cube = solver.solve(f, k, 'normal', nearest=8)
         if status == 'sat':
@@ -590,7 +636,7 @@ def write_model(frames, collapsed, path):
     with open(path, 'w') as out:
         out.write(f'functions {len(functions.items)}\n')
         for inputs, table, on, off in functions.items:
-            parts = [str(inputs), str(len(on)), str(len(off))]
+            parts = [str(inputs), str(table), str(len(on)), str(len(off))]
             for cube in on + off:
                 parts.append(str(len(cube)))
                 for i, p in cube:
@@ -714,6 +760,8 @@ def summary(log, args, frames, cell_counts, physical, collapsed, fault_class, pa
               'held_input': 'needs an input the test conditions hold'}
     for cause, text in causes.items():
         log.line(f'  AU {text}: {sum(1 for f in collapsed if fault_class[f] == "AU" and au_cause.get(f) == cause)}')
+    log.line(f'  ND changing the shift, no shift pattern found: '
+             f'{sum(1 for f in collapsed if fault_class[f] == "ND" and au_cause.get(f) == "shift")}')
     log.line('collapsed faults by unit: ' + ' '.join(CLASSES))
     by_unit = {}
     for f in collapsed:
