@@ -91,6 +91,7 @@ step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
 step "four-state reset runs of the ECO's RTL" make --no-print-directory -f tests/tests.mk xprop \
   CHECKS_RTL="$(ls "$PWD"/build/eco/src/rtl/tcf_*.sv | tr '\n' ' ')" XPROP_BUILD="$PWD/build/checks/xprop_eco"
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
+step "STIL writer, read-back and test report on the hand-made patterns" make --no-print-directory -f tests/stil.mk stil-selftest
 
 wait $part_job $top_job $eco_job
 for level in tcf_part tcf_top tcf_top_eco; do

@@ -124,6 +124,8 @@ of steps passed and failed.
 | `make -f tests/tests.mk scan-flush LEVEL=tcf_top` | scan shift through every chain of both levels' final netlists |
 | `make -f tests/tests.mk iso-netlist-top partition-ir` | the four-state run of the final netlists with the upper bank forced unknown, and the supply drop along the partitions' pins |
 | `make -f tests/antenna.mk antenna-strict GDS=... TOPCELL=...` | the kit's antenna deck, made stricter, on a level's GDS, with the worst ratios against 90% of the limit |
+| `make -f tests/stil.mk stil-check stil-check-planted test-report LEVEL=...` | the level's stuck-at patterns as a STIL program (build/stil/LEVEL), read back against the pattern file, with planted faults, and the test report; PATTERNS, FAULTS and ATPG_LOG name other inputs |
+| `make -f tests/stil.mk stil-selftest` | the same on a hand-made set, and inputs that each script must refuse |
 
 The machine needs the tools listed in `tools/README.rst`, the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
