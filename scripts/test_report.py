@@ -78,6 +78,10 @@ periods = set(program.periods.values())
 if len(periods) != 1:
     fail("the STIL's waveform tables have different periods")
 period = periods.pop()
+edges = {}
+for name, waves in program.tables.items():
+    edges[name] = (waves[(data.inputs[0], "0")][0][0], waves[(data.outputs[0], "L")][1][0],
+                   waves[("clk", "P")][1][0], waves[("clk", "P")][2][0])
 
 run_time = None
 if args.log:
@@ -219,6 +223,11 @@ rows.append(["total", "", "", "", f"{cycles:,}"])
 text.append(table(["part", "procedures", "cycles each", "times", "cycles"], rows, (18, 37, 15, 15, 15)))
 text.append(f"This gives {cycles:,} cycles, {seconds * 1000:.3f} ms at {1000 / period:g} MHz.")
 text.append("")
+text.append("The waveform tables of the program place the edges of a cycle as follows.")
+text.append("")
+rows = [[name, f"{period} ns", f"{force} ns", f"{strobe} ns", f"{rise} ns", f"{fall} ns"]
+        for name, (force, strobe, rise, fall) in sorted(edges.items())]
+text.append(table(["waveform table", "period", "inputs forced", "outputs strobed", "clk rises", "clk falls"], rows))
 
 text += ["Pattern generation run", "----------------------", ""]
 if not args.log:

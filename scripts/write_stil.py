@@ -14,7 +14,7 @@ STROBE_NS = 24
 CLOCK_RISE_NS = 28
 CLOCK_FALL_NS = 38
 
-# Inputs with a fixed value through the shift; every other input but the scan-ins is held 0
+# Shift values of the control inputs
 SHIFT_HELD = (("clk", "0"), ("scan_en", "1"), ("test_mode", "1"), ("rst_n", "1"), ("cfg_rst_n", "1"), ("rail_good", "1"))
 
 LINE_WIDTH = 128
@@ -93,6 +93,8 @@ if top_level:
 emit("     All supply rails are on" + (" and rail_good is held at 1" if "rail_good" in inputs else "") + ".\n"
      "     The SRAMs (RM_IHPSG13_2P_512x32_c2_bm_bist) are black boxes. Their read data are X sources,\n"
      "     so every expected bit that they reach is X (masked), and their inputs are not observed.\n"
+     f"     Each {PERIOD_NS} ns cycle forces the inputs at {FORCE_NS} ns and strobes the outputs at {STROBE_NS} ns,\n"
+     f"     and clk pulses high from {CLOCK_RISE_NS} to {CLOCK_FALL_NS} ns, after the strobe.\n"
      "     Scan data are given in shift order: the first character of a scan-in string is applied\n"
      "     in the first shift cycle, the first of a scan-out string is strobed in the first shift cycle. *}\n")
 emit("}\n\n")
