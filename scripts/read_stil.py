@@ -654,10 +654,32 @@ def decode(program, data, records, labels):
 
 
 
+def write_cycles(path, program, records, labels, pattern_limit):
+    """One line a cycle: V with every input and output code, or S with the scan pins' codes of a shift."""
+    end = len(records)
+    if pattern_limit is not None:
+        ends = {label: last for label, _, _, last in labels}
+        end = ends.get(f"pattern {pattern_limit}", end)
+    scan_ins = [chain["ScanIn"] for chain in program.chains]
+    scan_outs = [chain["ScanOut"] for chain in program.chains]
+    with open(path, "w") as handle:
+        for _, state, columns, _ in records[:end]:
+            line = "".join(state[name] for name in program.inputs) + " " + "".join(state[name] for name in program.outputs)
+            if columns is None:
+                handle.write(f"V {line}\n")
+                continue
+            handle.write(f"C {line}\n")
+            for scan_in, scan_out in zip(zip(*(columns[name] for name in scan_ins)),
+                                         zip(*(columns[name] for name in scan_outs))):
+                handle.write(f"S {''.join(scan_in)} {''.join(scan_out)}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stil", help="STIL file written by write_stil.py")
     parser.add_argument("patterns", help="pattern file it was written from")
+    parser.add_argument("--cycles", help="file of the program's cycles for a netlist bench, written on a pass")
+    parser.add_argument("--cycles-patterns", type=int, help="end the cycles with the unload of this many patterns")
     args = parser.parse_args()
 
     try:
@@ -725,6 +747,8 @@ def main():
         if len(problems) > 20:
             print(f"  ... {len(problems) - 20} more")
         sys.exit(f"FAIL stil-check: {args.stil} does not match {args.patterns} ({len(problems)} differences)")
+    if args.cycles:
+        write_cycles(args.cycles, program, runner.records, labels, args.cycles_patterns)
     print(f"PASS stil-check: {args.stil}: {len(decoded)} patterns, {len(program.chains)} chains, "
           f"{len(data.flops)} flops, {compared} bits agree with {args.patterns}")
 

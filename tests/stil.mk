@@ -1,6 +1,8 @@
 # STIL program, its read-back and the test report of a level (make -f tests/stil.mk TARGET LEVEL=...)
 
 STIL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(STIL_ROOT)/tools/checks.mk
+CHECK_THREADS := 2
 
 LEVEL    ?= tcf_part
 PATTERNS ?= $(STIL_ROOT)/build/atpg/$(LEVEL)/$(LEVEL).patterns
@@ -19,7 +21,7 @@ PLANT       := $(STIL_ROOT)/tests/stil/plant.py
 SELFTEST    := $(STIL_ROOT)/tests/stil
 SELF_BUILD  := $(STIL_ROOT)/build/stil/selftest
 
-.PHONY: stil stil-check stil-check-planted test-report stil-selftest stil-scale
+.PHONY: stil stil-check stil-check-planted test-report stil-selftest stil-scale stil-sim stil-sim-planted stil-sim-chains
 
 # STIL program
 stil:
@@ -127,3 +129,70 @@ stil-scale:
 	  --partition $(SCALE_NETLISTS)/tcf_part.v --top $(SCALE_NETLISTS)/tcf_top_eco.v --out $(SCALE_BUILD)/tcf_top.patterns
 	@$(MAKE) --no-print-directory -f $(STIL_ROOT)/tests/stil.mk LEVEL=tcf_top STIL_BUILD=$(SCALE_BUILD) \
 	  PATTERNS=$(SCALE_BUILD)/tcf_top.patterns STIL_TIMEOUT=60 stil-check
+
+# Netlist run of the STIL program: its cycles applied to the level's final netlist
+# with the kit's models, every L and H strobe compared. STIL_SIM_PATTERNS ends the
+# run with the unload of that many patterns.
+KIT_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETLIST      ?= $(STIL_ROOT)/build/$(LEVEL)/final/$(LEVEL).v
+PART_NETLIST ?= $(STIL_ROOT)/build/tcf_part/final/tcf_part.v
+STIL_MODELS   = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+STIL_SIM_PATTERNS ?=
+STIL_SIM_TIMEOUT  ?= 3600
+STIL_BENCH := $(STIL_ROOT)/tests/stil/stil_bench.py
+SIM_BUILD   = $(STIL_BUILD)/sim
+sim_netlists = $(if $(filter tcf_top,$(LEVEL)),$(PART_NETLIST)) $(NETLIST)
+
+# $(1) cycles file, $(2) log
+define stil_sim_run
+	@echo "+cycles=$(1)" > $(SIM_BUILD)/plusargs.f
+	@start=$$(date +%s); \
+	$(call netlist_sim,$(STIL_MODELS) $(sim_netlists) $(SIM_BUILD)/tcf_stil_tb.sv,tcf_stil_tb,,$(SIM_BUILD)/plusargs.f,$(2),$(STIL_SIM_TIMEOUT)); \
+	status=$$?; grep "^STIL SIM MISMATCH" $(2) | head -20; \
+	if [ $$status -eq 0 ] && [ "$$(grep -c "^STIL SIM PASS" $(2))" = 1 ]; then \
+	  echo "PASS stil-sim $(LEVEL): $$(grep "^STIL SIM PASS" $(2) | cut -d' ' -f4-) on $(notdir $(NETLIST)) ($$(( $$(date +%s) - start )) s)"; \
+	else \
+	  grep "^STIL SIM FAIL" $(2); echo "FAIL stil-sim $(LEVEL) (exit $$status, log $(2))"; exit 1; \
+	fi
+endef
+
+stil-sim: stil
+	@rm -rf $(SIM_BUILD) && mkdir -p $(SIM_BUILD)
+	@for netlist in $(sim_netlists); do test -s $$netlist || { echo "FAIL stil-sim $(LEVEL): no netlist $$netlist"; exit 1; }; done
+	@timeout $(STIL_TIMEOUT) python3 $(READ_STIL) $(STIL_FILE) $(PATTERNS) --cycles $(SIM_BUILD)/cycles.txt \
+	  $(if $(STIL_SIM_PATTERNS),--cycles-patterns $(STIL_SIM_PATTERNS)) > $(SIM_BUILD)/check.log 2>&1 \
+	  || { cat $(SIM_BUILD)/check.log; echo "FAIL stil-sim $(LEVEL): the program does not read back"; exit 1; }
+	@python3 $(STIL_BENCH) $(STIL_FILE) --top $(LEVEL) --out $(SIM_BUILD)/tcf_stil_tb.sv > $(SIM_BUILD)/bench.log 2>&1 \
+	  || { cat $(SIM_BUILD)/bench.log; echo "FAIL stil-sim $(LEVEL): no bench"; exit 1; }
+	$(call stil_sim_run,$(SIM_BUILD)/cycles.txt,$(SIM_BUILD)/sim.log)
+
+# One expected scan-out bit of the cycles flipped: the netlist run must fail on it
+stil-sim-planted: stil-sim
+	@awk 'BEGIN { done = 0 } /^S / && !done && $$3 ~ /[LH]/ { n++ } /^S / && !done && n == 3 { \
+	  match($$3, /[LH]/); c = substr($$3, RSTART, 1); $$3 = substr($$3, 1, RSTART - 1) (c == "L" ? "H" : "L") \
+	  substr($$3, RSTART + 1); done = 1 } { print }' $(SIM_BUILD)/cycles.txt > $(SIM_BUILD)/planted.txt
+	@! cmp -s $(SIM_BUILD)/cycles.txt $(SIM_BUILD)/planted.txt || { echo "FAIL stil-sim-planted: nothing planted"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(STIL_ROOT)/tests/stil.mk stil-sim-run-planted > $(SIM_BUILD)/planted.log 2>&1; then \
+	  cat $(SIM_BUILD)/planted.log; echo "FAIL stil-sim-planted $(LEVEL): the run passed a flipped strobe"; exit 1; fi
+	@grep -q "^STIL SIM FAIL 1 of" $(SIM_BUILD)/planted_sim.log \
+	  || { cat $(SIM_BUILD)/planted.log; echo "FAIL stil-sim-planted $(LEVEL): the run failed, but not on the one flipped strobe"; exit 1; }
+	@echo "PASS stil-sim-planted $(LEVEL): $$(grep "^STIL SIM MISMATCH" $(SIM_BUILD)/planted_sim.log | head -1 | cut -d' ' -f4-)"
+
+.PHONY: stil-sim-run-planted
+stil-sim-run-planted:
+	$(call stil_sim_run,$(SIM_BUILD)/planted.txt,$(SIM_BUILD)/planted_sim.log)
+
+# Chain test of the final netlist, written from its traced chains: shift patterns
+# whose unload follows from the chains alone
+CHAIN_BUILD = $(STIL_ROOT)/build/stil/chains_$(LEVEL)
+stil-sim-chains:
+	@mkdir -p $(CHAIN_BUILD)
+	@for netlist in $(sim_netlists); do test -s $$netlist || { echo "FAIL stil-sim-chains $(LEVEL): no netlist $$netlist"; exit 1; }; done
+	@timeout 300 python3 $(STIL_ROOT)/tests/stil/chain_patterns.py --netlist $(NETLIST) --top $(LEVEL) \
+	  $(if $(filter tcf_top,$(LEVEL)),--part $(PART_NETLIST)) --models $(filter %stdcell.v %bist.v,$(STIL_MODELS)) \
+	  --out $(CHAIN_BUILD)/$(LEVEL).patterns || { echo "FAIL stil-sim-chains $(LEVEL): no chain test"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(STIL_ROOT)/tests/stil.mk LEVEL=$(LEVEL) STIL_BUILD=$(CHAIN_BUILD) \
+	  PATTERNS=$(CHAIN_BUILD)/$(LEVEL).patterns NETLIST=$(NETLIST) PART_NETLIST=$(PART_NETLIST) stil-sim-planted
