@@ -237,7 +237,7 @@ class Program:
             if len(child.head) != 2:
                 child.fail("ScanChain needs a name")
             chain = {"name": name_of(child, child.head[1])}
-            for item in statement_list(child, ("ScanLength", "ScanIn", "ScanOut", "ScanInversion", "ScanEnable",
+            for item in statement_list(child, ("ScanLength", "ScanIn", "ScanOut", "ScanInversion",
                                                "ScanMasterClock", "ScanCells")):
                 keyword = item.keyword()
                 if keyword in chain:
@@ -262,7 +262,7 @@ class Program:
                         item.fail(f"{keyword} must be a number")
                     value = int(value)
                 chain[keyword] = value
-            missing = [key for key in ("ScanLength", "ScanIn", "ScanOut", "ScanInversion", "ScanEnable",
+            missing = [key for key in ("ScanLength", "ScanIn", "ScanOut", "ScanInversion",
                                        "ScanMasterClock", "ScanCells") if key not in chain]
             if missing:
                 child.fail(f"chain {chain['name']} lacks {', '.join(missing)}")
@@ -271,8 +271,8 @@ class Program:
             if self.signals.get(chain["ScanIn"]) != ("In", "ScanIn") or \
                self.signals.get(chain["ScanOut"]) != ("Out", "ScanOut"):
                 child.fail(f"chain {chain['name']}: its scan pins are not declared as such")
-            if chain["ScanEnable"] != "scan_en" or chain["ScanMasterClock"] != "clk":
-                child.fail(f"chain {chain['name']}: scan enable or clock is not scan_en and clk")
+            if chain["ScanMasterClock"] != "clk":
+                child.fail(f"chain {chain['name']}: the scan clock is not clk")
             self.chains.append(chain)
 
     def read_timing(self, node):

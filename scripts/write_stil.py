@@ -63,6 +63,7 @@ held = [(name, value) for name, value in SHIFT_HELD if name in inputs]
 resets = [name for name in ("rst_n", "cfg_rst_n") if name in inputs]
 scan_ins = [chain.scan_in for chain in data.chains]
 scan_outs = [chain.scan_out for chain in data.chains]
+pi_no_resets = [name for name in inputs if name not in resets]
 quiet = [name for name in inputs if name not in dict(held) and name not in scan_ins]
 top_level = "test_mode" in inputs
 
@@ -114,6 +115,7 @@ emit(f'  "_si" = {group(scan_ins)} {{ ScanIn; }}\n')
 emit(f'  "_so" = {group(scan_outs)} {{ ScanOut; }}\n')
 emit(f'  "_quiet" = {group(quiet)};\n')
 emit(f'  "_rst" = {group(resets)};\n')
+emit(f'  "_pi_no_rst" = {group(pi_no_resets)};\n')
 emit("}\n\n")
 
 # Scan chains
@@ -124,7 +126,6 @@ for chain in data.chains:
     emit(f"    ScanIn {quoted(chain.scan_in)};\n")
     emit(f"    ScanOut {quoted(chain.scan_out)};\n")
     emit(f"    ScanInversion {chain.cells[-1][1] ^ chain.out_parity};\n")
-    emit('    ScanEnable "scan_en";\n')
     emit('    ScanMasterClock "clk";\n')
     emit("    ScanCells\n")
     previous = 0
@@ -159,6 +160,8 @@ emit("}\n\n")
 
 # Procedures
 shift_inputs = " ".join(f"{quoted(name)}={value};" for name, value in held)
+capture_vector = (f"    V {{ \"_pi_no_rst\"=\\r{len(pi_no_resets)} #; \"_rst\"=\\r{len(resets)} 1; "
+                  f"\"_po\"=\\r{len(outputs)} #; }}\n")
 emit("Procedures {\n")
 emit('  "load_unload" {\n')
 emit('    W "shift_wft";\n')
@@ -170,13 +173,13 @@ for name, scan_enable in (("capture", "0"), ("capture_shift", "1")):
     emit(f'  "{name}" {{\n')
     emit('    W "capture_wft";\n')
     emit(f'    C {{ "scan_en"={scan_enable}; }}\n')
-    emit(f"    V {{ \"_pi\"=\\r{len(inputs)} #; \"_po\"=\\r{len(outputs)} #; }}\n")
+    emit(capture_vector)
     emit(f"    V {{ \"clk\"=P; \"_po\"=\\r{len(outputs)} X; }}\n")
     emit("  }\n")
 emit('  "capture_reset" {\n')
 emit('    W "capture_wft";\n')
 emit('    C { "scan_en"=0; }\n')
-emit(f"    V {{ \"_pi\"=\\r{len(inputs)} #; \"_po\"=\\r{len(outputs)} #; }}\n")
+emit(capture_vector)
 emit(f"    V {{ \"_rst\"=\\r{len(resets)} #; \"_po\"=\\r{len(outputs)} X; }}\n")
 emit(f"    V {{ \"_rst\"=\\r{len(resets)} 1; }}\n")
 emit("  }\n")
@@ -194,6 +197,7 @@ emit("}\n\n")
 # Pattern block
 procedure = {"capture": "capture", "shift": "capture_shift", "reset": "capture_reset"}
 reset_positions = [inputs.index(name) for name in resets]
+pi_positions = [inputs.index(name) for name in pi_no_resets]
 unload_pad = {}
 load_pad = {}
 for chain in data.chains:
@@ -231,7 +235,7 @@ for number, (kind, pi, pulse, load, po, unload) in enumerate(data.patterns):
     load_flipped = load + load.translate(FLIP)
     load_unload(f"pattern {number}", load_flipped, previous_unload)
     emit(f'  Call "{procedure[kind]}" {{\n')
-    assign("_pi", pi)
+    assign("_pi_no_rst", "".join(pi[position] for position in pi_positions))
     if kind == "reset":
         assign("_rst", "".join(pulse[position] for position in reset_positions))
     assign("_po", po.translate(EXPECT))

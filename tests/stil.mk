@@ -21,7 +21,8 @@ PLANT       := $(STIL_ROOT)/tests/stil/plant.py
 SELFTEST    := $(STIL_ROOT)/tests/stil
 SELF_BUILD  := $(STIL_ROOT)/build/stil/selftest
 
-.PHONY: stil stil-check stil-check-planted test-report stil-selftest stil-scale stil-sim stil-sim-planted stil-sim-chains
+.PHONY: stil stil-check stil-check-planted test-report stil-selftest stil-scale stil-sim stil-sim-planted stil-sim-chains \
+        stil-crosscheck stil-crosscheck-planted
 
 # STIL program
 stil:
@@ -72,6 +73,44 @@ test-report: stil
 	if [ $$status -eq 0 ] && [ -s $(STIL_REPORT) ]; then tail -1 $(STIL_BUILD)/report.log; \
 	else cat $(STIL_BUILD)/report.log; echo "FAIL test-report $(LEVEL) (exit $$status)"; exit 1; fi
 
+# Second reading by the Semi-ATE STIL parser (pinned in tests/stil/requirements.txt,
+# installed in its own environment), compared vector by vector with the read-back's
+STIL_VENV  := $(STIL_ROOT)/build/stil/venv
+CROSSCHECK := $(STIL_ROOT)/tests/stil/stil_crosscheck.py
+XC_BUILD    = $(STIL_BUILD)/crosscheck
+
+$(STIL_VENV)/installed: $(STIL_ROOT)/tests/stil/requirements.txt
+	@rm -rf $(STIL_VENV)
+	@python3 -m venv $(STIL_VENV) && $(STIL_VENV)/bin/pip install -q --no-deps -r $< > $(STIL_VENV).log 2>&1 \
+	  || { cat $(STIL_VENV).log; echo "FAIL stil-crosscheck: the Semi-ATE STIL parser did not install"; exit 1; }
+	@touch $@
+
+# $(1) cycles file, $(2) log
+define crosscheck_run
+	timeout $(STIL_TIMEOUT) $(STIL_VENV)/bin/python $(CROSSCHECK) $(STIL_FILE) $(1) --work $(XC_BUILD)/dump > $(2) 2>&1
+endef
+
+stil-crosscheck: stil $(STIL_VENV)/installed
+	@rm -rf $(XC_BUILD) && mkdir -p $(XC_BUILD)
+	@timeout $(STIL_TIMEOUT) python3 $(READ_STIL) $(STIL_FILE) $(PATTERNS) --cycles $(XC_BUILD)/cycles.txt > $(XC_BUILD)/check.log 2>&1 \
+	  || { cat $(XC_BUILD)/check.log; echo "FAIL stil-crosscheck $(LEVEL): the program does not read back"; exit 1; }
+	@start=$$(date +%s); $(call crosscheck_run,$(XC_BUILD)/cycles.txt,$(XC_BUILD)/crosscheck.log); status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^PASS stil-crosscheck" $(XC_BUILD)/crosscheck.log; then \
+	  echo "$$(grep "^PASS stil-crosscheck" $(XC_BUILD)/crosscheck.log) ($$(( $$(date +%s) - start )) s)"; \
+	else grep -v "in progress" $(XC_BUILD)/crosscheck.log | tail -25; echo "FAIL stil-crosscheck $(LEVEL) (exit $$status)"; exit 1; fi
+
+# One scan-in code of the read-back's cycles flipped: the comparison must fail on it
+stil-crosscheck-planted: stil-crosscheck
+	@awk 'BEGIN { done = 0 } /^S / && !done { n++ } /^S / && !done && n == 2 { \
+	  c = substr($$2, 1, 1); $$2 = (c == "0" ? "1" : "0") substr($$2, 2); done = 1 } { print }' \
+	  $(XC_BUILD)/cycles.txt > $(XC_BUILD)/planted.txt
+	@! cmp -s $(XC_BUILD)/cycles.txt $(XC_BUILD)/planted.txt || { echo "FAIL stil-crosscheck-planted: nothing planted"; exit 1; }
+	@if $(call crosscheck_run,$(XC_BUILD)/planted.txt,$(XC_BUILD)/planted.log); then \
+	  echo "FAIL stil-crosscheck-planted $(LEVEL): a flipped scan-in code passed"; exit 1; fi
+	@grep -q "shift 0: the data of .* differ" $(XC_BUILD)/planted.log \
+	  || { tail -5 $(XC_BUILD)/planted.log; echo "FAIL stil-crosscheck-planted $(LEVEL): failed, but not on the flipped code"; exit 1; }
+	@echo "PASS stil-crosscheck-planted $(LEVEL): $$(grep -m1 "the data of" $(XC_BUILD)/planted.log | sed 's/^ *//')"
+
 # Hand-made set: every target, then inputs that each script must refuse
 define must_fail
 	@rm -f $(SELF_BUILD)/refused.out
@@ -91,7 +130,7 @@ SELF_MAKE = $(MAKE) --no-print-directory -f $(STIL_ROOT)/tests/stil.mk LEVEL=min
 
 stil-selftest:
 	@rm -rf $(SELF_BUILD) && mkdir -p $(SELF_BUILD)
-	@$(SELF_MAKE) stil-check stil-check-planted test-report
+	@$(SELF_MAKE) stil-check stil-check-planted test-report stil-crosscheck-planted
 	@sed 's/ RE - / XX - /' $(SELFTEST)/mini.faults > $(SELF_BUILD)/unknown_class.faults
 	@sed 's/^faults 10$$/faults 11/' $(SELFTEST)/mini.faults > $(SELF_BUILD)/count.faults
 	@sed 's/^load 1011001$$/load 101100/' $(SELFTEST)/mini.patterns > $(SELF_BUILD)/short_load.patterns

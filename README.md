@@ -125,6 +125,7 @@ of steps passed and failed.
 | `make -f tests/tests.mk iso-netlist-top partition-ir` | the four-state run of the final netlists with the upper bank forced unknown, and the supply drop along the partitions' pins |
 | `make -f tests/antenna.mk antenna-strict GDS=... TOPCELL=...` | the kit's antenna deck, made stricter, on a level's GDS, with the worst ratios against 90% of the limit |
 | `make -f tests/stil.mk stil-check stil-check-planted test-report LEVEL=...` | the level's stuck-at patterns as a STIL program (build/stil/LEVEL), read back against the pattern file, with planted faults, and the test report; PATTERNS, FAULTS and ATPG_LOG name other inputs |
+| `make -f tests/stil.mk stil-crosscheck stil-crosscheck-planted LEVEL=...` | the STIL program read a second time by the Semi-ATE STIL parser (pinned in tests/stil/requirements.txt, installed under build/stil/venv) and compared vector by vector with the read-back |
 | `make -f tests/stil.mk stil-selftest` | the same on a hand-made set, and inputs that each script must refuse |
 | `make -f tests/stil.mk stil-sim stil-sim-planted LEVEL=... NETLIST=...` | the level's STIL program applied cycle by cycle to its final netlist in the simulator, every strobe compared, and a run with one expected bit flipped that must fail |
 | `make -f tests/stil.mk stil-sim-chains LEVEL=... NETLIST=...` | the same with a chain test written from the netlist's traced chains, independent of the pattern generator |
