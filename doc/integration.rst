@@ -218,6 +218,69 @@ From release 1.2 the chains hold the spare flops too: the partition's chains hol
 release 1.2, shifted through by make signoff; release 1.1 had 1,205, 1,204, 1,204 and
 1,204, and 284, 283, 283 and 284). Release 1.3 keeps the chains of release 1.2.
 
+Stuck-at test program
+---------------------
+
+Each level's stuck-at patterns are handed over as a STIL (IEEE 1450-1999) program with a
+test report (make -f tests/stil.mk stil test-report LEVEL=...). The partition is tested
+as a core with every port on a tester pin, the top through its twenty chains. Both
+waveform tables run at 40 ns a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - event
+     - time in the cycle
+     - note
+   * - inputs forced
+     - 0 ns
+     - non-return for every input but clk
+   * - outputs strobed
+     - 24 ns
+     - edge strobe, X masks a bit
+   * - clk rises
+     - 28 ns
+     - return-to-zero pulse, after the strobe
+   * - clk falls
+     - 38 ns
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - procedure
+     - cycles
+   * - test_setup
+     - one cycle with test_mode and both resets high, scan_en low
+   * - load_unload
+     - the longest chain's length in shift cycles, scan_en, test_mode, rail_good and
+       both resets high, every other input low
+   * - capture
+     - inputs forced and outputs strobed, then one clk pulse with scan_en low
+   * - capture_shift
+     - the same with scan_en high, for the chain test that opens the set
+   * - capture_reset
+     - inputs forced and outputs strobed, one cycle with the pattern's resets low and clk
+       low, one cycle with both resets high again
+
+Scan data are in shift order. The first character of a scan-in string is applied in the
+first shift cycle and ends in the cell next to scan_out, and a chain shorter than the
+longest is padded with zeros at the front. The first character of a scan-out string is
+strobed in the first shift cycle, before the first pulse, and holds the cell next to
+scan_out; the padding of a shorter chain is masked at the end. The unload of a pattern is
+strobed during the load of the next, and a last load_unload unloads the last pattern.
+ScanCells lists the cells from scan_in to scan_out with a "!" where the data invert, and
+ScanInversion gives the inversion from scan_in to scan_out. The conditions that STIL has
+no statement for (test_mode held, all rails on, the SRAMs' read data masked) are stated
+in an annotation of the header.
+
+The program is read back against the pattern file bit by bit, read a second time by the
+Semi-ATE STIL parser and compared vector by vector, and applied cycle by cycle to the
+final netlist in the simulator with every strobe compared (make -f tests/stil.mk
+stil-check stil-crosscheck stil-sim).
+
 Spare cells
 ===========
 

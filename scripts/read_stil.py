@@ -405,7 +405,7 @@ class Runner:
         self.call = None
         self.records = []
 
-    def assignments(self, node, parameters, cursor):
+    def assignments(self, node, parameters):
         """Signal values of a C or V block; '#' takes the next character of the parameter."""
         values = {}
         shifted = {}
@@ -438,12 +438,12 @@ class Runner:
                     item.fail("W names no WaveformTable")
                 self.table = name_of(item, item.head[1])
             elif keyword == "C":
-                values, shifted = self.assignments(item, parameters, cursor)
+                values, shifted = self.assignments(item, parameters)
                 if shifted:
                     item.fail("'#' in a C block")
                 self.state.update(values)
             elif keyword == "V":
-                values, shifted = self.assignments(item, parameters, cursor)
+                values, shifted = self.assignments(item, parameters)
                 for signal, key in shifted.items():
                     if cursor[key] >= len(parameters[key]):
                         item.fail(f"parameter {key} runs out")
@@ -455,7 +455,7 @@ class Runner:
                 vectors = list(statement_list(item, ("V",)))
                 if len(vectors) != 1:
                     item.fail("a Shift block holds one V")
-                values, shifted = self.assignments(vectors[0], parameters, cursor)
+                values, shifted = self.assignments(vectors[0], parameters)
                 columns = {}
                 for signal, key in shifted.items():
                     if key != signal:
