@@ -46,13 +46,33 @@ def walk(tracer, module, chain, parts):
     return cells, backwards[0][1] if backwards else 0
 
 
+def reset_port(tracer, module, net):
+    """Port that drives a net through buffers alone, or None."""
+    while net not in module.ports:
+        if net not in tracer.drivers:
+            return None
+        name, pin = tracer.drivers[net]
+        cell, pins = module.instances[name]
+        if cell != "assign" and not PASS_CELLS.match(cell):
+            return None
+        net = pins["A"]
+    return net
+
+
 def level_chains(path, top, outputs, parts):
     module = parse_netlist(path)[top]
-    part_outputs = {name: {"__outputs__": pins} for name, (_, pins) in parts.items()}
+    part_outputs = {name: {"__outputs__": pins} for name, (_, pins, _) in parts.items()}
     tracer = Tracer(module, outputs, part_outputs)
-    chains = [walk(tracer, module, chain, {name: chains for name, (chains, _) in parts.items()})
+    chains = [walk(tracer, module, chain, {name: chains for name, (chains, _, _) in parts.items()})
               for chain in range(chain_count(module))]
-    return module, chains
+    resets = {}
+    for name, (cell, pins) in module.instances.items():
+        if "RESET_B" in pins:
+            resets[plain(name)] = reset_port(tracer, module, pins["RESET_B"])
+        elif cell in parts:
+            for flop, port in parts[cell][2].items():
+                resets[f"{plain(name)}/{flop}"] = port and pins.get(port) and reset_port(tracer, module, pins[port])
+    return module, chains, resets
 
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -70,10 +90,10 @@ try:
     outputs = cell_outputs(args.models)
     parts = {}
     if args.part:
-        part, part_chains = level_chains(args.part, "tcf_part", outputs, {})
+        part, part_chains, part_resets = level_chains(args.part, "tcf_part", outputs, {})
         part_outputs = {name.split("[")[0] for name, direction in part.ports.items() if direction == "output"}
-        parts["tcf_part"] = (part_chains, part_outputs)
-    module, chains = level_chains(args.netlist, args.top, outputs, parts)
+        parts["tcf_part"] = (part_chains, part_outputs, part_resets)
+    module, chains, resets = level_chains(args.netlist, args.top, outputs, parts)
     ports = module.ports
 except (Failure, OSError, KeyError) as error:
     sys.exit(f"FAIL chain patterns: {error}")
@@ -101,19 +121,29 @@ with open(args.out, "w") as handle:
     for number, (cells, out_parity) in enumerate(chains):
         items = " ".join(f"{index_of[flop]}:{parity}" for flop, parity in cells)
         write(f"c chain{number} scan_in[{number}] scan_out[{number}] {len(cells)} {out_parity} {items}\n")
-    write(f"patterns {args.patterns}\n")
-    for number in range(args.patterns):
+    # Shift patterns, then one reset pattern that pulses both resets
+    write(f"patterns {args.patterns + 1}\n")
+    for number in range(args.patterns + 1):
+        kind = "shift" if number < args.patterns else "reset"
         pi = [fixed.get(name, generator.choice("01")) for name in inputs]
         load = [generator.choice("01") for _ in flops]
         po = ["X"] * len(outs)
-        unload = [None] * len(flops)
         for chain, (cells, out_parity) in enumerate(chains):
-            last, last_parity = cells[-1]
-            po[outs.index(f"scan_out[{chain}]")] = str(int(load[index_of[last]]) ^ out_parity)
-            previous, previous_parity = None, 0
-            for flop, parity in cells:
-                source = int(pi[inputs.index(f"scan_in[{chain}]")]) if previous is None else int(load[previous])
-                unload[index_of[flop]] = str(source ^ previous_parity ^ parity)
-                previous, previous_parity = index_of[flop], parity
-        write(f"p {number} shift\npi {''.join(pi)}\nload {''.join(load)}\npo {''.join(po)}\n"
-              f"unload {''.join(unload)}\nend\n")
+            po[outs.index(f"scan_out[{chain}]")] = str(int(load[index_of[cells[-1][0]]]) ^ out_parity)
+        unload = [None] * len(flops)
+        if kind == "shift":
+            for chain, (cells, out_parity) in enumerate(chains):
+                previous, previous_parity = None, 0
+                for flop, parity in cells:
+                    source = int(pi[inputs.index(f"scan_in[{chain}]")]) if previous is None else int(load[previous])
+                    unload[index_of[flop]] = str(source ^ previous_parity ^ parity)
+                    previous, previous_parity = index_of[flop], parity
+            write(f"p {number} shift\npi {''.join(pi)}\n")
+        else:
+            # Flops whose reset reaches another port, or no port, are masked
+            pi[inputs.index("scan_en")] = "0"
+            pulse = ["0" if name in ("rst_n", "cfg_rst_n") else value for name, value in zip(inputs, pi)]
+            for index, flop in enumerate(flops):
+                unload[index] = "0" if resets.get(flop) in ("rst_n", "cfg_rst_n") else "X"
+            write(f"p {number} reset\npi {''.join(pi)}\npulse {''.join(pulse)}\n")
+        write(f"load {''.join(load)}\npo {''.join(po)}\nunload {''.join(unload)}\nend\n")
