@@ -158,6 +158,7 @@ class Program:
         self.chains = []
         self.tables = {}
         self.periods = {}
+        self.sources = []
         self.procedures = {}
         self.macros = {}
         self.pattern = None
@@ -198,7 +199,11 @@ class Program:
             raise StilError("PatternBurst and PatternExec do not name the Pattern block")
 
     def header(self, node):
-        list(statement_list(node, ("Title", "Source")))
+        for item in statement_list(node, ("Title", "Source")):
+            if len(item.head) != 2 or item.head[1][0] != "string":
+                item.fail(f"{item.keyword()} takes one string")
+            if item.keyword() == "Source":
+                self.sources.append(item.head[1][1][1:-1])
 
     def read_signals(self, node):
         for child in statement_list(node, None):

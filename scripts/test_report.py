@@ -67,6 +67,8 @@ if not faults:
 late = [fault[0] for fault in faults if fault[4] is not None and fault[4] >= len(data.patterns)]
 if late:
     fail(f"{len(late)} faults name a pattern beyond the {len(data.patterns)} of the set, such as {late[0]}")
+if not any(f"sha256 {sha256(args.patterns)[:16]}" in source for source in program.sources):
+    fail(f"the STIL program was not written from {args.patterns}")
 stil_lengths = [(chain["name"], chain["ScanLength"]) for chain in program.chains]
 file_lengths = [(chain.name, len(chain.cells)) for chain in data.chains]
 if stil_lengths != file_lengths:

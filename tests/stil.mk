@@ -135,6 +135,7 @@ stil-selftest:
 	@sed 's/^faults 10$$/faults 11/' $(SELFTEST)/mini.faults > $(SELF_BUILD)/count.faults
 	@sed 's/^load 1011001$$/load 101100/' $(SELFTEST)/mini.patterns > $(SELF_BUILD)/short_load.patterns
 	@sed 's/^pi 01101110110$$/pi 01111110110/' $(SELFTEST)/mini.patterns > $(SELF_BUILD)/scan_en_high.patterns
+	@sed 's/^po 1X01$$/po 1X00/' $(SELFTEST)/mini.patterns > $(SELF_BUILD)/other_po.patterns
 	@head -n -4 $(SELF_BUILD)/mini.stil > $(SELF_BUILD)/truncated.stil
 	@sed 's/"_rst"=01;/"_rst"=01 ;  "_po"=X;/' $(SELF_BUILD)/mini.stil > $(SELF_BUILD)/twice.stil
 	$(call must_fail,test report of a fault list with an unknown class,python3 $(TEST_REPORT) \
@@ -146,6 +147,9 @@ stil-selftest:
 	$(call must_fail,test report of a pattern with a short load,python3 $(TEST_REPORT) \
 	  --faults $(SELFTEST)/mini.faults --patterns $(SELF_BUILD)/short_load.patterns --stil $(SELF_BUILD)/mini.stil \
 	  --out $(SELF_BUILD)/refused.out,load has 6 bits)
+	$(call must_fail,test report of a STIL program written from other patterns,python3 $(TEST_REPORT) \
+	  --faults $(SELFTEST)/mini.faults --patterns $(SELF_BUILD)/other_po.patterns --stil $(SELF_BUILD)/mini.stil \
+	  --out $(SELF_BUILD)/refused.out,was not written from)
 	$(call must_fail,test report with a log that does not exist,python3 $(TEST_REPORT) \
 	  --faults $(SELFTEST)/mini.faults --patterns $(SELFTEST)/mini.patterns --stil $(SELF_BUILD)/mini.stil \
 	  --log $(SELF_BUILD)/absent.log --out $(SELF_BUILD)/refused.out,No such file)
