@@ -192,7 +192,7 @@ for kind in KINDS:
     numbers = kinds[kind]
     span = "none" if not numbers else str(numbers[0]) if len(numbers) == 1 else f"{numbers[0]} to {numbers[-1]}"
     rows.append([kind, PROCEDURES[kind], f"{len(numbers):,}", span])
-text.append(table(["kind", "capture procedure", "patterns", "pattern numbers"], rows, (20, 30, 20, 30)))
+text.append(table(["kind", "capture procedure", "patterns", "first and last pattern"], rows, (20, 30, 20, 30)))
 
 text += ["Test data volume", "----------------", ""]
 text.append(f"Each pattern loads and unloads all {len(data.chains)} chains ({scan_bits:,} flops) and applies "
@@ -212,7 +212,7 @@ text.append(table(["direction", "item", "bits", "of which masked"], rows, (20, 4
 text += ["Test time", "---------", ""]
 text.append(f"The test runs at the {1000 / period:g} MHz of the STIL program's waveform tables "
             f"({period} ns a cycle). Cycles are counted from its procedures. The setup macro takes "
-            f"{setup} cycle{'s' if setup != 1 else ''}, load_unload takes {shift} cycles (the longest chain), "
+            f"{setup} cycle{'s' if setup != 1 else ''}, load_unload takes {shift:,} cycles (the longest chain), "
             "and the unload of each pattern overlaps the next load, so that::")
 text.append("")
 text.append("   cycles = test_setup + sum over the patterns of (load_unload + capture procedure) + load_unload")
