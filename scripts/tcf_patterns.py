@@ -201,7 +201,7 @@ def protocol_problems(data):
         return problems
     clk, scan_en = position["clk"], position["scan_en"]
     resets = [position[name] for name in RESETS if name in position]
-    held = resets + [position[name] for name in ("test_mode", "rail_good") if name in position]
+    held = resets + [position["test_mode"]] if "test_mode" in position else resets
 
     kinds = [pattern[0] for pattern in data.patterns]
     shifts = kinds.count("shift")
@@ -214,7 +214,7 @@ def protocol_problems(data):
         if pi[scan_en] != ("1" if kind == "shift" else "0"):
             problems.append(f"pattern {number}: scan_en is {pi[scan_en]} in a {kind} pattern")
         if any(pi[index] != "1" for index in held):
-            problems.append(f"pattern {number}: a reset, test_mode or rail_good is not 1 in pi")
+            problems.append(f"pattern {number}: a reset or test_mode is not 1 in pi")
         if kind == "reset":
             changed = [index for index in range(len(pi)) if pi[index] != pulse[index]]
             if not changed or any(index not in resets or pulse[index] != "0" for index in changed):

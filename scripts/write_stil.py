@@ -87,11 +87,12 @@ emit(f'  Source "written by scripts/write_stil.py from {os.path.basename(args.pa
      f'sha256 {sha256(args.patterns)[:16]}";\n')
 if data.generator:
     emit(f'  Source "patterns: {data.generator.replace(chr(34), chr(39))}";\n')
-emit("  Ann {* Test conditions held through every phase, for which STIL has no statement:\n")
+emit("  Ann {* Test conditions for which STIL has no statement:\n")
 if top_level:
     emit("     test_mode is held at 1, so the internal resets follow rst_n and cfg_rst_n,\n"
          "     the bank clock gate is open and the isolation is released.\n")
-emit("     All supply rails are on" + (" and rail_good is held at 1" if "rail_good" in inputs else "") + ".\n"
+emit("     All supply rails are on" + (", and rail_good is held at 1 through the shift" if "rail_good" in inputs else "")
+     + ".\n"
      "     The SRAMs (RM_IHPSG13_2P_512x32_c2_bm_bist) are black boxes. Their read data are X sources,\n"
      "     so every expected bit that they reach is X (masked), and their inputs are not observed.\n"
      f"     Each {PERIOD_NS} ns cycle forces the inputs at {FORCE_NS} ns and strobes the outputs at {STROBE_NS} ns,\n"
