@@ -550,23 +550,45 @@ handoff_make = env $(addprefix -u ,$(HANDOFF_EXPORTS)) $(MAKE) --no-print-direct
 
 # The top of release 1.3 is the metal-only ECO of release 1.2's top, whose
 # build it starts from; HANDOFF_RELEASE=1.2 hands off that base instead.
-HANDOFF_RELEASE ?= 1.3
+# Release 1.4 is release 1.3's layouts with the stuck-at test program of each
+# level: the partition tested alone, and the flat top through its chains.
+HANDOFF_RELEASE ?= 1.4
 handoff_top_1.2 :=
 handoff_top_1.3  = BUILD_DIR=$(HANDOFF_BUILD_ROOT)/tcf_top_eco ECO_FROM=$(HANDOFF_BUILD_ROOT)/tcf_top \
 	HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/tcf_top_eco \
 	HANDOFF_ISOLATION=$(PROJECT_ROOT)/build/checks/iso/final_eco/check.log \
 	HANDOFF_BANK_OFF=$(PROJECT_ROOT)/build/checks/isonet_eco/top/sim.log
+handoff_top_1.4  = $(handoff_top_1.3)
+handoff_test_1.4 = HANDOFF_TEST=1
 
-.PHONY: handoff handoff-level handoff-planted pins
+.PHONY: handoff handoff-level handoff-planted handoff-test pins
 handoff:
-	@test "$(HANDOFF_RELEASE)" = 1.2 -o "$(HANDOFF_RELEASE)" = 1.3 || { echo "handoff: no release $(HANDOFF_RELEASE)"; exit 1; }
-	@echo "=== tcf_part: final stage, then its handoff"
-	@$(call handoff_make,tcf_part) final && $(call handoff_make,tcf_part) handoff-level
+	@case "$(HANDOFF_RELEASE)" in 1.2|1.3|1.4) ;; *) echo "handoff: no release $(HANDOFF_RELEASE)"; exit 1;; esac
+	@echo "=== tcf_part: final stage$(if $(handoff_test_$(HANDOFF_RELEASE)), and its stuck-at test program), then its handoff"
+	@$(call handoff_make,tcf_part) final
+	$(if $(handoff_test_$(HANDOFF_RELEASE)),@$(call handoff_make,tcf_part) handoff-test)
+	@$(call handoff_make,tcf_part) $(handoff_test_$(HANDOFF_RELEASE)) handoff-level
 	@echo "=== tcf_top: release 1.2's final stage"
 	@$(call handoff_make,tcf_top) final
-	@echo "=== tcf_top: release $(HANDOFF_RELEASE)'s final stage, then its handoff"
-	@$(call handoff_make,tcf_top) $(handoff_top_$(HANDOFF_RELEASE)) final && \
-	  $(call handoff_make,tcf_top) $(handoff_top_$(HANDOFF_RELEASE)) handoff-level
+	@echo "=== tcf_top: release $(HANDOFF_RELEASE)'s final stage$(if $(handoff_test_$(HANDOFF_RELEASE)), and its stuck-at test program), then its handoff"
+	@$(call handoff_make,tcf_top) $(handoff_top_$(HANDOFF_RELEASE)) final
+	$(if $(handoff_test_$(HANDOFF_RELEASE)),@$(call handoff_make,tcf_top) handoff-test)
+	@$(call handoff_make,tcf_top) $(handoff_top_$(HANDOFF_RELEASE)) $(handoff_test_$(HANDOFF_RELEASE)) handoff-level
+
+# Stuck-at test program of a level from the final netlists of release 1.3: the
+# patterns (made again only when their inputs' content changed), the STIL program
+# read back against them, and the test report
+HANDOFF_TEST ?=
+HANDOFF_TEST_NOTE_tcf_part := stuck-at patterns of the partition tested alone through its four chains
+HANDOFF_TEST_NOTE_tcf_top  := stuck-at patterns of the flat top with release 1.2's partitions in place through its twenty chains
+HANDOFF_TEST_NETLISTS = PART_NETLIST=$(HANDOFF_BUILD_ROOT)/tcf_part/final/tcf_part.v \
+	TOP_NETLIST=$(HANDOFF_BUILD_ROOT)/tcf_top_eco/final/tcf_top.v \
+	PART_DEF=$(HANDOFF_BUILD_ROOT)/tcf_part/final/tcf_part.def TOP_DEF=$(HANDOFF_BUILD_ROOT)/tcf_top_eco/final/tcf_top.def
+HANDOFF_TEST_DIR := $(PROJECT_ROOT)/build/stil/$(LEVEL)
+HANDOFF_ATPG_DIR := $(PROJECT_ROOT)/build/atpg/$(LEVEL)
+handoff-test:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/atpg/atpg.mk atpg-current LEVEL=$(LEVEL) $(HANDOFF_TEST_NETLISTS)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tests/stil.mk stil-check test-report LEVEL=$(LEVEL)
 
 # Pin order of the routed level, committed under doc/pins and compared there by
 # sign-off
@@ -675,6 +697,12 @@ handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE)
 	$(if $(HANDOFF_BANK_OFF_$(LEVEL)),cp $(HANDOFF_BANK_OFF_$(LEVEL)) $(HANDOFF_NEW)/reports/bank_off_simulation.log)
 	$(if $(HANDOFF_BANK_OFF_$(LEVEL)),grep "^ISONET PASS" $(HANDOFF_NEW)/reports/bank_off_simulation.log)
 
+# stuck-at test program, test report and fault list
+	$(if $(HANDOFF_TEST),mkdir -p $(HANDOFF_NEW)/test)
+	$(if $(HANDOFF_TEST),cp $(HANDOFF_TEST_DIR)/$(DESIGN_NAME).stil $(HANDOFF_TEST_DIR)/$(DESIGN_NAME)_test_report.rst \
+	  $(HANDOFF_ATPG_DIR)/$(DESIGN_NAME).faults $(HANDOFF_NEW)/test/)
+	$(if $(HANDOFF_TEST),grep -q "^test coverage: " $(HANDOFF_ATPG_DIR)/$(DESIGN_NAME).log)
+
 # manifest
 	python3 $(PROJECT_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_NEW) --level $(DESIGN_NAME) --root $(PROJECT_ROOT) \
 	  --signoff-report $(HANDOFF_SIGNOFF)/report.json \
@@ -685,6 +713,7 @@ handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE)
 	    --newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(PART_FINAL)/tcf_part.v) \
 	  --note "parasitics: sign-off's own extraction at each corner, copied unchanged from $(HANDOFF_SIGNOFF)/parasitics" \
 	  --note "release $(HANDOFF_RELEASE)$(if $(ECO_FROM), (the metal-only ECO of release 1.2's top))" \
+	  $(if $(HANDOFF_TEST),--note "test: $(HANDOFF_TEST_NOTE_$(LEVEL)) as STIL with the test report and the fault list") \
 	  --accept-stale "$(HANDOFF_ACCEPT_STALE)"
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)

@@ -54,11 +54,28 @@ atpg: atpg-tools
 	@for f in $(ATPG_NETLISTS_$(LEVEL)) $(ATPG_DEFS_$(LEVEL)); do \
 	  test -f $$f || { echo "FAIL atpg: missing $$f"; exit 1; }; done
 	@mkdir -p $(ATPG_OUT)
+	@rm -f $(ATPG_OUT)/inputs.sha
 	timeout $(ATPG_TIMEOUT) $(ATPG_PY) $(ATPG_SRC)/tcf_atpg.py --level $(LEVEL) \
 	  --setup $(ATPG_SRC)/$(LEVEL).toml \
 	  $(addprefix --netlist ,$(ATPG_NETLISTS_$(LEVEL))) $(addprefix --def ,$(ATPG_DEFS_$(LEVEL))) \
 	  $(addprefix --liberty ,$(ATPG_LIBS)) --out $(ATPG_OUT) --simulator $(ATPG_SIM) \
 	  --threads $(ATPG_THREADS) --seed $(ATPG_SEED)
+
+# The same run only when the content of its inputs has changed since the last
+# one, for the hand-off, which follows make signoff's run
+ATPG_INPUTS = $(ATPG_SRC)/$(LEVEL).toml $(if $(filter tcf_top,$(LEVEL)),$(ATPG_SRC)/tcf_part.toml) \
+	$(ATPG_NETLISTS_$(LEVEL)) $(ATPG_DEFS_$(LEVEL)) $(ATPG_LIBS) $(sort $(wildcard $(ATPG_SRC)/*.py $(ATPG_SRC)/*.cpp))
+
+.PHONY: atpg-current
+atpg-current: atpg-tools
+	@mkdir -p $(ATPG_OUT)
+	@{ echo "$(LEVEL) threads $(ATPG_THREADS) seed $(ATPG_SEED)"; sha256sum $(ATPG_INPUTS) | cut -d' ' -f1; } > $(ATPG_OUT)/inputs.sha.new
+	@if cmp -s $(ATPG_OUT)/inputs.sha.new $(ATPG_OUT)/inputs.sha && test -s $(ATPG_OUT)/$(LEVEL).patterns \
+	  && test -s $(ATPG_OUT)/$(LEVEL).faults && test -s $(ATPG_OUT)/$(LEVEL).log; then \
+	  echo "atpg: $(LEVEL)'s patterns are those of its inputs"; rm -f $(ATPG_OUT)/inputs.sha.new; \
+	else \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) atpg LEVEL=$(LEVEL) && mv -f $(ATPG_OUT)/inputs.sha.new $(ATPG_OUT)/inputs.sha; \
+	fi
 
 # The first patterns of each kind replayed on the netlist from the cells' functions alone
 atpg-replay: atpg-tools

@@ -281,6 +281,36 @@ Semi-ATE STIL parser and compared vector by vector, and applied cycle by cycle t
 final netlist in the simulator with every strobe compared (make -f tests/stil.mk
 stil-check stil-crosscheck stil-sim).
 
+Applying the stuck-at patterns
+------------------------------
+
+The chip applies the top's program with the block's pins reachable from the tester, which
+the chip's own test access must give: every input of tcf_top driven, every output
+observed, and clk from the tester at 25 MHz. The protocol is in the specification
+(section Test). In short:
+
+* VDD, VDD_UP and VSS are all on, and the upper bank is powered before test_mode rises.
+  With test_mode high the bank's clock runs and its isolation is released, so a bank left
+  unpowered would return unknown values on chains 8 to 15 and on the merge's outputs.
+* test_mode is high for the whole program, scan_en follows the program (high in shift,
+  low in capture), and rst_n and cfg_rst_n stay high except in the reset captures, which
+  pulse them low with clk held low.
+* rail_good is driven by the program like any other input. In test mode it only reaches
+  the bank sequencer's synchronizer, whose state the program loads and reads.
+* The SRAMs need no set-up. Their read data is masked in every strobe, so their contents
+  after power-up do not matter, and the program does not test the arrays.
+
+The partition's program is for testing one partition as a core (its ports as the
+tester's pins), for example in a test chip or through a wrapper. In the chip, the top's
+program covers the partitions through the top's chains.
+
+The set does not cover transition or other delay faults, because no mode captures at
+speed, nor the SRAMs' arrays, since the specification has no memory BIST, nor IDDQ.
+The logic that writes and reads the SRAMs is tested only where a flop or a port sees it.
+The rest is counted as ATPG-untestable in the test report, by unit. The shortfall
+against the aim of 98% test coverage, by cause and with the base-layer change that would
+recover each part, is in runs/release_1_4.rst.
+
 Spare cells
 ===========
 
