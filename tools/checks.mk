@@ -37,3 +37,8 @@ netlist_sim = timeout $(6) $(POPPY) sim -nospecify --threads 1 --build-threads $
 # The top-level bench from its file list, in the folder that the list counts from:
 # $(1) folder, $(2) file list, $(3) plusargs, $(4) log, $(5) time limit in seconds
 bench_sim = cd $(1) && timeout $(5) $(POPPY) sim --threads 1 --build-threads 1 --seed 1 -f $(2) --top tcf_tb $(3) > $(4) 2>&1
+
+# Scan pattern bench of a final netlist, one of up to three runs side by side:
+# $(1) sources, $(2) file of further arguments, $(3) plusargs, $(4) log, $(5) time limit in seconds
+pattern_sim = timeout $(5) $(POPPY) sim -nospecify --threads 1 --build-threads 1 --seed 1 \
+	$(1) --top tcf_pattern_tb -f $(2) $(3) > $(4) 2>&1
