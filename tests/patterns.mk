@@ -68,7 +68,7 @@ pattern-sim:
 	$(call pattern_runs,$(SIM_WORK)/runs,$(SIM_WORK))
 	@python3 $(PATTERN_TOOLS)/pattern_runs.py verdict --level $(LEVEL) --patterns $(PATTERNS) \
 	  --shards $(PATTERN_RUNS) --seconds $$(( $$(date +%s) - $$(cat $(SIM_WORK)/start) )) \
-	  --report $(PATTERN_WORK)/pattern-sim.txt --logs $$(awk '{ print "$(SIM_WORK)/" $$1 ".log" }' $(SIM_WORK)/runs)
+	  --report $(PATTERN_WORK)/pattern-sim.txt --protocol $(SIM_WORK)/bench/protocol.txt --logs $$(awk '{ print "$(SIM_WORK)/" $$1 ".log" }' $(SIM_WORK)/runs)
 
 # Two copies that must fail, each simulated on the planted pattern alone: one unload bit
 # flipped (serial and direct), and two flops of one chain exchanged in its c line (serial)
@@ -94,7 +94,8 @@ pattern-sim-planted:
 	@pattern=$$(cut -d' ' -f2 $(PLANT_WORK)/flip.txt); flop=$$(cut -d' ' -f4 $(PLANT_WORK)/flip.txt); \
 	  name=$$(grep -m1 "^f $$flop " $(PATTERNS) | cut -d' ' -f3); \
 	  if python3 $(PATTERN_TOOLS)/pattern_runs.py verdict --level $(LEVEL) --patterns $(PLANT_WORK)/flip.patterns \
-	    --shards 1 --seconds 0 --report $(PLANT_WORK)/flip.report --logs $(PLANT_WORK)/flip/serial.log \
+	    --shards 1 --seconds 0 --report $(PLANT_WORK)/flip.report \
+	    --protocol $(PLANT_WORK)/flip/bench/protocol.txt --logs $(PLANT_WORK)/flip/serial.log \
 	    $(PLANT_WORK)/flip/direct.log > $(PLANT_WORK)/flip.verdict; then \
 	    echo "FAIL pattern-sim-planted: the flipped bit passed"; exit 1; fi; \
 	  for mode in serial direct; do \
@@ -104,7 +105,8 @@ pattern-sim-planted:
 	@echo "PASS pattern-sim-planted: the serial and the direct run failed on the flipped bit"
 	@pattern=$$(cut -d' ' -f2 $(PLANT_WORK)/swap.txt); \
 	  if python3 $(PATTERN_TOOLS)/pattern_runs.py verdict --level $(LEVEL) --patterns $(PLANT_WORK)/swap.patterns \
-	    --shards 1 --seconds 0 --report $(PLANT_WORK)/swap.report --logs $(PLANT_WORK)/swap/serial.log \
+	    --shards 1 --seconds 0 --report $(PLANT_WORK)/swap.report \
+	    --protocol $(PLANT_WORK)/swap/bench/protocol.txt --logs $(PLANT_WORK)/swap/serial.log \
 	    > $(PLANT_WORK)/swap.verdict; then \
 	    echo "FAIL pattern-sim-planted: the exchanged flops passed"; exit 1; fi; \
 	  grep -m3 -F "MISMATCH serial pattern $$pattern " $(PLANT_WORK)/swap.verdict \

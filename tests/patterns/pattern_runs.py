@@ -96,7 +96,13 @@ def verdict(args):
             failed.append(f"{mode.lower()} simulated {simulated} patterns, {len(expected[mode])} expected")
         if mismatches:
             failed.append(f"{mode.lower()} {mismatches} mismatches")
-    lines += ["", f"Serial patterns: {serial_window(count)}", f"Run time {args.seconds} s with {args.shards} processes"]
+    with open(args.protocol) as handle:
+        deviations = [text.strip() for text in handle if not text.startswith("#")]
+    if deviations:
+        failed.append(f"{len(deviations)} pattern inputs against the test protocol")
+    lines += ["", f"Serial patterns: {serial_window(count)}", f"Inputs against the test protocol: {len(deviations)}",
+              f"Run time {args.seconds} s with {args.shards} processes"]
+    lines += deviations[:20]
     if shown:
         lines += ["", "First mismatches of each run:"] + shown
     with open(args.report, "w") as handle:
@@ -132,6 +138,7 @@ def main():
     judge.add_argument("--shards", type=int, required=True)
     judge.add_argument("--seconds", type=int, required=True)
     judge.add_argument("--report", required=True)
+    judge.add_argument("--protocol", required=True, help="the bench generator's list of inputs against the protocol")
     judge.add_argument("--logs", nargs="+", required=True)
     args = parser.parse_args()
     try:

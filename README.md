@@ -122,6 +122,7 @@ of steps passed and failed.
 | `make handoff` | release 1.3's hand-off views of both levels in build/handoff (layouts, GDS, LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders, drop and isolation reports, the bank-off netlist run's log, manifest); `HANDOFF_RELEASE=1.2` for release 1.2's |
 | `make -f tests/tests.mk xprop iso-check iso-final` | four-state reset runs and the isolation structure of the RTL's and of the final netlists |
 | `make -f tests/tests.mk scan-flush LEVEL=tcf_top` | scan shift through every chain of both levels' final netlists |
+| `make -f tests/patterns.mk pattern-sim fault-sample LEVEL=tcf_top` | the test generator's patterns on a level's final netlist, shifted through the chains (first and last 32) and loaded at the flops (all), and a seeded sample of 1,000 faults of its fault list simulated against their classes; `pattern-sim-planted` and `fault-sample-planted` must fail on a flipped bit, two exchanged flops and a changed class |
 | `make -f tests/tests.mk iso-netlist-top partition-ir` | the four-state run of the final netlists with the upper bank forced unknown, and the supply drop along the partitions' pins |
 | `make -f tests/antenna.mk antenna-strict GDS=... TOPCELL=...` | the kit's antenna deck, made stricter, on a level's GDS, with the worst ratios against 90% of the limit |
 
