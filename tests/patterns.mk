@@ -22,6 +22,7 @@ PATTERN_MODELS = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.
                  $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 PATTERN_CELLS  = $(filter %/sg13g2_stdcell.v,$(PATTERN_MODELS))
+PATTERN_LIB    = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PATTERN_TOOLS := $(PATTERNS_ROOT)/tests/patterns
 PATTERN_BENCH := $(PATTERN_TOOLS)/tcf_pattern_tb.sv
 PATTERN_WORK  := $(PATTERNS_ROOT)/build/checks/patterns/$(LEVEL)
@@ -113,8 +114,9 @@ pattern-sim-planted:
 	    || { cat $(PLANT_WORK)/swap.verdict; echo "FAIL pattern-sim-planted: no serial mismatch for the exchanged flops"; exit 1; }
 	@echo "PASS pattern-sim-planted: the serial run failed on the exchanged flops"
 
-# Seeded sample of the fault list: a good run marks where each site takes the complement
-# of its stuck value, then each fault is simulated on those patterns until detected
+# Seeded sample of the fault list: a good run marks the patterns in which each fault's value
+# would differ from the good one at its first cells, then each fault is simulated on those
+# patterns, its listed pattern first, until detected
 FAULT_WORK := $(PATTERN_WORK)/faults
 
 fault-sample:
@@ -123,15 +125,15 @@ fault-sample:
 	@test -s $(FAULTS) || { echo "FAIL fault-sample: no file $(FAULTS)"; exit 1; }
 	@python3 $(PATTERN_TOOLS)/fault_sample.py sample --faults $(FAULTS) --seed $(SAMPLE_SEED) --size $(SAMPLE_SIZE) \
 	  --out $(FAULT_WORK)/sample.txt || exit 1
-	$(call pattern_bench,$(PATTERNS),$(FAULT_WORK)/run,--sample $(FAULT_WORK)/sample.txt)
+	$(call pattern_bench,$(PATTERNS),$(FAULT_WORK)/run,--sample $(FAULT_WORK)/sample.txt --liberty $(PATTERN_LIB))
 	@python3 $(PATTERN_TOOLS)/pattern_runs.py plan --patterns $(PATTERNS) --shards $(PATTERN_RUNS) \
 	  --out $(FAULT_WORK)/plan.txt || { echo "FAIL fault-sample $(LEVEL): no plan"; exit 1; }
-	@awk '$$1 == "direct" { print "good" $$2, "+mode=good", "+ranges=" $$3, "+excitation=$(FAULT_WORK)/run/good" $$2 ".txt" }' \
+	@awk '$$1 == "direct" { print "good" $$2, "+define+WATCH_SITES +mode=good", "+ranges=" $$3, "+activity=$(FAULT_WORK)/run/good" $$2 ".txt" }' \
 	  $(FAULT_WORK)/plan.txt > $(FAULT_WORK)/run/good
 	$(call pattern_runs,$(FAULT_WORK)/run/good,$(FAULT_WORK)/run)
 	@python3 $(PATTERN_TOOLS)/fault_sample.py plan --sample $(FAULT_WORK)/sample.txt --reach $(FAULT_WORK)/run/bench/reach.txt \
 	  --patterns $(call pattern_count,$(PATTERNS)) --shards $(PATTERN_RUNS) --out $(FAULT_WORK)/run/faults.dat \
-	  --excitation $$(awk '{ print "$(FAULT_WORK)/run/" $$1 ".txt" }' $(FAULT_WORK)/run/good) \
+	  --activity $$(awk '{ print "$(FAULT_WORK)/run/" $$1 ".txt" }' $(FAULT_WORK)/run/good) \
 	  || { for log in $$(awk '{ print "$(FAULT_WORK)/run/" $$1 ".log" }' $(FAULT_WORK)/run/good); do \
 	         grep -v warning $$log | tail -3; done; echo "FAIL fault-sample $(LEVEL): good run"; exit 1; }
 	@for shard in $$(seq 0 $$(( $(PATTERN_RUNS) - 1 ))); do \
@@ -158,7 +160,7 @@ fault-sample-planted:
 	@echo "fault $$(cat $(FAULT_PLANT)/fault.txt) made ND"
 	@python3 $(PATTERN_TOOLS)/fault_sample.py sample --faults $(FAULT_PLANT)/planted.faults --seed $(SAMPLE_SEED) \
 	  --size 1 --only $$(cat $(FAULT_PLANT)/fault.txt) --out $(FAULT_PLANT)/sample.txt || exit 1
-	$(call pattern_bench,$(PATTERNS),$(FAULT_PLANT)/run,--sample $(FAULT_PLANT)/sample.txt)
+	$(call pattern_bench,$(PATTERNS),$(FAULT_PLANT)/run,--sample $(FAULT_PLANT)/sample.txt --liberty $(PATTERN_LIB))
 	@python3 $(PATTERN_TOOLS)/fault_sample.py plan --sample $(FAULT_PLANT)/sample.txt --reach $(FAULT_PLANT)/run/bench/reach.txt \
 	  --patterns $(call pattern_count,$(PATTERNS)) --shards 1 --out $(FAULT_PLANT)/run/faults.dat || exit 1
 	@echo "faults0 +mode=faults +shard=0 +faults=$(FAULT_PLANT)/run/faults.dat" > $(FAULT_PLANT)/run/faults

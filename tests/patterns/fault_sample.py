@@ -80,8 +80,8 @@ def sample(args):
           + ", ".join(f"{kind} {count}" for kind, count in counts.items() if count))
 
 
-def excitation(paths, patterns, faults):
-    """Patterns in which each sampled site took the complement of its stuck value."""
+def activity(paths, patterns, faults):
+    """Patterns in which each sampled fault would differ from the good value at its first cells."""
     excited = [[] for _ in range(faults)]
     seen = set()
     for path in paths:
@@ -104,8 +104,8 @@ def plan(args):
         reach = [int(text.split()[1]) for text in handle if not text.startswith("#")]
     if len(reach) != len(faults):
         raise Failure(f"{args.reach} has {len(reach)} sites for {len(faults)} faults")
-    if args.excitation:
-        excited = excitation(args.excitation, args.patterns, len(faults))
+    if args.activity:
+        excited = activity(args.activity, args.patterns, len(faults))
     else:
         excited = [list(range(args.patterns)) for _ in faults]
 
@@ -133,7 +133,7 @@ def plan(args):
             handle.write(f"{number} {shard} {len(candidates)} {' '.join(str(n) for n in candidates)}\n")
     print(f"INFO {len(runs)} faults in {args.shards} shards, estimated patterns per shard "
           f"{' '.join(str(value) for value in load)}, {sum(1 for value in reach if not value)} sites reach no strobe, "
-          f"{sum(1 for run in runs if not run[2])} faults never excited")
+          f"{sum(1 for run in runs if not run[2])} faults never active")
 
 
 def verdict(args):
@@ -196,7 +196,7 @@ def verdict(args):
               f"DT faults detected at a pattern other than the listed one: {elsewhere}",
               f"Sites that reach no strobe (spot-checked on up to {SPOT_PATTERNS} patterns): "
               f"{sum(1 for value in reach if not value)}",
-              f"Faults whose site never took the complement of its stuck value: "
+              f"Faults never active at their first cells in the good run, so not simulated: "
               f"{sum(1 for number in planned if planned[number] == 0)}",
               f"Fault patterns simulated {simulated}",
               f"Good run: {good['patterns']} patterns, {good['compared']} bits compared, {good['masked']} masked, "
@@ -229,7 +229,7 @@ def main():
     order.add_argument("--sample", required=True)
     order.add_argument("--reach", required=True)
     order.add_argument("--patterns", type=int, required=True)
-    order.add_argument("--excitation", nargs="*", default=[])
+    order.add_argument("--activity", nargs="*", default=[])
     order.add_argument("--shards", type=int, required=True)
     order.add_argument("--out", required=True)
     judge = commands.add_parser("verdict")

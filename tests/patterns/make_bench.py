@@ -271,6 +271,45 @@ class Reach:
     def module_of(self, scope_name):
         return "tcf_part" if scope_name else self.design.top.name
 
+    def frontier(self, scope_name, module, instance, pin):
+        """Cells that see the faulty value first, each with its faulty pins, and whether
+        the faulty net is an output port of the level."""
+        cell, pins = self.design.instances[module][instance]
+        if pin not in self.design.outputs.get(cell, set()):
+            return [(scope_name, instance, cell, {pin})], False
+        if pin not in pins:
+            return [], False
+        net = self.net(scope_name, pins[pin])
+        cells = []
+        for owner, name, kind in dict.fromkeys(self.loads.get(net, [])):
+            inner = self.design.instances[self.module_of(owner)][name][1]
+            faulty = {load for load, other in inner.items() if self.net(owner, other) == net
+                      and load.split("[")[0] not in self.design.outputs.get(kind, set())}
+            cells.append((owner, name, kind, faulty))
+        return cells, net in self.observed
+
+
+def cell_functions(liberty):
+    """Output functions of the kit's combinational cells, as SystemVerilog over their pin names."""
+    with open(liberty) as handle:
+        text = handle.read()
+    starts = [match for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)]
+    functions = {}
+    for number, match in enumerate(starts):
+        body = text[match.end():starts[number + 1].start() if number + 1 < len(starts) else len(text)]
+        if re.search(r"\b(ff|latch|statetable)\s*\(", body):
+            continue
+        outputs = {}
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            following = body[pin.end():pin.end() + 600]
+            direction = re.search(r'direction\s*:\s*"?(\w+)', following)
+            function = re.search(r'function\s*:\s*"([^"]*)"', following)
+            if direction and direction.group(1) == "output" and function and re.search(r"[A-Za-z]", function.group(1)):
+                outputs[pin.group(1)] = function.group(1).replace("!", "~").replace("*", " & ").replace("+", " | ")
+        if outputs:
+            functions[match.group(1)] = outputs
+    return functions
+
 
 def check_header(patterns, design):
     errors = []
@@ -372,7 +411,29 @@ def read_sample(path):
     return faults
 
 
-def instrument(design, faults, folder):
+def activity(reach, functions, owner_path, module, instance, pin, target, value):
+    """Condition under which the fault's value would differ from the good one where it is
+    first seen: at the output of a cell that takes the faulty net, as its kit function
+    computes it, or at the net itself where it enters a flop, a clock gate or an output port."""
+    complement = "1'b1" if value == "1'b0" else "1'b0"
+    cells, at_port = reach.frontier(owner_path, module, instance, pin)
+    terms = [f"({target} === {complement})"] if at_port else []
+    for owner, name, kind, faulty in cells:
+        if kind == SRAM_CELL:
+            continue
+        prefix = scope((owner.split("/") if owner else []) + [name])
+        if kind not in functions:
+            terms.append(f"({target} === {complement})")
+            continue
+        for output, expression in functions[kind].items():
+            faulty_value = re.sub(r"\b([A-Za-z_]\w*)\b",
+                                  lambda match: value if match.group(1) in faulty else f"{prefix}.{match.group(1)}",
+                                  expression)
+            terms.append(f"(!$isunknown({prefix}.{output}) && (({faulty_value}) !== {prefix}.{output}))")
+    return " || ".join(dict.fromkeys(terms)) or "1'b0"
+
+
+def instrument(design, faults, folder, functions):
     """Copies of the netlists with each sampled input pin on a wire of its own.
 
     The simulator forces a whole net through any pin on it, so an input pin's
@@ -391,14 +452,18 @@ def instrument(design, faults, folder):
         parents = path.split("/")[:-1]
         observable = reach.reaches("/".join(parents), module, path.split("/")[-1], pin)
         if pin in design.outputs[cell]:
-            injections.append((scope(path.split("/") + [pin]), value, observable))
+            target = scope(path.split("/") + [pin])
+            injections.append((target, value, observable, activity(reach, functions, "/".join(parents), module,
+                                                                   path.split("/")[-1], pin, target, value)))
             continue
         if pin not in pins:
             raise Failure(f"fault {identifier}: input pin {pin} of {path} is not connected")
         key = (module, path.split("/")[-1], pin)
         if key not in wires:
             wires[key] = f"fault_{len(wires)}"
-        injections.append((scope(parents + [wires[key]]), value, observable))
+        target = scope(parents + [wires[key]])
+        injections.append((target, value, observable, activity(reach, functions, "/".join(parents), module,
+                                                               path.split("/")[-1], pin, target, value)))
 
     files = {}
     for module, source in design.files.items():
@@ -436,12 +501,15 @@ def main():
     parser.add_argument("--top", help="the top's final netlist")
     parser.add_argument("--models", nargs="+", required=True, help="the kit's cell models")
     parser.add_argument("--sample", help="fault sample, for the fault bench")
+    parser.add_argument("--liberty", help="the kit's cell library, for the fault bench")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         if args.level == "tcf_top" and not args.top:
             raise Failure("tcf_top needs --top")
+        if args.sample and not args.liberty:
+            raise Failure("the fault bench needs --liberty")
         os.makedirs(args.out, exist_ok=True)
         design = Design(args.level, args.part, args.top, args.models)
         patterns = PatternFile(args.patterns)
@@ -454,10 +522,10 @@ def main():
         injections = []
         if args.sample:
             faults = read_sample(args.sample)
-            netlists, injections = instrument(design, faults, args.out)
+            netlists, injections = instrument(design, faults, args.out, cell_functions(args.liberty))
             with open(os.path.join(args.out, "reach.txt"), "w") as handle:
                 handle.write(f"# Generated by tests/patterns/make_bench.py: sample index, site reaches a strobe\n")
-                for number, (_, _, observable) in enumerate(injections):
+                for number, (_, _, observable, _) in enumerate(injections):
                     handle.write(f"{number} {int(observable)}\n")
     except (Failure, OSError, KeyError) as error:
         print(f"FAIL bench: {error}")
@@ -500,17 +568,23 @@ def main():
         lines += [f"  force {scope(sram.split('/'))}.{pin} = 'x;" for pin in SRAM_OUTPUTS]
     lines.append("endtask\n")
 
-    # site watch of the good run: the complement of the stuck value at any instant
+    # Fault activity, watched in the good run only: a pattern in which no fault value
+    # would differ from the good one at its first cells cannot detect the fault
     lines += [f"localparam int WATCHED = {max(len(injections), 1)};",
               "bit [WATCHED-1:0] excited;",
-              "bit watching;"]
-    complement = {"1'b0": "1'b1", "1'b1": "1'b0"}
-    lines += [f"always @({target}) if (watching && {target} === {complement[value]}) excited[{number}] = 1'b1;"
-              for number, (target, value, _) in enumerate(injections)]
-    lines.append("\ntask automatic start_watch();\n  excited = '0;\n  watching = 1'b1;")
-    lines += [f"  if ({target} === {complement[value]}) excited[{number}] = 1'b1;"
-              for number, (target, value, _) in enumerate(injections)]
-    lines.append("endtask")
+              "bit watching;",
+              "`ifdef WATCH_SITES",
+              "wire [WATCHED-1:0] active;"]
+    lines += [f"assign active[{number}] = {condition};" for number, (_, _, _, condition) in enumerate(injections)]
+    lines += ["always @(active) if (watching) excited = excited | active;",
+              "`else",
+              "wire [WATCHED-1:0] active = '0;",
+              "`endif",
+              "",
+              "task automatic start_watch();",
+              "  excited = active;",
+              "  watching = 1'b1;",
+              "endtask"]
     with open(os.path.join(args.out, "tcf_pattern_dut.svh"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -518,7 +592,7 @@ def main():
     with open(os.path.join(args.out, "flops.dat"), "w") as handle:
         handle.writelines(f"tcf_pattern_tb.{scope(path)}\n" for path in flops)
     with open(os.path.join(args.out, "sites.dat"), "w") as handle:
-        handle.writelines(f"{value[-1]} tcf_pattern_tb.{target}\n" for target, value, _ in injections)
+        handle.writelines(f"{value[-1]} tcf_pattern_tb.{target}\n" for target, value, _, _ in injections)
 
     with open(os.path.join(args.out, "run.f"), "w") as handle:
         handle.write(f"+incdir+{os.path.abspath(args.out)}\n")

@@ -338,13 +338,13 @@ module tcf_pattern_tb;
       end
   endtask
 
-  // Good run of the fault bench: which sampled sites take the complement of their
-  // stuck value between the load and the read, pattern by pattern
+  // Good run of the fault bench: which sampled faults would change a value at their first
+  // cells between the load and the read, pattern by pattern
   task automatic run_good();
     int file;
     string name;
     longint bad;
-    if (!$value$plusargs("excitation=%s", name)) $fatal(1, "no +excitation");
+    if (!$value$plusargs("activity=%s", name)) $fatal(1, "no +activity");
     file = $fopen(name, "w");
     if (file == 0) $fatal(1, "cannot write %s", name);
     for (int r = 0; r < ranges; r++)
