@@ -267,22 +267,32 @@ module tcf_pattern_tb;
   // Direct load: each flop's mux output and reset are forced and its clock input, behind
   // every clock gate and buffer of the tree, gets an edge of its own; a fault anywhere
   // but on the flop's state itself leaves the load exact. All forces are released
-  // before the capture.
+  // before the capture. Flops already holding their load value are left alone, except
+  // in the first load after a fault is injected or removed.
+  bit whole_load = 1'b1;
+
   task automatic load_direct(int n);
+    bit [FLOPS-1:0] ones = state;
+    bit [FLOPS-1:0] zeros = ~state;
+    bit [FLOPS-1:0] change = whole_load ? '1 : ~(ones | zeros) | (ones ^ load[n]);
     inputs = SHIFT_INPUTS;
-    for (int f = 0; f < FLOPS; f++) begin
-      force_by_name(flop_data[f], load[n][f]);
-      force_by_name(flop_reset[f], 1'b0);
-      force_by_name(flop_clock[f], 1'b0);
-    end
+    for (int f = 0; f < FLOPS; f++)
+      if (change[f]) begin
+        force_by_name(flop_data[f], load[n][f]);
+        force_by_name(flop_reset[f], 1'b0);
+        force_by_name(flop_clock[f], 1'b0);
+      end
     #10;
-    for (int f = 0; f < FLOPS; f++) force_by_name(flop_clock[f], 1'b1);
+    for (int f = 0; f < FLOPS; f++)
+      if (change[f]) force_by_name(flop_clock[f], 1'b1);
     #10 start_watch();
-    for (int f = 0; f < FLOPS; f++) begin
-      release_by_name(flop_data[f]);
-      release_by_name(flop_reset[f]);
-      release_by_name(flop_clock[f]);
-    end
+    for (int f = 0; f < FLOPS; f++)
+      if (change[f]) begin
+        release_by_name(flop_data[f]);
+        release_by_name(flop_reset[f]);
+        release_by_name(flop_clock[f]);
+      end
+    whole_load = 1'b0;
     #10;
   endtask
 
@@ -380,6 +390,7 @@ module tcf_pattern_tb;
         if ($fscanf(file, "%d", candidates[c]) != 1) $fatal(1, "fault %0d unreadable", number);
       if (owner != shard) continue;
       force_by_name(site_path[number], site_value[number]);
+      whole_load = 1'b1;
       foreach (candidates[c]) begin
         apply_direct(candidates[c], 1'b1, bad);
         tried++;
@@ -389,6 +400,7 @@ module tcf_pattern_tb;
         end
       end
       release_by_name(site_path[number]);
+      whole_load = 1'b1;
       if (detected >= 0) $display("FAULT %0d detected %0d after %0d patterns", number, detected, tried);
       else $display("FAULT %0d undetected after %0d patterns", number, tried);
     end
