@@ -114,8 +114,8 @@ pattern-sim-planted:
 	    || { cat $(PLANT_WORK)/swap.verdict; echo "FAIL pattern-sim-planted: no serial mismatch for the exchanged flops"; exit 1; }
 	@echo "PASS pattern-sim-planted: the serial run failed on the exchanged flops"
 
-# Seeded sample of the fault list: a good run marks the patterns in which each fault's value
-# would differ from the good one at its first cells, then each fault is simulated on those
+# Seeded sample of the fault list: a good run marks the patterns in which each fault would
+# change a value within two cells of its site, then each fault is simulated on those
 # patterns, its listed pattern first, until detected
 FAULT_WORK := $(PATTERN_WORK)/faults
 

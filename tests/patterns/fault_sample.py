@@ -81,7 +81,7 @@ def sample(args):
 
 
 def activity(paths, patterns, faults):
-    """Patterns in which each sampled fault would differ from the good value at its first cells."""
+    """Patterns in which each sampled fault would change a value within two cells of its site."""
     excited = [[] for _ in range(faults)]
     seen = set()
     for path in paths:
@@ -196,7 +196,7 @@ def verdict(args):
               f"DT faults detected at a pattern other than the listed one: {elsewhere}",
               f"Sites that reach no strobe (spot-checked on up to {SPOT_PATTERNS} patterns): "
               f"{sum(1 for value in reach if not value)}",
-              f"Faults never active at their first cells in the good run, so not simulated: "
+              f"Faults that change no value within two cells of their site in any pattern, so not simulated: "
               f"{sum(1 for number in planned if planned[number] == 0)}",
               f"Fault patterns simulated {simulated}",
               f"Good run: {good['patterns']} patterns, {good['compared']} bits compared, {good['masked']} masked, "

@@ -271,22 +271,29 @@ class Reach:
     def module_of(self, scope_name):
         return "tcf_part" if scope_name else self.design.top.name
 
-    def frontier(self, scope_name, module, instance, pin):
-        """Cells that see the faulty value first, each with its faulty pins, and whether
-        the faulty net is an output port of the level."""
-        cell, pins = self.design.instances[module][instance]
-        if pin not in self.design.outputs.get(cell, set()):
-            return [(scope_name, instance, cell, {pin})], False
-        if pin not in pins:
-            return [], False
-        net = self.net(scope_name, pins[pin])
+    def pins_of(self, owner, name):
+        return {pin: self.net(owner, net) for pin, net in self.design.instances[self.module_of(owner)][name][1].items()}
+
+    def loads_on(self, net):
+        """Cells with an input on a net, each with those input pins."""
         cells = []
         for owner, name, kind in dict.fromkeys(self.loads.get(net, [])):
-            inner = self.design.instances[self.module_of(owner)][name][1]
-            faulty = {load for load, other in inner.items() if self.net(owner, other) == net
-                      and load.split("[")[0] not in self.design.outputs.get(kind, set())}
+            outputs = self.design.outputs.get(kind, set())
+            faulty = {pin for pin, other in self.pins_of(owner, name).items()
+                      if other == net and pin.split("[")[0] not in outputs}
             cells.append((owner, name, kind, faulty))
-        return cells, net in self.observed
+        return cells
+
+    def frontier(self, scope_name, module, instance, pin):
+        """Cells that see the faulty value first, each with its faulty pins, the faulty
+        net if the whole net is faulty, and whether it is an output port of the level."""
+        cell, pins = self.design.instances[module][instance]
+        if pin not in self.design.outputs.get(cell, set()):
+            return [(scope_name, instance, cell, {pin})], None, False
+        if pin not in pins:
+            return [], None, False
+        net = self.net(scope_name, pins[pin])
+        return self.loads_on(net), net, net in self.observed
 
 
 def cell_functions(liberty):
@@ -411,25 +418,67 @@ def read_sample(path):
     return faults
 
 
+def substitute(expression, value_of):
+    return re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: value_of(match.group(1)), expression)
+
+
 def activity(reach, functions, owner_path, module, instance, pin, target, value):
-    """Condition under which the fault's value would differ from the good one where it is
-    first seen: at the output of a cell that takes the faulty net, as its kit function
-    computes it, or at the net itself where it enters a flop, a clock gate or an output port."""
+    """Condition under which the fault would change a value two cells from its site.
+
+    The faulty values of the cells that take the faulty net, and of the cells that take
+    their outputs, follow from the kit's cell functions; where a faulty value enters a
+    flop, a clock gate or an output port, its difference at that point counts. Only a
+    known good value counts as changed: a fault that turns an unknown value known cannot
+    make a strobe show the complement of what the pattern expects."""
     complement = "1'b1" if value == "1'b0" else "1'b0"
-    cells, at_port = reach.frontier(owner_path, module, instance, pin)
-    terms = [f"({target} === {complement})"] if at_port else []
+    excited = f"({target} === {complement})"
+    cells, site_net, at_port = reach.frontier(owner_path, module, instance, pin)
+    terms = [excited] if at_port else []
+
+    # first cells
+    first = {}
     for owner, name, kind, faulty in cells:
         if kind == SRAM_CELL:
             continue
-        prefix = scope((owner.split("/") if owner else []) + [name])
         if kind not in functions:
-            terms.append(f"({target} === {complement})")
+            terms.append(excited)
             continue
+        prefix = scope((owner.split("/") if owner else []) + [name])
+        nets = reach.pins_of(owner, name)
         for output, expression in functions[kind].items():
-            faulty_value = re.sub(r"\b([A-Za-z_]\w*)\b",
-                                  lambda match: value if match.group(1) in faulty else f"{prefix}.{match.group(1)}",
-                                  expression)
-            terms.append(f"(!$isunknown({prefix}.{output}) && (({faulty_value}) !== {prefix}.{output}))")
+            if output not in nets:
+                continue
+            faulty_value = substitute(expression, lambda name_: value if name_ in faulty else f"{prefix}.{name_}")
+            good = f"{prefix}.{output}"
+            first[nets[output]] = (f"({faulty_value})", f"(!$isunknown({good}) && (({faulty_value}) !== {good}))")
+
+    # second cells
+    for net, (faulty_value, differs) in first.items():
+        if net in reach.observed:
+            terms.append(differs)
+        for owner, name, kind, _ in reach.loads_on(net):
+            if kind == SRAM_CELL:
+                continue
+            if kind not in functions:
+                terms.append(differs)
+                continue
+            prefix = scope((owner.split("/") if owner else []) + [name])
+            nets = reach.pins_of(owner, name)
+
+            def value_of(name_):
+                other = nets.get(name_)
+                if other is not None and other == site_net:
+                    return value
+                if site_net is None and (owner, name, name_) == (owner_path, instance, pin):
+                    return value
+                if other in first:
+                    return first[other][0]
+                return f"{prefix}.{name_}"
+
+            for output, expression in functions[kind].items():
+                if output in nets:
+                    good = f"{prefix}.{output}"
+                    terms.append(f"(!$isunknown({good}) && (({substitute(expression, value_of)}) !== {good}))")
     return " || ".join(dict.fromkeys(terms)) or "1'b0"
 
 
@@ -568,8 +617,8 @@ def main():
         lines += [f"  force {scope(sram.split('/'))}.{pin} = 'x;" for pin in SRAM_OUTPUTS]
     lines.append("endtask\n")
 
-    # Fault activity, watched in the good run only: a pattern in which no fault value
-    # would differ from the good one at its first cells cannot detect the fault
+    # Fault activity, watched in the good run only: a pattern in which a fault would
+    # change no value within two cells of its site cannot detect it
     lines += [f"localparam int WATCHED = {max(len(injections), 1)};",
               "bit [WATCHED-1:0] excited;",
               "bit watching;",

@@ -348,8 +348,8 @@ module tcf_pattern_tb;
       end
   endtask
 
-  // Good run of the fault bench: which sampled faults would change a value at their first
-  // cells between the load and the read, pattern by pattern
+  // Good run of the fault bench: which sampled faults would change a value within two
+  // cells of their site between the load and the read, pattern by pattern
   task automatic run_good();
     int file;
     string name;
