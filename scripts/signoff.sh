@@ -85,6 +85,20 @@ make --no-print-directory -f tests/antenna.mk antenna-strict GDS=build/tcf_top_e
   OUT=build/checks/antenna/tcf_top_eco ANTENNA_THREADS=1 > build/signoff_logs/antenna_tcf_top_eco.log 2>&1 &
 eco_antenna=$!
 
+# Stuck-at patterns of release 1.3's netlists, the partition alone and then the flat
+# top, on eight threads beside the partition's sign-off
+atpg_run() {
+  make --no-print-directory -f atpg/atpg.mk atpg-current LEVEL=tcf_part > build/signoff_logs/atpg_tcf_part.log 2>&1 \
+    && make --no-print-directory -f atpg/atpg.mk atpg-current LEVEL=tcf_top > build/signoff_logs/atpg_tcf_top.log 2>&1
+}
+atpg_result() {
+  local level=$1
+  tail -22 "build/atpg/$level/$level.log"
+  grep -q "^test coverage: " "build/atpg/$level/$level.log"
+}
+atpg_run &
+atpg_job=$!
+
 step "isolation structure of the final netlists" make --no-print-directory -f tests/tests.mk iso-final
 step "isolation check seen to fail on a planted final netlist" make --no-print-directory -f tests/tests.mk iso-final-planted
 step "isolation structure of the ECO's final netlist" make --no-print-directory -f tests/tests.mk iso-final \
@@ -115,6 +129,30 @@ step "scan shift through the partition's chains" make --no-print-directory -f te
 step "scan shift through the top's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top
 step "scan shift through the ECO's top" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top \
   SCAN_NETLIST="$PWD/build/tcf_top_eco/final/tcf_top.v" SCAN_BUILD="$PWD/build/checks/scan_eco"
+# Stuck-at test: the patterns of both levels, simulated on the final netlists serially and
+# with direct loads, a fault sample against the fault list, the STIL programs read back and
+# the test reports, each check with its planted failure
+step "stuck-at patterns of the partition alone and the flat top" job_result $atpg_job build/signoff_logs/atpg_tcf_top.log
+step "stuck-at patterns of the partition alone: figures" atpg_result tcf_part
+step "stuck-at patterns of the flat top: figures" atpg_result tcf_top
+for level in tcf_part tcf_top; do
+  step "$level patterns simulated, serially and with direct loads" \
+    make --no-print-directory -f tests/patterns.mk pattern-sim LEVEL=$level
+  step "$level pattern simulation seen to fail on a flipped bit and exchanged flops" \
+    make --no-print-directory -f tests/patterns.mk pattern-sim-planted LEVEL=$level
+  step "$level fault sample against the fault list" make --no-print-directory -f tests/patterns.mk fault-sample LEVEL=$level
+  step "$level fault sample seen to fail on a changed class" \
+    make --no-print-directory -f tests/patterns.mk fault-sample-planted LEVEL=$level
+  step "$level STIL program read back, and its test report" \
+    make --no-print-directory -f tests/stil.mk stil-check test-report LEVEL=$level
+  step "$level STIL read-back seen to fail on planted changes" \
+    make --no-print-directory -f tests/stil.mk stil-check-planted LEVEL=$level
+  step "$level STIL program read by a second parser" \
+    make --no-print-directory -f tests/stil.mk stil-crosscheck stil-crosscheck-planted LEVEL=$level
+done
+step "free spares of release 1.3 beside release 1.2's, as committed" make --no-print-directory spare-table-eco-planted
+step "pictures of the spares and the ECO's nets" make --no-print-directory spare-pictures LEVEL=tcf_top
+
 step "four-state run with the upper bank unknown" make --no-print-directory -f tests/tests.mk iso-netlist-top
 step "four-state run seen to fail with a clamp enable tied off" make --no-print-directory -f tests/tests.mk iso-netlist-planted
 step "four-state run of the ECO's top, STATUS read after each power-down" \
