@@ -92,6 +92,14 @@ step "four-state reset runs of the ECO's RTL" make --no-print-directory -f tests
   CHECKS_RTL="$(ls "$PWD"/build/eco/src/rtl/tcf_*.sv | tr '\n' ' ')" XPROP_BUILD="$PWD/build/checks/xprop_eco"
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
 step "test generator's own cases" make --no-print-directory -f atpg/atpg.mk atpg-tests
+# Stuck-at patterns of the placed partition, on which the checks of the patterns and
+# of the fault classes must fail their planted changes
+placed=(PART_NETLIST="$PWD/build/tcf_part/reports/3_3_place_gp.v" PART_DEF="$PWD/build/tcf_part/reports/3_3_place_gp.def")
+step "stuck-at patterns of the placed partition" make --no-print-directory -f atpg/atpg.mk atpg LEVEL=tcf_part \
+  ATPG_THREADS=4 "${placed[@]}"
+step "pattern simulation and fault sample seen to fail on planted changes" \
+  make --no-print-directory -f tests/patterns.mk pattern-sim-planted fault-sample-planted LEVEL=tcf_part "${placed[@]}"
+step "STIL read-back seen to fail on planted changes" make --no-print-directory -f tests/stil.mk stil-check-planted LEVEL=tcf_part
 step "STIL writer, read-back and test report on the hand-made patterns" make --no-print-directory -f tests/stil.mk stil-selftest
 
 wait $part_job $top_job $eco_job
