@@ -140,6 +140,10 @@ sign-off holds to the ones just built.
 
 ## Open items and known weaknesses
 
+- No scan path of either netlist inverts, so the STIL programs' inversion marks
+  (ScanCells "!" and ScanInversion) are checked on the hand-made set alone. The second
+  STIL reader is the Semi-ATE parser, an early release; no tester's STIL reader has
+  read the programs (runs/test_program.rst).
 - Release 1.3 aims to leave Metal4 and above as release 1.2 drew them, and does not
   reach that: Metal4 changes on 20 nets and Metal5 on 16, every one a design net that
   the ECO joined a pin to. Those nets keep their wires when the pin is joined, but the
