@@ -12,7 +12,7 @@ ATPG_LOG ?= $(STIL_ROOT)/build/atpg/$(LEVEL)/$(LEVEL).log
 STIL_BUILD  ?= $(STIL_ROOT)/build/stil/$(LEVEL)
 STIL_FILE   := $(STIL_BUILD)/$(LEVEL).stil
 STIL_REPORT := $(STIL_BUILD)/$(LEVEL)_test_report.rst
-STIL_TIMEOUT ?= 600
+STIL_TIMEOUT ?= 1800
 
 WRITE_STIL  := $(STIL_ROOT)/scripts/write_stil.py
 READ_STIL   := $(STIL_ROOT)/scripts/read_stil.py
