@@ -14,6 +14,11 @@ SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 SRAM_CELL = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SRAM_OUTPUTS = ("A_DOUT", "B_DOUT")
 
+# A scan flop's data pins matter only through its scan multiplexer, whose output is the
+# cell model's int_fwire_d
+FLOP_DATA = ("D", "SCD", "SCE")
+FLOP_MUX = "(~SCE & D) | (SCE & SCD)"
+
 
 class Failure(Exception):
     pass
@@ -418,6 +423,11 @@ def read_sample(path):
     return faults
 
 
+def is_flop(reach, owner, name):
+    pins = reach.design.instances[reach.module_of(owner)][name][1]
+    return "SCD" in pins and "SCE" in pins
+
+
 def substitute(expression, value_of):
     return re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: value_of(match.group(1)), expression)
 
@@ -440,10 +450,14 @@ def activity(reach, functions, owner_path, module, instance, pin, target, value)
     for owner, name, kind, faulty in cells:
         if kind == SRAM_CELL:
             continue
-        if kind not in functions:
-            terms.append(excited)
-            continue
         prefix = scope((owner.split("/") if owner else []) + [name])
+        if kind not in functions:
+            if is_flop(reach, owner, name) and faulty <= set(FLOP_DATA):
+                mux = substitute(FLOP_MUX, lambda name_: value if name_ in faulty else f"{prefix}.{name_}")
+                terms.append(f"(!$isunknown({prefix}.int_fwire_d) && (({mux}) !== {prefix}.int_fwire_d))")
+            else:
+                terms.append(excited)
+            continue
         nets = reach.pins_of(owner, name)
         for output, expression in functions[kind].items():
             if output not in nets:
@@ -456,14 +470,15 @@ def activity(reach, functions, owner_path, module, instance, pin, target, value)
     for net, (faulty_value, differs) in first.items():
         if net in reach.observed:
             terms.append(differs)
-        for owner, name, kind, _ in reach.loads_on(net):
+        for owner, name, kind, on_net in reach.loads_on(net):
             if kind == SRAM_CELL:
-                continue
-            if kind not in functions:
-                terms.append(differs)
                 continue
             prefix = scope((owner.split("/") if owner else []) + [name])
             nets = reach.pins_of(owner, name)
+            flop_data = is_flop(reach, owner, name) and on_net <= set(FLOP_DATA)
+            if kind not in functions and not flop_data:
+                terms.append(differs)
+                continue
 
             def value_of(name_):
                 other = nets.get(name_)
@@ -475,6 +490,10 @@ def activity(reach, functions, owner_path, module, instance, pin, target, value)
                     return first[other][0]
                 return f"{prefix}.{name_}"
 
+            if flop_data:
+                good = f"{prefix}.int_fwire_d"
+                terms.append(f"(!$isunknown({good}) && (({substitute(FLOP_MUX, value_of)}) !== {good}))")
+                continue
             for output, expression in functions[kind].items():
                 if output in nets:
                     good = f"{prefix}.{output}"

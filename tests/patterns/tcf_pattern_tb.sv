@@ -285,7 +285,11 @@ module tcf_pattern_tb;
     #10;
     for (int f = 0; f < FLOPS; f++)
       if (change[f]) force_by_name(flop_clock[f], 1'b1);
-    #10 start_watch();
+
+    // The capture inputs go on while the load is still held, so that nothing of the
+    // shift inputs can reach a flop between the load and the capture
+    #10 inputs = capture_inputs[n];
+    start_watch();
     for (int f = 0; f < FLOPS; f++)
       if (change[f]) begin
         release_by_name(flop_data[f]);
@@ -293,7 +297,6 @@ module tcf_pattern_tb;
         release_by_name(flop_clock[f]);
       end
     whole_load = 1'b0;
-    #10;
   endtask
 
   // Pattern n on the flops; returns the bits that fail (or, for a fault, that show the complement)
@@ -302,7 +305,6 @@ module tcf_pattern_tb;
     bit [OUTPUTS-1:0] bad_outputs;
     logic [OUTPUTS-1:0] outputs_seen;
     load_direct(n);
-    inputs = capture_inputs[n];
     #10;
     outputs_seen = outputs;
     if (fault_mode) begin
