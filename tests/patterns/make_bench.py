@@ -428,6 +428,10 @@ def is_flop(reach, owner, name):
     return "SCD" in pins and "SCE" in pins
 
 
+def changed(faulty, good):
+    return f"(!$isunknown({good}) && !$isunknown({faulty}) && (({faulty}) !== {good}))"
+
+
 def substitute(expression, value_of):
     return re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: value_of(match.group(1)), expression)
 
@@ -454,7 +458,7 @@ def activity(reach, functions, owner_path, module, instance, pin, target, value)
         if kind not in functions:
             if is_flop(reach, owner, name) and faulty <= set(FLOP_DATA):
                 mux = substitute(FLOP_MUX, lambda name_: value if name_ in faulty else f"{prefix}.{name_}")
-                terms.append(f"(!$isunknown({prefix}.int_fwire_d) && (({mux}) !== {prefix}.int_fwire_d))")
+                terms.append(changed(mux, f"{prefix}.int_fwire_d"))
             else:
                 terms.append(excited)
             continue
@@ -464,7 +468,7 @@ def activity(reach, functions, owner_path, module, instance, pin, target, value)
                 continue
             faulty_value = substitute(expression, lambda name_: value if name_ in faulty else f"{prefix}.{name_}")
             good = f"{prefix}.{output}"
-            first[nets[output]] = (f"({faulty_value})", f"(!$isunknown({good}) && (({faulty_value}) !== {good}))")
+            first[nets[output]] = (f"({faulty_value})", changed(faulty_value, good))
 
     # second cells
     for net, (faulty_value, differs) in first.items():
@@ -491,13 +495,11 @@ def activity(reach, functions, owner_path, module, instance, pin, target, value)
                 return f"{prefix}.{name_}"
 
             if flop_data:
-                good = f"{prefix}.int_fwire_d"
-                terms.append(f"(!$isunknown({good}) && (({substitute(FLOP_MUX, value_of)}) !== {good}))")
+                terms.append(changed(substitute(FLOP_MUX, value_of), f"{prefix}.int_fwire_d"))
                 continue
             for output, expression in functions[kind].items():
                 if output in nets:
-                    good = f"{prefix}.{output}"
-                    terms.append(f"(!$isunknown({good}) && (({substitute(expression, value_of)}) !== {good}))")
+                    terms.append(changed(substitute(expression, value_of), f"{prefix}.{output}"))
     return " || ".join(dict.fromkeys(terms)) or "1'b0"
 
 
