@@ -14,6 +14,11 @@ SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 SRAM_CELL = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SRAM_OUTPUTS = ("A_DOUT", "B_DOUT")
 
+# A scan flop's data pins matter only through its scan multiplexer, whose output is the
+# cell model's int_fwire_d
+FLOP_DATA = ("D", "SCD", "SCE")
+FLOP_MUX = "(~SCE & D) | (SCE & SCD)"
+
 
 class Failure(Exception):
     pass
@@ -418,6 +423,15 @@ def read_sample(path):
     return faults
 
 
+def is_flop(reach, owner, name):
+    pins = reach.design.instances[reach.module_of(owner)][name][1]
+    return "SCD" in pins and "SCE" in pins
+
+
+def changed(faulty, good):
+    return f"(!$isunknown({good}) && !$isunknown({faulty}) && (({faulty}) !== {good}))"
+
+
 def substitute(expression, value_of):
     return re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: value_of(match.group(1)), expression)
 
@@ -440,30 +454,35 @@ def activity(reach, functions, owner_path, module, instance, pin, target, value)
     for owner, name, kind, faulty in cells:
         if kind == SRAM_CELL:
             continue
-        if kind not in functions:
-            terms.append(excited)
-            continue
         prefix = scope((owner.split("/") if owner else []) + [name])
+        if kind not in functions:
+            if is_flop(reach, owner, name) and faulty <= set(FLOP_DATA):
+                mux = substitute(FLOP_MUX, lambda name_: value if name_ in faulty else f"{prefix}.{name_}")
+                terms.append(changed(mux, f"{prefix}.int_fwire_d"))
+            else:
+                terms.append(excited)
+            continue
         nets = reach.pins_of(owner, name)
         for output, expression in functions[kind].items():
             if output not in nets:
                 continue
             faulty_value = substitute(expression, lambda name_: value if name_ in faulty else f"{prefix}.{name_}")
             good = f"{prefix}.{output}"
-            first[nets[output]] = (f"({faulty_value})", f"(!$isunknown({good}) && (({faulty_value}) !== {good}))")
+            first[nets[output]] = (f"({faulty_value})", changed(faulty_value, good))
 
     # second cells
     for net, (faulty_value, differs) in first.items():
         if net in reach.observed:
             terms.append(differs)
-        for owner, name, kind, _ in reach.loads_on(net):
+        for owner, name, kind, on_net in reach.loads_on(net):
             if kind == SRAM_CELL:
-                continue
-            if kind not in functions:
-                terms.append(differs)
                 continue
             prefix = scope((owner.split("/") if owner else []) + [name])
             nets = reach.pins_of(owner, name)
+            flop_data = is_flop(reach, owner, name) and on_net <= set(FLOP_DATA)
+            if kind not in functions and not flop_data:
+                terms.append(differs)
+                continue
 
             def value_of(name_):
                 other = nets.get(name_)
@@ -475,10 +494,12 @@ def activity(reach, functions, owner_path, module, instance, pin, target, value)
                     return first[other][0]
                 return f"{prefix}.{name_}"
 
+            if flop_data:
+                terms.append(changed(substitute(FLOP_MUX, value_of), f"{prefix}.int_fwire_d"))
+                continue
             for output, expression in functions[kind].items():
                 if output in nets:
-                    good = f"{prefix}.{output}"
-                    terms.append(f"(!$isunknown({good}) && (({substitute(expression, value_of)}) !== {good}))")
+                    terms.append(changed(substitute(expression, value_of), f"{prefix}.{output}"))
     return " || ".join(dict.fromkeys(terms)) or "1'b0"
 
 
