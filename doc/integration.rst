@@ -408,10 +408,11 @@ Hand-off views
 
 make handoff builds the views from the signed-off layouts into build/handoff/tcf_part
 and build/handoff/tcf_top, and none of them is kept in the repository except the pin
-orders. It hands off release 1.3: the partition of release 1.2 and the ECO'd top, with
-the top's sign-off reports, isolation check and bank-off run from the ECO's runs
-(make handoff HANDOFF_RELEASE=1.2 hands off release 1.2's top instead). The manifest
-names the release.
+orders. It hands off release 1.4: the partition of release 1.2 and the ECO'd top of
+release 1.3, with the top's sign-off reports, isolation check and bank-off run from the
+ECO's runs, and each level's stuck-at test program (make handoff HANDOFF_RELEASE=1.3
+hands off the same views without the test programs, HANDOFF_RELEASE=1.2 release 1.2's
+top instead). The manifest names the release.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +447,10 @@ names the release.
      - sign-off's static drop reports of each rail, the isolation check of the final
        netlists, and the log of the four-state run of the final netlists with the upper
        bank forced unknown
+   * - test
+     - release 1.4: the level's stuck-at STIL program, its test report and its fault list
+       with each fault's class (the partition tested alone, and the flat top through its
+       twenty chains)
    * - manifest
      - the SHA-256 of every file and the commit that built it
 
