@@ -14,6 +14,11 @@ release_1_3.rst). correlation.rst compares the flow, the views and flat timing w
 sign-off for both releases. spares_tcf_top_eco.rst counts the top's spares that
 release 1.3 leaves free beside those of release 1.2, and tcf_top_eco_spares.rst
 describes the pictures of the spares and the ECO's nets on release 1.3's top.
+release_1_4.rst records the stuck-at test of release 1.3's netlists (release 1.4):
+the pattern generation at both levels, the shortfall against the aim and the checks of
+the figures. test_tcf_part.rst and test_tcf_top.rst are the test reports of that run,
+written by scripts/test_report.py, and test_program.rst records the STIL programs'
+read-back, second reading and netlist runs.
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,19 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
+**Release 1.4** is commit 0466659: the layouts of release 1.3 (release 1.2's partitions
+and release 1.3's ECO'd top, unchanged) with the stuck-at test of their netlists. The
+project's own test generator (atpg/) writes the patterns of the partition tested alone and
+of the flat top through its twenty chains, the simulator checks every pattern on the final
+netlists and a sample of 1,000 faults of each level against its class, and `make handoff`
+carries each level's patterns as STIL with a test report (runs/release_1_4.rst). The flat
+top's stuck-at test coverage is 94.56%, short of the release's aim of 98% by the logic
+around the SRAMs (see "Open items" below). On a clean checkout of 0466659, with an empty
+build folder, `make signoff` rebuilt both levels and the ECO to the same DEF files and
+netlists as release 1.3 and passed all 53 of its steps in 2 hours 47 minutes (SIGNOFF PASS for the partition and both tops among them), and `make
+handoff` wrote release 1.4's hand-off. The commits after 0466659 add only these records
+and wording.
+
 **Release 1.3** and **release 1.2** are commit 262579e, built and signed off together.
 Release 1.2 puts spare cells into the base layers of both levels and re-closes them
 (runs/release_1_2.rst). Release 1.3 adds the sticky flag STATUS[3] rail_lost to release
@@ -33,11 +46,14 @@ TopVia1 and above unchanged. Its sign-off adds a [frozen] table that keeps the b
 layers, pins, pin order, outline, ports and clock tree of release 1.2, and compares
 the netlist with the resynthesized RTL.
 
-**Release 1.1** (commit 84b63aa) and **release 1.0** (commit 066271e) are the earlier
-releases; their figures are in runs/release_1_1.rst and runs/release.rst and under
-"Earlier releases" below. Each stays buildable at its commit.
+Releases 1.3 and 1.2 (commit 262579e, above), **release 1.1** (commit 84b63aa) and
+**release 1.0** (commit 066271e) are the earlier releases. The figures of 1.1 and 1.0
+are in runs/release_1_1.rst and runs/release.rst and under "Earlier releases" below.
+Each stays buildable at its commit, and the head's `make handoff HANDOFF_RELEASE=1.3`
+(or `1.2`) still writes the hand-off of release 1.3 (or 1.2).
 
-Nothing of the requirements is open: `signoff/pending` is empty. What the checks leave
+Nothing of the locked limits is open: `signoff/pending` is empty. The stuck-at test
+coverage misses the aim that the specification sets for release 1.4 (below). What the checks leave
 out and the weaknesses found are listed under "Open items and known weaknesses" below.
 The hand-off views are built by `make handoff` into build/handoff (see the integration
 notes, section Hand-off views); the tools that the flow runs, their versions and which
@@ -60,7 +76,8 @@ neither level.
 
 Figures of releases 1.2 and 1.3 from the whole sign-off runs with `--record` and the
 project's own checks on the same layouts, which `make signoff` rebuilds from a clean
-checkout to the same DEF files (runs/release_1_2.rst, runs/release_1_3.rst).
+checkout to the same DEF files (runs/release_1_2.rst, runs/release_1_3.rst). Release 1.4
+has release 1.3's layouts; its stuck-at test is the row of its own (runs/release_1_4.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -82,6 +99,7 @@ checkout to the same DEF files (runs/release_1_2.rst, runs/release_1_3.rst).
 | antennas, kit's stricter deck | release aim: at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.63 of 200 (79.8%) in the partition, on every level's GDS; the top's own worst 158.29 | tests/antenna.mk |
 | flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.149 / +0.156 ns, hold +0.041 / +0.039 ns; top setup +0.525 / +0.578 ns (53 ps pessimistic, the flow's extractor), hold +0.049 / +0.046 ns | final stage, whole sign-off runs |
 | mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 at both releases; 49 hand-made mutants of the rail_lost logic all caught by the ECO's bench | whole sign-off runs, eco-mutants |
+| stuck-at test coverage | release 1.4 aim: at least 98% at the flat top and at the partition alone (specification, section Test) | not met: flat top 94.56% test coverage and 92.16% fault coverage with 10,179 patterns (495 ms at 25 MHz), the release's figure; partition alone 94.17% and 92.07% with 2,362 patterns; no fault left undecided; short by the logic seen only through the SRAMs (runs/release_1_4.rst) | make signoff at 0466659, runs/test_tcf_top.rst, runs/test_tcf_part.rst |
 | coverage | 90% of lines and branches | both levels and the ECO's RTL pass; the top leaves 3 branches of the AXI slave unreached | whole sign-off runs, CI |
 
 ## Earlier releases
@@ -108,8 +126,10 @@ The test command is `make ci` (run by `.ci/run`). It runs the sign-off command o
 both levels and on the ECO's sources for the sources, bench, coverage and mutants, the partition's flow
 through global placement with its checks and an equivalence proof, the floorplan
 and scan rules of the placed partition, the early sign-off of both levels and of the
-ECO's netlist, and the project's four-state and isolation checks, and ends with a count
-of steps passed and failed.
+ECO's netlist, the project's four-state and isolation checks, the test generator's own
+cases, the stuck-at patterns of the placed partition with the planted failures of the
+pattern simulation, the fault sample and the STIL read-back, and the STIL scripts on a
+hand-made set, and ends with a count of steps passed and failed.
 
 | command | result |
 |---|---|
@@ -119,7 +139,8 @@ of steps passed and failed.
 | `make eco-src`, then `make final LEVEL=tcf_top BUILD_DIR=$PWD/build/tcf_top_eco ECO_FROM=$PWD/build/tcf_top` | the ECO's sources (rtl/, tb/ and the bank-off bench with eco/ applied, in build/eco/src), then release 1.3's top: the metal-only ECO on release 1.2's routed top and its final stage |
 | `make eco-record LEVEL=tcf_top BUILD_DIR=... ECO_FROM=...`, `make spare-table LEVEL=...` | the ECO's record and the tables of the spares under runs/ |
 | `make signoff` | both levels from their sources to GDS, the ECO on the top, the sign-off command on the partition, release 1.2's top and release 1.3's top, and all own checks on both releases |
-| `make handoff` | release 1.3's hand-off views of both levels in build/handoff (layouts, GDS, LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders, drop and isolation reports, the bank-off netlist run's log, manifest); `HANDOFF_RELEASE=1.2` for release 1.2's |
+| `make handoff` | release 1.4's hand-off of both levels in build/handoff: release 1.3's views (layouts, GDS, LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders, drop and isolation reports, the bank-off netlist run's log) with each level's stuck-at STIL program, test report and fault list, and a manifest; `HANDOFF_RELEASE=1.3` or `1.2` for the earlier releases' |
+| `make -f atpg/atpg.mk atpg LEVEL=tcf_part` (or `tcf_top`) | the stuck-at patterns, fault list and log of the partition alone or of the flat top, from the final netlists (build/atpg/LEVEL; atpg/README.rst); `atpg-tests` runs the generator's own cases |
 | `make -f tests/tests.mk xprop iso-check iso-final` | four-state reset runs and the isolation structure of the RTL's and of the final netlists |
 | `make -f tests/tests.mk scan-flush LEVEL=tcf_top` | scan shift through every chain of both levels' final netlists |
 | `make -f tests/patterns.mk pattern-sim fault-sample LEVEL=tcf_top` | the test generator's patterns on a level's final netlist, shifted through the chains (first and last 32) and loaded at the flops (all), and a seeded sample of 1,000 faults of its fault list simulated against their classes; `pattern-sim-planted` and `fault-sample-planted` must fail on a flipped bit, two exchanged flops and a changed class |
@@ -131,6 +152,9 @@ of steps passed and failed.
 | `make -f tests/stil.mk stil-sim stil-sim-planted LEVEL=... NETLIST=...` | the level's STIL program applied cycle by cycle to its final netlist in the simulator, every strobe compared, and a run with one expected bit flipped that must fail |
 | `make -f tests/stil.mk stil-sim-chains LEVEL=... NETLIST=...` | the same with a chain test written from the netlist's traced chains, independent of the pattern generator |
 
+The stuck-at test generator builds its fault simulator with g++ and installs python-sat,
+pinned in atpg/atpg.mk, from PyPI under build/; the STIL program's second reading
+installs the Semi-ATE STIL parser, pinned in tests/stil/requirements.txt, the same way.
 The machine needs the tools listed in `tools/README.rst`, the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
 `signoff`, which the project uses as its sign-off and does not contain. Everything
@@ -140,6 +164,19 @@ pin orders (`doc/pins`) and supply taps (`signoff/tcf_top.sources.toml`), which
 sign-off holds to the ones just built.
 
 ## Open items and known weaknesses
+
+- Release 1.4 misses its aim of 98% stuck-at test coverage: 94.56% at the flat top and
+  94.17% at the partition alone. The SRAMs are black boxes to the test, so the logic that
+  drives their inputs is seen only through them (30,216 faults at the top) and the logic
+  behind their read data needs values the tester cannot set (2,064). Observe points on the
+  macros' inputs and a test-mode bypass of their read data, both base-layer changes, would
+  bring both levels to about 99%; the layout is frozen in this release, so neither is made
+  (runs/release_1_4.rst).
+- The redundant faults (4,804 at the top) are proved by the project's own generator on its
+  frame model; random patterns and the fault sample agree, but no other tool has proved
+  them. Compaction is by reverse-order fault simulation only, so the top's set is large
+  (10,179 patterns). The top's STIL program ran cycle by cycle on the netlist for its first
+  400 patterns only; the direct and serial pattern runs cover the whole set.
 
 - No scan path of either netlist inverts, so the STIL programs' inversion marks
   (ScanCells "!" and ScanInversion) are checked on the hand-made set alone. The second
