@@ -276,17 +276,23 @@ $(STAMPS)/views.done: $(STAMPS)/views.sha
 FILL_DIR    := $(BUILD_DIR)/filled
 FILL_WORK   := $(BUILD_DIR)/fill_work
 FILL_RULES  := $(PLATFORM_DIR)/fill.json
+# Metal1 to Metal4 drawn again at the kit's fill sizes and spacings
+FILL_DENSE_RULES := $(PROJECT_ROOT)/flow/fill_metal_rules.json
 FILL_BAND        ?= 2.0
 FILL_CLOCK_SPACE ?= 2.0
 FILL_CLOCK_COVER ?= 0
+# Signal nets routed longer than FILL_LONG_NET um keep the fill FILL_LONG_SPACE um
+# off on their own layer (0: no such keep-out)
+FILL_LONG_NET   ?= 0
+FILL_LONG_SPACE ?= 0
 FILL_RESULTS = $(FILL_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 # The kit's Activ and GatPoly fill, kept by the sum of the base layers it was drawn
 # from: the copy of those layers is written without a date, so equal base layers
 # give an equal file
 FILL_BASE_CACHE := $(BUILD_DIR)/fill_base
-SETTINGS_fill = $(TOOL_VERSIONS) $(KLAYOUT_VERSION) $(FILL_BAND) $(FILL_CLOCK_SPACE) $(FILL_CLOCK_COVER) $(FILL_DROP_LAYERS) $(FILL_BLOCKS)
-INPUTS_fill   = $(STAMPS)/final.sha $(FILL_RULES) $(KIT_FILLER) $(PROJECT_ROOT)/flow/scripts/fill_metal.tcl \
-                $(PROJECT_ROOT)/flow/scripts/fill_apply.tcl $(PROJECT_ROOT)/scripts/fill_keepout.py $(PROJECT_ROOT)/scripts/fill_base.py $(FILL_UPSTREAM) $(TOOLS_DIR)/fill.mk $(FLOW_DIR)/fill.mk \
+SETTINGS_fill = $(TOOL_VERSIONS) $(KLAYOUT_VERSION) $(FILL_ACTIV_MACROS) $(FILL_BAND) $(FILL_CLOCK_SPACE) $(FILL_CLOCK_COVER) $(FILL_LONG_NET) $(FILL_LONG_SPACE) $(FILL_DROP_LAYERS) $(FILL_BLOCKS)
+INPUTS_fill   = $(STAMPS)/final.sha $(FILL_RULES) $(FILL_DENSE_RULES) $(KIT_FILLER) $(PROJECT_ROOT)/flow/scripts/fill_metal.tcl \
+                $(PROJECT_ROOT)/flow/scripts/fill_apply.tcl $(PROJECT_ROOT)/scripts/fill_keepout.py $(PROJECT_ROOT)/scripts/fill_base.py $(PROJECT_ROOT)/scripts/fill_activ.py $(FILL_UPSTREAM) $(TOOLS_DIR)/fill.mk $(FLOW_DIR)/fill.mk \
                 $(foreach block,$(FILL_BLOCKS),$(lastword $(subst :, ,$(block))))
 
 $(STAMPS)/fill.sha: $(STAMPS)/final.done
@@ -297,11 +303,12 @@ fill: $(STAMPS)/fill.done
 $(STAMPS)/fill.done: $(STAMPS)/fill.sha
 	rm -rf $(FILL_DIR) $(FILL_WORK)
 	mkdir -p $(FILL_DIR) $(FILL_RESULTS) $(FILL_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
-	STAGE_DB=$(RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_RAW_DEF=$(FILL_DIR)/router_fill.def \
+	STAGE_DB=$(RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_DENSE_RULES=$(FILL_DENSE_RULES) FILL_RAW_DEF=$(FILL_DIR)/router_fill.def \
 	  $(call layout_run,$(PROJECT_ROOT)/flow/scripts/fill_metal.tcl,$(FILL_DIR)/fill_metal.log)
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/fill_keepout.py --def $(FILL_DIR)/router_fill.def \
 	  --final $(FINAL_DIR)/$(DESIGN_NAME).def --tech-lef $(TECH_LEF) --out $(FILL_DIR)/kept_fill.def --report $(FILL_DIR)/keepout.rpt \
 	  --band $(FILL_BAND) --clock-space $(FILL_CLOCK_SPACE) --clock-cover $(FILL_CLOCK_COVER) \
+	  --long-net $(FILL_LONG_NET) --long-space $(FILL_LONG_SPACE) \
 	  --drop-layers "$(FILL_DROP_LAYERS)" $(foreach block,$(FILL_BLOCKS),--block $(block))
 	STAGE_DB=$(RESULTS)/6_final.odb FILL_DEF=$(FILL_DIR)/kept_fill.def FILL_DB_OUT=$(FILL_DIR)/$(DESIGN_NAME).odb \
 	  FILL_DEF_OUT=$(FILL_DIR)/$(DESIGN_NAME).def $(call layout_run,$(PROJECT_ROOT)/flow/scripts/fill_apply.tcl,$(FILL_DIR)/fill_apply.log)
@@ -315,14 +322,21 @@ $(STAMPS)/fill.done: $(STAMPS)/fill.sha
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/fill_base.py prepare --gds $(FINAL_DIR)/$(DESIGN_NAME).gds --top $(DESIGN_NAME) \
 	  --def $(FINAL_DIR)/$(DESIGN_NAME).def --band $(FILL_BAND) $(foreach block,$(FILL_BLOCKS),--block $(firstword $(subst :, ,$(block)))) \
 	  --out $(FILL_DIR)/base_layers.gds
-	key=$$(cat $(FILL_DIR)/base_layers.gds $(KIT_FILLER) $(KIT_FILL_MACRO) | sha256sum | cut -c1-16); mkdir -p $(FILL_BASE_CACHE); \
-	if [ -s $(FILL_BASE_CACHE)/$$key.gds ]; then \
+	key=$$(cat $(FILL_DIR)/base_layers.gds $(KIT_FILLER) $(KIT_FILL_MACRO) $(PROJECT_ROOT)/scripts/fill_activ.py \
+	  | sha256sum | cut -c1-16); mkdir -p $(FILL_BASE_CACHE); \
+	if [ -s $(FILL_BASE_CACHE)/$$key.gds ] && [ -s $(FILL_BASE_CACHE)/$$key.rpt ]; then \
 	  echo "fill: the base layers' fill of $$key, drawn before for the same base layers"; \
 	  cp $(FILL_BASE_CACHE)/$$key.gds $(FILL_DIR)/base_fill.gds; \
+	  cp $(FILL_BASE_CACHE)/$$key.rpt $(FILL_DIR)/fill_activ.rpt; \
 	else \
-	  $(call kit_fill_run,$(FILL_DIR)/base_layers.gds,$(FILL_DIR)/base_fill.gds,$(FILL_DIR)/base_fill.log) && \
-	  cp $(FILL_DIR)/base_fill.gds $(FILL_BASE_CACHE)/$$key.gds; \
+	  $(call kit_fill_run,$(FILL_DIR)/base_layers.gds,$(FILL_DIR)/base_kit_fill.gds,$(FILL_DIR)/base_fill.log) && \
+	  $(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/fill_activ.py --gds $(FILL_DIR)/base_kit_fill.gds --top $(DESIGN_NAME) \
+	    $(foreach macro,$(FILL_ACTIV_MACROS),--macro $(macro)) --out $(FILL_DIR)/base_fill.gds > $(FILL_DIR)/fill_activ.rpt \
+	    || { cat $(FILL_DIR)/fill_activ.rpt; exit 1; }; \
+	  cp $(FILL_DIR)/base_fill.gds $(FILL_BASE_CACHE)/$$key.gds && cp $(FILL_DIR)/fill_activ.rpt $(FILL_BASE_CACHE)/$$key.rpt \
+	    && rm -f $(FILL_DIR)/base_kit_fill.gds; \
 	fi
+	cat $(FILL_DIR)/fill_activ.rpt
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/fill_base.py merge --fill $(FILL_DIR)/base_fill.gds --gds $(FILL_RESULTS)/6_final.gds \
 	  --top $(DESIGN_NAME) --out $(FILL_DIR)/$(DESIGN_NAME).gds > $(FILL_DIR)/base_fill.rpt
 	cat $(FILL_DIR)/base_fill.rpt

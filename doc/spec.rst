@@ -1075,15 +1075,32 @@ the partition draws none there, and TopMetal2 is judged on the top's die with th
 partitions in place. The top fills Activ, GatPoly and Metal1 to TopMetal1 in its strips
 and channels, and TopMetal2 over the whole die.
 
-Metal fill is drawn by the router's fill with the platform's rules as installed: 5 by
-2 um shapes on Metal1 to Metal5, 1.2 um apart and 1 um from any other shape on the layer,
-and 10 by 5 um shapes on TopMetal1 and TopMetal2, 3 um apart and 4.9 um from other shapes. It goes into the
-routed database, so that the streamed GDS and the sign-off's routing trace hold the same
-shapes. Activ and GatPoly fill is drawn by the kit's own fill script in the GDS, since the
-router has no such layers: 3.4 um squares of Activ and 5 by 1.4 um bars of GatPoly, at
-the distances from diffusion, poly, contacts, wells and implants that the kit's rules
-give. The script reads the base layers alone, so two layouts with the same cells in the
-same places get the same Activ and GatPoly fill, and a metal-only ECO stays metal-only.
+Metal fill is drawn by the router's fill. Its platform's rules as installed (5 by 2 um
+shapes on Metal1 to Metal5, 1.2 um apart and 1 um from any other shape on the layer; 10 by
+5 um shapes on TopMetal1 and TopMetal2, 3 um apart and 4.9 um from other shapes) draw
+Metal5, TopMetal1 and TopMetal2. On Metal1 to Metal4 those shapes find few gaps in the
+routed logic, and the levels missed the global minimums by up to 11 points, so there the
+router's fill is drawn again with the project's own rules (flow/fill_metal_rules.json),
+written from the kit's layout rules (section Metal(n):filler: fill 1 to 5 um wide, at
+least 0.42 um from other fill and from any other metal): shapes of 5 by 5, 5 by 2, 5 by 1,
+2 by 2, 2 by 1 and 1 by 1 um, tried largest first with the longer side along the layer's
+routing direction, 0.6 um apart and 0.6 um from any other shape on the layer. All metal
+fill goes into the routed database, so that the streamed GDS and the sign-off's routing
+trace hold the same shapes.
+
+Activ and GatPoly fill is drawn in the GDS, since the router has no such layers. The kit's
+own fill script draws 3.4 um squares of Activ and 5 by 1.4 um bars of GatPoly, at the
+distances from diffusion, poly, contacts, wells and implants that the kit's rules give.
+Its squares do not fit the wells' bands of the standard-cell rows nor the gaps around
+cells, and the top missed the Activ minimum by half a point with them, so the project's
+own step (scripts/fill_activ.py) then adds Activ rectangles of 5 by 5 um down to 1 by 2 um
+in the room that the kit's Activ:filler rules leave, each with a margin: 0.6 um from
+Activ and other Activ fill (the kit asks 0.42), 1.2 um from contacts, GatPoly and GatPoly
+fill (1.1), 1.1 um from each edge of NWell and nBuLay, inside or out (1.0), 1.2 um from
+TRANS (1.0), 1.6 um from PWell:block, nSD:block, SalBlock and ThickGateOx, and 2 um from
+an SRAM's outline. Both steps read the base layers alone, so two layouts with the same
+cells in the same places get the same Activ and GatPoly fill, and a metal-only ECO stays
+metal-only.
 All fill is floating: it has no connection and no via, which is the kit's practice, and
 it adds no antenna area to any gate.
 
@@ -1106,8 +1123,16 @@ Fill keeps out of the places below.
    * - at the top, 2 um beside a clock wire on its own layer
      - the trunk and the branches to the partitions cross the die, and the skew between
        the top's registers and the partitions' decides hold at the partitions' pins.
-       The partition's clock nets take the fill at its own 1 um spacing: there the fill
-       moved setup by 3 ps and hold not at all, and the Metal4 windows need the area
+       The partition's clock nets take the fill at its own spacing, and its windows
+       need the area
+   * - at the top, 1 um beside a signal wire on its own layer, for each net routed
+       longer than 500 um
+     - the long nets cross the strips between the partitions, several with weak
+       drivers. With the fill 0.6 um beside them, the timebase's broadcast to the
+       partitions took 131 ps of setup in bank_off at the slow corner, over the
+       budget; kept 1 um off (the platform's spacing), it takes 85 ps. Fill on the
+       layers above and below such nets stays: keeping it off as well took the
+       top's Metal2 and Metal4 far under their minimums
    * - TopMetal2 in the partition
      - the top's layer
 
@@ -1119,15 +1144,16 @@ it, once without fill and once with each fill shape taken as a wire of the groun
 which bounds the capacitance of floating fill from above. A net whose timing cannot take
 its share gets a keep-out of its own.
 
-With this fill the top meets the window rules of Activ, Metal1 and Metal5 and the global
-rules of GatPoly, Metal5, TopMetal1 and TopMetal2. It does not meet the global minimum of
-Metal1 to Metal4 nor the Metal2 to Metal4 windows, and its Activ falls short of the global
-minimum by half a point. The partition meets every window rule but Metal2's and the
-global rules of Activ, GatPoly, Metal5 and TopMetal1 (runs/density_tcf_part.rst,
-runs/density_tcf_top.rst, and runs/release_1_5.rst for the causes). The router's fill
-shapes with the platform's rules are 5 by 2 um and keep 1 um from any wire, and the kit's
-script draws squares of 1 to 4 um at 1.5 to 2 um apart, so few of them fit between the
-routed logic's wires. The SRAMs, 38% of each partition, keep their own Metal1 to Metal4.
+The kit's and the platform's fill alone left the top under the global minimums of Activ
+(by half a point) and of Metal1 to Metal4 (by up to 11 points), and under the Metal2 to
+Metal4 window minimums: the platform's 5 by 2 um metal shapes 1 um from any wire and the
+kit's 3.4 um Activ squares found few gaps in the routed logic and the rows, and the SRAMs,
+38% of each partition, keep their own Metal1 to Metal4. The project's metal rules and
+added Activ fill above were drawn for that. With them the filled top is judged on every
+density rule of the kit by its sign-off run, and each level's figures are in its density
+table (runs/density_tcf_part.rst, runs/density_tcf_top.rst). The partition alone still
+falls under the global minimum of Metal2, which is the chip's to meet, and the top's
+figures include the partitions' share.
 
 Sizes and margins
 =================

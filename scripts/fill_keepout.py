@@ -12,7 +12,9 @@ shape that breaks a keep-out, and writes the DEF again with the fill that is kep
     and the block's own keep their spacing across the block's edge;
   * clock nets (USE CLOCK): with --clock-space above zero, fill within that
     distance of a clock wire on its own layer; with --clock-cover above zero,
-    also fill on the layers above and below within that distance of its footprint.
+    also fill on the layers above and below within that distance of its footprint;
+  * long signal nets (routed longer than --long-net um): the same with
+    --long-space and --long-cover.
 
 Writes a report of the fill by layer: drawn by the router's fill, removed for
 each keep-out, and kept, with the kept area. Exits 1 on a DEF that it cannot
@@ -69,17 +71,41 @@ def wire_widths(text, units, lef):
     return widths
 
 
-def clock_wires(text, units, via_defs, widths):
-    """Boxes {layer: [(x0, y0, x1, y1)]} of every clock net's wires and vias, in DEF units."""
+def routed_length(entry, units):
+    """Length in um of a net's routed wires, from the points of its paths."""
+    total = 0
+    for path in re.split(r"\s(?:NEW|\+ (?:ROUTED|FIXED|COVER|NOSHIELD)) ", entry)[1:]:
+        last = None
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", path.split(" + ")[0]):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            if last is not None:
+                total += abs(x - last[0]) + abs(y - last[1])
+            last = (x, y)
+    return total / units
+
+
+def clock_wires(text, units, via_defs, widths, long_net=0.0):
+    """Boxes {layer: [(x0, y0, x1, y1)]} of the wires and vias of every clock net, in DEF
+    units, and with long_net above zero those of every signal net routed longer than
+    long_net um, apart; and the count of each kind."""
     nets = section(text, "NETS")
     if not nets:
         raise Fault("the DEF has no NETS section")
     boxes = collections.defaultdict(list)
+    long_boxes = collections.defaultdict(list)
     count = 0
+    long_count = 0
     for entry in re.split(r"\s;\s*$", nets[2], flags=re.M):
-        if "+ USE CLOCK" not in entry:
+        if "+ USE CLOCK" in entry:
+            count += 1
+            target = boxes
+        elif (long_net > 0 and "+ USE POWER" not in entry and "+ USE GROUND" not in entry
+              and routed_length(entry, units) > long_net):
+            long_count += 1
+            target = long_boxes
+        else:
             continue
-        count += 1
         name = entry.split()[1]
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", entry)
         rule = rule[1] if rule else ""
@@ -102,12 +128,12 @@ def clock_wires(text, units, via_defs, widths):
                     if last is not None and (x, y) != last:
                         x0, x1 = sorted((last[0], x))
                         y0, y1 = sorted((last[1], y))
-                        boxes[layer].append((x0 - half, y0 - half, x1 + half, y1 + half))
+                        target[layer].append((x0 - half, y0 - half, x1 + half, y1 + half))
                     last = (x, y)
                 elif word == "RECT":
                     at += 1
                     dx0, dy0, dx1, dy1 = map(int, words[at][1:-1].split())
-                    boxes[layer].append((last[0] + min(dx0, dx1), last[1] + min(dy0, dy1),
+                    target[layer].append((last[0] + min(dx0, dx1), last[1] + min(dy0, dy1),
                                          last[0] + max(dx0, dx1), last[1] + max(dy0, dy1)))
                 elif word in ("MASK", "TAPERRULE", "STYLE"):
                     at += 1
@@ -119,11 +145,11 @@ def clock_wires(text, units, via_defs, widths):
                         raise Fault(f"clock net {name}: unknown via {word}")
                     for metal in pair:
                         size = max(widths[rule].get(metal, 0), widths[""][metal]) // 2 + 1
-                        boxes[metal].append((last[0] - size, last[1] - size, last[0] + size, last[1] + size))
+                        target[metal].append((last[0] - size, last[1] - size, last[0] + size, last[1] + size))
                     layer = pair[1] if layer == pair[0] else pair[0]
                     half = max(widths[rule].get(layer, 0), widths[""][layer]) // 2 + 1
                 at += 1
-    return boxes, count
+    return boxes, count, long_boxes, long_count
 
 
 def own_vias(text):
@@ -179,6 +205,10 @@ def main():
     parser.add_argument("--band", type=float, default=2.0)
     parser.add_argument("--clock-space", type=float, default=2.0)
     parser.add_argument("--clock-cover", type=float, default=1.0)
+    parser.add_argument("--long-net", type=float, default=0.0,
+                        help="signal nets routed longer than this (um) keep the fill off as below; 0: none")
+    parser.add_argument("--long-space", type=float, default=0.0)
+    parser.add_argument("--long-cover", type=float, default=0.0)
     parser.add_argument("--drop-layers", default="")
     parser.add_argument("--block", action="append", default=[], help="NAME:LEF of a hardened block placed in this level")
     parser.add_argument("--tech-lef", required=True, help="the technology LEF, for the layers' default wire widths")
@@ -210,12 +240,14 @@ def main():
             raise Fault(f"unknown layers to drop: {sorted(drop - set(LAYERS))}")
         blocks = [tuple(item.split(":", 1)) for item in args.block]
         placed = block_boxes(text, blocks) if blocks else []
-        wires, clock_nets = clock_wires(text, units, own_vias(text), wire_widths(text, units, args.tech_lef))
+        wires, clock_nets, long_wires, long_nets = clock_wires(text, units, own_vias(text),
+                                                               wire_widths(text, units, args.tech_lef), args.long_net)
     except (Fault, OSError, TypeError, AttributeError) as fault:
         print(f"fill_keepout: {fault}", file=sys.stderr)
         return 1
 
     band, space, cover = (round(v * units) for v in (args.band, args.clock_space, args.clock_cover))
+    long_space, long_cover = (round(v * units) for v in (args.long_space, args.long_cover))
     inner = (die[0] + band, die[1] + band, die[2] - band, die[3] - band)
     # Keep-out regions of the clock wires by layer: their own layer grown by the
     # clock space, and the layers above and below grown by the clock cover
@@ -226,6 +258,13 @@ def main():
         for other in (at - 1, at + 1) if cover > 0 else ():
             if 0 <= other < len(LAYERS):
                 region += db.Region([db.Box(*box) for box in wires.get(LAYERS[other], [])]).sized(cover)
+        # Long signal nets: their own layer grown by the long space, the layers above
+        # and below by the long cover
+        if long_space > 0:
+            region += db.Region([db.Box(*box) for box in long_wires.get(layer, [])]).sized(long_space)
+        for other in (at - 1, at + 1) if long_cover > 0 else ():
+            if 0 <= other < len(LAYERS):
+                region += db.Region([db.Box(*box) for box in long_wires.get(LAYERS[other], [])]).sized(long_cover)
         near[layer] = region.merged()
     table = {layer: collections.Counter() for layer in LAYERS}
     kept = []
@@ -275,8 +314,10 @@ def main():
                      f"{' and around ' + ', '.join(name for name, _ in blocks) if blocks else ''}; clock nets ({clock_nets}):"
                      f" {f'{args.clock_space} um on their layer' if args.clock_space > 0 else 'the fill spacing alone'}"
                      f"{f', {args.clock_cover} um on the layers above and below' if args.clock_cover > 0 else ''};"
+                     f" signal nets over {args.long_net:g} um ({long_nets}): {args.long_space:g} um on their layer,"
+                     f" {args.long_cover:g} um on the layers above and below;"
                      f" layers not filled: {', '.join(sorted(drop)) or 'none'}\n")
-        handle.write("layer\tdrawn\tlayer_dropped\tdie_edge\tblock_edge\tclock\tkept\tkept_area_um2\n")
+        handle.write("layer\tdrawn\tlayer_dropped\tdie_edge\tblock_edge\tclock_or_long_net\tkept\tkept_area_um2\n")
         for layer in LAYERS:
             c = table[layer]
             handle.write(f"{layer}\t{c['drawn']}\t{c['layer']}\t{c['die edge']}\t{c['block edge']}\t{c['clock']}\t{c['kept']}"

@@ -62,7 +62,7 @@ keepout_inputs  = $(call inputs,$(1),$(2),python3 $(FILL_INPUTS)/keepout_def.py 
 FLOW_HOME ?= /opt/orfs/flow
 KEEPOUT_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 keepout_run = $(FILL_PYTHON) $(KEEPOUT_SCRIPT) --def $(1)/routed.def --final $(1)/final.def --tech-lef $(KEEPOUT_TECH_LEF) \
-	--out $(1)/kept.def --report $(1)/keepout.rpt --band 2 --clock-space 2 --clock-cover 1 \
+	--out $(1)/kept.def --report $(1)/keepout.rpt --band 2 --clock-space 2 --clock-cover 1 --long-net 40 --long-space 1.5 \
 	--drop-layers TopMetal2 --block keepout_block:$(1)/keepout_block.lef
 
 fill-selftest-keepout: DIR = $(KEEPOUT_DIR)/kept
@@ -83,6 +83,7 @@ fill-selftest-keepout:
 	  echo "FAIL fill-selftest keepout: the report's counts differ"; exit 1; \
 	fi; \
 	grep -q "clock nets (1):" $(DIR)/keepout.rpt || { echo "FAIL fill-selftest keepout: the report does not count one clock net"; exit 1; }; \
+	grep -q "signal nets over 40 um (1):" $(DIR)/keepout.rpt || { echo "FAIL fill-selftest keepout: the report does not count one long net"; exit 1; }; \
 	echo "PASS fill-selftest keepout: $$(wc -l < $(DIR)/kept.txt) of $$(awk 'NR > 1 { n += $$2 } END { print n }' $(DIR)/report.txt)" \
 	  "fill shapes kept, each as expected; the report's counts match"
 

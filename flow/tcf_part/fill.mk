@@ -12,3 +12,6 @@ FILL_STREAM_GDS   = $(ADDITIONAL_GDS)
 FILL_LEFS         = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 FILL_BUDGET_SETUP = 0.050
 FILL_BUDGET_HOLD  = 0.010
+# The Activ fill that the project adds after the kit's keeps off the SRAMs, whose
+# layout is the kit's
+FILL_ACTIV_MACROS = RM_IHPSG13_2P

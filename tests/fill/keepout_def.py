@@ -4,7 +4,9 @@ import argparse
 import collections
 import pathlib
 
-# Run with band 2 um, clock space 2 um, clock cover 1 um, TopMetal2 dropped.
+# Run with band 2 um, clock space 2 um, clock cover 1 um, TopMetal2 dropped, and signal
+# nets routed longer than 40 um kept 1.5 um off on their own layer.
+# Long signal net: Metal3 (10, 90) to (60, 90), 50 um; the signal net d is 30 um long.
 # Block turned E at (60, 20) um covers (60, 20) to (70, 40) um.
 # Clock wire: Metal2 (10, 50) to (40, 50), Via2_YX at both ends, Metal3 (40, 50) to (40, 80),
 # Metal3 patch (40, 46.5) to (40, 50).
@@ -31,8 +33,12 @@ FILLS = [
     ("Metal3", [(38000, 46500, 40000, 47000)], False, ["clock"]),
     ("Metal3", [(11000, 52000, 13000, 52400)], False, ["clock"]),
     ("Metal3", [(11000, 53000, 13000, 55000)], False, ["kept"]),
-    # next to a signal net
+    # next to a short signal net
     ("Metal2", [(30000, 70600, 32000, 72600)], False, ["kept"]),
+    # next to the long signal net on its layer, within 1.5 um and beyond; below it
+    ("Metal3", [(20000, 91200, 22000, 93200)], False, ["clock"]),
+    ("Metal3", [(24000, 91700, 26000, 93700)], False, ["kept"]),
+    ("Metal2", [(30000, 89000, 32000, 91000)], False, ["kept"]),
     ("TopMetal2", [(50000, 50000, 54000, 54000)], False, ["layer"]),
     ("Metal5", [(10000, 80000, 12000, 82000), (14000, 80000, 16000, 82000)], False, ["kept", "kept"]),
     ("Metal4", [(80000, 80000, 82000, 82000)], True, ["kept"]),
@@ -82,7 +88,7 @@ PINS 1 ;
         + LAYER Metal2 ( -100 0 ) ( 100 200 )
         + PLACED ( 10000 0 ) N ;
 END PINS
-NETS 2 ;
+NETS 3 ;
     - clk ( PIN clk ) ( u_flop CLK ) + USE CLOCK
       + ROUTED Metal2 ( 10000 50000 ) ( 40000 * )
       NEW Metal3 ( 40000 50000 ) ( * 80000 )
@@ -91,6 +97,8 @@ NETS 2 ;
       NEW Metal2 ( 10000 50000 ) Via2_YX ;
     - d ( u_block D ) ( u_flop D ) + USE SIGNAL
       + ROUTED Metal2 ( 20000 70000 ) ( 50000 * ) ;
+    - long ( u_flop Q ) + USE SIGNAL
+      + ROUTED Metal3 ( 10000 90000 ) ( 60000 * ) ;
 END NETS
 """
 
@@ -116,7 +124,7 @@ fills = f"FILLS {len(entries)} ;\n" + "".join(entries) + "END FILLS\n"
 (args.out / "final.def").write_text("# written at the final stage\n" + HEAD + "END DESIGN\n")
 (args.out / "kept.txt").write_text("".join(sorted(kept)))
 with open(args.out / "report.txt", "w") as handle:
-    handle.write("layer\tdrawn\tlayer_dropped\tdie_edge\tblock_edge\tclock\tkept\tkept_area_um2\n")
+    handle.write("layer\tdrawn\tlayer_dropped\tdie_edge\tblock_edge\tclock_or_long_net\tkept\tkept_area_um2\n")
     for layer in LAYERS:
         c = counts[layer]
         handle.write(f"{layer}\t{c['drawn']}\t{c['layer']}\t{c['die edge']}\t{c['block edge']}\t{c['clock']}"
