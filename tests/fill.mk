@@ -10,7 +10,7 @@ FILL_THREADS  := 2
 comma         := ,
 
 FILL_CASES := keepout keepout-unreadable keepout-unknown-via keepout-final compare compare-planted \
-              density density-planted timing timing-over timing-missing
+              density density-planted timing timing-over timing-missing activ activ-planted activ-no-room
 
 .PHONY: fill-selftest $(addprefix fill-selftest-,$(FILL_CASES))
 
@@ -134,6 +134,35 @@ fill-selftest-compare-planted:
 	@$(call refused,compare-planted,$(COMPARE_DIR),$(FILL_PYTHON) $(COMPARE_SCRIPT) $(COMPARE_DIR)/first.gds \
 	  $(COMPARE_DIR)/planted.gds --top fill_top --same $(COMPARE_SAME),^FAIL 1/22: 15 and 15 shapes$(comma) 6.800 um2 differ$$,)
 
+
+# Activ fill added after the kit's, on a small base-layer layout
+ACTIV_SCRIPT := $(FILL_ROOT)/scripts/fill_activ.py
+ACTIV_DIR    := $(FILL_SELF)/activ
+activ_inputs  = $(call inputs,$(1),$(ACTIV_DIR)/$(2),$(FILL_PYTHON) $(FILL_INPUTS)/activ_gds.py \
+	--gds $(ACTIV_DIR)/$(2)/base.gds --top activ_top $(3))
+activ_run     = $(FILL_PYTHON) $(ACTIV_SCRIPT) --gds $(ACTIV_DIR)/$(1)/base.gds --top activ_top --macro RM_SELFTEST \
+	--out $(ACTIV_DIR)/$(1)/filled.gds
+activ_check   = $(FILL_PYTHON) $(FILL_INPUTS)/activ_check.py --before $(ACTIV_DIR)/$(1)/base.gds \
+	--after $(ACTIV_DIR)/$(1)/filled.gds --top activ_top --macro RM_SELFTEST
+
+fill-selftest-activ:
+	@$(call activ_inputs,activ,drawn,)
+	@timeout $(FILL_TIMEOUT) $(call activ_run,drawn) > $(ACTIV_DIR)/drawn/fill.log 2>&1 \
+	  || { tail -3 $(ACTIV_DIR)/drawn/fill.log; echo "FAIL fill-selftest activ: the fill step failed"; exit 1; }
+	@timeout $(FILL_TIMEOUT) $(call activ_check,drawn) > $(ACTIV_DIR)/drawn/check.log 2>&1 \
+	  || { cat $(ACTIV_DIR)/drawn/check.log; echo "FAIL fill-selftest activ: a margin is broken"; exit 1; }
+	@echo "PASS fill-selftest activ: $$(sed -n 's/^fill_activ: \(.*\)$$/\1/p' $(ACTIV_DIR)/drawn/fill.log | tail -1);" \
+	  "$$(sed -n 's/^PASS activ_check: //p' $(ACTIV_DIR)/drawn/check.log)"
+
+# The check of the margins seen to fail: one added shape moved next to the drawn Activ
+fill-selftest-activ-planted:
+	@test -s $(ACTIV_DIR)/drawn/filled.gds || { echo "FAIL fill-selftest activ-planted: no fill from the activ case"; exit 1; }
+	@mkdir -p $(ACTIV_DIR)/planted
+	@$(call refused,activ-planted,$(ACTIV_DIR)/planted,$(call activ_check,drawn) --plant yes,^FAIL activ_check: closer than 0.6 um to drawn Activ,)
+
+fill-selftest-activ-no-room:
+	@$(call activ_inputs,activ-no-room,no_room,--no-room)
+	@$(call refused,activ-no-room,$(ACTIV_DIR)/no_room,$(call activ_run,no_room),no room for Activ fill,$(ACTIV_DIR)/no_room/filled.gds)
 
 # Density table of a layout whose global densities are known
 DENSITY_DIR  := $(FILL_SELF)/density
