@@ -320,7 +320,7 @@ $(STAMPS)/fill.done: $(STAMPS)/fill.sha
 	$(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FILL_WORK) FLOW_VARIANT=base ADDITIONAL_GDS="$(FILL_STREAM_GDS)" \
 	  do-gds > $(FILL_DIR)/stream.log 2>&1 || { tail -20 $(FILL_DIR)/stream.log; exit 1; }
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/fill_base.py prepare --gds $(FINAL_DIR)/$(DESIGN_NAME).gds --top $(DESIGN_NAME) \
-	  --def $(FINAL_DIR)/$(DESIGN_NAME).def --band $(FILL_BAND) $(foreach block,$(FILL_BLOCKS),--block $(firstword $(subst :, ,$(block)))) \
+	  --def $(FINAL_DIR)/$(DESIGN_NAME).def --band $(FILL_BAND) $(foreach block,$(FILL_BLOCKS),--block $(block)) \
 	  --out $(FILL_DIR)/base_layers.gds
 	key=$$(cat $(FILL_DIR)/base_layers.gds $(KIT_FILLER) $(KIT_FILL_MACRO) $(PROJECT_ROOT)/scripts/fill_activ.py \
 	  | sha256sum | cut -c1-16); mkdir -p $(FILL_BASE_CACHE); \

@@ -6,8 +6,9 @@ section Fill and density).
            Activ and GatPoly fill reads (diffusion, poly, contacts, wells,
            implants and their no-fill marks), with an edge-seal frame whose hole
            is the die less the keep-out band, where the kit's fill draws. The
-           instances of a hardened block (--block) are taken out, and no-fill
-           marks cover each one and its band: the block fills its own area.
+           instances of a hardened block (--block NAME:LEF) are taken out, and
+           no-fill marks cover each one's outline (its abstract's size where the
+           DEF places it) and its band: the block fills its own area.
   merge:   the kit's Activ and GatPoly fill shapes (1/22, 5/22) of the filled
            copy, flattened, added to the top cell of the level's filled GDS.
            Exits 1 if the kit's fill drew nothing on either layer.
@@ -20,6 +21,8 @@ import re
 import sys
 
 import klayout.db as db
+
+from fill_keepout import Fault, block_boxes
 
 # Layers that the kit's Activ and GatPoly fill excludes around (its layers,
 # by GDS number and datatype), and the fill's own layers
@@ -54,19 +57,29 @@ def prepare(args):
         raise SystemExit(f"fill_base: no rectangular DIEAREA in {args.def_file}")
     x0, y0, x1, y1 = (int(v) / units for v in found.groups())
     band = args.band
-    for name in args.block:
+    for entry in args.block:
+        name, _, lef = entry.partition(":")
         block = layout.cell(name)
         if block is None:
             raise SystemExit(f"fill_base: no cell {name} in {args.gds}")
         places = [inst for inst in top.each_inst() if inst.cell_index == block.cell_index()]
         if not places:
             raise SystemExit(f"fill_base: no instance of {name} in {args.top}")
-        for inst in places:
-            box = inst.dbbox().enlarged(band, band)
+        # The block's outline is its abstract's size where the DEF places it: the
+        # extent of its shapes in the GDS stops short of its edge
+        try:
+            outlines = [box for _, _, box in block_boxes(text, [(name, lef)])]
+        except (Fault, OSError, TypeError, AttributeError) as fault:
+            raise SystemExit(f"fill_base: {fault}")
+        if len(outlines) != len(places):
+            raise SystemExit(f"fill_base: the DEF places {len(outlines)} instances of {name}, the GDS {len(places)}")
+        for x0, y0, x1, y1 in outlines:
+            box = db.DBox(x0 / units, y0 / units, x1 / units, y1 / units).enlarged(band, band)
             for mark in NOFILL:
                 top.shapes(layout.layer(*mark)).insert(box)
+        for inst in places:
             inst.delete()
-        print(f"fill_base: {len(places)} instances of {name} left out, each under a no-fill mark with a band of {band} um")
+        print(f"fill_base: {len(places)} instances of {name} left out, each outline under a no-fill mark with a band of {band} um")
     frame = db.DPolygon(db.DBox(x0, y0, x1, y1))
     frame.insert_hole(db.DBox(x0 + band, y0 + band, x1 - band, y1 - band))
     top.shapes(layout.layer(*SEAL)).insert(frame)
@@ -111,7 +124,7 @@ def main():
     one.add_argument("--top", required=True)
     one.add_argument("--def", dest="def_file", required=True, help="the level's DEF, for its die")
     one.add_argument("--band", type=float, default=2.0)
-    one.add_argument("--block", action="append", default=[])
+    one.add_argument("--block", action="append", default=[], help="NAME:LEF of a hardened block placed in this level")
     one.add_argument("--out", required=True)
     two = sub.add_parser("merge")
     two.add_argument("--fill", required=True, help="the copy after the kit's fill")
