@@ -73,8 +73,8 @@ def prepare(args):
             raise SystemExit(f"fill_base: {fault}")
         if len(outlines) != len(places):
             raise SystemExit(f"fill_base: the DEF places {len(outlines)} instances of {name}, the GDS {len(places)}")
-        for x0, y0, x1, y1 in outlines:
-            box = db.DBox(x0 / units, y0 / units, x1 / units, y1 / units).enlarged(band, band)
+        for left, bottom, right, top_edge in outlines:
+            box = db.DBox(left / units, bottom / units, right / units, top_edge / units).enlarged(band, band)
             for mark in NOFILL:
                 top.shapes(layout.layer(*mark)).insert(box)
         for inst in places:
