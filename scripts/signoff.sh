@@ -172,8 +172,13 @@ signoff_whole tcf_top_eco > build/signoff_logs/tcf_top_eco.out 2>&1 &
 eco_signoff=$!
 # Release 1.5: the filled partition, then the filled top, whose DRC takes the
 # partition's filled GDS from that run
+# The top's Activ global minimum, which its own area cannot bring up to, stands on the
+# pending list, so its run ends OPEN at best; any other failure fails the step
 filled_signoff() {
-  signoff_whole tcf_part_filled && signoff_whole tcf_top_filled
+  signoff_whole tcf_part_filled || return 1
+  signoff run signoff/tcf_top_filled.toml -j 8 > build/signoff_logs/tcf_top_filled.log 2>&1
+  grep -v "^        note: survivor" build/signoff_logs/tcf_top_filled.log | tail -40
+  tail -1 build/signoff_logs/tcf_top_filled.log | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
 filled_signoff > build/signoff_logs/filled.out 2>&1 &
 filled_job=$!
@@ -261,7 +266,7 @@ step "antenna ratios of tcf_top within 90% of the limit, strict deck" \
   job_result $top_antenna build/signoff_logs/antenna_tcf_top.log
 step "antenna ratios of the ECO's top within 90% of the limit, strict deck" \
   job_result $eco_antenna build/signoff_logs/antenna_tcf_top_eco.log
-step "sign-off of tcf_part_filled and tcf_top_filled (each PASS), release 1.5" \
+step "sign-off of tcf_part_filled (PASS) and tcf_top_filled (PASS, or OPEN on its pending row), release 1.5" \
   job_result $filled_job build/signoff_logs/filled.out
 step "density table of the filled partition, and its planted failures" job_result $part_density build/signoff_logs/density_tcf_part.log
 step "density table of the filled top, and its planted failures" job_result $top_density build/signoff_logs/density_tcf_top.log
