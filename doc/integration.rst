@@ -352,21 +352,30 @@ partition fills Activ, GatPoly and Metal1 to TopMetal1 inside its outline, and t
 fills the same layers in its strips and channels and TopMetal2 over the whole die. All
 fill is floating. Metal fill is in the routed database and the DEF (FILLS), on the
 kit's fill datatype in the GDS; Activ and GatPoly fill is in the GDS alone, in the top
-cell of each level.
+cell of each level. Metal1 to Metal4 fill is drawn 0.6 um from other metal in shapes of
+1 to 5 um (the kit allows 0.42 um), Metal5 and the top metals with the platform's rules,
+and the kit's Activ squares are joined by smaller Activ rectangles where they do not fit.
 
 * The block's fill stops 2 um inside its edge, and the top's fill keeps 2 um from each
   partition's edge. The chip's fill may come up to the block's edge but must not enter
   it, and keeps the kit's fill spacing from the block's shapes at the edge (its pins
   and the TopMetal2 supply straps).
-* The fill was timed as ground, a bound from above on floating fill, and cost the
-  partition 3 ps of setup and the top 70 ps by the views (31 ps flat), with no hold
-  lost (runs/release_1_5.rst). The timing views and the SPEF files of the hand-off are
-  sign-off's, whose extractor leaves fill out. A chip team that extracts with fill will
-  see the top's setup slack fall by up to that amount.
+* At the top, clock wires keep the fill 2 um off on their own layer, and signal nets
+  routed longer than 500 um keep it 1 um off. Fill above and below them stays.
+* The fill was timed as ground, a bound from above on floating fill; its cost at each
+  level, by the views and flat, is in runs/release_1_5.rst and in the fill timing tables
+  (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top_eco.txt). The timing views
+  and the SPEF files of the hand-off are sign-off's, whose extractor leaves fill out. A
+  chip team that extracts with fill will see the top's setup slack fall by up to that
+  amount.
 * The densities that the block brings to the chip's windows along its edges are in the
   density tables (runs/density_tcf_top.rst, table of the windows along each edge).
 * The chip must still fill its own area, and meet the kit's global density rules over
-  the whole chip. The block alone does not meet them on every layer (below).
+  the whole chip. The filled top meets every density rule of the kit over its own die
+  but the global Activ minimum, which it misses by about two thirds of a point (its
+  density table), so the chip's Activ fill around the block must make that up; the
+  partition alone does not meet the global Metal2 minimum, which the top's strips make
+  up.
 
 Release 1.3 against release 1.2
 ===============================
@@ -401,8 +410,8 @@ release 1.2's.
 What the chip must add
 ======================
 
-* Metal fill on every layer, and the kit's density rules, which neither level's DRC
-  checked. Neither level holds fill shapes beyond its standard-cell fill.
+* Fill over the chip's own area, and the kit's global density rules over the whole chip
+  (the block's fill and density are above).
 * The antenna check at the chip's level. Within the block the kit's antenna rules pass,
   and a stricter copy of its deck, which counts no diode that only a higher metal joins,
   finds no gate above 80% of the limit on the top's GDS (worst ratio 159.63 of 200 in releases
@@ -417,7 +426,6 @@ What the chip must add
 Not checked
 ===========
 
-* Metal density, at both levels (above).
 * Leakage and behaviour of the upper bank's cells with VDD_UP off: the four-state run
   models the bank as unknown, and the checks take every supply as on.
 * Timing of the partitions inside the top's sign-off is by their views; flat timing of

@@ -1149,11 +1149,13 @@ The kit's and the platform's fill alone left the top under the global minimums o
 Metal4 window minimums: the platform's 5 by 2 um metal shapes 1 um from any wire and the
 kit's 3.4 um Activ squares found few gaps in the routed logic and the rows, and the SRAMs,
 38% of each partition, keep their own Metal1 to Metal4. The project's metal rules and
-added Activ fill above were drawn for that. With them the filled top is judged on every
-density rule of the kit by its sign-off run, and each level's figures are in its density
-table (runs/density_tcf_part.rst, runs/density_tcf_top.rst). The partition alone still
-falls under the global minimum of Metal2, which is the chip's to meet, and the top's
-figures include the partitions' share.
+added Activ fill above were drawn for that. With them the filled top meets every density
+rule of the kit over its die but the global Activ minimum, which it misses by about two
+thirds of a point: each partition brings 36%, but the top's own area, rows of standard
+cells and the channels between the partitions, leaves Activ fill little room between the
+wells' edges, contacts and poly. Each level's figures are in its density table
+(runs/density_tcf_part.rst, runs/density_tcf_top.rst). The partition alone falls under
+the global minimum of Metal2, which the top's strips make up over the die.
 
 Sizes and margins
 =================

@@ -3,7 +3,7 @@ Density of tcf_part
 
 Layout ``build/tcf_part/filled/tcf_part.gds``, top cell tcf_part.
 Deck is the kit's KLayout density deck, run as installed, whose rules are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
-Run is make signoff, the kit's density deck on build/tcf_part/filled/tcf_part.gds, in which the deck took 408.48 s.
+Run is make signoff, the kit's density deck on build/tcf_part/filled/tcf_part.gds, in which the deck took 627.95 s.
 
 The measured area is 1577063.78 um², the layout's extent since the layout has no prBoundary or EdgeSeal boundary. Its windows are 800 um squares stepped by half their size, with extra windows along the top and right edges, each ratio taken over the window's part inside that area. The run lowered the minimum-window limits to 100% so that every window is reported with its ratio. Global limits are as printed in the deck's Density Report, window limits are the kit's rule values, and a window maximum counts as met only when the deck left no marker at the kit's limit.
 
@@ -19,11 +19,11 @@ The measured area is 1577063.78 um², the layout's extent since the layout has n
      - windows
      - verdict
    * - Activ
-     - 35.41
+     - 36.11
      - AFil.g min 35.00, AFil.g1 max 55.00
      - AFil.g2 min 25.00, AFil.g3 max 65.00
-     - 34.93 at (889.12, 133.66) to (1689.12, 933.66)
-     - 35.90 at (400, 133.66) to (1200, 933.66)
+     - 35.73 at (400, 0) to (1200, 800)
+     - 36.19 at (800, 133.66) to (1600, 933.66)
      - 8
      - AFil.g met, AFil.g1 met, AFil.g2 met, AFil.g3 met
    * - GatPoly
@@ -35,37 +35,37 @@ The measured area is 1577063.78 um², the layout's extent since the layout has n
      - none
      - GFil.g met
    * - Metal1
-     - 30.75
+     - 41.04
      - M1.j min 35.00, M1.k max 60.00
      - M1Fil.h min 25.00, M1Fil.k max 75.00
-     - 30.54 at (889.12, 133.66) to (1689.12, 933.66)
-     - 31.54 at (800, 133.66) to (1600, 933.66)
+     - 41.66 at (0, 133.66) to (800, 933.66)
+     - 42.66 at (400, 0) to (1200, 800)
      - 8
-     - M1.j not met, M1.k met, M1Fil.h met, M1Fil.k met
+     - M1.j met, M1.k met, M1Fil.h met, M1Fil.k met
    * - Metal2
-     - 23.31
+     - 33.38
      - M2.j min 35.00, M2.k max 60.00
      - M2Fil.h min 25.00, M2Fil.k max 75.00
-     - 20.18 at (889.12, 133.66) to (1689.12, 933.66)
-     - 23.17 at (0, 133.66) to (800, 933.66)
+     - 30.92 at (800, 133.66) to (1600, 933.66)
+     - 34.05 at (0, 0) to (800, 800)
      - 8
-     - M2.j not met, M2.k met, M2Fil.h not met, M2Fil.k met
+     - M2.j not met, M2.k met, M2Fil.h met, M2Fil.k met
    * - Metal3
-     - 28.59
+     - 36.42
      - M3.j min 35.00, M3.k max 60.00
      - M3Fil.h min 25.00, M3Fil.k max 75.00
-     - 25.55 at (800, 133.66) to (1600, 933.66)
-     - 28.61 at (0, 133.66) to (800, 933.66)
+     - 33.37 at (800, 133.66) to (1600, 933.66)
+     - 37.16 at (0, 0) to (800, 800)
      - 8
-     - M3.j not met, M3.k met, M3Fil.h met, M3Fil.k met
+     - M3.j met, M3.k met, M3Fil.h met, M3Fil.k met
    * - Metal4
-     - 28.87
+     - 41.84
      - M4.j min 35.00, M4.k max 60.00
      - M4Fil.h min 25.00, M4Fil.k max 75.00
-     - 25.50 at (889.12, 133.66) to (1689.12, 933.66)
-     - 29.34 at (0, 133.66) to (800, 933.66)
+     - 38.85 at (800, 133.66) to (1600, 933.66)
+     - 44.58 at (0, 0) to (800, 800)
      - 8
-     - M4.j not met, M4.k met, M4Fil.h met, M4Fil.k met
+     - M4.j met, M4.k met, M4Fil.h met, M4Fil.k met
    * - Metal5
      - 39.00
      - M5.j min 35.00, M5.k max 60.00
@@ -102,30 +102,30 @@ Windows along each edge of the measured area, least and greatest %:
      - south
      - north
    * - Activ
-     - 35.34 to 35.53
-     - 34.93 to 35.14
-     - 35.14 to 35.81
-     - 34.93 to 35.90
+     - 35.94 to 36.12
+     - 35.80 to 35.85
+     - 35.73 to 36.12
+     - 35.80 to 36.19
    * - Metal1
-     - 30.75 to 30.99
-     - 30.54 to 30.65
-     - 30.65 to 31.51
-     - 30.54 to 31.54
+     - 41.66 to 41.98
+     - 42.19 to 42.51
+     - 41.98 to 42.66
+     - 41.66 to 42.51
    * - Metal2
-     - 22.76 to 23.17
-     - 20.18 to 21.28
-     - 20.37 to 22.76
-     - 20.18 to 23.17
+     - 33.98 to 34.05
+     - 31.70 to 32.40
+     - 31.16 to 34.05
+     - 30.92 to 33.98
    * - Metal3
-     - 28.29 to 28.61
-     - 25.64 to 26.69
-     - 25.74 to 28.29
-     - 25.55 to 28.61
+     - 37.08 to 37.16
+     - 34.28 to 34.88
+     - 33.56 to 37.16
+     - 33.37 to 37.08
    * - Metal4
-     - 28.99 to 29.34
-     - 25.50 to 26.50
-     - 25.71 to 28.99
-     - 25.50 to 29.34
+     - 44.31 to 44.58
+     - 39.75 to 40.33
+     - 39.11 to 44.58
+     - 38.85 to 44.31
    * - Metal5
      - 38.99 to 39.17
      - 36.95 to 37.47

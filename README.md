@@ -13,18 +13,20 @@ on the switchable supply VDD_UP).
 ![Routed top](runs/tcf_top_final.png)
 
 **Release 1.5** fills release 1.3's layouts: the router's metal fill in each level's
-database with the platform's rules, the kit's Activ and GatPoly fill from the base layers
-alone, keep-outs at the levels' edges and beside the top's clock wires, and `make handoff`
+database (the platform's rules on Metal5 and the top metals, the project's rules at the
+kit's fill sizes on Metal1 to Metal4), the kit's Activ and GatPoly fill and the project's
+added Activ fill from the base layers alone, keep-outs at the levels' edges, beside the
+top's clock wires and beside its signal nets routed longer than 500 um, and `make handoff`
 carrying the filled GDS with each level's density table (runs/release_1_5.rst). The fill
-costs at most 3 ps of setup at the partition, 69 ps at the top by the views and 35 ps
-flat, and no hold. The filled partition ends SIGNOFF PASS with the kit's extra rules;
-the filled top passes every check but the kit's global density minimum of Activ and
-Metal1 to Metal4 and the Metal2 to Metal4 windows, which stand on the pending list with
-their causes (see "Open items" below). Release 1.5 is commit fde50a9, on which `make signoff`
-from a clean checkout with an empty build passed all 68 steps in 1 hour 51 minutes; its
-hand-off is `make handoff` after ff46d8d, which mends only the hand-off manifest's note.
-The top's run with the kit's extra rules (`make signoff-top-extra`) had not ended at
-hand-in and stays open (runs/release_1_5.rst).
+costs at most 9 ps of setup at the partition and 85 ps at the top by the
+views, and no hold; flat it costs 132 ps in scan_shift (20 ns of slack), over the
+top's budget of 100 ps, and 65 ps in func. The filled partition ended SIGNOFF PASS with the
+kit's extra rules on this partition fill (trial run of 91afd9a, the same GDS). The filled top meets every density rule of the kit over its die but
+the global Activ minimum (34.37% against 35%, on the pending list with its cause), where
+it had missed eight (Metal1 to Metal4 now 39.87%, 36.20%, 36.18% and 42.00%). Release
+1.5's fill is that of commit 5d8fe9f, on which `make signoff` from a clean checkout
+with an empty build had passed 41 steps and failed none when this was handed in, short of its end (runs/release_1_5.rst). The hand-off of this fill was not written. The top's run with the kit's extra rules (`make signoff-top-extra`) has not
+ended on this fill and stays open (runs/release_1_5.rst).
 
 **Release 1.4** is commit 0466659: the layouts of release 1.3 (release 1.2's partitions
 and release 1.3's ECO'd top, unchanged) with the stuck-at test of their netlists. The
@@ -66,8 +68,8 @@ are in runs/release_1_1.rst and runs/release.rst and under "Earlier releases" be
 Each stays buildable at its commit, and the head's `make handoff HANDOFF_RELEASE=1.3`
 (or `1.2`) still writes the hand-off of release 1.3 (or 1.2).
 
-`signoff/pending` holds the eight density rules that the filled top does not meet;
-nothing else of the locked limits is open. The stuck-at test coverage misses the aim that
+`signoff/pending` holds one row, the filled top's global Activ minimum; nothing else of
+the locked limits is open. The stuck-at test coverage misses the aim that
 the specification sets for release 1.4 (below). What the checks leave
 out and the weaknesses found are listed under "Open items and known weaknesses" below.
 The hand-off views are built by `make handoff` into build/handoff (see the integration
@@ -117,10 +119,10 @@ has release 1.3's layouts; its stuck-at test is the row of its own (runs/release
 | flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.149 / +0.156 ns, hold +0.041 / +0.039 ns; top setup +0.525 / +0.578 ns (53 ps pessimistic, the flow's extractor), hold +0.049 / +0.046 ns | final stage, whole sign-off runs |
 | mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 at both releases; 49 hand-made mutants of the rail_lost logic all caught by the ECO's bench | whole sign-off runs, eco-mutants |
 | stuck-at test coverage | release 1.4 aim: at least 98% at the flat top and at the partition alone (specification, section Test) | not met: flat top 94.56% test coverage and 92.16% fault coverage with 10,179 patterns (495 ms at 25 MHz), the release's figure; partition alone 94.17% and 92.07% with 2,362 patterns; no fault left undecided; short by the logic seen only through the SRAMs (runs/release_1_4.rst) | make signoff at 0466659, runs/test_tcf_top.rst, runs/test_tcf_part.rst |
-| density, partition (release 1.5) | the kit's rules: Activ 35 to 55% and 25 to 65% a window, GatPoly 15% or more, Metal1 to Metal5 35 to 60% and 25 to 75% a window, TopMetal1 25 to 70% | filled: Activ 35.41% (least window 34.93%), GatPoly 18.73%, Metal1 30.75%, Metal2 23.31% (least window 20.18%), Metal3 28.59% (25.55%), Metal4 28.87% (25.50%), Metal5 39.00%, TopMetal1 34.01%; TopMetal2 is the top's layer. Not met: the global minimum of Metal1 to Metal4 and Metal2's windows | runs/density_tcf_part.rst (the kit's density deck on the filled GDS) |
-| density, top (release 1.5) | the same, TopMetal2 25 to 70%, over the filled die with the partitions in place | Activ 34.46%, GatPoly 19.69%, Metal1 27.69%, Metal2 24.00% (least window 16.78%), Metal3 28.36% (23.53%), Metal4 28.59% (19.85%), Metal5 36.74%, TopMetal1 33.24%, TopMetal2 44.81%. Not met: the global minimum of Activ and Metal1 to Metal4, and the Metal2 to Metal4 windows (signoff/pending) | runs/density_tcf_top.rst; sign-off of tcf_top_filled |
-| timing with the fill in (release 1.5) | fill takes at most 50 ps of setup at the partition, 100 ps at the top, 10 ps of hold, no slack below zero | fill taken as ground: partition setup +0.156 to +0.153 ns, hold +0.039 to +0.049 ns; top by the views +0.578 to +0.567 ns and +0.042 to +0.055 ns; flat +0.591 to +0.556 ns and +0.039 to +0.049 ns; merge loop +0.819 to +0.802 ns | make fill-timing, make loop on the extractions (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top_eco.txt) |
-| base layers' fill of releases 1.2 and 1.3 | the same, so the ECO stays metal-only | 22,872 Activ and 22,872 GatPoly fill shapes in each, no area apart | make fill-compare |
+| density, partition (release 1.5) | the kit's rules: Activ 35 to 55% and 25 to 65% a window, GatPoly 15% or more, Metal1 to Metal5 35 to 60% and 25 to 75% a window, TopMetal1 25 to 70% | filled: Activ 36.11% (least window 35.73%), GatPoly 18.73%, Metal1 41.04% (least window 41.66%), Metal2 33.38% (least window 30.92%), Metal3 36.42% (least window 33.37%), Metal4 41.84% (least window 38.85%), Metal5 39.00% (least window 36.77%), TopMetal1 34.01%, TopMetal2 0.00%; TopMetal2 is the top's layer. Not met alone: M2.j (Metal2's global minimum) and TM2.c (TopMetal2, the top's layer), both met over the top's die | runs/density_tcf_part.rst (the kit's density deck on the filled GDS, make signoff at 5d8fe9f) |
+| density, top (release 1.5) | the same, TopMetal2 25 to 70%, over the filled die with the partitions in place | Activ 34.37% (least window 32.59%), GatPoly 19.06%, Metal1 39.87% (least window 39.84%), Metal2 36.20% (least window 30.15%), Metal3 36.18% (least window 31.13%), Metal4 42.00% (least window 32.82%), Metal5 36.72% (least window 33.09%), TopMetal1 33.24%, TopMetal2 44.81%. Not met: the global Activ minimum (signoff/pending) | runs/density_tcf_top.rst (the kit's density deck on the filled GDS, make signoff at 5d8fe9f) |
+| timing with the fill in (release 1.5) | fill takes at most 50 ps of setup at the partition, 100 ps at the top, 10 ps of hold, no slack below zero | fill taken as ground: partition setup +0.156 ns to +0.147 ns, hold +0.039 ns to +0.065 ns; top by the views +0.578 ns to +0.564 ns and +0.042 ns to +0.056 ns; flat +0.591 ns to +0.526 ns and +0.039 ns to +0.040 ns; at most 9 ps at the partition, 85 ps at the top, 132 ps flat | make fill-timing, make loop on the extractions, make signoff at 5d8fe9f (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top_eco.txt) |
+| base layers' fill of releases 1.2 and 1.3 | the same, so the ECO stays metal-only | 27,356 and 27,356 shapes on 1/22, no area apart; 15,709 and 15,709 shapes on 5/22, no area apart | make fill-compare |
 | top's STIL program on its netlist | the whole set once | PASS: 10,179 patterns, 12,378,896 cycles, 208,136,771 strobes compared on release 1.3's final netlist in 6,083 s | make -f tests/stil.mk stil-sim-whole |
 | coverage | 90% of lines and branches | both levels and the ECO's RTL pass; the top leaves 3 branches of the AXI slave unreached | whole sign-off runs, CI |
 
@@ -227,27 +229,40 @@ sign-off holds to the ones just built.
 - The partition's routing holds one scripted patch (flow/tcf_part/route_patch.tcl), for
   a Metal2 notch that sign-off's checker reads and the router's passes. It names the
   net and the place, and stops the build if a new layout moves them.
-- The filled top does not meet the kit's global density minimum of Activ (34.46%
-  against 35%) and of Metal1 to Metal4 (27.69% to 28.59% against 35%), nor the Metal2 to
-  Metal4 windows (least 16.78%, 23.53% and 19.85% against 25%); the partition alone misses
-  the same global minimums of Metal1 to Metal4 and Metal2's windows. The router's fill
-  with the platform's rules (5 by 2 um shapes, 1 um from any wire) and the kit's fill
-  script find few gaps in the routed logic, the standard-cell rows leave no room for
-  Activ fill between the wells' edges, and the SRAMs' own Metal1 to Metal4 cover 38% of
-  each partition. A denser fill at the kit's minimum fill sizes and spacing was not tried,
-  since the release uses the kit's and the flow's fill with the installed rules; the
-  eight rules stand in signoff/pending, and the global ones are the chip's to meet over
-  its whole area (runs/release_1_5.rst).
+- The filled top misses the kit's global Activ minimum (34.37% against 35%): each
+  partition brings 36.11%, but the top's own area, standard-cell rows and the
+  channels between the partitions, only about 27%, since the kit's 3.4 um squares and the
+  project's added Activ find little room there between the wells' edges, contacts and
+  poly. The rule stands in signoff/pending; it is the chip's global minimum, which the
+  chip's own fill adds to. Release 1.5's first fill reached 34.46% only with the top's
+  Activ fill drawn inside the partitions' edge rings, which its keep-out now prevents.
+- The partition alone does not meet M2.j (Metal2's global minimum, 33.38%) nor TM2.c
+  (TopMetal2, the top's layer) in its density table: the SRAMs, 38% of its area, keep
+  their own Metal1 to Metal4. Over the top's die, with the partitions
+  in place, these rules are met.
+- The fill's spacing to other metal is 0.6 um on Metal1 to Metal4 against the kit's 0.42,
+  and the Activ fill's margins are 0.1 to 0.6 um over the kit's: closer fill was not
+  drawn. The top's long nets keep only their own layer clear; fill above and below them
+  stays, and the timebase's broadcast to the partitions is the path that the fill slows
+  most (85 ps at the slow corner in bank_off, against the budget of 100 ps).
 - The sign-off's extractor leaves fill out, so sign-off times the filled layouts as the
   unfilled ones. The timing with fill is the project's own: the same extraction with each
   fill shape taken as ground, a bound from above, timed by the flow's timer and flat.
 - The top's DRC with the kit's extra rules runs outside make signoff (`make
   signoff-top-extra`), since its decks take hours at this size.
-- The top's run with the kit's extra rules on the filled die did not end before
-  release 1.5 was handed in: the decks extra0 (AFil, Act, Cnt, CntB, EXTB and GFil rules)
-  and extra4 (LU.c, LU.c1) had not ended after 67 minutes; the other extra decks,
-  extra5 with M4.d among them, ended with no marker. The run is not recorded in
-  runs/signoff.csv.
+- make signoff on commit 5d8fe9f had passed 41 steps and failed none when this was
+  handed in, but had not reached the end: the filled partition's and the filled top's
+  sign-off runs on the final fill, and so `make handoff` on it, have no result yet.
+- The fill costs 132 ps of setup flat in scan_shift at the slow corner, over the top's
+  budget of 100 ps, on paths with 20 ns of slack; by the views it costs 85 ps.
+- The top's run with the kit's extra rules on release 1.5's fill has not ended. On the
+  layouts of commit 91afd9a (this fill before the top's Activ keep-out was mended) its
+  main decks, the density deck and the extra decks extra1, extra2, extra3 and extra5
+  (M4.d among them) ended with no marker; extra0 (AFil, Act, Cnt, CntB, EXTB and GFil
+  rules) and extra4 (LU.c, LU.c1) each ran on one thread and had not ended after 40
+  minutes, and on the first fill of this release after 100 minutes, when the runs were
+  stopped for the next layout. The run needs a session of its own of over three hours
+  and is not recorded in runs/signoff.csv.
 - Surviving mutants, which the bench does not catch, each with the reason: at the top,
   an input clamp's enable stuck open (twice), which no port can show while the bank
   is off because its clock is stopped and its reset held; a term of the head's group
