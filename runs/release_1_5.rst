@@ -275,17 +275,17 @@ failed: both levels and the ECO built to GDS, the fill of the partition, of rele
 failure, the sign-off runs of tcf_part (SIGNOFF PASS), tcf_top (release 1.2) and
 tcf_top_eco (release 1.3), flat timing, the timing with the fill in at both levels and
 flat, the extraction match and the planted budget failure, and the other checks listed in
-its log up to the stuck-at figures. Both density tables (above) were written by it. The
-filled partition's run (signoff/tcf_part_filled.toml) had passed lvs (10 of 10) with its
-DRC and the kit's extra rules still running, and the filled top's run had not begun, so
-neither has a verdict in this record on the final fill.
+its log up to the stuck-at figures. Both density tables (above) were written by it.
+Its run of the filled partition (signoff/tcf_part_filled.toml) ended::
 
-On the same partition fill, the trial run of commit 91afd9a ended SIGNOFF PASS with the
-kit's extra rules (30 passed, drc 3 of 3 items in 1,462 s, setup +0.156 ns, hold
-+0.039 ns); the partition's fill did not change after it (the GDS is the same file,
-byte for byte, sha256 61bb7dec). The filled top's final layout differs from that trial's
-in its Activ and GatPoly fill only, and its density deck run in make signoff leaves
-AFil.g as the one rule not met; the top's whole run on it remains to be made.
+    SIGNOFF PASS tcf_part_filled: 30 passed; not applicable: lock, frozen, levels, faults
+
+with the kit's extra rules (drc 3 of 3 items in 1,821 s), lvs 10 of 10, antenna 1 of 1,
+static drop 2 of 2, setup +0.156 ns and hold +0.039 ns. The filled top's run had begun and
+had no verdict at hand-in. Its density deck, run by the density table in the same make
+signoff, leaves AFil.g as the one rule of the kit not met, which the pending list holds.
+A trial run of the partition on commit 91afd9a, on the same partition GDS byte for byte
+(sha256 61bb7dec), had also ended SIGNOFF PASS.
 
 The kit's extra rules
 ---------------------
@@ -345,7 +345,8 @@ What was not run or not met
 * The sign-off's extractor leaves fill out; the timing with fill is the project's own
   extraction with the fill as ground. Flat, the fill takes 132 ps of setup in scan_shift
   at the slow corner, over the top's budget of 100 ps (with 20 ns of slack left).
-* make signoff on the final commit had not ended at hand-in: the filled partition's and
-  the filled top's sign-off runs on the final fill have no verdict in this record.
+* make signoff on the final commit had not ended at hand-in: the filled top's sign-off
+  run on the final fill has no verdict in this record, and make handoff was not run on
+  this fill.
 * The stuck-at aim of 98% is missed at both levels, the SRAMs' arrays are untested (no
   memory BIST), and there is no transition-fault test, as in release 1.4.
