@@ -281,9 +281,15 @@ Its run of the filled partition (signoff/tcf_part_filled.toml) ended::
     SIGNOFF PASS tcf_part_filled: 30 passed; not applicable: lock, frozen, levels, faults
 
 with the kit's extra rules (drc 3 of 3 items in 1,821 s), lvs 10 of 10, antenna 1 of 1,
-static drop 2 of 2, setup +0.156 ns and hold +0.039 ns. The filled top's run had begun and
-had no verdict at hand-in. Its density deck, run by the density table in the same make
-signoff, leaves AFil.g as the one rule of the kit not met, which the pending list holds.
+static drop 2 of 2, setup +0.156 ns and hold +0.039 ns. Its run of the filled top
+(signoff/tcf_top_filled.toml, decks.density on) ended::
+
+    SIGNOFF OPEN tcf_top_filled (not signed off): 31 passed; open: drc; not applicable: lock, faults
+
+with drc 3 of 4 items, the open one AFil.g on the pending list (the density deck's global
+Activ 34.37%), frozen 7 of 7, lvs 10 of 10, antenna 1 of 1, static drop 3 of 3, setup
++0.580 ns and hold +0.042 ns by the partitions' views. make signoff's remaining steps had
+not ended when this record was written.
 A trial run of the partition on commit 91afd9a, on the same partition GDS byte for byte
 (sha256 61bb7dec), had also ended SIGNOFF PASS.
 
@@ -345,8 +351,7 @@ What was not run or not met
 * The sign-off's extractor leaves fill out; the timing with fill is the project's own
   extraction with the fill as ground. Flat, the fill takes 132 ps of setup in scan_shift
   at the slow corner, over the top's budget of 100 ps (with 20 ns of slack left).
-* make signoff on the final commit had not ended at hand-in: the filled top's sign-off
-  run on the final fill has no verdict in this record, and make handoff was not run on
-  this fill.
+* make signoff on the final commit had not ended at hand-in (its filled levels' runs had:
+  PASS and OPEN on AFil.g), and make handoff was not run on this fill.
 * The stuck-at aim of 98% is missed at both levels, the SRAMs' arrays are untested (no
   memory BIST), and there is no transition-fault test, as in release 1.4.

@@ -23,7 +23,8 @@ views, and no hold; flat it costs 132 ps in scan_shift (20 ns of slack), over th
 top's budget of 100 ps, and 65 ps in func. The filled partition ends SIGNOFF PASS with the
 kit's extra rules (drc 3 of 3 items, lvs 10 of 10, in make signoff at 5d8fe9f). The filled top meets every density rule of the kit over its die but
 the global Activ minimum (34.37% against 35%, on the pending list with its cause), where
-it had missed eight (Metal1 to Metal4 now 39.87%, 36.20%, 36.18% and 42.00%). Release
+it had missed eight (Metal1 to Metal4 now 39.87%, 36.20%, 36.18% and 42.00%), and its
+run ends SIGNOFF OPEN on that row alone (31 passed; lvs 10 of 10, frozen 7 of 7). Release
 1.5's fill is that of commit 5d8fe9f, on which `make signoff` from a clean checkout
 with an empty build had passed 41 steps and failed none when this was handed in, short of its end (runs/release_1_5.rst). The hand-off of this fill was not written. The top's run with the kit's extra rules (`make signoff-top-extra`) has not
 ended on this fill and stays open (runs/release_1_5.rst).
@@ -251,9 +252,10 @@ sign-off holds to the ones just built.
 - The top's DRC with the kit's extra rules runs outside make signoff (`make
   signoff-top-extra`), since its decks take hours at this size.
 - make signoff on commit 5d8fe9f had passed 41 steps and failed none when this was
-  handed in, but had not reached the end: the filled partition's run had ended SIGNOFF
-  PASS, and the filled top's sign-off run on the final fill, and so `make handoff` on it,
-  have no result yet.
+  handed in, but had not reached the end: its filled partition's run had ended SIGNOFF
+  PASS and its filled top's SIGNOFF OPEN on the pending AFil.g row alone; its last steps
+  (the filled levels' step count, the patterns' lane, the strict antenna deck on the
+  filled top) and `make handoff` on this fill have no result in this record.
 - The fill costs 132 ps of setup flat in scan_shift at the slow corner, over the top's
   budget of 100 ps, on paths with 20 ns of slack; by the views it costs 85 ps.
 - The top's run with the kit's extra rules on release 1.5's fill has not ended. On the
