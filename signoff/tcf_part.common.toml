@@ -22,9 +22,9 @@ load_ff = 20
 # samples: the top's 3.3 ns, its buffer, clamp and the south strip
 [[timing.port]]
 name = "smp_*"
-input_ns = [0.1, 3.8]
+input_ns = [0.1, 4.0]
 
-# the head loop through the top's merge: 5.4 ns of it pin to pin at the top
+# the head loop through the top's merge: 5.65 ns of it pin to pin at the top
 [[timing.port]]
 name = "hd_pop"
 input_ns = [0.1, 6.7]

@@ -54,8 +54,8 @@ add_pst_state bank_off -pst tcf_pst -state {ON OFF GND}
 # (PA-APIs ..., III: a clamp value equals the reset value). Every input is held
 # low, sample buses, reset and scan included, so that no driver on VDD feeds an
 # unpowered gate. The clock of each upper partition is held low by the
-# sequencer's own clock gate, u_power.u_bank_gate, which is closed whenever the
-# isolation registers are low.
+# sequencer's own clock gate, u_power.u_bank_gate, which is closed in OFF and
+# opens on entry to WAKE, one cycle before the isolation registers release.
 
 # u_part2: north pin cluster, then the sample pins
 set_isolation iso_part2 -domain PD_UP \
