@@ -414,31 +414,6 @@ fill-timing-planted:
 	then echo "FAIL fill-timing-planted: a negative budget passed"; exit 1; \
 	else echo "PASS fill-timing-planted $(FILL_RUN_NAME): a negative budget failed"; fi
 
-# Release 1.2's top and release 1.3's share their base layers, so their Activ and
-# GatPoly fill must be the same; their metal fill is counted. The comparison is
-# seen to fail on a copy with one Activ fill shape moved.
-.PHONY: fill-compare fill-compare-planted
-FILL_COMPARE_DIR := $(PROJECT_ROOT)/build/checks/fill_compare
-FILL_COMPARE_BASE ?= $(PROJECT_ROOT)/build/tcf_top/filled/tcf_top.gds
-FILL_COMPARE_ECO  ?= $(PROJECT_ROOT)/build/tcf_top_eco/filled/tcf_top.gds
-FILL_METAL_LAYERS := 8/22,10/22,30/22,50/22,67/22,126/22,134/22
-fill-compare:
-	mkdir -p $(FILL_COMPARE_DIR)
-	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/fill_compare.py $(FILL_COMPARE_BASE) $(FILL_COMPARE_ECO) --top tcf_top \
-	  --same 1/22,5/22 --report $(FILL_METAL_LAYERS) > $(FILL_COMPARE_DIR)/compare.log; \
-	  status=$$?; cat $(FILL_COMPARE_DIR)/compare.log; exit $$status
-
-fill-compare-planted:
-	mkdir -p $(FILL_COMPARE_DIR)
-	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/fill_compare.py $(FILL_COMPARE_BASE) $(FILL_COMPARE_ECO) --top tcf_top \
-	  --same 1/22 --plant $(FILL_COMPARE_DIR)/planted.gds
-	if $(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/fill_compare.py $(FILL_COMPARE_BASE) $(FILL_COMPARE_DIR)/planted.gds \
-	  --top tcf_top --same 1/22,5/22 > $(FILL_COMPARE_DIR)/planted.log; \
-	then cat $(FILL_COMPARE_DIR)/planted.log; echo "FAIL fill-compare-planted: the moved shape passed"; exit 1; fi
-	grep "^FAIL 1/22" $(FILL_COMPARE_DIR)/planted.log
-	rm -f $(FILL_COMPARE_DIR)/planted.gds
-	@echo "PASS fill-compare-planted: the moved Activ fill shape failed the comparison"
-
 # The kit's extra DRC rules on the filled top, in a whole sign-off run with
 # --record and the patience that lets each of their decks end. It takes hours at
 # this size, so it stands outside make signoff; the partition's own runs hold them.
@@ -450,125 +425,11 @@ signoff-top-extra:
 	  status=$$?; grep -v "^        note: survivor" build/signoff_logs/tcf_top_filled_extra.log | tail -40; \
 	  tail -1 build/signoff_logs/tcf_top_filled_extra.log | grep -Eq '^SIGNOFF (PASS|OPEN)' && exit 0; exit 1
 
-# Sources of the ECO: rtl/, tb/ and the bank-off bench as they stand, with the patches of eco/
-# applied to a copy in build/eco/src; the copy is made again when the content
-# of any of them changes
-ECO_SRC     := $(PROJECT_ROOT)/build/eco/src
-ECO_PATCHES := $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
-ECO_ORIGINS := $(sort $(wildcard $(PROJECT_ROOT)/rtl/* $(PROJECT_ROOT)/tb/* $(PROJECT_ROOT)/tests/isonet/*))
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC).sha: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(ECO_ORIGINS) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "sources of the ECO changed"; fi
-
-$(ECO_SRC)/applied: $(ECO_SRC).sha
-	test -n "$(ECO_PATCHES)"
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO_SRC)/
-	cp -r $(PROJECT_ROOT)/tests/isonet $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	cp $< $@
-
-# Table of the level's spare cells from its routed DEF, committed under runs/.
-# An ECO's build (ECO_FROM set) writes the table of free spares before and
-# after the ECO instead.
+# Table of the level's spare cells from its routed DEF, committed under runs/
 .PHONY: spare-table
-ifeq ($(ECO_FROM),)
 spare-table: $(STAMPS)/final.done
 	python3 $(PROJECT_ROOT)/scripts/spare_table.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --level $(DESIGN_NAME) \
 	  --source "the routed DEF of $(DESIGN_NAME)" --out $(PROJECT_ROOT)/runs/spares_$(DESIGN_NAME).rst
-else
-spare-table: $(STAMPS)/final.done
-	$(MAKE) --no-print-directory spare-table-eco SPARE_BASE_DEF=$(ECO_FROM)/final/$(DESIGN_NAME).def \
-	  SPARE_ECO_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def
-endif
-
-# Free spares of the top in release 1.2 and in release 1.3, from the routed DEF
-# files of both, committed under runs/ with the marks that the pictures read
-SPARE_BASE_DEF  ?= $(PROJECT_ROOT)/build/tcf_top/final/tcf_top.def
-SPARE_ECO_DEF   ?= $(PROJECT_ROOT)/build/tcf_top_eco/final/tcf_top.def
-SPARE_ECO_DIR   := $(PROJECT_ROOT)/build/spares_eco
-SPARE_ECO_TABLE := $(PROJECT_ROOT)/runs/spares_tcf_top_eco.rst
-# $(1) DEF after the ECO, $(2) table, $(3) marks or empty
-spare_eco_table = python3 $(PROJECT_ROOT)/scripts/spare_eco_table.py --base $(SPARE_BASE_DEF) --eco $(1) \
-	--level tcf_top --base-release 1.2 --eco-release 1.3 --record $(PROJECT_ROOT)/runs/eco_tcf_top.rst \
-	--source "the routed DEF files of release 1.2's top and release 1.3's top" $(if $(3),--marks $(3)) --out $(2)
-
-.PHONY: spare-table-eco spare-table-eco-planted spare-pictures
-spare-table-eco:
-	test -s $(SPARE_BASE_DEF) && test -s $(SPARE_ECO_DEF)
-	mkdir -p $(SPARE_ECO_DIR)
-	$(call spare_eco_table,$(SPARE_ECO_DEF),$(SPARE_ECO_TABLE),$(SPARE_ECO_DIR)/marks.tcl)
-
-# The table seen to fail. Written again from the same DEF files, it must equal
-# the committed one. With one used spare's input put back on its tie net, it
-# must differ from it. With one spare renamed out of the known kinds, its
-# cluster's counts no longer add up and the script must stop.
-SPARE_PLANTED := $(SPARE_ECO_DIR)/planted
-spare-table-eco-planted:
-	test -s $(SPARE_BASE_DEF) && test -s $(SPARE_ECO_DEF) && test -s $(SPARE_ECO_TABLE)
-	rm -rf $(SPARE_PLANTED) && mkdir -p $(SPARE_PLANTED)
-	$(call spare_eco_table,$(SPARE_ECO_DEF),$(SPARE_PLANTED)/same.rst,)
-	cmp $(SPARE_PLANTED)/same.rst $(SPARE_ECO_TABLE) || { echo "FAIL spare-table-eco-planted: the committed table is stale"; exit 1; }
-	sed -e '/^ *- eco_rail_lost_dropped_north02 /s/ ( spare_north01_buf0 A )//' \
-	  -e 's/^\( *- spare_north01_tielow2_net \)/\1( spare_north01_buf0 A ) /' $(SPARE_ECO_DEF) > $(SPARE_PLANTED)/tied.def
-	test "$$(diff $(SPARE_ECO_DEF) $(SPARE_PLANTED)/tied.def | grep -c '^[<>]')" = 4
-	$(call spare_eco_table,$(SPARE_PLANTED)/tied.def,$(SPARE_PLANTED)/tied.rst,)
-	if cmp -s $(SPARE_PLANTED)/tied.rst $(SPARE_ECO_TABLE); \
-	then echo "FAIL spare-table-eco-planted: the input put back on its tie net left the table as it was"; exit 1; fi
-	sed '/^COMPONENTS/,/^END COMPONENTS/s/^\( *- \)spare_north01_inv1 /\1spare_north01_inverter1 /' \
-	  $(SPARE_ECO_DEF) > $(SPARE_PLANTED)/renamed.def
-	test "$$(diff $(SPARE_ECO_DEF) $(SPARE_PLANTED)/renamed.def | grep -c '^[<>]')" = 2
-	if $(call spare_eco_table,$(SPARE_PLANTED)/renamed.def,$(SPARE_PLANTED)/renamed.rst,) 2> $(SPARE_PLANTED)/renamed.log; \
-	then echo "FAIL spare-table-eco-planted: the renamed spare passed"; exit 1; fi
-	grep -q "cluster north01 after the ECO: 11 spares counted by kind of 12" $(SPARE_PLANTED)/renamed.log \
-	  || { echo "FAIL spare-table-eco-planted: the renamed spare stopped the script for another reason"; exit 1; }
-	@echo "PASS spare-table-eco-planted: the table repeats, the tied input changed it, the renamed spare stopped it"
-
-# Pictures of release 1.3's routed top at the AXI slave, the power cluster and
-# cluster north01, and of the whole die, committed under runs/ (LEVEL=tcf_top)
-SPARE_PICTURES := axi power north01 die
-spare-pictures: spare-table-eco
-	test "$(LEVEL)" = tcf_top && test -s $(PART_LEF)
-	rm -f $(foreach view,$(SPARE_PICTURES),$(PROJECT_ROOT)/runs/tcf_top_eco_spares_$(view).png)
-	STAGE_DEF=$(SPARE_ECO_DEF) SPARE_MARKS=$(SPARE_ECO_DIR)/marks.tcl PICTURE_PREFIX=$(PROJECT_ROOT)/runs/tcf_top_eco_spares \
-	  $(call picture_gui_run,$(PROJECT_ROOT)/flow/scripts/spare_pictures.tcl) > $(SPARE_ECO_DIR)/pictures.log 2>&1 \
-	  || { tail -20 $(SPARE_ECO_DIR)/pictures.log; exit 1; }
-	for view in $(SPARE_PICTURES); do test -s $(PROJECT_ROOT)/runs/tcf_top_eco_spares_$$view.png || exit 1; done
-
-# The pictures seen to fail: marks that name a net missing from the DEF must
-# stop the script
-.PHONY: spare-pictures-planted
-spare-pictures-planted:
-	test "$(LEVEL)" = tcf_top && test -s $(PART_LEF) && test -s $(SPARE_ECO_DIR)/marks.tcl
-	rm -rf $(SPARE_PLANTED)/pictures && mkdir -p $(SPARE_PLANTED)/pictures
-	{ cat $(SPARE_ECO_DIR)/marks.tcl; echo "lappend eco_nets eco_no_such_net"; } > $(SPARE_PLANTED)/pictures/marks.tcl
-	if STAGE_DEF=$(SPARE_ECO_DEF) SPARE_MARKS=$(SPARE_PLANTED)/pictures/marks.tcl PICTURE_PREFIX=$(SPARE_PLANTED)/pictures/spares \
-	  $(call picture_gui_run,$(PROJECT_ROOT)/flow/scripts/spare_pictures.tcl) > $(SPARE_PLANTED)/pictures/pictures.log 2>&1; \
-	then echo "FAIL spare-pictures-planted: a missing net passed"; exit 1; fi
-	grep -q "FLW-0120.*eco_no_such_net" $(SPARE_PLANTED)/pictures/pictures.log \
-	  || { echo "FAIL spare-pictures-planted: the script stopped for another reason"; exit 1; }
-	@echo "PASS spare-pictures-planted: a net missing from the DEF stopped the pictures"
-
-# Record of the ECO, committed under runs/: spares used, nets, and the
-# layers whose wiring changed against the base (make eco-record LEVEL=tcf_top
-# with the ECO's BUILD_DIR and ECO_FROM)
-.PHONY: eco-record
-eco-record: $(STAMPS)/final.done
-	test -n "$(ECO_FROM)"
-	python3 $(PROJECT_ROOT)/scripts/eco_layers.py --before $(ECO_FROM)/final/$(DESIGN_NAME).def \
-	  --after $(FINAL_DIR)/$(DESIGN_NAME).def > $(ECO_DIR)/layers.log
-	python3 $(PROJECT_ROOT)/scripts/eco_record.py --report $(ECO_DIR)/eco.rpt --layers $(ECO_DIR)/layers.log \
-	  --source "the ECO stage's report and the routed DEF files of the base and the ECO" \
-	  --out $(PROJECT_ROOT)/runs/eco_$(DESIGN_NAME).rst
 
 # Continuous integration: synthesis and the flow through global placement of the
 # partition, its checks, and equivalence of the placed netlist with the RTL
@@ -735,52 +596,32 @@ handoff_make = env $(addprefix -u ,$(HANDOFF_EXPORTS)) $(MAKE) --no-print-direct
 	BUILD_DIR=$(HANDOFF_BUILD_ROOT)/$(1) PART_VIEWS=$(HANDOFF_BUILD_ROOT)/tcf_part/views \
 	PART_FINAL=$(HANDOFF_BUILD_ROOT)/tcf_part/final PART_FILLED=$(HANDOFF_BUILD_ROOT)/tcf_part/filled HANDOFF_ROOT=$(HANDOFF_ROOT)
 
-# The top of release 1.3 is the metal-only ECO of release 1.2's top, whose
-# build it starts from; HANDOFF_RELEASE=1.2 hands off that base instead.
-# Release 1.4 is release 1.3's layouts with the stuck-at test program of each
-# level: the partition tested alone, and the flat top through its chains.
-# Release 1.5 is release 1.4 with the fill of both levels: the layouts handed
-# off are the fill stage's, with the reports of their own sign-off runs and each
-# level's density table.
-HANDOFF_RELEASE ?= 1.5
-handoff_top_1.2 :=
-handoff_top_1.3  = BUILD_DIR=$(HANDOFF_BUILD_ROOT)/tcf_top_eco ECO_FROM=$(HANDOFF_BUILD_ROOT)/tcf_top \
-	HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/tcf_top_eco \
-	HANDOFF_ISOLATION=$(PROJECT_ROOT)/build/checks/iso/final_eco/check.log \
-	HANDOFF_BANK_OFF=$(PROJECT_ROOT)/build/checks/isonet_eco/top/sim.log
-handoff_top_1.4  = $(handoff_top_1.3)
-handoff_test_1.4 = HANDOFF_TEST=1
-handoff_top_1.5  = BUILD_DIR=$(HANDOFF_BUILD_ROOT)/tcf_top_eco ECO_FROM=$(HANDOFF_BUILD_ROOT)/tcf_top \
-	HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/tcf_top_filled \
-	HANDOFF_ISOLATION=$(PROJECT_ROOT)/build/checks/iso/final_eco/check.log \
-	HANDOFF_BANK_OFF=$(PROJECT_ROOT)/build/checks/isonet_eco/top/sim.log
-handoff_part_1.5 = HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/tcf_part_filled
-handoff_test_1.5 = HANDOFF_TEST=1
-handoff_fill_1.5 = HANDOFF_FILLED=1
+# Release 1.6 hands off the fill stage's layouts of both levels, with the
+# reports of their own sign-off runs, each level's density table and its
+# stuck-at test program. Earlier releases are handed off at their own commits.
+HANDOFF_RELEASE := 1.6
+HANDOFF_SIGNOFF_FILLED = HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(1)_filled HANDOFF_TEST=1 HANDOFF_FILLED=1
 
 .PHONY: handoff handoff-level handoff-planted handoff-test pins
 handoff:
-	@case "$(HANDOFF_RELEASE)" in 1.2|1.3|1.4|1.5) ;; *) echo "handoff: no release $(HANDOFF_RELEASE)"; exit 1;; esac
-	@echo "=== tcf_part: final stage$(if $(handoff_fill_$(HANDOFF_RELEASE)), its fill)$(if $(handoff_test_$(HANDOFF_RELEASE)), and its stuck-at test program), then its handoff"
-	@$(call handoff_make,tcf_part) final $(if $(handoff_fill_$(HANDOFF_RELEASE)),fill)
-	$(if $(handoff_test_$(HANDOFF_RELEASE)),@$(call handoff_make,tcf_part) handoff-test)
-	@$(call handoff_make,tcf_part) $(handoff_part_$(HANDOFF_RELEASE)) $(handoff_test_$(HANDOFF_RELEASE)) $(handoff_fill_$(HANDOFF_RELEASE)) handoff-level
-	@echo "=== tcf_top: release 1.2's final stage"
-	@$(call handoff_make,tcf_top) final
-	@echo "=== tcf_top: release $(HANDOFF_RELEASE)'s final stage$(if $(handoff_fill_$(HANDOFF_RELEASE)), its fill)$(if $(handoff_test_$(HANDOFF_RELEASE)), and its stuck-at test program), then its handoff"
-	@$(call handoff_make,tcf_top) $(handoff_top_$(HANDOFF_RELEASE)) final $(if $(handoff_fill_$(HANDOFF_RELEASE)),fill)
-	$(if $(handoff_test_$(HANDOFF_RELEASE)),@$(call handoff_make,tcf_top) handoff-test)
-	@$(call handoff_make,tcf_top) $(handoff_top_$(HANDOFF_RELEASE)) $(handoff_test_$(HANDOFF_RELEASE)) $(handoff_fill_$(HANDOFF_RELEASE)) handoff-level
+	@echo "=== tcf_part: final stage, its fill and its stuck-at test program, then its handoff"
+	@$(call handoff_make,tcf_part) final fill
+	@$(call handoff_make,tcf_part) handoff-test
+	@$(call handoff_make,tcf_part) $(call HANDOFF_SIGNOFF_FILLED,tcf_part) handoff-level
+	@echo "=== tcf_top: final stage, its fill and its stuck-at test program, then its handoff"
+	@$(call handoff_make,tcf_top) final fill
+	@$(call handoff_make,tcf_top) handoff-test
+	@$(call handoff_make,tcf_top) $(call HANDOFF_SIGNOFF_FILLED,tcf_top) handoff-level
 
-# Stuck-at test program of a level from the final netlists of release 1.3: the
+# Stuck-at test program of a level from the final netlists: the
 # patterns (made again only when their inputs' content changed), the STIL program
 # read back against them, and the test report
 HANDOFF_TEST ?=
 HANDOFF_TEST_NOTE_tcf_part := stuck-at patterns of the partition tested alone through its four chains
-HANDOFF_TEST_NOTE_tcf_top  := stuck-at patterns of the flat top with release 1.2's partitions in place through its twenty chains
+HANDOFF_TEST_NOTE_tcf_top  := stuck-at patterns of the flat top with its partitions in place through its twenty chains
 HANDOFF_TEST_NETLISTS = PART_NETLIST=$(HANDOFF_BUILD_ROOT)/tcf_part/final/tcf_part.v \
-	TOP_NETLIST=$(HANDOFF_BUILD_ROOT)/tcf_top_eco/final/tcf_top.v \
-	PART_DEF=$(HANDOFF_BUILD_ROOT)/tcf_part/final/tcf_part.def TOP_DEF=$(HANDOFF_BUILD_ROOT)/tcf_top_eco/final/tcf_top.def
+	TOP_NETLIST=$(HANDOFF_BUILD_ROOT)/tcf_top/final/tcf_top.v \
+	PART_DEF=$(HANDOFF_BUILD_ROOT)/tcf_part/final/tcf_part.def TOP_DEF=$(HANDOFF_BUILD_ROOT)/tcf_top/final/tcf_top.def
 HANDOFF_TEST_DIR := $(PROJECT_ROOT)/build/stil/$(LEVEL)
 HANDOFF_ATPG_DIR := $(PROJECT_ROOT)/build/atpg/$(LEVEL)
 handoff-test:
@@ -918,7 +759,7 @@ handoff-level: $(STAMPS)/final.done $(STAMPS)/views.done $(PINS_FILE) $(if $(HAN
 	  $(if $(HANDOFF_BANK_OFF_$(LEVEL)),--newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    --newer $(HANDOFF_BANK_OFF_$(LEVEL)) $(PART_FINAL)/tcf_part.v) \
 	  --note "parasitics: sign-off's own extraction at each corner, copied unchanged from $(HANDOFF_SIGNOFF)/parasitics" \
-	  --note "release $(HANDOFF_RELEASE)$(if $(ECO_FROM), (the metal-only ECO of release 1.2's top))$(if $(HANDOFF_FILLED), with the fill stage's layout)" \
+	  --note "release $(HANDOFF_RELEASE)$(if $(HANDOFF_FILLED), with the fill stage's layout)" \
 	  $(if $(HANDOFF_FILLED),--note "density: the kit's density deck on the filled GDS in reports/density") \
 	  $(if $(HANDOFF_TEST),--note "test: $(HANDOFF_TEST_NOTE_$(LEVEL)) as STIL with the test report and the fault list") \
 	  --accept-stale "$(HANDOFF_ACCEPT_STALE)"

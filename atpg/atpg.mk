@@ -16,9 +16,9 @@ ATPG_LIBS  := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 PART_NETLIST ?= $(ATPG_ROOT)/build/tcf_part/final/tcf_part.v
-TOP_NETLIST  ?= $(ATPG_ROOT)/build/tcf_top_eco/final/tcf_top.v
+TOP_NETLIST  ?= $(ATPG_ROOT)/build/tcf_top/final/tcf_top.v
 PART_DEF     ?= $(ATPG_ROOT)/build/tcf_part/final/tcf_part.def
-TOP_DEF      ?= $(ATPG_ROOT)/build/tcf_top_eco/final/tcf_top.def
+TOP_DEF      ?= $(ATPG_ROOT)/build/tcf_top/final/tcf_top.def
 ATPG_THREADS ?= 8
 ATPG_SEED    ?= 1
 ATPG_TIMEOUT ?= 3600

@@ -71,25 +71,15 @@ step "partition flow through global placement, checks and equivalence" make --no
 step "floorplan and scan rules of the placed partition" make --no-print-directory ci-floorplan
 step "partition views for the top" make --no-print-directory views LEVEL=tcf_part
 
-# The top's configurations name the partition's views, so their runs start
-# here: the base's, and the ECO's on its sources (rtl/ and tb/ with eco/ applied)
+# The top's configuration names the partition's views, so its run starts here
 function_run tcf_top 5 &
 top_job=$!
-step "ECO sources" make --no-print-directory eco-src
-function_run tcf_top_eco 4 &
-eco_job=$!
 step "synthesis of the top" make --no-print-directory synth LEVEL=tcf_top
-step "synthesis of the ECO's RTL" make --no-print-directory synth LEVEL=tcf_top BUILD_DIR="$PWD/build/tcf_top_eco" \
-  RTL_DIR="$PWD/build/eco/src/rtl"
 step "early sign-off of tcf_part" signoff_run build/ci/part_early.log signoff/tcf_part.toml \
   --early build/tcf_part/reports/3_3_place_gp.def --out build/ci/part_early
 step "early sign-off of tcf_top" signoff_run build/ci/top_early.log signoff/tcf_top.toml \
   --early build/tcf_top/synth/tcf_top.v --out build/ci/top_early
-step "early sign-off of tcf_top_eco" signoff_run build/ci/eco_early.log signoff/tcf_top_eco.toml \
-  --early build/tcf_top_eco/synth/tcf_top.v --out build/ci/eco_early
 step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
-step "four-state reset runs of the ECO's RTL" make --no-print-directory -f tests/tests.mk xprop \
-  CHECKS_RTL="$(ls "$PWD"/build/eco/src/rtl/tcf_*.sv | tr '\n' ' ')" XPROP_BUILD="$PWD/build/checks/xprop_eco"
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
 step "test generator's own cases" make --no-print-directory -f atpg/atpg.mk atpg-tests
 # Stuck-at patterns of the placed partition, on which the checks of the patterns and
@@ -106,8 +96,8 @@ step "fill keep-outs, fill comparison, density table and fill timing on small la
 step "sign-off configurations of the filled layouts read" sh -c \
   'for config in tcf_part_filled tcf_top_filled tcf_top_filled_extra; do signoff validate signoff/$config.toml || exit 1; done'
 
-wait $part_job $top_job $eco_job
-for level in tcf_part tcf_top tcf_top_eco; do
+wait $part_job $top_job
+for level in tcf_part tcf_top; do
   echo "=== sign-off of $level: lock, design, bench, coverage, mutants"
   grep -v "^        note: survivor" "build/ci/${level}_function.log" | tail -25
   status=$(cat "build/ci/${level}_function.status" 2>/dev/null || echo 1)

@@ -43,33 +43,12 @@ signoff_whole() {
   tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
-# Release 1.2's base layers at both levels, then release 1.3's metal-only ECO
-# of the top on them, from the ECO's sources (rtl/ and tb/ with eco/ applied)
-eco=(BUILD_DIR="$PWD/build/tcf_top_eco" ECO_FROM="$PWD/build/tcf_top")
-# The ECO's wiring against the base's: the layers that changed, and the nets
-eco_layers() {
-  python3 scripts/eco_layers.py --before build/tcf_top/final/tcf_top.def --after build/tcf_top_eco/final/tcf_top.def \
-    > build/signoff_logs/eco_layers.log
-  local status=$?
-  grep -v "^net " build/signoff_logs/eco_layers.log
-  return $status
-}
-
 step "partition to GDS, its views and pin order" make --no-print-directory final views pins LEVEL=tcf_part
 step "top to GDS and its pin order" make --no-print-directory final pins LEVEL=tcf_top
-step "ECO sources" make --no-print-directory eco-src
-step "synthesis of the ECO's RTL" make --no-print-directory synth LEVEL=tcf_top BUILD_DIR="$PWD/build/tcf_top_eco" \
-  RTL_DIR="$PWD/build/eco/src/rtl"
-step "metal-only ECO of the top to GDS and its pin order" make --no-print-directory final pins LEVEL=tcf_top "${eco[@]}"
-step "the ECO's wiring against the base's, by layer" eco_layers
-# Release 1.5: fill after the final stages, the partition's first, since each
-# top streams its filled GDS; release 1.2's top is filled too, for the base
-# layers' comparison
+# Fill after the final stages, the partition's first, since the top streams its
+# filled GDS
 step "fill of the partition" make --no-print-directory fill LEVEL=tcf_part
-step "fill of release 1.2's top" make --no-print-directory fill LEVEL=tcf_top
-step "fill of release 1.3's top (release 1.5)" make --no-print-directory fill LEVEL=tcf_top "${eco[@]}"
-step "Activ and GatPoly fill the same on release 1.2's and release 1.3's tops" make --no-print-directory fill-compare
-step "fill comparison seen to fail on a moved fill shape" make --no-print-directory fill-compare-planted
+step "fill of the top" make --no-print-directory fill LEVEL=tcf_top
 # The strict antenna deck runs on one core beside the sign-off runs, on each
 # level's GDS; the top's holds the partitions
 antenna_run() {
@@ -89,10 +68,7 @@ antenna_run tcf_part &
 part_antenna=$!
 antenna_run tcf_top &
 top_antenna=$!
-make --no-print-directory -f tests/antenna.mk antenna-strict GDS=build/tcf_top_eco/final/tcf_top.gds TOPCELL=tcf_top \
-  OUT=build/checks/antenna/tcf_top_eco ANTENNA_THREADS=1 > build/signoff_logs/antenna_tcf_top_eco.log 2>&1 &
-eco_antenna=$!
-make --no-print-directory -f tests/antenna.mk antenna-strict GDS=build/tcf_top_eco/filled/tcf_top.gds TOPCELL=tcf_top \
+make --no-print-directory -f tests/antenna.mk antenna-strict GDS=build/tcf_top/filled/tcf_top.gds TOPCELL=tcf_top \
   OUT=build/checks/antenna/tcf_top_filled ANTENNA_THREADS=1 > build/signoff_logs/antenna_tcf_top_filled.log 2>&1 &
 filled_antenna=$!
 
@@ -107,10 +83,10 @@ density_run() {
 }
 density_run tcf_part build/tcf_part/filled/tcf_part.gds &
 part_density=$!
-density_run tcf_top build/tcf_top_eco/filled/tcf_top.gds &
+density_run tcf_top build/tcf_top/filled/tcf_top.gds &
 top_density=$!
 
-# Stuck-at patterns of release 1.3's netlists, the partition alone and then the flat
+# Stuck-at patterns of the final netlists, the partition alone and then the flat
 # top, on eight threads beside the partition's sign-off
 atpg_run() {
   make --no-print-directory -f atpg/atpg.mk atpg-current LEVEL=tcf_part > build/signoff_logs/atpg_tcf_part.log 2>&1 \
@@ -162,18 +138,11 @@ lane_job=$!
 
 step "isolation structure of the final netlists" make --no-print-directory -f tests/tests.mk iso-final
 step "isolation check seen to fail on a planted final netlist" make --no-print-directory -f tests/tests.mk iso-final-planted
-step "isolation structure of the ECO's final netlist" make --no-print-directory -f tests/tests.mk iso-final \
-  TOP_FINAL="$PWD/build/tcf_top_eco/final/tcf_top.v" ISO_FINAL="$PWD/build/checks/iso/final_eco"
 step "sign-off of tcf_part" signoff_whole tcf_part
-# The top's two runs need the partition's; they go side by side
-signoff_whole tcf_top > build/signoff_logs/tcf_top.out 2>&1 &
-top_signoff=$!
-signoff_whole tcf_top_eco > build/signoff_logs/tcf_top_eco.out 2>&1 &
-eco_signoff=$!
-# Release 1.5: the filled partition, then the filled top, whose DRC takes the
-# partition's filled GDS from that run
-# The top's Activ global minimum, which its own area cannot bring up to, stands on the
-# pending list, so its run ends OPEN at best; any other failure fails the step
+# The filled levels' runs go beside the top's, the filled partition first, since
+# the filled top's DRC takes the partition's filled GDS from that run. The filled
+# top's Activ global minimum stands on the pending list, so its run ends OPEN at
+# best; any other failure fails the step
 filled_signoff() {
   signoff_whole tcf_part_filled || return 1
   signoff run signoff/tcf_top_filled.toml -j 8 > build/signoff_logs/tcf_top_filled.log 2>&1
@@ -182,38 +151,31 @@ filled_signoff() {
 }
 filled_signoff > build/signoff_logs/filled.out 2>&1 &
 filled_job=$!
-step "sign-off of tcf_top (release 1.2)" job_result $top_signoff build/signoff_logs/tcf_top.out
-step "sign-off of tcf_top_eco (release 1.3)" job_result $eco_signoff build/signoff_logs/tcf_top_eco.out
+step "sign-off of tcf_top" signoff_whole tcf_top
 step "floorplan and scan rules of tcf_part" make --no-print-directory check LEVEL=tcf_part
 step "floorplan and scan rules of tcf_top" make --no-print-directory check LEVEL=tcf_top
 step "both levels timed flat in every mode and corner" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final
 step "flat timing verdict seen to fail on a cut period" make --no-print-directory loop-planted LEVEL=tcf_top LOOP_STAGE=final
-step "both levels timed flat with the ECO's top" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final \
-  LOOP_TOP_RUN=tcf_top_eco "${eco[@]}"
 # Timing with the fill in: both levels extracted as sign-off extracts them, without
 # fill and with it taken as ground, timed by level and flat
 step "partition timed before and after fill" make --no-print-directory fill-timing LEVEL=tcf_part
-step "top timed before and after fill" make --no-print-directory fill-timing LEVEL=tcf_top "${eco[@]}"
+step "top timed before and after fill" make --no-print-directory fill-timing LEVEL=tcf_top
 step "extraction of the final layouts equal to sign-off's" sh -c \
-  "make --no-print-directory fill-extract-match LEVEL=tcf_part && make --no-print-directory fill-extract-match LEVEL=tcf_top ${eco[*]}"
+  "make --no-print-directory fill-extract-match LEVEL=tcf_part && make --no-print-directory fill-extract-match LEVEL=tcf_top"
 step "fill budget seen to fail below what the fill took" sh -c \
-  "make --no-print-directory fill-timing-planted LEVEL=tcf_part && make --no-print-directory fill-timing-planted LEVEL=tcf_top ${eco[*]}"
+  "make --no-print-directory fill-timing-planted LEVEL=tcf_part && make --no-print-directory fill-timing-planted LEVEL=tcf_top"
 step "both levels timed flat without fill, as extracted here" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final \
-  LOOP_TOP_RUN=tcf_top_eco LOOP_SIGNOFF="$PWD/build/fill_timing/unfilled" LOOP_DIR="$PWD/build/fill_timing/loop_unfilled" "${eco[@]}"
+  LOOP_SIGNOFF="$PWD/build/fill_timing/unfilled" LOOP_DIR="$PWD/build/fill_timing/loop_unfilled"
 step "both levels timed flat with the fill as ground" make --no-print-directory loop LEVEL=tcf_top LOOP_STAGE=final \
-  LOOP_TOP_RUN=tcf_top_eco LOOP_SIGNOFF="$PWD/build/fill_timing/filled" LOOP_DIR="$PWD/build/fill_timing/loop_filled" "${eco[@]}"
+  LOOP_SIGNOFF="$PWD/build/fill_timing/filled" LOOP_DIR="$PWD/build/fill_timing/loop_filled"
 step "supply drop along the partitions' pins" make --no-print-directory -f tests/tests.mk partition-ir
 step "supply drop check seen to fail" make --no-print-directory -f tests/tests.mk partition-ir-planted
 step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
-step "four-state reset runs of the ECO's RTL" make --no-print-directory -f tests/tests.mk xprop \
-  CHECKS_RTL="$(ls "$PWD"/build/eco/src/rtl/tcf_*.sv | tr '\n' ' ')" XPROP_BUILD="$PWD/build/checks/xprop_eco"
-step "hand-made mutants of the ECO's rail_lost logic, every one caught" make --no-print-directory -f tests/tests.mk eco-mutants
-step "the same mutants seen to survive a run without a rail drop" make --no-print-directory -f tests/tests.mk eco-mutants-planted
+step "hand-made mutants of the rail_lost logic, every one caught" make --no-print-directory -f tests/tests.mk rail-mutants
+step "the same mutants seen to survive a run without a rail drop" make --no-print-directory -f tests/tests.mk rail-mutants-planted
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
 step "scan shift through the partition's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_part
 step "scan shift through the top's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top
-step "scan shift through the ECO's top" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top \
-  SCAN_NETLIST="$PWD/build/tcf_top_eco/final/tcf_top.v" SCAN_BUILD="$PWD/build/checks/scan_eco"
 # Stuck-at test: the patterns of both levels, simulated on the final netlists serially and
 # with direct loads, a fault sample against the fault list, the STIL programs read back and
 # the test reports, each check with its planted failure
@@ -236,37 +198,14 @@ while IFS='|' read -r status seconds name; do
   fi
 done < build/signoff_logs/pattern_lane.status
 grep -E '^(PASS|FAIL)' build/signoff_logs/pattern_lane.log | tail -40
-step "free spares of release 1.3 beside release 1.2's, as committed" make --no-print-directory spare-table-eco-planted
-step "pictures of the spares and the ECO's nets" make --no-print-directory spare-pictures LEVEL=tcf_top
 
 step "four-state run with the upper bank unknown" make --no-print-directory -f tests/tests.mk iso-netlist-top
 step "four-state run seen to fail with a clamp enable tied off" make --no-print-directory -f tests/tests.mk iso-netlist-planted
-step "four-state run of the ECO's top, STATUS read after each power-down" \
-  make --no-print-directory -f tests/tests.mk iso-netlist-top TOP_FINAL="$PWD/build/tcf_top_eco/final/tcf_top.v" \
-  ISONET_BUILD="$PWD/build/checks/isonet_eco" ISONET_MODEL="$PWD/build/eco/src/tb/tcf_model.sv" \
-  ISONET_BENCH="$PWD/build/eco/src/tests/isonet/tcf_isonet_tb.sv"
-# The same run of the ECO's bench on release 1.2's top, which has no rail_lost,
-# must fail at the STATUS read after the rail drop
-eco_bench_on_base() {
-  local log=build/signoff_logs/isonet_eco_on_base.log
-  if make --no-print-directory -f tests/tests.mk iso-netlist-top TOP_FINAL="$PWD/build/tcf_top/final/tcf_top.v" \
-    ISONET_BUILD="$PWD/build/checks/isonet_eco_on_base" ISONET_MODEL="$PWD/build/eco/src/tb/tcf_model.sv" \
-    ISONET_BENCH="$PWD/build/eco/src/tests/isonet/tcf_isonet_tb.sv" > "$log" 2>&1; then
-    echo "FAIL: the ECO's bank-off bench passed on release 1.2's top"
-    return 1
-  fi
-  grep -m1 "STATUS 00000000 after the power-down by rail_good, expected 8 " \
-    build/checks/isonet_eco_on_base/top/sim.log || { tail -20 "$log"; return 1; }
-  echo "PASS: the ECO's bank-off bench failed on release 1.2's top at the STATUS read after the rail drop"
-}
-step "the ECO's STATUS read seen to fail on release 1.2's top" eco_bench_on_base
 step "antenna ratios of tcf_part within 90% of the limit, strict deck" \
   job_result $part_antenna build/signoff_logs/antenna_tcf_part.log
 step "antenna ratios of tcf_top within 90% of the limit, strict deck" \
   job_result $top_antenna build/signoff_logs/antenna_tcf_top.log
-step "antenna ratios of the ECO's top within 90% of the limit, strict deck" \
-  job_result $eco_antenna build/signoff_logs/antenna_tcf_top_eco.log
-step "sign-off of tcf_part_filled (PASS) and tcf_top_filled (PASS, or OPEN on its pending row), release 1.5" \
+step "sign-off of tcf_part_filled (PASS) and tcf_top_filled (PASS, or OPEN on its pending row)" \
   job_result $filled_job build/signoff_logs/filled.out
 step "density table of the filled partition, and its planted failures" job_result $part_density build/signoff_logs/density_tcf_part.log
 step "density table of the filled top, and its planted failures" job_result $top_density build/signoff_logs/density_tcf_top.log

@@ -1,4 +1,4 @@
-# Capture partition with its fill (release 1.5): the final layout's settings, on the
+# Capture partition with its fill: the final layout's settings, on the
 # filled DEF and GDS of the fill stage
 include = ["signoff/tcf_part.limits.toml", "signoff/tcf_part.common.toml"]
 design = "designs/tcf_part.json"

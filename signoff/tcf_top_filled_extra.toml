@@ -1,24 +1,24 @@
-# Front-end top with its fill (release 1.5), as signoff/tcf_top_filled.toml, with
+# Front-end top with its fill, as signoff/tcf_top_filled.toml, with
 # the kit's extra rules and the patience that lets each of their decks end
 patience = 6
 include = ["signoff/tcf_top.limits.toml", "signoff/tcf_top.sources.toml", "signoff/tcf_top.common.toml"]
-design = "designs/tcf_top_eco.json"
+design = "designs/tcf_top.json"
 
 [vars]
 part_views = "build/tcf_part/views"
 part_final = "build/tcf_part/filled"
-top_final = "build/tcf_top_eco/filled"
+top_final = "build/tcf_top/filled"
 
 [files]
-synth = "build/tcf_top_eco/synth/tcf_top.v"
+synth = "build/tcf_top/synth/tcf_top.v"
 def = "$top_final/tcf_top.def"
 gds = "$top_final/tcf_top.gds"
 
-# The fill stage changes nothing of release 1.3's layout but its fill
+# The fill stage changes nothing of the routed layout but its fill
 [frozen]
-start = "build/tcf_top_eco/final/tcf_top.def"
+start = "build/tcf_top/final/tcf_top.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-reason = "release 1.5 adds fill to release 1.3's layout and changes nothing else"
+reason = "the fill stage adds fill to the routed layout and changes nothing else"
 
 [[goal]]
 figure = "cells_added"
@@ -38,7 +38,7 @@ built = "build/tcf_top/power_sources.toml"
 
 [[rebuilt]]
 committed = "doc/pins/tcf_top.pins"
-built = "build/tcf_top_eco/pins/tcf_top.pins"
+built = "build/tcf_top/pins/tcf_top.pins"
 
 # The kit's density rules and its extra rules on the filled die, the partitions
 # in place

@@ -32,6 +32,8 @@ package tcf_model_pkg;
   localparam logic [1:0] BANK_WAKE = 2'd1;
   localparam logic [1:0] BANK_ON = 2'd2;
 
+  localparam int FLAG_HISTORY = 4096;
+
   // How an expected event may be missing from the output without a lost flag.
   // RISING: made only once the channel's effective enable has risen, so the
   // events made in an enable window are a suffix of the window's events.
@@ -120,6 +122,26 @@ package tcf_model_pkg;
     logic [23:0] last_ts;
     longint last_full_ts;
 
+    // STATUS rail_lost, followed edge by edge in capture time units
+    typedef struct {
+      longint at;
+      logic value;
+    } timed_bit_t;
+    timed_bit_t bank_en_changes[$];
+    longint rail_lost_clears[$];
+    bit flag_followed;
+    int flag_epoch;
+    logic rail_last;
+    logic sync_last;
+    logic bank_en_last;
+    logic set_next;
+    logic rail_lost;
+    logic flag_history[FLAG_HISTORY];
+    longint flag_history_time[FLAG_HISTORY];
+    int flag_reads_judged;
+    int flag_sets;
+    int flag_clears;
+
     // Error reporting
     int errors;
     string first_error;
@@ -132,6 +154,10 @@ package tcf_model_pkg;
       next_window = 1;
       made_count = 0;
       delivered_total = 0;
+      flag_epoch = 0;
+      flag_reads_judged = 0;
+      flag_sets = 0;
+      flag_clears = 0;
       core_reset_end();
     endfunction
 
@@ -153,6 +179,8 @@ package tcf_model_pkg;
       for (int p = 0; p < PARTITIONS; p++)
         partition_alive[p] = 0;
       registers_known = 0;
+      flag_followed = 0;
+      flag_epoch++;
     endfunction
 
     // rst_n rose: the word captured at E2 is the first one of the new epoch
@@ -190,6 +218,78 @@ package tcf_model_pkg;
       foreach (alive_from[p])
         alive_from[p] = 0;
       order_valid = 0;
+      rail_lost_reset();
+    endfunction
+
+    // STATUS rail_lost
+
+    // Sequencer, synchronizer and flag cleared
+    function void rail_lost_reset();
+      bank_en_changes.delete();
+      rail_lost_clears.delete();
+      rail_last = 0;
+      sync_last = 0;
+      bank_en_last = 0;
+      set_next = 0;
+      rail_lost = 0;
+      foreach (flag_history_time[i])
+        flag_history_time[i] = -1000000;
+      flag_followed = 1;
+    endfunction
+
+    function int history_index(longint t);
+      return int'(((t % FLAG_HISTORY) + FLAG_HISTORY) % FLAG_HISTORY);
+    endfunction
+
+    // One core edge at capture time t, with rail_good as that edge samples
+    // it. rail_good_sync is the rail of the edge before, the bank leaves OFF
+    // one edge after a cycle with bank_en and rail_good_sync both high, and
+    // the flag sets one edge after a cycle in which the bank is out of OFF
+    // with bank_en high and rail_good_sync low.
+    function void rail_lost_edge(longint t, logic rail);
+      logic bank_en_now;
+      logic sync_now;
+      logic live_now;
+      bit clear_now;
+      if (!flag_followed)
+        return;
+      bank_en_now = bank_en_last;
+      while (bank_en_changes.size() > 0 && bank_en_changes[0].at <= t) begin
+        bank_en_now = bank_en_changes[0].value;
+        void'(bank_en_changes.pop_front());
+      end
+      clear_now = 0;
+      while (rail_lost_clears.size() > 0 && rail_lost_clears[0] <= t) begin
+        void'(rail_lost_clears.pop_front());
+        clear_now = 1;
+      end
+      sync_now = rail_last;
+      live_now = bank_en_last & sync_last;
+      if (clear_now && rail_lost && !set_next)
+        flag_clears++;
+      rail_lost = set_next | (rail_lost & ~clear_now);
+      set_next = live_now & bank_en_now & ~sync_now;
+      if (set_next)
+        flag_sets++;
+      flag_history[history_index(t)] = rail_lost;
+      flag_history_time[history_index(t)] = t;
+      bank_en_last = bank_en_now;
+      sync_last = sync_now;
+      rail_last = rail;
+    endfunction
+
+    // A STATUS read performed at edge sample_time (C2) returns the flag as
+    // that edge left it. A read whose sample edge the bench did not follow,
+    // across a core reset, is not judged.
+    function void check_rail_lost(logic [31:0] value, longint sample_time, int epoch, longint cycle);
+      int index;
+      index = history_index(sample_time);
+      if (epoch != flag_epoch || !flag_followed || flag_history_time[index] != sample_time)
+        return;
+      flag_reads_judged++;
+      if (value[3] !== flag_history[index])
+        fail($sformatf("cycle %0d: STATUS read %08h, rail_lost expected %0d at capture time %0d", cycle, value,
+                       flag_history[index], sample_time));
     endfunction
 
     // Upper bank power
@@ -315,14 +415,23 @@ package tcf_model_pkg;
       return int'((address - ADDR_SKEW) >> 2);
     endfunction
 
-    // A write accepted at a configuration clock edge
+    // A write accepted at a configuration clock edge. It takes effect at
+    // C2, two edges later.
     function void register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                                 longint accept_time);
       logic [63:0] old_enables;
       old_enables = {enable_hi, enable_lo};
       case (address)
-        ADDR_CTRL:
+        ADDR_CTRL: begin
+          timed_bit_t change;
           ctrl = merge_strobes(ctrl, data, strobe) & 32'h1;
+          change.at = accept_time + 2;
+          change.value = ctrl[0];
+          bank_en_changes.push_back(change);
+        end
+        ADDR_STATUS:
+          if (strobe[0] && data[3])
+            rail_lost_clears.push_back(accept_time + 2);
         ADDR_WINDOW:
           window_register = merge_strobes(window_register, data, strobe) & 32'hFF;
         ADDR_ENABLE_LO:

@@ -212,12 +212,12 @@ stil-sim: stil
 	  || { cat $(SIM_BUILD)/bench.log; echo "FAIL stil-sim $(LEVEL): no bench"; exit 1; }
 	$(call stil_sim_run,$(SIM_BUILD)/cycles.txt,$(SIM_BUILD)/sim.log)
 
-# The top's whole program on release 1.3's final netlist (the ECO's), every
-# pattern cycle by cycle: about 90 minutes, so a target of its own
+# The top's whole program on its final netlist, every pattern cycle by cycle:
+# about 90 minutes, so a target of its own
 .PHONY: stil-sim-whole
 stil-sim-whole:
 	$(MAKE) --no-print-directory -f $(STIL_ROOT)/tests/stil.mk stil-sim LEVEL=tcf_top \
-	  NETLIST=$(STIL_ROOT)/build/tcf_top_eco/final/tcf_top.v STIL_SIM_PATTERNS= STIL_SIM_TIMEOUT=10800
+	  NETLIST=$(STIL_ROOT)/build/tcf_top/final/tcf_top.v STIL_SIM_PATTERNS= STIL_SIM_TIMEOUT=10800
 
 # One expected scan-out bit of the cycles flipped: the netlist run must fail on it
 stil-sim-planted: stil-sim

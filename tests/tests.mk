@@ -310,44 +310,43 @@ iso-netlist-run-planted:
 # Supply drop along the partitions' TopMetal1 pins (partition-ir, partition-ir-planted)
 include $(CHECKS_ROOT)/tests/ir.mk
 
-# Hand-made mutants of the ECO's rail_lost logic, each run in the ECO's bench
-# (bank_cycle, then resets) until a run fails; every mutant must be caught, and
-# the ECO's own sources must pass the same runs first
-ECO_SRC       := $(CHECKS_ROOT)/build/eco/src
-ECO_MUTANTS   := $(CHECKS_BUILD)/eco_mutants
-ECO_MUT_RUNS  := +test=bank_cycle +test=resets
-ECO_MUT_JOBS  ?= 8
+# Hand-made mutants of the rail_lost logic, each run in the bench (bank_cycle,
+# then resets) until a run fails; every mutant must be caught, and the sources
+# must pass the same runs first
+RAIL_SRC      := $(CHECKS_ROOT)
+RAIL_MUTANTS   := $(CHECKS_BUILD)/rail_mutants
+RAIL_MUT_RUNS  := +test=bank_cycle +test=resets
+RAIL_MUT_JOBS  ?= 8
 
-.PHONY: eco-mutants eco-mutant-one eco-mutants-planted
-eco-mutants:
-	@test -f $(ECO_SRC)/applied || { echo "FAIL eco-mutants: no ECO sources, make eco-src first"; exit 1; }
-	@rm -rf $(ECO_MUTANTS) && mkdir -p $(ECO_MUTANTS)/clean
-	@for run in $(ECO_MUT_RUNS); do \
-	  $(call bench_sim,$(ECO_SRC),tb/tcf_tb.f,$$run,$(ECO_MUTANTS)/clean/$${run#+test=}.log,300) \
-	    || { echo "FAIL eco-mutants: the ECO's sources fail $$run"; exit 1; }; \
+.PHONY: rail-mutants rail-mutant-one rail-mutants-planted
+rail-mutants:
+	@rm -rf $(RAIL_MUTANTS) && mkdir -p $(RAIL_MUTANTS)/clean
+	@for run in $(RAIL_MUT_RUNS); do \
+	  $(call bench_sim,$(RAIL_SRC),tb/tcf_tb.f,$$run,$(RAIL_MUTANTS)/clean/$${run#+test=}.log,300) \
+	    || { echo "FAIL rail-mutants: the sources fail $$run"; exit 1; }; \
 	done
-	@python3 $(CHECKS_ROOT)/tests/eco_mutants/mutants.py --src $(ECO_SRC) --out $(ECO_MUTANTS)
-	@cut -f1 $(ECO_MUTANTS)/mutants.txt | xargs -P $(ECO_MUT_JOBS) -I{} \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-mutant-one MUTANT={} > /dev/null 2>&1 || true
+	@python3 $(CHECKS_ROOT)/tests/rail_mutants/mutants.py --src $(RAIL_SRC) --out $(RAIL_MUTANTS)
+	@cut -f1 $(RAIL_MUTANTS)/mutants.txt | xargs -P $(RAIL_MUT_JOBS) -I{} \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rail-mutant-one MUTANT={} > /dev/null 2>&1 || true
 	@caught=0; missed=0; \
 	while IFS="$$(printf '\t')" read -r folder name; do \
 	  if [ -f $$folder/caught ]; then caught=$$((caught + 1)); echo "caught   $$name ($$(cat $$folder/caught))"; \
 	  else missed=$$((missed + 1)); echo "SURVIVED $$name"; fi; \
-	done < $(ECO_MUTANTS)/mutants.txt; \
-	if [ $$missed -eq 0 ] && [ $$caught -gt 0 ]; then echo "PASS eco-mutants: $$caught of $$caught caught"; \
-	else echo "FAIL eco-mutants: $$missed of $$((caught + missed)) survived"; exit 1; fi
+	done < $(RAIL_MUTANTS)/mutants.txt; \
+	if [ $$missed -eq 0 ] && [ $$caught -gt 0 ]; then echo "PASS rail-mutants: $$caught of $$caught caught"; \
+	else echo "FAIL rail-mutants: $$missed of $$((caught + missed)) survived"; exit 1; fi
 
-eco-mutant-one:
-	@for run in $(ECO_MUT_RUNS); do \
-	  if ! ( $(call bench_sim,$(ECO_SRC),$(MUTANT)/files.f,$$run,$(MUTANT)/$${run#+test=}.log,300) ); then \
+rail-mutant-one:
+	@for run in $(RAIL_MUT_RUNS); do \
+	  if ! ( $(call bench_sim,$(RAIL_SRC),$(MUTANT)/files.f,$$run,$(MUTANT)/$${run#+test=}.log,300) ); then \
 	    grep -q "^BENCH FAIL\|^ERROR" $(MUTANT)/$${run#+test=}.log && echo "$$run" > $(MUTANT)/caught; exit 0; \
 	  fi; \
 	done
 
 # The same mutants seen to survive a run that never drops the rail
-eco-mutants-planted:
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-mutants ECO_MUT_RUNS=+test=skew \
-	  ECO_MUTANTS=$(ECO_MUTANTS)_planted > $(CHECKS_BUILD)/eco_mutants_planted.log 2>&1; then \
-	  echo "FAIL eco-mutants-planted: every mutant was caught by a run without a rail drop"; exit 1; fi
-	@grep "^FAIL eco-mutants" $(CHECKS_BUILD)/eco_mutants_planted.log
-	@echo "PASS eco-mutants-planted: mutants survived the run without a rail drop"
+rail-mutants-planted:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rail-mutants RAIL_MUT_RUNS=+test=skew \
+	  RAIL_MUTANTS=$(RAIL_MUTANTS)_planted > $(CHECKS_BUILD)/rail_mutants_planted.log 2>&1; then \
+	  echo "FAIL rail-mutants-planted: every mutant was caught by a run without a rail drop"; exit 1; fi
+	@grep "^FAIL rail-mutants" $(CHECKS_BUILD)/rail_mutants_planted.log
+	@echo "PASS rail-mutants-planted: mutants survived the run without a rail drop"

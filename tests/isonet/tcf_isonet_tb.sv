@@ -216,10 +216,18 @@ module tcf_isonet_tb;
   bit reported_output [3][256];
   bit reported_input [1024];
 
+  // rail_good as each rising edge samples it
+  logic rail_at_edge;
+  always @(posedge clk) rail_at_edge <= rail_good;
+
   // Account for the rising edge just passed
   function automatic void step();
     int edge_index;
     edge_index = edges;
+
+    // the sequencer and rail_lost at the edge
+    if (e0 > 0)
+      model.rail_lost_edge(capture_time(edge_index), rail_at_edge);
 
     // words captured at the edge
     if (e0 > 0 && capture_time(edge_index) >= 0)
@@ -436,15 +444,18 @@ module tcf_isonet_tb;
     fail($sformatf("bank state %b, expected %s", status[1:0], name));
   endtask
 
-  // No overflow flag, and STATUS as given
+  // No overflow flag, and STATUS as given, with rail_lost as the model has it
   task automatic check_registers(logic [2:0] status, string phase);
     logic [31:0] data;
+    logic [3:0] expected;
     read_register(ADDR_OVF_LO, data);
     if (data !== '0) fail($sformatf("OVF_LO %h %s", data, phase));
     read_register(ADDR_OVF_HI, data);
     if (data !== '0) fail($sformatf("OVF_HI %h %s", data, phase));
+    expected = {model.rail_lost, status};
     read_register(ADDR_STATUS, data);
-    if (data !== 32'(status)) fail($sformatf("STATUS %h %s, expected %h", data, phase, status));
+    if (data !== 32'(expected)) fail($sformatf("STATUS %h %s, expected %h", data, phase, expected));
+    else $display("STATUS %h %s, rail_lost %0d as the model has it", data, phase, model.rail_lost);
   endtask
 
   function automatic void set_traffic(int first, int last, int rate);

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Hand-made mutants of the rail_lost logic of the ECO's register file.
+"""Hand-made mutants of the rail_lost logic of the register file.
 
 Writes each mutant of tcf_axi_lite.sv into a folder of its own under --out,
-with a file list of the ECO's bench that reads it in place of the original,
+with a file list of the bench that reads it in place of the original,
 and lists the folders in --out/mutants.txt (folder, name). Sign-off's own
 mutant draw puts none into this logic, so these stand in for it.
 """
@@ -76,7 +76,7 @@ def mutants():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--src", required=True, help="the ECO's sources (rtl/, tb/)")
+    parser.add_argument("--src", required=True, help="the sources (rtl/, tb/)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
