@@ -112,7 +112,9 @@ its view's insertion delay ahead. The port
 budgets above count from that mean arrival.
 
 cfg_phase keeps toggling through a lone core or configuration reset. It stays low while
-both resets are low and resumes a few cycles after the first of them is released.
+both resets are low. Once the first of them is released, cfg_phase first rises at the
+third edge at which that reset is sampled high, so the first edge of the divided clock is
+the fourth.
 
 Reset sequence
 ==============

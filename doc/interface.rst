@@ -561,11 +561,13 @@ read at a time.
 Ready rules:
 
 * awready and wready are registers and rise together, for one cfg_clk cycle, at a cfg_clk
-  edge at which awvalid and wvalid are both high, no write response remains owed after that
-  edge, and both the slave and the core domain are out of reset.
+  edge at which awvalid and wvalid are both high, no write response is owed in the cfg_clk
+  cycle before that edge (from the handshake until bready takes it), and both the slave
+  and the core domain are out of reset.
 * arready is a register and rises for one cfg_clk cycle at a cfg_clk edge at which arvalid
-  is high, no read response remains owed after that edge, and both the slave and the core
-  domain are out of reset.
+  is high, no read response is owed in the cfg_clk cycle before that edge (from the
+  handshake until rready takes it), and both the slave and the core domain are out of
+  reset.
 * A master that presents the address without the data (or the reverse) waits until it
   presents both.
 
@@ -625,8 +627,8 @@ these cycles, with A the edge C2 at which the ENABLE or SKEW write takes effect:
   events.
 * A channel holds an event from the edge that captures the word forming it until the edge
   at which that event leaves through hd_pop, or is dropped. While it holds one, the
-  effective enable stays low and rises at the first edge after a cycle in which the
-  channel held none.
+  effective enable stays low. It rises at the second edge after the edge a at which its
+  last held event left (a + 2), and not before A + 2.
 * The skew applied after an enable is the SKEW value written before the ENABLE write that
   enabled the channel.
 
@@ -638,14 +640,15 @@ Power sequencing at the registers
 
 A state change of tcf_power happens at the first core edge after a cycle in which its
 condition holds. With W the edge that enters WAKE, the bank's clock gives its first edge
-at W + 1 and iso_en falls at W + 1, the bank reset is released at W + 16
-(ON), the bank's partitions run from W + 17, their first captured word is the one at
-W + 17, and hd_active of the bank rises at W + 17. When rail_good falls, the synchronizer
-sees it at the first core edge R0 after the fall, STATUS[2] falls at R1 and the state
-enters OFF at R2, with iso_en high from R2. If bank_en is still high in the cycle from R1
-to R2, rail_lost (STATUS[3]) rises at R2 too. A CTRL write that clears bank_en takes
-effect at its edge C2, and the state enters OFF at the next core edge with rail_lost
-unchanged.
+at W + 1 and iso_en falls at W + 1, the bank reset is released at W + 16 (ON), the bank's
+partitions run from W + 17, their first captured word is the one at W + 17, and hd_active
+of the bank rises at W + 17. If bank_en is clear or the synchronized rail_good is low in
+the cycle before W + 16, the state enters OFF at W + 16 instead of ON. When rail_good
+falls, the synchronizer sees it at the first core edge R0 after the fall, STATUS[2] falls
+at R1 and the state enters OFF at R2, with iso_en high from R2. If bank_en is still high
+in the cycle from R1 to R2, rail_lost (STATUS[3]) rises at R2 too. A CTRL write that
+clears bank_en takes effect at its edge C2, and the state enters OFF at the next core edge
+with rail_lost unchanged.
 
 Where requests meet
 ===================
@@ -707,12 +710,13 @@ Access in the first cycle after a reset
      - outcome of an access presented in the first cfg_clk cycle after the reset ends
    * - core alone
      - Ready rises at the first cfg_clk edge at or after E2, the handshake follows one
-       cfg_clk cycle later and the access completes with OKAY. Reads return reset values
-       (TIME returns the current capture time).
+       cfg_clk cycle later and the access completes with OKAY. Reads return reset values,
+       except TIME (the current capture time) and STATUS[2] (the synchronized rail_good).
    * - configuration alone
      - With F0 the first cfg_clk edge at which cfg_rst_n is sampled high, the slave leaves
        reset at F1, ready rises at the next cfg_clk edge, and the access completes with
        OKAY. Register contents are those written before the reset.
    * - both
      - Ready rises at the first cfg_clk edge at which both the slave and the core domain
-       are out of reset, and the access completes with OKAY. Reads return reset values.
+       are out of reset, and the access completes with OKAY. Reads return what they return
+       after the core reset alone.

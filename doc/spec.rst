@@ -321,8 +321,8 @@ channel therefore works with an effective enable and its own skew register:
 * The skew register loads cfg_skew only while the effective enable is low and the channel
   holds no event anywhere in the partition (pipeline, staging FIFO, queue, head buffer or
   head stage).
-* The effective enable rises only when the enable is high and the channel holds no event.
-  The skew register loads in that same cycle.
+* The effective enable rises two cycles after the enable is high and the channel holds no
+  event. The skew register loads in that same cycle.
 
 A disable followed by an enable therefore always applies the current skew to the first
 event after the enable. A skew written while the channel is enabled takes effect at the
@@ -378,8 +378,8 @@ The low three timestamp bits are not stored. The head stage rebuilds them as
 ts[2:0] = (f + skew[2:0]) mod 8, with f taken from the mask. This is exact because the
 skew register cannot change while the channel holds events.
 
-Port B reads one event per cycle into a channel's head buffer of at least three entries,
-reads in flight counted. Channels whose head buffer is empty (reads in flight counted) go
+Port B reads one event per cycle into a channel's head buffer of four entries, reads in
+flight counted. Channels whose head buffer is empty (reads in flight counted) go
 first, then round-robin among channels with a free slot and unread events. An entry is
 never read in the cycle it is written, because the macro resolves no conflict between its
 ports. The read data is registered at the macro's pins with no logic in between.
@@ -451,11 +451,11 @@ delivers one event per cycle while evt_ready stays high.
 The merge compares the heads with copies of hd_wm and hd_active that it registers beside
 its compares, so that only hd_valid and hd_data cross the north strip inside the loop. A
 partition's hd_wm bounds every event that the partition offers after it, so a value one
-cycle old is still a bound and the pick stays exact. In the one cycle in which a
-partition has turned active but its registered watermark is not yet its own, it holds
-back the other partitions unless it offers a head. The registers cost one cycle of
-latency on an event that waits for another partition's watermark, and nothing in
-throughput.
+cycle old is still a bound and the pick stays exact. For three cycles after a partition
+turns active its watermark is not yet its own, and it can hold back the other partitions
+unless it offers a head (for the upper bank until W + 21, with W the edge that enters
+WAKE). Apart from that, the registers cost one cycle of latency on an event that waits
+for another partition's watermark, and nothing in throughput.
 
 Events with equal timestamps from different channels leave in any order. Within a channel
 the order is kept, and two events of one channel never have equal timestamps.
@@ -473,10 +473,11 @@ other partitions the same watermark reaches hd_wm at E(n+4) and the merge's regi
 copy at E(n+5), so the merge pops the event in the cycle after E(n+5). The output register
 shows it from E(n+6), and it is transferred at E(n+7) if evt_ready is high there.
 
-This holds while no channel is pending, the output stage is empty and no earlier event is
-waiting. Events that become due together leave in time order, one per cycle. A partition
-that has just released an event also shows its hold register at hd_wm until its head stage
-is empty again, and this can hold another partition's event back by up to two more cycles.
+This holds while no channel is pending, the output stage is empty, no earlier event is
+waiting and no partition turned active in the three cycles before the pop. Events that
+become due together leave in time order, one per cycle. A partition that has just released
+an event also shows its hold register at hd_wm until its head stage is empty again, and
+this can hold another partition's event back by up to two more cycles.
 
 At STAGE_DEPTH 2 the RTL sets L to 20 cycles. For example, with cfg_window = 9 and a skew of
 0, a word captured at capture time 1000 with its first edge at sample 7 has ts = 8007.
@@ -497,11 +498,14 @@ Overflow and lost events
 ========================
 
 Events are dropped at two points: at the staging FIFO when it is full, and at port A when
-the channel's queue is full. Each drop pulses ovf_pulse[c] for one cycle (one pulse per
-cycle, even if both points drop in the same cycle). The top sets the channel's sticky flag
-in OVF_LO or OVF_HI. The next event of that channel that is accepted at the point of the
-drop carries lost = 1. An event therefore carries lost = 1 exactly when events of its
-channel were dropped after the channel's previous delivered event and before it.
+the channel's queue is full. With evt_ready held low, a lone channel holds 138 events (128
+in its queue, 4 in its head buffer, 2 in its bank's group queue, 2 in the head registers
+and 2 in the output stage) and drops the next one at port A. Each drop pulses ovf_pulse[c]
+for one cycle (one pulse per cycle, even if both points drop in the same cycle). The top
+sets the channel's sticky flag in OVF_LO or OVF_HI. The next event of that channel that is
+accepted at the point of the drop carries lost = 1. An event therefore carries lost = 1
+exactly when events of its channel were dropped after the channel's previous delivered
+event and before it.
 
 A write of ones clears flags with a single core-cycle pulse. A set and a clear in the same
 core cycle leave the flag set.
@@ -591,7 +595,8 @@ the top's cells in the east half included, is on VDD.
      - 1 in its first cycle, then 0
      - running
      - asserted
-     - 16 cycles have passed (to ON), or bank_en is cleared or rail_good is low (to OFF)
+     - 16 cycles have passed (to ON), or bank_en is cleared or rail_good is low (to OFF,
+       also in the sixteenth cycle)
    * - ON
      - 0
      - running
@@ -1287,7 +1292,8 @@ A head buffer slot turns over in three cycles: a freed slot is addressed in cycl
 macro samples the address at the edge ending k, and its output is registered at the edge
 ending k + 1. The buffer loads at the edge ending k + 2 and the slot holds an event again
 in cycle k + 3. For one channel to deliver one event per cycle, three slots must be in
-circulation, and each head buffer has at least three entries, reads in flight counted.
+circulation, so at least three of a head buffer's four entries are needed, reads in
+flight counted.
 With two entries a lone saturated channel would deliver two events in three cycles and
 then drop a third of its events.
 
