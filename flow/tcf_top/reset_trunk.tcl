@@ -30,12 +30,26 @@ set core_ury [expr {[$core yMax] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set trunk_y [expr {$core_ury - 3 * $row_height}]
 
-# The reset's driver: the select between the synchronized and the direct reset
-set driver [$block findInst u_clocks._09_]
-if {$driver eq "NULL"} {
-  error "reset_trunk: no u_clocks._09_"
+# The reset's driver in tcf_clocks, found back from u_part0's reset pin through
+# any buffers that earlier steps put on the net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  error "reset_trunk: [$net getName] has no driver"
 }
-set root_net [[$driver findITerm X] getNet]
+set root_net [[[$block findInst u_part0] findITerm rst_n] getNet]
+set driver_pin [net_driver $root_net]
+while {[string match "sg13g2_buf_*" [[[$driver_pin getInst] getMaster] getName]]} {
+  set root_net [[[$driver_pin getInst] findITerm A] getNet]
+  set driver_pin [net_driver $root_net]
+}
+set driver [$driver_pin getInst]
+if {![string match "u_clocks.*" [$driver getName]]} {
+  error "reset_trunk: the core reset's driver [$driver getName] is not in u_clocks"
+}
 
 # Take out the buffers that earlier steps put on the net
 set removed 0
