@@ -54,6 +54,7 @@ package tcf_model_pkg;
     event_kind_t kind;
     int window;
     bit solo;
+    bit unordered;
   } expected_t;
 
   // Modulo-2^24 order: a is later than b
@@ -85,9 +86,15 @@ package tcf_model_pkg;
     int window_of[CHANNELS];
     logic signed [7:0] applied_skew[CHANNELS];
     logic signed [7:0] rising_skew[CHANNELS];
+    logic signed [7:0] enable_skew[CHANNELS];
     bit partition_alive[PARTITIONS];
     longint alive_from[PARTITIONS];
     int next_window;
+
+    // Capture time of the edge W + 16 of a pending bank power-up: register
+    // writes that take effect by then set the bank's starting enables and
+    // skews
+    longint bank_on_time;
 
     // Enable changes that take effect from a known capture time
     typedef struct {
@@ -121,6 +128,10 @@ package tcf_model_pkg;
     bit order_valid;
     logic [23:0] last_ts;
     longint last_full_ts;
+
+    // Events queued through an evt_ready stall longer than 2^20 cycles, which
+    // may leave in any order until all of them are out
+    int unordered_left;
 
     // STATUS rail_lost, followed edge by edge in capture time units
     typedef struct {
@@ -199,6 +210,7 @@ package tcf_model_pkg;
         window_of[c] = 0;
         applied_skew[c] = '0;
         rising_skew[c] = '0;
+        enable_skew[c] = '0;
         scheduled[c].delete();
         expected[c].delete();
         delivered[c] = 0;
@@ -217,7 +229,9 @@ package tcf_model_pkg;
       partition_alive[3] = 0;
       foreach (alive_from[p])
         alive_from[p] = 0;
+      bank_on_time = -1;
       order_valid = 0;
+      unordered_left = 0;
       rail_lost_reset();
     endfunction
 
@@ -295,20 +309,36 @@ package tcf_model_pkg;
     // Upper bank power
 
     // The bank's first captured word after its power-up has capture time
-    // first_time: it only loads the last sample
+    // first_time (W + 17): it only loads the last sample. The channels start
+    // with the enables and skews that the registers hold after W + 16.
     function void bank_power_up_at(longint first_time);
       for (int c = 32; c < CHANNELS; c++) begin
         last_valid[c] = 0;
         crowded[c] = 0;
+        for (int i = 0; i < expected[c].size(); i++)
+          if (expected[c][i].unordered)
+            unordered_left--;
         expected[c].delete();
         scheduled[c].delete();
-        state[c] = channel_enabled(c) ? CH_ON : CH_OFF;
-        applied_skew[c] = skew_of(c);
+        bank_start_channel(c);
       end
       for (int p = 2; p < PARTITIONS; p++) begin
         partition_alive[p] = 1;
         alive_from[p] = first_time;
       end
+      bank_on_time = first_time - 1;
+    endfunction
+
+    function void bank_start_channel(int c);
+      state[c] = channel_enabled(c) ? CH_ON : CH_OFF;
+      applied_skew[c] = skew_of(c);
+      enable_skew[c] = skew_of(c);
+    endfunction
+
+    // A register write that takes effect at edge effect_time still sets the
+    // upper bank's starting state
+    function bit bank_starting(longint effect_time);
+      return bank_on_time >= 0 && effect_time <= bank_on_time;
     endfunction
 
     // Queued events of the bank are thrown away with no lost flag
@@ -318,11 +348,16 @@ package tcf_model_pkg;
           if (expected[c][i].kind != DISCARDED) begin
             expected[c][i].kind = DISCARDED;
             discarded_since_clear[c] = 1;
+            if (expected[c][i].unordered) begin
+              expected[c][i].unordered = 0;
+              unordered_left--;
+            end
           end
         crowded[c] = 0;
       end
       partition_alive[2] = 0;
       partition_alive[3] = 0;
+      bank_on_time = -1;
     endfunction
 
     // Channel enables
@@ -335,10 +370,12 @@ package tcf_model_pkg;
       return skew_register[c / 4][8 * (c % 4) +: 8];
     endfunction
 
+    // The skew of a rising window is the one written before the ENABLE write,
+    // however late the effective enable rises
     function void open_rising(int c);
       state[c] = CH_RISING;
       window_of[c] = next_window++;
-      rising_skew[c] = skew_of(c);
+      rising_skew[c] = enable_skew[c];
     endfunction
 
     function void open_falling(int c);
@@ -369,11 +406,13 @@ package tcf_model_pkg;
     function void enable_changed(logic [63:0] old_enables, logic [63:0] new_enables, longint accept_time);
       for (int c = 0; c < CHANNELS; c++) begin
         scheduled_t change;
-        if (!partition_alive[c / 16]) begin
+        if (!partition_alive[c / 16] || (c >= 32 && bank_starting(accept_time + 2))) begin
           scheduled[c].delete();
           state[c] = new_enables[c] ? CH_ON : CH_OFF;
           applied_skew[c] = skew_of(c);
+          enable_skew[c] = skew_of(c);
         end else if (!old_enables[c] && new_enables[c]) begin
+          enable_skew[c] = skew_of(c);
           if (expected[c].size() == 0 && scheduled[c].size() == 0 && state[c] == CH_OFF) begin
             change.from_time = accept_time + 4;
             change.state = CH_ON;
@@ -450,9 +489,13 @@ package tcf_model_pkg;
                 end
         end
         default:
-          if (address >= ADDR_SKEW && address < ADDR_SKEW + 12'h040)
+          if (address >= ADDR_SKEW && address < ADDR_SKEW + 12'h040) begin
             skew_register[skew_index(address)] =
                 merge_strobes(skew_register[skew_index(address)], data, strobe);
+            if (skew_index(address) >= 8 && bank_starting(accept_time + 2))
+              for (int c = 4 * skew_index(address); c < 4 * skew_index(address) + 4; c++)
+                bank_start_channel(c);
+          end
       endcase
       if ({enable_hi, enable_lo} != old_enables)
         enable_changed(old_enables, {enable_hi, enable_lo}, accept_time);
@@ -551,6 +594,7 @@ package tcf_model_pkg;
       item.level = ~word[first];
       item.capture = k;
       item.window = window_of[c];
+      item.unordered = 0;
       item.solo = live(c) == 0;
       if (!item.solo)
         crowded[c] = 1;
@@ -601,12 +645,15 @@ package tcf_model_pkg;
         return;
       end
 
+      // While events of a long stall are still out, no order is judged
       item = expected[c][found];
-      if (order_valid && last_full_ts > item.full_ts)
-        fail($sformatf("cycle %0d: out of order: %s after ts %0d", cycle, event_text(word), last_ts));
-      order_valid = 1;
-      last_ts = word[23:0];
-      last_full_ts = item.full_ts;
+      if (unordered_left == 0) begin
+        if (order_valid && last_full_ts > item.full_ts)
+          fail($sformatf("cycle %0d: out of order: %s after ts %0d", cycle, event_text(word), last_ts));
+        order_valid = 1;
+        last_ts = word[23:0];
+        last_full_ts = item.full_ts;
+      end
       real_skips = 0;
       silent_skips = 0;
       for (int i = 0; i < found; i++) begin
@@ -641,10 +688,29 @@ package tcf_model_pkg;
       if (word[39])
         lost_seen[c]++;
       delivered[c]++;
-      for (int i = 0; i <= found; i++)
-        void'(expected[c].pop_front());
+      for (int i = 0; i <= found; i++) begin
+        expected_t popped;
+        popped = expected[c].pop_front();
+        if (popped.unordered)
+          unordered_left--;
+      end
       if (live(c) == 0)
         crowded[c] = 0;
+    endfunction
+
+    // Long evt_ready stall
+
+    // evt_ready rises after a stall longer than 2^20 cycles: the events still
+    // in the design leave in any order, each once
+    function void long_stall_end();
+      unordered_left = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int i = 0; i < expected[c].size(); i++)
+          if (expected[c][i].kind != DISCARDED) begin
+            expected[c][i].unordered = 1;
+            unordered_left++;
+          end
+      order_valid = 0;
     endfunction
 
     // Release latency

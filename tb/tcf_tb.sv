@@ -144,6 +144,8 @@ module tcf_tb;
   int cfg_high_edges;
   int first_ready_edge;
   int rst_low_edges;
+  int last_low_edges;
+  int core_clear_edge;
   int cfg_low_edges;
   longint last_rst_fall_cycle;
   int capture_offset;
@@ -414,8 +416,21 @@ module tcf_tb;
 
     if (axi_seen.awready !== axi_seen.wready)
       bench_fail("awready and wready differ");
-    if ((aw_fire || ar_fire) && rst_low_edges >= 4)
-      bench_fail("AXI address accepted during a core reset");
+
+    // No handshake while the core domain is in reset. The domain is cleared
+    // right after G1, G2 or G3, after the last handshake that the slave can no
+    // longer hold back, and stays in reset until E1. The clear shows at the
+    // event port when an event waits there, and from G4 on it has always
+    // happened. In test mode the reset bypasses its synchronizer.
+    if ((aw_fire || w_fire || ar_fire) && rst_low_edges >= 5)
+      bench_fail($sformatf("AXI handshake at G%0d, while the core domain is in reset", rst_low_edges - 1));
+    else if ((aw_fire || w_fire || ar_fire) && rst_low_edges >= 1 && core_clear_edge >= 0 &&
+             rst_low_edges - 1 > core_clear_edge)
+      bench_fail($sformatf("AXI handshake at G%0d, while the core domain is in reset since G%0d", rst_low_edges - 1,
+                           core_clear_edge));
+    if ((aw_fire || w_fire || ar_fire) && this_edge_index >= 0 && this_edge_index < 2 && last_low_edges >= 4 &&
+        !test_mode)
+      bench_fail($sformatf("AXI handshake at E%0d, while the core domain is in reset", this_edge_index));
     if ((aw_fire || ar_fire) && cfg_low_edges >= 3)
       bench_fail("AXI address accepted during a configuration reset");
     if (aw_fire && axi_seen.bvalid && !axi_seen.bready)
@@ -640,6 +655,8 @@ module tcf_tb;
     if (edge_high) begin
       this_edge = high_edges;
       high_edges++;
+      if (rst_low_edges > 0)
+        last_low_edges = rst_low_edges;
       rst_low_edges = 0;
     end else begin
       high_edges = 0;
@@ -673,6 +690,13 @@ module tcf_tb;
       idle_slots = 0;
     end
 
+    // The core domain's clear in a core reset, seen where the output held an
+    // event through the edge just passed and lost it without a transfer
+    if (rst_low_edges == 1)
+      core_clear_edge = -1;
+    if (rst_low_edges >= 1 && core_clear_edge < 0 && evt_seen_valid && !evt_seen_ready && evt_valid !== 1'b1)
+      core_clear_edge = rst_low_edges - 1;
+
     // Release latency
     if (this_edge < 0) begin
       latency_reset();
@@ -690,7 +714,7 @@ module tcf_tb;
     if (checks_armed && rst_low_edges == 0 && evt_seen_valid && !evt_seen_ready &&
         (evt_valid !== 1'b1 || evt_data !== evt_seen_data))
       bench_fail("evt_valid or evt_data changed while evt_ready was low");
-    if (checks_armed && rst_low_edges >= 2 && evt_valid !== 1'b0)
+    if (checks_armed && rst_low_edges >= 4 && evt_valid !== 1'b0)
       bench_fail("evt_valid high during a core reset");
 
     // AXI outputs move only at configuration clock edges
@@ -841,6 +865,16 @@ module tcf_tb;
       end
     end
   endtask
+
+  function automatic axi_request_t write_request(logic [11:0] address, logic [31:0] data);
+    axi_request_t request;
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = address;
+    request.write_data = data;
+    request.write_strobe = 4'hF;
+    return request;
+  endfunction
 
   task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
     axi_request_t request;
@@ -1739,7 +1773,128 @@ module tcf_tb;
     finish_run();
   endtask
 
-  // Each reset alone in mid-traffic, and both power-on orders
+  function automatic string response_name(int response);
+    if (response == RESP_OKAY)
+      return "OKAY";
+    if (response == RESP_SLVERR)
+      return "SLVERR";
+    return $sformatf("%0d", response);
+  endfunction
+
+  // Lone core resets while the master presents each access as soon as the
+  // previous response is taken, bready and rready high: writes, reads, and
+  // both together, with rst_n falling at every core edge of their cycle. An
+  // event waits at the output with evt_ready low to show the edge of the core
+  // domain's clear. An access gets SLVERR exactly when its pulse comes after
+  // the clear (a write's pulse is the cycle after its handshake, a read's the
+  // one after that), and the access that waits through the reset is accepted
+  // one configuration cycle after the first configuration clock edge at or
+  // after E2.
+  task automatic core_reset_sweep();
+    string kind_names[3];
+    int in_reset;
+    int trials;
+    kind_names = '{"writes", "reads", "writes and reads"};
+    trials = 0;
+    in_reset = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int phase = 0; phase < (kind == 0 ? 8 : 10); phase++) begin
+        int ids[4];
+        axi_request_t request;
+        longint g0_cycle;
+        longint rise_cycle;
+        bit waited;
+        bit accepted_in_reset;
+        string text;
+
+        // An event of channel 0 held at the output
+        axi_write(ADDR_ENABLE_LO, 32'h1);
+        ready_mode = READY_LOW;
+        fire(64'h1);
+        for (int i = 0; i < 100 && evt_valid !== 1'b1; i++)
+          wait_cycles(1);
+        if (evt_valid !== 1'b1)
+          bench_fail("no event waits at the output before the core reset");
+
+        for (int i = 0; i < 4; i++) begin
+          request = '{default: '0};
+          request.do_write = kind != 1;
+          request.write_address = ADDR_WINDOW;
+          request.write_data = 32'(phase + i);
+          request.write_strobe = 4'hF;
+          request.do_read = kind != 0;
+          request.read_address = i % 2 == 0 ? ADDR_TIME : ADDR_WINDOW;
+          axi_submit(request, ids[i]);
+        end
+        while (!axi_results[ids[0]].aw_accepted && !axi_results[ids[0]].ar_accepted)
+          wait_cycles(1);
+        wait_cycles(phase);
+        model.core_reset_begin();
+        rst_n = 0;
+        last_rst_fall_cycle = cycle;
+        g0_cycle = cycle + 1;
+        wait_cycles(12);
+        rst_n = 1;
+        rise_cycle = cycle;
+        model.core_reset_end();
+        ready_mode = READY_HIGH;
+        axi_wait(ids[3]);
+        if (core_clear_edge < 0)
+          bench_fail("the core domain's clear did not show at the event port");
+        else if (core_clear_edge < 1 || core_clear_edge > 3)
+          bench_fail($sformatf("core domain cleared after G%0d, expected after G1, G2 or G3", core_clear_edge));
+
+        waited = 0;
+        accepted_in_reset = 0;
+        text = "";
+        foreach (ids[i])
+          for (int part = 0; part < 2; part++) begin
+            bit read;
+            string access;
+            int edge_index;
+            int d;
+            int response;
+            int expected_response;
+            read = part == 1;
+            access = "write";
+            if (read)
+              access = "read";
+            if (read ? !axi_requests[ids[i]].do_read : !axi_requests[ids[i]].do_write)
+              continue;
+            edge_index = read ? axi_results[ids[i]].ar_edge : axi_results[ids[i]].aw_edge;
+            d = int'((read ? axi_results[ids[i]].ar_cycle : axi_results[ids[i]].aw_cycle) - g0_cycle);
+            response = read ? axi_results[ids[i]].rresp : axi_results[ids[i]].bresp;
+            if (d > rise_cycle - g0_cycle) begin
+              text = {text, $sformatf(" %s E%0d", access, edge_index)};
+              if (!waited && edge_index != first_ready_edge + 2)
+                bench_fail($sformatf("access waiting through a core reset accepted at E%0d, expected E%0d",
+                                     edge_index, first_ready_edge + 2));
+              expected_response = RESP_OKAY;
+            end else begin
+              text = {text, $sformatf(" %s G%0d", access, d)};
+              accepted_in_reset |= d > core_clear_edge;
+              expected_response = core_clear_edge <= d + 1 + part ? RESP_SLVERR : RESP_OKAY;
+            end
+            text = {text, " ", response_name(response)};
+            if (response != expected_response)
+              bench_fail($sformatf("%s accepted at G%0d answered %0d, expected %0d with the clear after G%0d",
+                                   access, d, response, expected_response, core_clear_edge));
+            if (part == 1 || !axi_requests[ids[i]].do_read)
+              waited |= d > rise_cycle - g0_cycle;
+          end
+        if (!waited)
+          bench_fail("no access waited through the core reset");
+        trials++;
+        if (accepted_in_reset)
+          in_reset++;
+        $display("core reset sweep: %s, rst_n low %0d edges after the first handshake, cleared after G%0d:%s",
+                 kind_names[kind], phase + 1, core_clear_edge, text);
+      end
+    $display("core reset sweep: %0d of %0d lone core resets accepted an access in reset", in_reset, trials);
+  endtask
+
+  // Each reset alone in mid-traffic, lone core resets under back-to-back
+  // accesses, and both power-on orders
   task automatic run_resets();
     int skews[64];
     int id;
@@ -1796,6 +1951,7 @@ module tcf_tb;
     axi_read(ADDR_CTRL, value);
     axi_read(ADDR_TIME, value);
     expect_status_flag(BANK_OFF, 1, 0);
+    core_reset_sweep();
 
     // Traffic again after the core reset
     write_all_skews(skews);
@@ -2305,15 +2461,169 @@ module tcf_tb;
     finish_run();
   endtask
 
-  // Skews of every residue, lost and level, ties, wrap near time 0, and a
-  // skew rewritten around a disable and enable with events queued
+  // One byte of a SKEW register, the others left alone by their strobes
+  function automatic axi_request_t skew_byte_request(int c, int skew);
+    axi_request_t request;
+    request = '{default: '0};
+    request.do_write = 1;
+    request.write_address = ADDR_SKEW + 12'(4 * (c / 4));
+    request.write_data = 32'(skew[7:0]) << (8 * (c % 4));
+    request.write_strobe = 4'(1 << (c % 4));
+    return request;
+  endfunction
+
+  task automatic write_skew_byte(int c, int skew);
+    int id;
+    axi_submit(skew_byte_request(c, skew), id);
+    axi_wait(id);
+  endtask
+
+  // A write whose handshake is to fall on accept_edge, a configuration clock
+  // edge, with the bus idle until then
+  task automatic axi_write_at(axi_request_t request, int accept_edge, output int id);
+    while (this_edge_index < accept_edge - 4)
+      wait_cycles(1);
+    axi_submit(request, id);
+    axi_wait(id);
+    if (axi_results[id].aw_edge != accept_edge)
+      bench_fail($sformatf("write to %03h accepted at E%0d, expected E%0d", request.write_address,
+                           axi_results[id].aw_edge, accept_edge));
+  endtask
+
+  // A SKEW write that takes effect after the ENABLE write, while the channel
+  // still holds events behind a stalled output: one channel in each partition,
+  // holding one, eight, three and twenty events. The channels were enabled
+  // with skew 0, are disabled, given skew 5 and enabled again, and then given
+  // -2. Their events keep skew 5 until the next disable and enable.
+  task automatic skew_after_enable();
+    int chosen[4];
+    int words[4];
+    int held[4];
+    logic [63:0] mask;
+    logic [63:0] enables;
+    int id;
+    longint enable_edge;
+    chosen = '{9, 26, 43, 60};
+    words = '{1, 8, 3, 20};
+    mask = '0;
+    foreach (chosen[i])
+      mask[chosen[i]] = 1;
+    enables = '1;
+    write_enables(enables & ~mask);
+    foreach (chosen[i])
+      write_skew_byte(chosen[i], 0);
+    write_enables(enables);
+
+    // Two events of channel 0 fill the output stage first, so that the chosen
+    // channels' events stay in their partitions
+    ready_mode = READY_LOW;
+    fire(64'h1, 2);
+    wait_cycles(10);
+    foreach (chosen[i])
+      channel_mode[chosen[i]] = MODE_TOGGLE;
+    for (int k = 1; k <= 20; k++) begin
+      wait_cycles(1);
+      foreach (chosen[i])
+        if (words[i] == k)
+          channel_mode[chosen[i]] = MODE_HOLD;
+    end
+    wait_cycles(30);
+
+    // Disable, skew 5, enable, then -2 ten core cycles after the ENABLE_LO
+    // write takes effect (its edge C2)
+    axi_write(ADDR_ENABLE_HI, enables[63:32] & ~mask[63:32]);
+    axi_write(ADDR_ENABLE_LO, enables[31:0] & ~mask[31:0]);
+    foreach (chosen[i])
+      write_skew_byte(chosen[i], 5);
+    axi_write(ADDR_ENABLE_HI, enables[63:32]);
+    axi_submit(write_request(ADDR_ENABLE_LO, enables[31:0]), id);
+    axi_wait(id);
+    enable_edge = axi_results[id].aw_edge + 2;
+    axi_write_at(skew_byte_request(26, -2), int'(enable_edge) + 8, id);
+    foreach (chosen[i])
+      if (chosen[i] != 26)
+        write_skew_byte(chosen[i], -2);
+    foreach (chosen[i])
+      if (model.owed(chosen[i]) != words[i])
+        bench_fail($sformatf("ch %0d holds %0d events at its enable, expected %0d", chosen[i],
+                             model.owed(chosen[i]), words[i]));
+
+    // The held events leave, then the channels come back with skew 5
+    foreach (chosen[i]) begin
+      held[i] = model.delivered[chosen[i]] + model.owed(chosen[i]);
+      model.rise_not_before[chosen[i]] = current_time;
+      channel_mode[chosen[i]] = MODE_TOGGLE;
+    end
+    ready_mode = READY_HIGH;
+    foreach (chosen[i]) begin
+      longint start;
+      start = cycle;
+      while (model.delivered[chosen[i]] < held[i] && cycle - start < 3000)
+        wait_cycles(1);
+    end
+    wait_cycles(ENABLE_SETTLE);
+    foreach (chosen[i])
+      model.settle_channel(chosen[i]);
+    wait_cycles(40);
+    hold_all();
+    wait_drain(2000);
+    foreach (chosen[i])
+      if (model.delivered[chosen[i]] < held[i] + 40)
+        bench_fail($sformatf("ch %0d delivered %0d events after its enable, expected at least 40", chosen[i],
+                             model.delivered[chosen[i]] - held[i]));
+
+    // The next disable and enable applies -2
+    write_enables(enables & ~mask);
+    write_enables(enables);
+    set_mode(mask, MODE_TOGGLE);
+    wait_cycles(30);
+    hold_all();
+    wait_drain(2000);
+  endtask
+
+  // Upper bank power-up with a SKEW write of channel 45 that takes effect at
+  // W + effect_offset, an odd offset since the CTRL write enters WAKE one edge
+  // after a configuration clock edge. The bank's channels start with the
+  // skews that the registers hold after W + 16; a later write acts as on an
+  // enabled channel. Channel 45 has an edge in every word.
+  task automatic skew_at_power_up(int effect_offset, int skew);
+    int id;
+    int wake_edge;
+    int start;
+    hold_all();
+    wait_drain(2000);
+    bank_down_by_control();
+    wait_cycles(20);
+    channel_mode[45] = MODE_EDGE;
+    channel_rotate[45] = 1;
+    start = model.delivered[45];
+    axi_submit(write_request(ADDR_CTRL, 32'h1), id);
+    while (!axi_results[id].aw_accepted)
+      wait_cycles(1);
+    model.bank_power_up_at(axi_results[id].aw_time + 20);
+    wake_edge = axi_results[id].aw_edge + 3;
+    axi_wait(id);
+    axi_write_at(skew_byte_request(45, skew), wake_edge + effect_offset - 2, id);
+    wait_bank_state(BANK_ON, 200);
+    wait_cycles(60);
+    hold_all();
+    wait_drain(2000);
+    if (model.delivered[45] - start < 40)
+      bench_fail($sformatf("ch 45 delivered %0d events after the power-up, expected at least 40",
+                           model.delivered[45] - start));
+    $display("SKEW write at W + %0d: ch 45 starts with skew %0d", effect_offset, model.applied_skew[45]);
+  endtask
+
+  // Skews of every residue, lost and level, ties, wrap near time 0, a skew
+  // rewritten around a disable and enable with events queued, skews written
+  // around the upper bank's power-up and after an enable
   task automatic run_skew();
     int skews[64];
     int residue_skews[16];
     logic [63:0] enables;
     int id;
     axi_request_t request;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 18000;
 
     // Wrap through a negative skew right after the core reset. The
     // configuration reset is released first and the two writes go back to
@@ -2458,15 +2768,59 @@ module tcf_tb;
     write_enables(enables);
     channel_mode[5] = MODE_EDGE;
     wait_cycles(30);
+    hold_all();
+    wait_drain(1000);
+
+    skew_at_power_up(15, int'(model.skew_of(45)) + 9);
+    skew_at_power_up(17, int'(model.skew_of(45)) - 9);
+    skew_after_enable();
+    enables = '1;
+    enables[45] = 0;
+    write_enables(enables);
+    write_enables('1);
+    channel_mode[45] = MODE_EDGE;
+    wait_cycles(30);
     finish_run();
   endtask
 
-  // Window decreases and a configuration reset with negative skews
+  // WINDOW raised while released events queue in the head stages: every
+  // channel busy, about 0.85 events per cycle in all, skews 0 to 40, and
+  // WINDOW written 200 and 10 in turn, 100 cycles apart. A rise lowers the
+  // watermark by up to 190 samples under events that already wait for the
+  // output, and the stream must stay in time order.
+  task automatic window_rises_in_flight(int rounds);
+    int skews[64];
+    logic [63:0] flags;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(41);
+    start_up(1, '1, 10, skews);
+    for (int c = 0; c < 64; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 3 + c % 2;
+    end
+    ready_mode = READY_HIGH;
+    wait_cycles(100);
+    for (int round = 0; round < rounds; round++) begin
+      axi_write(ADDR_WINDOW, 32'd200);
+      wait_cycles(100);
+      axi_write(ADDR_WINDOW, 32'd10);
+      wait_cycles(100);
+    end
+    hold_all();
+    wait_drain(3000);
+    read_overflow(flags);
+    model.final_check(flags);
+  endtask
+
+  // Window rises under traffic, decreases and a configuration reset with
+  // negative skews
   task automatic run_window();
     int skews[64];
     logic [63:0] enables;
     logic [31:0] value;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 14000;
+    window_rises_in_flight(12);
+
     zero_skews(skews);
     skews[5] = -128;
     skews[6] = -100;
@@ -2760,6 +3114,75 @@ module tcf_tb;
     finish_run();
   endtask
 
+  // Beyond the signoff runs: an evt_ready stall of 2^20 + 64 cycles, the
+  // first 300 of them with traffic and the rest with invalid words. When
+  // evt_ready rises, the events queued early in the stall lie 2^23 samples or
+  // more behind the watermark, and the later ones just less. They must leave
+  // at once, in any order, while new events are captured and delivered. The
+  // upper bank is on with its channels disabled, so that the merge also
+  // compares the old events with the watermarks of idle partitions.
+  task automatic run_long_stall();
+    int skews[64];
+    int queued;
+    int idle;
+    int new_events;
+    longint rise_cycle;
+    watchdog_cycles = 1070000;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(192) - 64;
+    start_up(1, 64'h0000_0000_FFFF_FFFF, 64, skews);
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < 32; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 4;
+    end
+    wait_cycles(2000);
+
+    // The stall
+    ready_mode = READY_LOW;
+    wait_cycles(300);
+    hold_all();
+    valid_density[0] = 0;
+    valid_density[1] = 0;
+    wait_cycles((1 << 20) + 64 - 300);
+    valid_density[0] = 256;
+    valid_density[1] = 256;
+    model.long_stall_end();
+    queued = model.unordered_left;
+    ready_mode = READY_HIGH;
+    rise_cycle = cycle;
+
+    // The queued events leave with at most a few idle output cycles, and new
+    // events start 20 cycles after the rise on every other channel
+    idle = 0;
+    new_events = model.made_count;
+    while (model.unordered_left > 0 && cycle - rise_cycle < 4 * queued + 200) begin
+      wait_cycles(1);
+      if (evt_valid !== 1'b1)
+        idle++;
+      if (cycle == rise_cycle + 20)
+        for (int c = 0; c < 32; c += 2)
+          set_periodic(c, 48, 3 * c, 1);
+    end
+    $display("long stall: %0d events queued at its end, out %0d cycles after evt_ready rose, %0d idle output cycles",
+             queued, cycle - rise_cycle, idle);
+    if (queued < 100)
+      bench_fail($sformatf("only %0d events queued at the end of the stall", queued));
+    if (model.unordered_left > 0) begin
+      bench_fail($sformatf("%0d of %0d events queued in the stall still held %0d cycles after evt_ready rose",
+                           model.unordered_left, queued, cycle - rise_cycle));
+      report_and_finish();
+    end
+    if (idle > 16)
+      bench_fail($sformatf("%0d idle output cycles while the events queued in the stall left", idle));
+
+    wait_cycles(300);
+    new_events = model.made_count - new_events;
+    if (new_events < 50)
+      bench_fail($sformatf("only %0d new events made after the stall", new_events));
+    finish_run();
+  endtask
+
   // Beyond the signoff runs: an idle gap longer than 2^20 cycles, then the
   // time base wrapping at 2^21
   task automatic run_long_idle();
@@ -2817,6 +3240,8 @@ module tcf_tb;
     cfg_high_edges = 0;
     first_ready_edge = -1;
     rst_low_edges = 0;
+    last_low_edges = 0;
+    core_clear_edge = -1;
     cfg_low_edges = 0;
     last_rst_fall_cycle = -1;
     capture_offset = 2;
@@ -2904,6 +3329,7 @@ module tcf_tb;
       "idle_high": run_idle_high();
       "random": run_random();
       "long_idle": run_long_idle();
+      "long_stall": run_long_stall();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();

@@ -307,6 +307,25 @@ iso-netlist-planted:
 iso-netlist-run-planted:
 	$(call isonet_run,$(ISONET_PLANTED)/$(CASE)/tcf_top.v,$(ISONET_PLANTED)/$(CASE)/work,$(ISONET_PLANTED)/$(CASE)/tcf_top.v)
 
+# The top-level bench's evt_ready stall longer than 2^20 cycles, too long for the
+# sign-off's runs: about 1.05 million cycles
+LONG_BUILD := $(CHECKS_BUILD)/long
+LONG_LIMIT := 1500
+
+.PHONY: long-stall
+long-stall:
+	@rm -rf $(LONG_BUILD)/long_stall && mkdir -p $(LONG_BUILD)/long_stall
+	@start=$$(date +%s); \
+	  ( $(call bench_sim,$(CHECKS_ROOT),tb/tcf_tb.f,+test=long_stall,$(LONG_BUILD)/long_stall/sim.log,$(LONG_LIMIT)) ); \
+	  status=$$?; \
+	  grep -E "^(long stall|summary|ERROR)" $(LONG_BUILD)/long_stall/sim.log | head -20; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LONG_BUILD)/long_stall/sim.log)" = "BENCH PASS" ]; then \
+	    echo "PASS long-stall ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    grep "^BENCH FAIL" $(LONG_BUILD)/long_stall/sim.log; \
+	    echo "FAIL long-stall (exit $$status, log $(LONG_BUILD)/long_stall/sim.log)"; exit 1; \
+	  fi
+
 # Supply drop along the partitions' TopMetal1 pins (partition-ir, partition-ir-planted)
 include $(CHECKS_ROOT)/tests/ir.mk
 
