@@ -27,6 +27,7 @@
     "top": "tcf_tb",
     "files": [
       "rtl/tcf_sync.sv",
+      "rtl/tcf_reset_sync.sv",
       "rtl/tcf_iso_low.sv",
       "rtl/tcf_iso_bank.sv",
       "rtl/tcf_timebase.sv",

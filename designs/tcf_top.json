@@ -10,6 +10,7 @@
     "rtl/tcf_head.sv",
     "rtl/tcf_part.sv",
     "rtl/tcf_sync.sv",
+    "rtl/tcf_reset_sync.sv",
     "rtl/tcf_iso_low.sv",
     "rtl/tcf_iso_bank.sv",
     "rtl/tcf_timebase.sv",

@@ -10,6 +10,7 @@ module tcf_axi_lite (
   input  logic        clk,
   input  logic        cfg_clk,
   input  logic        core_rst_n,
+  input  logic        core_stop_n,
   input  logic        cfg_rst_n,
   input  logic        phase,
 
@@ -53,6 +54,7 @@ module tcf_axi_lite (
   localparam logic [9:0] WINDOW = 10'h002;
   localparam logic [9:0] TIME = 10'h003;
 
+  logic       core_open;
   logic       accept_write;
   logic       accept_read;
   logic       write_first;
@@ -69,6 +71,11 @@ module tcf_axi_lite (
   logic       rail_lost_set;
   logic       rail_lost_clear;
 
+  // Ready rises only while core_stop_n and the core reset are both high. The core
+  // domain is cleared only after the first cfg_clk edge that sees core_stop_n low, so
+  // the handshake of a ready raised before that still falls outside the reset.
+  assign core_open = core_rst_n & core_stop_n;
+
   // write channel
   assign accept_write = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
 
@@ -83,8 +90,8 @@ module tcf_axi_lite (
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else begin
-      s_axi_awready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_first & ~s_axi_bvalid & core_rst_n;
-      s_axi_wready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_first & ~s_axi_bvalid & core_rst_n;
+      s_axi_awready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_first & ~s_axi_bvalid & core_open;
+      s_axi_wready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_first & ~s_axi_bvalid & core_open;
       write_first <= accept_write;
       if (accept_write) begin
         write_address <= s_axi_awaddr[11:2];
@@ -113,7 +120,7 @@ module tcf_axi_lite (
       s_axi_rdata <= '0;
       s_axi_rresp <= OKAY;
     end else begin
-      s_axi_arready <= s_axi_arvalid & ~s_axi_arready & ~read_first & ~read_second & ~s_axi_rvalid & core_rst_n;
+      s_axi_arready <= s_axi_arvalid & ~s_axi_arready & ~read_first & ~read_second & ~s_axi_rvalid & core_open;
       read_first <= accept_read;
       read_second <= read_first;
       if (accept_read) begin

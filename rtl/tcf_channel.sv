@@ -1,8 +1,9 @@
 // One channel: sample register, transition mask and first edge, timestamp, and the staging FIFO.
 // The mask compares each sample with the one before it (the stored last sample for sample 0), and a word makes
 // an event when it is valid, has a transition, follows an earlier valid word and the effective enable is high.
-// The skew port register loads only while the effective enable is low and the channel holds no event anywhere
-// in the partition, so the head stage can rebuild the low timestamp bits from the mask and the current skew.
+// The skew port register follows cfg_skew only while the enable port register is low, so a channel runs with the
+// SKEW value of the write that enabled it. The head stage rebuilds the low timestamp bits from the mask and a
+// copy of the low skew bits that changes only while the channel holds no event anywhere in the partition.
 
 module tcf_channel #(
   parameter int STAGE_DEPTH = 4
@@ -32,6 +33,7 @@ module tcf_channel #(
   logic [7:0] sample;
   logic       enable;
   logic [7:0] skew;
+  logic [2:0] event_skew_low;
   logic       last_sample;
   logic       last_known;
   logic       active;
@@ -81,13 +83,14 @@ module tcf_channel #(
   assign full = count == COUNT_WIDTH'(STAGE_DEPTH) && !fifo_pop;
   assign push = make && !full;
   assign overflow = make && full;
-  assign skew_low = skew[2:0];
+  assign skew_low = event_skew_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample <= '0;
       enable <= 1'b0;
       skew <= '0;
+      event_skew_low <= '0;
       last_sample <= 1'b0;
       last_known <= 1'b0;
       active <= 1'b0;
@@ -96,8 +99,11 @@ module tcf_channel #(
     end else begin
       sample <= sample_in;
       enable <= enable_in;
-      if (!effective_enable && !holds) begin
+      if (!enable) begin
         skew <= skew_in;
+      end
+      if (!holds) begin
+        event_skew_low <= skew[2:0];
       end
       if (sample_valid) begin
         last_sample <= sample[7];
@@ -170,7 +176,9 @@ module tcf_channel #(
   // Checks
   // The reset is only a disable condition here
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) (count != '0 || holds_elsewhere || push) |=> $stable(skew));
+  assert property (@(posedge clk) disable iff (!rst_n) enable |=> $stable(skew));
+  assert property (@(posedge clk) disable iff (!rst_n) (count != '0 || holds_elsewhere || push) |=> $stable(event_skew_low));
+  assert property (@(posedge clk) disable iff (!rst_n) make |-> event_skew_low == skew[2:0]);
   assert property (@(posedge clk) disable iff (!rst_n) fifo_pop |-> fifo_valid);
   /* verilator lint_on SYNCASYNCNET */
 

@@ -2,8 +2,11 @@
 //
 // The divider and cfg_phase run on the core clock and are cleared only while both
 // resets are low, so that neither reset alone stops or shifts cfg_clk. Each reset on
-// its own is asserted and released synchronously, the core reset two core edges
-// after rst_n changes and the configuration reset two cfg_clk edges after cfg_rst_n.
+// its own is asserted and released synchronously, the configuration reset two cfg_clk
+// edges after cfg_rst_n changes. The core reset drops core_stop_n two core edges
+// after rst_n falls, which keeps the AXI slave from raising ready, and clears the core
+// domain after the next cfg_clk edge, so that a handshake already offered falls before
+// the clear. Both are released two core edges after rst_n rises.
 module tcf_clocks (
   input  logic clk,
   input  logic rst_n,
@@ -13,6 +16,7 @@ module tcf_clocks (
   output logic cfg_clk,
   output logic cfg_phase,
   output logic phase,
+  output logic core_stop_n,
   output logic core_rst_n,
   output logic cfg_domain_rst_n
 );
@@ -21,6 +25,8 @@ module tcf_clocks (
   logic joint_sync_n;
   logic joint_rst_n;
   logic core_sync_n;
+  logic domain_fall;
+  logic domain_rst_n;
   logic cfg_sync_n;
   logic divider;
   logic gate_test;
@@ -60,7 +66,7 @@ module tcf_clocks (
     .gated_clk(cfg_clk)
   );
 
-  // core reset
+  // core reset, AXI stop
   tcf_sync u_core_sync (
     .clk(clk),
     .clear_n(joint_clear_n),
@@ -68,7 +74,22 @@ module tcf_clocks (
     .q(core_sync_n)
   );
 
-  assign core_rst_n = test_mode ? rst_n : core_sync_n;
+  assign core_stop_n = test_mode ? rst_n : core_sync_n;
+
+  // core reset, core domain
+  // The domain's reset falls only at a cfg_clk edge (divider high before it) at which
+  // core_sync_n is already low, and is released two core edges after rst_n rises.
+  assign domain_fall = divider & ~core_sync_n;
+
+  tcf_reset_sync u_domain_sync (
+    .clk(clk),
+    .clear_n(joint_clear_n),
+    .d(rst_n),
+    .fall(domain_fall),
+    .q(domain_rst_n)
+  );
+
+  assign core_rst_n = test_mode ? rst_n : domain_rst_n;
 
   // configuration reset
   tcf_sync u_cfg_sync (

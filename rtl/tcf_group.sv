@@ -1,7 +1,8 @@
-// Group stage of one bank: moves the earliest of the bank's four head buffer fronts into a two-entry queue.
-// A front moves only when it is the earliest of the four, not later than the watermark and no channel of the
-// partition is pending, so each group queue holds released events in time order and anything that reaches a
-// front later is no earlier than them. take, from the cross-group pick, only selects the queue's inputs.
+// Group stage of one bank: moves the earliest eligible head buffer front into a two-entry queue.
+// A front is eligible when it is not later than wm_live, and fronts move only while no channel of the partition is
+// pending, so each group queue holds events in time order and anything that reaches a front later is no earlier
+// than them. We mark the queue head as due when it was not later than the watermark of the cycle before, since
+// every earlier front has then had its cycle to move. take, from the cross-group pick, only selects the inputs.
 
 module tcf_group (
   input  logic             clk,
@@ -15,6 +16,8 @@ module tcf_group (
   input  logic             take,
   output logic             head_valid,
   output logic [35:0]      head_event,
+  output logic             head_due,
+  output logic             head_eligible,
   output logic [3:0]       queue_holds
 );
 
@@ -39,13 +42,37 @@ module tcf_group (
     return (a != b) && ((a[23] ^ b[23]) == below[0]);
   endfunction
 
-  // Earliest front, lower index on ties. Beyond half the timestamp range the relation can form a cycle with no
-  // winner, and the lowest valid front is taken instead, so exactly one is picked whenever any is valid.
+  // A timestamp a is ahead of the watermark w when (a - w) mod 2^24 lies in 1 .. 2^22 - 1. No live event gets
+  // more than about a thousand samples ahead of wm_live, so one that reads further ahead has waited through a
+  // long evt_ready stall and is taken as old. Bits 23:22 of the difference are zero when a[23:22] equals
+  // w[23:22] without a borrow out of bits 21:0, or w[23:22] + 1 with one, and the borrow is a tree as above.
+  function automatic logic ahead(input logic [23:0] a, input logic [23:0] w);
+    logic [31:0] below;
+    logic [31:0] equal;
+    below = '0;
+    equal = '1;
+    for (int i = 0; i < 22; i++) begin
+      below[i] = !a[i] && w[i];
+      equal[i] = a[i] == w[i];
+    end
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 0; i < 32; i = i + 2 * span) begin
+        below[i] = below[i + span] || (equal[i + span] && below[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    end
+    return below[0] ? (a[23:22] == w[23:22] + 2'd1) : (a[23:22] == w[23:22] && !equal[0]);
+  endfunction
+
+  // Earliest eligible front, lower index on ties. Beyond half the timestamp range the relation can form a cycle
+  // with no winner, and the lowest eligible front is taken instead. Fronts that are not eligible stay out of the
+  // pick, which changes nothing while all timestamps are close, and after a long stall keeps a fresh front that
+  // is not yet due from holding back an old one.
   logic [3:0][3:0] low_is_later;
+  logic [3:0]      eligible;
   logic [3:0]      winner;
   logic [3:0]      first;
   logic [3:0]      pick;
-  logic [3:0]      eligible;
 
   always_comb begin
     low_is_later = '0;
@@ -55,17 +82,17 @@ module tcf_group (
       end
     end
     for (int i = 0; i < 4; i++) begin
-      winner[i] = front_valid[i];
-      for (int j = 0; j < i; j++) begin
-        winner[i] = winner[i] && (!front_valid[j] || low_is_later[j][i]);
-      end
-      for (int j = i + 1; j < 4; j++) begin
-        winner[i] = winner[i] && (!front_valid[j] || !low_is_later[i][j]);
-      end
-      eligible[i] = front_valid[i] && !later(front_event[i][23:0], wm_live);
+      eligible[i] = front_valid[i] && !ahead(front_event[i][23:0], wm_live);
     end
     for (int i = 0; i < 4; i++) begin
-      first[i] = front_valid[i] && (front_valid & ((4'd1 << i) - 4'd1)) == 4'd0;
+      winner[i] = eligible[i];
+      for (int j = 0; j < i; j++) begin
+        winner[i] = winner[i] && (!eligible[j] || low_is_later[j][i]);
+      end
+      for (int j = i + 1; j < 4; j++) begin
+        winner[i] = winner[i] && (!eligible[j] || !low_is_later[i][j]);
+      end
+      first[i] = eligible[i] && (eligible & ((4'd1 << i) - 4'd1)) == 4'd0;
     end
   end
 
@@ -80,7 +107,7 @@ module tcf_group (
   logic [35:0] second_event;
 
   assign room = count != 2'd2;
-  assign move = |(pick & eligible) && room && !pending_any;
+  assign move = |eligible && room && !pending_any;
   assign pop = move ? pick : 4'd0;
 
   always_comb begin
@@ -93,19 +120,28 @@ module tcf_group (
   // Group queue, head first. take arrives late, so it only picks between inputs that are ready before it.
   logic [35:0] head_stay;
   logic [35:0] head_taken;
+  logic        head_now;
+  logic        second_now;
 
   assign head_valid = count != 2'd0;
   assign head_stay = (count == 2'd0) ? move_event : head_event;
   assign head_taken = (count == 2'd2) ? second_event : move_event;
+
+  // Due and eligible heads. A moved event is eligible in the cycle it moves.
+  assign head_now = !ahead(head_event[23:0], wm_live);
+  assign second_now = !ahead(second_event[23:0], wm_live);
+  assign head_eligible = head_valid && head_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
       head_event <= '0;
       second_event <= '0;
+      head_due <= 1'b0;
     end else begin
       count <= take ? count + 2'(move) - 2'd1 : count + 2'(move);
       head_event <= take ? head_taken : head_stay;
+      head_due <= take ? (count != 2'd2 || second_now) : (count == 2'd0 || head_now);
       if (count == 2'd1) begin
         second_event <= move_event;
       end

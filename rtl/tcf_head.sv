@@ -1,9 +1,9 @@
 // Head stage: releases the partition's events in time order, one per cycle.
-// Each bank's group stage moves its earliest eligible front into a two-entry group queue; every cycle we pick
-// the earliest of the four queue heads and release it into the output registers, which hold hd_data and one
-// event behind it. hd_pop only selects the inputs of those two registers. The watermark hd_wm follows the
-// capture time less the latency bound and the window, and holds the last released timestamp while a channel
-// is pending or an eligible event still waits inside the stage.
+// Each bank's group stage moves its earliest eligible front into a two-entry group queue. Every cycle we release
+// the earliest of the group heads that are due (not later than the watermark of the cycle before) into the
+// output registers, which hold hd_data and one event behind it. hd_pop only selects the inputs of those two
+// registers. The watermark hd_wm follows the capture time less the latency bound and the window, and holds the
+// last released timestamp while a channel is pending or an eligible event still waits.
 
 module tcf_head #(
   parameter int LATENCY = 28
@@ -62,6 +62,8 @@ module tcf_head #(
   logic [3:0]       take;
   logic [3:0]       group_valid;
   logic [3:0][35:0] group_event;
+  logic [3:0]       group_due;
+  logic [3:0]       group_eligible;
   logic [3:0]       eligible_front;
   logic [15:0]      group_holds;
   logic [15:0]      register_holds;
@@ -79,6 +81,8 @@ module tcf_head #(
       .take           (take[g]),
       .head_valid     (group_valid[g]),
       .head_event     (group_event[g]),
+      .head_due       (group_due[g]),
+      .head_eligible  (group_eligible[g]),
       .queue_holds    (group_holds[4*g +: 4])
     );
   end
@@ -96,11 +100,15 @@ module tcf_head #(
 
   assign head_holds = group_holds | register_holds;
 
-  // Earliest queue head, lower group on ties, the lowest valid group when the relation has no winner
+  // Earliest due queue head, lower group on ties, the lowest due group when the relation has no winner. A head
+  // that is not due is later than every due one while all timestamps are close.
   logic [3:0][3:0] low_is_later;
+  logic [3:0]      candidate;
   logic [3:0]      winner;
   logic [3:0]      first;
   logic [3:0]      pick;
+
+  assign candidate = group_valid & group_due;
 
   always_comb begin
     low_is_later = '0;
@@ -110,14 +118,14 @@ module tcf_head #(
       end
     end
     for (int i = 0; i < 4; i++) begin
-      winner[i] = group_valid[i];
+      winner[i] = candidate[i];
       for (int j = 0; j < i; j++) begin
-        winner[i] = winner[i] && (!group_valid[j] || low_is_later[j][i]);
+        winner[i] = winner[i] && (!candidate[j] || low_is_later[j][i]);
       end
       for (int j = i + 1; j < 4; j++) begin
-        winner[i] = winner[i] && (!group_valid[j] || !low_is_later[i][j]);
+        winner[i] = winner[i] && (!candidate[j] || !low_is_later[i][j]);
       end
-      first[i] = group_valid[i] && (group_valid & ((4'd1 << i) - 4'd1)) == 4'd0;
+      first[i] = candidate[i] && (candidate & ((4'd1 << i) - 4'd1)) == 4'd0;
     end
   end
 
@@ -130,7 +138,7 @@ module tcf_head #(
   logic [1:0]  pick_group;
   logic [37:0] pick_data;
 
-  assign release_event = |group_valid && !pending_any && !pending_last && !next_valid;
+  assign release_event = |candidate && !pending_any && !pending_last && !next_valid;
   assign take = release_event ? pick : 4'd0;
 
   always_comb begin
@@ -144,9 +152,11 @@ module tcf_head #(
 
   assign pick_data = {pick_event[33:32], pick_group, pick_event[35:34], pick_event[31:0]};
 
-  // Output registers. hd_pop arrives late, so it only picks between inputs that are ready before it.
-  logic [37:0] hd_data_stay;
-  logic [37:0] hd_data_shift;
+  // Output registers. hd_pop arrives late, so it only picks between inputs that are ready before it. The two
+  // inputs are kept as nets, because synthesis otherwise merges the hd_pop select into the pick multiplexer and
+  // lengthens the path from hd_pop.
+  (* keep *) logic [37:0] hd_data_stay;
+  (* keep *) logic [37:0] hd_data_shift;
   logic        hd_valid_stay;
   logic        hd_valid_shift;
   logic        next_valid_stay;
@@ -215,7 +225,8 @@ module tcf_head #(
   assign wm_lower = {1'b0, cap_time[6:0], 3'b000} - {1'b0, wm_offset};
   assign wm_upper = wm_lower[10] ? cap_time[20:7] - 14'd1 : cap_time[20:7];
 
-  assign waiting = |group_valid || |eligible_front || hd_valid || next_valid;
+  // A group head that is later than wm_live only waits for the watermark, like a front, so it does not count
+  assign waiting = |group_eligible || |eligible_front || hd_valid || next_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,17 +5,23 @@
 // pairwise results (0 against 1, 2 against 3, then the two winners) always names one
 // valid head, ties to the lower partition, and the head is popped in the same cycle
 // when every other active partition either offers a head or shows a watermark that
-// is not earlier. The event then enters a two-entry output stage whose registered
+// it is not ahead of. The event then enters a two-entry output stage whose registered
 // has-room flag is the only part of it that the pick sees.
 //
 // The watermarks and active flags are registered here, next to the compares, so that
 // only the heads cross the strip inside the loop. A watermark one cycle old is still
-// a bound on every later offer of its partition, so the pick stays exact. In the
-// cycle a partition turns active its registered watermark is not yet its own, so it
-// holds back the others unless it offers a head.
+// a bound on every later offer of its partition, so the pick stays exact. For three
+// cycles after a partition turns active its registered watermark is not yet its own,
+// so it can hold back the others unless it offers a head.
+//
+// A head that reads as 2^22 samples or more ahead of a live watermark has waited
+// through a long evt_ready stall and counts as earlier. The watermark of a partition
+// that still drains such a stall, held far behind the capture time, keeps the
+// half-range compare and holds fresh heads back.
 module tcf_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [20:0]      cap_time,
   input  logic [3:0]       hd_valid,
   input  logic [3:0][37:0] hd_data,
   input  logic [3:0][23:0] hd_wm,
@@ -33,6 +39,29 @@ module tcf_merge (
     return !difference[23] && (a != b);
   endfunction
 
+  // a is ahead of the watermark w when (a - w) mod 2^24 lies in 1 .. 2^22 - 1, or in
+  // 1 .. 2^23 - 1 when w is held behind the capture time. The borrow out of bits 21:0 is
+  // built as a tree of (below, equal) pairs, because synthesis otherwise chains it.
+  function automatic logic ahead(input logic [23:0] a, input logic [23:0] w, input logic held);
+    logic [31:0] below;
+    logic [31:0] equal;
+    logic [1:0]  high;
+    below = '0;
+    equal = '1;
+    for (int i = 0; i < 22; i++) begin
+      below[i] = !a[i] && w[i];
+      equal[i] = a[i] == w[i];
+    end
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 0; i < 32; i = i + 2 * span) begin
+        below[i] = below[i + span] || (equal[i + span] && below[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    end
+    high = a[23:22] - w[23:22] - 2'(below[0]);
+    return !high[1] && (held || !high[0]) && !(high == 2'b00 && equal[0]);
+  endfunction
+
   logic [3:0]        offer;
   logic [3:0][23:0]  stamp;
   logic              later_01;
@@ -41,7 +70,9 @@ module tcf_merge (
   logic              later_12;
   logic              later_13;
   logic              later_23;
+  logic [3:0]        wm_far;
   logic [3:0][23:0]  wm_seen;
+  logic [3:0]        wm_held;
   logic [3:0]        active_seen;
   logic [3:0][3:0]   wm_clear;
   logic [3:0]        others_clear;
@@ -74,13 +105,25 @@ module tcf_merge (
   assign later_13 = later(stamp[1], stamp[3]);
   assign later_23 = later(stamp[2], stamp[3]);
 
+  // Watermarks held behind the capture time. A watermark counts as held when its top
+  // four bits trail those of the capture time by two or more, which puts it more than 2^20
+  // samples behind, far beyond any live watermark, and one that is not held is less
+  // than 2^21 behind.
+  for (genvar p = 0; p < 4; p++) begin : g_far
+    logic [3:0] lag;
+    assign lag = cap_time[20:17] - hd_wm[p][23:20];
+    assign wm_far[p] = lag > 4'd1;
+  end
+
   // watermarks near the compares
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wm_seen <= '0;
+      wm_held <= '0;
       active_seen <= '0;
     end else begin
       wm_seen <= hd_wm;
+      wm_held <= wm_far;
       active_seen <= hd_active;
     end
   end
@@ -91,7 +134,8 @@ module tcf_merge (
       if (p == q) begin : g_self
         assign wm_clear[p][q] = 1'b1;
       end else begin : g_cross
-        assign wm_clear[p][q] = offer[q] | ~hd_active[q] | active_seen[q] & ~later(stamp[p], wm_seen[q]);
+        assign wm_clear[p][q] = offer[q] | ~hd_active[q] |
+                                active_seen[q] & ~ahead(stamp[p], wm_seen[q], wm_held[q]);
       end
     end
     assign others_clear[p] = &wm_clear[p];

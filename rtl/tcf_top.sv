@@ -46,6 +46,7 @@ module tcf_top (
 
   logic              cfg_clk;
   logic              phase;
+  logic              core_stop_n;
   logic              core_rst_n;
   logic              cfg_domain_rst_n;
   logic [20:0]       cap_time;
@@ -100,6 +101,7 @@ module tcf_top (
     .cfg_clk(cfg_clk),
     .cfg_phase(cfg_phase),
     .phase(phase),
+    .core_stop_n(core_stop_n),
     .core_rst_n(core_rst_n),
     .cfg_domain_rst_n(cfg_domain_rst_n)
   );
@@ -116,6 +118,7 @@ module tcf_top (
     .clk(clk),
     .cfg_clk(cfg_clk),
     .core_rst_n(core_rst_n),
+    .core_stop_n(core_stop_n),
     .cfg_rst_n(cfg_domain_rst_n),
     .phase(phase),
     .s_axi_awvalid(s_axi_awvalid),
@@ -392,6 +395,7 @@ module tcf_top (
   tcf_merge u_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .cap_time(cap_time),
     .hd_valid(hd_valid),
     .hd_data(hd_data),
     .hd_wm(hd_wm),

@@ -100,9 +100,10 @@ reason = "the board's rail-good, asynchronous, into the sequencer's two-stage sy
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clocks.u_core_sync.first"]
+to = ["u_clocks.u_core_sync.first", "u_clocks.u_domain_sync.first"]
+gated_by = ["u_clocks.u_core_sync.second", "u_clocks.divider", "u_clocks.u_domain_sync.second"]
 modes = ["func", "bank_off"]
-reason = "the core reset asserts through its own two-stage synchronizer when it falls alone"
+reason = "the core reset falls alone through two two-stage synchronizers: the first stops the AXI slave's ready, the second clears the core domain at the next cfg_clk edge after the first has fallen, so its second stage holds while the first synchronizer's output and the divider allow it"
 
 [[crossing]]
 scheme = "reset"
@@ -114,6 +115,6 @@ reason = "the configuration reset asserts through its own two-stage synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n", "rst_n"]
-to = ["u_clocks.u_cfg_sync.first", "u_clocks.u_cfg_sync.second", "u_clocks.u_core_sync.first", "u_clocks.u_core_sync.second", "u_clocks.u_joint_sync.first", "u_clocks.u_joint_sync.second"]
+to = ["u_clocks.u_cfg_sync.first", "u_clocks.u_cfg_sync.second", "u_clocks.u_core_sync.first", "u_clocks.u_core_sync.second", "u_clocks.u_domain_sync.first", "u_clocks.u_domain_sync.second", "u_clocks.u_joint_sync.first", "u_clocks.u_joint_sync.second"]
 modes = ["func", "bank_off"]
-reason = "both resets low clear the three synchronizers at once; the joint clear is released through the joint synchronizer on core_clk"
+reason = "both resets low clear the four synchronizers at once; the joint clear is released through the joint synchronizer on core_clk"

@@ -5,6 +5,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/tcf_clock_gate.sv
 rtl/tcf_sync.sv
+rtl/tcf_reset_sync.sv
 rtl/tcf_iso_low.sv
 rtl/tcf_iso_bank.sv
 rtl/tcf_sram.sv
