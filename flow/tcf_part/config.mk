@@ -46,11 +46,15 @@ export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgc
 # The partition's aspect is derived with the top's strips and channels so that
 # four partitions in a row fill the 6:1 die (flow/outline.mk, die_size.tcl).
 # Its area follows from synthesis at the specification's utilization, with
-# REPAIR_ALLOWANCE percent more for the buffers that placement added to the
-# synthesized cells in the first run (7.8%).
+# REPAIR_ALLOWANCE percent more for the buffers that placement adds to the
+# synthesized cells. Placement added 7.8% in the first run and 8.4% in release
+# 1.6's, whose RTL has about 1% more cells; an allowance of 8% then gave a die
+# of 1,602,032 um2, over the specification's goal of 1,600,000 um2. With 7% the
+# placed utilization comes out about half a point over 52%, within the
+# floorplan rule's two points.
 include $(PROJECT_ROOT)/flow/outline.mk
 export CELL_UTILIZATION = 52
-export REPAIR_ALLOWANCE = 8
+export REPAIR_ALLOWANCE = 7
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl

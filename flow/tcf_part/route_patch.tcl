@@ -8,10 +8,9 @@ read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# net, layer, point on its wire (dbu), rectangle about the point (dbu)
-set patches {
-  _01041_ Metal2 {772800 644130} {-190 -370 -90 145}
-}
+# net, layer, point on its wire (dbu), rectangle about the point (dbu); the
+# current layout needs none
+set patches {}
 
 foreach {name layer point rect} $patches {
   set net [$block findNet $name]

@@ -46,11 +46,13 @@ foreach box [straps $up_net] {
 
 # North edge straps
 # The chip's grid meets the block at its north edge, so each rail has a
-# TopMetal2 strap there: VDD at the core's north edge, then VSS, then VDD_UP over
-# the east half only. The grid's own straps in that band are taken out with
-# their vias from TopMetal1. VDD and VSS join the grid's TopMetal1 stripes that
-# end under them; VDD_UP has none in the north strip and is joined to the upper
-# bank by its bridges (supply_bridges.tcl).
+# TopMetal2 strap there: at the core's north edge the one of VDD and VSS whose
+# rail runs along that edge, then the other, then VDD_UP over the east half only.
+# The grid's own straps in that band are taken out with their vias from
+# TopMetal1. VDD and VSS join the grid's TopMetal1 stripes that end under them,
+# and only the stripes of the edge's rail reach the outer strap; VDD_UP has none
+# in the north strip and is joined to the upper bank by its bridges
+# (supply_bridges.tcl).
 #
 # TopMetal2 is the kit's top layer, so the chip's straps can reach a tap only
 # along that layer from the die's edge. Each tap is therefore a stub from its
@@ -104,9 +106,23 @@ foreach net_name {VDD VSS VDD_UP} {
 set core_x1 [$core xMin]
 set core_x2 [$core xMax]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set edge_rail {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm1_layer && [$box yMax] >= $band_hi} {
+        set edge_rail $net_name
+      }
+    }
+  }
+}
+if {$edge_rail eq ""} {
+  error "supply_pins: no TopMetal1 stripe reaches the core's north edge"
+}
+set inner_rail [expr {$edge_rail eq "VDD" ? "VSS" : "VDD"}]
 set north_layout [dict create]
 set y [expr {$band_hi - $strap_width}]
-foreach {net_name x1 x2} [list VDD $core_x1 $core_x2 VSS $core_x1 $core_x2 VDD_UP $middle $core_x2] {
+foreach {net_name x1 x2} [list $edge_rail $core_x1 $core_x2 $inner_rail $core_x1 $core_x2 VDD_UP $middle $core_x2] {
   dict set north_layout $net_name [list $x1 $x2 $y]
   set y [expr {$y - $strap_space - $strap_width}]
 }
@@ -145,11 +161,12 @@ dict set taps VDD_UP [tap_places $x1 $x2 0 [concat [dict get $taps VDD] [dict ge
 set half_gap [expr {$tap_width / 2 + $gap_space}]
 set via_margin [expr {round(1.5 * $dbu)}]
 set joined [dict create VDD 0 VSS 0 VDD_UP 0]
-foreach net_name {VDD VSS VDD_UP} {
+set north_order [list $edge_rail $inner_rail VDD_UP]
+foreach net_name $north_order {
   lassign [dict get $north_layout $net_name] x1 x2 y1
   set y2 [expr {$y1 + $strap_width}]
   set gaps {}
-  foreach other [lrange {VDD VSS VDD_UP} [expr {[lsearch {VDD VSS VDD_UP} $net_name] + 1}] end] {
+  foreach other [lrange $north_order [expr {[lsearch $north_order $net_name] + 1}] end] {
     foreach x [dict get $taps $other] {
       lappend gaps [list [expr {$x - $half_gap}] [expr {$x + $half_gap}]]
     }
