@@ -67,6 +67,10 @@ start=$SECONDS
 function_run tcf_part 6 &
 part_job=$!
 
+# The long evt_ready stall runs over 2^20 cycles in the simulator, beside the rest
+make --no-print-directory -f tests/tests.mk long-stall > build/ci/long_stall.log 2>&1 &
+long_job=$!
+
 step "partition flow through global placement, checks and equivalence" make --no-print-directory ci-flow
 step "floorplan and scan rules of the placed partition" make --no-print-directory ci-floorplan
 step "partition views for the top" make --no-print-directory views LEVEL=tcf_part
@@ -95,6 +99,12 @@ step "fill keep-outs, fill comparison, density table and fill timing on small la
   make --no-print-directory -f tests/fill.mk fill-selftest
 step "sign-off configurations of the filled layouts read" sh -c \
   'for config in tcf_part_filled tcf_top_filled tcf_top_filled_extra; do signoff validate signoff/$config.toml || exit 1; done'
+
+wait $long_job
+long_status=$?
+echo "=== bench run past a long evt_ready stall"
+cat build/ci/long_stall.log
+record "bench run past a long evt_ready stall (+test=long_stall)" $long_status $((SECONDS - start))
 
 wait $part_job $top_job
 for level in tcf_part tcf_top; do

@@ -171,6 +171,7 @@ step "both levels timed flat with the fill as ground" make --no-print-directory 
 step "supply drop along the partitions' pins" make --no-print-directory -f tests/tests.mk partition-ir
 step "supply drop check seen to fail" make --no-print-directory -f tests/tests.mk partition-ir-planted
 step "four-state reset runs" make --no-print-directory -f tests/tests.mk xprop
+step "bench run past a long evt_ready stall" make --no-print-directory -f tests/tests.mk long-stall
 step "hand-made mutants of the rail_lost logic, every one caught" make --no-print-directory -f tests/tests.mk rail-mutants
 step "the same mutants seen to survive a run without a rail drop" make --no-print-directory -f tests/tests.mk rail-mutants-planted
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
