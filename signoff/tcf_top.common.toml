@@ -112,9 +112,20 @@ to = ["u_clocks.u_cfg_sync.first"]
 modes = ["func", "bank_off"]
 reason = "the configuration reset asserts through its own two-stage synchronizer when it falls alone"
 
+# The core domain's synchronizer holds its output stage through a gate (it falls
+# only at a cfg_clk edge), so the checker does not take that stage as the second
+# of the chain from its first stage
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n", "rst_n"]
+to = ["u_clocks.u_domain_sync.second"]
+modes = ["func", "bank_off"]
+reason = "both resets low also clear the output stage of the core domain's synchronizer, whose input, its first stage, is cleared with it; the clear's release therefore meets a low input, and the stage then follows its first stage through the gate, as the bench's reset runs check"
+
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n", "rst_n"]
-to = ["u_clocks.u_cfg_sync.first", "u_clocks.u_cfg_sync.second", "u_clocks.u_core_sync.first", "u_clocks.u_core_sync.second", "u_clocks.u_domain_sync.first", "u_clocks.u_domain_sync.second", "u_clocks.u_joint_sync.first", "u_clocks.u_joint_sync.second"]
+to = ["u_clocks.u_cfg_sync.first", "u_clocks.u_cfg_sync.second", "u_clocks.u_core_sync.first", "u_clocks.u_core_sync.second", "u_clocks.u_domain_sync.first", "u_clocks.u_joint_sync.first", "u_clocks.u_joint_sync.second"]
+gated_by = ["u_clocks.u_core_sync.second", "u_clocks.divider", "u_clocks.u_domain_sync.second"]
 modes = ["func", "bank_off"]
 reason = "both resets low clear the four synchronizers at once; the joint clear is released through the joint synchronizer on core_clk"
