@@ -23,11 +23,12 @@ section Floorplan), worked against the requirements alone. No requirement was ea
        after a drop.
      - serious
      - The queue word holds lost, level, mask and ts[23:3]. The head stage rebuilds
-       ts[2:0] as (f + skew[2:0]) mod 8, which is exact because the skew register loads
-       only while the channel is disabled and holds no event.
+       ts[2:0] as (f + skew[2:0]) mod 8, which is exact because skew[2:0] comes from a
+       copy of the skew register's low bits that changes only while the channel holds no
+       event.
      - test=skew with skews of every residue mod 8, lost and level checked against the
-       model. test=stall. Assertion that the skew register never loads while its channel
-       holds an event.
+       model. test=stall. Assertions that the copy never changes while its channel holds
+       an event and equals the skew register's low bits when an event is formed.
    * - R2
      - The watermark relied on a latency bound that queueing removes. evt_ready low for
        2,000 cycles fills the queue of u_part0 channel 0 (ts 800 to 1,816), with one event
@@ -137,8 +138,8 @@ section Floorplan), worked against the requirements alone. No requirement was ea
        the merge order fails.
      - serious
      - The hold register follows the live watermark in every cycle in which no channel
-       is pending and no released event waits. hd_wm shows the hold register only while
-       a channel is pending.
+       is pending and no eligible event waits in the head stage. hd_wm shows the hold
+       register only while a channel is pending or such an event waits.
      - test=long_idle, outside sign-off's set (1.05 million idle cycles, then across the
        2^21 wrap of the time base).
    * - S2
@@ -147,9 +148,10 @@ section Floorplan), worked against the requirements alone. No requirement was ea
        drained.
      - serious
      - An effective enable falls with the enable at once and rises only when the channel
-       holds no event. The skew register loads in that cycle.
+       holds no event. The skew register follows cfg_skew while the enable port register
+       is low, so it holds the SKEW value in place at the enabling write.
      - test=skew with a disable, a skew write and an enable while events are queued.
-       Assertion on the skew register's loads.
+       Assertion that the skew register holds while the enable port register is high.
    * - S3
      - A quiet channel whose head buffer ran empty counted as pending until its read
        returned. Each lone event then stopped its partition's releases for three cycles.

@@ -2,9 +2,10 @@
 Timing capture front-end: integration notes
 =============================================
 
-The front-end is a hard block of 6,842.88 by 1,140.48 um that sits between the deserializers to the south and the memory controller to the north. It takes
-64 channels of 8-bit sample words at 120 MHz and delivers one time-ordered stream of
-events, configured through AXI4-Lite. Channels 32 to 63 are on their own supply, VDD_UP,
+The front-end is a hard block of 6,865.92 by 1,144.32 um (release 1.6) that sits between
+the deserializers to the south and the memory controller to the north. It takes 64
+channels of 8-bit sample words at 120 MHz and delivers one time-ordered stream of events,
+configured through AXI4-Lite. Channels 32 to 63 are on their own supply, VDD_UP,
 which the board may switch off. The ports and registers are specified in "Timing capture
 front-end: interface".
 
@@ -68,11 +69,13 @@ smpP_data[8c+i] is sample i of channel 16P + c, and sample 0 is the earliest.
 Supply taps
 ===========
 
-Each tap is a TopMetal2 pin 10 um wide that reaches the die's north edge (y = 1,140.48 um),
+Each tap is a TopMetal2 pin 10 um wide that reaches the die's north edge (y = 1,144.32 um),
 where the chip's TopMetal2 straps meet it. Behind the taps each rail has a 12 um TopMetal2
-strap along the north edge: VDD from y = 1,122.0 to 1,134.0 um, VSS from 1,105.0 to
-1,117.0 um, and VDD_UP from 1,088.0 to 1,100.0 um over the east half (x from 3,421.44 um).
-A tap's stub passes through gaps in the straps north of its own. The tap centres are:
+strap along the north edge. The outermost is the one of VDD and VSS whose rail runs along
+the core's north edge, then the other, then VDD_UP. In release 1.6 VSS runs from
+y = 1,125.78 to 1,137.78 um, VDD from 1,108.78 to 1,120.78 um, and VDD_UP from 1,091.78 to
+1,103.78 um over the east half (x from 3,432.96 um). A tap's stub passes through gaps in
+the straps north of its own. The tap centres are:
 
 .. list-table::
    :header-rows: 1
@@ -81,16 +84,15 @@ A tap's stub passes through gaps in the straps north of its own. The tap centres
    * - rail
      - x of the tap centres (um)
    * - VDD
-     - 694.99, 2,058.10, 3,421.20, 4,784.30, 6,147.41
+     - 692.69, 2,062.70, 3,432.72, 4,802.74, 6,172.75
    * - VSS
-     - 734.99, 2,098.10, 3,461.20, 4,824.30, 6,187.41
+     - 732.69, 2,102.70, 3,472.72, 4,842.74, 6,212.75
    * - VDD_UP
-     - 3,762.19, 4,443.70, 5,125.20, 5,806.70, 6,488.21
+     - 3,775.44, 4,460.40, 5,145.36, 5,830.32, 6,515.28
 
-These are the positions of the layouts of commit 98d76a7 and of releases 1.1 to 1.3, which share
-the floorplan. flow/tcf_top/supply_pins.tcl places them, at the middles of five equal
-shares of each strap, and writes them to signoff/tcf_top.sources.toml, which the
-sign-off's drop analysis takes as its feed points.
+These are the positions of release 1.6's layout. flow/tcf_top/supply_pins.tcl places
+them, at the middles of five equal shares of each strap, and writes them to
+signoff/tcf_top.sources.toml, which the sign-off's drop analysis takes as its feed points.
 
 Clock and cfg_phase
 ===================
@@ -126,13 +128,18 @@ the core logic runs from the third edge at which rst_n is sampled high. The AXI 
 accepts its first access once both its own reset and the core reset are released, and
 until then it holds its ready outputs low.
 
-Each reset may also be asserted alone in operation. It takes effect at the second edge of
-its own clock at which it is sampled low. It must stay low for at least two core cycles
-(rst_n) or two cycles of the divided clock (cfg_rst_n). A shorter pulse may be missed.
+Each reset may also be asserted alone in operation. cfg_rst_n takes effect at the second
+edge of the divided clock at which it is sampled low. rst_n, first sampled low at core
+edge G0, keeps the AXI slave's ready outputs from rising after G0 + 1 and clears the core
+logic right after the next edge of the divided clock, G0 + 2 or G0 + 3. Each reset must
+stay low for at least two core cycles (rst_n) or two cycles of the divided clock
+(cfg_rst_n). A shorter pulse may be missed, and a one-cycle pulse of rst_n may also clear
+the core logic for one cycle.
 
 * rst_n alone clears capture, queues, the event output, the overflow flags and all
-  registers, and turns the upper bank off. The AXI slave keeps running. An access that is
-  performed while the core logic is in reset gets SLVERR.
+  registers, and turns the upper bank off. The AXI slave keeps running and accepts no
+  access while the core logic is in reset. An access accepted before and performed while
+  the core logic is in reset gets SLVERR.
 * cfg_rst_n alone clears only the AXI slave. Capture, the event stream and the register
   contents continue. A transaction in progress is dropped without a response, and the
   master must not wait for it across the reset.
@@ -336,15 +343,14 @@ runs/spares_tcf_part.rst and runs/spares_tcf_top.rst.
   does for its set term.
 * Keep the ECO's new nets on Metal2 and Metal3 to leave Metal4 and above alone, route
   again only the nets whose pins change, and cure antennas with metal bridges, since a
-  diode is a base layer. flow/tcf_top/eco_rail_lost.tcl is the worked example.
+  diode is a base layer. flow/tcf_top/eco_rail_lost.tcl, release 1.3's ECO on release
+  1.2's top, is the worked example. It runs at commit 1359db5, outside the build.
 * Sign off the change with a [frozen] table that keeps base_layers, as
   signoff/tcf_top_eco.toml does: it fails on any cell added, removed, moved or resized.
-* Plan the top's next ECO from runs/spares_tcf_top_eco.rst, which counts by cluster
-  and kind the spares that release 1.3 leaves free beside those of release 1.2 (``make
-  spare-table-eco``). Release 1.3 used up the buffers of north01 to north15 and power,
-  so a second signal across the strip must be repeated by the pair of inverters that
-  each of these clusters still holds. runs/tcf_top_eco_spares.rst describes the
-  pictures of the clusters and the ECO's nets in the layout.
+* Release 1.6 lays both levels out from rtl/, rail_lost included, and has no ECO, so no
+  spare of either level is in use. runs/spares_tcf_top_eco.rst counts the spares that
+  release 1.3's ECO left free on release 1.2's top, and runs/tcf_top_eco_spares.rst
+  describes the pictures of that ECO's clusters and nets.
 
 Fill and density
 ================
@@ -442,11 +448,10 @@ Hand-off views
 
 make handoff builds the views from the signed-off layouts into build/handoff/tcf_part
 and build/handoff/tcf_top, and none of them is kept in the repository except the pin
-orders. It hands off release 1.4: the partition of release 1.2 and the ECO'd top of
-release 1.3, with the top's sign-off reports, isolation check and bank-off run from the
-ECO's runs, and each level's stuck-at test program (make handoff HANDOFF_RELEASE=1.3
-hands off the same views without the test programs, HANDOFF_RELEASE=1.2 release 1.2's
-top instead). The manifest names the release.
+orders. It hands off release 1.6: the fill stage's layouts of both levels, laid out from
+rtl/, with the reports of their own sign-off runs, each level's density table and its
+stuck-at test program. Earlier releases are handed off at their own commits. The manifest
+names the release.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +487,7 @@ top instead). The manifest names the release.
        netlists, and the log of the four-state run of the final netlists with the upper
        bank forced unknown
    * - test
-     - release 1.4: the level's stuck-at STIL program, its test report and its fault list
+     - the level's stuck-at STIL program, its test report and its fault list
        with each fault's class (the partition tested alone, and the flat top through its
        twenty chains)
    * - manifest

@@ -9,7 +9,9 @@ Capture, Head stage and watermark, and Merge and ordering.
 
 Edges are named as in the specification. E0 is the first rising clk edge at which rst_n is
 sampled high after a core reset, and the word captured at edge E(2+k) has capture time k.
-A cfg_clk edge is a core edge that follows a core cycle with cfg_phase high.
+A cfg_clk edge is a core edge that follows a core cycle with cfg_phase high. In a core
+reset alone, G0 is the first edge at which rst_n is sampled low, G1 = G0 + 1, and G2 is
+the first cfg_clk edge after G1, right after which the core domain is cleared.
 
 Top-level ports
 ===============
@@ -562,12 +564,15 @@ Ready rules:
 
 * awready and wready are registers and rise together, for one cfg_clk cycle, at a cfg_clk
   edge at which awvalid and wvalid are both high, no write response is owed in the cfg_clk
-  cycle before that edge (from the handshake until bready takes it), and both the slave
-  and the core domain are out of reset.
+  cycle before that edge (from the handshake until bready takes it), the slave is out of
+  reset and no core reset holds ready low.
 * arready is a register and rises for one cfg_clk cycle at a cfg_clk edge at which arvalid
   is high, no read response is owed in the cfg_clk cycle before that edge (from the
-  handshake until rready takes it), and both the slave and the core domain are out of
-  reset.
+  handshake until rready takes it), the slave is out of reset and no core reset holds
+  ready low.
+* A core reset keeps ready from rising at any cfg_clk edge after G1. Ready can rise last
+  at G0 when G0 is a cfg_clk edge, or at G1 when G1 is, and then next at the first cfg_clk
+  edge at or after E2.
 * A master that presents the address without the data (or the reverse) waits until it
   presents both.
 
@@ -613,24 +618,60 @@ write and a read accepted at the same edge C1 therefore see the write first. Wit
 and rready held high, a new write is accepted every four cfg_clk cycles and a new read
 every five.
 
+Near a core reset alone the outcome follows from the handshake's edge C1 and from which of
+G0 and G1 is a cfg_clk edge (G2 = G0 + 2 or G0 + 3). The last handshake can fall at G2,
+on the edge before the clear, and none falls after it until ready rises again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - handshake C1
+     - G0 a cfg_clk edge
+     - G1 a cfg_clk edge
+     - write
+     - read
+   * - G2 - 4
+     - G0 - 2
+     - G1 - 2
+     - OKAY
+     - OKAY
+   * - G2 - 2
+     - G0
+     - G1
+     - OKAY, performed at G2 and then cleared
+     - SLVERR
+   * - G2
+     - G0 + 2
+     - G1 + 2
+     - SLVERR
+     - SLVERR
+
 Enables and skews
 =================
 
 The rules of the effective enable are stated in the specification. At the ports they give
-these cycles, with A the edge C2 at which the ENABLE or SKEW write takes effect:
+these cycles, with A the edge C2 at which the ENABLE write takes effect:
 
-* cfg_enable and cfg_skew change at A and are taken into the partition's port registers
-  at A + 1, together with the sample word captured at that edge.
+* cfg_enable and cfg_skew change at the edge C2 of their write. The enable port register
+  takes cfg_enable at A + 1, together with the sample word captured at that edge.
+* The skew register takes cfg_skew at every edge that follows a cycle in which the enable
+  port register is low. After an enable its last load is at A + 1, with the SKEW contents
+  after A, and it holds from A + 2 until the next disable. After a disable at A it follows
+  cfg_skew again from A + 2.
 * When an enable is cleared, words captured at edge A + 1 and later make no event.
 * When an enable is set and the channel holds no event, the effective enable rises at
-  A + 2, the skew register loads at A + 2, and words captured at A + 2 and later can make
-  events.
+  A + 2, and words captured at A + 2 and later can make events.
 * A channel holds an event from the edge that captures the word forming it until the edge
   at which that event leaves through hd_pop, or is dropped. While it holds one, the
   effective enable stays low. It rises at the second edge after the edge a at which its
   last held event left (a + 2), and not before A + 2.
-* The skew applied after an enable is the SKEW value written before the ENABLE write that
-  enabled the channel.
+* The skew of an enable is the SKEW value in place at the ENABLE write. A SKEW write that
+  takes effect before A applies to it, and one that takes effect after A applies only
+  from the next disable and enable, also while the effective enable still waits for held
+  events. Two writes take effect at least 8 core edges apart.
+* Events that a channel still holds when it is disabled leave with the skew they were
+  formed with, whatever SKEW is written meanwhile.
 
 The first valid word after a core reset, and for the upper bank after its power-up, only
 loads the last sample.
@@ -649,6 +690,13 @@ at R1 and the state enters OFF at R2, with iso_en high from R2. If bank_en is st
 in the cycle from R1 to R2, rail_lost (STATUS[3]) rises at R2 too. A CTRL write that
 clears bank_en takes effect at its edge C2, and the state enters OFF at the next core edge
 with rail_lost unchanged.
+
+The bank's channels start with the SKEW values that the register file holds after W + 16.
+Their skew registers take cfg_skew at W + 17, so a SKEW write that takes effect at W + 16
+or earlier applies. For a channel whose ENABLE bit is set by W + 16 the skew register
+holds from W + 18, the effective enable rises at W + 18, and the word captured at W + 18
+is the first that can make an event. A SKEW or ENABLE write that takes effect at W + 17 or
+later acts as on a channel of the lower bank, by the rules of section Enables and skews.
 
 Where requests meet
 ===================
@@ -689,11 +737,16 @@ Where requests meet
      - Between channels, in the same or different partitions, the order is free. Within
        a channel the order is kept, and two events of one channel never share a
        timestamp.
-   * - SKEW written while the channel is enabled
-     - No effect on events until the channel is disabled and enabled again.
-   * - AXI access while the core domain is in reset
-     - Ready stays low and the access waits. An access whose handshake happened before
-       the reset and which is performed in reset gets SLVERR with rdata 0.
+   * - SKEW write that takes effect after the ENABLE write that enabled the channel
+     - No effect on events until the channel is disabled and enabled again, also while
+       the effective enable still waits for held events to leave.
+   * - SKEW write while the channel is disabled and still holds events
+     - The held events keep their own skew. The new value applies from the next enable.
+   * - AXI access during a core reset
+     - Ready does not rise after G1, and an access presented then waits for the first
+       cfg_clk edge at or after E2. An access whose handshake fell at or before G2 and
+       which is performed after G2 gets SLVERR with rdata 0 (section Timing of a
+       configuration access).
    * - Configuration reset during a transaction
      - A transaction whose handshake falls on the edge at which the configuration reset
        asserts (the second cfg_clk edge at which cfg_rst_n is sampled low) is not

@@ -32,21 +32,26 @@ time of 1000 cycles and a skew of -3 samples the timestamp is 8 * 1000 + 2 - 3 =
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0c4cb52: the files in rtl/ as that commit holds them are the
-design that both levels are built from, and they stay the RTL of the base layers in every
-release. The last change before the freeze releases the upper bank's isolation one cycle
-after WAKE is entered (see Power and isolation). After the freeze an RTL change needs a
-reason from a report, a review, a failing test or a change request, and its commit
-message names that reason.
+The RTL was frozen at commit 0c4cb52 for releases 1.0 to 1.5. The last change before the
+freeze releases the upper bank's isolation one cycle after WAKE is entered (see Power and
+isolation). Since the freeze an RTL change needs a reason from a report, a review, a
+failing test or a change request, and its commit message names that reason. There are
+two such changes:
 
-There is one RTL change after the freeze. The board's load switch can drop VDD_UP on its
-own, and software could not tell such a drop from its own clearing of bank_en. A change
-request therefore adds the sticky flag rail_lost in STATUS (see Register file and Power
-and isolation). The files in rtl/ are not edited for it. The change is kept as a patch
-under eco/, which the build applies to a copy of rtl/, and that copy is the RTL of
-release 1.3. It reaches the layout only as a metal-only ECO on the spare cells of release
-1.2, so release 1.3 keeps the base layers of release 1.2. Releases 1.0 to 1.2 do not have
-the flag.
+* Release 1.3 adds the sticky flag rail_lost in STATUS (see Register file and Power and
+  isolation), at a change request. The board's load switch can drop VDD_UP on its own,
+  and software could not tell such a drop from its own clearing of bank_en. Release 1.3
+  makes it as a metal-only ECO on the spare cells of release 1.2 and keeps release 1.2's
+  base layers. Releases 1.0 to 1.2 do not have the flag.
+* Release 1.6 mends four defects at the ports of tcf_top: the time order after a rise of
+  WINDOW (Head stage and watermark), the drain after a long evt_ready stall (Long
+  evt_ready stall), the skew of the enabling write (Effective enable and skew) and AXI
+  handshakes during a core reset (Core reset alone).
+
+rtl/ holds both changes and is the RTL of release 1.6, from which both levels are laid out
+again. Release 1.3's patch (eco/status_rail_lost.patch), its ECO script
+(flow/tcf_top/eco_rail_lost.tcl) and its sign-off configuration (signoff/tcf_top_eco.toml)
+stay in the tree, outside the build and CI, and run at commit 1359db5.
 
 Levels and units
 ================
@@ -86,7 +91,8 @@ Units of a partition:
    * - tcf_channel
      - 16
      - Sample and valid registers, transition mask, first edge and level, timestamp, last
-       sample and its valid flag, effective enable and skew register.
+       sample and its valid flag, effective enable, skew register and the copy of its low
+       bits for the events it holds.
    * - tcf_bank
      - 4
      - The staging FIFOs of its four channels, the port A write arbiter, the four circular
@@ -113,6 +119,7 @@ Units of the top:
    * - tcf_merge
      - 1
      - Picks among the four heads, drives hd_pop and the two-entry output skid register.
+       Takes cap_time from the time base for its watermark compares.
    * - tcf_axi_lite
      - 1
      - AXI4-Lite slave on cfg_clk, address decode, CTRL and WINDOW registers, the rail_lost
@@ -123,7 +130,8 @@ Units of the top:
        partition's pin cluster.
    * - tcf_timebase
      - 1
-     - The 21-bit capture cycle counter, sent to every partition as cap_time.
+     - The 21-bit capture cycle counter, sent to every partition and the merge as
+       cap_time.
    * - tcf_clocks
      - 1
      - Divider, cfg_phase, configuration clock gate and the reset synchronizers.
@@ -134,11 +142,13 @@ Units of the top:
      - 2
      - Isolation gates at every pin of u_part2 and u_part3.
 
-Clock gates, synchronizers and isolation gates stand behind cell wrappers to keep the
-cell choice in one place. tcf_clock_gate holds sg13g2_slgcp_1 (GCLK, GATE, CLK,
-SCE). tcf_sync holds two flops with an asynchronous reset. tcf_iso_low holds one
-sg13g2_and2_1 whose output is data AND NOT iso_en, kept through synthesis, and
-tcf_iso_low_bus repeats it over a bus.
+Clock gates, synchronizers and isolation gates stand behind cell wrappers to keep the cell
+choice in one place. tcf_clock_gate holds sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE). tcf_sync
+holds two flops with an asynchronous reset. tcf_reset_sync holds a two-flop reset
+synchronizer whose output falls only at an edge at which its fall input is high.
+tcf_clocks uses it for the core domain's reset, which therefore falls only at a cfg_clk
+edge. tcf_iso_low holds one sg13g2_and2_1 whose output is data AND NOT iso_en, kept
+through synthesis, and tcf_iso_low_bus repeats it over a bus.
 
 Clocks and modes
 ================
@@ -230,24 +240,37 @@ registers therefore never clear in the middle of a transfer with the other domai
 Core reset alone
 ----------------
 
-rst_n passes a two-stage synchronizer on core_clk. Its flops are cleared asynchronously
-only while both resets are low. When rst_n falls alone and is first sampled low at core
-edge G0, the synchronizer output falls at G1. The core registers take their last normal
-values at G1 and are cleared right after it through their asynchronous reset. A
-configuration access in progress therefore never sees a register clear between two core
-edges.
+rst_n passes two two-stage synchronizers on core_clk, whose flops are cleared
+asynchronously only while both resets are low. When rst_n falls alone and is first sampled
+low at core edge G0, the first synchronizer's output, core_stop_n, falls right after
+G1 = G0 + 1 and keeps the AXI slave's ready outputs from rising. The second,
+tcf_reset_sync, clears the core domain. Its output falls only at a cfg_clk edge at which
+core_stop_n is already low, that is at G2, the first cfg_clk edge after G1 (G0 + 2 when G0
+is a cfg_clk edge, G0 + 3 when G1 is). The core registers take their last normal values at
+G2 and are cleared right after it through their asynchronous reset. A ready raised at G0
+or G1 has its handshake at G2 at the latest, so no handshake falls at a cfg_clk edge while
+the core domain is in reset, and a configuration access in progress never sees a register
+clear between two core edges.
 
-The core reset clears everything in the core domain, including tcf_power, which returns
-to OFF with the upper bank isolated. cfg_clk, cfg_phase and the AXI slave keep running.
-The slave holds its ready outputs low while the core domain is in reset and still delivers
-the responses it owes. An access performed while the core domain is in reset gets SLVERR
-("Timing capture front-end: interface", section AXI behaviour).
+The core reset clears everything in the core domain, including tcf_power, which returns to
+OFF with the upper bank isolated. cfg_clk, cfg_phase and the AXI slave keep running. The
+slave raises no ready output at a cfg_clk edge after G1 until the core domain is out of
+reset, and still delivers the responses it owes. An access performed while the core domain
+is in reset gets SLVERR. "Timing capture front-end: interface", section Timing of a
+configuration access, gives the outcome by the edge of the handshake.
 
 Release is synchronous too. Let E0 be the first rising clk edge at which rst_n is sampled
-high (rst_n rises away from a clock edge). The synchronizer output rises at E1, and the
+high (rst_n rises away from a clock edge). Both synchronizer outputs rise at E1, and the
 core registers run from E2. The sample ports capture from E2 on, and the word captured at
 E2 is the first word after reset. The event port shows evt_valid low until the first
 event. The AXI slave can raise its ready outputs at the first cfg_clk edge at or after E2.
+
+rst_n can rise again before G2. The core domain is then still cleared right after G2, and
+it is released right after the later of E1 and G2 + 1. This is later than E1 only when
+E1 = G2, after a pulse sampled low at G0 alone with G0 a cfg_clk edge, or at G0 and G1
+alone with G1 a cfg_clk edge. The core registers then run from E3, which is also the first
+cfg_clk edge at or after E2, and the capture times count from E3. A pulse sampled low at
+G0 alone with G1 a cfg_clk edge is missed.
 
 Configuration reset alone
 -------------------------
@@ -318,26 +341,28 @@ from the register file. A skew must not meet events formed with another skew, an
 channel therefore works with an effective enable and its own skew register:
 
 * When the enable falls, the effective enable falls at once.
-* The skew register loads cfg_skew only while the effective enable is low and the channel
-  holds no event anywhere in the partition (pipeline, staging FIFO, queue, head buffer or
-  head stage).
+* The skew register follows cfg_skew while the channel's enable port register is low, and
+  holds while it is high.
 * The effective enable rises two cycles after the enable is high and the channel holds no
-  event. The skew register loads in that same cycle.
+  event anywhere in the partition (pipeline, staging FIFO, queue, head buffer or head
+  stage). The skew register then holds the value that it loaded at the edge at which the
+  enable port register rose, which is the SKEW value in place after the ENABLE write.
 
-A disable followed by an enable therefore always applies the current skew to the first
-event after the enable. A skew written while the channel is enabled takes effect at the
-next disable and enable. Words that arrive while the effective enable is low make no event
-but update the last sample. The exact cycles are given in "Timing capture front-end:
-interface", section Enables and skews.
+A channel therefore runs with the SKEW value in place at the ENABLE write that enabled it,
+also when the effective enable waits for held events to leave. A skew written while the
+channel is enabled takes effect at the next disable and enable. Words that arrive while
+the effective enable is low make no event but update the last sample. The exact cycles
+are given in "Timing capture front-end: interface", section Enables and skews.
 
 Capture time and timestamps
 ---------------------------
 
 tcf_timebase counts core cycles in 21 bits, wraps, and is cleared by the core reset. Its
-value reaches all partitions as cap_time, and a word is stamped with the time of the edge
-that captures it, whatever its partition's history. With E0 as defined under Resets, the
-word presented at smpP_data and captured at rising edge E(2+k), k >= 0, has capture time k
-mod 2^21. The words at E0 and E1 are ignored, because the port is still in reset.
+value reaches all partitions and the merge as cap_time, and a word is stamped with the
+time of the edge that captures it, whatever its partition's history. With E0 as defined
+under Resets, the word presented at smpP_data and captured at rising edge E(2+k), k >= 0,
+has capture time k mod 2^21. The words at E0 and E1 are ignored, because the port is still
+in reset.
 
 The timestamp is
 
@@ -375,8 +400,10 @@ The 32-bit queue word is
      - unused, written 0
 
 The low three timestamp bits are not stored. The head stage rebuilds them as
-ts[2:0] = (f + skew[2:0]) mod 8, with f taken from the mask. This is exact because the
-skew register cannot change while the channel holds events.
+ts[2:0] = (f + skew[2:0]) mod 8, with f taken from the mask and skew[2:0] from a copy of
+the skew register's low bits in the channel. The copy follows the skew register only while
+the channel holds no event, so it is the skew of every event that the channel holds, also
+after a disable has let the skew register follow a new SKEW value.
 
 Port B reads one event per cycle into a channel's head buffer of four entries, reads in
 flight counted. Channels whose head buffer is empty (reads in flight counted) go
@@ -406,21 +433,44 @@ falls. A counter restarted by each decrease is enough, because a later change is
 safe. With all enabled skews no lower than -cfg_window, no event that the partition shows
 later is earlier than wm_live.
 
+A timestamp is later than a watermark when it lies 1 to 2^22 - 1 samples ahead of it,
+modulo 2^24, and not later otherwise. No live event is later than wm_live by more than a
+few hundred samples (8 L, the window, the skew and the first edge), so a timestamp that
+reads further ahead is an old one that has waited through a long evt_ready stall.
+
 An event whose queue was written while its head buffer had a free slot reaches the buffer
 within L and needs no further care. The others are tracked by a backlog flag per channel,
 set when an unread event exists while the buffer has no free slot and cleared when no
 unread event is left. A channel is pending when its head buffer is empty (reads in flight
-counted as not shown) and its backlog flag is set. A pending channel may hold an event
-that is earlier than wm_live, so:
+counted as not shown) and its backlog flag is set.
 
-* While any channel is pending, nothing is released.
-* Released events are offered in time order, and an event is released only when it is not
-  later than wm_live.
-* The hold register takes the timestamp of each released event. It follows wm_live in
-  every cycle in which no channel is pending and no released event waits in the head
-  stage.
-* hd_wm is the hold register while any channel is pending or a released event waits in
-  the head stage, and wm_live otherwise.
+The head stage takes events from the fronts of the head buffers. A front is eligible when
+it is not later than wm_live. Each bank's group stage moves the earliest of its eligible
+fronts into a two-entry group queue, and fronts that are not eligible take no part in that
+pick. A group queue head is due when it was not later than wm_live in the cycle before. A
+pending channel may hold an event that is earlier than wm_live, so:
+
+* While any channel is pending, nothing moves and nothing is released.
+* Each cycle the head stage releases the earliest due group queue head into its output
+  registers. Released events are offered in time order, and an event is released only
+  when it was not later than wm_live of the cycle before. A front moves in the cycle in
+  which it becomes eligible and reaches its group queue only at the next edge, so a check
+  against the current wm_live could release a group queue head in the same cycle as an
+  earlier front moves.
+* An event waits in the head stage while it is an eligible front, a group queue head that
+  is not later than wm_live, or in the output registers. A group queue head that is later
+  than wm_live waits only for the watermark, as a front does, and does not count.
+* The hold register takes the timestamp of each released event. It takes wm_live in every
+  cycle in which no channel is pending and no event waits.
+* hd_wm takes the hold register at each edge that ends a cycle in which a channel is
+  pending or an event waits, and wm_live otherwise, so it follows wm_live one cycle later.
+
+A rise of WINDOW lowers wm_live by the rise, dWINDOW. An event that was already not later
+than wm_live, at a front or in a group queue, then waits until wm_live reaches it again,
+at most ceil(dWINDOW / 8) cycles (24 cycles for a rise from 10 to 200), and leaves as
+section Release latency gives for the raised window. While only such events wait, hd_wm
+follows the lowered wm_live, so the partition holds the others back no longer than the
+raised window needs.
 
 Because the hold register follows wm_live whenever the partition is idle, hd_wm never
 falls 2^23 samples behind the live time during a long quiet period.
@@ -437,25 +487,36 @@ Merge and ordering
 
 Timestamps compare modulo 2^24. a is later than b when (a - b) mod 2^24 lies in 1 to
 2^23 - 1, and earlier when b is later than a. Two timestamps that are neither count as
-equal.
+equal. Compares against a watermark follow their own rule (section Head stage and
+watermark, and below).
 
 Among the active partitions (hd_active high) with a valid head, the merge takes the
 earliest, ties going to the lower partition. It emits that event when every other active
-partition either offers a head or shows an hd_wm not earlier than it. By the pick, a head
-offered elsewhere is never earlier, and an equal one comes from a higher partition. The
-pick and hd_pop close in one cycle, from the partitions' head port registers to their head
-registers. The output stage is a two-entry skid register. evt_ready drives its load and
-skid select directly, and only its registered has-room flag enters the pick. The block
-delivers one event per cycle while evt_ready stays high.
+partition either offers a head or shows an hd_wm that the head is not later than. By the
+pick, a head offered elsewhere is never earlier, and an equal one comes from a higher
+partition. The pick and hd_pop close in one cycle, from the partitions' head port
+registers to their head registers. The output stage is a two-entry skid register.
+evt_ready drives its load and skid select directly, and only its registered has-room flag
+enters the pick. The block delivers one event per cycle while evt_ready stays high.
 
-The merge compares the heads with copies of hd_wm and hd_active that it registers beside
-its compares, so that only hd_valid and hd_data cross the north strip inside the loop. A
-partition's hd_wm bounds every event that the partition offers after it, so a value one
-cycle old is still a bound and the pick stays exact. For three cycles after a partition
-turns active its watermark is not yet its own, and it can hold back the other partitions
-unless it offers a head (for the upper bank until W + 21, with W the edge that enters
-WAKE). Apart from that, the registers cost one cycle of latency on an event that waits
-for another partition's watermark, and nothing in throughput.
+Against an hd_wm the merge reads a head as later when it lies 1 to 2^22 - 1 samples
+ahead, as the head stage does, unless that hd_wm is held far behind the capture time.
+Against such a watermark the head is later when it lies 1 to 2^23 - 1 samples ahead. A
+watermark counts as held far behind when its bits 23:20 trail bits 20:17 of cap_time,
+modulo 16, by two or more, which puts it more than 2^20 samples behind. One that does not
+count lies less than 2^21 samples behind. The merge takes cap_time from the time base for
+this. A partition that still drains a long stall shows its hold register at hd_wm far
+behind the live time, and a fresh head of another partition can then lie 2^22 to 2^23
+samples ahead of it and must still wait.
+
+The merge compares the heads with copies of hd_wm, its held flag and hd_active that it
+registers beside its compares, so that only hd_valid and hd_data cross the north strip
+inside the loop. A partition's hd_wm bounds every event that the partition offers after
+it, so a value one cycle old is still a bound and the pick stays exact. For three cycles
+after a partition turns active its watermark is not yet its own, and it can hold back the
+other partitions unless it offers a head (for the upper bank until W + 21, with W the edge
+that enters WAKE). Apart from that, the registers cost one cycle of latency on an event
+that waits for another partition's watermark, and nothing in throughput.
 
 Events with equal timestamps from different channels leave in any order. Within a channel
 the order is kept, and two events of one channel never have equal timestamps.
@@ -464,8 +525,8 @@ Release latency
 ---------------
 
 An event leaves a fixed number of edges after the watermark passes it. Let n be the first
-capture time for which wm_live, formed from cap_time = n, is not earlier than the event's
-timestamp. The active partitions all form the same wm_live. A partition takes cap_time
+capture time for which the event's timestamp is not later than wm_live formed from
+cap_time = n. The active partitions all form the same wm_live. A partition takes cap_time
 into its port register at E(2+n) and forms wm_live from it at E(n+3). The event stands in
 its head buffer by then, which L ensures while no enabled skew is below -cfg_window. The
 head stage takes it from there at E(n+4) and shows it at hd_valid from E(n+5). In the
@@ -474,10 +535,12 @@ copy at E(n+5), so the merge pops the event in the cycle after E(n+5). The outpu
 shows it from E(n+6), and it is transferred at E(n+7) if evt_ready is high there.
 
 This holds while no channel is pending, the output stage is empty, no earlier event is
-waiting and no partition turned active in the three cycles before the pop. Events that
-become due together leave in time order, one per cycle. A partition that has just released
-an event also shows its hold register at hd_wm until its head stage is empty again, and
-this can hold another partition's event back by up to two more cycles.
+waiting and no partition turned active in the three cycles before the pop. After a rise of
+WINDOW, n is taken for the raised window, also for an event that was already not later
+than wm_live before the rise (section Head stage and watermark). Events that become due
+together leave in time order, one per cycle. A partition that has just released an event
+also shows its hold register at hd_wm until its head stage is empty again, and this can
+hold another partition's event back by up to two more cycles.
 
 At STAGE_DEPTH 2 the RTL sets L to 20 cycles. For example, with cfg_window = 9 and a skew of
 0, a word captured at capture time 1000 with its first edge at sample 7 has ts = 8007.
@@ -488,11 +551,18 @@ Long evt_ready stall
 --------------------
 
 While evt_ready is low, capture goes on. The queues fill, then drop events, which sets the
-overflow flags and marks the next accepted event of each channel as lost. The order holds
-while every live timestamp lies within 2^23 samples of the watermarks. After a stall
-longer than 2^20 core cycles (8.7 ms) the order of the events queued during it is not
-defined until the queues have drained once. Each event is still delivered at most once and
+overflow flags and marks the next accepted event of each channel as lost. Events queued
+during a stall of up to 2^20 core cycles (8.7 ms) leave in time order. After a longer
+stall the order of the events queued during it is not defined until the queues have
+drained once. They can lose the pairwise compares to fresh events and then leave in the
+output cycles that fresh events leave free. Each event is still delivered at most once and
 with correct fields.
+
+The queued events leave as soon as evt_ready is high again, unless the stall's length
+modulo 2^21 cycles lies between 1,572,864 and 2,097,152 cycles (13.1 to 17.5 ms). Their
+timestamps then lie 1 to 2^22 - 1 samples ahead of the live watermark, modulo 2^24, and
+they can wait up to 2^19 cycles (4.4 ms) before the stream resumes. With 24-bit timestamps
+an event 2^24 samples old cannot be told from a fresh one.
 
 Overflow and lost events
 ========================
@@ -563,8 +633,9 @@ interface". CTRL, WINDOW and the rail_lost flag are held in tcf_axi_lite, which 
 bank state and the synchronized rail_good for STATUS from tcf_power. Each tcf_regslice
 holds its partition's 16 skews, 16 enables and 16 overflow flags, and feeds
 cfg_skew[127:0] and cfg_enable[15:0] to the partition. cfg_window and cap_time go to all
-partitions. The slave reaches the slices through a register bus that carries the word
-address, write data, byte strobes, the write pulse and the read data.
+partitions, and cap_time to the merge as well. The slave reaches the slices through a
+register bus that carries the word address, write data, byte strobes, the write pulse and
+the read data.
 
 rail_lost (STATUS[3]) records that the upper bank lost its rail while software still
 requested it (see Power and isolation). It is cleared by a write of one in the same way
@@ -824,15 +895,15 @@ them. The top's logic lies in a north strip and a south strip.
 
    * - item
      - first estimate
-     - as built
+     - release 1.6
      - set by
    * - die
      - 6,210 by 1,035 um
-     - 6,842.88 by 1,140.48 um
+     - 6,865.92 by 1,144.32 um
      - 6:1, row width and strip heights
    * - partition
      - about 1,540 by 930 um
-     - 1,689.12 by 933.66 um
+     - 1,697.76 by 937.44 um
      - four SRAMs, 52% utilization and the die's aspect
    * - channels between partitions
      - 20 um
@@ -856,13 +927,16 @@ the two margins its height:
 
    4 (w + 19.2) + 3 * 19.68 + 10 = 6 (h + 22.68 + 196.56 + 10), so h = 2/3 w - 204.93 um.
 
-The core's area w h is what the synthesized cells need at 52%, with 8% for the buffers
-that placement adds, plus the four macros: 1,517,203 um2 at the frozen RTL. This gives
-w = 1,669.92 um (3,479 sites) and h = 241 rows (910.98 um), a partition of 1,689.12
-by 933.66 um (1,577,034 um2), and a die of 6,842.88 by 1,140.48 um (7.804 mm2) whose core
-stands 13.44 um from the die at the west end and 13.92 um at the east end. flow/scripts/die_size.tcl solves the equation
-from the settings in flow/outline.mk, and the top takes its die from the partition's
-outline.
+The core's area w h is what the synthesized cells need at 52%, with an allowance of 7% for
+the buffers that placement adds, plus the four macros: 1,534,193 um2 at release 1.6's RTL.
+This gives w = 1,678.56 um (3,497 sites) and h = 242 rows (914.76 um), and release 1.6's
+partition of 1,697.76 by 937.44 um (1,591,548 um2, 248 rows). The top's core is the row of
+partitions and channels, 6,850.08 um wide, by 300 rows (8 + 248 + 44), and the die is the
+smallest 6:1 rectangle on whole sites that is at least 10 um wider and higher than the
+core: 6,865.92 by 1,144.32 um (7,856,810 um2), with the core from (7.68, 3.78) to
+(6,857.76, 1,137.78) um, 7.68 um from the die at the west end and 8.16 um at the east end.
+flow/scripts/die_size.tcl solves the equation from the settings in flow/outline.mk, and
+the top takes its die from the partition's outline (flow/tcf_top/die_size.tcl).
 
 The strips are as routed. They grew from 32 and 6 rows for global routing over the merge
 and beside the clamps, after the partition's aspect had been set for the smaller strips.
@@ -880,16 +954,16 @@ Partition
 ---------
 
 Two banks lie along the partition's south edge, placed MX with their pins facing north,
-at the west and east ends of the core. The sample gap between them is 295 um wide (275 um
+at the west and east ends of the core. The sample gap between them is 304 um wide (284 um
 between their halos). Two banks lie along its north edge, placed R0 with their pins facing
-south, abutted and pushed west, which leaves 295 um at the east end for the pin cluster.
-Logic fills the band of about 467 um between the pairs (910.98 - 2 * 219.77 um, less the
+south, abutted and pushed west, which leaves 304 um at the east end for the pin cluster.
+Logic fills the band of about 471 um between the pairs (914.76 - 2 * 219.77 um, less the
 banks' spacing). Each channel is placed near its bank's pins and the head stage at the
 pin cluster.
 
 The 129 sample pins stand 0.96 um apart (124 um) at the middle of the gap, and the
 cluster's 265 pins (head 65, configuration 173, status 16, clock, reset and test 11)
-0.96 um apart (254 um), ending 10 um from the east edge and 30 um east of the north
+0.96 um apart (254 um), ending 10 um from the east edge and 38 um east of the north
 banks' halo. Both rows alternate Metal2 and Metal4, so each layer has a pin on every fourth
 track. The wider outline is used to spread the wires that leave the pins. Inside the
 partition they fan out over more of the logic band. In the top, the wires from the clusters
@@ -928,11 +1002,13 @@ bank. VDD reaches the top's cells in the east half through the north strip and t
 channels.
 
 The chip's grid meets the block at its north edge. There each rail has a 12 um TopMetal2
-strap that carries its five taps: VDD at the core's north edge along its whole width,
-then VSS, then VDD_UP over the east half only, 5 um apart. The taps are block pins at the
-middles of five equal shares of each strap, and the sign-off configuration takes its feed
-points from them. The VDD and VSS straps join the grid's TopMetal1 stripes in the north
-strip.
+strap that carries its five taps, 5 um apart: at the core's north edge, along its whole
+width, the one of VDD and VSS whose rail runs along that edge, then the other, then VDD_UP
+over the east half only. Only the TopMetal1 stripes of the edge's rail reach under the
+outer strap. In release 1.6 the top's core has 300 rows and VSS runs along its north edge,
+so the order is VSS, VDD, VDD_UP. The taps are block pins at the middles of five equal
+shares of each strap, and the sign-off configuration takes its feed points from them. The
+VDD and VSS straps join the grid's TopMetal1 stripes in the north strip.
 
 The partition's abstract blocks every layer up to TopMetal1 over its whole area, and its
 pins end 11.1 um inside its north edge, so the top's straps over a partition reach the
@@ -955,7 +1031,8 @@ root) and the configuration clock gate. Local trees are built on the taps only. 
 tree, delay buffers bring the early taps to the latest and each branch to its target: a
 partition's clock pin is due the insertion delay of the partition's timing view (1.346 ns
 at the slow corner) ahead of the top's registers, so that both levels' registers are
-clocked together. The core reset gets a trunk of the same shape from its synchronizer.
+clocked together. The core reset gets a trunk of the same shape from the core domain's
+reset synchronizer.
 
 Spare cells
 -----------
@@ -1361,8 +1438,8 @@ with no gcell edge short of tracks, and detailed routing with no violation.
 Partition area
 --------------
 
-The four macros take 4 * 685.49 * 219.77 = 602,600 um2. The synthesized cells, with each
-flop counted as its scan twin, take 440,364 um2, and 475,593 um2 with the 8% that placement
-adds. At 52% over the core less the macros this asks for a core of 1,517,203 um2, which
-the outline gives as 1,669.92 by 910.98 um (1,521,264 um2). The placed partition of commit
-98d76a7 is at 51.5%.
+The four macros take 4 * 685.49 * 219.77 = 602,600 um2. The synthesized cells of release
+1.6, with each flop counted as its scan twin, take 452,736 um2, and 484,428 um2 with the
+7% allowance for the buffers that placement adds. At 52% over the core less the macros
+this asks for a core of 1,534,193 um2, which the outline gives as 1,678.56 by 914.76 um
+(1,535,480 um2). The placed partition of release 1.6 is at 52.5%.
