@@ -18,7 +18,10 @@ release_1_4.rst records the stuck-at test of release 1.3's netlists (release 1.4
 the pattern generation at both levels, the shortfall against the aim and the checks of
 the figures. test_tcf_part.rst and test_tcf_top.rst are the test reports of that run,
 written by scripts/test_report.py, and test_program.rst records the STIL programs'
-read-back, second reading and netlist runs.
+read-back, second reading and netlist runs. release_1_5.rst records the fill of release
+1.3's layouts, and release_1_6.rst the mends of four port defects and both levels laid
+out again, whose whole runs now hold the rows of tcf_part, tcf_top, tcf_part_filled and
+tcf_top_filled in signoff.csv; the rows of tcf_top_eco are release 1.3's.
 
 .. list-table::
    :header-rows: 1

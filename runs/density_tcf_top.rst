@@ -1,11 +1,11 @@
 Density of tcf_top
 ==================
 
-Layout ``build/tcf_top_eco/filled/tcf_top.gds``, top cell tcf_top.
+Layout ``build/tcf_top/filled/tcf_top.gds``, top cell tcf_top.
 Deck is the kit's KLayout density deck, run as installed, whose rules are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
-Run is make signoff, the kit's density deck on build/tcf_top_eco/filled/tcf_top.gds, in which the deck took 3166.1 s.
+Run is the kit's density deck on release 1.6's filled GDS, build/tcf_top/filled/tcf_top.gds, in which the deck took 2536.41 s.
 
-The measured area is 7804167.78 um², the layout's extent since the layout has no prBoundary or EdgeSeal boundary. Its windows are 800 um squares stepped by half their size, with extra windows along the top and right edges, each ratio taken over the window's part inside that area. The run lowered the minimum-window limits to 100% so that every window is reported with its ratio. Global limits are as printed in the deck's Density Report, window limits are the kit's rule values, and a window maximum counts as met only when the deck left no marker at the kit's limit.
+The measured area is 7856809.57 um², the layout's extent since the layout has no prBoundary or EdgeSeal boundary. Its windows are 800 um squares stepped by half their size, with extra windows along the top and right edges, each ratio taken over the window's part inside that area. The run lowered the minimum-window limits to 100% so that every window is reported with its ratio. Global limits are as printed in the deck's Density Report, window limits are the kit's rule values, and a window maximum counts as met only when the deck left no marker at the kit's limit.
 
 .. list-table::
    :header-rows: 1
@@ -19,15 +19,15 @@ The measured area is 7804167.78 um², the layout's extent since the layout has n
      - windows
      - verdict
    * - Activ
-     - 34.37
+     - 34.38
      - AFil.g min 35.00, AFil.g1 max 55.00
      - AFil.g2 min 25.00, AFil.g3 max 65.00
-     - 32.59 at (4400, 340.48) to (5200, 1140.48)
-     - 36.13 at (5200, 0) to (6000, 800)
+     - 32.49 at (4400, 344.32) to (5200, 1144.32)
+     - 36.20 at (5200, 0) to (6000, 800)
      - 34
      - AFil.g not met, AFil.g1 met, AFil.g2 met, AFil.g3 met
    * - GatPoly
-     - 19.06
+     - 18.95
      - GFil.g min 15.00
      - no window rule
      - no window rule
@@ -35,47 +35,47 @@ The measured area is 7804167.78 um², the layout's extent since the layout has n
      - none
      - GFil.g met
    * - Metal1
-     - 39.87
+     - 39.97
      - M1.j min 35.00, M1.k max 60.00
      - M1Fil.h min 25.00, M1Fil.k max 75.00
-     - 39.84 at (0, 340.48) to (800, 1140.48)
-     - 42.58 at (4000, 0) to (4800, 800)
+     - 40.13 at (4400, 344.32) to (5200, 1144.32)
+     - 42.61 at (2400, 0) to (3200, 800)
      - 34
      - M1.j met, M1.k met, M1Fil.h met, M1Fil.k met
    * - Metal2
-     - 36.20
+     - 35.88
      - M2.j min 35.00, M2.k max 60.00
      - M2Fil.h min 25.00, M2Fil.k max 75.00
-     - 30.15 at (3200, 340.48) to (4000, 1140.48)
-     - 41.10 at (6000, 340.48) to (6800, 1140.48)
+     - 29.20 at (3200, 344.32) to (4000, 1144.32)
+     - 40.34 at (6000, 344.32) to (6800, 1144.32)
      - 34
      - M2.j met, M2.k met, M2Fil.h met, M2Fil.k met
    * - Metal3
-     - 36.18
+     - 35.96
      - M3.j min 35.00, M3.k max 60.00
      - M3Fil.h min 25.00, M3Fil.k max 75.00
-     - 31.13 at (800, 340.48) to (1600, 1140.48)
-     - 40.40 at (6000, 340.48) to (6800, 1140.48)
+     - 30.88 at (2400, 344.32) to (3200, 1144.32)
+     - 39.03 at (6065.92, 344.32) to (6865.92, 1144.32)
      - 34
      - M3.j met, M3.k met, M3Fil.h met, M3Fil.k met
    * - Metal4
-     - 42.00
+     - 41.82
      - M4.j min 35.00, M4.k max 60.00
      - M4Fil.h min 25.00, M4Fil.k max 75.00
-     - 32.82 at (2800, 340.48) to (3600, 1140.48)
-     - 48.88 at (6000, 340.48) to (6800, 1140.48)
+     - 31.55 at (3200, 344.32) to (4000, 1144.32)
+     - 49.06 at (6000, 344.32) to (6800, 1144.32)
      - 34
      - M4.j met, M4.k met, M4Fil.h met, M4Fil.k met
    * - Metal5
-     - 36.72
+     - 36.90
      - M5.j min 35.00, M5.k max 60.00
      - M5Fil.h min 25.00, M5Fil.k max 75.00
-     - 33.09 at (1200, 340.48) to (2000, 1140.48)
-     - 38.12 at (1600, 0) to (2400, 800)
+     - 32.84 at (4800, 344.32) to (5600, 1144.32)
+     - 37.76 at (1600, 0) to (2400, 800)
      - 34
      - M5.j met, M5.k met, M5Fil.h met, M5Fil.k met
    * - TopMetal1
-     - 33.24
+     - 33.35
      - TM1.c min 25.00, TM1.d max 70.00
      - no window rule
      - no window rule
@@ -83,7 +83,7 @@ The measured area is 7804167.78 um², the layout's extent since the layout has n
      - none
      - TM1.c met, TM1.d met
    * - TopMetal2
-     - 44.81
+     - 44.94
      - TM2.c min 25.00, TM2.d max 70.00
      - no window rule
      - no window rule
@@ -102,32 +102,32 @@ Windows along each edge of the measured area, least and greatest %:
      - south
      - north
    * - Activ
-     - 33.35 to 35.60
-     - 32.73 to 35.65
-     - 35.50 to 36.13
-     - 32.59 to 34.33
+     - 33.47 to 35.92
+     - 32.85 to 35.91
+     - 35.36 to 36.20
+     - 32.49 to 34.23
    * - Metal1
-     - 39.84 to 41.09
-     - 39.90 to 41.06
-     - 40.85 to 42.58
-     - 39.84 to 41.26
+     - 40.16 to 41.30
+     - 40.14 to 41.27
+     - 40.79 to 42.61
+     - 40.13 to 41.64
    * - Metal2
-     - 34.35 to 37.05
-     - 34.20 to 40.37
-     - 31.54 to 35.82
-     - 30.15 to 41.10
+     - 33.83 to 37.08
+     - 33.71 to 40.29
+     - 31.30 to 34.95
+     - 29.20 to 40.34
    * - Metal3
-     - 34.24 to 35.78
-     - 35.85 to 39.66
-     - 33.79 to 38.48
-     - 31.13 to 40.40
+     - 35.29 to 35.90
+     - 36.47 to 39.03
+     - 33.03 to 37.81
+     - 30.88 to 39.03
    * - Metal4
-     - 44.17 to 44.70
-     - 44.66 to 48.27
-     - 39.49 to 45.15
-     - 32.82 to 48.88
+     - 44.56 to 45.31
+     - 45.31 to 48.91
+     - 38.99 to 45.33
+     - 31.55 to 49.06
    * - Metal5
-     - 35.34 to 37.09
-     - 36.90 to 37.41
-     - 35.45 to 38.12
-     - 33.09 to 37.70
+     - 34.98 to 37.27
+     - 36.75 to 37.22
+     - 35.92 to 37.76
+     - 32.84 to 37.23
