@@ -222,10 +222,9 @@ during shift, releases the isolation and runs the bank clock.
      - south, east end
 
 scan_en and test_mode are placed at the west end. In functional use both are tied low.
-From release 1.2 the chains hold the spare flops too: the partition's chains hold 1,214,
-1,213, 1,213 and 1,213 flops and the top's own chains 295 each (final netlists of
-release 1.2, shifted through by make signoff; release 1.1 had 1,205, 1,204, 1,204 and
-1,204, and 284, 283, 283 and 284). Release 1.3 keeps the chains of release 1.2.
+The chains hold the spare flops too: in release 1.6 the partition's chains hold 1,227,
+1,226, 1,226 and 1,226 flops and the top's own chains 297, 297, 296 and 297 (final
+netlists, shifted through by make -f tests/tests.mk scan-flush).
 
 Stuck-at test program
 ---------------------

@@ -729,10 +729,9 @@ from u_partP, through the isolation of the upper bank, and bits 19 to 16 are the
 chains, also tied low in RTL and stitched in layout. Each chain must end at a flop whose
 reset value is 0, because the clamp of scan_out must equal its reset value. The stitching
 balances the chains of a level to within one flop. Chain lengths follow from the flop
-counts, spare flops included from release 1.2: 1,214, 1,213, 1,213 and 1,213 flops in
-the partition and 295 in each of the top's own chains (final netlists of release 1.2,
-as make signoff shifts them; 1,205, 1,204, 1,204 and 1,204, and 284, 283, 283 and 284
-before the spares).
+counts, spare flops included: 1,227, 1,226, 1,226 and 1,226 flops in the partition and
+297, 297, 296 and 297 in the top's own chains (release 1.6's final netlists, as the scan
+shift check shifts them).
 
 Shift runs at 25 MHz with all rails on, scan_en and test_mode high and both resets held
 high.
@@ -1301,6 +1300,11 @@ partition's sign-off leaves its head outputs 0.37 ns and hd_pop 0.15 ns inside t
 budgets, and flat timing credits the partition's clock tree that launch and capture
 share, so the loop still closes. By the partition's views, which carry no such credit,
 the top's sign-off reads it at +0.149 ns.
+
+In release 1.6 the loop keeps 0.871 ns flat at the slow corner, worst from u_part1's head
+into u_part3 (make loop on release 1.6's layouts). On that path the top's share from pin
+to pin is 4.57 ns (0.57 ns of wire out, 1.68 ns of compare, 1.46 ns of pick and 0.86 ns
+back), within its 5.65 ns.
 
 Port budgets
 ------------
