@@ -1091,10 +1091,10 @@ standard cell is more than about 200 um from one (measured from a cluster's cent
   higher than at the partition because the top's cells lie along a 6.8 mm strip and in
   eight windows far apart, and 1% would leave clusters about 850 um apart.
 
-In release 1.2 the farthest standard cell from a cluster's centre is 176 um away at the
-partition and 230 um at the top, a repair buffer at the east end of the pin band below
-the north strip (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst, generated from
-the routed DEF files by scripts/spare_table.py).
+In release 1.6 the farthest standard cell from a cluster's centre is 193 um away at the
+partition and 242 um at the top (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst,
+generated from the routed DEF files by scripts/spare_table.py); in release 1.2 they were
+176 um and 230 um.
 
 The flow inserts the spares at the end of global placement (flow/scripts/spares.tcl,
 with the sites of each level in flow/LEVEL/spare_sites.tcl), before the scan chains are
