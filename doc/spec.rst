@@ -1211,19 +1211,22 @@ Fill keeps out of the places below.
      - the long nets cross the strips between the partitions, several with weak
        drivers. With the fill 0.6 um beside them, the timebase's broadcast to the
        partitions took 131 ps of setup in bank_off at the slow corner, over the
-       budget; kept 1 um off (the platform's spacing), it takes 85 ps. Fill on the
+       budget; kept 1 um off (the platform's spacing), it took 85 ps (release 1.5's
+       layout). Fill on the
        layers above and below such nets stays: keeping it off as well took the
        top's Metal2 and Metal4 far under their minimums
    * - TopMetal2 in the partition
      - the top's layer
 
-The fill may take at most 50 ps of setup slack at the partition (which closed with
-+0.156 ns) and 100 ps at the top, and 10 ps of hold slack at either level, in every
+The fill may take at most 50 ps of setup slack at the partition (which closes with
++0.260 ns in release 1.6) and 100 ps at the top, and 10 ps of hold slack at either level, in every
 mode and at every corner, with no slack below zero. The sign-off's extractor leaves fill
 out. The fill's cost is therefore measured with the level extracted as sign-off extracts
 it, once without fill and once with each fill shape taken as a wire of the ground net,
 which bounds the capacitance of floating fill from above. A net whose timing cannot take
-its share gets a keep-out of its own.
+its share gets a keep-out of its own. On release 1.6's layout the top misses this budget:
+the fill takes 134 ps in bank_off at the slow corner from the read data path between the
+east register slice and the AXI slave, which keeps 1.03 ns of slack (runs/release_1_6.rst).
 
 The kit's and the platform's fill alone left the top under the global minimums of Activ
 (by half a point) and of Metal1 to Metal4 (by up to 11 points), and under the Metal2 to
@@ -1232,7 +1235,7 @@ kit's 3.4 um Activ squares found few gaps in the routed logic and the rows, and 
 38% of each partition, keep their own Metal1 to Metal4. The project's metal rules and
 added Activ fill above were drawn for that. With them the filled top meets every density
 rule of the kit over its die but the global Activ minimum, which it misses by about two
-thirds of a point: each partition brings 36%, but the top's own area, rows of standard
+thirds of a point (34.38% in release 1.6): each partition brings 36%, but the top's own area, rows of standard
 cells and the channels between the partitions, leaves Activ fill little room between the
 wells' edges, contacts and poly. Each level's figures are in its density table
 (runs/density_tcf_part.rst, runs/density_tcf_top.rst). The partition alone falls under
