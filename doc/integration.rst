@@ -183,10 +183,10 @@ on the final netlists), and a four-state run of the final netlists with the bank
 unknown from the isolation edge keeps the 32-channel stream matching the reference model
 through both kinds of power-down, then restores 64-channel capture (iso-netlist-top).
 
-The static drop at the peak workload is 0.73% on VDD, 0.61% on VSS and 0.41% on VDD_UP at
-the top, with 0.02% inside each partition, fed at the five taps of each rail (0.91%,
-0.76% and 0.51% at 1.25 times the peak; runs/tcf_top_outline.rst). The chip's grid adds
-its own drop up to the taps, within the 2% less these.
+The static drop at the peak workload is 0.62% on VDD, 0.83% on VSS and 0.47% on VDD_UP at
+the top, with 0.02% inside each partition, fed at the five taps of each rail (release
+1.6's sign-off runs; about 0.78%, 1.04% and 0.59% at 1.25 times the peak, scaled
+linearly). The chip's grid adds its own drop up to the taps, within the 2% less these.
 
 Scan
 ====
