@@ -370,8 +370,8 @@ and the kit's Activ squares are joined by smaller Activ rectangles where they do
 * At the top, clock wires keep the fill 2 um off on their own layer, and signal nets
   routed longer than 500 um keep it 1 um off. Fill above and below them stays.
 * The fill was timed as ground, a bound from above on floating fill; its cost at each
-  level, by the views and flat, is in runs/release_1_5.rst and in the fill timing tables
-  (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top_eco.txt). The timing views
+  level, by the views and flat, is in runs/release_1_6.rst and in the fill timing tables
+  (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top.txt). The timing views
   and the SPEF files of the hand-off are sign-off's, whose extractor leaves fill out. A
   chip team that extracts with fill will see the top's setup slack fall by up to that
   amount.
