@@ -35,9 +35,10 @@ cells into both levels and added rail_lost to release 1.2's top as a metal-only 
 them (runs/release_1_2.rst, runs/release_1_3.rst). Release 1.1 (commit 84b63aa) and
 release 1.0 (commit 066271e) are recorded in runs/release_1_1.rst and runs/release.rst.
 Each builds at its own commit: release 1.3's ECO (eco/status_rail_lost.patch,
-flow/tcf_top/eco_rail_lost.tcl, signoff/tcf_top_eco.toml, `make eco-src`) and the
-partition's route patch of releases 1.2 to 1.5 stay in the tree, outside the build and
-CI, and run at commit 1359db5, whose `make handoff HANDOFF_RELEASE=...` also writes the
+flow/tcf_top/eco_rail_lost.tcl, signoff/tcf_top_eco.toml, `make eco-src`) stays in the
+tree, outside the build and CI, and runs at commit 1359db5, as does the partition's route
+patch of releases 1.2 to 1.5 (flow/tcf_part/route_patch.tcl lists no patch on release
+1.6's layout), whose `make handoff HANDOFF_RELEASE=...` also writes the
 hand-offs of releases 1.2 to 1.5.
 
 `signoff/pending` holds one row, the filled top's global Activ minimum; nothing else of
