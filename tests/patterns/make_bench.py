@@ -542,7 +542,9 @@ def instrument(design, faults, folder, functions):
         edits = sorted(((instance, pin, wire) for (owner, instance, pin), wire in wires.items() if owner == module))
         declarations = []
         for instance, pin, wire in edits:
-            pattern = re.compile(r"(?m)^ *\w+ +" + re.escape(escape(instance).rstrip()) + r"\s+\((.*?)\);", re.S)
+            # A netlist may write a simple name escaped (\name), which is the same name
+            pattern = re.compile(r"(?m)^ *\w+ +\\?" + re.escape(escape(instance).strip().lstrip("\\")) + r"\s+\((.*?)\);",
+                                 re.S)
             matches = list(pattern.finditer(text))
             if len(matches) != 1:
                 raise Failure(f"{len(matches)} instances {instance} in {source}")
