@@ -185,7 +185,17 @@ within the release aim of 90%.
 Not run or not ended
 --------------------
 
-* make signoff on a clean checkout of this release: started after the runs above, and not ended when this record was written.
+* make signoff on a clean checkout of commit 9900910 with an empty build folder rebuilt
+  both levels to the same DEF files as the runs above and ended after 123 minutes with 50
+  steps passed and 2 failed: the top's fill timing (the 134 ps miss above) and the
+  partition's fault sample, whose bench builder did not find a flop whose simple name the
+  netlist writes escaped (sample_valid$_DFF_PN0_, new at the partition's top in this
+  layout). The builder is mended in the following commit, and the same fault sample then
+  passed on these netlists (1,000 faults, 1,000 agree, 229 s); make signoff was not run
+  again. Its sign-off runs ended as above: tcf_part and tcf_part_filled SIGNOFF PASS,
+  tcf_top SIGNOFF PASS, tcf_top_filled SIGNOFF OPEN on the pending row alone; the strict
+  antenna deck passed on every GDS (79.86%), both density tables and the 13 other steps
+  of the pattern lane passed.
 * make handoff on release 1.6, make signoff-top-extra (the filled top with the kit's extra
   rules) and the top's whole STIL program on the new netlist were not run.
 * Surviving mutants new in this release: in the partition, an inverted equal term of the

@@ -203,7 +203,12 @@ sign-off holds to the ones just built.
 - The top's DRC with the kit's extra rules runs outside make signoff (`make
   signoff-top-extra`), and has not been run on release 1.6; on release 1.5's fill its
   decks extra0 and extra4 had not ended after 100 minutes on one thread each.
-- make signoff on a clean checkout of release 1.6 was started after these runs and had not ended when this was written; the figures above are those of the runs in the working tree at commit dbf0699, on the same layouts (runs/release_1_6.rst). make handoff on release 1.6 was not run.
+- make signoff on a clean checkout of commit 9900910 ended with 50 steps passed and 2
+  failed: the top's fill timing (the miss above) and the partition's fault sample, whose
+  bench builder missed a flop name that the netlist writes escaped; the builder is mended
+  since and that fault sample passed on the same netlists, but make signoff was not run
+  again (runs/release_1_6.rst). make handoff on release 1.6 and `signoff run --release`
+  were not run.
 - Surviving mutants, which the bench does not catch: at the top, an input clamp's enable
   stuck open (twice), which no port can show while the bank is off because its clock is
   stopped and its reset held; a term of the head stage's fallback pick among due heads,
