@@ -67,9 +67,11 @@ start=$SECONDS
 function_run tcf_part 6 &
 part_job=$!
 
-# The long evt_ready stall runs over 2^20 cycles in the simulator, beside the rest
+# The long evt_ready stalls run over 2^20 cycles in the simulator, beside the rest
 make --no-print-directory -f tests/tests.mk long-stall > build/ci/long_stall.log 2>&1 &
 long_job=$!
+make --no-print-directory -f tests/tests.mk band-stall > build/ci/band_stall.log 2>&1 &
+band_job=$!
 
 step "partition flow through global placement, checks and equivalence" make --no-print-directory ci-flow
 step "floorplan and scan rules of the placed partition" make --no-print-directory ci-floorplan
@@ -105,6 +107,12 @@ long_status=$?
 echo "=== bench run past a long evt_ready stall"
 cat build/ci/long_stall.log
 record "bench run past a long evt_ready stall (+test=long_stall)" $long_status $((SECONDS - start))
+
+wait $band_job
+band_status=$?
+echo "=== bench run past an evt_ready stall of 1,600,000 cycles"
+cat build/ci/band_stall.log
+record "bench run past an evt_ready stall of 1,600,000 cycles (+test=band_stall)" $band_status $((SECONDS - start))
 
 wait $part_job $top_job
 for level in tcf_part tcf_top; do

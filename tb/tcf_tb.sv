@@ -3114,20 +3114,23 @@ module tcf_tb;
     finish_run();
   endtask
 
-  // Beyond the signoff runs: an evt_ready stall of 2^20 + 64 cycles, the
-  // first 300 of them with traffic and the rest with invalid words. When
-  // evt_ready rises, the events queued early in the stall lie 2^23 samples or
-  // more behind the watermark, and the later ones just less. They must leave
-  // at once, in any order, while new events are captured and delivered. The
-  // upper bank is on with its channels disabled, so that the merge also
-  // compares the old events with the watermarks of idle partitions.
-  task automatic run_long_stall();
+  // Beyond the signoff runs: a long evt_ready stall, the first 300 cycles of
+  // it with traffic and the rest with invalid words. When evt_ready rises, the
+  // queued events must leave at once, in any order, while new events are
+  // captured and delivered. The upper bank is on with its channels disabled,
+  // so that the merge also compares the old events with the watermarks of
+  // idle partitions. long_stall stalls for 2^20 + 64 cycles, which puts the
+  // early events 2^23 samples or more behind the watermark and the later ones
+  // just less. band_stall stalls for 1,600,000 cycles, so the early events lie
+  // more than 3 * 2^22 samples behind, in the last quarter of the 2^24-sample
+  // range of a timestamp.
+  task automatic run_long_stall(int stall_cycles, longint watchdog);
     int skews[64];
     int queued;
     int idle;
     int new_events;
     longint rise_cycle;
-    watchdog_cycles = 1070000;
+    watchdog_cycles = watchdog;
     for (int c = 0; c < 64; c++)
       skews[c] = random_below(192) - 64;
     start_up(1, 64'h0000_0000_FFFF_FFFF, 64, skews);
@@ -3144,7 +3147,7 @@ module tcf_tb;
     hold_all();
     valid_density[0] = 0;
     valid_density[1] = 0;
-    wait_cycles((1 << 20) + 64 - 300);
+    wait_cycles(stall_cycles - 300);
     valid_density[0] = 256;
     valid_density[1] = 256;
     model.long_stall_end();
@@ -3329,7 +3332,8 @@ module tcf_tb;
       "idle_high": run_idle_high();
       "random": run_random();
       "long_idle": run_long_idle();
-      "long_stall": run_long_stall();
+      "long_stall": run_long_stall((1 << 20) + 64, 1070000);
+      "band_stall": run_long_stall(1600000, 1625000);
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();

@@ -326,6 +326,24 @@ long-stall:
 	    echo "FAIL long-stall (exit $$status, log $(LONG_BUILD)/long_stall/sim.log)"; exit 1; \
 	  fi
 
+# The same bench run with a stall of 1,600,000 cycles, after which the queued
+# timestamps read 1 to 2^22 - 1 samples ahead of the watermark (modulo 2^24)
+BAND_LIMIT := 2300
+
+.PHONY: band-stall
+band-stall:
+	@rm -rf $(LONG_BUILD)/band_stall && mkdir -p $(LONG_BUILD)/band_stall
+	@start=$$(date +%s); \
+	  ( $(call bench_sim,$(CHECKS_ROOT),tb/tcf_tb.f,+test=band_stall,$(LONG_BUILD)/band_stall/sim.log,$(BAND_LIMIT)) ); \
+	  status=$$?; \
+	  grep -E "^(long stall|summary|ERROR)" $(LONG_BUILD)/band_stall/sim.log | head -20; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LONG_BUILD)/band_stall/sim.log)" = "BENCH PASS" ]; then \
+	    echo "PASS band-stall ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    grep "^BENCH FAIL" $(LONG_BUILD)/band_stall/sim.log; \
+	    echo "FAIL band-stall (exit $$status, log $(LONG_BUILD)/band_stall/sim.log)"; exit 1; \
+	  fi
+
 # Supply drop along the partitions' TopMetal1 pins (partition-ir, partition-ir-planted)
 include $(CHECKS_ROOT)/tests/ir.mk
 
