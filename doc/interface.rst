@@ -8,7 +8,9 @@ themselves are stated once in "Timing capture front-end: specification", section
 Capture, Head stage and watermark, and Merge and ordering.
 
 Edges are named as in the specification. E0 is the first rising clk edge at which rst_n is
-sampled high after a core reset, and the word captured at edge E(2+k) has capture time k.
+sampled high after a core reset, and the word captured at edge E(2+k) has capture time k
+(k at E(3+k) after the short pulses that the specification's section Core reset alone
+names, which release the core domain one cycle later).
 A cfg_clk edge is a core edge that follows a core cycle with cfg_phase high. In a core
 reset alone, G0 is the first edge at which rst_n is sampled low, G1 = G0 + 1, and G2 is
 the first cfg_clk edge after G1, right after which the core domain is cleared.
@@ -459,8 +461,8 @@ Ordering holds for an enabled channel only while its skew is not below -WINDOW. 
 therefore raises WINDOW before it enables a channel with a more negative skew, and lowers
 WINDOW only after such channels are disabled.
 
-TIME returns k when its read data are taken at edge E(2+k) (the edge A2 below), that is,
-the capture time of a word captured at the same edge.
+TIME returns the capture time of a word captured at the edge at which its read data are
+taken (the edge A2 below).
 
 STATUS
 ------
