@@ -64,8 +64,8 @@ set_input_delay {*}$outside -min 0.1 [get_ports {smp_data[*] smp_valid}]
 # Each of the two checks here applies the uncertainty, so the head outputs are
 # due 8.333 - 1.05 - 0.25 = 7.033 ns before the next edge, and hd_pop arrives at
 # 1.05 + 5.65 = 6.7 ns.
-set_output_delay {*}$outside -max 7.033 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
-set_output_delay {*}$outside -min 0.0 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_active}]
+set_output_delay {*}$outside -max 7.033 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_old hd_active}]
+set_output_delay {*}$outside -min 0.0 [get_ports {hd_valid hd_data[*] hd_wm[*] hd_old hd_active}]
 set_input_delay {*}$outside -max 6.7 [get_ports hd_pop]
 set_input_delay {*}$outside -min 0.1 [get_ports hd_pop]
 

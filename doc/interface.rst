@@ -314,6 +314,12 @@ constraints apply (core period 8.333 ns less 0.25 ns uncertainty, scan period 40
      - core_clk
      - 1.05 ns (output 7.033 ns)
      - 0
+   * - hd_old
+     - 1
+     - out
+     - core_clk
+     - 1.05 ns (output 7.033 ns)
+     - 0
    * - hd_active
      - 1
      - out
@@ -350,7 +356,8 @@ merge loop between the partition's pins. The sample budget leaves the top 4.0 - 
 0.7 ns from its sample pin to the partition's pin, for the sample buffer, the upper bank's
 clamp and the wire across the south strip.
 
-hd_wm is meaningful while hd_active is high. hd_pop is raised by the top only in a cycle
+hd_wm is meaningful while hd_active is high. hd_old is high while the head at hd_data is
+an old event (specification, section Long evt_ready stall). hd_pop is raised by the top only in a cycle
 in which hd_valid is high, and a pop in a cycle with hd_valid low has no effect.
 ovf_pulse[c] is high in each cycle in which at least one event of local channel c is
 dropped.

@@ -36,7 +36,7 @@ The RTL was frozen at commit 0c4cb52 for releases 1.0 to 1.5. The last change be
 freeze releases the upper bank's isolation one cycle after WAKE is entered (see Power and
 isolation). Since the freeze an RTL change needs a reason from a report, a review, a
 failing test or a change request, and its commit message names that reason. There are
-two such changes:
+three such changes:
 
 * Release 1.3 adds the sticky flag rail_lost in STATUS (see Register file and Power and
   isolation), at a change request. The board's load switch can drop VDD_UP on its own,
@@ -47,6 +47,10 @@ two such changes:
   WINDOW (Head stage and watermark), the drain after a long evt_ready stall (Long
   evt_ready stall), the skew of the enabling write (Effective enable and skew) and AXI
   handshakes during a core reset (Core reset alone).
+* Release 1.7 mends the drain after an evt_ready stall whose length modulo 2^21 cycles
+  lies between 1,572,864 and 2,097,152 cycles, which could hold the queued events for up
+  to 2^19 cycles. The head stage marks the events of a stalled partition as old, and
+  tcf_part gains the output hd_old (Long evt_ready stall).
 
 rtl/ holds both changes and is the RTL of release 1.6, from which both levels are laid out
 again. Release 1.3's patch (eco/status_rail_lost.patch), its ECO script
@@ -475,6 +479,10 @@ raised window needs.
 Because the hold register follows wm_live whenever the partition is idle, hd_wm never
 falls 2^23 samples behind the live time during a long quiet period.
 
+Old events (section Long evt_ready stall) are eligible at a front and due in a group queue
+whatever their timestamps read. A released old event leaves the hold register unchanged,
+and a mark loads it with wm_live. hd_old is high while the event at hd_data is old.
+
 hd_valid and hd_data show the earliest released event. hd_pop, which the top raises in the
 same cycle as its pick, loads the next one at the next edge. One event per cycle can thus
 leave a partition. The head stage keeps the successor ready in the cycle it is needed, for
@@ -492,9 +500,9 @@ watermark, and below).
 
 Among the active partitions (hd_active high) with a valid head, the merge takes the
 earliest, ties going to the lower partition. It emits that event when every other active
-partition either offers a head or shows an hd_wm that the head is not later than. By the
-pick, a head offered elsewhere is never earlier, and an equal one comes from a higher
-partition. The pick and hd_pop close in one cycle, from the partitions' head port
+partition either offers a head or shows an hd_wm that the head is not later than. A head
+with hd_old high counts as not later than any hd_wm. By the pick, a head offered elsewhere
+is never earlier, and an equal one comes from a higher partition. The pick and hd_pop close in one cycle, from the partitions' head port
 registers to their head registers. The output stage is a two-entry skid register.
 evt_ready drives its load and skid select directly, and only its registered has-room flag
 enters the pick. The block delivers one event per cycle while evt_ready stays high.
@@ -552,17 +560,28 @@ Long evt_ready stall
 
 While evt_ready is low, capture goes on. The queues fill, then drop events, which sets the
 overflow flags and marks the next accepted event of each channel as lost. Events queued
-during a stall of up to 2^20 core cycles (8.7 ms) leave in time order. After a longer
-stall the order of the events queued during it is not defined until the queues have
-drained once. They can lose the pairwise compares to fresh events and then leave in the
-output cycles that fresh events leave free. Each event is still delivered at most once and
-with correct fields.
+during a stall of up to 2^20 core cycles (8.7 ms) leave in time order.
 
-The queued events leave as soon as evt_ready is high again, unless the stall's length
-modulo 2^21 cycles lies between 1,572,864 and 2,097,152 cycles (13.1 to 17.5 ms). Their
-timestamps then lie 1 to 2^22 - 1 samples ahead of the live watermark, modulo 2^24, and
-they can wait up to 2^19 cycles (4.4 ms) before the stream resumes. With 24-bit timestamps
-an event 2^24 samples old cannot be told from a fresh one.
+A 24-bit timestamp cannot tell an event that has waited 2^21 cycles from a fresh one, so a
+partition marks the events that wait too long. When no event has left it (no hd_pop) for
+1,114,112 cycles (2^20 + 2^16, 9.3 ms) while hd_valid is high, the head stage marks every
+event that the partition then holds as old, and the mark repeats after each further
+1,114,112 such cycles. An event that reaches a channel's queue after a mark is old too
+while that channel's queue and head buffer have not been empty since the mark, since it
+joins old events in the same queue. Old events are eligible and due in the head stage, and
+the merge takes an old head as not later than any watermark, so the queued events leave
+at one per cycle as soon as evt_ready is high, whatever the stall's length. An event that
+was queued after the last mark is less than 2^20 + 2^16 cycles old when the stall ends,
+and the watermark compares (section Merge and ordering) place it correctly.
+
+After a stall longer than 2^20 cycles the order of the events queued during it is not
+defined until the queues have drained once, that is until every channel that held events
+at the last mark has been empty once and its old events have left. Until then old events
+and the pairwise compares between them and fresh events settle their order, and a fresh
+event of a channel that is still old can leave ahead of an earlier fresh event of another
+channel. Each event is still delivered at most once and with correct fields. A stall of
+between 2^20 and 1,114,112 cycles marks nothing, and its events leave as the watermark
+compares order them.
 
 Overflow and lost events
 ========================
@@ -961,7 +980,7 @@ banks' spacing). Each channel is placed near its bank's pins and the head stage 
 pin cluster.
 
 The 129 sample pins stand 0.96 um apart (124 um) at the middle of the gap, and the
-cluster's 265 pins (head 65, configuration 173, status 16, clock, reset and test 11)
+cluster's 266 pins (head 66, configuration 173, status 16, clock, reset and test 11)
 0.96 um apart (254 um), ending 10 um from the east edge and 38 um east of the north
 banks' halo. Both rows alternate Metal2 and Metal4, so each layer has a pin on every fourth
 track. The wider outline is used to spread the wires that leave the pins. Inside the
@@ -1396,8 +1415,8 @@ u_part2's cluster carries about the same.
      - count
      - note
    * - head bus of u_part0
-     - 65
-     - hd_valid, hd_data 38, hd_wm 24, hd_active, hd_pop
+     - 66
+     - hd_valid, hd_data 38, hd_wm 24, hd_old, hd_active, hd_pop
    * - register bus
      - 79
      - word address 10, write data 32, byte strobes 4, write pulse 1, read data 32

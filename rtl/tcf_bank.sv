@@ -2,7 +2,8 @@
 // Port A writes one event per cycle, taken round-robin from the staging FIFOs; an event whose queue is full is
 // dropped there. Port B reads one event per cycle into a head buffer, channels with an empty buffer first, and
 // the read data is registered at the macro pins before the buffer rebuilds the low timestamp bits.
-// Per channel we also keep the backlog flag that makes the channel pending when its buffer runs dry.
+// Per channel we also keep the backlog flag that makes the channel pending when its buffer runs dry, and the flag
+// that makes its front old after a mark of the head stage.
 
 module tcf_bank #(
   parameter int HEAD_DEPTH = 4,
@@ -17,8 +18,10 @@ module tcf_bank #(
   output logic [3:0]       queue_drop,
   input  logic [3:0][2:0]  skew_low,
   input  logic [3:0]       pop,
+  input  logic             mark_old,
   output logic [3:0]       front_valid,
   output logic [3:0][33:0] front_event,
+  output logic [3:0]       front_old,
   output logic [3:0]       pending,
   output logic [3:0]       bank_holds
 );
@@ -278,6 +281,20 @@ module tcf_bank #(
       end
     end
   end
+
+  // Old events. After a mark every event of a channel that then holds any is old, until its queue and buffer have
+  // been empty once. The group stages move nothing in the mark's cycle.
+  logic [3:0] old_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_left <= '0;
+    end else begin
+      old_left <= (mark_old ? 4'hf : old_left) & bank_holds;
+    end
+  end
+
+  assign front_old = old_left;
 
   // Checks
   // The reset is only a disable condition here

@@ -3,12 +3,15 @@
 // pending, so each group queue holds events in time order and anything that reaches a front later is no earlier
 // than them. We mark the queue head as due when it was not later than the watermark of the cycle before, since
 // every earlier front has then had its cycle to move. take, from the cross-group pick, only selects the inputs.
+// An old event (held through a mark of the head stage) is eligible and due whatever its timestamp reads.
 
 module tcf_group (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       front_valid,
   input  logic [3:0][33:0] front_event,
+  input  logic [3:0]       front_old,
+  input  logic             mark_old,
   input  logic [23:0]      wm_live,
   input  logic             pending_any,
   output logic [3:0]       pop,
@@ -16,6 +19,7 @@ module tcf_group (
   input  logic             take,
   output logic             head_valid,
   output logic [35:0]      head_event,
+  output logic             head_old,
   output logic             head_due,
   output logic             head_eligible,
   output logic [3:0]       queue_holds
@@ -44,7 +48,8 @@ module tcf_group (
 
   // A timestamp a is ahead of the watermark w when (a - w) mod 2^24 lies in 1 .. 2^22 - 1. No live event gets
   // more than about a thousand samples ahead of wm_live, so one that reads further ahead has waited through a
-  // long evt_ready stall and is taken as old. Bits 23:22 of the difference are zero when a[23:22] equals
+  // long evt_ready stall and is taken as old. Such a stall can also bring an event round to 1 .. 2^22 - 1 ahead,
+  // which front_old and the queue's old flags cover. Bits 23:22 of the difference are zero when a[23:22] equals
   // w[23:22] without a borrow out of bits 21:0, or w[23:22] + 1 with one, and the borrow is a tree as above.
   function automatic logic ahead(input logic [23:0] a, input logic [23:0] w);
     logic [31:0] below;
@@ -82,7 +87,7 @@ module tcf_group (
       end
     end
     for (int i = 0; i < 4; i++) begin
-      eligible[i] = front_valid[i] && !ahead(front_event[i][23:0], wm_live);
+      eligible[i] = front_valid[i] && (front_old[i] || !ahead(front_event[i][23:0], wm_live));
     end
     for (int i = 0; i < 4; i++) begin
       winner[i] = eligible[i];
@@ -105,9 +110,11 @@ module tcf_group (
   logic        move;
   logic [35:0] move_event;
   logic [35:0] second_event;
+  logic        move_old;
+  logic        second_old;
 
   assign room = count != 2'd2;
-  assign move = |eligible && room && !pending_any;
+  assign move = |eligible && room && !pending_any && !mark_old;
   assign pop = move ? pick : 4'd0;
 
   always_comb begin
@@ -117,19 +124,25 @@ module tcf_group (
     end
   end
 
+  assign move_old = |(pick & front_old);
+
   // Group queue, head first. take arrives late, so it only picks between inputs that are ready before it.
   logic [35:0] head_stay;
   logic [35:0] head_taken;
   logic        head_now;
   logic        second_now;
+  logic        head_old_stay;
+  logic        head_old_taken;
 
   assign head_valid = count != 2'd0;
   assign head_stay = (count == 2'd0) ? move_event : head_event;
   assign head_taken = (count == 2'd2) ? second_event : move_event;
+  assign head_old_stay = (count == 2'd0) ? move_old : head_old;
+  assign head_old_taken = (count == 2'd2) ? second_old : move_old;
 
   // Due and eligible heads. A moved event is eligible in the cycle it moves.
-  assign head_now = !ahead(head_event[23:0], wm_live);
-  assign second_now = !ahead(second_event[23:0], wm_live);
+  assign head_now = head_old || !ahead(head_event[23:0], wm_live);
+  assign second_now = second_old || !ahead(second_event[23:0], wm_live);
   assign head_eligible = head_valid && head_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,10 +151,14 @@ module tcf_group (
       head_event <= '0;
       second_event <= '0;
       head_due <= 1'b0;
+      head_old <= 1'b0;
+      second_old <= 1'b0;
     end else begin
       count <= take ? count + 2'(move) - 2'd1 : count + 2'(move);
       head_event <= take ? head_taken : head_stay;
       head_due <= take ? (count != 2'd2 || second_now) : (count == 2'd0 || head_now);
+      head_old <= (take ? head_old_taken : head_old_stay) || mark_old;
+      second_old <= ((count == 2'd1) ? move_old : second_old) || mark_old;
       if (count == 2'd1) begin
         second_event <= move_event;
       end

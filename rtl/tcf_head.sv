@@ -4,6 +4,9 @@
 // output registers, which hold hd_data and one event behind it. hd_pop only selects the inputs of those two
 // registers. The watermark hd_wm follows the capture time less the latency bound and the window, and holds the
 // last released timestamp while a channel is pending or an eligible event still waits.
+// When no event has left for STALL_LIMIT cycles while one is held, we mark every held event as old. Its timestamp
+// may then have wrapped past the watermark, so an old event counts as eligible, due and not later than any
+// watermark (hd_old), in any order, and the hold register restarts from the watermark of the mark.
 
 module tcf_head #(
   parameter int LATENCY = 28
@@ -14,6 +17,8 @@ module tcf_head #(
   input  logic [7:0]        window,
   input  logic [15:0]       front_valid,
   input  logic [15:0][33:0] front_event,
+  input  logic [15:0]       front_old,
+  output logic              mark_old,
   input  logic [15:0]       pending,
   output logic [15:0]       pop,
   output logic [15:0]       head_holds,
@@ -21,12 +26,17 @@ module tcf_head #(
   output logic              hd_valid,
   output logic [37:0]       hd_data,
   output logic [23:0]       hd_wm,
+  output logic              hd_old,
   output logic              hd_active
 );
 
   localparam int TIMER_WIDTH = $clog2(LATENCY + 1);
   // The offset 8 * LATENCY + window must stay below 2^10, which holds up to LATENCY = 96
   localparam logic [9:0] LATENCY_SAMPLES = 10'(8 * LATENCY);
+
+  // Past the 2^20 cycles of the ordered stall range, and far enough below 1.5 * 2^20 that an event queued after a
+  // mark is never 2^23 + 2^22 samples old when it leaves
+  localparam int STALL_LIMIT = (1 << 20) + (1 << 16);
 
   // a is later than b when (a - b) mod 2^24 lies in 1 .. 2^23 - 1. Bit 23 of the difference is
   // a[23] ^ b[23] ^ borrow, where the borrow is a[22:0] < b[22:0]. We build that compare as a tree of
@@ -55,6 +65,7 @@ module tcf_head #(
   logic [23:0] hold;
   logic        next_valid;
   logic [37:0] next_data;
+  logic        next_old;
 
   assign pending_any = |pending;
 
@@ -64,6 +75,7 @@ module tcf_head #(
   logic [3:0][35:0] group_event;
   logic [3:0]       group_due;
   logic [3:0]       group_eligible;
+  logic [3:0]       group_old;
   logic [3:0]       eligible_front;
   logic [15:0]      group_holds;
   logic [15:0]      register_holds;
@@ -74,6 +86,8 @@ module tcf_head #(
       .rst_n          (rst_n),
       .front_valid    (front_valid[4*g +: 4]),
       .front_event    (front_event[4*g +: 4]),
+      .front_old      (front_old[4*g +: 4]),
+      .mark_old       (mark_old),
       .wm_live        (wm_live),
       .pending_any    (pending_any),
       .pop            (pop[4*g +: 4]),
@@ -81,6 +95,7 @@ module tcf_head #(
       .take           (take[g]),
       .head_valid     (group_valid[g]),
       .head_event     (group_event[g]),
+      .head_old       (group_old[g]),
       .head_due       (group_due[g]),
       .head_eligible  (group_eligible[g]),
       .queue_holds    (group_holds[4*g +: 4])
@@ -137,6 +152,7 @@ module tcf_head #(
   logic [35:0] pick_event;
   logic [1:0]  pick_group;
   logic [37:0] pick_data;
+  logic        pick_old;
 
   assign release_event = |candidate && !pending_any && !pending_last && !next_valid;
   assign take = release_event ? pick : 4'd0;
@@ -151,6 +167,7 @@ module tcf_head #(
   end
 
   assign pick_data = {pick_event[33:32], pick_group, pick_event[35:34], pick_event[31:0]};
+  assign pick_old = |(pick & group_old);
 
   // Output registers. hd_pop arrives late, so it only picks between inputs that are ready before it. The two
   // inputs are kept as nets, because synthesis otherwise merges the hd_pop select into the pick multiplexer and
@@ -160,21 +177,27 @@ module tcf_head #(
   logic        hd_valid_stay;
   logic        hd_valid_shift;
   logic        next_valid_stay;
+  logic        hd_old_stay;
+  logic        hd_old_shift;
 
   assign hd_data_stay = hd_valid ? hd_data : pick_data;
   assign hd_data_shift = next_valid ? next_data : pick_data;
   assign hd_valid_stay = hd_valid || release_event;
   assign hd_valid_shift = next_valid || release_event;
   assign next_valid_stay = next_valid || (hd_valid && release_event);
+  assign hd_old_stay = hd_valid ? hd_old : pick_old;
+  assign hd_old_shift = next_valid ? next_old : pick_old;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hd_valid <= 1'b0;
       hd_data <= '0;
+      hd_old <= 1'b0;
       next_valid <= 1'b0;
     end else begin
       hd_valid <= hd_pop ? hd_valid_shift : hd_valid_stay;
       hd_data <= hd_pop ? hd_data_shift : hd_data_stay;
+      hd_old <= (hd_pop ? hd_old_shift : hd_old_stay) || mark_old;
       next_valid <= hd_pop ? 1'b0 : next_valid_stay;
     end
   end
@@ -185,6 +208,37 @@ module tcf_head #(
       next_data <= '0;
     end else if (hd_valid && !next_valid) begin
       next_data <= pick_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_old <= 1'b0;
+    end else begin
+      next_old <= ((hd_valid && !next_valid) ? pick_old : next_old) || mark_old;
+    end
+  end
+
+  // Stall timer. hd_pop arrives late, so the timer sees it one cycle later.
+  logic [20:0] stall_count;
+  logic        popped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+      stall_count <= '0;
+      mark_old <= 1'b0;
+    end else begin
+      popped <= hd_pop;
+      mark_old <= 1'b0;
+      if (!hd_valid || popped) begin
+        stall_count <= '0;
+      end else if (stall_count == 21'(STALL_LIMIT - 1)) begin
+        stall_count <= '0;
+        mark_old <= 1'b1;
+      end else begin
+        stall_count <= stall_count + 21'd1;
+      end
     end
   end
 
@@ -247,7 +301,9 @@ module tcf_head #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
-    end else if (release_event) begin
+    end else if (mark_old) begin
+      hold <= wm_live;
+    end else if (release_event && !pick_old) begin
       hold <= pick_event[23:0];
     end else if (!pending_any && !waiting) begin
       hold <= wm_live;

@@ -28,12 +28,14 @@ module tcf_iso_bank (
   input  logic          bank_hd_valid,
   input  logic [37:0]   bank_hd_data,
   input  logic [23:0]   bank_hd_wm,
+  input  logic          bank_hd_old,
   input  logic          bank_hd_active,
   input  logic [15:0]   bank_ovf_pulse,
   input  logic [3:0]    bank_scan_out,
   output logic          hd_valid,
   output logic [37:0]   hd_data,
   output logic [23:0]   hd_wm,
+  output logic          hd_old,
   output logic          hd_active,
   output logic [15:0]   ovf_pulse,
   output logic [3:0]    scan_out
@@ -145,6 +147,13 @@ module tcf_iso_bank (
       .out(hd_wm[i])
     );
   end
+
+  // old head
+  tcf_iso_low u_hd_old (
+    .data(bank_hd_old),
+    .iso_n(iso_north_n),
+    .out(hd_old)
+  );
 
   // active flag
   tcf_iso_low u_hd_active (

@@ -15,9 +15,10 @@
 // so it can hold back the others unless it offers a head.
 //
 // A head that reads as 2^22 samples or more ahead of a live watermark has waited
-// through a long evt_ready stall and counts as earlier. The watermark of a partition
-// that still drains such a stall, held far behind the capture time, keeps the
-// half-range compare and holds fresh heads back.
+// through a long evt_ready stall and counts as earlier, and so does a head that its
+// partition marks as old (hd_old), whatever its timestamp reads. The watermark of a
+// partition that still drains such a stall, held far behind the capture time, keeps
+// the half-range compare and holds fresh heads back.
 module tcf_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,6 +26,7 @@ module tcf_merge (
   input  logic [3:0]       hd_valid,
   input  logic [3:0][37:0] hd_data,
   input  logic [3:0][23:0] hd_wm,
+  input  logic [3:0]       hd_old,
   input  logic [3:0]       hd_active,
   output logic [3:0]       hd_pop,
   output logic             evt_valid,
@@ -134,7 +136,7 @@ module tcf_merge (
       if (p == q) begin : g_self
         assign wm_clear[p][q] = 1'b1;
       end else begin : g_cross
-        assign wm_clear[p][q] = offer[q] | ~hd_active[q] |
+        assign wm_clear[p][q] = offer[q] | ~hd_active[q] | hd_old[p] |
                                 active_seen[q] & ~ahead(stamp[p], wm_seen[q], wm_held[q]);
       end
     end

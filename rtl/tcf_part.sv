@@ -13,6 +13,7 @@ module tcf_part (
   output logic         hd_valid,
   output logic [37:0]  hd_data,
   output logic [23:0]  hd_wm,
+  output logic         hd_old,
   output logic         hd_active,
   input  logic         hd_pop,
   input  logic [127:0] cfg_skew,
@@ -108,6 +109,8 @@ module tcf_part (
   logic [15:0][33:0] front_event;
   logic [15:0]       pending;
   logic [15:0]       pop;
+  logic [15:0]       front_old;
+  logic              mark_old;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     tcf_bank #(
@@ -123,8 +126,10 @@ module tcf_part (
       .queue_drop  (queue_drop[4*b +: 4]),
       .skew_low    (skew_low[4*b +: 4]),
       .pop         (pop[4*b +: 4]),
+      .mark_old    (mark_old),
       .front_valid (front_valid[4*b +: 4]),
       .front_event (front_event[4*b +: 4]),
+      .front_old   (front_old[4*b +: 4]),
       .pending     (pending[4*b +: 4]),
       .bank_holds  (bank_holds[4*b +: 4])
     );
@@ -140,6 +145,8 @@ module tcf_part (
     .window      (window),
     .front_valid (front_valid),
     .front_event (front_event),
+    .front_old   (front_old),
+    .mark_old    (mark_old),
     .pending     (pending),
     .pop         (pop),
     .head_holds  (head_holds),
@@ -147,6 +154,7 @@ module tcf_part (
     .hd_valid    (hd_valid),
     .hd_data     (hd_data),
     .hd_wm       (hd_wm),
+    .hd_old      (hd_old),
     .hd_active   (hd_active)
   );
 

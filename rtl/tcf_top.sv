@@ -70,6 +70,7 @@ module tcf_top (
   logic [3:0]        hd_valid;
   logic [3:0][37:0]  hd_data;
   logic [3:0][23:0]  hd_wm;
+  logic [3:0]        hd_old;
   logic [3:0]        hd_active;
   logic [3:0]        hd_pop;
   logic [3:0][15:0]  ovf_pulse;
@@ -87,6 +88,7 @@ module tcf_top (
   logic [3:0]        part_hd_valid;
   logic [3:0][37:0]  part_hd_data;
   logic [3:0][23:0]  part_hd_wm;
+  logic [3:0]        part_hd_old;
   logic [3:0]        part_hd_active;
   logic [3:0][15:0]  part_ovf_pulse;
   logic [3:0][3:0]   part_scan_out;
@@ -259,6 +261,7 @@ module tcf_top (
     assign hd_valid[p] = part_hd_valid[p];
     assign hd_data[p] = part_hd_data[p];
     assign hd_wm[p] = part_hd_wm[p];
+    assign hd_old[p] = part_hd_old[p];
     assign hd_active[p] = part_hd_active[p];
     assign ovf_pulse[p] = part_ovf_pulse[p];
     assign scan_out[4*p +: 4] = part_scan_out[p];
@@ -294,12 +297,14 @@ module tcf_top (
       .bank_hd_valid(part_hd_valid[p]),
       .bank_hd_data(part_hd_data[p]),
       .bank_hd_wm(part_hd_wm[p]),
+      .bank_hd_old(part_hd_old[p]),
       .bank_hd_active(part_hd_active[p]),
       .bank_ovf_pulse(part_ovf_pulse[p]),
       .bank_scan_out(part_scan_out[p]),
       .hd_valid(hd_valid[p]),
       .hd_data(hd_data[p]),
       .hd_wm(hd_wm[p]),
+      .hd_old(hd_old[p]),
       .hd_active(hd_active[p]),
       .ovf_pulse(ovf_pulse[p]),
       .scan_out(scan_out[4*p +: 4])
@@ -322,6 +327,7 @@ module tcf_top (
     .hd_valid(part_hd_valid[0]),
     .hd_data(part_hd_data[0]),
     .hd_wm(part_hd_wm[0]),
+    .hd_old(part_hd_old[0]),
     .hd_active(part_hd_active[0]),
     .hd_pop(part_hd_pop[0]),
     .cfg_skew(part_cfg_skew[0]),
@@ -342,6 +348,7 @@ module tcf_top (
     .hd_valid(part_hd_valid[1]),
     .hd_data(part_hd_data[1]),
     .hd_wm(part_hd_wm[1]),
+    .hd_old(part_hd_old[1]),
     .hd_active(part_hd_active[1]),
     .hd_pop(part_hd_pop[1]),
     .cfg_skew(part_cfg_skew[1]),
@@ -362,6 +369,7 @@ module tcf_top (
     .hd_valid(part_hd_valid[2]),
     .hd_data(part_hd_data[2]),
     .hd_wm(part_hd_wm[2]),
+    .hd_old(part_hd_old[2]),
     .hd_active(part_hd_active[2]),
     .hd_pop(part_hd_pop[2]),
     .cfg_skew(part_cfg_skew[2]),
@@ -382,6 +390,7 @@ module tcf_top (
     .hd_valid(part_hd_valid[3]),
     .hd_data(part_hd_data[3]),
     .hd_wm(part_hd_wm[3]),
+    .hd_old(part_hd_old[3]),
     .hd_active(part_hd_active[3]),
     .hd_pop(part_hd_pop[3]),
     .cfg_skew(part_cfg_skew[3]),
@@ -399,6 +408,7 @@ module tcf_top (
     .hd_valid(hd_valid),
     .hd_data(hd_data),
     .hd_wm(hd_wm),
+    .hd_old(hd_old),
     .hd_active(hd_active),
     .hd_pop(hd_pop),
     .evt_valid(evt_valid),

@@ -153,7 +153,7 @@ proc loop_parts {path} {
 
 # The loop proper leaves a partition's head pins. Other paths into hd_pop (from
 # the isolation registers through the clamps) are listed when they are worse.
-set heads [get_pins {u_part*/hd_valid u_part*/hd_active u_part*/hd_data[*]}]
+set heads [get_pins {u_part*/hd_valid u_part*/hd_active u_part*/hd_old u_part*/hd_data[*]}]
 foreach p {0 1 2 3} {
   set pin [get_pins u_part$p/hd_pop]
   set paths [find_timing_paths -path_delay max -through $heads -through $pin -group_path_count 1]

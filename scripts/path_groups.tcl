@@ -6,7 +6,7 @@
 # or both levels flat.
 
 # Partition ports by group
-set heads {hd_valid hd_data[*] hd_wm[*] hd_active}
+set heads {hd_valid hd_data[*] hd_wm[*] hd_old hd_active}
 set configuration {cfg_skew[*] cfg_enable[*] cfg_window[*]}
 set samples {smp_data[*] smp_valid}
 set inputs [concat {rst_n scan_en scan_in[*] hd_pop cap_time[*]} $configuration $samples]

@@ -6,8 +6,8 @@ import re
 import sys
 
 # Clamps of tcf_iso_bank: instance and bus width (None for a single pin)
-OUTPUT_CLAMPS = [("u_hd_valid", None), ("g_hd_data", 38), ("g_hd_wm", 24), ("u_hd_active", None),
-                 ("g_ovf_pulse", 16), ("g_scan_out", 4)]
+OUTPUT_CLAMPS = [("u_hd_valid", None), ("g_hd_data", 38), ("g_hd_wm", 24), ("u_hd_old", None),
+                 ("u_hd_active", None), ("g_ovf_pulse", 16), ("g_scan_out", 4)]
 INPUT_CLAMPS = [("u_bank_rst_n", None), ("u_bank_scan_en", None), ("g_bank_scan_in", 4),
                 ("g_bank_smp_data", 128), ("u_bank_smp_valid", None), ("g_bank_cfg_skew", 128),
                 ("g_bank_cfg_enable", 16), ("g_bank_cfg_window", 8), ("g_bank_cap_time", 21),

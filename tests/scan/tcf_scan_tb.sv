@@ -70,6 +70,7 @@ module tcf_scan_tb;
     .hd_valid(),
     .hd_data(),
     .hd_wm(),
+    .hd_old(),
     .hd_active(),
     .hd_pop(1'bx),
     .cfg_skew('x),
