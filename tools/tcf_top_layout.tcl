@@ -5,13 +5,13 @@
 set_opt_config -area_per_period 30 -close_reachable 1 -wide_late_nets 1
 
 # Merge loop wires on the upper east-west layer
-# The timestamps, valid and active flags of the heads and the pops run about
+# The timestamps, valid, old and active flags of the heads and the pops run about
 # 1.6 mm each way inside one cycle, so they are kept on Metal4 and Metal5 (the
 # repeaters that repair puts on them keep the rule). An upper partition's pins
 # reach the merge through its clamps, so the nets past the clamps are taken too.
 set loop_nets {}
 foreach p {0 1 2 3} {
-  set names [list u_part$p/hd_valid u_part$p/hd_active u_part$p/hd_pop]
+  set names [list u_part$p/hd_valid u_part$p/hd_active u_part$p/hd_old u_part$p/hd_pop]
   for {set bit 0} {$bit < 24} {incr bit} {
     lappend names "u_part$p/hd_data\[$bit\]"
   }
