@@ -48,13 +48,13 @@ export SYNTH_DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgc
 # Its area follows from synthesis at the specification's utilization, with
 # REPAIR_ALLOWANCE percent more for the buffers that placement adds to the
 # synthesized cells. Placement added 7.8% in the first run and 8.4% in release
-# 1.6's, whose RTL has about 1% more cells; an allowance of 8% then gave a die
-# of 1,602,032 um2, over the specification's goal of 1,600,000 um2. With 7% the
-# placed utilization comes out about half a point over 52%, within the
-# floorplan rule's two points.
+# 1.6's. Release 1.7's RTL has 1% more cell area than release 1.6's, and an
+# allowance of 7% would then put the die just over the specification's goal of
+# 1,600,000 um2, so it is 6%. The placed utilization then comes out about one
+# point over 52%, within the floorplan rule's two points.
 include $(PROJECT_ROOT)/flow/outline.mk
 export CELL_UTILIZATION = 52
-export REPAIR_ALLOWANCE = 7
+export REPAIR_ALLOWANCE = 6
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl

@@ -45,7 +45,7 @@ set north [concat \
   [bus cfg_skew 128] [bus cfg_enable 16] [bus cfg_window 8] [bus cap_time 21] \
   scan_en [bus scan_in 4] [bus scan_out 4] rst_n clk \
   [bus ovf_pulse 16] \
-  hd_pop hd_active hd_valid [bus hd_wm 24] [bus hd_data 38]]
+  hd_pop hd_active hd_old hd_valid [bus hd_wm 24] [bus hd_data 38]]
 set east_margin 10.0
 set x [expr {round(($die_right - $east_margin - [llength $north] * $step) / $step) * $step}]
 place_pin_row $north $x $die_top $step
