@@ -2581,6 +2581,56 @@ module tcf_tb;
     wait_drain(2000);
   endtask
 
+  // An ENABLE write in a stall while another channel of the bank waits in the
+  // head stage. Eight events of the waiting channel fill the output stage, the
+  // head registers and the group queue. The enabled channel holds nothing, so
+  // its effective enable rises two edges after the write takes effect, and the
+  // edges it gets ten cycles later must all come out. Every local position is
+  // once enabled and once waiting.
+  task automatic enable_beside_waiting();
+    int enabled[5];
+    int waiting[5];
+    int delivered_before[5];
+    logic [63:0] enabled_mask;
+    logic [63:0] waiting_mask;
+    enabled = '{0, 5, 10, 15, 26};
+    waiting = '{1, 6, 11, 12, 24};
+    enabled_mask = '0;
+    waiting_mask = '0;
+    foreach (enabled[i]) begin
+      enabled_mask[enabled[i]] = 1;
+      waiting_mask[waiting[i]] = 1;
+    end
+    hold_all();
+    write_enables(~enabled_mask);
+    foreach (enabled[i]) begin
+      delivered_before[i] = model.delivered[enabled[i]];
+      if (model.undelivered(enabled[i]) != 0)
+        bench_fail($sformatf("ch %0d holds %0d events before its enable, expected none", enabled[i],
+                             model.undelivered(enabled[i])));
+    end
+
+    // Waiting events, then the enable and the edges
+    ready_mode = READY_LOW;
+    fire(waiting_mask, 8);
+    wait_cycles(60);
+    foreach (waiting[i])
+      if (model.owed(waiting[i]) != 8)
+        bench_fail($sformatf("ch %0d holds %0d events at the enable of ch %0d, expected 8", waiting[i],
+                             model.owed(waiting[i]), enabled[i]));
+    write_enables('1);
+    wait_cycles(10);
+    fire(enabled_mask, 3);
+    wait_cycles(20);
+
+    ready_mode = READY_HIGH;
+    wait_drain(2000);
+    foreach (enabled[i])
+      if (model.delivered[enabled[i]] - delivered_before[i] != 3)
+        bench_fail($sformatf("ch %0d delivered %0d events after its enable beside the waiting ch %0d, expected 3",
+                             enabled[i], model.delivered[enabled[i]] - delivered_before[i], waiting[i]));
+  endtask
+
   // Upper bank power-up with a SKEW write of channel 45 that takes effect at
   // W + effect_offset, an odd offset since the CTRL write enters WAKE one edge
   // after a configuration clock edge. The bank's channels start with the
@@ -2616,7 +2666,8 @@ module tcf_tb;
 
   // Skews of every residue, lost and level, ties, wrap near time 0, a skew
   // rewritten around a disable and enable with events queued, skews written
-  // around the upper bank's power-up and after an enable
+  // around the upper bank's power-up and after an enable, and an enable beside
+  // a waiting channel of the bank
   task automatic run_skew();
     int skews[64];
     int residue_skews[16];
@@ -2774,6 +2825,7 @@ module tcf_tb;
     skew_at_power_up(15, int'(model.skew_of(45)) + 9);
     skew_at_power_up(17, int'(model.skew_of(45)) - 9);
     skew_after_enable();
+    enable_beside_waiting();
     enables = '1;
     enables[45] = 0;
     write_enables(enables);
