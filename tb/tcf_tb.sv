@@ -2585,16 +2585,21 @@ module tcf_tb;
   // head stage. Eight events of the waiting channel fill the output stage, the
   // head registers and the group queue. The enabled channel holds nothing, so
   // its effective enable rises two edges after the write takes effect, and the
-  // edges it gets ten cycles later must all come out. Every local position is
-  // once enabled and once waiting.
-  task automatic enable_beside_waiting();
+  // edges it gets ten cycles later must all come out. Round k enables local
+  // channel k of every bank of u_part0 beside channel k + 1, and one bank of
+  // u_part1, so that each channel of u_part0 is once enabled and once waiting.
+  task automatic enable_beside_waiting(int round);
     int enabled[5];
     int waiting[5];
     int delivered_before[5];
     logic [63:0] enabled_mask;
     logic [63:0] waiting_mask;
-    enabled = '{0, 5, 10, 15, 26};
-    waiting = '{1, 6, 11, 12, 24};
+    for (int b = 0; b < 4; b++) begin
+      enabled[b] = 4 * b + round;
+      waiting[b] = 4 * b + (round + 1) % 4;
+    end
+    enabled[4] = 24 + round;
+    waiting[4] = 24 + (round + 2) % 4;
     enabled_mask = '0;
     waiting_mask = '0;
     foreach (enabled[i]) begin
@@ -2825,7 +2830,8 @@ module tcf_tb;
     skew_at_power_up(15, int'(model.skew_of(45)) + 9);
     skew_at_power_up(17, int'(model.skew_of(45)) - 9);
     skew_after_enable();
-    enable_beside_waiting();
+    for (int round = 0; round < 4; round++)
+      enable_beside_waiting(round);
     enables = '1;
     enables[45] = 0;
     write_enables(enables);
