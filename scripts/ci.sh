@@ -72,6 +72,8 @@ make --no-print-directory -f tests/tests.mk long-stall > build/ci/long_stall.log
 long_job=$!
 make --no-print-directory -f tests/tests.mk band-stall > build/ci/band_stall.log 2>&1 &
 band_job=$!
+make --no-print-directory -f tests/tests.mk marks-stall > build/ci/marks_stall.log 2>&1 &
+marks_job=$!
 
 step "partition flow through global placement, checks and equivalence" make --no-print-directory ci-flow
 step "floorplan and scan rules of the placed partition" make --no-print-directory ci-floorplan
@@ -113,6 +115,13 @@ band_status=$?
 echo "=== bench run past an evt_ready stall of 1,600,000 cycles"
 cat build/ci/band_stall.log
 record "bench run past an evt_ready stall of 1,600,000 cycles (+test=band_stall)" $band_status $((SECONDS - start))
+
+wait $marks_job
+marks_status=$?
+echo "=== bench run past an evt_ready stall of 2,700,000 cycles with events between marks"
+cat build/ci/marks_stall.log
+record "bench run past an evt_ready stall of 2,700,000 cycles with events between marks (+test=marks_stall)" \
+  $marks_status $((SECONDS - start))
 
 wait $part_job $top_job
 for level in tcf_part tcf_top; do

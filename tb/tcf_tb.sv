@@ -3181,13 +3181,18 @@ module tcf_tb;
   // early events 2^23 samples or more behind the watermark and the later ones
   // just less. band_stall stalls for 1,600,000 cycles, so the early events lie
   // more than 3 * 2^22 samples behind, in the last quarter of the 2^24-sample
-  // range of a timestamp.
-  task automatic run_long_stall(int stall_cycles, longint watchdog);
+  // range of a timestamp. marks_stall stalls for 2,700,000 cycles, two marks of
+  // the partitions, and every fire_period cycles of it a single valid word
+  // carries edges on three channels of partitions 0 and 1, so that events are
+  // captured before, between and after the marks.
+  task automatic run_long_stall(int stall_cycles, longint watchdog, int fire_period = 0);
     int skews[64];
     int queued;
     int idle;
     int new_events;
+    int drained;
     longint rise_cycle;
+    longint stall_start;
     watchdog_cycles = watchdog;
     for (int c = 0; c < 64; c++)
       skews[c] = random_below(192) - 64;
@@ -3201,11 +3206,22 @@ module tcf_tb;
 
     // The stall
     ready_mode = READY_LOW;
+    stall_start = cycle;
     wait_cycles(300);
     hold_all();
     valid_density[0] = 0;
     valid_density[1] = 0;
-    wait_cycles(stall_cycles - 300);
+
+    // Lone words with edges, one channel further on each time
+    for (int shot = 1; fire_period > 0 && shot * fire_period < stall_cycles; shot++) begin
+      wait_cycles(int'(stall_start + shot * fire_period - cycle));
+      valid_density[0] = 256;
+      valid_density[1] = 256;
+      fire((64'd1 << (2 + shot)) | (64'd1 << (16 + shot)) | (64'd1 << (19 + shot)));
+      valid_density[0] = 0;
+      valid_density[1] = 0;
+    end
+    wait_cycles(int'(stall_start + stall_cycles - cycle));
     valid_density[0] = 256;
     valid_density[1] = 256;
     model.long_stall_end();
@@ -3214,7 +3230,10 @@ module tcf_tb;
     rise_cycle = cycle;
 
     // The queued events leave with at most a few idle output cycles, and new
-    // events start 20 cycles after the rise on every other channel
+    // events start 20 cycles after the rise on every other channel. Their
+    // period of 64 cycles is longer than the release latency at the largest
+    // skew (about 50 cycles), so that each channel is empty now and then and
+    // the order is judged again.
     idle = 0;
     new_events = model.made_count;
     while (model.unordered_left > 0 && cycle - rise_cycle < 4 * queued + 200) begin
@@ -3223,7 +3242,7 @@ module tcf_tb;
         idle++;
       if (cycle == rise_cycle + 20)
         for (int c = 0; c < 32; c += 2)
-          set_periodic(c, 48, 3 * c, 1);
+          set_periodic(c, 64, 3 * c, 1);
     end
     $display("long stall: %0d events queued at its end, out %0d cycles after evt_ready rose, %0d idle output cycles",
              queued, cycle - rise_cycle, idle);
@@ -3237,7 +3256,16 @@ module tcf_tb;
     if (idle > 16)
       bench_fail($sformatf("%0d idle output cycles while the events queued in the stall left", idle));
 
-    wait_cycles(300);
+    // Order is judged again once every channel that held events has been empty
+    drained = model.order_judged() ? int'(cycle - rise_cycle) : -1;
+    repeat (300) begin
+      wait_cycles(1);
+      if (drained < 0 && model.order_judged())
+        drained = int'(cycle - rise_cycle);
+    end
+    $display("long stall: order judged again %0d cycles after evt_ready rose", drained);
+    if (drained < 0)
+      bench_fail("channels of the stall still not drained 300 cycles after its events left");
     new_events = model.made_count - new_events;
     if (new_events < 50)
       bench_fail($sformatf("only %0d new events made after the stall", new_events));
@@ -3392,6 +3420,7 @@ module tcf_tb;
       "long_idle": run_long_idle();
       "long_stall": run_long_stall((1 << 20) + 64, 1070000);
       "band_stall": run_long_stall(1600000, 1625000);
+      "marks_stall": run_long_stall(2700000, 2725000, 400000);
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();

@@ -344,6 +344,25 @@ band-stall:
 	    echo "FAIL band-stall (exit $$status, log $(LONG_BUILD)/band_stall/sim.log)"; exit 1; \
 	  fi
 
+# The same run with a stall of 2,700,000 cycles, two marks of the partitions, and a
+# lone word of edges every 400,000 cycles of it, so that events join the queues
+# between the marks
+MARKS_LIMIT := 3900
+
+.PHONY: marks-stall
+marks-stall:
+	@rm -rf $(LONG_BUILD)/marks_stall && mkdir -p $(LONG_BUILD)/marks_stall
+	@start=$$(date +%s); \
+	  ( $(call bench_sim,$(CHECKS_ROOT),tb/tcf_tb.f,+test=marks_stall,$(LONG_BUILD)/marks_stall/sim.log,$(MARKS_LIMIT)) ); \
+	  status=$$?; \
+	  grep -E "^(long stall|summary|ERROR)" $(LONG_BUILD)/marks_stall/sim.log | head -20; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LONG_BUILD)/marks_stall/sim.log)" = "BENCH PASS" ]; then \
+	    echo "PASS marks-stall ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    grep "^BENCH FAIL" $(LONG_BUILD)/marks_stall/sim.log; \
+	    echo "FAIL marks-stall (exit $$status, log $(LONG_BUILD)/marks_stall/sim.log)"; exit 1; \
+	  fi
+
 # Supply drop along the partitions' TopMetal1 pins (partition-ir, partition-ir-planted)
 include $(CHECKS_ROOT)/tests/ir.mk
 
