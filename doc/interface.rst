@@ -357,8 +357,9 @@ merge loop between the partition's pins. The sample budget leaves the top 4.0 - 
 clamp and the wire across the south strip.
 
 hd_wm is meaningful while hd_active is high. hd_old is high while the head at hd_data is
-an old event (specification, section Long evt_ready stall). hd_pop is raised by the top only in a cycle
-in which hd_valid is high, and a pop in a cycle with hd_valid low has no effect.
+an old event (specification, section Long evt_ready stall). hd_pop is raised by the top
+only in a cycle in which hd_valid is high, and a pop in a cycle with hd_valid low has no
+effect.
 ovf_pulse[c] is high in each cycle in which at least one event of local channel c is
 dropped.
 

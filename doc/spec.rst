@@ -52,8 +52,8 @@ three such changes:
   to 2^19 cycles. The head stage marks the events of a stalled partition as old, and
   tcf_part gains the output hd_old (Long evt_ready stall).
 
-rtl/ holds both changes and is the RTL of release 1.6, from which both levels are laid out
-again. Release 1.3's patch (eco/status_rail_lost.patch), its ECO script
+rtl/ holds these changes and is the RTL of release 1.7, from which both levels are laid
+out again. Release 1.3's patch (eco/status_rail_lost.patch), its ECO script
 (flow/tcf_top/eco_rail_lost.tcl) and its sign-off configuration (signoff/tcf_top_eco.toml)
 stay in the tree, outside the build and CI, and run at commit 1359db5.
 
@@ -748,8 +748,8 @@ from u_partP, through the isolation of the upper bank, and bits 19 to 16 are the
 chains, also tied low in RTL and stitched in layout. Each chain must end at a flop whose
 reset value is 0, because the clamp of scan_out must equal its reset value. The stitching
 balances the chains of a level to within one flop. Chain lengths follow from the flop
-counts, spare flops included: 1,227, 1,226, 1,226 and 1,226 flops in the partition and
-297, 297, 296 and 297 in the top's own chains (release 1.6's final netlists, as the scan
+counts, spare flops included: 1,239, 1,239, 1,238 and 1,238 flops in the partition and
+297, 297, 296 and 297 in the top's own chains (release 1.7's final netlists, as the scan
 shift check shifts them).
 
 Shift runs at 25 MHz with all rails on, scan_en and test_mode high and both resets held
@@ -913,7 +913,7 @@ them. The top's logic lies in a north strip and a south strip.
 
    * - item
      - first estimate
-     - release 1.6
+     - release 1.7
      - set by
    * - die
      - 6,210 by 1,035 um
@@ -921,7 +921,7 @@ them. The top's logic lies in a north strip and a south strip.
      - 6:1, row width and strip heights
    * - partition
      - about 1,540 by 930 um
-     - 1,697.76 by 937.44 um
+     - 1,698.72 by 937.44 um
      - four SRAMs, 52% utilization and the die's aspect
    * - channels between partitions
      - 20 um
@@ -945,14 +945,14 @@ the two margins its height:
 
    4 (w + 19.2) + 3 * 19.68 + 10 = 6 (h + 22.68 + 196.56 + 10), so h = 2/3 w - 204.93 um.
 
-The core's area w h is what the synthesized cells need at 52%, with an allowance of 7% for
-the buffers that placement adds, plus the four macros: 1,534,193 um2 at release 1.6's RTL.
-This gives w = 1,678.56 um (3,497 sites) and h = 242 rows (914.76 um), and release 1.6's
-partition of 1,697.76 by 937.44 um (1,591,548 um2, 248 rows). The top's core is the row of
-partitions and channels, 6,850.08 um wide, by 300 rows (8 + 248 + 44), and the die is the
+The core's area w h is what the synthesized cells need at 52%, with an allowance of 6% for
+the buffers that placement adds, plus the four macros: 1,536,260 um2 at release 1.7's RTL.
+This gives w = 1,679.52 um (3,499 sites) and h = 242 rows (914.76 um), and release 1.7's
+partition of 1,698.72 by 937.44 um (1,592,448 um2, 248 rows). The top's core is the row of
+partitions and channels, 6,853.92 um wide, by 300 rows (8 + 248 + 44), and the die is the
 smallest 6:1 rectangle on whole sites that is at least 10 um wider and higher than the
-core: 6,865.92 by 1,144.32 um (7,856,810 um2), with the core from (7.68, 3.78) to
-(6,857.76, 1,137.78) um, 7.68 um from the die at the west end and 8.16 um at the east end.
+core: 6,865.92 by 1,144.32 um (7,856,810 um2), with the core from (5.76, 3.78) to
+(6,859.68, 1,137.78) um, 5.76 um from the die at the west end and 6.24 um at the east end.
 flow/scripts/die_size.tcl solves the equation from the settings in flow/outline.mk, and
 the top takes its die from the partition's outline (flow/tcf_top/die_size.tcl).
 
@@ -1023,7 +1023,7 @@ The chip's grid meets the block at its north edge. There each rail has a 12 um T
 strap that carries its five taps, 5 um apart: at the core's north edge, along its whole
 width, the one of VDD and VSS whose rail runs along that edge, then the other, then VDD_UP
 over the east half only. Only the TopMetal1 stripes of the edge's rail reach under the
-outer strap. In release 1.6 the top's core has 300 rows and VSS runs along its north edge,
+outer strap. In release 1.7 the top's core has 300 rows and VSS runs along its north edge,
 so the order is VSS, VDD, VDD_UP. The taps are block pins at the middles of five equal
 shares of each strap, and the sign-off configuration takes its feed points from them. The
 VDD and VSS straps join the grid's TopMetal1 stripes in the north strip.
@@ -1110,8 +1110,8 @@ standard cell is more than about 200 um from one (measured from a cluster's cent
   higher than at the partition because the top's cells lie along a 6.8 mm strip and in
   eight windows far apart, and 1% would leave clusters about 850 um apart.
 
-In release 1.6 the farthest standard cell from a cluster's centre is 193 um away at the
-partition and 242 um at the top (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst,
+In release 1.7 the farthest standard cell from a cluster's centre is 187 um away at the
+partition and 259 um at the top (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst,
 generated from the routed DEF files by scripts/spare_table.py); in release 1.2 they were
 176 um and 230 um.
 
@@ -1238,14 +1238,16 @@ Fill keeps out of the places below.
      - the top's layer
 
 The fill may take at most 50 ps of setup slack at the partition (which closes with
-+0.260 ns in release 1.6) and 100 ps at the top, and 10 ps of hold slack at either level, in every
++0.255 ns in release 1.7) and 100 ps at the top, and 10 ps of hold slack at either level, in every
 mode and at every corner, with no slack below zero. The sign-off's extractor leaves fill
 out. The fill's cost is therefore measured with the level extracted as sign-off extracts
 it, once without fill and once with each fill shape taken as a wire of the ground net,
 which bounds the capacitance of floating fill from above. A net whose timing cannot take
-its share gets a keep-out of its own. On release 1.6's layout the top misses this budget:
-the fill takes 134 ps in bank_off at the slow corner from the read data path between the
-east register slice and the AXI slave, which keeps 1.03 ns of slack (runs/release_1_6.rst).
+its share gets a keep-out of its own. On release 1.7's layouts both levels miss this
+budget: at the top the fill takes 128 ps in func and bank_off at the slow corner from the
+write data path between the AXI slave and the east register slice, which keeps 0.590 ns
+of slack, and in the partition 79 ps from a scan_shift path with 28.8 ns of slack, 13 ps
+in func (runs/release_1_7.rst).
 
 The kit's and the platform's fill alone left the top under the global minimums of Activ
 (by half a point) and of Metal1 to Metal4 (by up to 11 points), and under the Metal2 to
@@ -1254,7 +1256,7 @@ kit's 3.4 um Activ squares found few gaps in the routed logic and the rows, and 
 38% of each partition, keep their own Metal1 to Metal4. The project's metal rules and
 added Activ fill above were drawn for that. With them the filled top meets every density
 rule of the kit over its die but the global Activ minimum, which it misses by about two
-thirds of a point (34.38% in release 1.6): each partition brings 36%, but the top's own area, rows of standard
+half a point (34.46% in release 1.7): each partition brings 36%, but the top's own area, rows of standard
 cells and the channels between the partitions, leaves Activ fill little room between the
 wells' edges, contacts and poly. Each level's figures are in its density table
 (runs/density_tcf_part.rst, runs/density_tcf_top.rst). The partition alone falls under
@@ -1323,9 +1325,9 @@ budgets, and flat timing credits the partition's clock tree that launch and capt
 share, so the loop still closes. By the partition's views, which carry no such credit,
 the top's sign-off reads it at +0.149 ns.
 
-In release 1.6 the loop keeps 0.871 ns flat at the slow corner, worst from u_part1's head
-into u_part3 (make loop on release 1.6's layouts). On that path the top's share from pin
-to pin is 4.57 ns (0.57 ns of wire out, 1.68 ns of compare, 1.46 ns of pick and 0.86 ns
+In release 1.7 the loop keeps 0.746 ns flat at the slow corner, worst from u_part1's head
+into u_part3 (make loop on release 1.7's layouts). On that path the top's share from pin
+to pin is 4.69 ns (0.57 ns of wire out, 2.21 ns of compare, 1.01 ns of pick and 0.91 ns
 back), within its 5.65 ns.
 
 Port budgets
@@ -1465,7 +1467,7 @@ Partition area
 --------------
 
 The four macros take 4 * 685.49 * 219.77 = 602,600 um2. The synthesized cells of release
-1.6, with each flop counted as its scan twin, take 452,736 um2, and 484,428 um2 with the
-7% allowance for the buffers that placement adds. At 52% over the core less the macros
-this asks for a core of 1,534,193 um2, which the outline gives as 1,678.56 by 914.76 um
-(1,535,480 um2). The placed partition of release 1.6 is at 52.5%.
+1.7, with each flop counted as its scan twin, take 458,022 um2, and 485,503 um2 with the
+6% allowance for the buffers that placement adds. At 52% over the core less the macros
+this asks for a core of 1,536,260 um2, which the outline gives as 1,679.52 by 914.76 um
+(1,536,358 um2). The placed partition of release 1.7 is at 53.3%.
