@@ -19,9 +19,11 @@ the pattern generation at both levels, the shortfall against the aim and the che
 the figures. test_tcf_part.rst and test_tcf_top.rst are the test reports of that run,
 written by scripts/test_report.py, and test_program.rst records the STIL programs'
 read-back, second reading and netlist runs. release_1_5.rst records the fill of release
-1.3's layouts, and release_1_6.rst the mends of four port defects and both levels laid
-out again, whose whole runs now hold the rows of tcf_part, tcf_top, tcf_part_filled and
-tcf_top_filled in signoff.csv; the rows of tcf_top_eco are release 1.3's.
+1.3's layouts, release_1_6.rst the mends of four port defects and both levels laid out
+again, and release_1_7.rst the drain after a stall in the band of 1,572,864 to 2,097,152
+cycles and both levels laid out again, whose whole runs now hold the rows of tcf_part,
+tcf_top, tcf_part_filled and tcf_top_filled in signoff.csv; the rows of tcf_top_eco are
+release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +301,16 @@ tcf_top_filled in signoff.csv; the rows of tcf_top_eco are release 1.3's.
      - 0 router, 0 deck
      - as at 680fb43
      - release_1_3
+   * - both
+     - 24b35ac to 1d4f296
+     - release 1.7: old marks after a long stall, both levels laid out again; whole
+       sign-off runs with ``--record``, SIGNOFF PASS at both levels
+     - sign-off +0.255 ns (partition, flow +0.242), +0.719 ns (top, flow +0.625), flat
+       +0.718
+     - 0
+     - sign-off +0.070 ns (partition, flow +0.073), +0.074 ns (top, flow +0.079), flat
+       +0.070
+     - none short
+     - 0 router, 0 deck
+     - 26,774 and 13,758 placed; 53.3% and 55.0%
+     - release_1_7

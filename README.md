@@ -12,21 +12,28 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
-**Release 1.6** mends four defects seen at the ports of tcf_top and lays out both levels
-again from the mended RTL: the time order after a rise of WINDOW, the drain after an
-evt_ready stall longer than 2^20 cycles, the skew of the ENABLE write that enabled a
-channel, and AXI handshakes in the core cycles after the core domain entered reset. Each
-has a test in the bench that fails on the unmended RTL (runs/release_1_6.rst). rtl/ now
-also holds STATUS[3] rail_lost, which release 1.3 had added as a metal-only ECO, so the
-top's layout is built from rtl/ alone. The partition is 1,697.76 by 937.44 um and the die
-6,865.92 by 1,144.32 um, both within the specification's outline goals, and the fill is
-release 1.5's. Whole sign-off runs with `--record` on these layouts ended SIGNOFF PASS for
-the partition (setup +0.260 ns, hold +0.053 ns, the kit's extra rules included), the top
-(+0.858 ns and +0.068 ns by the partitions' views, in func, bank_off and scan_shift) and
-the filled partition. The filled top's run ended SIGNOFF OPEN on its one pending row, the
-kit's global Activ minimum (34.38% against 35%), with 31 checks passed. The fill costs
-the top 134 ps of setup by the views in bank_off, over the specification's budget of
-100 ps, with 1.03 ns of slack left on that path; both are listed below.
+**Release 1.7** mends the drain after an evt_ready stall whose length modulo 2^21 cycles
+lies between 1,572,864 and 2,097,152 cycles, after which the queued events waited up to
+2^19 cycles, and lays out both levels again from the mended RTL. A partition in which no
+event has left for 2^20 + 2^16 cycles while it holds one now marks its held events as old,
+and old events leave whatever their timestamps read (specification, section Long
+evt_ready stall); tcf_part gains the output hd_old. The bench runs past stalls of
+1,600,000 and 2,700,000 cycles, the first of which fails on release 1.6's RTL
+(runs/release_1_7.rst). The partition is 1,698.72 by 937.44 um and the die 6,865.92 by
+1,144.32 um, both within the specification's outline goals. Whole sign-off runs with
+`--record` on these layouts ended SIGNOFF PASS for the partition (setup +0.255 ns, hold
++0.070 ns, the kit's extra rules included) and the top (+0.719 ns and +0.074 ns by the
+partitions' views, in func, bank_off and scan_shift) and the filled partition. The filled
+top's run ended SIGNOFF OPEN on its one pending row, the kit's global Activ minimum
+(34.46% against 35%), with 31 checks passed. The fill costs the top 128 ps of setup by
+the views and the partition 79 ps on a scan_shift path, over the specification's budgets
+of 100 and 50 ps, with +0.590 and +28.77 ns left; both are listed below.
+
+**Release 1.6** (commit c1c6b4f) mended four defects seen at the ports of tcf_top: the
+time order after a rise of WINDOW, the drain after an evt_ready stall longer than 2^20
+cycles, the skew of the ENABLE write that enabled a channel, and AXI handshakes in the
+core cycles after the core domain entered reset (runs/release_1_6.rst). It also moved
+STATUS[3] rail_lost, which release 1.3 had added as a metal-only ECO, into rtl/.
 
 **Earlier releases.** Release 1.5 (commit 1359db5) filled release 1.3's layouts
 (runs/release_1_5.rst). Release 1.4 (commit 0466659) added the stuck-at test of release
@@ -37,8 +44,8 @@ release 1.0 (commit 066271e) are recorded in runs/release_1_1.rst and runs/relea
 Each builds at its own commit: release 1.3's ECO (eco/status_rail_lost.patch,
 flow/tcf_top/eco_rail_lost.tcl, signoff/tcf_top_eco.toml, `make eco-src`) stays in the
 tree, outside the build and CI, and runs at commit 1359db5, as does the partition's route
-patch of releases 1.2 to 1.5 (flow/tcf_part/route_patch.tcl lists no patch on release
-1.6's layout), whose `make handoff HANDOFF_RELEASE=...` also writes the
+patch of releases 1.2 to 1.5 (flow/tcf_part/route_patch.tcl lists no patch on the
+layouts since release 1.6), whose `make handoff HANDOFF_RELEASE=...` also writes the
 hand-offs of releases 1.2 to 1.5.
 
 `signoff/pending` holds one row, the filled top's global Activ minimum; nothing else of
@@ -58,34 +65,34 @@ passed them in its own runs, and `make signoff-top-extra` runs them on the fille
 
 ## Targets and results
 
-Figures of release 1.6 from the whole sign-off runs with `--record` (runs/signoff.csv) and
-the project's own checks on the same layouts (runs/release_1_6.rst).
+Figures of release 1.7 from the whole sign-off runs with `--record` (runs/signoff.csv) and
+the project's own checks on the same layouts (runs/release_1_7.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition: setup +0.260 ns, hold +0.053 ns (sign-off); top: setup +0.858 ns, hold +0.068 ns (sign-off, by the partitions' views, every mode and corner); both levels flat with sign-off's parasitics: setup +0.540 ns, hold +0.053 ns, worst over three modes and three corners | whole sign-off runs, make loop |
+| core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition: setup +0.255 ns, hold +0.070 ns (sign-off); top: setup +0.719 ns, hold +0.074 ns (sign-off, by the partitions' views, every mode and corner); both levels flat with sign-off's parasitics: setup +0.718 ns, hold +0.070 ns, worst over three modes and three corners | whole sign-off runs, make loop |
 | configuration clock | 16.667 ns, setup uncertainty 500 ps | met at sign-off in every mode and corner | whole sign-off runs |
-| merge loop in one cycle | closes | +0.871 ns worst (into u_part3), timed flat across both levels' final netlists with sign-off's parasitics | make loop |
+| merge loop in one cycle | closes | +0.746 ns worst (into u_part3), timed flat across both levels' final netlists with sign-off's parasitics | make loop |
 | top routed | sign-off in all three modes | routed with no router violation; SIGNOFF PASS in func, bank_off and scan_shift | whole sign-off runs |
 | output rate | 1000 events per 1000 cycles, least over the throughput runs | 1000 in the workload and the single-channel run | whole sign-off runs |
-| partition utilization | 52% | 52.5% placed, spares included | floorplan check |
-| top utilization | 56% of its logic | 55.4% over the fenced regions of its logic, placed; the spares stand outside the fences | floorplan check |
+| partition utilization | 52% | 53.3% placed, spares included | floorplan check |
+| top utilization | 56% of its logic | 55.0% over the fenced regions of its logic, placed; the spares stand outside the fences | floorplan check |
 | die outline | 6:1, partitions in a row; goal 7,900,000 um2 | 6,865.92 by 1,144.32 um, 7,856,810 um2 | sign-off goals |
-| partition outline | goal 1,600,000 um2 | 1,697.76 by 937.44 um, 1,591,548 um2 | sign-off goals |
-| partition size | 17,000 cells (estimate) | 20,026 synthesized at STAGE_DEPTH 2 | sign-off size check |
-| top size | 13,000 cells of its own (estimate) | 7,626 synthesized; 84,834 cells over both levels | sign-off size check |
-| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.02% VDD and VSS below its pins; top 0.62% VDD, 0.83% VSS, 0.47% VDD_UP fed at its north edge taps (partitions at 36.80 mW each, 159.5 mW in all); along the partitions' pins 0.0077% (own check) | whole sign-off runs, partition-ir |
-| bank off, no unknown past the clamps | none | isolation structure of the final netlists passes (786 clamps, no cell between a bank output and its clamp); the four-state run with the upper bank forced unknown passes (3,641 events checked) and reads STATUS 0x0 after the power-down by bank_en and 0x8 after the rail drop, as the model has it | tests/isonet, iso-final |
-| spare cells | about 1% of the cells, no cell farther than about 200 um from a cluster | partition 288 cells in 18 clusters (1.1%), farthest cell 193 um; top 472 in 31 (about 4%, set by the reach along a 6.9 mm strip), farthest 242 um | runs/spares_tcf_part.rst, runs/spares_tcf_top.rst |
-| antennas, kit's stricter deck | release aim: at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.72 of 200 (79.86%) in the partition, on each level's GDS; the top's own worst 159.71 | tests/antenna.mk |
-| flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.262 / +0.260 ns, hold +0.053 / +0.053 ns; top setup +0.799 / +0.858 ns (59 ps pessimistic, the flow's extractor), hold +0.072 / +0.070 ns | final stage, whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 26 of 30 and 20 of 20; top 27 of 30 and 18 of 20; the 49 hand-made mutants of the rail_lost logic all caught | whole sign-off runs, rail-mutants |
-| stuck-at test coverage | release 1.4 aim: at least 98% at the flat top and at the partition alone (specification, section Test) | not met: flat top 94.72% test coverage and 92.19% fault coverage with 12,257 patterns; partition alone 94.34% and 92.09% with 3,000 patterns; short by the logic seen only through the SRAMs, as in release 1.4 (runs/release_1_4.rst) | atpg-current on release 1.6's final netlists |
-| density, partition | the kit's rules: Activ 35 to 55% and 25 to 65% a window, GatPoly 15% or more, Metal1 to Metal5 35 to 60% and 25 to 75% a window, TopMetal1 25 to 70% | filled: Activ 36.11% (least window 35.60%), GatPoly 18.60%, Metal1 40.97%, Metal2 32.88% (least window 30.71%), Metal3 35.74%, Metal4 41.63%, Metal5 39.05%, TopMetal1 34.00%. Not met alone: M2.j (Metal2's global minimum) and TM2.c (TopMetal2, the top's layer) | runs/density_tcf_part.rst |
-| density, top | the same, TopMetal2 25 to 70%, over the filled die with the partitions in place | Activ 34.38%, GatPoly 18.95%, Metal1 39.97%, Metal2 35.88%, Metal3 35.96%, Metal4 41.82%, Metal5 36.90%, TopMetal1 33.35%, TopMetal2 44.94%. Not met: the global Activ minimum (signoff/pending); every window rule met (the sign-off run's density deck) | runs/density_tcf_top.rst |
-| timing with the fill in | fill takes at most 50 ps of setup at the partition, 100 ps at the top, 10 ps of hold, no slack below zero | fill taken as ground: partition at most 7 ps of setup and no hold (+0.256 ns and +0.074 ns after fill); top by the views at most 134 ps of setup, in bank_off at the slow corner (+1.166 to +1.032 ns), over the budget, and no hold (worst after fill +0.857 ns and +0.079 ns); flat +0.540 ns to +0.513 ns and +0.053 ns to +0.072 ns, 27 ps | make fill-timing (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top.txt) |
-| top's STIL program on its netlist | the whole set once | not run on release 1.6's netlist (it passed on release 1.3's in release 1.5) | make -f tests/stil.mk stil-sim-whole |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | whole sign-off runs, CI |
+| partition outline | goal 1,600,000 um2 | 1,698.72 by 937.44 um, 1,592,448 um2 | sign-off goals |
+| partition size | 17,000 cells (estimate) | 20,408 synthesized at STAGE_DEPTH 2 | sign-off size check |
+| top size | 13,000 cells of its own (estimate) | 7,646 synthesized; 86,552 cells over both levels | sign-off size check |
+| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.039% VDD and 0.017% VSS below its pins; top 0.62% VDD, 0.84% VSS, 0.54% VDD_UP fed at its north edge taps (partitions at 37.13 mW each, 160.5 mW in all); along the partitions' pins 0.0087% (own check) | whole sign-off runs, partition-ir |
+| bank off, no unknown past the clamps | none | isolation structure of the final netlists passes (788 clamps, no cell between a bank output and its clamp); the four-state run with the upper bank forced unknown passes (3,641 events checked) and reads STATUS 0x0 after the power-down by bank_en and 0x8 after the rail drop, as the model has it | tests/isonet, iso-final |
+| spare cells | about 1% of the cells, no cell farther than about 200 um from a cluster | partition 288 cells in 18 clusters (1.1%), farthest cell 187 um; top 472 in 31 (about 4%, set by the reach along a 6.9 mm strip), farthest 259 um | runs/spares_tcf_part.rst, runs/spares_tcf_top.rst |
+| antennas, kit's stricter deck | release aim: at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.77 of 200 (79.89%) on the top's GDS, 158.65 (79.33%) in the partition's | tests/antenna.mk |
+| flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.242 / +0.255 ns, hold +0.073 / +0.070 ns; top setup +0.625 / +0.719 ns (94 ps pessimistic, the flow's extractor), hold +0.079 / +0.077 ns | final stage, whole sign-off runs |
+| mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 26 of 30 and 20 of 20; top 27 of 30 and 17 of 20; the 49 hand-made mutants of the rail_lost logic all caught | whole sign-off runs, rail-mutants |
+| stuck-at test coverage | release 1.4 aim: at least 98% at the flat top and at the partition alone (specification, section Test) | not met: flat top 94.78% test coverage and 92.26% fault coverage with 12,352 patterns; partition alone 94.42% and 92.16% with 3,005 patterns; short by the logic seen only through the SRAMs, as in release 1.4 (runs/release_1_4.rst) | atpg-current on release 1.7's final netlists |
+| density, partition | the kit's rules: Activ 35 to 55% and 25 to 65% a window, GatPoly 15% or more, Metal1 to Metal5 35 to 60% and 25 to 75% a window, TopMetal1 25 to 70% | filled: Activ 36.20% (least window 35.81%), GatPoly 18.57%, Metal1 40.94%, Metal2 32.66% (least window 30.62%), Metal3 36.01%, Metal4 41.66%, Metal5 38.92%, TopMetal1 33.98%. Not met alone: M2.j (Metal2's global minimum) and TM2.c (TopMetal2, the top's layer) | runs/density_tcf_part.rst |
+| density, top | the same, TopMetal2 25 to 70%, over the filled die with the partitions in place | Activ 34.46%, GatPoly 18.93%, Metal1 40.00%, Metal2 35.73%, Metal3 36.30%, Metal4 41.83%, Metal5 36.77%, TopMetal1 33.37%, TopMetal2 44.91%. Not met: the global Activ minimum (signoff/pending); every window rule met (the sign-off run's density deck) | runs/density_tcf_top.rst |
+| timing with the fill in | fill takes at most 50 ps of setup at the partition, 100 ps at the top, 10 ps of hold, no slack below zero | fill taken as ground: partition at most 79 ps of setup, in scan_shift at the slow corner (+28.845 to +28.766 ns), over the budget, and 13 ps in func (+0.255 to +0.242 ns), no hold (+0.092 ns after fill); top by the views at most 128 ps of setup, in func and bank_off at the slow corner (+0.718 to +0.590 ns), over the budget, and no hold (worst after fill +0.086 ns); flat +0.718 ns to +0.590 ns and +0.070 ns to +0.072 ns, 128 ps | make fill-timing (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top.txt) |
+| top's STIL program on its netlist | the whole set once | not run on release 1.7's netlist (it passed on release 1.3's in release 1.5) | make -f tests/stil.mk stil-sim-whole |
+| coverage | 90% of lines and branches | partition 98.7% of lines and 98.8% of branches, top 99.2% and 99.3%; the old-mark logic runs only past a stall of over 2^20 cycles, outside the sign-off's runs | whole sign-off runs, CI |
 
 ## Earlier releases
 
@@ -107,14 +114,16 @@ Neither holds a spare cell or STATUS[3].
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off command on
-both levels for the sources, bench, coverage and mutants, the bench past a long
-evt_ready stall, the partition's flow through global placement with its checks and an
-equivalence proof, the floorplan and scan rules of the placed partition, the early
-sign-off of both levels, the project's four-state and isolation checks, the test generator's own
-cases, the stuck-at patterns of the placed partition with the planted failures of the
-pattern simulation, the fault sample and the STIL read-back, and the STIL scripts on a
-hand-made set, and ends with a count of steps passed and failed.
+The test command is `make ci` (run by `.ci/run`). It runs the sign-off command on both
+levels for the sources, bench, coverage and mutants, the bench past three long evt_ready
+stalls (2^20 + 64, 1,600,000 and 2,700,000 cycles), the partition's flow through global
+placement with its checks and an equivalence proof, the floorplan and scan rules of the
+placed partition, the early sign-off of both levels, the project's four-state and
+isolation checks, the test generator's own cases, the stuck-at patterns of the placed
+partition with the planted failures of the pattern simulation, the fault sample and the
+STIL read-back, and the STIL scripts on a hand-made set, and ends with a count of steps
+passed and failed. On a fresh clone of commit 35d3946 it passed 21 steps in 19 minutes,
+beside other runs on the machine.
 
 | command | result |
 |---|---|
@@ -123,8 +132,9 @@ hand-made set, and ends with a count of steps passed and failed.
 | `make loop LEVEL=tcf_top LOOP_STAGE=final` | both levels timed flat with sign-off's netlists and parasitics in every mode at every corner, with the verdict |
 | `make spare-table LEVEL=...` | the table of the level's spares under runs/ |
 | `make signoff` | both levels from their sources to GDS, the fill of both levels, the sign-off command on the partition, the top and the filled partition and top, the density tables, the timing with fill, the stuck-at patterns, and all own checks |
-| `make handoff` | release 1.6's hand-off of both levels in build/handoff: the filled layouts (database, DEF, GDS) with each level's density table, the views (LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders), the filled layouts' drop reports, the isolation report, the bank-off netlist run's log, each level's stuck-at STIL program, test report and fault list, and a manifest |
+| `make handoff` | release 1.7's hand-off of both levels in build/handoff: the filled layouts (database, DEF, GDS) with each level's density table, the views (LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders), the filled layouts' drop reports, the isolation report, the bank-off netlist run's log, each level's stuck-at STIL program, test report and fault list, and a manifest |
 | `make -f tests/tests.mk long-stall` | the bench run past an evt_ready stall of 2^20 + 64 cycles in the simulator (about 6 minutes) |
+| `make -f tests/tests.mk band-stall marks-stall` | the same past stalls of 1,600,000 cycles (about 9 minutes) and of 2,700,000 cycles with lone edges every 400,000 cycles (about 15 minutes) |
 | `make -f tests/tests.mk rail-mutants rail-mutants-planted` | the 49 hand-made mutants of the rail_lost logic, each run in the bench until a run fails, and the same seen to survive a run without a rail drop |
 | `make -f atpg/atpg.mk atpg LEVEL=tcf_part` (or `tcf_top`) | the stuck-at patterns, fault list and log of the partition alone or of the flat top, from the final netlists (build/atpg/LEVEL; atpg/README.rst); `atpg-tests` runs the generator's own cases |
 | `make -f tests/tests.mk xprop iso-check iso-final` | four-state reset runs and the isolation structure of the RTL's and of the final netlists |
@@ -156,37 +166,47 @@ sign-off holds to the ones just built.
 
 ## Open items and known weaknesses
 
-- The filled top's global Activ minimum, on the pending list: 34.38% of release 1.6's filled die against 35%. Each
-  partition brings 36.11%, and the top's own area, standard-cell rows and the channels
-  between the partitions, far less, since the kit's 3.4 um squares and the project's
-  added Activ find little room there between the wells' edges, contacts and poly. The
-  rule is the chip's global minimum, which the chip's own fill adds to.
-- The fill costs the top 134 ps of setup by the views in bank_off at the slow corner,
-  over the specification's budget of 100 ps, on the read data path from the east register
-  slice to the AXI slave with 1.03 ns of slack left (runs/release_1_6.rst); make
-  fill-timing fails on it. A wider fill spacing on the long nets' own layer (1.5 um)
-  gave 120 ps. Flat, the fill costs 27 ps.
-- The stuck-at test coverage misses the aim of 98%: 94.72% at the flat top and 94.34% at
+- The filled top's global Activ minimum, on the pending list: 34.46% of release 1.7's
+  filled die against 35%. Each partition brings 36.20%, and the top's own area,
+  standard-cell rows and the channels between the partitions, far less, since the kit's
+  3.4 um squares and the project's added Activ find little room there between the wells'
+  edges, contacts and poly. The rule is the chip's global minimum, which the chip's own
+  fill adds to.
+- The fill costs more setup slack than the specification's budget at both levels, and
+  make fill-timing fails on both. At the top it takes 128 ps by the views in func and
+  bank_off at the slow corner, on the write data path from the AXI slave to the east
+  register slice (6.9 mm), with +0.590 ns left, and the same flat. In the partition it
+  takes 79 ps on a scan_shift path with 28.8 ns of slack, against a budget of 50 ps, and
+  13 ps in func (+0.242 ns left). On release 1.6's layouts a wider fill spacing on the
+  long nets' own layer (1.5 um) brought the top's cost from 134 to 120 ps; it is not in
+  the fill.
+- The stuck-at test coverage misses the aim of 98%: 94.78% at the flat top and 94.42% at
   the partition alone. The SRAMs are black boxes to the test, so the logic that drives
   their inputs is seen only through them and the logic behind their read data needs
   values the tester cannot set (release 1.4's analysis, runs/release_1_4.rst). Observe
   points on the macros' inputs and a test-mode bypass of their read data would bring both
-  levels to about 99%; they are not in release 1.6, whose changes are the four mends.
+  levels to about 99%; they are not in releases 1.6 and 1.7, whose changes are mends.
 - The redundant faults are proved by the project's own generator on its frame model;
   random patterns and the fault sample agree, but no other tool has proved them.
   Compaction is by reverse-order fault simulation only, so the top's set is large
-  (12,257 patterns). The top's whole STIL program has not been run on release 1.6's
+  (12,352 patterns). The top's whole STIL program has not been run on release 1.7's
   netlist; make signoff runs its first 400 patterns.
 - The SRAMs' arrays are not tested: the block has no memory BIST, and the stuck-at
   patterns treat the macros as black boxes. There is no transition-fault test.
 - No scan path of either netlist inverts, so the STIL programs' inversion marks are
   checked on the hand-made set alone. The second STIL reader is the Semi-ATE parser, an
   early release; no tester's STIL reader has read the programs (runs/test_program.rst).
-- After an evt_ready stall whose length modulo 2^21 cycles lies between 1,572,864 and
-  2,097,152 cycles, the queued events can wait up to 2^19 cycles before the stream
-  resumes, since a timestamp 2^24 samples old cannot be told from a fresh one
-  (specification, section Long evt_ready stall). The bench's long stall covers a stall of
-  2^20 + 64 cycles only; the band is the mend's own analysis, not a bench run.
+- After an evt_ready stall of over 2^20 + 2^16 cycles the order is settled only once the
+  queues have drained: a channel that held events at the partition's mark stays old, and
+  its fresh events leave without waiting for the watermark, until its queue and head
+  buffer have been empty once. A channel fed faster than the output takes its events
+  stays old for as long. An exact count per channel cost 2.1% of the partition's cell
+  area and put the die over its goal (runs/release_1_7.rst).
+- The mark needs 2^20 + 2^16 cycles in which nothing leaves a partition. An evt_ready
+  that is not held low but rises only rarely (under about one transfer in 180 cycles with
+  the queues full) lets events age past 1.5 times 2^20 cycles without a mark, and such an
+  event then waits for the watermark for up to 2^19 cycles while the others leave. This
+  follows from the design; no bench run covers it.
 - The core domain's reset synchronizer gates its output stage, so sign-off's crossing
   check does not take that stage as the second of its chain; it stands in the top's
   configuration as a crossing of scheme other with its reason, printed as not verified.
@@ -201,26 +221,29 @@ sign-off holds to the ones just built.
   drawn. The sign-off's extractor leaves fill out, so sign-off times the filled layouts as
   the unfilled ones; the timing with fill is the project's own (fill taken as ground).
 - The top's DRC with the kit's extra rules runs outside make signoff (`make
-  signoff-top-extra`), and has not been run on release 1.6; on release 1.5's fill its
-  decks extra0 and extra4 had not ended after 100 minutes on one thread each.
-- make signoff on a clean checkout of commit 9900910 ended with 50 steps passed and 2
-  failed: the top's fill timing (the miss above) and the partition's fault sample, whose
-  bench builder missed a flop name that the netlist writes escaped; the builder is mended
-  since and that fault sample passed on the same netlists, but make signoff was not run
-  again (runs/release_1_6.rst). make handoff on release 1.6 and `signoff run --release`
-  were not run.
+  signoff-top-extra`), and has not been run on releases 1.6 and 1.7; on release 1.5's fill
+  its decks extra0 and extra4 had not ended after 100 minutes on one thread each.
+- make signoff has not been run on release 1.7 as one command. Its steps were run one by
+  one on the layouts built in the working tree (runs/release_1_7.rst), all passing but
+  the two fill timing checks above; the STIL checks and the pattern simulations of its
+  pattern lane were not run on release 1.7's netlists, nor were make handoff and
+  `signoff run --release`. On release 1.6, make signoff on a clean checkout of commit
+  9900910 ended with 50 steps passed and 2 failed (runs/release_1_6.rst).
 - Surviving mutants, which the bench does not catch: at the top, an input clamp's enable
   stuck open (twice), which no port can show while the bank is off because its clock is
   stopped and its reset held; a term of the head stage's fallback pick among due heads,
   which the pick by compare decides the same; `eligible_front` left out of `waiting`,
   which changes no decision of the merge while events stay within 2^22 of the watermark;
-  and the hold register following wm_live while a channel is pending with an empty head
-  stage, which only lets other partitions' events leave earlier. In the partition, an age
-  counter bit stuck at 1 (the count still reaches its limit after 8 cycles), a term of the
-  group queue's holds flags, an inverted equal term inside the groups' watermark compare
-  (not yet answered by a test), and a term of the banks' read-grant rotation, which a
-  port could show but no test has reached (two channels of one bank urgent in the same
-  cycle at turn offsets 2 and 3).
+  the hold register following wm_live while a channel is pending with an empty head
+  stage, which only lets other partitions' events leave earlier; and the stall timer's
+  increment lost, which only a stall of over 2^20 + 2^16 cycles shows. In the partition,
+  an age counter bit stuck at 1 (the count still reaches its limit after 8 cycles), an
+  inverted equal term inside the groups' watermark compare (not yet answered by a test),
+  a term of the banks' read-grant rotation, which a port could show but no test has
+  reached (two channels of one bank urgent in the same cycle at turn offsets 2 and 3),
+  and the group queue head's old flag when the queue was empty, which only a mark shows.
+  The stall runs that reach a mark (band-stall, marks-stall) take 1.6 and 2.7 million
+  cycles, over the sign-off's 40 s a run, and run in CI and make signoff instead.
 - The bench's rail_lost model takes the synchronizer's depth as the interface document
   gives it, and sweeps the races of a STATUS clear and of a bank_en clear against a rail
   drop in WAKE only; drops in ON are single cases and random ones. The bench does not
