@@ -1,5 +1,5 @@
 Release 1.7: the drain after a stall in the band of 1,572,864 to 2,097,152 cycles
-================================================================================
+=================================================================================
 
 Release 1.7 mends the drain after an evt_ready stall whose length modulo 2^21 cycles lies
 between 1,572,864 and 2,097,152 cycles, and lays out both levels again from the mended
@@ -149,8 +149,9 @@ Run one by one on the same layouts, as make signoff runs them (commands in the R
   coverage with 3,005 patterns, flat top 94.78% and 92.26% with 12,352 patterns.
   The partition's patterns simulated serially and with direct loads, its fault sample,
   its STIL program read back and read by the second parser, each with its planted
-  failure, passed; at the top the pattern simulation and its planted failure passed, and
-  the fault sample and STIL checks of the top had not ended when this record was written.
+  failure, passed. At the top the same passed (the fault sample: 1,000 faults, 1,000
+  agree), but for the second parser's reading of the top's STIL program, which had not
+  ended after 8 minutes when this record was written.
 * The kit's antenna deck made stricter: 159.77 of 200 (79.89%) on the top's GDS and
   158.65 (79.33%) in the partition's.
 * Density of the filled levels: partition Activ 36.20%, the top's die 34.46% (the pending

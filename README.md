@@ -225,9 +225,9 @@ sign-off holds to the ones just built.
   its decks extra0 and extra4 had not ended after 100 minutes on one thread each.
 - make signoff has not been run on release 1.7 as one command. Its steps were run one by
   one on the layouts built in the working tree (runs/release_1_7.rst), all passing but
-  the two fill timing checks above; the STIL checks and the pattern simulations of its
-  pattern lane were not run on release 1.7's netlists, nor were make handoff and
-  `signoff run --release`. On release 1.6, make signoff on a clean checkout of commit
+  the two fill timing checks above; the second STIL parser's reading of the top's
+  program had not ended when the record was written. make handoff and `signoff run
+  --release` were not run. On release 1.6, make signoff on a clean checkout of commit
   9900910 ended with 50 steps passed and 2 failed (runs/release_1_6.rst).
 - Surviving mutants, which the bench does not catch: at the top, an input clamp's enable
   stuck open (twice), which no port can show while the bank is off because its clock is
