@@ -2,8 +2,8 @@
 // Port A writes one event per cycle, taken round-robin from the staging FIFOs; an event whose queue is full is
 // dropped there. Port B reads one event per cycle into a head buffer, channels with an empty buffer first, and
 // the read data is registered at the macro pins before the buffer rebuilds the low timestamp bits.
-// Per channel we also keep the backlog flag that makes the channel pending when its buffer runs dry, and the flag
-// that makes its front old after a mark of the head stage.
+// Per channel we also keep the backlog flag that makes the channel pending when its buffer runs dry, and the
+// extent of the events that a mark of the head stage made old.
 
 module tcf_bank #(
   parameter int HEAD_DEPTH = 4,
@@ -116,8 +116,18 @@ module tcf_bank #(
     end
   end
 
+  // Old events, see below
+  logic [3:0]      old_active;
+  logic [3:0][6:0] old_end;
+  logic [3:0]      last_old;
+  logic [3:0]      buffer_old;
+  logic [3:0]      fresh_waits;
+
+  assign fresh_waits = buffer_old & ~old_active;
+
   // Read arbitration, empty head buffers first, straight to the macro's port B
   logic [3:0][COUNT_WIDTH-1:0] held;
+  logic [3:0][COUNT_WIDTH-1:0] held_next;
   logic [3:0][COUNT_WIDTH-1:0] shown;
   logic [3:0] read_request;
   logic [3:0] read_urgent;
@@ -129,8 +139,9 @@ module tcf_bank #(
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      read_request[c] = unread[c] && held[c] != COUNT_WIDTH'(HEAD_DEPTH);
+      read_request[c] = unread[c] && held[c] != COUNT_WIDTH'(HEAD_DEPTH) && !mark_old && !fresh_waits[c];
       read_urgent[c] = read_request[c] && held[c] == '0;
+      held_next[c] = held[c] + COUNT_WIDTH'(read_grant[c]) - COUNT_WIDTH'(pop[c]);
     end
   end
 
@@ -154,7 +165,7 @@ module tcf_bank #(
         if (read_grant[c]) begin
           read_index[c] <= read_index[c] + 8'd1;
         end
-        held[c] <= held[c] + COUNT_WIDTH'(read_grant[c]) - COUNT_WIDTH'(pop[c]);
+        held[c] <= held_next[c];
       end
     end
   end
@@ -282,19 +293,53 @@ module tcf_bank #(
     end
   end
 
-  // Old events. After a mark every event of a channel that then holds any is old, until its queue and buffer have
-  // been empty once. The group stages move nothing in the mark's cycle.
-  logic [3:0] old_left;
+  // Old events. A mark makes old every event that a channel then holds: those in its head buffer or in flight to
+  // it, and the unread ones in its queue, up to the write index of the mark (old_end). An event written later
+  // stays fresh. While the buffer holds old events, it takes no fresh one, so that its front is old exactly while
+  // buffer_old is set. No read starts in the mark's cycle.
+  logic mark_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      old_left <= '0;
-    end else begin
-      old_left <= (mark_old ? 4'hf : old_left) & bank_holds;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      last_old[c] = read_grant[c] && read_index[c][6:0] + 7'd1 == old_end[c];
     end
   end
 
-  assign front_old = old_left;
+  assign front_old = buffer_old;
+
+  tcf_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (mark_old),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_end <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        old_end[c] <= write_index[c][6:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_active <= '0;
+      buffer_old <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (mark_old) begin
+          old_active[c] <= unread[c];
+          buffer_old[c] <= 1'b1;
+        end else begin
+          old_active[c] <= old_active[c] && !last_old[c];
+          buffer_old[c] <= buffer_old[c] && (old_active[c] || held_next[c] != '0);
+        end
+      end
+    end
+  end
 
   // Checks
   // The reset is only a disable condition here
@@ -302,6 +347,7 @@ module tcf_bank #(
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(write_grant));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(read_grant));
   assert property (@(posedge clk) disable iff (!rst_n) (pop & ~front_valid) == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !(mark_old && pop != 4'd0));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -3,7 +3,9 @@
 // pending, so each group queue holds events in time order and anything that reaches a front later is no earlier
 // than them. We mark the queue head as due when it was not later than the watermark of the cycle before, since
 // every earlier front has then had its cycle to move. take, from the cross-group pick, only selects the inputs.
-// An old event (held through a mark of the head stage) is eligible and due whatever its timestamp reads.
+// An old event (held through a mark of the head stage) is eligible and due whatever its timestamp reads, and moves
+// ahead of the fresh fronts, also while a channel is pending, so that the fresh events keep their order among
+// themselves.
 
 module tcf_group (
   input  logic             clk,
@@ -46,11 +48,11 @@ module tcf_group (
     return (a != b) && ((a[23] ^ b[23]) == below[0]);
   endfunction
 
-  // A timestamp a is ahead of the watermark w when (a - w) mod 2^24 lies in 1 .. 2^22 - 1. No live event gets
-  // more than about a thousand samples ahead of wm_live, so one that reads further ahead has waited through a
-  // long evt_ready stall and is taken as old. Such a stall can also bring an event round to 1 .. 2^22 - 1 ahead,
-  // which front_old and the queue's old flags cover. Bits 23:22 of the difference are zero when a[23:22] equals
-  // w[23:22] without a borrow out of bits 21:0, or w[23:22] + 1 with one, and the borrow is a tree as above.
+  // A timestamp a is ahead of the watermark w when (a - w) mod 2^24 lies in 1 .. 2^22 - 1. No event gets more
+  // than about a thousand samples ahead of wm_live, and one that is not old is less than 2^20 + 2^16 cycles
+  // behind it, since the head stage marks older ones, so the range tells the two apart. Bits 23:22 of the
+  // difference are zero when a[23:22] equals w[23:22] without a borrow out of bits 21:0, or w[23:22] + 1 with
+  // one, and the borrow is a tree as above.
   function automatic logic ahead(input logic [23:0] a, input logic [23:0] w);
     logic [31:0] below;
     logic [31:0] equal;
@@ -69,12 +71,12 @@ module tcf_group (
     return below[0] ? (a[23:22] == w[23:22] + 2'd1) : (a[23:22] == w[23:22] && !equal[0]);
   endfunction
 
-  // Earliest eligible front, lower index on ties. Beyond half the timestamp range the relation can form a cycle
-  // with no winner, and the lowest eligible front is taken instead. Fronts that are not eligible stay out of the
-  // pick, which changes nothing while all timestamps are close, and after a long stall keeps a fresh front that
-  // is not yet due from holding back an old one.
+  // The lowest old front, else the earliest eligible front, lower index on ties. Beyond half the timestamp range
+  // the relation can form a cycle with no winner, and the lowest eligible front is taken instead.
   logic [3:0][3:0] low_is_later;
   logic [3:0]      eligible;
+  logic [3:0]      old_front;
+  logic [3:0]      old_first;
   logic [3:0]      winner;
   logic [3:0]      first;
   logic [3:0]      pick;
@@ -87,7 +89,8 @@ module tcf_group (
       end
     end
     for (int i = 0; i < 4; i++) begin
-      eligible[i] = front_valid[i] && (front_old[i] || !ahead(front_event[i][23:0], wm_live));
+      old_front[i] = front_valid[i] && front_old[i];
+      eligible[i] = old_front[i] || (front_valid[i] && !ahead(front_event[i][23:0], wm_live));
     end
     for (int i = 0; i < 4; i++) begin
       winner[i] = eligible[i];
@@ -98,10 +101,11 @@ module tcf_group (
         winner[i] = winner[i] && (!eligible[j] || !low_is_later[i][j]);
       end
       first[i] = eligible[i] && (eligible & ((4'd1 << i) - 4'd1)) == 4'd0;
+      old_first[i] = old_front[i] && (old_front & ((4'd1 << i) - 4'd1)) == 4'd0;
     end
   end
 
-  assign pick = (winner != 4'd0) ? winner : first;
+  assign pick = (old_front != 4'd0) ? old_first : (winner != 4'd0) ? winner : first;
   assign eligible_front = |eligible;
 
   // Move into the queue
@@ -114,7 +118,7 @@ module tcf_group (
   logic        second_old;
 
   assign room = count != 2'd2;
-  assign move = |eligible && room && !pending_any && !mark_old;
+  assign move = |eligible && room && (!pending_any || |old_front) && !mark_old;
   assign pop = move ? pick : 4'd0;
 
   always_comb begin

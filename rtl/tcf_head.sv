@@ -4,9 +4,10 @@
 // output registers, which hold hd_data and one event behind it. hd_pop only selects the inputs of those two
 // registers. The watermark hd_wm follows the capture time less the latency bound and the window, and holds the
 // last released timestamp while a channel is pending or an eligible event still waits.
-// When no event has left for STALL_LIMIT cycles while one is held, we mark every held event as old. Its timestamp
-// may then have wrapped past the watermark, so an old event counts as eligible, due and not later than any
-// watermark (hd_old), in any order, and the hold register restarts from the watermark of the mark.
+// When the hold register has trailed wm_live by 2^20 + 2^16 cycles, events have waited that long for hd_pop, and
+// we mark every event that the partition holds as old before a timestamp can wrap past the watermark. An old event
+// counts as eligible, due and not later than any watermark (hd_old), leaves ahead of the fresh ones in any order,
+// and the hold register restarts from the watermark of the mark.
 
 module tcf_head #(
   parameter int LATENCY = 28
@@ -33,10 +34,6 @@ module tcf_head #(
   localparam int TIMER_WIDTH = $clog2(LATENCY + 1);
   // The offset 8 * LATENCY + window must stay below 2^10, which holds up to LATENCY = 96
   localparam logic [9:0] LATENCY_SAMPLES = 10'(8 * LATENCY);
-
-  // Past the 2^20 cycles of the ordered stall range, and far enough below 1.5 * 2^20 that an event queued after a
-  // mark is never 2^23 + 2^22 samples old when it leaves
-  localparam int STALL_LIMIT = (1 << 20) + (1 << 16);
 
   // a is later than b when (a - b) mod 2^24 lies in 1 .. 2^23 - 1. Bit 23 of the difference is
   // a[23] ^ b[23] ^ borrow, where the borrow is a[22:0] < b[22:0]. We build that compare as a tree of
@@ -115,15 +112,18 @@ module tcf_head #(
 
   assign head_holds = group_holds | register_holds;
 
-  // Earliest due queue head, lower group on ties, the lowest due group when the relation has no winner. A head
-  // that is not due is later than every due one while all timestamps are close.
+  // The lowest old queue head, else the earliest due one, lower group on ties, the lowest due group when the
+  // relation has no winner. A head that is not due is later than every due one while all timestamps are close.
   logic [3:0][3:0] low_is_later;
   logic [3:0]      candidate;
+  logic [3:0]      old_candidate;
+  logic [3:0]      old_first;
   logic [3:0]      winner;
   logic [3:0]      first;
   logic [3:0]      pick;
 
   assign candidate = group_valid & group_due;
+  assign old_candidate = candidate & group_old;
 
   always_comb begin
     low_is_later = '0;
@@ -141,20 +141,21 @@ module tcf_head #(
         winner[i] = winner[i] && (!candidate[j] || !low_is_later[i][j]);
       end
       first[i] = candidate[i] && (candidate & ((4'd1 << i) - 4'd1)) == 4'd0;
+      old_first[i] = old_candidate[i] && (old_candidate & ((4'd1 << i) - 4'd1)) == 4'd0;
     end
   end
 
-  assign pick = (winner != 4'd0) ? winner : first;
+  assign pick = (old_candidate != 4'd0) ? old_first : (winner != 4'd0) ? winner : first;
 
   // Release. A channel that stops pending shows its event one cycle before its group can move it, so the
-  // release also waits for the cycle after the last pending one.
+  // release also waits for the cycle after the last pending one. Old events need not wait.
   logic        release_event;
   logic [35:0] pick_event;
   logic [1:0]  pick_group;
   logic [37:0] pick_data;
   logic        pick_old;
 
-  assign release_event = |candidate && !pending_any && !pending_last && !next_valid;
+  assign release_event = |candidate && !next_valid && (|old_candidate || (!pending_any && !pending_last));
   assign take = release_event ? pick : 4'd0;
 
   always_comb begin
@@ -219,29 +220,6 @@ module tcf_head #(
     end
   end
 
-  // Stall timer. hd_pop arrives late, so the timer sees it one cycle later.
-  logic [20:0] stall_count;
-  logic        popped;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      popped <= 1'b0;
-      stall_count <= '0;
-      mark_old <= 1'b0;
-    end else begin
-      popped <= hd_pop;
-      mark_old <= 1'b0;
-      if (!hd_valid || popped) begin
-        stall_count <= '0;
-      end else if (stall_count == 21'(STALL_LIMIT - 1)) begin
-        stall_count <= '0;
-        mark_old <= 1'b1;
-      end else begin
-        stall_count <= stall_count + 21'd1;
-      end
-    end
-  end
-
   // Effective window, rises at once and falls LATENCY cycles after the last change
   logic [7:0]             window_effective;
   logic [7:0]             window_last;
@@ -295,6 +273,24 @@ module tcf_head #(
       end else begin
         hd_wm <= wm_live;
       end
+    end
+  end
+
+  // Mark. The difference of the top five bits is the lag in units of 2^19 samples, or one more, and 18 to 23 of
+  // them put the lag between 2^20 + 2^16 and 1.5 * 2^20 cycles, past the 2^20 cycles of the ordered stall range
+  // and short of the range where a fresh timestamp would read as ahead of the watermark. The lag grows by 8
+  // samples a cycle, so the compare cannot step past that range. Only a waiting event keeps the hold register
+  // from following wm_live, and the condition keeps out the cycle after reset, in which wm_live has left 0 and
+  // the hold register not yet.
+  logic [4:0] hold_lag;
+
+  assign hold_lag = wm_live[23:19] - hold[23:19];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_old <= 1'b0;
+    end else begin
+      mark_old <= !mark_old && (pending_any || waiting) && hold_lag >= 5'd18 && hold_lag <= 5'd23;
     end
   end
 

@@ -14,11 +14,12 @@
 // cycles after a partition turns active its registered watermark is not yet its own,
 // so it can hold back the others unless it offers a head.
 //
-// A head that reads as 2^22 samples or more ahead of a live watermark has waited
-// through a long evt_ready stall and counts as earlier, and so does a head that its
-// partition marks as old (hd_old), whatever its timestamp reads. The watermark of a
-// partition that still drains such a stall, held far behind the capture time, keeps
-// the half-range compare and holds fresh heads back.
+// A head that its partition marks as old (hd_old) has waited through a long evt_ready
+// stall. It counts as not later than any watermark, whatever its timestamp reads, and
+// while any old head is offered the pick chooses among the old heads alone, so that
+// the fresh heads keep their order among themselves. The watermark of a partition that still drains such a
+// stall, held far behind the capture time, keeps the half-range compare and holds fresh
+// heads back.
 module tcf_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -65,6 +66,8 @@ module tcf_merge (
   endfunction
 
   logic [3:0]        offer;
+  logic [3:0]        old_offer;
+  logic [3:0]        contender;
   logic [3:0][23:0]  stamp;
   logic              later_01;
   logic              later_02;
@@ -92,8 +95,10 @@ module tcf_merge (
   logic              skid_valid;
   logic [39:0]       skid_data;
 
-  // heads
+  // heads, the old ones first
   assign offer = hd_valid & hd_active;
+  assign old_offer = offer & hd_old;
+  assign contender = (old_offer != 4'd0) ? old_offer : offer;
 
   for (genvar p = 0; p < 4; p++) begin : g_stamp
     assign stamp[p] = hd_data[p][23:0];
@@ -144,10 +149,10 @@ module tcf_merge (
   end
 
   // two-round pick
-  assign low_valid = offer[0] | offer[1];
-  assign high_valid = offer[2] | offer[3];
-  assign low_takes_one = offer[1] & (~offer[0] | later_01);
-  assign high_takes_three = offer[3] & (~offer[2] | later_23);
+  assign low_valid = contender[0] | contender[1];
+  assign high_valid = contender[2] | contender[3];
+  assign low_takes_one = contender[1] & (~contender[0] | later_01);
+  assign high_takes_three = contender[3] & (~contender[2] | later_23);
 
   always_comb begin
     case ({low_takes_one, high_takes_three})
