@@ -13,8 +13,13 @@ export ROW_HEIGHT = 3.78
 export SITE_WIDTH = 0.48
 
 # Partition margin between its die and core, in sites and rows
+# The rows along the north and south edges only keep the cells off the pins,
+# for which one row is enough. Release 1.8's RTL has 1% more cell area than
+# release 1.7's, and with three rows, as before, the die size script gives a
+# partition of 1,710.24 by 948.78 um (1,622,642 um2), over the specification's
+# goal of 1,600,000 um2. With one row it keeps its height of 937.44 um.
 export PART_MARGIN_SITES = 20
-export PART_MARGIN_ROWS  = 3
+export PART_MARGIN_ROWS  = 1
 
 # Channels
 # A whole number of sites, so that every partition stands on the signal tracks
