@@ -34,11 +34,13 @@ step() {
   fi
 }
 
-# A whole sign-off run passes only with SIGNOFF PASS; OPEN lists what is pending
+# A whole sign-off run passes only with SIGNOFF PASS; OPEN lists what is pending.
+# SIGNOFF_RECORD=1 adds each whole run's figures to runs/signoff.csv.
+record_flag=${SIGNOFF_RECORD:+--record}
 signoff_whole() {
   local level=$1
   local log=build/signoff_logs/$level.log
-  signoff run "signoff/$level.toml" -j 8 > "$log" 2>&1
+  signoff run "signoff/$level.toml" -j 8 $record_flag > "$log" 2>&1
   grep -v "^        note: survivor" "$log" | tail -40
   tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
@@ -145,7 +147,7 @@ step "sign-off of tcf_part" signoff_whole tcf_part
 # best; any other failure fails the step
 filled_signoff() {
   signoff_whole tcf_part_filled || return 1
-  signoff run signoff/tcf_top_filled.toml -j 8 > build/signoff_logs/tcf_top_filled.log 2>&1
+  signoff run signoff/tcf_top_filled.toml -j 8 $record_flag > build/signoff_logs/tcf_top_filled.log 2>&1
   grep -v "^        note: survivor" build/signoff_logs/tcf_top_filled.log | tail -40
   tail -1 build/signoff_logs/tcf_top_filled.log | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
