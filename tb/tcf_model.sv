@@ -129,12 +129,10 @@ package tcf_model_pkg;
     logic [23:0] last_ts;
     longint last_full_ts;
 
-    // Events queued through an evt_ready stall longer than 2^20 cycles, and
-    // the channels that held them and have not been empty since. Order is
-    // judged again once both are gone, because a fresh event that joins a
-    // channel's old events is old too.
+    // Events queued through an evt_ready stall longer than 2^20 cycles. They
+    // may leave in any order, and order is judged again once all are out.
     int unordered_left;
-    bit draining[CHANNELS];
+    int judged_count;
 
     // STATUS rail_lost, followed edge by edge in capture time units
     typedef struct {
@@ -168,6 +166,7 @@ package tcf_model_pkg;
       next_window = 1;
       made_count = 0;
       delivered_total = 0;
+      judged_count = 0;
       flag_epoch = 0;
       flag_reads_judged = 0;
       flag_sets = 0;
@@ -224,7 +223,6 @@ package tcf_model_pkg;
         discarded_since_clear[c] = 0;
         rise_not_before[c] = 0;
         crowded[c] = 0;
-        draining[c] = 0;
       end
       window_started.delete();
       partition_alive[0] = 1;
@@ -319,7 +317,6 @@ package tcf_model_pkg;
       for (int c = 32; c < CHANNELS; c++) begin
         last_valid[c] = 0;
         crowded[c] = 0;
-        draining[c] = 0;
         for (int i = 0; i < expected[c].size(); i++)
           if (expected[c][i].unordered)
             unordered_left--;
@@ -359,7 +356,6 @@ package tcf_model_pkg;
             end
           end
         crowded[c] = 0;
-        draining[c] = 0;
       end
       partition_alive[2] = 0;
       partition_alive[3] = 0;
@@ -651,13 +647,13 @@ package tcf_model_pkg;
         return;
       end
 
-      // Until the queues have drained once after a long stall, no order is
-      // judged
+      // While events of a long stall are still out, no order is judged
       item = expected[c][found];
       if (order_judged()) begin
         if (order_valid && last_full_ts > item.full_ts)
           fail($sformatf("cycle %0d: out of order: %s after ts %0d", cycle, event_text(word), last_ts));
         order_valid = 1;
+        judged_count++;
         last_ts = word[23:0];
         last_full_ts = item.full_ts;
       end
@@ -701,40 +697,28 @@ package tcf_model_pkg;
         if (popped.unordered)
           unordered_left--;
       end
-      if (live(c) == 0) begin
+      if (live(c) == 0)
         crowded[c] = 0;
-        draining[c] = 0;
-      end
     endfunction
 
     // Long evt_ready stall
 
     // evt_ready rises after a stall longer than 2^20 cycles: the events still
-    // in the design leave in any order, each once, and so can the later events
-    // of their channels until each channel has been empty
+    // in the design leave in any order, each once. Events made from now on are
+    // judged as usual, also in a channel that still holds the stall's events.
     function void long_stall_end();
-      unordered_left = 0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        draining[c] = 0;
+      for (int c = 0; c < CHANNELS; c++)
         for (int i = 0; i < expected[c].size(); i++)
-          if (expected[c][i].kind != DISCARDED) begin
+          if (expected[c][i].kind != DISCARDED && !expected[c][i].unordered) begin
             expected[c][i].unordered = 1;
             unordered_left++;
-            draining[c] = 1;
           end
-      end
       order_valid = 0;
     endfunction
 
-    // Every event of the last long stall is out and every channel that held
-    // one has been empty since
+    // Every event of the last long stall is out
     function bit order_judged();
-      if (unordered_left > 0)
-        return 0;
-      foreach (draining[c])
-        if (draining[c])
-          return 0;
-      return 1;
+      return unordered_left == 0;
     endfunction
 
     // Release latency

@@ -3190,7 +3190,7 @@ module tcf_tb;
     int queued;
     int idle;
     int new_events;
-    int drained;
+    int judged;
     longint rise_cycle;
     longint stall_start;
     watchdog_cycles = watchdog;
@@ -3229,11 +3229,9 @@ module tcf_tb;
     ready_mode = READY_HIGH;
     rise_cycle = cycle;
 
-    // The queued events leave with at most a few idle output cycles, and new
-    // events start 20 cycles after the rise on every other channel. Their
-    // period of 64 cycles is longer than the release latency at the largest
-    // skew (about 50 cycles), so that each channel is empty now and then and
-    // the order is judged again.
+    // The queued events leave with at most a few idle output cycles, and
+    // random words on every channel start 20 cycles after the rise, as before
+    // the stall, so that fresh events join channels that still hold old ones
     idle = 0;
     new_events = model.made_count;
     while (model.unordered_left > 0 && cycle - rise_cycle < 4 * queued + 200) begin
@@ -3241,8 +3239,7 @@ module tcf_tb;
       if (evt_valid !== 1'b1)
         idle++;
       if (cycle == rise_cycle + 20)
-        for (int c = 0; c < 32; c += 2)
-          set_periodic(c, 64, 3 * c, 1);
+        set_mode(64'h0000_0000_FFFF_FFFF, MODE_RANDOM);
     end
     $display("long stall: %0d events queued at its end, out %0d cycles after evt_ready rose, %0d idle output cycles",
              queued, cycle - rise_cycle, idle);
@@ -3256,16 +3253,14 @@ module tcf_tb;
     if (idle > 16)
       bench_fail($sformatf("%0d idle output cycles while the events queued in the stall left", idle));
 
-    // Order is judged again once every channel that held events has been empty
-    drained = model.order_judged() ? int'(cycle - rise_cycle) : -1;
-    repeat (300) begin
-      wait_cycles(1);
-      if (drained < 0 && model.order_judged())
-        drained = int'(cycle - rise_cycle);
-    end
-    $display("long stall: order judged again %0d cycles after evt_ready rose", drained);
-    if (drained < 0)
-      bench_fail("channels of the stall still not drained 300 cycles after its events left");
+    // Order is judged again from here on, while the channels stay busy
+    judged = model.judged_count;
+    wait_cycles(300);
+    judged = model.judged_count - judged;
+    $display("long stall: order judged again from %0d cycles after evt_ready rose, %0d events judged in 300 cycles",
+             cycle - 300 - rise_cycle, judged);
+    if (!model.order_judged() || judged < 50)
+      bench_fail($sformatf("only %0d events judged in order in the 300 cycles after the stall's events left", judged));
     new_events = model.made_count - new_events;
     if (new_events < 50)
       bench_fail($sformatf("only %0d new events made after the stall", new_events));
