@@ -129,6 +129,10 @@ package tcf_model_pkg;
     logic [23:0] last_ts;
     longint last_full_ts;
 
+    // The expected event that the last delivered word matched, if any
+    bit delivered_found;
+    expected_t delivered_item;
+
     // Events queued through an evt_ready stall longer than 2^20 cycles. They
     // may leave in any order, and order is judged again once all are out.
     int unordered_left;
@@ -628,6 +632,7 @@ package tcf_model_pkg;
       expected_t item;
       c = int'(word[37:32]);
       delivered_total++;
+      delivered_found = 0;
 
       found = -1;
       for (int i = 0; i < expected[c].size(); i++)
@@ -649,6 +654,8 @@ package tcf_model_pkg;
 
       // While events of a long stall are still out, no order is judged
       item = expected[c][found];
+      delivered_found = 1;
+      delivered_item = item;
       if (order_judged()) begin
         if (order_valid && last_full_ts > item.full_ts)
           fail($sformatf("cycle %0d: out of order: %s after ts %0d", cycle, event_text(word), last_ts));

@@ -188,6 +188,14 @@ module tcf_tb;
   longint latency_hold_until;
   int idle_slots;
 
+  // Early release: the highest watermark reached by each capture time. The
+  // core domain counts on for the few edges of a core reset before its clear.
+  longint core_time;
+  longint reach_value[64];
+  longint reach_time[64];
+  longint early_checked;
+  longint early_free;
+
   // cfg_phase and the configuration clock
   bit phase_running;
   logic phase_seen;
@@ -567,6 +575,13 @@ module tcf_tb;
     idle_slots = 0;
   endfunction
 
+  function automatic void reach_reset();
+    foreach (reach_time[i]) begin
+      reach_time[i] = -1;
+      reach_value[i] = 0;
+    end
+  endfunction
+
   // The window as the head stage applies it: the partition's port register
   // takes WINDOW three edges after the accepting edge, a rise acts at once and
   // a fall only once the value has stood for L cycles
@@ -600,6 +615,53 @@ module tcf_tb;
       if (j >= 0 && window_applied[j % 64] > widest)
         widest = window_applied[j % 64];
     return widest;
+  endfunction
+
+  // The highest watermark that capture time t has reached, with the narrowest
+  // window that the head stage may apply around t. A rise of WINDOW lowers
+  // wm_live, but an event passed before the rise may already be on its way
+  // out, so the watermark before the rise still counts until wm_live is back.
+  function automatic void reach_track(longint t);
+    int narrowest;
+    longint reach;
+    if (t < 0)
+      return;
+    narrowest = 255;
+    for (longint j = t - 4; j <= t + 4; j++)
+      if (j >= 0 && window_applied[j % 64] < narrowest)
+        narrowest = window_applied[j % 64];
+    reach = model.watermark(t, narrowest);
+    if (t > 0 && reach_time[(t - 1) % 64] == t - 1 && reach_value[(t - 1) % 64] > reach)
+      reach = reach_value[(t - 1) % 64];
+    reach_value[t % 64] = reach;
+    reach_time[t % 64] = t;
+  endfunction
+
+  // An event transferred at the edge of capture time T must have been passed
+  // by the watermark of capture time T - RELEASE_EDGES or earlier (the
+  // specification's E(n + 7)), unless it is one of a long stall's events
+  function automatic void early_check();
+    expected_t item;
+    longint t;
+    if (!model.delivered_found)
+      return;
+    item = model.delivered_item;
+    if (item.unordered) begin
+      early_free++;
+      return;
+    end
+    t = core_time - RELEASE_EDGES;
+    if (t < 0 || reach_time[t % 64] != t) begin
+      bench_fail($sformatf("ch %0d ts %0d (capture %0d) transferred at E%0d, where the bench knows no watermark",
+                           int'(evt_seen_data[37:32]), item.ts, item.capture, this_edge_index));
+      return;
+    end
+    early_checked++;
+    if (item.full_ts > reach_value[t % 64])
+      bench_fail($sformatf({"ch %0d ts %0d (capture %0d) transferred at E%0d, early: the watermark of capture ",
+                            "time %0d had reached %0d, %0d samples short of it"}, int'(evt_seen_data[37:32]), item.ts,
+                           item.capture, this_edge_index, t, ((reach_value[t % 64] % TS_MODULUS) + TS_MODULUS) % TS_MODULUS,
+                           item.full_ts - reach_value[t % 64]));
   endfunction
 
   // An idle output with evt_ready high means that nothing could be popped two
@@ -666,6 +728,9 @@ module tcf_tb;
       cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
     current_time = this_edge - capture_offset;
     this_edge_index = this_edge;
+    core_time = edge_high ? current_time : core_time + 1;
+    if (this_edge == 0)
+      reach_reset();
     if (this_edge < 0)
       first_ready_edge = -1;
     else if (cfg_edge && this_edge >= 2 && first_ready_edge < 0)
@@ -686,6 +751,7 @@ module tcf_tb;
       if (evt_seen_data[23])
         events_wrapped++;
       model.deliver(evt_seen_data, cycle);
+      early_check();
       last_transfer[evt_seen_data[37:36]] = cycle;
       idle_slots = 0;
     end
@@ -700,8 +766,10 @@ module tcf_tb;
     // Release latency
     if (this_edge < 0) begin
       latency_reset();
+      reach_track(core_time - 4);
     end else if (capture_armed && this_edge >= capture_offset) begin
       window_track(current_time);
+      reach_track(current_time - 4);
       if (model.any_crowded())
         last_crowded_time = current_time;
       if (checks_armed && evt_seen_ready && !evt_seen_valid) begin
@@ -1392,6 +1460,8 @@ module tcf_tb;
              model.made_count, model.delivered_total, model.lost_total());
     $display("rail_lost: %0d STATUS reads judged, %0d sets, %0d clears", model.flag_reads_judged, model.flag_sets,
              model.flag_clears);
+    $display("early release: %0d events checked against the release latency, %0d of long stalls left out",
+             early_checked, early_free);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0)
       $display("BENCH PASS");
@@ -3336,7 +3406,11 @@ module tcf_tb;
     transfers = 0;
     events_wrapped = 0;
     latency_hold_until = 0;
+    early_checked = 0;
+    early_free = 0;
+    core_time = 0;
     latency_reset();
+    reach_reset();
     measure_start_cycle = 0;
     measure_start_transfers = 0;
     figure_rate = 0;
