@@ -3337,6 +3337,86 @@ module tcf_tb;
     finish_run();
   endtask
 
+  // Beyond the signoff runs: fresh events join a channel that holds events of
+  // a stall long enough for a mark. Channel 0, at the largest skew, gets six
+  // events just before the stall and an edge every other cycle after it, so
+  // that its queue never empties. Only the events held when evt_ready rises
+  // are free; every event made after it must wait for the watermark, and the
+  // stream must be in time order once the stall's events are out.
+  task automatic run_fresh_stall(int stall_cycles, int busy_cycles);
+    int skews[64];
+    int queued;
+    int idle;
+    int judged;
+    int checked;
+    longint rise_cycle;
+    longint drain_cycles;
+    watchdog_cycles = 2300 + stall_cycles + busy_cycles + 25000;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(192) - 64;
+    skews[0] = 127;
+    start_up(1, 64'h0000_0000_FFFF_FFFF, 64, skews);
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < 32; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 4;
+    end
+    wait_cycles(2000);
+
+    // The stall
+    ready_mode = READY_LOW;
+    wait_cycles(300);
+    hold_all();
+    channel_mode[0] = MODE_TOGGLE;
+    wait_cycles(6);
+    hold_all();
+    valid_density[0] = 0;
+    valid_density[1] = 0;
+    wait_cycles(stall_cycles);
+
+    // Busy traffic: channel 0 at an edge every other cycle, the others at
+    // about 0.3 events a cycle in all
+    valid_density[0] = 256;
+    valid_density[1] = 256;
+    model.long_stall_end();
+    queued = model.unordered_left;
+    ready_mode = READY_HIGH;
+    rise_cycle = cycle;
+    set_periodic(0, 2, 0, 1);
+    for (int c = 1; c < 32; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 2 + c % 2;
+    end
+    checked = int'(early_checked);
+
+    idle = 0;
+    while (model.unordered_left > 0 && cycle - rise_cycle < 4 * queued + 200) begin
+      wait_cycles(1);
+      if (evt_valid !== 1'b1)
+        idle++;
+    end
+    drain_cycles = cycle - rise_cycle;
+    judged = model.judged_count;
+    wait_cycles(int'(rise_cycle + busy_cycles - cycle));
+    judged = model.judged_count - judged;
+    checked = int'(early_checked) - checked;
+    $display("fresh stall: %0d events queued at its end, out %0d cycles after evt_ready rose, %0d idle output cycles",
+             queued, drain_cycles, idle);
+    $display("fresh stall: %0d later events judged in order, %0d checked against the release latency", judged,
+             checked);
+    if (queued < 100)
+      bench_fail($sformatf("only %0d events queued at the end of the stall", queued));
+    if (model.unordered_left > 0)
+      bench_fail($sformatf("%0d of %0d events queued in the stall still held %0d cycles after evt_ready rose",
+                           model.unordered_left, queued, drain_cycles));
+    if (idle > 16)
+      bench_fail($sformatf("%0d idle output cycles while the events queued in the stall left", idle));
+    if (judged < busy_cycles / 2 || checked < busy_cycles / 2)
+      bench_fail($sformatf("only %0d events judged in order and %0d checked against the release latency", judged,
+                           checked));
+    finish_run();
+  endtask
+
   // Beyond the signoff runs: an idle gap longer than 2^20 cycles, then the
   // time base wrapping at 2^21
   task automatic run_long_idle();
@@ -3377,6 +3457,14 @@ module tcf_tb;
     wait_cycles(600);
     finish_run();
   endtask
+
+  // +phase_cycles=N shortens the long phase of fresh_stall
+  function automatic int phase_length(int cycles);
+    int length;
+    if ($value$plusargs("phase_cycles=%d", length))
+      return length;
+    return cycles;
+  endfunction
 
   initial begin
     model = new();
@@ -3490,6 +3578,7 @@ module tcf_tb;
       "long_stall": run_long_stall((1 << 20) + 64, 1070000);
       "band_stall": run_long_stall(1600000, 1625000);
       "marks_stall": run_long_stall(2700000, 2725000, 400000);
+      "fresh_stall": run_fresh_stall(phase_length(1251275), 20000);
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();
