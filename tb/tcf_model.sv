@@ -133,9 +133,11 @@ package tcf_model_pkg;
     bit delivered_found;
     expected_t delivered_item;
 
-    // Events queued through an evt_ready stall longer than 2^20 cycles. They
-    // may leave in any order, and order is judged again once all are out.
+    // Events queued through an evt_ready stall longer than 2^20 cycles, or
+    // made while evt_ready rises so rarely that they wait as long. They may
+    // leave in any order, and order is judged again once all of them are out.
     int unordered_left;
+    bit unordered_made;
     int judged_count;
 
     // STATUS rail_lost, followed edge by edge in capture time units
@@ -238,6 +240,7 @@ package tcf_model_pkg;
       bank_on_time = -1;
       order_valid = 0;
       unordered_left = 0;
+      unordered_made = 0;
       rail_lost_reset();
     endfunction
 
@@ -600,7 +603,9 @@ package tcf_model_pkg;
       item.level = ~word[first];
       item.capture = k;
       item.window = window_of[c];
-      item.unordered = 0;
+      item.unordered = unordered_made;
+      if (unordered_made)
+        unordered_left++;
       item.solo = live(c) == 0;
       if (!item.solo)
         crowded[c] = 1;
@@ -720,7 +725,20 @@ package tcf_model_pkg;
             expected[c][i].unordered = 1;
             unordered_left++;
           end
+      unordered_made = 0;
       order_valid = 0;
+    endfunction
+
+    // evt_ready starts to rise so rarely that queued events wait over 2^20
+    // cycles: the events held now and those made until unordered_end() count
+    // as the events of a long stall
+    function void unordered_begin();
+      long_stall_end();
+      unordered_made = 1;
+    endfunction
+
+    function void unordered_end();
+      unordered_made = 0;
     endfunction
 
     // Every event of the last long stall is out

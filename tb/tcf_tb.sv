@@ -12,11 +12,13 @@ module tcf_tb;
   localparam int MODE_PERIODIC = 3;
   localparam int MODE_SEVEN = 4;
   localparam int MODE_RANDOM = 5;
+  localparam int MODE_SPARSE = 6;
 
   // evt_ready modes
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_RARE = 3;
 
   localparam int ENABLE_SETTLE = 24;
 
@@ -171,6 +173,8 @@ module tcf_tb;
   // Event port
   int ready_mode;
   int ready_density;
+  int ready_period;
+  longint ready_start;
   bit evt_seen_valid;
   bit evt_seen_ready;
   logic [39:0] evt_seen_data;
@@ -195,6 +199,14 @@ module tcf_tb;
   longint reach_time[64];
   longint early_checked;
   longint early_free;
+
+  // Edges with evt_ready high that took no event, kept until an event
+  // delivered later shows that the design held one then
+  localparam int MISS_MARGIN = 64;
+  bit miss_armed;
+  longint idle_ready_times[$];
+  int ready_edges;
+  int ready_misses;
 
   // cfg_phase and the configuration clock
   bit phase_running;
@@ -301,6 +313,13 @@ module tcf_tb;
         make_edge = ((word_count + channel_phase[c]) % 8) != 7;
       MODE_RANDOM:
         if (chance(channel_density[c])) begin
+          word = random32();
+          channel_level[c] = word[7];
+          channel_edges[c]++;
+          return word;
+        end
+      MODE_SPARSE:
+        if (random_below(channel_period[c]) == 0) begin
           word = random32();
           channel_level[c] = word[7];
           channel_edges[c]++;
@@ -664,6 +683,28 @@ module tcf_tb;
                            item.full_ts - reach_value[t % 64]));
   endfunction
 
+  // An event captured MISS_MARGIN cycles before an idle edge with evt_ready
+  // high, and delivered after it, was due there: the release latency at the
+  // largest skew and window is under 60 cycles from the capture
+  function automatic void miss_resolve();
+    expected_t item;
+    int first;
+    if (!model.delivered_found)
+      return;
+    item = model.delivered_item;
+    first = idle_ready_times.size();
+    while (first > 0 && idle_ready_times[first - 1] >= item.capture + MISS_MARGIN)
+      first--;
+    for (int i = first; i < idle_ready_times.size(); i++) begin
+      ready_misses++;
+      if (ready_misses <= 10)
+        model.fail($sformatf("evt_ready high at capture time %0d took no event, while ch %0d ts %0d (capture %0d) was held",
+                             idle_ready_times[i], int'(evt_seen_data[37:32]), item.ts, item.capture));
+    end
+    while (idle_ready_times.size() > first)
+      void'(idle_ready_times.pop_back());
+  endfunction
+
   // An idle output with evt_ready high means that nothing could be popped two
   // cycles earlier. An event that every watermark had passed by then must
   // have been popped, unless a channel may have been pending, a partition had
@@ -752,8 +793,15 @@ module tcf_tb;
         events_wrapped++;
       model.deliver(evt_seen_data, cycle);
       early_check();
+      miss_resolve();
       last_transfer[evt_seen_data[37:36]] = cycle;
       idle_slots = 0;
+    end
+
+    if (checks_armed && miss_armed && evt_seen_ready) begin
+      ready_edges++;
+      if (!evt_seen_valid)
+        idle_ready_times.push_back(core_time);
     end
 
     // The core domain's clear in a core reset, seen where the output held an
@@ -851,6 +899,7 @@ module tcf_tb;
     case (ready_mode)
       READY_HIGH: evt_ready = 1;
       READY_LOW: evt_ready = 0;
+      READY_RARE: evt_ready = (cycle - ready_start) % ready_period == 0;
       default: evt_ready = chance(ready_density);
     endcase
     evt_seen_valid = evt_valid === 1'b1;
@@ -3417,6 +3466,110 @@ module tcf_tb;
     finish_run();
   endtask
 
+  // Beyond the signoff runs: evt_ready high one cycle in ready_period while
+  // the queues of partition 0 stay full, so that events wait about 1.8
+  // million cycles and no single gap in the pops reaches 2^20 cycles. Each
+  // cycle with evt_ready high must take an event while one is held. The
+  // phase counts as a long stall: its events are free until all are out.
+  // Then evt_ready stays high, and the queued events must leave at one per
+  // cycle; 16 idle cycles allow a few restarts of the head stage, as after a
+  // long stall, and the throughput runs show none in steady flow. Ordinary
+  // traffic follows, judged in order again.
+  task automatic run_rare_ready(int rare_cycles, int period);
+    int skews[64];
+    int idle;
+    int idle_at_last;
+    int quiet;
+    int judged;
+    int checked;
+    longint drained;
+    longint rise_cycle;
+    longint last_cycle;
+    longint out_before;
+    longint free_before;
+    watchdog_cycles = rare_cycles + 20000;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(192) - 64;
+    start_up(1, 64'h0000_0000_0000_FFFF, 64, skews);
+    for (int p = 1; p < 4; p++)
+      valid_density[p] = 0;
+
+    // The rare phase: a random word one cycle in 200 on each channel
+    for (int c = 0; c < 16; c++) begin
+      channel_mode[c] = MODE_SPARSE;
+      channel_period[c] = 200;
+    end
+    model.unordered_begin();
+    ready_mode = READY_RARE;
+    ready_period = period;
+    ready_start = cycle + 1;
+    miss_armed = 1;
+    wait_cycles(rare_cycles);
+    miss_armed = 0;
+    hold_all();
+    model.unordered_end();
+
+    // The drain, until the port has been quiet for 200 cycles
+    ready_mode = READY_HIGH;
+    rise_cycle = cycle;
+    last_cycle = cycle;
+    out_before = transfers;
+    idle = 0;
+    idle_at_last = 0;
+    quiet = 0;
+    while (quiet < 200 && cycle - rise_cycle < 20000) begin
+      longint taken;
+      taken = transfers;
+      wait_cycles(1);
+      if (transfers != taken) begin
+        last_cycle = cycle;
+        idle_at_last = idle;
+        quiet = 0;
+      end else begin
+        idle++;
+        quiet++;
+      end
+    end
+    $display("rare ready: %0d cycles with evt_ready high in the rare phase, %0d took no event while one was held",
+             ready_edges, ready_misses);
+    $display("rare ready: %0d events out in %0d cycles after evt_ready stayed high, %0d idle output cycles",
+             transfers - out_before, last_cycle - rise_cycle, idle_at_last);
+    if (ready_edges < rare_cycles / period - 1)
+      bench_fail($sformatf("only %0d cycles with evt_ready high in the rare phase", ready_edges));
+    if (transfers - out_before < 1000)
+      bench_fail($sformatf("only %0d events out after the rare phase", transfers - out_before));
+    if (idle_at_last > 16)
+      bench_fail($sformatf("%0d idle output cycles while the events of the rare phase left", idle_at_last));
+
+    // Ordinary traffic: each channel's first event skips the events dropped at
+    // the end of the rare phase, and order is judged again
+    for (int c = 0; c < 16; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 8;
+    end
+    rise_cycle = cycle;
+    free_before = early_free;
+    while (model.unordered_left > 0 && cycle - rise_cycle < 3000)
+      wait_cycles(1);
+    drained = cycle - rise_cycle;
+    judged = model.judged_count;
+    checked = int'(early_checked);
+    wait_cycles(2000);
+    judged = model.judged_count - judged;
+    checked = int'(early_checked) - checked;
+    $display("rare ready: order judged again %0d cycles into the traffic after the drain, %0d events judged, %0d checked against the release latency",
+             drained, judged, checked);
+    if (model.unordered_left > 0)
+      bench_fail($sformatf("%0d events of the rare phase neither delivered nor skipped", model.unordered_left));
+    if (early_free != free_before)
+      bench_fail($sformatf("%0d events of the rare phase out only after the port had been quiet for 200 cycles",
+                           early_free - free_before));
+    if (judged < 500 || checked < 500)
+      bench_fail($sformatf("only %0d events judged in order and %0d checked against the release latency", judged,
+                           checked));
+    finish_run();
+  endtask
+
   // Beyond the signoff runs: an idle gap longer than 2^20 cycles, then the
   // time base wrapping at 2^21
   task automatic run_long_idle();
@@ -3458,7 +3611,7 @@ module tcf_tb;
     finish_run();
   endtask
 
-  // +phase_cycles=N shortens the long phase of fresh_stall
+  // +phase_cycles=N shortens the long phase of fresh_stall and rare_ready
   function automatic int phase_length(int cycles);
     int length;
     if ($value$plusargs("phase_cycles=%d", length))
@@ -3519,6 +3672,11 @@ module tcf_tb;
     axi_seen = '{default: '0};
     ready_mode = READY_HIGH;
     ready_density = 256;
+    ready_period = 1;
+    ready_start = 0;
+    miss_armed = 0;
+    ready_edges = 0;
+    ready_misses = 0;
     for (int c = 0; c < 64; c++) begin
       channel_mode[c] = MODE_HOLD;
       channel_period[c] = 1;
@@ -3579,6 +3737,7 @@ module tcf_tb;
       "band_stall": run_long_stall(1600000, 1625000);
       "marks_stall": run_long_stall(2700000, 2725000, 400000);
       "fresh_stall": run_fresh_stall(phase_length(1251275), 20000);
+      "rare_ready": run_rare_ready(phase_length(2200000), 850);
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();
