@@ -74,6 +74,10 @@ make --no-print-directory -f tests/tests.mk band-stall > build/ci/band_stall.log
 band_job=$!
 make --no-print-directory -f tests/tests.mk marks-stall > build/ci/marks_stall.log 2>&1 &
 marks_job=$!
+make --no-print-directory -f tests/tests.mk fresh-stall > build/ci/fresh_stall.log 2>&1 &
+fresh_job=$!
+make --no-print-directory -f tests/tests.mk rare-ready > build/ci/rare_ready.log 2>&1 &
+rare_job=$!
 
 step "partition flow through global placement, checks and equivalence" make --no-print-directory ci-flow
 step "floorplan and scan rules of the placed partition" make --no-print-directory ci-floorplan
@@ -122,6 +126,20 @@ echo "=== bench run past an evt_ready stall of 2,700,000 cycles with events betw
 cat build/ci/marks_stall.log
 record "bench run past an evt_ready stall of 2,700,000 cycles with events between marks (+test=marks_stall)" \
   $marks_status $((SECONDS - start))
+
+wait $fresh_job
+fresh_status=$?
+echo "=== bench run with fresh events beside a stall's events after a mark"
+cat build/ci/fresh_stall.log
+record "bench run with fresh events beside a stall's events after a mark (+test=fresh_stall)" $fresh_status \
+  $((SECONDS - start))
+
+wait $rare_job
+rare_status=$?
+echo "=== bench run with evt_ready high one cycle in 850 and the queues full"
+cat build/ci/rare_ready.log
+record "bench run with evt_ready high one cycle in 850 and the queues full (+test=rare_ready)" $rare_status \
+  $((SECONDS - start))
 
 wait $part_job $top_job
 for level in tcf_part tcf_top; do

@@ -175,6 +175,10 @@ step "bench run past a long evt_ready stall" make --no-print-directory -f tests/
 step "bench run past an evt_ready stall of 1,600,000 cycles" make --no-print-directory -f tests/tests.mk band-stall
 step "bench run past an evt_ready stall of 2,700,000 cycles with events between marks" \
   make --no-print-directory -f tests/tests.mk marks-stall
+step "bench run with fresh events beside a stall's events after a mark" \
+  make --no-print-directory -f tests/tests.mk fresh-stall
+step "bench run with evt_ready high one cycle in 850 and the queues full" \
+  make --no-print-directory -f tests/tests.mk rare-ready
 step "hand-made mutants of the rail_lost logic, every one caught" make --no-print-directory -f tests/tests.mk rail-mutants
 step "the same mutants seen to survive a run without a rail drop" make --no-print-directory -f tests/tests.mk rail-mutants-planted
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check

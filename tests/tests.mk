@@ -363,6 +363,46 @@ marks-stall:
 	    echo "FAIL marks-stall (exit $$status, log $(LONG_BUILD)/marks_stall/sim.log)"; exit 1; \
 	  fi
 
+# Fresh events after a stall of 1,251,581 cycles, long enough for a mark, join a
+# channel that still holds the stall's events and is never empty again: they must
+# wait for the watermark, and the stream must be in time order once the stall's
+# events are out
+FRESH_LIMIT := 2000
+
+.PHONY: fresh-stall
+fresh-stall:
+	@rm -rf $(LONG_BUILD)/fresh_stall && mkdir -p $(LONG_BUILD)/fresh_stall
+	@start=$$(date +%s); \
+	  ( $(call bench_sim,$(CHECKS_ROOT),tb/tcf_tb.f,+test=fresh_stall,$(LONG_BUILD)/fresh_stall/sim.log,$(FRESH_LIMIT)) ); \
+	  status=$$?; \
+	  grep -E "^(fresh stall|summary|early release|ERROR)" $(LONG_BUILD)/fresh_stall/sim.log | head -20; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LONG_BUILD)/fresh_stall/sim.log)" = "BENCH PASS" ]; then \
+	    echo "PASS fresh-stall ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    grep "^BENCH FAIL" $(LONG_BUILD)/fresh_stall/sim.log; \
+	    echo "FAIL fresh-stall (exit $$status, log $(LONG_BUILD)/fresh_stall/sim.log)"; exit 1; \
+	  fi
+
+# evt_ready high one cycle in 850 for 2,200,000 cycles with the queues of
+# partition 0 full, so that events wait about 1.8 million cycles without a gap of
+# 2^20 cycles between pops; every cycle with evt_ready high must take an event,
+# and the queued events must leave at one per cycle once evt_ready stays high
+RARE_LIMIT := 3600
+
+.PHONY: rare-ready
+rare-ready:
+	@rm -rf $(LONG_BUILD)/rare_ready && mkdir -p $(LONG_BUILD)/rare_ready
+	@start=$$(date +%s); \
+	  ( $(call bench_sim,$(CHECKS_ROOT),tb/tcf_tb.f,+test=rare_ready,$(LONG_BUILD)/rare_ready/sim.log,$(RARE_LIMIT)) ); \
+	  status=$$?; \
+	  grep -E "^(rare ready|summary|early release|ERROR)" $(LONG_BUILD)/rare_ready/sim.log | head -20; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(LONG_BUILD)/rare_ready/sim.log)" = "BENCH PASS" ]; then \
+	    echo "PASS rare-ready ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    grep "^BENCH FAIL" $(LONG_BUILD)/rare_ready/sim.log; \
+	    echo "FAIL rare-ready (exit $$status, log $(LONG_BUILD)/rare_ready/sim.log)"; exit 1; \
+	  fi
+
 # Supply drop along the partitions' TopMetal1 pins (partition-ir, partition-ir-planted)
 include $(CHECKS_ROOT)/tests/ir.mk
 

@@ -116,14 +116,15 @@ Neither holds a spare cell or STATUS[3].
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off command on both
 levels for the sources, bench, coverage and mutants, the bench past three long evt_ready
-stalls (2^20 + 64, 1,600,000 and 2,700,000 cycles), the partition's flow through global
-placement with its checks and an equivalence proof, the floorplan and scan rules of the
-placed partition, the early sign-off of both levels, the project's four-state and
-isolation checks, the test generator's own cases, the stuck-at patterns of the placed
-partition with the planted failures of the pattern simulation, the fault sample and the
-STIL read-back, and the STIL scripts on a hand-made set, and ends with a count of steps
-passed and failed. On a fresh clone of commit 35d3946 it passed 21 steps in 19 minutes,
-beside other runs on the machine.
+stalls (2^20 + 64, 1,600,000 and 2,700,000 cycles), with fresh events beside a stall's
+events after a mark and with evt_ready high one cycle in 850 while the queues are full,
+the partition's flow through global placement with its checks and an equivalence proof,
+the floorplan and scan rules of the placed partition, the early sign-off of both levels,
+the project's four-state and isolation checks, the test generator's own cases, the
+stuck-at patterns of the placed partition with the planted failures of the pattern
+simulation, the fault sample and the STIL read-back, and the STIL scripts on a hand-made
+set, and ends with a count of steps passed and failed. On a fresh clone of commit 35d3946
+it passed 21 steps in 19 minutes, beside other runs on the machine.
 
 | command | result |
 |---|---|
@@ -135,6 +136,7 @@ beside other runs on the machine.
 | `make handoff` | release 1.7's hand-off of both levels in build/handoff: the filled layouts (database, DEF, GDS) with each level's density table, the views (LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders), the filled layouts' drop reports, the isolation report, the bank-off netlist run's log, each level's stuck-at STIL program, test report and fault list, and a manifest |
 | `make -f tests/tests.mk long-stall` | the bench run past an evt_ready stall of 2^20 + 64 cycles in the simulator (about 6 minutes) |
 | `make -f tests/tests.mk band-stall marks-stall` | the same past stalls of 1,600,000 cycles (about 9 minutes) and of 2,700,000 cycles with lone edges every 400,000 cycles (about 15 minutes) |
+| `make -f tests/tests.mk fresh-stall rare-ready` | the bench with fresh events joining a busy channel that still holds the events of a stall of 1,251,581 cycles, past a mark (about 9 minutes), and with evt_ready high one cycle in 850 for 2,200,000 cycles while the queues are full (about 15 minutes) |
 | `make -f tests/tests.mk rail-mutants rail-mutants-planted` | the 49 hand-made mutants of the rail_lost logic, each run in the bench until a run fails, and the same seen to survive a run without a rail drop |
 | `make -f atpg/atpg.mk atpg LEVEL=tcf_part` (or `tcf_top`) | the stuck-at patterns, fault list and log of the partition alone or of the flat top, from the final netlists (build/atpg/LEVEL; atpg/README.rst); `atpg-tests` runs the generator's own cases |
 | `make -f tests/tests.mk xprop iso-check iso-final` | four-state reset runs and the isolation structure of the RTL's and of the final netlists |
