@@ -129,12 +129,16 @@ package tcf_model_pkg;
     logic [23:0] last_ts;
     longint last_full_ts;
 
-    // Events queued through an evt_ready stall longer than 2^20 cycles, and
-    // the channels that held them and have not been empty since. Order is
-    // judged again once both are gone, because a fresh event that joins a
-    // channel's old events is old too.
+    // The expected event that the last delivered word matched, if any
+    bit delivered_found;
+    expected_t delivered_item;
+
+    // Events queued through an evt_ready stall longer than 2^20 cycles, or
+    // made while evt_ready rises so rarely that they wait as long. They may
+    // leave in any order, and order is judged again once all of them are out.
     int unordered_left;
-    bit draining[CHANNELS];
+    bit unordered_made;
+    int judged_count;
 
     // STATUS rail_lost, followed edge by edge in capture time units
     typedef struct {
@@ -168,6 +172,7 @@ package tcf_model_pkg;
       next_window = 1;
       made_count = 0;
       delivered_total = 0;
+      judged_count = 0;
       flag_epoch = 0;
       flag_reads_judged = 0;
       flag_sets = 0;
@@ -224,7 +229,6 @@ package tcf_model_pkg;
         discarded_since_clear[c] = 0;
         rise_not_before[c] = 0;
         crowded[c] = 0;
-        draining[c] = 0;
       end
       window_started.delete();
       partition_alive[0] = 1;
@@ -236,6 +240,7 @@ package tcf_model_pkg;
       bank_on_time = -1;
       order_valid = 0;
       unordered_left = 0;
+      unordered_made = 0;
       rail_lost_reset();
     endfunction
 
@@ -319,7 +324,6 @@ package tcf_model_pkg;
       for (int c = 32; c < CHANNELS; c++) begin
         last_valid[c] = 0;
         crowded[c] = 0;
-        draining[c] = 0;
         for (int i = 0; i < expected[c].size(); i++)
           if (expected[c][i].unordered)
             unordered_left--;
@@ -359,7 +363,6 @@ package tcf_model_pkg;
             end
           end
         crowded[c] = 0;
-        draining[c] = 0;
       end
       partition_alive[2] = 0;
       partition_alive[3] = 0;
@@ -600,7 +603,9 @@ package tcf_model_pkg;
       item.level = ~word[first];
       item.capture = k;
       item.window = window_of[c];
-      item.unordered = 0;
+      item.unordered = unordered_made;
+      if (unordered_made)
+        unordered_left++;
       item.solo = live(c) == 0;
       if (!item.solo)
         crowded[c] = 1;
@@ -632,6 +637,7 @@ package tcf_model_pkg;
       expected_t item;
       c = int'(word[37:32]);
       delivered_total++;
+      delivered_found = 0;
 
       found = -1;
       for (int i = 0; i < expected[c].size(); i++)
@@ -651,13 +657,15 @@ package tcf_model_pkg;
         return;
       end
 
-      // Until the queues have drained once after a long stall, no order is
-      // judged
+      // While events of a long stall are still out, no order is judged
       item = expected[c][found];
+      delivered_found = 1;
+      delivered_item = item;
       if (order_judged()) begin
         if (order_valid && last_full_ts > item.full_ts)
           fail($sformatf("cycle %0d: out of order: %s after ts %0d", cycle, event_text(word), last_ts));
         order_valid = 1;
+        judged_count++;
         last_ts = word[23:0];
         last_full_ts = item.full_ts;
       end
@@ -701,40 +709,41 @@ package tcf_model_pkg;
         if (popped.unordered)
           unordered_left--;
       end
-      if (live(c) == 0) begin
+      if (live(c) == 0)
         crowded[c] = 0;
-        draining[c] = 0;
-      end
     endfunction
 
     // Long evt_ready stall
 
     // evt_ready rises after a stall longer than 2^20 cycles: the events still
-    // in the design leave in any order, each once, and so can the later events
-    // of their channels until each channel has been empty
+    // in the design leave in any order, each once. Events made from now on are
+    // judged as usual, also in a channel that still holds the stall's events.
     function void long_stall_end();
-      unordered_left = 0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        draining[c] = 0;
+      for (int c = 0; c < CHANNELS; c++)
         for (int i = 0; i < expected[c].size(); i++)
-          if (expected[c][i].kind != DISCARDED) begin
+          if (expected[c][i].kind != DISCARDED && !expected[c][i].unordered) begin
             expected[c][i].unordered = 1;
             unordered_left++;
-            draining[c] = 1;
           end
-      end
+      unordered_made = 0;
       order_valid = 0;
     endfunction
 
-    // Every event of the last long stall is out and every channel that held
-    // one has been empty since
+    // evt_ready starts to rise so rarely that queued events wait over 2^20
+    // cycles: the events held now and those made until unordered_end() count
+    // as the events of a long stall
+    function void unordered_begin();
+      long_stall_end();
+      unordered_made = 1;
+    endfunction
+
+    function void unordered_end();
+      unordered_made = 0;
+    endfunction
+
+    // Every event of the last long stall is out
     function bit order_judged();
-      if (unordered_left > 0)
-        return 0;
-      foreach (draining[c])
-        if (draining[c])
-          return 0;
-      return 1;
+      return unordered_left == 0;
     endfunction
 
     // Release latency

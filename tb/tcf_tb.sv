@@ -12,11 +12,13 @@ module tcf_tb;
   localparam int MODE_PERIODIC = 3;
   localparam int MODE_SEVEN = 4;
   localparam int MODE_RANDOM = 5;
+  localparam int MODE_SPARSE = 6;
 
   // evt_ready modes
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_RARE = 3;
 
   localparam int ENABLE_SETTLE = 24;
 
@@ -171,6 +173,8 @@ module tcf_tb;
   // Event port
   int ready_mode;
   int ready_density;
+  int ready_period;
+  longint ready_start;
   bit evt_seen_valid;
   bit evt_seen_ready;
   logic [39:0] evt_seen_data;
@@ -187,6 +191,22 @@ module tcf_tb;
   longint last_transfer[4];
   longint latency_hold_until;
   int idle_slots;
+
+  // Early release: the highest watermark reached by each capture time. The
+  // core domain counts on for the few edges of a core reset before its clear.
+  longint core_time;
+  longint reach_value[64];
+  longint reach_time[64];
+  longint early_checked;
+  longint early_free;
+
+  // Edges with evt_ready high that took no event, kept until an event
+  // delivered later shows that the design held one then
+  localparam int MISS_MARGIN = 64;
+  bit miss_armed;
+  longint idle_ready_times[$];
+  int ready_edges;
+  int ready_misses;
 
   // cfg_phase and the configuration clock
   bit phase_running;
@@ -293,6 +313,13 @@ module tcf_tb;
         make_edge = ((word_count + channel_phase[c]) % 8) != 7;
       MODE_RANDOM:
         if (chance(channel_density[c])) begin
+          word = random32();
+          channel_level[c] = word[7];
+          channel_edges[c]++;
+          return word;
+        end
+      MODE_SPARSE:
+        if (random_below(channel_period[c]) == 0) begin
           word = random32();
           channel_level[c] = word[7];
           channel_edges[c]++;
@@ -567,6 +594,13 @@ module tcf_tb;
     idle_slots = 0;
   endfunction
 
+  function automatic void reach_reset();
+    foreach (reach_time[i]) begin
+      reach_time[i] = -1;
+      reach_value[i] = 0;
+    end
+  endfunction
+
   // The window as the head stage applies it: the partition's port register
   // takes WINDOW three edges after the accepting edge, a rise acts at once and
   // a fall only once the value has stood for L cycles
@@ -600,6 +634,75 @@ module tcf_tb;
       if (j >= 0 && window_applied[j % 64] > widest)
         widest = window_applied[j % 64];
     return widest;
+  endfunction
+
+  // The highest watermark that capture time t has reached, with the narrowest
+  // window that the head stage may apply around t. A rise of WINDOW lowers
+  // wm_live, but an event passed before the rise may already be on its way
+  // out, so the watermark before the rise still counts until wm_live is back.
+  function automatic void reach_track(longint t);
+    int narrowest;
+    longint reach;
+    if (t < 0)
+      return;
+    narrowest = 255;
+    for (longint j = t - 4; j <= t + 4; j++)
+      if (j >= 0 && window_applied[j % 64] < narrowest)
+        narrowest = window_applied[j % 64];
+    reach = model.watermark(t, narrowest);
+    if (t > 0 && reach_time[(t - 1) % 64] == t - 1 && reach_value[(t - 1) % 64] > reach)
+      reach = reach_value[(t - 1) % 64];
+    reach_value[t % 64] = reach;
+    reach_time[t % 64] = t;
+  endfunction
+
+  // An event transferred at the edge of capture time T must have been passed
+  // by the watermark of capture time T - RELEASE_EDGES or earlier (the
+  // specification's E(n + 7)), unless it is one of a long stall's events
+  function automatic void early_check();
+    expected_t item;
+    longint t;
+    if (!model.delivered_found)
+      return;
+    item = model.delivered_item;
+    if (item.unordered) begin
+      early_free++;
+      return;
+    end
+    t = core_time - RELEASE_EDGES;
+    if (t < 0 || reach_time[t % 64] != t) begin
+      bench_fail($sformatf("ch %0d ts %0d (capture %0d) transferred at E%0d, where the bench knows no watermark",
+                           int'(evt_seen_data[37:32]), item.ts, item.capture, this_edge_index));
+      return;
+    end
+    early_checked++;
+    if (item.full_ts > reach_value[t % 64])
+      bench_fail($sformatf({"ch %0d ts %0d (capture %0d) transferred at E%0d, early: the watermark of capture ",
+                            "time %0d had reached %0d, %0d samples short of it"}, int'(evt_seen_data[37:32]), item.ts,
+                           item.capture, this_edge_index, t, ((reach_value[t % 64] % TS_MODULUS) + TS_MODULUS) % TS_MODULUS,
+                           item.full_ts - reach_value[t % 64]));
+  endfunction
+
+  // An event captured MISS_MARGIN cycles before an idle edge with evt_ready
+  // high, and delivered after it, was due there: the release latency at the
+  // largest skew and window is under 60 cycles from the capture
+  function automatic void miss_resolve();
+    expected_t item;
+    int first;
+    if (!model.delivered_found)
+      return;
+    item = model.delivered_item;
+    first = idle_ready_times.size();
+    while (first > 0 && idle_ready_times[first - 1] >= item.capture + MISS_MARGIN)
+      first--;
+    for (int i = first; i < idle_ready_times.size(); i++) begin
+      ready_misses++;
+      if (ready_misses <= 10)
+        model.fail($sformatf("evt_ready high at capture time %0d took no event, while ch %0d ts %0d (capture %0d) was held",
+                             idle_ready_times[i], int'(evt_seen_data[37:32]), item.ts, item.capture));
+    end
+    while (idle_ready_times.size() > first)
+      void'(idle_ready_times.pop_back());
   endfunction
 
   // An idle output with evt_ready high means that nothing could be popped two
@@ -666,6 +769,9 @@ module tcf_tb;
       cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
     current_time = this_edge - capture_offset;
     this_edge_index = this_edge;
+    core_time = edge_high ? current_time : core_time + 1;
+    if (this_edge == 0)
+      reach_reset();
     if (this_edge < 0)
       first_ready_edge = -1;
     else if (cfg_edge && this_edge >= 2 && first_ready_edge < 0)
@@ -686,8 +792,16 @@ module tcf_tb;
       if (evt_seen_data[23])
         events_wrapped++;
       model.deliver(evt_seen_data, cycle);
+      early_check();
+      miss_resolve();
       last_transfer[evt_seen_data[37:36]] = cycle;
       idle_slots = 0;
+    end
+
+    if (checks_armed && miss_armed && evt_seen_ready) begin
+      ready_edges++;
+      if (!evt_seen_valid)
+        idle_ready_times.push_back(core_time);
     end
 
     // The core domain's clear in a core reset, seen where the output held an
@@ -700,8 +814,10 @@ module tcf_tb;
     // Release latency
     if (this_edge < 0) begin
       latency_reset();
+      reach_track(core_time - 4);
     end else if (capture_armed && this_edge >= capture_offset) begin
       window_track(current_time);
+      reach_track(current_time - 4);
       if (model.any_crowded())
         last_crowded_time = current_time;
       if (checks_armed && evt_seen_ready && !evt_seen_valid) begin
@@ -783,6 +899,7 @@ module tcf_tb;
     case (ready_mode)
       READY_HIGH: evt_ready = 1;
       READY_LOW: evt_ready = 0;
+      READY_RARE: evt_ready = (cycle - ready_start) % ready_period == 0;
       default: evt_ready = chance(ready_density);
     endcase
     evt_seen_valid = evt_valid === 1'b1;
@@ -1392,6 +1509,8 @@ module tcf_tb;
              model.made_count, model.delivered_total, model.lost_total());
     $display("rail_lost: %0d STATUS reads judged, %0d sets, %0d clears", model.flag_reads_judged, model.flag_sets,
              model.flag_clears);
+    $display("early release: %0d events checked against the release latency, %0d of long stalls left out",
+             early_checked, early_free);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0)
       $display("BENCH PASS");
@@ -3190,7 +3309,7 @@ module tcf_tb;
     int queued;
     int idle;
     int new_events;
-    int drained;
+    int judged;
     longint rise_cycle;
     longint stall_start;
     watchdog_cycles = watchdog;
@@ -3229,11 +3348,9 @@ module tcf_tb;
     ready_mode = READY_HIGH;
     rise_cycle = cycle;
 
-    // The queued events leave with at most a few idle output cycles, and new
-    // events start 20 cycles after the rise on every other channel. Their
-    // period of 64 cycles is longer than the release latency at the largest
-    // skew (about 50 cycles), so that each channel is empty now and then and
-    // the order is judged again.
+    // The queued events leave with at most a few idle output cycles, and
+    // random words on every channel start 20 cycles after the rise, as before
+    // the stall, so that fresh events join channels that still hold old ones
     idle = 0;
     new_events = model.made_count;
     while (model.unordered_left > 0 && cycle - rise_cycle < 4 * queued + 200) begin
@@ -3241,8 +3358,7 @@ module tcf_tb;
       if (evt_valid !== 1'b1)
         idle++;
       if (cycle == rise_cycle + 20)
-        for (int c = 0; c < 32; c += 2)
-          set_periodic(c, 64, 3 * c, 1);
+        set_mode(64'h0000_0000_FFFF_FFFF, MODE_RANDOM);
     end
     $display("long stall: %0d events queued at its end, out %0d cycles after evt_ready rose, %0d idle output cycles",
              queued, cycle - rise_cycle, idle);
@@ -3256,19 +3372,201 @@ module tcf_tb;
     if (idle > 16)
       bench_fail($sformatf("%0d idle output cycles while the events queued in the stall left", idle));
 
-    // Order is judged again once every channel that held events has been empty
-    drained = model.order_judged() ? int'(cycle - rise_cycle) : -1;
-    repeat (300) begin
-      wait_cycles(1);
-      if (drained < 0 && model.order_judged())
-        drained = int'(cycle - rise_cycle);
-    end
-    $display("long stall: order judged again %0d cycles after evt_ready rose", drained);
-    if (drained < 0)
-      bench_fail("channels of the stall still not drained 300 cycles after its events left");
+    // Order is judged again from here on, while the channels stay busy
+    judged = model.judged_count;
+    wait_cycles(300);
+    judged = model.judged_count - judged;
+    $display("long stall: order judged again from %0d cycles after evt_ready rose, %0d events judged in 300 cycles",
+             cycle - 300 - rise_cycle, judged);
+    if (!model.order_judged() || judged < 50)
+      bench_fail($sformatf("only %0d events judged in order in the 300 cycles after the stall's events left", judged));
     new_events = model.made_count - new_events;
     if (new_events < 50)
       bench_fail($sformatf("only %0d new events made after the stall", new_events));
+    finish_run();
+  endtask
+
+  // Beyond the signoff runs: fresh events join a channel that holds events of
+  // a stall long enough for a mark. Channel 0, at the largest skew, gets six
+  // events just before the stall and an edge every other cycle after it, so
+  // that its queue never empties. Only the events held when evt_ready rises
+  // are free; every event made after it must wait for the watermark, and the
+  // stream must be in time order once the stall's events are out.
+  task automatic run_fresh_stall(int stall_cycles, int busy_cycles);
+    int skews[64];
+    int queued;
+    int idle;
+    int judged;
+    int checked;
+    longint rise_cycle;
+    longint drain_cycles;
+    watchdog_cycles = 2300 + stall_cycles + busy_cycles + 25000;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(192) - 64;
+    skews[0] = 127;
+    start_up(1, 64'h0000_0000_FFFF_FFFF, 64, skews);
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < 32; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 4;
+    end
+    wait_cycles(2000);
+
+    // The stall
+    ready_mode = READY_LOW;
+    wait_cycles(300);
+    hold_all();
+    channel_mode[0] = MODE_TOGGLE;
+    wait_cycles(6);
+    hold_all();
+    valid_density[0] = 0;
+    valid_density[1] = 0;
+    wait_cycles(stall_cycles);
+
+    // Busy traffic: channel 0 at an edge every other cycle, the others at
+    // about 0.3 events a cycle in all
+    valid_density[0] = 256;
+    valid_density[1] = 256;
+    model.long_stall_end();
+    queued = model.unordered_left;
+    ready_mode = READY_HIGH;
+    rise_cycle = cycle;
+    set_periodic(0, 2, 0, 1);
+    for (int c = 1; c < 32; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 2 + c % 2;
+    end
+    checked = int'(early_checked);
+
+    idle = 0;
+    while (model.unordered_left > 0 && cycle - rise_cycle < 4 * queued + 200) begin
+      wait_cycles(1);
+      if (evt_valid !== 1'b1)
+        idle++;
+    end
+    drain_cycles = cycle - rise_cycle;
+    judged = model.judged_count;
+    wait_cycles(int'(rise_cycle + busy_cycles - cycle));
+    judged = model.judged_count - judged;
+    checked = int'(early_checked) - checked;
+    $display("fresh stall: %0d events queued at its end, out %0d cycles after evt_ready rose, %0d idle output cycles",
+             queued, drain_cycles, idle);
+    $display("fresh stall: %0d later events judged in order, %0d checked against the release latency", judged,
+             checked);
+    if (queued < 100)
+      bench_fail($sformatf("only %0d events queued at the end of the stall", queued));
+    if (model.unordered_left > 0)
+      bench_fail($sformatf("%0d of %0d events queued in the stall still held %0d cycles after evt_ready rose",
+                           model.unordered_left, queued, drain_cycles));
+    if (idle > 16)
+      bench_fail($sformatf("%0d idle output cycles while the events queued in the stall left", idle));
+    if (judged < busy_cycles / 2 || checked < busy_cycles / 2)
+      bench_fail($sformatf("only %0d events judged in order and %0d checked against the release latency", judged,
+                           checked));
+    finish_run();
+  endtask
+
+  // Beyond the signoff runs: evt_ready high one cycle in ready_period while
+  // the queues of partition 0 stay full, so that events wait about 1.8
+  // million cycles and no single gap in the pops reaches 2^20 cycles. Each
+  // cycle with evt_ready high must take an event while one is held. The
+  // phase counts as a long stall: its events are free until all are out.
+  // Then evt_ready stays high, and the queued events must leave at one per
+  // cycle; 16 idle cycles allow a few restarts of the head stage, as after a
+  // long stall, and the throughput runs show none in steady flow. Ordinary
+  // traffic follows, judged in order again.
+  task automatic run_rare_ready(int rare_cycles, int period);
+    int skews[64];
+    int idle;
+    int idle_at_last;
+    int quiet;
+    int judged;
+    int checked;
+    longint drained;
+    longint rise_cycle;
+    longint last_cycle;
+    longint out_before;
+    longint free_before;
+    watchdog_cycles = rare_cycles + 20000;
+    for (int c = 0; c < 64; c++)
+      skews[c] = random_below(192) - 64;
+    start_up(1, 64'h0000_0000_0000_FFFF, 64, skews);
+    for (int p = 1; p < 4; p++)
+      valid_density[p] = 0;
+
+    // The rare phase: a random word one cycle in 200 on each channel
+    for (int c = 0; c < 16; c++) begin
+      channel_mode[c] = MODE_SPARSE;
+      channel_period[c] = 200;
+    end
+    model.unordered_begin();
+    ready_mode = READY_RARE;
+    ready_period = period;
+    ready_start = cycle + 1;
+    miss_armed = 1;
+    wait_cycles(rare_cycles);
+    miss_armed = 0;
+    hold_all();
+    model.unordered_end();
+
+    // The drain, until the port has been quiet for 200 cycles
+    ready_mode = READY_HIGH;
+    rise_cycle = cycle;
+    last_cycle = cycle;
+    out_before = transfers;
+    idle = 0;
+    idle_at_last = 0;
+    quiet = 0;
+    while (quiet < 200 && cycle - rise_cycle < 20000) begin
+      longint taken;
+      taken = transfers;
+      wait_cycles(1);
+      if (transfers != taken) begin
+        last_cycle = cycle;
+        idle_at_last = idle;
+        quiet = 0;
+      end else begin
+        idle++;
+        quiet++;
+      end
+    end
+    $display("rare ready: %0d cycles with evt_ready high in the rare phase, %0d took no event while one was held",
+             ready_edges, ready_misses);
+    $display("rare ready: %0d events out in %0d cycles after evt_ready stayed high, %0d idle output cycles",
+             transfers - out_before, last_cycle - rise_cycle, idle_at_last);
+    if (ready_edges < rare_cycles / period - 1)
+      bench_fail($sformatf("only %0d cycles with evt_ready high in the rare phase", ready_edges));
+    if (transfers - out_before < 1000)
+      bench_fail($sformatf("only %0d events out after the rare phase", transfers - out_before));
+    if (idle_at_last > 16)
+      bench_fail($sformatf("%0d idle output cycles while the events of the rare phase left", idle_at_last));
+
+    // Ordinary traffic: each channel's first event skips the events dropped at
+    // the end of the rare phase, and order is judged again
+    for (int c = 0; c < 16; c++) begin
+      channel_mode[c] = MODE_RANDOM;
+      channel_density[c] = 8;
+    end
+    rise_cycle = cycle;
+    free_before = early_free;
+    while (model.unordered_left > 0 && cycle - rise_cycle < 3000)
+      wait_cycles(1);
+    drained = cycle - rise_cycle;
+    judged = model.judged_count;
+    checked = int'(early_checked);
+    wait_cycles(2000);
+    judged = model.judged_count - judged;
+    checked = int'(early_checked) - checked;
+    $display("rare ready: order judged again %0d cycles into the traffic after the drain, %0d events judged, %0d checked against the release latency",
+             drained, judged, checked);
+    if (model.unordered_left > 0)
+      bench_fail($sformatf("%0d events of the rare phase neither delivered nor skipped", model.unordered_left));
+    if (early_free != free_before)
+      bench_fail($sformatf("%0d events of the rare phase out only after the port had been quiet for 200 cycles",
+                           early_free - free_before));
+    if (judged < 500 || checked < 500)
+      bench_fail($sformatf("only %0d events judged in order and %0d checked against the release latency", judged,
+                           checked));
     finish_run();
   endtask
 
@@ -3313,6 +3611,14 @@ module tcf_tb;
     finish_run();
   endtask
 
+  // +phase_cycles=N shortens the long phase of fresh_stall and rare_ready
+  function automatic int phase_length(int cycles);
+    int length;
+    if ($value$plusargs("phase_cycles=%d", length))
+      return length;
+    return cycles;
+  endfunction
+
   initial begin
     model = new();
     if (!$value$plusargs("test=%s", test_name))
@@ -3341,7 +3647,11 @@ module tcf_tb;
     transfers = 0;
     events_wrapped = 0;
     latency_hold_until = 0;
+    early_checked = 0;
+    early_free = 0;
+    core_time = 0;
     latency_reset();
+    reach_reset();
     measure_start_cycle = 0;
     measure_start_transfers = 0;
     figure_rate = 0;
@@ -3362,6 +3672,11 @@ module tcf_tb;
     axi_seen = '{default: '0};
     ready_mode = READY_HIGH;
     ready_density = 256;
+    ready_period = 1;
+    ready_start = 0;
+    miss_armed = 0;
+    ready_edges = 0;
+    ready_misses = 0;
     for (int c = 0; c < 64; c++) begin
       channel_mode[c] = MODE_HOLD;
       channel_period[c] = 1;
@@ -3421,6 +3736,8 @@ module tcf_tb;
       "long_stall": run_long_stall((1 << 20) + 64, 1070000);
       "band_stall": run_long_stall(1600000, 1625000);
       "marks_stall": run_long_stall(2700000, 2725000, 400000);
+      "fresh_stall": run_fresh_stall(phase_length(1251275), 20000);
+      "rare_ready": run_rare_ready(phase_length(2200000), 850);
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();
