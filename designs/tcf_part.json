@@ -33,6 +33,7 @@
       "rtl/tcf_timebase.sv",
       "rtl/tcf_regslice.sv",
       "rtl/tcf_axi_lite.sv",
+      "rtl/tcf_test_select.sv",
       "rtl/tcf_clocks.sv",
       "rtl/tcf_power.sv",
       "rtl/tcf_merge.sv",

@@ -41,7 +41,14 @@ module tcf_clocks (
     .q(joint_sync_n)
   );
 
-  assign joint_rst_n = test_mode ? joint_clear_n : joint_sync_n;
+  // The test-mode selects are kit cells, so that synthesis cannot merge the raw reset into the logic of a
+  // synchronized one, where it would reach the registers in functional mode too.
+  tcf_test_select u_joint_select (
+    .normal(joint_sync_n),
+    .test(joint_clear_n),
+    .test_mode(test_mode),
+    .out(joint_rst_n)
+  );
 
   // divider and phase
   always_ff @(posedge clk or negedge joint_rst_n) begin
@@ -74,7 +81,12 @@ module tcf_clocks (
     .q(core_sync_n)
   );
 
-  assign core_stop_n = test_mode ? rst_n : core_sync_n;
+  tcf_test_select u_stop_select (
+    .normal(core_sync_n),
+    .test(rst_n),
+    .test_mode(test_mode),
+    .out(core_stop_n)
+  );
 
   // core reset, core domain
   // The domain's reset falls only at a cfg_clk edge (divider high before it) at which
@@ -89,7 +101,12 @@ module tcf_clocks (
     .q(domain_rst_n)
   );
 
-  assign core_rst_n = test_mode ? rst_n : domain_rst_n;
+  tcf_test_select u_core_select (
+    .normal(domain_rst_n),
+    .test(rst_n),
+    .test_mode(test_mode),
+    .out(core_rst_n)
+  );
 
   // configuration reset
   tcf_sync u_cfg_sync (
@@ -99,6 +116,11 @@ module tcf_clocks (
     .q(cfg_sync_n)
   );
 
-  assign cfg_domain_rst_n = test_mode ? cfg_rst_n : cfg_sync_n;
+  tcf_test_select u_cfg_select (
+    .normal(cfg_sync_n),
+    .test(cfg_rst_n),
+    .test_mode(test_mode),
+    .out(cfg_domain_rst_n)
+  );
 
 endmodule

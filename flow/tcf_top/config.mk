@@ -10,7 +10,7 @@ export PLATFORM    = ihp-sg13g2
 # The partitions enter as their abstract and timing views, so their RTL is left out.
 RTL_DIR ?= $(PROJECT_ROOT)/rtl
 RTL_UNITS = tcf_clock_gate tcf_sync tcf_reset_sync tcf_iso_low tcf_iso_bank tcf_timebase tcf_regslice \
-            tcf_axi_lite tcf_clocks tcf_power tcf_merge tcf_top
+            tcf_axi_lite tcf_test_select tcf_clocks tcf_power tcf_merge tcf_top
 export VERILOG_FILES = $(foreach unit,$(RTL_UNITS),$(RTL_DIR)/$(unit).sv)
 export SDC_FILE      = $(PROJECT_ROOT)/constraints/tcf_top.sdc
 SIGNOFF_MODES        = func bank_off scan_shift
