@@ -1320,10 +1320,11 @@ module tcf_tb;
   endfunction
 
   // A lone edge whose timestamp lies exactly on the watermark of the given
-  // window, so that it leaves at the first edge the release latency allows
-  task automatic latency_probe(int c, int window);
+  // window, or the given number of samples below it, so that it leaves at the
+  // first edge the release latency allows
+  task automatic latency_probe(int c, int window, int below = 0);
     int offset;
-    offset = window + int'(model.applied_skew[c]);
+    offset = window + int'(model.applied_skew[c]) + below;
     channel_position[c] = ((-offset) % 8 + 8) % 8;
     fire(64'd1 << c);
   endtask
@@ -1508,6 +1509,14 @@ module tcf_tb;
     wait_cycles(60);
     for (int i = 0; i < 16; i++) begin
       latency_probe(16 * (i % 4) + 4 * (i / 4) + i % 4, 9);
+      wait_cycles(40);
+    end
+
+    // One sample below that odd watermark, on every channel: the timestamp
+    // ends in a clear bit where the watermark ends in a set one, so the
+    // borrow out of the lowest bits decides the compare
+    for (int c = 0; c < 64; c++) begin
+      latency_probe(c, 9, 1);
       wait_cycles(40);
     end
 
