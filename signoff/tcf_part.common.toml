@@ -57,3 +57,9 @@ reason = "scan chains are stitched after global placement"
 [[rebuilt]]
 committed = "doc/pins/tcf_part.pins"
 built = "build/tcf_part/pins/tcf_part.pins"
+
+# The partition alone, with the capture time stepped through a long stall to a mark of the head stage
+[[extra_bench]]
+top = "tcf_part_tb"
+files = ["tb/tcf_part_tb.sv"]
+plusargs = ["+test=mark +seed=1", "+test=mark_busy +seed=2", "+test=mark_near +seed=1"]
