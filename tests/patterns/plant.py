@@ -52,7 +52,11 @@ def flip(source, output):
 
 
 def swap(source, output):
+    # Two flops loaded alike keep every capture as it was, so the exchange only moves
+    # which unload bit is expected where. With different loads, two flops that feed each
+    # other (a synchronizer's stages) can capture each other's values and hide it.
     number, unload = chosen_pattern(source)
+    load = next(field(block, "load") for block in blocks(source) if block and block[0] == f"p {number} capture\n")
     done = None
     with open(output, "w") as handle:
         for block in blocks(source):
@@ -65,7 +69,8 @@ def swap(source, output):
                     flops = [int(item.split(":")[0]) for item in cells]
                     pair = next(((a, b) for a in range(len(flops)) for b in range(a + 1, len(flops))
                                  if "X" not in (unload[flops[a]], unload[flops[b]])
-                                 and unload[flops[a]] != unload[flops[b]]), None)
+                                 and unload[flops[a]] != unload[flops[b]]
+                                 and load[flops[a]] == load[flops[b]]), None)
                     if pair is None:
                         continue
                     a, b = pair
@@ -75,7 +80,7 @@ def swap(source, output):
                     break
             handle.writelines(block)
     if done is None:
-        raise SystemExit("no chain with two flops of different unload values")
+        raise SystemExit("no chain with two flops loaded alike and of different unload values")
     print(f"pattern {number} chain {done[0]} flops {done[1]} and {done[2]} exchanged")
 
 
