@@ -36,7 +36,7 @@ The RTL was frozen at commit 0c4cb52 for releases 1.0 to 1.5. The last change be
 freeze releases the upper bank's isolation one cycle after WAKE is entered (see Power and
 isolation). Since the freeze an RTL change needs a reason from a report, a review, a
 failing test or a change request, and its commit message names that reason. There are
-three such changes:
+four such changes:
 
 * Release 1.3 adds the sticky flag rail_lost in STATUS (see Register file and Power and
   isolation), at a change request. The board's load switch can drop VDD_UP on its own,
@@ -51,8 +51,14 @@ three such changes:
   lies between 1,572,864 and 2,097,152 cycles, which could hold the queued events for up
   to 2^19 cycles. The head stage marks the events of a stalled partition as old, and
   tcf_part gains the output hd_old (Long evt_ready stall).
+* Release 1.8 mends two defects of that mark. A channel that held events at the mark made
+  its later events old too, so that they left early and out of time order while it kept
+  receiving events, and the mark, which needed 2^20 + 2^16 cycles without an hd_pop, never
+  came behind an evt_ready that rose only rarely. The mark now follows the lag of the hold
+  register, and each bank makes old exactly the events that it held at the mark (Long
+  evt_ready stall).
 
-rtl/ holds these changes and is the RTL of release 1.7, from which both levels are laid
+rtl/ holds these changes and is the RTL of release 1.8, from which both levels are laid
 out again. Release 1.3's patch (eco/status_rail_lost.patch), its ECO script
 (flow/tcf_top/eco_rail_lost.tcl) and its sign-off configuration (signoff/tcf_top_eco.toml)
 stay in the tree, outside the build and CI, and run at commit 1359db5.
@@ -438,9 +444,10 @@ safe. With all enabled skews no lower than -cfg_window, no event that the partit
 later is earlier than wm_live.
 
 A timestamp is later than a watermark when it lies 1 to 2^22 - 1 samples ahead of it,
-modulo 2^24, and not later otherwise. No live event is later than wm_live by more than a
-few hundred samples (8 L, the window, the skew and the first edge), so a timestamp that
-reads further ahead is an old one that has waited through a long evt_ready stall.
+modulo 2^24, and not later otherwise. No event is later than wm_live by more than a few
+hundred samples (8 L, the window, the skew and the first edge), and an event that is not
+old lies less than 2^20 + 2^17 cycles behind it (section Long evt_ready stall), so the
+compare places every fresh event correctly.
 
 An event whose queue was written while its head buffer had a free slot reaches the buffer
 within L and needs no further care. The others are tracked by a backlog flag per channel,
@@ -454,7 +461,7 @@ fronts into a two-entry group queue, and fronts that are not eligible take no pa
 pick. A group queue head is due when it was not later than wm_live in the cycle before. A
 pending channel may hold an event that is earlier than wm_live, so:
 
-* While any channel is pending, nothing moves and nothing is released.
+* While any channel is pending, no fresh event moves and none is released.
 * Each cycle the head stage releases the earliest due group queue head into its output
   registers. Released events are offered in time order, and an event is released only
   when it was not later than wm_live of the cycle before. A front moves in the cycle in
@@ -480,8 +487,12 @@ Because the hold register follows wm_live whenever the partition is idle, hd_wm 
 falls 2^23 samples behind the live time during a long quiet period.
 
 Old events (section Long evt_ready stall) are eligible at a front and due in a group queue
-whatever their timestamps read. A released old event leaves the hold register unchanged,
-and a mark loads it with wm_live. hd_old is high while the event at hd_data is old.
+whatever their timestamps read, and each pick takes an old event ahead of the fresh ones:
+a group stage moves its lowest old front, and the head stage releases its lowest old due
+group queue head, also while a channel is pending. Fresh events therefore keep the order
+that the rules above give them. A
+released old event leaves the hold register unchanged, and a mark loads it with wm_live.
+hd_old is high while the event at hd_data is old.
 
 hd_valid and hd_data show the earliest released event. hd_pop, which the top raises in the
 same cycle as its pick, loads the next one at the next edge. One event per cycle can thus
@@ -501,7 +512,8 @@ watermark, and below).
 Among the active partitions (hd_active high) with a valid head, the merge takes the
 earliest, ties going to the lower partition. It emits that event when every other active
 partition either offers a head or shows an hd_wm that the head is not later than. A head
-with hd_old high counts as not later than any hd_wm. By the pick, a head offered elsewhere
+with hd_old high counts as not later than any hd_wm, and while any offered head has hd_old
+high the pick chooses among those heads alone. By the pick, a head offered elsewhere
 is never earlier, and an equal one comes from a higher partition. The pick and hd_pop close in one cycle, from the partitions' head port
 registers to their head registers. The output stage is a two-entry skid register.
 evt_ready drives its load and skid select directly, and only its registered has-room flag
@@ -563,25 +575,34 @@ overflow flags and marks the next accepted event of each channel as lost. Events
 during a stall of up to 2^20 core cycles (8.7 ms) leave in time order.
 
 A 24-bit timestamp cannot tell an event that has waited 2^21 cycles from a fresh one, so a
-partition marks the events that wait too long. When no event has left it (no hd_pop) for
-1,114,112 cycles (2^20 + 2^16, 9.3 ms) while hd_valid is high, the head stage marks every
-event that the partition then holds as old, and the mark repeats after each further
-1,114,112 such cycles. An event that reaches a channel's queue after a mark is old too
-while that channel's queue and head buffer have not been empty since the mark, since it
-joins old events in the same queue. Old events are eligible and due in the head stage, and
-the merge takes an old head as not later than any watermark, so the queued events leave
-at one per cycle as soon as evt_ready is high, whatever the stall's length. An event that
-was queued after the last mark is less than 2^20 + 2^16 cycles old when the stall ends,
-and the watermark compares (section Merge and ordering) place it correctly.
+partition marks the events that wait too long. While events wait for hd_pop the hold
+register stands at the last released fresh timestamp, and no fresh event that the
+partition holds is earlier. Once it trails wm_live by 2^20 + 2^16 cycles (2^23 + 2^19
+samples), the head stage marks every event that the partition then holds, in its queues,
+head buffers, group queues and output registers, as old, and loads the hold register with
+wm_live. The compare reads the top five bits of the lag, so the mark comes at a lag of
+1,114,112 to 1,179,648 cycles (9.3 to 9.8 ms), and it repeats for as long as events wait
+that long. This happens behind an evt_ready held low, and also behind one that rises so
+rarely that the events wait as long.
 
-After a stall longer than 2^20 cycles the order of the events queued during it is not
-defined until the queues have drained once, that is until every channel that held events
-at the last mark has been empty once and its old events have left. Until then old events
-and the pairwise compares between them and fresh events settle their order, and a fresh
-event of a channel that is still old can leave ahead of an earlier fresh event of another
-channel. Each event is still delivered at most once and with correct fields. A stall of
-between 2^20 and 1,114,112 cycles marks nothing, and its events leave as the watermark
-compares order them.
+For each channel the bank notes its queue's write index at the mark. Events written after
+the mark are fresh, and the bank keeps them out of the channel's head buffer until the old
+events in it have left. Old events are eligible and due, each pick takes them ahead of the
+fresh ones (sections Head stage and watermark, Merge and ordering), and the merge takes an
+old head as not later than any watermark. The queued events therefore leave at one per
+cycle as soon as evt_ready is high, whatever the stall's length, and every cycle with
+evt_ready high takes an event while one is queued. A fresh event is less than 2^20 + 2^17
+cycles old, so the watermark compares place it correctly and it leaves as section Release
+latency gives.
+
+After a stall longer than 2^20 cycles, or while evt_ready rises so rarely that events wait
+as long, the order of the events queued during it is not defined until they have all
+left. They leave in any order among themselves and can leave ahead of events captured
+after the stall. Once they have all left, the stream is in time order again, also while a
+channel that held events through the stall keeps receiving them, and no event leaves
+earlier than the release latency allows. Each event is still delivered at most once and
+with correct fields. A stall of between 2^20 and 2^20 + 2^16 cycles marks nothing, and its
+events leave as the watermark compares order them.
 
 Overflow and lost events
 ========================
@@ -913,7 +934,7 @@ them. The top's logic lies in a north strip and a south strip.
 
    * - item
      - first estimate
-     - release 1.7
+     - release 1.8
      - set by
    * - die
      - 6,210 by 1,035 um
@@ -921,7 +942,7 @@ them. The top's logic lies in a north strip and a south strip.
      - 6:1, row width and strip heights
    * - partition
      - about 1,540 by 930 um
-     - 1,698.72 by 937.44 um
+     - 1,697.76 by 937.44 um
      - four SRAMs, 52% utilization and the die's aspect
    * - channels between partitions
      - 20 um
@@ -938,21 +959,25 @@ them. The top's logic lies in a north strip and a south strip.
 
 The die, the partition's aspect and the strips are derived together, because with the 6:1
 shape and the partitions in a row the partition's width sets the height left for the
-strips. The partition's core is w by h, with a margin of 9.6 um at each side and three rows
-(11.34 um) at top and bottom. Four partitions, three 19.68 um channels and a 5 um margin
+strips. The partition's core is w by h, with a margin of 9.6 um at each side and one row
+(3.78 um) at top and bottom, which keeps the cells off the pins. Four partitions, three
+19.68 um channels and a 5 um margin
 at each end make the die's width, and one partition, the strips (52 rows, 196.56 um) and
 the two margins its height:
 
-   4 (w + 19.2) + 3 * 19.68 + 10 = 6 (h + 22.68 + 196.56 + 10), so h = 2/3 w - 204.93 um.
+   4 (w + 19.2) + 3 * 19.68 + 10 = 6 (h + 7.56 + 196.56 + 10), so h = 2/3 w - 189.81 um.
 
 The core's area w h is what the synthesized cells need at 52%, with an allowance of 6% for
-the buffers that placement adds, plus the four macros: 1,536,260 um2 at release 1.7's RTL.
-This gives w = 1,679.52 um (3,499 sites) and h = 242 rows (914.76 um), and release 1.7's
-partition of 1,698.72 by 937.44 um (1,592,448 um2, 248 rows). The top's core is the row of
-partitions and channels, 6,853.92 um wide, by 300 rows (8 + 248 + 44), and the die is the
+the buffers that placement adds, plus the four macros: 1,560,227 um2 at release 1.8's RTL.
+This gives w = 1,678.56 um (3,497 sites) and h = 246 rows (929.88 um), and release 1.8's
+partition of 1,697.76 by 937.44 um (1,591,548 um2, 248 rows). The top's core is the row of
+partitions and channels, 6,850.08 um wide, by 300 rows (8 + 248 + 44), and the die is the
 smallest 6:1 rectangle on whole sites that is at least 10 um wider and higher than the
-core: 6,865.92 by 1,144.32 um (7,856,810 um2), with the core from (5.76, 3.78) to
-(6,859.68, 1,137.78) um, 5.76 um from the die at the west end and 6.24 um at the east end.
+core: 6,865.92 by 1,144.32 um (7,856,810 um2), with the core from (7.68, 3.78) to
+(6,857.76, 1,137.78) um, 7.68 um from the die at the west end and 8.16 um at the east end.
+Release 1.7's partition, with margins of three rows, was 1,698.72 by 937.44 um. With those
+margins release 1.8's cells, 1% more, would have asked for a partition of 1,710.24 by
+948.78 um (1,622,642 um2), over the goal of 1,600,000 um2.
 flow/scripts/die_size.tcl solves the equation from the settings in flow/outline.mk, and
 the top takes its die from the partition's outline (flow/tcf_top/die_size.tcl).
 
@@ -1023,7 +1048,7 @@ The chip's grid meets the block at its north edge. There each rail has a 12 um T
 strap that carries its five taps, 5 um apart: at the core's north edge, along its whole
 width, the one of VDD and VSS whose rail runs along that edge, then the other, then VDD_UP
 over the east half only. Only the TopMetal1 stripes of the edge's rail reach under the
-outer strap. In release 1.7 the top's core has 300 rows and VSS runs along its north edge,
+outer strap. In release 1.8 the top's core has 300 rows and VSS runs along its north edge,
 so the order is VSS, VDD, VDD_UP. The taps are block pins at the middles of five equal
 shares of each strap, and the sign-off configuration takes its feed points from them. The
 VDD and VSS straps join the grid's TopMetal1 stripes in the north strip.
@@ -1467,7 +1492,7 @@ Partition area
 --------------
 
 The four macros take 4 * 685.49 * 219.77 = 602,600 um2. The synthesized cells of release
-1.7, with each flop counted as its scan twin, take 458,022 um2, and 485,503 um2 with the
+1.8, with each flop counted as its scan twin, take 469,779 um2, and 497,966 um2 with the
 6% allowance for the buffers that placement adds. At 52% over the core less the macros
-this asks for a core of 1,536,260 um2, which the outline gives as 1,679.52 by 914.76 um
-(1,536,358 um2). The placed partition of release 1.7 is at 53.3%.
+this asks for a core of 1,560,227 um2, which the outline gives as 1,678.56 by 929.88 um
+(1,560,859 um2). The placed partition of release 1.8 is at 52.8%.
