@@ -769,9 +769,9 @@ from u_partP, through the isolation of the upper bank, and bits 19 to 16 are the
 chains, also tied low in RTL and stitched in layout. Each chain must end at a flop whose
 reset value is 0, because the clamp of scan_out must equal its reset value. The stitching
 balances the chains of a level to within one flop. Chain lengths follow from the flop
-counts, spare flops included: 1,239, 1,239, 1,238 and 1,238 flops in the partition and
-297, 297, 296 and 297 in the top's own chains (release 1.7's final netlists, as the scan
-shift check shifts them).
+counts, spare flops included: 1,265 flops in each of the partition's four chains and
+297, 297, 296 and 297 in the top's own chains (release 1.8's final netlists, as the
+stuck-at test generator reads them).
 
 Shift runs at 25 MHz with all rails on, scan_en and test_mode high and both resets held
 high.
@@ -1135,8 +1135,8 @@ standard cell is more than about 200 um from one (measured from a cluster's cent
   higher than at the partition because the top's cells lie along a 6.8 mm strip and in
   eight windows far apart, and 1% would leave clusters about 850 um apart.
 
-In release 1.7 the farthest standard cell from a cluster's centre is 187 um away at the
-partition and 259 um at the top (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst,
+In release 1.8 the farthest standard cell from a cluster's centre is 203 um away at the
+partition and 252 um at the top (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst,
 generated from the routed DEF files by scripts/spare_table.py); in release 1.2 they were
 176 um and 230 um.
 
@@ -1263,16 +1263,16 @@ Fill keeps out of the places below.
      - the top's layer
 
 The fill may take at most 50 ps of setup slack at the partition (which closes with
-+0.255 ns in release 1.7) and 100 ps at the top, and 10 ps of hold slack at either level, in every
++0.274 ns in release 1.8) and 100 ps at the top, and 10 ps of hold slack at either level, in every
 mode and at every corner, with no slack below zero. The sign-off's extractor leaves fill
 out. The fill's cost is therefore measured with the level extracted as sign-off extracts
 it, once without fill and once with each fill shape taken as a wire of the ground net,
 which bounds the capacitance of floating fill from above. A net whose timing cannot take
-its share gets a keep-out of its own. On release 1.7's layouts both levels miss this
-budget: at the top the fill takes 128 ps in func and bank_off at the slow corner from the
-write data path between the AXI slave and the east register slice, which keeps 0.590 ns
-of slack, and in the partition 79 ps from a scan_shift path with 28.8 ns of slack, 13 ps
-in func (runs/release_1_7.rst).
+its share gets a keep-out of its own. On release 1.8's layouts both levels miss this
+budget: at the top the fill takes 200 ps of setup on a scan_shift path with 20.4 ns of
+slack left, 75 ps in func (+0.711 ns left) and 35 ps of hold at the typical corner, and in
+the partition 30 ps of setup but 18 ps of hold at the slow corner, where 0.218 ns is left
+(runs/release_1_8.rst).
 
 The kit's and the platform's fill alone left the top under the global minimums of Activ
 (by half a point) and of Metal1 to Metal4 (by up to 11 points), and under the Metal2 to
@@ -1280,8 +1280,8 @@ Metal4 window minimums: the platform's 5 by 2 um metal shapes 1 um from any wire
 kit's 3.4 um Activ squares found few gaps in the routed logic and the rows, and the SRAMs,
 38% of each partition, keep their own Metal1 to Metal4. The project's metal rules and
 added Activ fill above were drawn for that. With them the filled top meets every density
-rule of the kit over its die but the global Activ minimum, which it misses by about two
-half a point (34.46% in release 1.7): each partition brings 36%, but the top's own area, rows of standard
+rule of the kit over its die but the global Activ minimum, which it misses by 0.73 of a
+point (34.27% in release 1.8): each partition brings 36%, but the top's own area, rows of standard
 cells and the channels between the partitions, leaves Activ fill little room between the
 wells' edges, contacts and poly. Each level's figures are in its density table
 (runs/density_tcf_part.rst, runs/density_tcf_top.rst). The partition alone falls under
@@ -1350,10 +1350,10 @@ budgets, and flat timing credits the partition's clock tree that launch and capt
 share, so the loop still closes. By the partition's views, which carry no such credit,
 the top's sign-off reads it at +0.149 ns.
 
-In release 1.7 the loop keeps 0.746 ns flat at the slow corner, worst from u_part1's head
-into u_part3 (make loop on release 1.7's layouts). On that path the top's share from pin
-to pin is 4.69 ns (0.57 ns of wire out, 2.21 ns of compare, 1.01 ns of pick and 0.91 ns
-back), within its 5.65 ns.
+In release 1.8 the loop keeps 0.911 ns flat at the slow corner, worst from u_part0's head
+back into u_part0 (make loop on release 1.8's layouts). On that path the top's share from
+pin to pin is 5.60 ns (1.32 ns of wire out, 3.18 ns of compare, 0.50 ns of pick and 0.60
+ns back), within its 5.65 ns.
 
 Port budgets
 ------------

@@ -20,10 +20,11 @@ the figures. test_tcf_part.rst and test_tcf_top.rst are the test reports of that
 written by scripts/test_report.py, and test_program.rst records the STIL programs'
 read-back, second reading and netlist runs. release_1_5.rst records the fill of release
 1.3's layouts, release_1_6.rst the mends of four port defects and both levels laid out
-again, and release_1_7.rst the drain after a stall in the band of 1,572,864 to 2,097,152
-cycles and both levels laid out again, whose whole runs now hold the rows of tcf_part,
-tcf_top, tcf_part_filled and tcf_top_filled in signoff.csv; the rows of tcf_top_eco are
-release 1.3's.
+again, release_1_7.rst the drain after a stall in the band of 1,572,864 to 2,097,152 cycles and
+both levels laid out again, and release_1_8.rst the exact old events after a mark, the
+mark that follows the wait, and both levels laid out again, whose whole runs now hold the
+rows of tcf_part, tcf_top, tcf_part_filled and tcf_top_filled in signoff.csv; the rows of
+tcf_top_eco are release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,16 @@ release 1.3's.
      - 0 router, 0 deck
      - 26,774 and 13,758 placed; 53.3% and 55.0%
      - release_1_7
+   * - both
+     - 0e94322 to 99e1e84
+     - release 1.8: exact old events and a mark that follows the wait, both levels laid
+       out again; whole sign-off runs with ``--record``, SIGNOFF PASS at both levels
+     - sign-off +0.274 ns (partition, flow +0.269), +0.787 ns (top, flow +0.740), flat
+       +0.656
+     - 0
+     - sign-off +0.045 ns (partition, flow +0.050), +0.095 ns (top, flow +0.082), flat
+       +0.045
+     - none short
+     - 0 router, 0 deck
+     - 27,576 and 14,204 placed; 52.8% and 55.2%
+     - release_1_8

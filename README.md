@@ -12,22 +12,29 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
-**Release 1.7** mends the drain after an evt_ready stall whose length modulo 2^21 cycles
-lies between 1,572,864 and 2,097,152 cycles, after which the queued events waited up to
-2^19 cycles, and lays out both levels again from the mended RTL. A partition in which no
-event has left for 2^20 + 2^16 cycles while it holds one now marks its held events as old,
-and old events leave whatever their timestamps read (specification, section Long
-evt_ready stall); tcf_part gains the output hd_old. The bench runs past stalls of
-1,600,000 and 2,700,000 cycles, the first of which fails on release 1.6's RTL
-(runs/release_1_7.rst). The partition is 1,698.72 by 937.44 um and the die 6,865.92 by
-1,144.32 um, both within the specification's outline goals. Whole sign-off runs with
-`--record` on these layouts ended SIGNOFF PASS for the partition (setup +0.255 ns, hold
-+0.070 ns, the kit's extra rules included) and the top (+0.719 ns and +0.074 ns by the
-partitions' views, in func, bank_off and scan_shift) and the filled partition. The filled
-top's run ended SIGNOFF OPEN on its one pending row, the kit's global Activ minimum
-(34.46% against 35%), with 31 checks passed. The fill costs the top 128 ps of setup by
-the views and the partition 79 ps on a scan_shift path, over the specification's budgets
-of 100 and 50 ps, with +0.590 and +28.77 ns left; both are listed below.
+**Release 1.8** mends two defects of the old events after a long evt_ready stall and lays
+out both levels again from the mended RTL. In release 1.7 a channel that held events at a
+partition's mark made its later events old too, so that a busy channel's fresh events
+left early and out of time order, and the mark, which needed 2^20 + 2^16 cycles without
+an hd_pop, never came behind an evt_ready that rose only rarely, after which the stream
+stopped for up to 2^19 cycles. Each bank now notes its queues' write indices at the mark,
+so that exactly the events held then are old, old events leave ahead of fresh ones, and
+the mark follows the lag of the partition's hold register (specification, section Long
+evt_ready stall). The new bench runs +test=fresh_stall and +test=rare_ready fail on
+release 1.7's RTL and pass (runs/release_1_8.rst). The test-mode reset selects of the top
+are kit muxes behind a wrapper, so that synthesis keeps the raw reset out of the core
+domain's resets. With 1% more cell area the partition's margins are one row, and it is
+1,697.76 by 937.44 um; the die stays 6,865.92 by 1,144.32 um. Whole sign-off runs with
+`--record` on these layouts ended SIGNOFF PASS for the partition (the kit's extra rules
+included), the top (in func, bank_off and scan_shift) and the filled partition, and
+SIGNOFF OPEN for the filled top on its one pending row, the kit's global Activ minimum,
+with 31 checks passed. The partition's mutants count its own bench, which reaches a mark;
+by the top-level bench alone, as a `--release` run counts them, they are under the bar.
+The fill misses the specification's budgets at both levels. The figures are in the table
+below, and the misses under "Open items and known weaknesses".
+
+**Release 1.7** (commit eb26b0e) mended the drain after an evt_ready stall whose length
+modulo 2^21 cycles lies between 1,572,864 and 2,097,152 cycles (runs/release_1_7.rst).
 
 **Release 1.6** (commit c1c6b4f) mended four defects seen at the ports of tcf_top: the
 time order after a rise of WINDOW, the drain after an evt_ready stall longer than 2^20
@@ -48,8 +55,8 @@ patch of releases 1.2 to 1.5 (flow/tcf_part/route_patch.tcl lists no patch on th
 layouts since release 1.6), whose `make handoff HANDOFF_RELEASE=...` also writes the
 hand-offs of releases 1.2 to 1.5.
 
-`signoff/pending` holds one row, the filled top's global Activ minimum; nothing else of
-the locked limits is open. What the checks leave out, the misses and the weaknesses
+`signoff/pending` holds the filled top's global Activ minimum, the one row of the locked
+limits that is open, and the two fill timing misses of make fill-timing. What the checks leave out, the misses and the weaknesses
 found are listed under "Open items and known weaknesses" below. The hand-off views are
 built by `make handoff` into build/handoff (see the integration notes, section Hand-off
 views); the tools that the flow runs, their versions and which step each runs are in
@@ -65,34 +72,34 @@ passed them in its own runs, and `make signoff-top-extra` runs them on the fille
 
 ## Targets and results
 
-Figures of release 1.7 from the whole sign-off runs with `--record` (runs/signoff.csv) and
-the project's own checks on the same layouts (runs/release_1_7.rst).
+Figures of release 1.8 from the whole sign-off runs with `--record` (runs/signoff.csv) and
+the project's own checks on the same layouts (runs/release_1_8.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition: setup +0.255 ns, hold +0.070 ns (sign-off); top: setup +0.719 ns, hold +0.074 ns (sign-off, by the partitions' views, every mode and corner); both levels flat with sign-off's parasitics: setup +0.718 ns, hold +0.070 ns, worst over three modes and three corners | whole sign-off runs, make loop |
+| core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition: setup +0.274 ns, hold +0.045 ns (sign-off); top: setup +0.787 ns, hold +0.095 ns (sign-off, by the partitions' views, every mode and corner); both levels flat with sign-off's parasitics: setup +0.656 ns, hold +0.045 ns, worst over three modes and three corners | whole sign-off runs, make loop |
 | configuration clock | 16.667 ns, setup uncertainty 500 ps | met at sign-off in every mode and corner | whole sign-off runs |
-| merge loop in one cycle | closes | +0.746 ns worst (into u_part3), timed flat across both levels' final netlists with sign-off's parasitics | make loop |
+| merge loop in one cycle | closes | +0.911 ns worst (into u_part0), timed flat across both levels' final netlists with sign-off's parasitics | make loop |
 | top routed | sign-off in all three modes | routed with no router violation; SIGNOFF PASS in func, bank_off and scan_shift | whole sign-off runs |
 | output rate | 1000 events per 1000 cycles, least over the throughput runs | 1000 in the workload and the single-channel run | whole sign-off runs |
-| partition utilization | 52% | 53.3% placed, spares included | floorplan check |
-| top utilization | 56% of its logic | 55.0% over the fenced regions of its logic, placed; the spares stand outside the fences | floorplan check |
+| partition utilization | 52% | 52.8% placed, spares included | floorplan check |
+| top utilization | 56% of its logic | 55.2% over the fenced regions of its logic, placed; the spares stand outside the fences | floorplan check |
 | die outline | 6:1, partitions in a row; goal 7,900,000 um2 | 6,865.92 by 1,144.32 um, 7,856,810 um2 | sign-off goals |
-| partition outline | goal 1,600,000 um2 | 1,698.72 by 937.44 um, 1,592,448 um2 | sign-off goals |
-| partition size | 17,000 cells (estimate) | 20,408 synthesized at STAGE_DEPTH 2 | sign-off size check |
-| top size | 13,000 cells of its own (estimate) | 7,646 synthesized; 86,552 cells over both levels | sign-off size check |
-| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.039% VDD and 0.017% VSS below its pins; top 0.62% VDD, 0.84% VSS, 0.54% VDD_UP fed at its north edge taps (partitions at 37.13 mW each, 160.5 mW in all); along the partitions' pins 0.0087% (own check) | whole sign-off runs, partition-ir |
+| partition outline | goal 1,600,000 um2 | 1,697.76 by 937.44 um, 1,591,548 um2 (margins of one row) | sign-off goals |
+| partition size | 17,000 cells (estimate) | 20,964 synthesized at STAGE_DEPTH 2 | sign-off size check |
+| top size | 13,000 cells of its own (estimate) | 7,676 synthesized; 88,625 cells over both levels | sign-off size check |
+| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.018% VDD and 0.025% VSS below its pins; top 0.63% VDD, 0.84% VSS, 0.48% VDD_UP fed at its north edge taps (partitions at 37.42 mW each, 161.8 mW in all); along the partitions' pins 0.0078% (own check) | whole sign-off runs, partition-ir |
 | bank off, no unknown past the clamps | none | isolation structure of the final netlists passes (788 clamps, no cell between a bank output and its clamp); the four-state run with the upper bank forced unknown passes (3,641 events checked) and reads STATUS 0x0 after the power-down by bank_en and 0x8 after the rail drop, as the model has it | tests/isonet, iso-final |
-| spare cells | about 1% of the cells, no cell farther than about 200 um from a cluster | partition 288 cells in 18 clusters (1.1%), farthest cell 187 um; top 472 in 31 (about 4%, set by the reach along a 6.9 mm strip), farthest 259 um | runs/spares_tcf_part.rst, runs/spares_tcf_top.rst |
-| antennas, kit's stricter deck | release aim: at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.77 of 200 (79.89%) on the top's GDS, 158.65 (79.33%) in the partition's | tests/antenna.mk |
-| flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.242 / +0.255 ns, hold +0.073 / +0.070 ns; top setup +0.625 / +0.719 ns (94 ps pessimistic, the flow's extractor), hold +0.079 / +0.077 ns | final stage, whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 26 of 30 and 20 of 20; top 27 of 30 and 17 of 20; the 49 hand-made mutants of the rail_lost logic all caught | whole sign-off runs, rail-mutants |
-| stuck-at test coverage | release 1.4 aim: at least 98% at the flat top and at the partition alone (specification, section Test) | not met: flat top 94.78% test coverage and 92.26% fault coverage with 12,352 patterns; partition alone 94.42% and 92.16% with 3,005 patterns; short by the logic seen only through the SRAMs, as in release 1.4 (runs/release_1_4.rst) | atpg-current on release 1.7's final netlists |
-| density, partition | the kit's rules: Activ 35 to 55% and 25 to 65% a window, GatPoly 15% or more, Metal1 to Metal5 35 to 60% and 25 to 75% a window, TopMetal1 25 to 70% | filled: Activ 36.20% (least window 35.81%), GatPoly 18.57%, Metal1 40.94%, Metal2 32.66% (least window 30.62%), Metal3 36.01%, Metal4 41.66%, Metal5 38.92%, TopMetal1 33.98%. Not met alone: M2.j (Metal2's global minimum) and TM2.c (TopMetal2, the top's layer) | runs/density_tcf_part.rst |
-| density, top | the same, TopMetal2 25 to 70%, over the filled die with the partitions in place | Activ 34.46%, GatPoly 18.93%, Metal1 40.00%, Metal2 35.73%, Metal3 36.30%, Metal4 41.83%, Metal5 36.77%, TopMetal1 33.37%, TopMetal2 44.91%. Not met: the global Activ minimum (signoff/pending); every window rule met (the sign-off run's density deck) | runs/density_tcf_top.rst |
-| timing with the fill in | fill takes at most 50 ps of setup at the partition, 100 ps at the top, 10 ps of hold, no slack below zero | fill taken as ground: partition at most 79 ps of setup, in scan_shift at the slow corner (+28.845 to +28.766 ns), over the budget, and 13 ps in func (+0.255 to +0.242 ns), no hold (+0.092 ns after fill); top by the views at most 128 ps of setup, in func and bank_off at the slow corner (+0.718 to +0.590 ns), over the budget, and no hold (worst after fill +0.086 ns); flat +0.718 ns to +0.590 ns and +0.070 ns to +0.072 ns, 128 ps | make fill-timing (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top.txt) |
-| top's STIL program on its netlist | the whole set once | not run on release 1.7's netlist (it passed on release 1.3's in release 1.5) | make -f tests/stil.mk stil-sim-whole |
-| coverage | 90% of lines and branches | partition 98.7% of lines and 98.8% of branches, top 99.2% and 99.3%; the old-mark logic runs only past a stall of over 2^20 cycles, outside the sign-off's runs | whole sign-off runs, CI |
+| spare cells | about 1% of the cells, no cell farther than about 200 um from a cluster | partition 288 cells in 18 clusters (1.1%), farthest cell 203 um; top 472 in 31 (about 4%, set by the reach along a 6.9 mm strip), farthest 252 um, over the aim | runs/spares_tcf_part.rst, runs/spares_tcf_top.rst |
+| antennas, kit's stricter deck | release aim: at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.91 of 200 (79.95%), in the partition's GDS and in its copies on the top's | tests/antenna.mk |
+| flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.269 / +0.274 ns, hold +0.050 / +0.045 ns; top setup +0.740 / +0.787 ns (47 ps pessimistic, the flow's extractor), hold +0.082 / +0.095 ns | final stage, whole sign-off runs |
+| mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 20 of 20 with its own bench through a mark (25 of 30 and 19 of 20 by the top-level bench alone, which is what binds at a release); top 27 of 30 and 17 of 20; the 49 hand-made mutants of the rail_lost logic all caught | whole sign-off runs, rail-mutants |
+| stuck-at test coverage | release 1.4 aim: at least 98% at the flat top and at the partition alone (specification, section Test) | not met: flat top 94.90% test coverage and 92.44% fault coverage with 13,351 patterns; partition alone 94.55% and 92.37% with 3,179 patterns; short by the logic seen only through the SRAMs, as in release 1.4 (runs/release_1_4.rst) | atpg-current on release 1.8's final netlists |
+| density, partition | the kit's rules: Activ 35 to 55% and 25 to 65% a window, GatPoly 15% or more, Metal1 to Metal5 35 to 60% and 25 to 75% a window, TopMetal1 25 to 70% | filled: Activ 35.96% (least window 35.60%), GatPoly 18.54%, Metal1 41.69%, Metal2 33.20% (least window 30.86%), Metal3 36.15%, Metal4 41.67%, Metal5 39.88%, TopMetal1 34.53%. Not met alone: M2.j (Metal2's global minimum) and TM2.c (TopMetal2, the top's layer) | runs/density_tcf_part.rst |
+| density, top | the same, TopMetal2 25 to 70%, over the filled die with the partitions in place | Activ 34.27%, GatPoly 18.89%, Metal1 40.57%, Metal2 36.10%, Metal3 36.47%, Metal4 41.80%, Metal5 37.49%, TopMetal1 33.77%, TopMetal2 44.91%. Not met: the global Activ minimum (signoff/pending); every window rule met | runs/density_tcf_top.rst |
+| timing with the fill in | fill takes at most 50 ps of setup at the partition, 100 ps at the top, 10 ps of hold, no slack below zero | not met, both on the pending list. Fill taken as ground: partition at most 30 ps of setup (in func at the typical corner, +0.642 to +0.612 ns; +0.274 to +0.268 ns at the slow corner), within the budget, but 18 ps of hold at the slow corner (+0.236 to +0.218 ns), while the worst hold gains (+0.045 to +0.065 ns); top by the views at most 200 ps of setup, in scan_shift at the slow corner (+20.573 to +20.373 ns), 75 ps in func (+0.786 to +0.711 ns), and 35 ps of hold in bank_off at the typical corner (+0.197 to +0.162 ns); flat +0.656 to +0.630 ns and +0.045 to +0.065 ns | make fill-timing (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top.txt) |
+| top's STIL program on its netlist | the whole set once | not run on release 1.8's netlist (it passed on release 1.3's in release 1.5) | make -f tests/stil.mk stil-sim-whole |
+| coverage | 90% of lines and branches | partition 100% of lines and branches with its own bench (98.8% and 97.6% by the top-level bench alone); top 99.2% and 98.1% | whole sign-off runs, CI |
 
 ## Earlier releases
 
@@ -115,16 +122,18 @@ Neither holds a spare cell or STATUS[3].
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off command on both
-levels for the sources, bench, coverage and mutants, the bench past three long evt_ready
-stalls (2^20 + 64, 1,600,000 and 2,700,000 cycles), with fresh events beside a stall's
-events after a mark and with evt_ready high one cycle in 850 while the queues are full,
-the partition's flow through global placement with its checks and an equivalence proof,
+levels for the sources, bench, coverage and mutants, the bench in five long runs (stalls
+of 2^20 + 64, 1,600,000 and 2,700,000 cycles, a stall after which a busy channel that
+held events at the mark keeps receiving them, and evt_ready high one cycle in 850 while
+the queues are full), the partition's flow through global placement with its checks and an equivalence proof,
 the floorplan and scan rules of the placed partition, the early sign-off of both levels,
 the project's four-state and isolation checks, the test generator's own cases, the
 stuck-at patterns of the placed partition with the planted failures of the pattern
 simulation, the fault sample and the STIL read-back, and the STIL scripts on a hand-made
-set, and ends with a count of steps passed and failed. On a fresh clone of commit 35d3946
-it passed 21 steps in 19 minutes, beside other runs on the machine.
+set, and ends with a count of steps passed and failed. The partition's sign-off runs the
+top-level bench and, as an extra bench, tb/tcf_part_tb.sv, which drives tcf_part alone and
+steps cap_time forward so that the head stage marks within a few hundred cycles. On a fresh clone of commit 3358a4c it passed 23 steps in 17 minutes,
+beside other runs on the machine.
 
 | command | result |
 |---|---|
@@ -132,7 +141,7 @@ it passed 21 steps in 19 minutes, beside other runs on the machine.
 | `make final check LEVEL=tcf_top` | the routed top (build/tcf_top/final) on the partition's views and GDS, and its floorplan rules |
 | `make loop LEVEL=tcf_top LOOP_STAGE=final` | both levels timed flat with sign-off's netlists and parasitics in every mode at every corner, with the verdict |
 | `make spare-table LEVEL=...` | the table of the level's spares under runs/ |
-| `make signoff` | both levels from their sources to GDS, the fill of both levels, the sign-off command on the partition, the top and the filled partition and top, the density tables, the timing with fill, the stuck-at patterns, and all own checks |
+| `make signoff` (`SIGNOFF_RECORD=1` to record the whole runs' figures) | both levels from their sources to GDS, the fill of both levels, the sign-off command on the partition, the top and the filled partition and top, the density tables, the timing with fill, the stuck-at patterns, and all own checks |
 | `make handoff` | release 1.7's hand-off of both levels in build/handoff: the filled layouts (database, DEF, GDS) with each level's density table, the views (LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders), the filled layouts' drop reports, the isolation report, the bank-off netlist run's log, each level's stuck-at STIL program, test report and fault list, and a manifest |
 | `make -f tests/tests.mk long-stall` | the bench run past an evt_ready stall of 2^20 + 64 cycles in the simulator (about 6 minutes) |
 | `make -f tests/tests.mk band-stall marks-stall` | the same past stalls of 1,600,000 cycles (about 9 minutes) and of 2,700,000 cycles with lone edges every 400,000 cycles (about 15 minutes) |
@@ -168,54 +177,44 @@ sign-off holds to the ones just built.
 
 ## Open items and known weaknesses
 
-- The filled top's global Activ minimum, on the pending list: 34.46% of release 1.7's
-  filled die against 35%. Each partition brings 36.20%, and the top's own area,
+- The filled top's global Activ minimum, on the pending list (figures in the table
+  above). Each partition brings more than 35%, and the top's own area,
   standard-cell rows and the channels between the partitions, far less, since the kit's
   3.4 um squares and the project's added Activ find little room there between the wells'
   edges, contacts and poly. The rule is the chip's global minimum, which the chip's own
   fill adds to.
-- The fill costs more setup slack than the specification's budget at both levels, and
-  make fill-timing fails on both. At the top it takes 128 ps by the views in func and
-  bank_off at the slow corner, on the write data path from the AXI slave to the east
-  register slice (6.9 mm), with +0.590 ns left, and the same flat. In the partition it
-  takes 79 ps on a scan_shift path with 28.8 ns of slack, against a budget of 50 ps, and
-  13 ps in func (+0.242 ns left). On release 1.6's layouts a wider fill spacing on the
-  long nets' own layer (1.5 um) brought the top's cost from 134 to 120 ps; it is not in
-  the fill.
-- The stuck-at test coverage misses the aim of 98%: 94.78% at the flat top and 94.42% at
-  the partition alone. The SRAMs are black boxes to the test, so the logic that drives
+- The fill costs more slack than the specification's budgets at both levels (figures in
+  the table above), make fill-timing fails on both, and both misses stand on the pending
+  list. At the top the setup cost falls on a scan_shift path with 20 ns of slack left and
+  on the func paths to the register slices, the hold cost on bank_off paths at the typical
+  corner; in the partition the hold cost falls at the slow corner, where 0.2 ns is left,
+  while the worst hold, at the fast corner, gains. On release 1.6's layouts a wider fill
+  spacing on the long nets' own layer (1.5 um) brought the top's setup cost from 134 to
+  120 ps; it is not in the fill.
+- The stuck-at test coverage misses the aim of 98% at both levels (figures in the table
+  above). The SRAMs are black boxes to the test, so the logic that drives
   their inputs is seen only through them and the logic behind their read data needs
   values the tester cannot set (release 1.4's analysis, runs/release_1_4.rst). Observe
   points on the macros' inputs and a test-mode bypass of their read data would bring both
-  levels to about 99%; they are not in releases 1.6 and 1.7, whose changes are mends.
+  levels to about 99%; they are not in releases 1.6 to 1.8, whose changes are mends.
 - The redundant faults are proved by the project's own generator on its frame model;
   random patterns and the fault sample agree, but no other tool has proved them.
   Compaction is by reverse-order fault simulation only, so the top's set is large
-  (12,352 patterns). The top's whole STIL program has not been run on release 1.7's
+  (see the table above). The top's whole STIL program has not been run on release 1.8's
   netlist; make signoff runs its first 400 patterns.
 - The SRAMs' arrays are not tested: the block has no memory BIST, and the stuck-at
   patterns treat the macros as black boxes. There is no transition-fault test.
 - No scan path of either netlist inverts, so the STIL programs' inversion marks are
   checked on the hand-made set alone. The second STIL reader is the Semi-ATE parser, an
   early release; no tester's STIL reader has read the programs (runs/test_program.rst).
-- After an evt_ready stall of over 2^20 + 2^16 cycles the order is settled only once the
-  queues have drained: a channel that held events at the partition's mark stays old, and
-  its fresh events leave without waiting for the watermark, until its queue and head
-  buffer have been empty once. A channel fed faster than the output takes its events
-  stays old for as long. An exact count per channel cost 2.1% of the partition's cell
-  area and put the die over its goal (runs/release_1_7.rst).
-- The mark needs 2^20 + 2^16 cycles in which nothing leaves a partition. An evt_ready
-  that is not held low but rises only rarely (under about one transfer in 180 cycles with
-  the queues full) lets events age past 1.5 times 2^20 cycles without a mark, and such an
-  event then waits for the watermark for up to 2^19 cycles while the others leave. This
-  follows from the design; no bench run covers it.
 - The core domain's reset synchronizer gates its output stage, so sign-off's crossing
   check does not take that stage as the second of its chain; it stands in the top's
   configuration as a crossing of scheme other with its reason, printed as not verified.
   The bench's reset runs check its behaviour.
-- At the top the spares are about 4% of the cells, not 1%, and the farthest cell is
-  242 um from a cluster's centre, over the aim of about 200 um.
-- The partition alone does not meet M2.j (Metal2's global minimum, 32.88%) nor TM2.c
+- At the top the spares are about 4% of the cells, not 1%, and the farthest cell from a
+  cluster's centre lies over the aim of about 200 um, as does the partition's, by a little
+  (figures in the table above).
+- The partition alone does not meet M2.j (Metal2's global minimum) nor TM2.c
   (TopMetal2, the top's layer) in its density table: the SRAMs, 38% of its area, keep
   their own Metal1 to Metal4.
 - The fill's spacing to other metal is 0.6 um on Metal1 to Metal4 against the kit's 0.42,
@@ -223,41 +222,50 @@ sign-off holds to the ones just built.
   drawn. The sign-off's extractor leaves fill out, so sign-off times the filled layouts as
   the unfilled ones; the timing with fill is the project's own (fill taken as ground).
 - The top's DRC with the kit's extra rules runs outside make signoff (`make
-  signoff-top-extra`), and has not been run on releases 1.6 and 1.7; on release 1.5's fill
+  signoff-top-extra`), and has not been run on releases 1.6 to 1.8; on release 1.5's fill
   its decks extra0 and extra4 had not ended after 100 minutes on one thread each.
-- make signoff has not been run on release 1.7 as one command. Its steps were run one by
-  one on the layouts built in the working tree (runs/release_1_7.rst), all passing but
-  the two fill timing checks above; the second STIL parser's reading of the top's
-  program had not ended when the record was written. make handoff and `signoff run
-  --release` were not run. On release 1.6, make signoff on a clean checkout of commit
-  9900910 ended with 50 steps passed and 2 failed (runs/release_1_6.rst).
-- Surviving mutants, which the bench does not catch: at the top, an input clamp's enable
+- make signoff (SIGNOFF_RECORD=1) ran on release 1.8 as one command in the working tree,
+  started at commit 47c43e8, in 117 minutes, and ended with 50 steps passed and 6 failed
+  (runs/release_1_8.rst). The two fill timing checks fail as listed above. The top's
+  planted pattern exchange showed no mismatch, which commit aeeec0a mends (its run then
+  failed as it must). The whole sign-off runs of the partition, the top and the filled
+  levels failed on the partition's mutants (25 of 30), before the partition's own bench
+  (commit 99e1e84) was in, and were run again with `--record` after it, each alone. make
+  handoff and `signoff run --release` were not run.
+- Surviving mutants, which the benches do not catch: at the top, an input clamp's enable
   stuck open (twice), which no port can show while the bank is off because its clock is
-  stopped and its reset held; a term of the head stage's fallback pick among due heads,
-  which the pick by compare decides the same; `eligible_front` left out of `waiting`,
-  which changes no decision of the merge while events stay within 2^22 of the watermark;
-  the hold register following wm_live while a channel is pending with an empty head
-  stage, which only lets other partitions' events leave earlier; and the stall timer's
-  increment lost, which only a stall of over 2^20 + 2^16 cycles shows. In the partition,
-  an age counter bit stuck at 1 (the count still reaches its limit after 8 cycles), an
-  inverted equal term inside the groups' watermark compare (not yet answered by a test),
-  a term of the banks' read-grant rotation, which a port could show but no test has
-  reached (two channels of one bank urgent in the same cycle at turn offsets 2 and 3),
-  and the group queue head's old flag when the queue was empty, which only a mark shows.
-  The stall runs that reach a mark (band-stall, marks-stall) take 1.6 and 2.7 million
-  cycles, over the sign-off's 40 s a run, and run in CI and make signoff instead.
+  stopped and its reset held; the joint clear's test-mode select stuck in functional
+  mode, which only scan mode shows (the bench runs no scan); `eligible_front` left out of
+  `waiting`, and the hold register following wm_live while a channel is pending, both
+  hidden by the merge's one-cycle-late copy of hd_wm and the head registers; and the
+  register slice's read word loaded in every cycle, which no read shows. In the
+  partition, an age counter bit stuck at 1, which still reaches its limit after 8 cycles
+  (the sign-off's prover does not settle it), and a term of the banks' read-grant
+  rotation, which shows only with two channels of one bank urgent at turn offsets 2 and
+  3, which only a mark's cycle can bring about and the partition's bench has not reached.
+  The logic of the mark needs over 1.1 million cycles in the top-level bench, so its
+  mutants are caught by the partition's own bench (tb/tcf_part_tb.sv), which steps
+  cap_time forward; by the top-level bench alone the partition's score is 25 of 30,
+  under the bar that a `--release` run applies.
 - The bench's rail_lost model takes the synchronizer's depth as the interface document
   gives it, and sweeps the races of a STATUS clear and of a bank_en clear against a rail
   drop in WAKE only; drops in ON are single cases and random ones. The bench does not
   check that hd_wm after a WINDOW rise holds the other partitions back no longer than the
-  new window needs; the release latency check applies in sparse traffic only.
+  new window needs; the check that no event leaves late applies in sparse traffic only.
+- While events of a long stall remain, the model judges no order at all, also among the
+  events captured after it; only the check that no event leaves before the release
+  latency allows guards those. In +test=rare_ready an idle ready cycle counts as a miss
+  only when an event captured at least 64 cycles before it leaves later.
+- The events of a long stall leave at one per cycle with a few idle output cycles where a
+  bank's read port serves old and fresh reads in turn: 1 to 3 in the bench's stall runs
+  (runs/release_1_8.rst), up to 2 in the partition's own bench.
 - The partition's views read the merge loops that leave and re-enter one partition
   more pessimistic than flat timing (runs/correlation.rst); the top's sign-off by the
   views is the safe side, and flat timing with sign-off's parasitics (`make loop`) is the
   check of the paths between the levels.
 - The flow's extractor reads more capacitance a net than sign-off's on the same layout,
-  so the flow's final timing of the top is 59 ps pessimistic against sign-off (+0.799
-  against +0.858 ns in func), beyond the 50 ps aimed at; the partition's is within 2 ps.
+  so the flow's final timing of the top is more pessimistic than sign-off's, within the
+  50 ps aimed at in release 1.8 (figures in the table above).
 - The top's synthesis reads the partitions' port budgets, not their layout's view. Its
   report lists the partitions' rst_n as its worst endpoints, since synthesis leaves the
   reset's net unbuffered for the layout's reset trunk; sign-off meets them.
