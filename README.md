@@ -185,9 +185,8 @@ sign-off holds to the ones just built.
   fill adds to.
 - The fill costs more slack than the specification's budgets at both levels (figures in
   the table above), make fill-timing fails on both, and both misses stand on the pending
-  list. At the top the setup cost falls on a scan_shift path with 20 ns of slack left and
-  on the func paths to the register slices, the hold cost on bank_off paths at the typical
-  corner; in the partition the hold cost falls at the slow corner, where 0.2 ns is left,
+  list. At the top the largest setup cost falls on a scan_shift path with 20 ns of slack
+  left, and the hold cost in bank_off at the typical corner; in the partition the hold cost falls at the slow corner, where 0.2 ns is left,
   while the worst hold, at the fast corner, gains. On release 1.6's layouts a wider fill
   spacing on the long nets' own layer (1.5 um) brought the top's setup cost from 134 to
   120 ps; it is not in the fill.
@@ -230,14 +229,15 @@ sign-off holds to the ones just built.
   planted pattern exchange showed no mismatch, which commit aeeec0a mends (its run then
   failed as it must). The whole sign-off runs of the partition, the top and the filled
   levels failed on the partition's mutants (25 of 30), before the partition's own bench
-  (commit 99e1e84) was in, and were run again with `--record` after it, each alone. make
+  (commit 99e1e84) was in, and were run again with `--record` after it. make
   handoff and `signoff run --release` were not run.
 - Surviving mutants, which the benches do not catch: at the top, an input clamp's enable
   stuck open (twice), which no port can show while the bank is off because its clock is
   stopped and its reset held; the joint clear's test-mode select stuck in functional
   mode, which only scan mode shows (the bench runs no scan); `eligible_front` left out of
-  `waiting`, and the hold register following wm_live while a channel is pending, both
-  hidden by the merge's one-cycle-late copy of hd_wm and the head registers; and the
+  `waiting`, and the hold register following wm_live while a channel is pending, which
+  change hd_wm only in cycles where the merge's registered copy and the head registers
+  seem to hide it (traced on the waveform, not proved); and the
   register slice's read word loaded in every cycle, which no read shows. In the
   partition, an age counter bit stuck at 1, which still reaches its limit after 8 cycles
   (the sign-off's prover does not settle it), and a term of the banks' read-grant
