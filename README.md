@@ -132,7 +132,7 @@ stuck-at patterns of the placed partition with the planted failures of the patte
 simulation, the fault sample and the STIL read-back, and the STIL scripts on a hand-made
 set, and ends with a count of steps passed and failed. The partition's sign-off runs the
 top-level bench and, as an extra bench, tb/tcf_part_tb.sv, which drives tcf_part alone and
-steps cap_time forward so that the head stage marks within a few hundred cycles. On a fresh clone of commit 3358a4c it passed 23 steps in 17 minutes,
+steps cap_time forward so that the head stage marks within a few hundred cycles. On a fresh clone of commit bc1928b it passed 23 steps in 14 minutes,
 beside other runs on the machine.
 
 | command | result |
