@@ -107,6 +107,8 @@ step "fill keep-outs, fill comparison, density table and fill timing on small la
   make --no-print-directory -f tests/fill.mk fill-selftest
 step "sign-off configurations of the filled layouts read" sh -c \
   'for config in tcf_part_filled tcf_top_filled tcf_top_filled_extra; do signoff validate signoff/$config.toml || exit 1; done'
+step "own TopMetal2 deck seen to mark each planted case that breaks its rule" \
+  make --no-print-directory -f tests/drc.mk own-deck-planted
 
 wait $long_job
 long_status=$?

@@ -184,6 +184,8 @@ step "bench run with evt_ready high one cycle in 850 and the queues full" \
 step "hand-made mutants of the rail_lost logic, every one caught" make --no-print-directory -f tests/tests.mk rail-mutants
 step "the same mutants seen to survive a run without a rail drop" make --no-print-directory -f tests/tests.mk rail-mutants-planted
 step "isolation structure" make --no-print-directory -f tests/tests.mk iso-check
+step "own TopMetal2 deck seen to mark each planted case that breaks its rule" \
+  make --no-print-directory -f tests/drc.mk own-deck-planted
 step "scan shift through the partition's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_part
 step "scan shift through the top's chains" make --no-print-directory -f tests/tests.mk scan-flush LEVEL=tcf_top
 # Stuck-at test: the patterns of both levels, simulated on the final netlists serially and

@@ -6,3 +6,8 @@ design = "designs/tcf_part.json"
 synth = "build/tcf_part/synth/tcf_part.v"
 def = "build/tcf_part/final/tcf_part.def"
 gds = "build/tcf_part/final/tcf_part.gds"
+
+[decks]
+# The project's own deck: TopMetal2 beside a wide line (the kit's layout rules,
+# section TopMetal2, rule TM2.bR), both of its forms
+own = ["rules/topmetal2_wide.drc"]

@@ -15,3 +15,6 @@ gds = "build/tcf_part/filled/tcf_part.gds"
 # are in its density table (runs/density_tcf_part.rst).
 [decks]
 density = false
+# The project's own deck: TopMetal2 beside a wide line (the kit's layout rules,
+# section TopMetal2, rule TM2.bR), both of its forms
+own = ["rules/topmetal2_wide.drc"]

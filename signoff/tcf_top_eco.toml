@@ -50,3 +50,6 @@ built = "build/tcf_top_eco/pins/tcf_top.pins"
 # over 10,000 cells; make signoff-top-extra runs them on the filled top
 [decks]
 extra_rules = false
+# The project's own deck: TopMetal2 beside a wide line (the kit's layout rules,
+# section TopMetal2, rule TM2.bR), both of its forms
+own = ["rules/topmetal2_wide.drc"]

@@ -45,3 +45,6 @@ built = "build/tcf_top/pins/tcf_top.pins"
 [decks]
 density = true
 extra_rules = false
+# The project's own deck: TopMetal2 beside a wide line (the kit's layout rules,
+# section TopMetal2, rule TM2.bR), both of its forms
+own = ["rules/topmetal2_wide.drc"]

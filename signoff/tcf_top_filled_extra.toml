@@ -44,3 +44,6 @@ built = "build/tcf_top/pins/tcf_top.pins"
 # in place
 [decks]
 density = true
+# The project's own deck: TopMetal2 beside a wide line (the kit's layout rules,
+# section TopMetal2, rule TM2.bR), both of its forms
+own = ["rules/topmetal2_wide.drc"]
