@@ -13,7 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_UP
 # Strap pitch
 # One VDD and VSS pair of TopMetal2 straps lies over each strip, and the pairs
 # between them are evenly spaced over the partitions. A VDD_UP strap runs
-# halfway between two pairs. Offsets count to a strap's centre line.
+# halfway between two pairs. Offsets count to a strap's centre line. The straps
+# of a pair are 6 um wide and 5 um apart: the kit's layout rules (section
+# TopMetal2, rule TM2.bR) ask 5 um beside a line wider than 5 um where the two
+# run side by side for more than 50 um (rules/topmetal2_wide.drc).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,7 +26,7 @@ set row_height 3.78
 set south_centre [expr {$core_lly + $::env(TOP_SOUTH_ROWS) * $row_height / 2}]
 set north_centre [expr {$core_ury - $::env(TOP_NORTH_ROWS) * $row_height / 2}]
 set strap_width 6.0
-set strap_space 3.0
+set strap_space 5.0
 set pair_count 13
 set strap_pitch [expr {round(($north_centre - $south_centre) / $pair_count * 100) / 100.0}]
 set pair_offset [expr {round(($south_centre - ($strap_width + $strap_space) / 2 - $core_lly) * 100) / 100.0}]
