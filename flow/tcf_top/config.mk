@@ -164,10 +164,11 @@ export CAP_MARGIN         = 10
 # Global routing
 export FASTROUTE_TCL        = $(LEVEL_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_repair.tcl
+export REPEATER_REACH       = 100
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
 export ANTENNA_RATIO_MARGIN = 20
-LEVEL_INPUTS_grt            = $(LEVEL_DIR)/fence_members.tcl
+LEVEL_INPUTS_grt            = $(LEVEL_DIR)/fence_members.tcl $(PROJECT_ROOT)/flow/scripts/antenna_margin.tcl
 
 # Fill and GDS
 # Decap cells break the kit's Metal1 rules, so only fill cells are placed. The
