@@ -3,7 +3,7 @@ Density of tcf_part
 
 Layout ``build/tcf_part/filled/tcf_part.gds``, top cell tcf_part.
 Deck is the kit's KLayout density deck, run as installed, whose rules are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
-Run is make signoff, the kit's density deck on build/tcf_part/filled/tcf_part.gds, in which the deck took 545.01 s.
+Run is make signoff, the kit's density deck on build/tcf_part/filled/tcf_part.gds, in which the deck took 1784.97 s.
 
 The measured area is 1591548.13 um², the layout's extent since the layout has no prBoundary or EdgeSeal boundary. Its windows are 800 um squares stepped by half their size, with extra windows along the top and right edges, each ratio taken over the window's part inside that area. The run lowered the minimum-window limits to 100% so that every window is reported with its ratio. Global limits are as printed in the deck's Density Report, window limits are the kit's rule values, and a window maximum counts as met only when the deck left no marker at the kit's limit.
 

@@ -35,19 +35,19 @@ tcf_top,bench_cycles,11786
 tcf_top,bench_fill_end_ns,4846
 tcf_top,bench_fill_start_ns,646
 tcf_top,bench_out_events_per_kcycle,1000
-tcf_top,cell_area_um2,199829
+tcf_top,cell_area_um2,201393
 tcf_top,core_area_um2,7.76799e+06
 tcf_top,die_area_um2,7.85681e+06
 tcf_top,excepted_endpoints,2080
 tcf_top,exceptions,7
-tcf_top,hold_slack_ns,0.095273
+tcf_top,hold_slack_ns,0.078399
 tcf_top,max_delays_ns,48.333
 tcf_top,period_ns,8.333
-tcf_top,power_mw,161.834
-tcf_top,setup_slack_ns,0.787157
+tcf_top,power_mw,161.98
+tcf_top,setup_slack_ns,0.836874
 tcf_top,synth_cells,7676
 tcf_top,timed_endpoints,13303
-tcf_top,wire_length_um,2.20931e+06
+tcf_top,wire_length_um,2.2033e+06
 tcf_top_eco,bench_cycles,11786
 tcf_top_eco,bench_fill_end_ns,4846
 tcf_top_eco,bench_fill_start_ns,646
@@ -69,16 +69,16 @@ tcf_top_filled,bench_cycles,11786
 tcf_top_filled,bench_fill_end_ns,4846
 tcf_top_filled,bench_fill_start_ns,646
 tcf_top_filled,bench_out_events_per_kcycle,1000
-tcf_top_filled,cell_area_um2,199829
+tcf_top_filled,cell_area_um2,201393
 tcf_top_filled,core_area_um2,7.76799e+06
 tcf_top_filled,die_area_um2,7.85681e+06
 tcf_top_filled,excepted_endpoints,2080
 tcf_top_filled,exceptions,7
-tcf_top_filled,hold_slack_ns,0.095273
+tcf_top_filled,hold_slack_ns,0.078399
 tcf_top_filled,max_delays_ns,48.333
 tcf_top_filled,period_ns,8.333
-tcf_top_filled,power_mw,161.834
-tcf_top_filled,setup_slack_ns,0.787157
+tcf_top_filled,power_mw,161.98
+tcf_top_filled,setup_slack_ns,0.836874
 tcf_top_filled,synth_cells,7676
 tcf_top_filled,timed_endpoints,13303
-tcf_top_filled,wire_length_um,2.20931e+06
+tcf_top_filled,wire_length_um,2.2033e+06
