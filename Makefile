@@ -596,10 +596,10 @@ handoff_make = env $(addprefix -u ,$(HANDOFF_EXPORTS)) $(MAKE) --no-print-direct
 	BUILD_DIR=$(HANDOFF_BUILD_ROOT)/$(1) PART_VIEWS=$(HANDOFF_BUILD_ROOT)/tcf_part/views \
 	PART_FINAL=$(HANDOFF_BUILD_ROOT)/tcf_part/final PART_FILLED=$(HANDOFF_BUILD_ROOT)/tcf_part/filled HANDOFF_ROOT=$(HANDOFF_ROOT)
 
-# Release 1.8 hands off the fill stage's layouts of both levels, with the
+# Release 1.9 hands off the fill stage's layouts of both levels, with the
 # reports of their own sign-off runs, each level's density table and its
 # stuck-at test program. Earlier releases are handed off at their own commits.
-HANDOFF_RELEASE := 1.8
+HANDOFF_RELEASE := 1.9
 HANDOFF_SIGNOFF_FILLED = HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(1)_filled HANDOFF_TEST=1 HANDOFF_FILLED=1
 
 .PHONY: handoff handoff-level handoff-planted handoff-test pins

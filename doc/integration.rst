@@ -2,7 +2,7 @@
 Timing capture front-end: integration notes
 =============================================
 
-The front-end is a hard block of 6,865.92 by 1,144.32 um (release 1.8) that sits between
+The front-end is a hard block of 6,865.92 by 1,144.32 um (release 1.9) that sits between
 the deserializers to the south and the memory controller to the north. It takes 64
 channels of 8-bit sample words at 120 MHz and delivers one time-ordered stream of events,
 configured through AXI4-Lite. Channels 32 to 63 are on their own supply, VDD_UP,
@@ -72,10 +72,12 @@ Supply taps
 Each tap is a TopMetal2 pin 10 um wide that reaches the die's north edge (y = 1,144.32 um),
 where the chip's TopMetal2 straps meet it. Behind the taps each rail has a 12 um TopMetal2
 strap along the north edge. The outermost is the one of VDD and VSS whose rail runs along
-the core's north edge, then the other, then VDD_UP. In release 1.8 VSS runs from
+the core's north edge, then the other, then VDD_UP. In release 1.9 VSS runs from
 y = 1,125.78 to 1,137.78 um, VDD from 1,108.78 to 1,120.78 um, and VDD_UP from 1,091.78 to
 1,103.78 um over the east half (x from 3,432.96 um). A tap's stub passes through gaps in
-the straps north of its own. The tap centres are:
+the straps north of its own. The block's TopMetal2 keeps the kit's rule TM2.bR (5 um
+beside a line wider than 5 um over a parallel run of more than 50 um), and its outer strap
+ends 6.54 um inside the die's north edge. The tap centres are:
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +92,7 @@ the straps north of its own. The tap centres are:
    * - VDD_UP
      - 3,775.44, 4,460.40, 5,145.36, 5,830.32, 6,515.28
 
-These are the positions of release 1.8's layout. flow/tcf_top/supply_pins.tcl places
+These are the positions of release 1.9's layout, as of release 1.8's. flow/tcf_top/supply_pins.tcl places
 them, at the middles of five equal shares of each strap, and writes them to
 signoff/tcf_top.sources.toml, which the sign-off's drop analysis takes as its feed points.
 
@@ -346,7 +348,7 @@ runs/spares_tcf_part.rst and runs/spares_tcf_top.rst.
   1.2's top, is the worked example. It runs at commit 1359db5, outside the build.
 * Sign off the change with a [frozen] table that keeps base_layers, as
   signoff/tcf_top_eco.toml does: it fails on any cell added, removed, moved or resized.
-* Releases 1.6 to 1.8 lay both levels out from rtl/, rail_lost included, and have no
+* Releases 1.6 to 1.9 lay both levels out from rtl/, rail_lost included, and have no
   ECO, so no spare of either level is in use. runs/spares_tcf_top_eco.rst counts the spares that
   release 1.3's ECO left free on release 1.2's top, and runs/tcf_top_eco_spares.rst
   describes the pictures of that ECO's clusters and nets.
@@ -447,7 +449,7 @@ Hand-off views
 
 make handoff builds the views from the signed-off layouts into build/handoff/tcf_part
 and build/handoff/tcf_top, and none of them is kept in the repository except the pin
-orders. It hands off release 1.8: the fill stage's layouts of both levels, laid out from
+orders. It hands off release 1.9: the fill stage's layouts of both levels, laid out from
 rtl/, with the reports of their own sign-off runs, each level's density table and its
 stuck-at test program. Earlier releases are handed off at their own commits. The manifest
 names the release.

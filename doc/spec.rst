@@ -57,9 +57,11 @@ four such changes:
   came behind an evt_ready that rose only rarely. The mark now follows the lag of the hold
   register, and each bank makes old exactly the events that it held at the mark (Long
   evt_ready stall).
+* Release 1.9 changes no RTL. It lays the top out again with the VDD and VSS TopMetal2
+  straps of each pair 5 um apart, as the kit's rule TM2.bR asks (Layers and power grid).
 
-rtl/ holds these changes and is the RTL of release 1.8, from which both levels are laid
-out again. Release 1.3's patch (eco/status_rail_lost.patch), its ECO script
+rtl/ holds these changes and is the RTL of releases 1.8 and 1.9, from which release 1.8
+laid both levels out again and release 1.9 the top. Release 1.3's patch (eco/status_rail_lost.patch), its ECO script
 (flow/tcf_top/eco_rail_lost.tcl) and its sign-off configuration (signoff/tcf_top_eco.toml)
 stay in the tree, outside the build and CI, and run at commit 1359db5.
 
@@ -934,7 +936,7 @@ them. The top's logic lies in a north strip and a south strip.
 
    * - item
      - first estimate
-     - release 1.8
+     - releases 1.8 and 1.9
      - set by
    * - die
      - 6,210 by 1,035 um
@@ -993,6 +995,13 @@ fill 56% of them at placement, after the 10% that the scan enable's tree, repair
 sizing add between the floorplan and placement (52.1% sized and 57.5% placed at commit
 e8cfd14).
 
+Legalization keeps a fence's members inside their fence, and a repeater that repair added
+inside a fence joins it. Once the global route's repair has given such a repeater loads
+elsewhere on the strip, it would stay in its fence far from all of them. After that repair
+each repeater that stands more than 100 um outside the box of its driver and loads moves
+to their median and leaves its fence; the moved nets are routed again and setup is
+repaired once more (flow/tcf_top/grt_repair.tcl).
+
 Partition
 ---------
 
@@ -1042,13 +1051,17 @@ routes up to TopMetal1. Its grid has TopMetal1 stripes over the strips and chann
 TopMetal2 straps across the die: a VDD and VSS pair over each strip and evenly spaced
 pairs over the partitions, with a VDD_UP strap halfway between two pairs over the upper
 bank. VDD reaches the top's cells in the east half through the north strip and the
-channels.
+channels. The straps are 6 um wide and the two of a pair 5 um apart, since the kit's rule
+TM2.bR (layout rules, section TopMetal2) asks 5 um beside a line wider than 5 um where the
+two run side by side for more than 50 um. The kit's deck marks only a narrower line beside
+a wide one, so the project's own deck, rules/topmetal2_wide.drc, checks both forms of the
+rule in every sign-off run.
 
 The chip's grid meets the block at its north edge. There each rail has a 12 um TopMetal2
 strap that carries its five taps, 5 um apart: at the core's north edge, along its whole
 width, the one of VDD and VSS whose rail runs along that edge, then the other, then VDD_UP
 over the east half only. Only the TopMetal1 stripes of the edge's rail reach under the
-outer strap. In release 1.8 the top's core has 300 rows and VSS runs along its north edge,
+outer strap. In release 1.9 the top's core has 300 rows and VSS runs along its north edge,
 so the order is VSS, VDD, VDD_UP. The taps are block pins at the middles of five equal
 shares of each strap, and the sign-off configuration takes its feed points from them. The
 VDD and VSS straps join the grid's TopMetal1 stripes in the north strip.
@@ -1135,8 +1148,8 @@ standard cell is more than about 200 um from one (measured from a cluster's cent
   higher than at the partition because the top's cells lie along a 6.8 mm strip and in
   eight windows far apart, and 1% would leave clusters about 850 um apart.
 
-In release 1.8 the farthest standard cell from a cluster's centre is 203 um away at the
-partition and 252 um at the top (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst,
+In release 1.9 the farthest standard cell from a cluster's centre is 203 um away at the
+partition (release 1.8's layout) and 246 um at the top (runs/spares_tcf_part.rst and runs/spares_tcf_top.rst,
 generated from the routed DEF files by scripts/spare_table.py); in release 1.2 they were
 176 um and 230 um.
 
@@ -1263,16 +1276,15 @@ Fill keeps out of the places below.
      - the top's layer
 
 The fill may take at most 50 ps of setup slack at the partition (which closes with
-+0.274 ns in release 1.8) and 100 ps at the top, and 10 ps of hold slack at either level, in every
++0.274 ns in releases 1.8 and 1.9) and 100 ps at the top, and 10 ps of hold slack at either level, in every
 mode and at every corner, with no slack below zero. The sign-off's extractor leaves fill
 out. The fill's cost is therefore measured with the level extracted as sign-off extracts
 it, once without fill and once with each fill shape taken as a wire of the ground net,
 which bounds the capacitance of floating fill from above. A net whose timing cannot take
-its share gets a keep-out of its own. On release 1.8's layouts both levels miss this
-budget: at the top the fill takes 200 ps of setup on a scan_shift path with 20.4 ns of
-slack left, 75 ps in func (+0.711 ns left) and 35 ps of hold at the typical corner, and in
-the partition 30 ps of setup but 18 ps of hold at the slow corner, where 0.218 ns is left
-(runs/release_1_8.rst).
+its share gets a keep-out of its own. On release 1.9's layouts both levels miss this
+budget: at the top the fill takes 103 ps of setup in func at the slow corner (+0.735 ns
+left) and no hold, and in the partition, release 1.8's layout, 30 ps of setup but 18 ps of
+hold at the slow corner, where 0.218 ns is left (runs/release_1_9.rst).
 
 The kit's and the platform's fill alone left the top under the global minimums of Activ
 (by half a point) and of Metal1 to Metal4 (by up to 11 points), and under the Metal2 to
@@ -1281,7 +1293,7 @@ kit's 3.4 um Activ squares found few gaps in the routed logic and the rows, and 
 38% of each partition, keep their own Metal1 to Metal4. The project's metal rules and
 added Activ fill above were drawn for that. With them the filled top meets every density
 rule of the kit over its die but the global Activ minimum, which it misses by 0.73 of a
-point (34.27% in release 1.8): each partition brings 36%, but the top's own area, rows of standard
+point (34.27% in releases 1.8 and 1.9): each partition brings 36%, but the top's own area, rows of standard
 cells and the channels between the partitions, leaves Activ fill little room between the
 wells' edges, contacts and poly. Each level's figures are in its density table
 (runs/density_tcf_part.rst, runs/density_tcf_top.rst). The partition alone falls under
@@ -1350,10 +1362,10 @@ budgets, and flat timing credits the partition's clock tree that launch and capt
 share, so the loop still closes. By the partition's views, which carry no such credit,
 the top's sign-off reads it at +0.149 ns.
 
-In release 1.8 the loop keeps 0.911 ns flat at the slow corner, worst from u_part0's head
-back into u_part0 (make loop on release 1.8's layouts). On that path the top's share from
-pin to pin is 5.60 ns (1.32 ns of wire out, 3.18 ns of compare, 0.50 ns of pick and 0.60
-ns back), within its 5.65 ns.
+In release 1.9 the loop keeps 1.024 ns flat at the slow corner, worst from u_part0's head
+into u_part3 (make loop on release 1.9's layouts). In release 1.8 it kept 0.911 ns, worst
+back into u_part0, and on that path the top's share from pin to pin was 5.60 ns (1.32 ns
+of wire out, 3.18 ns of compare, 0.50 ns of pick and 0.60 ns back), within its 5.65 ns.
 
 Port budgets
 ------------

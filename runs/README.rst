@@ -22,9 +22,10 @@ read-back, second reading and netlist runs. release_1_5.rst records the fill of 
 1.3's layouts, release_1_6.rst the mends of four port defects and both levels laid out
 again, release_1_7.rst the drain after a stall in the band of 1,572,864 to 2,097,152 cycles and
 both levels laid out again, and release_1_8.rst the exact old events after a mark, the
-mark that follows the wait, and both levels laid out again, whose whole runs now hold the
-rows of tcf_part, tcf_top, tcf_part_filled and tcf_top_filled in signoff.csv; the rows of
-tcf_top_eco are release 1.3's.
+mark that follows the wait, and both levels laid out again, and release_1_9.rst the top
+laid out again with its TopMetal2 straps 5 um apart (the kit's rule TM2.bR), whose whole
+runs now hold the rows of tcf_part, tcf_top, tcf_part_filled and tcf_top_filled in
+signoff.csv; the rows of tcf_top_eco are release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +329,16 @@ tcf_top_eco are release 1.3's.
      - 0 router, 0 deck
      - 27,576 and 14,204 placed; 52.8% and 55.2%
      - release_1_8
+   * - top
+     - 21987ec to 7086213
+     - release 1.9: TopMetal2 straps of a pair 5 um apart, repeaters held in a far fence
+       moved back beside their nets; whole sign-off runs with ``--record``, SIGNOFF PASS
+       at both levels
+     - sign-off +0.837 ns (top, flow +0.840), flat +0.656; the first layout with the new
+       grid, before the repeaters' step: flow -0.600
+     - 0
+     - sign-off +0.078 ns (top, flow +0.084), flat +0.045
+     - none short
+     - 0 router, 0 deck, 0 own deck
+     - 14,153 placed; 55.2%
+     - release_1_9

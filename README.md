@@ -12,26 +12,24 @@ on the switchable supply VDD_UP).
 
 ![Routed top](runs/tcf_top_final.png)
 
-**Release 1.8** mends two defects of the old events after a long evt_ready stall and lays
-out both levels again from the mended RTL. In release 1.7 a channel that held events at a
-partition's mark made its later events old too, so that a busy channel's fresh events
-left early and out of time order, and the mark, which needed 2^20 + 2^16 cycles without
-an hd_pop, never came behind an evt_ready that rose only rarely, after which the stream
-stopped for up to 2^19 cycles. Each bank now notes its queues' write indices at the mark,
-so that exactly the events held then are old, old events leave ahead of fresh ones, and
-the mark follows the lag of the partition's hold register (specification, section Long
-evt_ready stall). The new bench runs +test=fresh_stall and +test=rare_ready fail on
-release 1.7's RTL and pass (runs/release_1_8.rst). The test-mode reset selects of the top
-are kit muxes behind a wrapper, so that synthesis keeps the raw reset out of the core
-domain's resets. With 1% more cell area the partition's margins are one row, and it is
-1,697.76 by 937.44 um; the die stays 6,865.92 by 1,144.32 um. Whole sign-off runs with
-`--record` on these layouts ended SIGNOFF PASS for the partition (the kit's extra rules
-included), the top (in func, bank_off and scan_shift) and the filled partition, and
-SIGNOFF OPEN for the filled top on its one pending row, the kit's global Activ minimum,
-with 31 checks passed. The partition's mutants count its own bench, which reaches a mark;
-by the top-level bench alone, as a `--release` run counts them, they are under the bar.
-The fill misses the specification's budgets at both levels. The figures are in the table
-below, and the misses under "Open items and known weaknesses".
+**Release 1.9** lays out the top again with the VDD and VSS TopMetal2 straps of each pair
+5 um apart, as the kit's rule TM2.bR asks beside a line wider than 5 um over a parallel
+run of more than 50 um; in release 1.8 the 6 um straps stood 3 um apart and 13 pairs broke
+the rule. The kit's deck marks only a narrower line beside a wide one and found nothing,
+so the project's own deck, rules/topmetal2_wide.drc, checks both forms of the rule in
+every sign-off run; on release 1.8's top it marks the 13 pairs, and on release 1.9's
+nothing. The top's global route stage now also moves repeaters that legalization had held
+in a far fence back beside their nets (flow/tcf_top/grt_repair.tcl), without which the new
+grid's layout missed setup by 0.600 ns. The partition, the RTL and the die are release
+1.8's. Whole sign-off runs with `--record` on these layouts ended SIGNOFF PASS for the
+partition (the kit's extra rules included), the top (in func, bank_off and scan_shift) and
+the filled partition, and SIGNOFF OPEN for the filled top on its one pending row, the
+kit's global Activ minimum, with 31 checks passed (runs/release_1_9.rst). The fill misses the
+specification's budgets at both levels, the top's now by 3 ps of setup; the figures are in
+the table below, and the misses under "Open items and known weaknesses".
+
+**Release 1.8** (commit bc1928b) mended two defects of the old events after a long
+evt_ready stall and laid out both levels again from the mended RTL (runs/release_1_8.rst).
 
 **Release 1.7** (commit eb26b0e) mended the drain after an evt_ready stall whose length
 modulo 2^21 cycles lies between 1,572,864 and 2,097,152 cycles (runs/release_1_7.rst).
@@ -69,17 +67,22 @@ with the partition's GDS in its four places, and the filled levels by runs of th
 rules); the figures of the runs with `--record` are in runs/signoff.csv. The top's DRC
 leaves out the kit's extra rules, as a release does over 10,000 cells; the partition
 passed them in its own runs, and `make signoff-top-extra` runs them on the filled top.
+Every run's drc check also runs the project's own deck, rules/topmetal2_wide.drc, for the
+kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a parallel run of more
+than 50 um), since the kit's deck marks only a narrower line beside a wide one and not two
+wide lines facing each other.
 
 ## Targets and results
 
-Figures of release 1.8 from the whole sign-off runs with `--record` (runs/signoff.csv) and
-the project's own checks on the same layouts (runs/release_1_8.rst).
+Figures of release 1.9 from the whole sign-off runs with `--record` (runs/signoff.csv) and
+the project's own checks on the same layouts, from one make signoff (runs/release_1_9.rst).
+The partition's layout is release 1.8's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition: setup +0.274 ns, hold +0.045 ns (sign-off); top: setup +0.787 ns, hold +0.095 ns (sign-off, by the partitions' views, every mode and corner); both levels flat with sign-off's parasitics: setup +0.656 ns, hold +0.045 ns, worst over three modes and three corners | whole sign-off runs, make loop |
+| core clock at the slow corner, 5% OCV | 8.333 ns, setup uncertainty 250 ps, hold 50 ps | partition: setup +0.274 ns, hold +0.045 ns (sign-off); top: setup +0.837 ns, hold +0.078 ns (sign-off, by the partitions' views, every mode and corner); both levels flat with sign-off's parasitics: setup +0.656 ns, hold +0.045 ns, worst over three modes and three corners | whole sign-off runs, make loop |
 | configuration clock | 16.667 ns, setup uncertainty 500 ps | met at sign-off in every mode and corner | whole sign-off runs |
-| merge loop in one cycle | closes | +0.911 ns worst (into u_part0), timed flat across both levels' final netlists with sign-off's parasitics | make loop |
+| merge loop in one cycle | closes | +1.024 ns worst (into u_part3), timed flat across both levels' final netlists with sign-off's parasitics | make loop |
 | top routed | sign-off in all three modes | routed with no router violation; SIGNOFF PASS in func, bank_off and scan_shift | whole sign-off runs |
 | output rate | 1000 events per 1000 cycles, least over the throughput runs | 1000 in the workload and the single-channel run | whole sign-off runs |
 | partition utilization | 52% | 52.8% placed, spares included | floorplan check |
@@ -88,17 +91,17 @@ the project's own checks on the same layouts (runs/release_1_8.rst).
 | partition outline | goal 1,600,000 um2 | 1,697.76 by 937.44 um, 1,591,548 um2 (margins of one row) | sign-off goals |
 | partition size | 17,000 cells (estimate) | 20,964 synthesized at STAGE_DEPTH 2 | sign-off size check |
 | top size | 13,000 cells of its own (estimate) | 7,676 synthesized; 88,625 cells over both levels | sign-off size check |
-| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.018% VDD and 0.025% VSS below its pins; top 0.63% VDD, 0.84% VSS, 0.48% VDD_UP fed at its north edge taps (partitions at 37.42 mW each, 161.8 mW in all); along the partitions' pins 0.0078% (own check) | whole sign-off runs, partition-ir |
+| static IR drop at 1.25 times peak | 2% in all, partition 0.6% and top 1.0% at peak | at peak: partition 0.018% VDD and 0.025% VSS below its pins; top 0.63% VDD, 0.84% VSS, 0.48% VDD_UP fed at its north edge taps (partitions at 37.42 mW each, 162.0 mW in all); along the partitions' pins 0.0079% (own check) | whole sign-off runs, partition-ir |
 | bank off, no unknown past the clamps | none | isolation structure of the final netlists passes (788 clamps, no cell between a bank output and its clamp); the four-state run with the upper bank forced unknown passes (3,641 events checked) and reads STATUS 0x0 after the power-down by bank_en and 0x8 after the rail drop, as the model has it | tests/isonet, iso-final |
-| spare cells | about 1% of the cells, no cell farther than about 200 um from a cluster | partition 288 cells in 18 clusters (1.1%), farthest cell 203 um; top 472 in 31 (about 4%, set by the reach along a 6.9 mm strip), farthest 252 um, over the aim | runs/spares_tcf_part.rst, runs/spares_tcf_top.rst |
+| spare cells | about 1% of the cells, no cell farther than about 200 um from a cluster | partition 288 cells in 18 clusters (1.1%), farthest cell 203 um; top 472 in 31 (about 4%, set by the reach along a 6.9 mm strip), farthest 246 um, over the aim | runs/spares_tcf_part.rst, runs/spares_tcf_top.rst |
 | antennas, kit's stricter deck | release aim: at most 90% of the limit (a margin for the chip's wiring) | worst cumulative ratio 159.91 of 200 (79.95%), in the partition's GDS and in its copies on the top's | tests/antenna.mk |
-| flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.269 / +0.274 ns, hold +0.050 / +0.045 ns; top setup +0.740 / +0.787 ns (47 ps pessimistic, the flow's extractor), hold +0.082 / +0.095 ns | final stage, whole sign-off runs |
+| flow against sign-off | release aim: the flow's final timing within 50 ps of sign-off's setup (slow) and 20 ps of its hold (fast) | in func, flow / sign-off: partition setup +0.269 / +0.274 ns, hold +0.050 / +0.045 ns; top setup +0.840 / +0.837 ns, hold +0.084 / +0.078 ns | final stage, whole sign-off runs |
 | mutants | 26 of 30, 14 of 20 (85% and 70%) | partition 28 of 30 and 20 of 20 with its own bench through a mark (25 of 30 and 19 of 20 by the top-level bench alone, which is what binds at a release); top 27 of 30 and 17 of 20; the 49 hand-made mutants of the rail_lost logic all caught | whole sign-off runs, rail-mutants |
-| stuck-at test coverage | release 1.4 aim: at least 98% at the flat top and at the partition alone (specification, section Test) | not met: flat top 94.90% test coverage and 92.44% fault coverage with 13,351 patterns; partition alone 94.55% and 92.37% with 3,179 patterns; short by the logic seen only through the SRAMs, as in release 1.4 (runs/release_1_4.rst) | atpg-current on release 1.8's final netlists |
+| stuck-at test coverage | release 1.4 aim: at least 98% at the flat top and at the partition alone (specification, section Test) | not met: flat top 94.90% test coverage and 92.44% fault coverage with 13,274 patterns; partition alone 94.55% and 92.37% with 3,179 patterns; short by the logic seen only through the SRAMs, as in release 1.4 (runs/release_1_4.rst) | atpg-current on release 1.9's final netlists |
 | density, partition | the kit's rules: Activ 35 to 55% and 25 to 65% a window, GatPoly 15% or more, Metal1 to Metal5 35 to 60% and 25 to 75% a window, TopMetal1 25 to 70% | filled: Activ 35.96% (least window 35.60%), GatPoly 18.54%, Metal1 41.69%, Metal2 33.20% (least window 30.86%), Metal3 36.15%, Metal4 41.67%, Metal5 39.88%, TopMetal1 34.53%. Not met alone: M2.j (Metal2's global minimum) and TM2.c (TopMetal2, the top's layer) | runs/density_tcf_part.rst |
-| density, top | the same, TopMetal2 25 to 70%, over the filled die with the partitions in place | Activ 34.27%, GatPoly 18.89%, Metal1 40.57%, Metal2 36.10%, Metal3 36.47%, Metal4 41.80%, Metal5 37.49%, TopMetal1 33.77%, TopMetal2 44.91%. Not met: the global Activ minimum (signoff/pending); every window rule met | runs/density_tcf_top.rst |
-| timing with the fill in | fill takes at most 50 ps of setup at the partition, 100 ps at the top, 10 ps of hold, no slack below zero | not met, both on the pending list. Fill taken as ground: partition at most 30 ps of setup (in func at the typical corner, +0.642 to +0.612 ns; +0.274 to +0.268 ns at the slow corner), within the budget, but 18 ps of hold at the slow corner (+0.236 to +0.218 ns), while the worst hold gains (+0.045 to +0.065 ns); top by the views at most 200 ps of setup, in scan_shift at the slow corner (+20.573 to +20.373 ns), 75 ps in func (+0.786 to +0.711 ns), and 35 ps of hold in bank_off at the typical corner (+0.197 to +0.162 ns); flat +0.656 to +0.630 ns and +0.045 to +0.065 ns | make fill-timing (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top.txt) |
-| top's STIL program on its netlist | the whole set once | not run on release 1.8's netlist (it passed on release 1.3's in release 1.5) | make -f tests/stil.mk stil-sim-whole |
+| density, top | the same, TopMetal2 25 to 70%, over the filled die with the partitions in place | Activ 34.27%, GatPoly 18.89%, Metal1 40.58%, Metal2 36.12%, Metal3 36.39%, Metal4 41.80%, Metal5 37.54%, TopMetal1 33.78%, TopMetal2 43.81%. Not met: the global Activ minimum (signoff/pending); every window rule met | runs/density_tcf_top.rst |
+| timing with the fill in | fill takes at most 50 ps of setup at the partition, 100 ps at the top, 10 ps of hold, no slack below zero | not met, both on the pending list. Fill taken as ground: partition at most 30 ps of setup (in func at the typical corner, +0.642 to +0.612 ns; +0.274 to +0.268 ns at the slow corner), within the budget, but 18 ps of hold at the slow corner (+0.236 to +0.218 ns), while the worst hold gains (+0.045 to +0.065 ns); top by the views at most 103 ps of setup, in func at the slow corner (+0.838 to +0.735 ns), over the budget by 3 ps, and no hold (worst +0.074 ns after fill); flat +0.656 to +0.630 ns and +0.045 to +0.065 ns | make fill-timing (runs/fill_timing_tcf_part.txt, runs/fill_timing_tcf_top.txt) |
+| top's STIL program on its netlist | the whole set once | not run on release 1.9's netlist (it passed on release 1.3's in release 1.5) | make -f tests/stil.mk stil-sim-whole |
 | coverage | 90% of lines and branches | partition 100% of lines and branches with its own bench (98.8% and 97.6% by the top-level bench alone); top 99.2% and 98.1% | whole sign-off runs, CI |
 
 ## Earlier releases
@@ -129,8 +132,9 @@ the queues are full), the partition's flow through global placement with its che
 the floorplan and scan rules of the placed partition, the early sign-off of both levels,
 the project's four-state and isolation checks, the test generator's own cases, the
 stuck-at patterns of the placed partition with the planted failures of the pattern
-simulation, the fault sample and the STIL read-back, and the STIL scripts on a hand-made
-set, and ends with a count of steps passed and failed. The partition's sign-off runs the
+simulation, the fault sample and the STIL read-back, the STIL scripts on a hand-made
+set, and the own TopMetal2 deck on its planted cases, and ends with a count of steps
+passed and failed. The partition's sign-off runs the
 top-level bench and, as an extra bench, tb/tcf_part_tb.sv, which drives tcf_part alone and
 steps cap_time forward so that the head stage marks within a few hundred cycles. On a fresh clone of commit bc1928b it passed 23 steps in 14 minutes,
 beside other runs on the machine.
@@ -142,7 +146,7 @@ beside other runs on the machine.
 | `make loop LEVEL=tcf_top LOOP_STAGE=final` | both levels timed flat with sign-off's netlists and parasitics in every mode at every corner, with the verdict |
 | `make spare-table LEVEL=...` | the table of the level's spares under runs/ |
 | `make signoff` (`SIGNOFF_RECORD=1` to record the whole runs' figures) | both levels from their sources to GDS, the fill of both levels, the sign-off command on the partition, the top and the filled partition and top, the density tables, the timing with fill, the stuck-at patterns, and all own checks |
-| `make handoff` | release 1.7's hand-off of both levels in build/handoff: the filled layouts (database, DEF, GDS) with each level's density table, the views (LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders), the filled layouts' drop reports, the isolation report, the bank-off netlist run's log, each level's stuck-at STIL program, test report and fault list, and a manifest |
+| `make handoff` | release 1.9's hand-off of both levels in build/handoff: the filled layouts (database, DEF, GDS) with each level's density table, the views (LEF, Liberty, netlists, SPEF, SDC by mode, UPF, pin orders), the filled layouts' drop reports, the isolation report, the bank-off netlist run's log, each level's stuck-at STIL program, test report and fault list, and a manifest |
 | `make -f tests/tests.mk long-stall` | the bench run past an evt_ready stall of 2^20 + 64 cycles in the simulator (about 6 minutes) |
 | `make -f tests/tests.mk band-stall marks-stall` | the same past stalls of 1,600,000 cycles (about 9 minutes) and of 2,700,000 cycles with lone edges every 400,000 cycles (about 15 minutes) |
 | `make -f tests/tests.mk fresh-stall rare-ready` | the bench with fresh events joining a busy channel that still holds the events of a stall of 1,251,581 cycles, past a mark (about 9 minutes), and with evt_ready high one cycle in 850 for 2,200,000 cycles while the queues are full (about 15 minutes) |
@@ -162,6 +166,7 @@ beside other runs on the machine.
 | `make -f tests/density.mk density-table density-table-planted LEVEL=... GDS=... TOPCELL=...` | the kit's density deck on a filled GDS with every window reported, and the level's density table (runs/density_LEVEL.rst) |
 | `make signoff-top-extra` | the filled top's whole sign-off run with the kit's extra rules and `--record` (hours; outside make signoff) |
 | `make -f tests/stil.mk stil-sim-whole` | the top's whole STIL program applied cycle by cycle to its final netlist (about 90 minutes; outside make signoff) |
+| `make -f tests/drc.mk own-deck-planted` | the own TopMetal2 deck (rules/topmetal2_wide.drc) on six drawn cases, three that break the kit's rule TM2.bR and three that keep it, each judged (in CI) |
 | `make -f tests/fill.mk fill-selftest` | the fill's and the density table's scripts on small layouts, each with a case that must fail (in CI) |
 
 The stuck-at test generator builds its fault simulator with g++ and installs python-sat,
@@ -195,11 +200,11 @@ sign-off holds to the ones just built.
   their inputs is seen only through them and the logic behind their read data needs
   values the tester cannot set (release 1.4's analysis, runs/release_1_4.rst). Observe
   points on the macros' inputs and a test-mode bypass of their read data would bring both
-  levels to about 99%; they are not in releases 1.6 to 1.8, whose changes are mends.
+  levels to about 99%; they are not in releases 1.6 to 1.9, whose changes are mends.
 - The redundant faults are proved by the project's own generator on its frame model;
   random patterns and the fault sample agree, but no other tool has proved them.
   Compaction is by reverse-order fault simulation only, so the top's set is large
-  (see the table above). The top's whole STIL program has not been run on release 1.8's
+  (see the table above). The top's whole STIL program has not been run on release 1.9's
   netlist; make signoff runs its first 400 patterns.
 - The SRAMs' arrays are not tested: the block has no memory BIST, and the stuck-at
   patterns treat the macros as black boxes. There is no transition-fault test.
@@ -221,16 +226,15 @@ sign-off holds to the ones just built.
   drawn. The sign-off's extractor leaves fill out, so sign-off times the filled layouts as
   the unfilled ones; the timing with fill is the project's own (fill taken as ground).
 - The top's DRC with the kit's extra rules runs outside make signoff (`make
-  signoff-top-extra`), and has not been run on releases 1.6 to 1.8; on release 1.5's fill
+  signoff-top-extra`), and has not been run on releases 1.6 to 1.9; on release 1.5's fill
   its decks extra0 and extra4 had not ended after 100 minutes on one thread each.
-- make signoff (SIGNOFF_RECORD=1) ran on release 1.8 as one command in the working tree,
-  started at commit 47c43e8, in 117 minutes, and ended with 50 steps passed and 6 failed
-  (runs/release_1_8.rst). The two fill timing checks fail as listed above. The top's
-  planted pattern exchange showed no mismatch, which commit aeeec0a mends (its run then
-  failed as it must). The whole sign-off runs of the partition, the top and the filled
-  levels failed on the partition's mutants (25 of 30), before the partition's own bench
-  (commit 99e1e84) was in, and were run again with `--record` after it. make
-  handoff and `signoff run --release` were not run.
+- make signoff (SIGNOFF_RECORD=1) ran on release 1.9 as one command in the working tree
+  at commit 031b5e7, in 265 minutes with a CI run beside it for 90 of them, and ended with
+  54 steps passed and 3 failed (runs/release_1_9.rst): the two fill timing checks, as
+  listed above, and the top's fault sample, whose simulation shards stopped at their time
+  limit of 3,600 s each before the end; it was started again alone and had not ended when
+  this was written, so it stands as not passed. make handoff and `signoff run
+  --release` were not run.
 - Surviving mutants, which the benches do not catch: at the top, an input clamp's enable
   stuck open (twice), which no port can show while the bank is off because its clock is
   stopped and its reset held; the joint clear's test-mode select stuck in functional
@@ -264,8 +268,17 @@ sign-off holds to the ones just built.
   views is the safe side, and flat timing with sign-off's parasitics (`make loop`) is the
   check of the paths between the levels.
 - The flow's extractor reads more capacitance a net than sign-off's on the same layout,
-  so the flow's final timing of the top is more pessimistic than sign-off's, within the
-  50 ps aimed at in release 1.8 (figures in the table above).
+  so the flow's final timing of the top can be more pessimistic than sign-off's, within
+  the 50 ps aimed at (figures in the table above).
+- The kit's rule TM2.bR is checked by the project's own deck, whose two forms follow the
+  rule's text: the kit's deck, run as installed, marks a narrower line beside a wide one
+  but not two wide lines that face each other, which is how release 1.8's straps broke the
+  rule unseen. The own deck is held to six drawn cases and, on the top's GDS of releases
+  1.8 and 1.9, to the 13 known pairs and to none; it has not been compared with any other
+  implementation of the rule.
+- The top's global route stage moves repeaters that stand more than 100 um outside the
+  box of their nets' pins; a repeater that stands within that reach but still far along
+  a net is left as repair placed it.
 - The top's synthesis reads the partitions' port budgets, not their layout's view. Its
   report lists the partitions' rst_n as its worst endpoints, since synthesis leaves the
   reset's net unbuffered for the layout's reset trunk; sign-off meets them.
