@@ -107,9 +107,12 @@ for its first 90 minutes. It ended with 54 steps passed and 3 failed::
 The top's fault sample did not finish: its three simulation shards stop at 3,600 s each,
 and when they stopped they had simulated 466, 392 and 29 of the 1,000 sampled faults (the
 partition's sample, 1,000 faults of 1,000 agreeing, passed, as did the top's planted
-change of class). It was started again alone once make signoff had ended (make -f
-tests/patterns.mk fault-sample LEVEL=tcf_top) and had not ended when this record was
-written, so the top's fault sample of release 1.9 stands as not passed.
+change of class). It was started again at 04:23 (make -f tests/patterns.mk fault-sample
+LEVEL=tcf_top), with no other run on the machine but the end of make signoff and a CI
+run; at 05:22, about 30 minutes into its fault runs, its shards had simulated 439, 27 and
+8 faults. It had not ended when this record was written, and the top's fault sample of
+release 1.9 stands as not passed. Release 1.8's sample, of other faults of another fault
+list, passed within the limit.
 
 What the steps showed:
 

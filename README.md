@@ -136,7 +136,7 @@ simulation, the fault sample and the STIL read-back, the STIL scripts on a hand-
 set, and the own TopMetal2 deck on its planted cases, and ends with a count of steps
 passed and failed. The partition's sign-off runs the
 top-level bench and, as an extra bench, tb/tcf_part_tb.sv, which drives tcf_part alone and
-steps cap_time forward so that the head stage marks within a few hundred cycles. On a fresh clone of commit bc1928b it passed 23 steps in 14 minutes,
+steps cap_time forward so that the head stage marks within a few hundred cycles. On a fresh clone of commit f499eb1 it passed 24 steps in 36 minutes,
 beside other runs on the machine.
 
 | command | result |
@@ -232,8 +232,9 @@ sign-off holds to the ones just built.
   at commit 031b5e7, in 265 minutes with a CI run beside it for 90 of them, and ended with
   54 steps passed and 3 failed (runs/release_1_9.rst): the two fill timing checks, as
   listed above, and the top's fault sample, whose simulation shards stopped at their time
-  limit of 3,600 s each before the end; it was started again alone and had not ended when
-  this was written, so it stands as not passed. make handoff and `signoff run
+  limit of 3,600 s each before the end. Started again beside a CI run, its
+  slowest shard had simulated 8 faults in about 30 minutes, and it had not ended when this
+  was written; it stands as not passed, a listed miss of release 1.9. make handoff and `signoff run
   --release` were not run.
 - Surviving mutants, which the benches do not catch: at the top, an input clamp's enable
   stuck open (twice), which no port can show while the bank is off because its clock is
