@@ -190,9 +190,9 @@ sign-off holds to the ones just built.
   fill adds to.
 - The fill costs more slack than the specification's budgets at both levels (figures in
   the table above), make fill-timing fails on both, and both misses stand on the pending
-  list. At the top the largest setup cost falls on a scan_shift path with 20 ns of slack
-  left, and the hold cost in bank_off at the typical corner; in the partition the hold cost falls at the slow corner, where 0.2 ns is left,
-  while the worst hold, at the fast corner, gains. On release 1.6's layouts a wider fill
+  list. At the top the setup cost is over the budget by 3 ps, in func at the slow corner
+  with 0.735 ns left, and no hold is lost; in the partition the hold cost falls at the slow
+  corner, where 0.2 ns is left, while the worst hold, at the fast corner, gains. On release 1.6's layouts a wider fill
   spacing on the long nets' own layer (1.5 um) brought the top's setup cost from 134 to
   120 ps; it is not in the fill.
 - The stuck-at test coverage misses the aim of 98% at both levels (figures in the table
