@@ -92,9 +92,10 @@ ends 6.54 um inside the die's north edge. The tap centres are:
    * - VDD_UP
      - 3,775.44, 4,460.40, 5,145.36, 5,830.32, 6,515.28
 
-These are the positions of release 1.9's layout, as of release 1.8's. flow/tcf_top/supply_pins.tcl places
-them, at the middles of five equal shares of each strap, and writes them to
-signoff/tcf_top.sources.toml, which the sign-off's drop analysis takes as its feed points.
+These are the positions of release 1.9's layout, as of release 1.8's.
+flow/tcf_top/supply_pins.tcl places them, at the middles of five equal shares of each
+strap, and writes them to signoff/tcf_top.sources.toml, which the sign-off's drop
+analysis takes as its feed points.
 
 Clock and cfg_phase
 ===================
